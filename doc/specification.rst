@@ -1,0 +1,356 @@
+Spiral timing engine: specification
+===================================
+
+The spiral timing engine (``ssw_engine``) measures the spiral bursts that a
+head reads during self-servo-write. It takes four 6-bit equalized samples
+from the read channel in every 75 MHz core cycle, finds the sync marks of
+each burst with a correlator, interpolates each mark's peak to a fraction of
+a sample, fits a line through the mark times and an amplitude centroid
+through the dibit amplitudes, and sends one timing and position correction
+for each spiral to the servo processor over a 48-bit valid/ready link.
+Software sets the engine up and reads the per-spiral records over APB3.
+
+The engine is one flat block built for sky130hd. The same RTL is also
+synthesized for IHP SG13G2 as the reference, and only the SRAM and clock
+gate wrappers differ between the two kits. Ports, registers and the outcome
+of every conflict are given in the interface description. This document
+gives the operation, the arithmetic to the bit, the pipeline, the clocking
+and the floorplan.
+
+Samples and positions
+---------------------
+
+The four samples on ``rc_sample`` in one core cycle are consecutive, with
+bits [5:0] the oldest. We number samples by a position ``n`` that counts
+samples, so the samples of cycle ``k`` are at positions ``4k`` to ``4k+3``
+and the lane of position ``n`` is ``n mod 4``. Only differences of positions
+appear in any output, so the origin of ``n`` is free.
+
+Correlations
+------------
+
+A delay line of 36 samples (nine cycles) feeds both correlators at all four
+lanes. For each position ``n``:
+
+* the sync-mark correlation is
+  ``c[n] = sum(k = 0 .. T-1) coef[k] * x[n - (T-1) + k]``, where ``T`` is
+  ``SYNC_TAPS`` and ``coef[0]`` multiplies the oldest sample;
+* the dibit correlation is
+  ``d[n] = sum(k = 0 .. 31) p[k] * x[n - 31 + k]``, where ``p[k]`` is +1
+  when bit ``k`` of the template's PRBS word is 1 and -1 otherwise.
+
+Coefficients are 5-bit two's complement (-16 to 15) and samples 6-bit two's
+complement (-32 to 31). ``c`` fits 16 bits signed for any ``T`` from 16 to 32
+and ``d`` fits 12 bits signed. The sync-mark products are formed as three
+radix-4 Booth rows per tap: a coefficient ``b4..b0`` is extended to
+``b4 b4 b3 b2 b1 b0 0`` and recoded into digits of weight 1, 4 and 16, each
+in {-2, -1, 0, 1, 2}, when the template is loaded. That gives ``3T`` rows per
+lane (72 at 24 taps).
+
+Template
+--------
+
+The template RAM holds 32 templates of eight 32-bit words. Template ``t``
+occupies words ``8t`` to ``8t+7``.
+
+========  ====================================================================
+Word      Contents
+========  ====================================================================
+0 to 5    coefficients, six per word: coefficient ``6w + j`` in bits
+          ``[5j+4 : 5j]`` of word ``w``; bits [31:30] unused
+6         PRBS of the dibit correlator, bit ``k`` for tap ``k``
+7         bits [15:0]: the sync-mark threshold ``THR``, signed; bits [31:16]
+          unused
+========  ====================================================================
+
+Coefficients from ``T`` upwards are ignored. The template is loaded into the
+coefficient registers when the engine is enabled (see Sequencer).
+
+Sequencer
+---------
+
+The sequencer has four states: ``IDLE``, ``LOAD``, ``SEARCH`` and ``TRACK``.
+It is in ``IDLE`` while ``CONTROL.enable`` is 0, and the loop integrators,
+the acquisition and the spiral count are cleared there. When ``enable`` is
+set, it reads the eight words of template ``TEMPLATE_SELECT`` (``LOAD``, one
+read a cycle with the engine's priority on the template RAM) and then
+enters ``SEARCH``. Clearing ``enable`` returns it to ``IDLE`` at once from
+any state.
+
+Acquisition
+~~~~~~~~~~~
+
+Core reset ends at an arbitrary disk angle, so the engine first finds the
+start of a burst. In ``SEARCH`` each cycle ``k`` is judged on the sync-mark
+correlations of its four positions:
+
+* ``A[k]`` is 1 when any of them is above ``THR`` (``c[n] > THR``);
+* the quiet count ``q[k]`` is 0 when ``A[k]`` is 1 and otherwise
+  ``q[k-1] + 1``, saturating at 65,535; it is 0 in the first cycle of
+  ``SEARCH``;
+* the run count ``R[k]``, for a cycle with ``A[k]`` = 1, is ``q[k-1]`` when
+  ``A[k-1]`` is 0 and ``R[k-1]`` otherwise;
+* a position ``n`` of cycle ``k`` is a peak when ``c[n] > THR``,
+  ``c[n] > c[n-1]`` and ``c[n] >= c[n+1]``.
+
+The first cycle with a peak and ``R[k] >= SEARCH_GAP`` acquires, at the
+earliest peak position ``P`` in that cycle. That mark is taken as mark 0 of
+spiral ``SPIRAL_FIRST``, which is not measured, and the sequencer enters
+``TRACK``. ``SEARCH_GAP`` must exceed the cycles between two marks of a
+burst and be below the quiet time between bursts, so a burst that is already
+running when ``SEARCH`` starts is passed over.
+
+Tracking and windows
+~~~~~~~~~~~~~~~~~~~~
+
+In ``TRACK`` the j-th spiral after acquisition (j = 1, 2, ...) has the
+spiral number ``(SPIRAL_FIRST + j) mod SPIRALS_PER_REV`` and its mark ``i``
+(0 to ``N-1``, where ``N`` is ``BURST.marks``) is expected at
+
+    ``E(j, i) = P + j * S + i * D``
+
+with ``S`` = ``SPIRAL_SPACING`` and ``D`` = ``MARK_SPACING``, both in
+samples. The window of mark ``i`` has the inner positions ``E-H`` to
+``E+H`` (``H`` = ``BURST.half_width``) and one guard position at each end,
+``E-H-1`` and ``E+H+1``. The window closes when the right guard has been
+correlated. The timebase is not corrected from the measurements, so software
+sets ``S`` to the measured spiral period.
+
+Configuration must satisfy ``2 <= N <= 64``, ``1 <= H <= 31``,
+``D >= 64``, ``S >= N * D + 2H + 80`` and ``SPIRALS_PER_REV`` from 1 to
+512. Other values give undefined measurements but never hang the engine.
+
+Crossings
+---------
+
+For each window the peak unit takes the largest correlation over the inner
+positions, keeping the earliest one on a tie. With ``M = c[p]`` at that
+position ``p`` and its neighbours ``L = c[p-1]`` and ``R = c[p+1]`` (a guard
+value where ``p`` is an inner edge), the crossing is accepted when
+
+    ``M > THR``, ``M > L`` and ``M >= R``.
+
+Otherwise it is counted as missed. A peak midway between two samples gives
+two equal maxima; the earliest one is accepted with an offset of +1/2.
+
+For an accepted crossing:
+
+* curvature ``q = 2M - L - R`` (at least 1) and numerator ``r = R - L``,
+  so ``|r| <= q``;
+* sub-sample offset, in 1/256 sample,
+  ``delta = (r * y(q) + 2^(8+e(q))) >>> (9 + e(q))``, clamped to
+  [-128, 128], where ``y`` and ``e`` are the reciprocal defined below and
+  ``>>>`` is an arithmetic shift;
+* deviation from the expected position, in 1/256 sample,
+  ``dev = 256 * (p - E) + delta``, 16 bits signed;
+* amplitude ``a = d[p]``, the dibit correlation at the same position.
+
+Reciprocal
+----------
+
+The engine forms four reciprocals in the same way, after the piecewise-linear
+method of *An ASIC-Based Artificial Neural Network Applied Real-time Speech
+Recognition SOPC*, section 3.1, applied here to 1/x. For an unsigned
+integer ``x >= 1``:
+
+* ``e(x)`` is the position of the leading one, so ``2^e <= x < 2^(e+1)``;
+* ``u = floor(x * 4096 / 2^e) - 4096`` is the 12-bit fraction of the
+  normalized value ``m = x / 2^e`` in [1, 2);
+* segment ``s = u >> 8`` and ``v = u & 255``;
+* ``y(x) = B[s] - ((A[s] * v) >> 8)``, so that ``y / 2^16`` approximates
+  ``1/m`` and ``1/x`` is about ``y * 2^-(16+e)``.
+
+The coefficients fit each of the 16 segments of ``2^16 / m`` by a line
+parallel to its chord, half-way between chord and curve. The largest
+relative error of the table is 0.047%. An input wider than 13 bits also loses
+the fraction bits below the twelfth, which raises the bound to 0.071%.
+
+==  =====  =====   ==  =====  =====
+s   A[s]   B[s]    s   A[s]   B[s]
+==  =====  =====   ==  =====  =====
+0   3855   65507   8   1748   43682
+1   3427   61656   9   1613   41935
+2   3066   58234   10  1494   40323
+3   2759   55171   11  1387   38830
+4   2497   52414   12  1291   37443
+5   2270   49919   13  1205   36153
+6   2072   47651   14  1128   34948
+7   1900   45580   15  1057   33821
+==  =====  =====   ==  =====  =====
+
+For ``x = 0`` the result is unused, and the unit gives ``y = B[0]``,
+``e = 0``.
+
+Fit
+---
+
+The fit unit adds each accepted crossing of a burst, at its true index
+``i``, to these sums, which are cleared when the burst's first window opens:
+
+===========  =================================  ===========================
+Sum          Definition                         Width
+===========  =================================  ===========================
+``n``        number of accepted crossings       7 bits
+``Si``       sum of ``i``                       11 bits
+``Sii``      sum of ``i * i``                   17 bits
+``St``       sum of ``dev``                     22 bits signed
+``Sit``      sum of ``i * dev``                 28 bits signed
+``Sa``       sum of ``a``                       18 bits signed
+``Sia``      sum of ``i * a``                   23 bits signed
+===========  =================================  ===========================
+
+The sums hold deviations from the expected times and not the whole times.
+The fitted time then carries only the reciprocal's relative error of a
+deviation of a few samples, so a missed mark does not move the result by
+more than a rounding step.
+
+The spiral is valid when ``n >= 2`` and ``Sa >= AMP_MIN``, where ``Sa`` is
+compared as a signed value and ``AMP_MIN`` must be at least 1, so that a zero
+or negative amplitude sum never reaches the reciprocal. For a valid
+spiral, with ``Dn = n * Sii - Si * Si`` (at least 1),
+``wt = 2 * Sii - (N-1) * Si`` and ``wit = (N-1) * n - 2 * Si``:
+
+* time, the fitted deviation at the burst centre ``(N-1)/2``, in 1/256
+  sample: ``T = St * wt + Sit * wit`` and
+  ``time = (T * y(Dn) + 2^(16+e(Dn))) >>> (17 + e(Dn))``, saturated to 24
+  bits signed;
+* position, the amplitude centroid relative to the burst centre, in 1/256
+  mark: ``pos = ((Sia * y(Sa) + 2^(7+e(Sa))) >>> (8 + e(Sa))) - 128 * (N-1)``,
+  saturated to 24 bits signed.
+
+``Dn``, ``wt`` and ``wit`` depend only on which indices were accepted, so
+the unit forms them and ``y(Dn)`` during the last window twice, with and
+without the last crossing, and selects one when that window closes. ``y(Sa)``
+is formed while the last crossing is interpolated. An invalid spiral has
+``time`` and ``pos`` of 0.
+
+Loops and RRO
+-------------
+
+The loop unit works on the valid spirals only. It reads the spiral's RRO
+entries from both tables when the burst's first window opens. An RRO word
+holds the timing value in bits [15:0] and the position value in bits [31:16],
+both signed, in the units of ``time`` and ``pos``.
+
+* errors: ``et = sat24(time - rt)`` and ``ep = sat24(pos - rp)``, where
+  ``rt`` and ``rp`` come from the current RRO table when
+  ``CONTROL.rro_enable`` is 1 and are 0 otherwise;
+* timing loop: ``It' = sat24(It + ((Kit * et + Kct * ep) >>> 8))`` and
+  ``ut = sat24(It' + ((Kpt * et) >>> 8))``;
+* position loop: ``Ip' = sat24(Ip + ((Kip * ep + Kcp * et) >>> 8))`` and
+  ``up = sat24(Ip' + ((Kpp * ep) >>> 8))``;
+* correction on the link: ``sv_data = {up, ut}`` (``ut`` in bits [23:0]);
+* learned RRO, when ``CONTROL.learn_enable`` is 1: the learned entry of the
+  spiral becomes ``{sat16(lp + (ep >>> LEARN.shift)), sat16(lt + (et >>> LEARN.shift))}``,
+  where ``lt`` and ``lp`` are its values as read at the burst start.
+
+The gains are 12-bit signed values from the gain registers. ``sat24`` and
+``sat16`` clamp to the signed range of that width. The integrators are
+cleared in ``IDLE``. An invalid spiral leaves the integrators and the learned
+table unchanged and sends no correction.
+
+Link
+----
+
+The link register holds the correction presented on ``sv_data`` with
+``sv_valid`` high until a rising edge of ``core_clk`` sees ``sv_ready``
+high. A new correction that arrives while one is presented waits in a
+pending register. A third one replaces the pending one, and
+``DROP_COUNT`` counts the replaced corrections. After the presented one is
+taken, the pending one is presented in the next cycle.
+
+Records
+-------
+
+For every spiral in ``TRACK``, valid or not, the record writer stores two
+words at the spiral number's address in the active record bank:
+
+===========  ===========================================================
+Word         Contents
+===========  ===========================================================
+time         [31] valid, [30:24] ``n``, [23:0] ``time``
+ampos        [31:16] ``sat16(pos)``, [15:0] ``sat16(Sa)``
+===========  ===========================================================
+
+The active bank starts at 0 after reset and whenever ``enable`` is cleared.
+``STATUS.completed_bank``, ``any_completed`` and ``revolutions`` keep their
+values until a core reset. After
+the record of spiral ``SPIRALS_PER_REV - 1`` has been written, the banks
+swap, ``STATUS.completed_bank`` is set to the bank just filled and
+``STATUS.revolutions`` is incremented. The swap is counted by spiral, not
+by time, so a burst that ends close to the revolution boundary still lands
+in its own revolution.
+
+Pipeline and latency
+--------------------
+
+The latency bound is 16 core cycles. Counting the cycle in which the right
+guard sample of the burst's last window is on the pins as cycle 0,
+``sv_valid`` is high in cycle 16 when the link is free. The stages are
+counted in rising edges of ``core_clk`` after cycle 0.
+
+====  ==========================================================  ============
+Edge  Stage                                                       Unit
+====  ==========================================================  ============
+1     input register at the pins                                  delay line
+2     replicated delay-line registers                             delay line
+3     Booth digit selects and first half of the compression tree  sync corr.
+4     rest of the tree and final sum                              sync corr.
+5     window maximum, neighbour and threshold test, close         peak
+6     ``q``, ``r``, amplitude sum (reciprocal of ``Sa`` starts)   peak
+7     normalize and segment select                                reciprocal
+8     ``A * v``, ``B -`` product                                  reciprocal
+9     offset multiply and round, ``dev``                          peak
+10    sums update                                                 fit
+11    ``St * wt``, ``Sit * wit``, ``Sia * y(Sa)``                 fit
+12    time and position solve, validity                           fit
+13    RRO subtract                                                loops
+14    PI products                                                 loops
+15    integrator sums and saturation                              loops
+16    link output register                                        link
+====  ==========================================================  ============
+
+The dibit correlator finishes within the same two edges as the sync-mark
+correlator. There is no spare stage, so a unit that needs one more must take
+it from a neighbour.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_presetn`` are asserted asynchronously and released
+through a two-flop synchronizer in their own domain, which ``test_mode``
+bypasses. Each reset is also synchronized into the other domain, and the
+bridge flops on both sides are held in reset while either domain is.
+
+Every flop that forms a macro access (``csb0``, ``web0``, address, data and
+mask) or a link transfer (``sv_valid``, ``sv_data`` and the pending
+register), and every flop that feeds them in the same cycle, takes a second
+core reset whose assertion is also synchronous to ``core_clk``. An access or
+transfer that has started therefore completes whole, and the first edge
+after that reset reaches them leaves them idle. The bridge's address and
+write data sit in flops without reset that only change while the request is
+low.
+
+Clocks, modes and scan
+----------------------
+
+=============  =========  =============================  ==========
+Clock          Port       Functional                     Scan shift
+=============  =========  =============================  ==========
+``core_clk``   west       13.333 ns (75 MHz)             50 ns
+``apb_pclk``   north      25 ns (40 MHz), asynchronous   50 ns
+=============  =========  =============================  ==========
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 50 ns
+with ``test_mode`` and ``scan_enable`` high. The only crossing is the APB
+bridge. Its paths are bounded by ``set_max_delay -ignore_clock_latency`` at
+one core period, with ``set_false_path -hold``.
+
+Clock gates (``ssw_clock_gate``, built on ``sky130_fd_sc_hd__sdlclkp``) cover
+the record writer, the fit sums and the loop state, with ``scan_enable`` as
+the test enable. The flops are replaced by scan flops after the floorplan and
+stitched by placement into eight balanced chains. A chain changes clock
+domain at most once, through a ``sky130_fd_sc_hd__dlxtn`` lockup latch, and
+no chain ends on a synchronizer's first stage. ``scan_in`` and ``scan_out``
+are ports of the RTL, with ``scan_out`` driven low until the chains are
+stitched.
