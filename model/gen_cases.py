@@ -1,0 +1,802 @@
+"""Write the testbench cases in tests/cases/ from the reference model."""
+
+import argparse
+import math
+import shutil
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import ssw_model as model  # noqa: E402
+
+SYNC_TAPS = 24
+
+# Signal construction
+#
+# A mark is a run of symbols at unit spacing: the signs of the sync coefficients (SYNC_TAPS symbols,
+# the last one at the intended peak) times a sync amplitude, added to the dibit pattern (32 symbols
+# of the PRBS, +1 for a one, also ending at the peak) times a dibit amplitude. A fractional peak
+# position is made by linear interpolation between neighbouring samples. Gaussian noise is added,
+# and the samples are rounded and clipped to [-32, 31]. The sync correlation then peaks at the mark,
+# and the dibit correlation there is about 32 times the dibit amplitude, because the PRBS was chosen
+# orthogonal to the sync signs over the overlap. Where a case needs exact correlation values (equal
+# maxima, a maximum equal to the threshold, an amplitude sum of zero), single samples are then nudged
+# until the model gives them; the newest coefficient is 1 so that one sample moves one value by 1.
+
+COEFFICIENT_PATTERN = [-16, 8, 15, 7, -15, -5, 14, -6, 12, -5, -5, -11, -8, -11, -9, -6,
+                       -16, 14, -10, 12, -4, -13, 15, 6, -11, 15, -9, -6, -13, 10, 9, 1]
+PRBS = 0x9C0E33B6
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+TAIL_CYCLES = 32
+RELEASE_CYCLES = 64
+ACQUISITION_QUIET_LIMIT = 250
+
+
+def coefficients():
+    return COEFFICIENT_PATTERN[32 - SYNC_TAPS:]
+
+
+def template_words(taps, prbs, threshold, fill_unused):
+    """Eight template words, with nonzero unused slots and bits when fill_unused is set."""
+    slots = list(taps) + [((k + 3) % 32 - 16) if fill_unused else 0 for k in range(36 - len(taps))]
+    words = []
+    for word in range(6):
+        value = 0
+        for j in range(6):
+            value |= (slots[6 * word + j] & 31) << (5 * j)
+        if fill_unused:
+            value |= 2 << 30
+        words.append(value)
+    words.append(prbs & 0xFFFFFFFF)
+    words.append((threshold & 0xFFFF) | ((0x5A00 if fill_unused else 0) << 16))
+    return words
+
+
+def threshold_for(amplitude):
+    """The sync correlation of a clean mark of this amplitude at its peak."""
+    return round(amplitude * sum(abs(value) for value in coefficients()))
+
+
+def pack_pair(low, high):
+    return (low & 0xFFFF) | ((high & 0xFFFF) << 16)
+
+
+def pack_gain(low, high):
+    return (low & 0xFFF) | ((high & 0xFFF) << 16)
+
+
+def base_configuration(select, threshold, marks, half_width, mark_spacing, spiral_spacing,
+                       search_gap, spirals_per_rev, spiral_first, amplitude_minimum,
+                       time_gains, position_gains, cross_gains, learn_shift, rro_enable,
+                       learn_enable, fill_unused=True):
+    configuration = model.Configuration(sync_taps=SYNC_TAPS)
+    words = template_words(coefficients(), PRBS, threshold, fill_unused)
+    configuration.template_ram[8 * select:8 * select + 8] = words
+
+    # Neighbouring templates differ, so a wrong select shows
+    decoy = template_words([-value for value in coefficients()], ~PRBS, threshold // 2, fill_unused)
+    for other in (select - 1, select + 1):
+        if 0 <= other < 32:
+            configuration.template_ram[8 * other:8 * other + 8] = decoy
+    registers = configuration.registers
+    registers[model.TEMPLATE_SELECT] = select
+    registers[model.MARK_SPACING] = mark_spacing
+    registers[model.SPIRAL_SPACING] = spiral_spacing
+    registers[model.BURST] = marks | (half_width << 8)
+    registers[model.SEARCH_GAP] = search_gap
+    registers[model.SPIRALS] = spirals_per_rev | (spiral_first << 16)
+    registers[model.AMP_MIN] = amplitude_minimum
+    registers[model.GAIN_TIME] = pack_gain(*time_gains)
+    registers[model.GAIN_POS] = pack_gain(*position_gains)
+    registers[model.GAIN_CROSS] = pack_gain(*cross_gains)
+    registers[model.LEARN] = learn_shift
+    registers[model.CONTROL] = 1 | (rro_enable << 1) | (learn_enable << 2)
+    return configuration
+
+
+class Stream:
+    def __init__(self, cycles):
+        self.wave = np.zeros(4 * cycles)
+
+    def add_mark(self, peak, sync_amplitude, dibit_amplitude):
+        signs = [1 if value >= 0 else -1 for value in coefficients()]
+        symbols = np.zeros(32)
+        symbols[32 - SYNC_TAPS:] += sync_amplitude * np.array(signs)
+        symbols += dibit_amplitude * np.array([1 if (PRBS >> k) & 1 else -1 for k in range(32)])
+        first = peak - 31
+        base = math.floor(first)
+        fraction = first - base
+        for shift, weight in ((0, 1 - fraction), (1, fraction)):
+            index = base + shift + np.arange(32)
+            inside = (index >= 0) & (index < self.wave.size)
+            self.wave[index[inside]] += weight * symbols[inside]
+
+    def add_noise(self, rng, sigma):
+        self.wave += rng.normal(0.0, sigma, self.wave.size)
+
+    def samples(self):
+        return np.clip(np.rint(self.wave), -32, 31).astype(np.int64)
+
+
+def correlation_at(samples, position):
+    return int(np.dot(samples[position - SYNC_TAPS + 1:position + 1], coefficients()))
+
+
+def tune(samples, goals):
+    """Nudge samples until every goal holds exactly.
+
+    A goal ("equal", first, second) asks c[second] == c[first], and ("value", target, second) asks
+    c[second] == target. The goals are met in order of their second position, each by moving
+    samples in that position's support one step at a time, taking the move that reduces the error
+    of the goals met so far the most.
+    """
+    goals = sorted(goals, key=lambda goal: goal[2])
+    for count in range(1, len(goals) + 1):
+        active = goals[:count]
+
+        def error():
+            total = 0
+            for kind, first, second in active:
+                target = first if kind == "value" else correlation_at(samples, first)
+                total += abs(correlation_at(samples, second) - target)
+            return total
+
+        latest = active[-1][2]
+        current = error()
+        while current:
+            best = None
+            for position in range(latest - SYNC_TAPS + 1, latest + 1):
+                for step in (-8, -4, -3, -2, -1, 1, 2, 3, 4, 8):
+                    value = samples[position] + step
+                    if not -30 <= value <= 29:
+                        continue
+                    samples[position] = value
+                    trial = error()
+                    samples[position] = value - step
+                    if trial < current and (best is None or trial < best[0]):
+                        best = (trial, position, step)
+            assert best is not None, goals
+            current, position, step = best
+            samples[position] += step
+
+
+def add_burst(stream, rng, base, marks, mark_spacing, offset=0.0, sync=9.0, centre=None,
+              width=None, dibit_peak=6.0, dibit_floor=1.0, jitter=0.12, skip=(), limit=2.4):
+    """Marks of one burst around base + i * mark_spacing, with a dibit envelope."""
+    centre = (marks - 1) / 2 if centre is None else centre
+    width = marks / 3.5 if width is None else width
+    for i in range(marks):
+        if i in skip:
+            continue
+        deviation = max(-limit, min(limit, offset + rng.normal(0.0, jitter)))
+        dibit = dibit_floor + dibit_peak * math.exp(-((i - centre) / width) ** 2)
+        stream.add_mark(base + i * mark_spacing + deviation, sync, dibit)
+
+
+def adjust_amplitude_sum(samples, configuration, order, target, quiet_start=model.QUIET_LIMIT):
+    """Move the oldest dibit-only samples of a spiral's accepted marks until its Sa equals target."""
+    prbs = [1 if (PRBS >> k) & 1 else -1 for k in range(4)]
+    for _ in range(8):
+        result = model.run(configuration, model.pack_samples(samples), quiet_start)
+        spiral = result.spirals[order - 1]
+        needed = target - spiral.sum_amplitude
+        if needed == 0:
+            return
+        for crossing in spiral.crossings:
+            if crossing.outcome != model.ACCEPTED or needed == 0:
+                continue
+            for k in range(4):
+                position = crossing.peak - 31 + k
+                step = max(-20, min(20, needed)) * prbs[k]
+                value = max(-30, min(29, samples[position] + step))
+                needed -= (value - samples[position]) * prbs[k]
+                samples[position] = value
+                if needed == 0:
+                    break
+    raise AssertionError(f"amplitude sum of spiral {order} did not reach {target}")
+
+
+# Case files
+
+def hex_lines(values, digits):
+    mask = (1 << (4 * digits)) - 1
+    return "".join(f"{value & mask:0{digits}x}\n" for value in values)
+
+
+def write_case(name, configuration, sample_words, result, setup):
+    folder = CASES / name
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    spirals = result.spirals
+    assert spirals, name
+    records = []
+    for bank, spiral, time_word, ampos_word in result.records:
+        records += [(bank << 12) | spiral, time_word, ampos_word]
+    learned = []
+    for spiral, word in result.learned_writes:
+        learned += [spiral, word]
+    guards = [(int(valid) << 31) | cycle for valid, cycle in result.guards]
+    meta = [len(sample_words), len(result.corrections), len(spirals), len(setup),
+            spirals[0].span_first // 4, spirals[-1].guard_position // 4,
+            len(result.learned_writes), len(guards)]
+    files = {
+        "meta.hex": hex_lines(meta, 8),
+        "setup.hex": hex_lines([(address << 32) | data for address, data in setup], 12),
+        "samples.hex": hex_lines(sample_words, 6),
+        "corrections.hex": hex_lines(result.corrections, 12),
+        "records.hex": hex_lines(records, 8),
+        "learned.hex": hex_lines(learned, 8),
+        "guards.hex": hex_lines(guards, 8),
+        "gate.hex": "".join(f"{bit}\n" for bit in result.gate),
+    }
+    for file_name, text in files.items():
+        (folder / file_name).write_text(text)
+    return meta
+
+
+def finish(name, configuration, positions, quiet_start=model.QUIET_LIMIT, expected_start=None):
+    """Run the model on a stream and write the case; returns the result."""
+    sample_words = model.pack_samples(positions)
+    result = model.run(configuration, sample_words, quiet_start)
+    if expected_start is not None:
+        assert result.acquisition_position == expected_start, (name, result.acquisition_position)
+    check_margins(name, configuration, result)
+    spirals_per_rev = model.field_of(configuration.register(model.SPIRALS), 0, 10)
+    numbers = [spiral.number for spiral in result.spirals]
+    numbers.append((numbers[-1] + 1) % spirals_per_rev)
+    setup = configuration.setup_writes(
+        [word for word in range(256) if configuration.template_ram[word]],
+        sorted(set(numbers) | set(range(min(spirals_per_rev, 32)))))
+    meta = write_case(name, configuration, sample_words, result, setup)
+    print(f"{name}: {meta[0]} cycles, {meta[2]} spirals, {meta[1]} corrections, "
+          f"{meta[6]} learned writes, {meta[3]} setup writes")
+    return result
+
+
+def check_margins(name, configuration, result):
+    """The stream must end after the last correction and well before the next record."""
+    register = configuration.register
+    spacing = model.field_of(register(model.SPIRAL_SPACING), 0, 20)
+    last = result.spirals[-1]
+    assert result.stream_cycles - last.guard_position // 4 >= TAIL_CYCLES - 4, name
+    next_guard = (last.guard_position + spacing) // 4
+    assert next_guard - result.stream_cycles >= RELEASE_CYCLES, name
+
+
+def stream_length(start, spiral_spacing, spirals, marks, mark_spacing, half_width):
+    last_guard = start + spirals * spiral_spacing + (marks - 1) * mark_spacing + half_width + 1
+    return last_guard // 4 + TAIL_CYCLES
+
+
+def random_tables(rng, spirals, scale_time, scale_position):
+    table = []
+    for _ in range(spirals):
+        time = int(rng.integers(-scale_time, scale_time + 1))
+        position = int(rng.integers(-scale_position, scale_position + 1))
+        table.append(pack_pair(time, position))
+    return table + [0] * (512 - spirals)
+
+
+# Cases
+
+def case_workload():
+    rng = np.random.default_rng(1001)
+    marks, half_width, mark_spacing, spiral_spacing = 64, 3, 68, 4882
+    spirals_per_rev, spiral_first, tracked = 6, 4, 14
+    threshold = threshold_for(3.2)
+    configuration = base_configuration(
+        select=5, threshold=threshold, marks=marks, half_width=half_width,
+        mark_spacing=mark_spacing, spiral_spacing=spiral_spacing, search_gap=60,
+        spirals_per_rev=spirals_per_rev, spiral_first=spiral_first, amplitude_minimum=2000,
+        time_gains=(180, 36), position_gains=(150, 28), cross_gains=(-14, 9),
+        learn_shift=2, rro_enable=1, learn_enable=1)
+    configuration.rro_current = random_tables(rng, spirals_per_rev, 300, 1500)
+    configuration.rro_learned = random_tables(rng, spirals_per_rev, 200, 800)
+    configuration.rro_learned[3] = pack_pair(32760, -32760)
+
+    start = 211
+    cycles = stream_length(start, spiral_spacing, tracked, marks, mark_spacing, half_width)
+    stream = Stream(cycles)
+    stream.add_mark(start, 9.0, 4.0)
+    for i in range(1, marks):
+        stream.add_mark(start + i * mark_spacing, 9.0, 4.0)
+    missed = {(3, 17), (6, 0), (9, 63), (11, 40), (11, 41)}
+    for order in range(1, tracked + 1):
+        number = (spiral_first + order) % spirals_per_rev
+        phase = 2 * math.pi * number / spirals_per_rev
+        offset = 1.1 * math.sin(phase + 0.4) + rng.normal(0.0, 0.25)
+        slope = rng.normal(0.0, 0.008)
+        centre = 31.5 + 6.0 * math.sin(phase + 1.3) + rng.normal(0.0, 1.0)
+        sync = 9.0 + rng.normal(0.0, 0.4)
+        for i in range(marks):
+            if (order, i) in missed:
+                continue
+            deviation = offset + slope * (i - 31.5) + rng.normal(0.0, 0.12)
+            deviation = max(-2.4, min(2.4, deviation))
+            dibit = 1.0 + 7.0 * math.exp(-((i - centre) / 18.0) ** 2)
+            peak = start + order * spiral_spacing + i * mark_spacing + deviation
+            stream.add_mark(peak, sync, dibit)
+    stream.add_noise(rng, 0.8)
+    result = finish("workload", configuration, stream.samples(), expected_start=start)
+    outcomes = [c.outcome for spiral in result.spirals for c in spiral.crossings]
+    missed_count = sum(outcome != model.ACCEPTED for outcome in outcomes)
+    assert len(missed) <= missed_count <= len(missed) + 10, missed_count
+    assert all(spiral.valid for spiral in result.spirals)
+    return result
+
+
+PEAK_SCENARIOS = [
+    # Name, marks as (offset from E, sync, dibit) where p and q are solved, equalities between
+    # offsets from E, expected outcome (None for any miss), expected peak offset from E
+    ("centred", [(0.0, 9, 4)], [], model.ACCEPTED, 0),
+    ("quarter late", [(0.25, 9, 4)], [], model.ACCEPTED, 0),
+    ("early 0.4", [(-0.4, 9, 4)], [], model.ACCEPTED, 0),
+    ("left inner edge", [(-3.0, 9, 4)], [], model.ACCEPTED, -3),
+    ("right inner edge", [(3.0, 9, 4)], [], model.ACCEPTED, 3),
+    ("left guard", [(-4.0, 9, 4)], [], None, None),
+    ("right guard", [(4.0, 9, 4)], [], None, None),
+    ("left guard, shoulder inside", [(-3.6, 14, 4)], [], model.LEFT_NOT_BELOW, -3),
+    ("right guard, shoulder inside", [(3.6, 14, 4)], [], model.RIGHT_ABOVE, 3),
+    ("flat midway", [("p", 12, 4)], [(0, 1)], model.ACCEPTED, 0),
+    ("flat right edge and guard", [("p", 12, 4)], [(3, 4)], model.ACCEPTED, 3),
+    ("flat left guard and edge", [("p", 12, 4)], [(-4, -3)], model.LEFT_NOT_BELOW, -3),
+    ("flat left edge", [("p", 12, 4)], [(-3, -2)], model.ACCEPTED, -3),
+    ("equal maxima apart", [(-1.0, 6, 2), (1.0, "p", 2)], [(-1, 1)], model.ACCEPTED, -1),
+    ("flat three", [(-1.0, 5, 2), (0.0, "q", 0), (1.0, "p", 2)], [(-1, 0), (-1, 1)],
+     model.ACCEPTED, -1),
+    ("below threshold", [(0.0, 3, 4)], [], model.BELOW_THRESHOLD, None),
+    ("at threshold", [(0.0, "p", 4)], [("threshold", 0)], model.BELOW_THRESHOLD, 0),
+    ("threshold plus one", [(0.0, "p", 4)], [("threshold plus one", 0)], model.ACCEPTED, 0),
+    ("no mark", [], [], model.BELOW_THRESHOLD, None),
+]
+
+def scenario_wave(marks, values, expected, size):
+    stream = Stream(size // 4)
+    for offset, sync, dibit in marks:
+        offset = values.get(offset, offset) if isinstance(offset, str) else offset
+        sync = values.get(sync, sync) if isinstance(sync, str) else sync
+        stream.add_mark(expected + offset, sync, dibit)
+    return stream.wave
+
+
+def solve_scenario(marks, equalities, expected, threshold, size):
+    """Parameters that meet the equalities on the unrounded waveform."""
+    names = sorted({item for mark in marks for item in mark if isinstance(item, str)})
+    if not names:
+        return {}
+    offsets = {mark[0] for mark in marks}
+    guess = {name: equalities[0][0] + 0.5 if name in offsets else 6.0 for name in names}
+
+    def residuals(values):
+        wave = scenario_wave(marks, values, expected, size)
+        taps = np.array(coefficients(), dtype=float)
+        result = []
+        for first, second in equalities:
+            c_second = float(np.dot(wave[expected + second - SYNC_TAPS + 1:expected + second + 1], taps))
+            if first == "threshold":
+                result.append(c_second - threshold)
+            elif first == "threshold plus one":
+                result.append(c_second - threshold - 1)
+            else:
+                c_first = float(np.dot(wave[expected + first - SYNC_TAPS + 1:expected + first + 1], taps))
+                result.append(c_second - c_first)
+        return np.array(result)
+
+    base = residuals(guess)
+    jacobian = np.zeros((len(equalities), len(names)))
+    for column, name in enumerate(names):
+        moved = dict(guess)
+        moved[name] += 0.01
+        jacobian[:, column] = (residuals(moved) - base) / 0.01
+    step = np.linalg.solve(jacobian, -base)
+    return {name: guess[name] + step[column] for column, name in enumerate(names)}
+
+
+def case_peaks():
+    rng = np.random.default_rng(2002)
+    marks, half_width, mark_spacing, spiral_spacing = 4, 3, 64, 402
+    threshold = threshold_for(4.33)
+    spirals = len(PEAK_SCENARIOS)
+    configuration = base_configuration(
+        select=0, threshold=threshold, marks=marks, half_width=half_width,
+        mark_spacing=mark_spacing, spiral_spacing=spiral_spacing, search_gap=24,
+        spirals_per_rev=32, spiral_first=31, amplitude_minimum=100,
+        time_gains=(256, 64), position_gains=(200, 40), cross_gains=(20, -20),
+        learn_shift=0, rro_enable=0, learn_enable=1, fill_unused=False)
+    configuration.rro_current = random_tables(rng, 32, 500, 500)
+    configuration.rro_learned = random_tables(rng, 32, 100, 100)
+
+    # Three ordinary marks per spiral around the scenario in window 2
+    start = 150
+    cycles = stream_length(start, spiral_spacing, spirals, marks, mark_spacing, half_width)
+    stream = Stream(cycles)
+    stream.add_mark(start, 9.0, 5.0)
+    special = {}
+    for order in range(1, spirals + 1):
+        base = start + order * spiral_spacing
+        for i in (0, 1, 3):
+            stream.add_mark(base + i * mark_spacing + rng.uniform(-0.3, 0.3), 9.0, 3.0 + i)
+        special[order] = base + 2 * mark_spacing
+
+    # Noise away from the scenario windows
+    noise = rng.normal(0.0, 0.6, stream.wave.size)
+    for expected in special.values():
+        noise[expected - 40:expected + 12] = 0.0
+    stream.wave += noise
+
+    # Scenario marks, solved for their equalities
+    for order, (name, scenario, equalities, _, _) in enumerate(PEAK_SCENARIOS, start=1):
+        values = solve_scenario(scenario, equalities, special[order], threshold, stream.wave.size)
+        stream.wave += scenario_wave(scenario, values, special[order], stream.wave.size)
+    samples = stream.samples()
+
+    # Exact values after rounding
+    for order, (name, _, equalities, _, _) in enumerate(PEAK_SCENARIOS, start=1):
+        e = special[order]
+        goals = []
+        for first, second in equalities:
+            if first == "threshold":
+                goals.append(("value", threshold, e + second))
+            elif first == "threshold plus one":
+                goals.append(("value", threshold + 1, e + second))
+            else:
+                goals.append(("equal", e + first, e + second))
+        if goals:
+            tune(samples, goals)
+
+    result = finish("peaks", configuration, samples, expected_start=start)
+    for spiral, (name, _, _, outcome, offset) in zip(result.spirals, PEAK_SCENARIOS):
+        crossing = spiral.crossings[2]
+        others = spiral.crossings[:2] + spiral.crossings[3:]
+        assert all(c.outcome == model.ACCEPTED for c in others), name
+        if outcome is not None:
+            assert crossing.outcome == outcome, (name, crossing)
+        else:
+            assert crossing.outcome != model.ACCEPTED, (name, crossing)
+        if offset is not None:
+            assert crossing.peak - crossing.expected == offset, (name, crossing)
+        if name.startswith("flat") and outcome == model.ACCEPTED:
+            assert crossing.middle == crossing.right and crossing.delta == 128, (name, crossing)
+    return result
+
+
+def case_missed():
+    rng = np.random.default_rng(3003)
+    marks, half_width, mark_spacing, spiral_spacing = 64, 3, 64, 4190
+    threshold = threshold_for(3.2)
+    configuration = base_configuration(
+        select=9, threshold=threshold, marks=marks, half_width=half_width,
+        mark_spacing=mark_spacing, spiral_spacing=spiral_spacing, search_gap=28,
+        spirals_per_rev=8, spiral_first=0, amplitude_minimum=200,
+        time_gains=(220, 50), position_gains=(160, 30), cross_gains=(11, -7),
+        learn_shift=3, rro_enable=1, learn_enable=1)
+    configuration.rro_current = random_tables(rng, 8, 200, 1000)
+    configuration.rro_learned = random_tables(rng, 8, 200, 1000)
+
+    # Spirals: exact times all present, the same with the last missed, missed at the start, in
+    # the middle and at the end, one accepted, none accepted, two accepted
+    start = 180
+    plans = [
+        ("exact", ()),
+        ("exact, last missed", (63,)),
+        ("start", (0, 1, 2)),
+        ("middle", (10, 31, 32)),
+        ("end", (61, 62, 63)),
+        ("one accepted", tuple(i for i in range(marks) if i != 20)),
+        ("none accepted", tuple(range(marks))),
+        ("two accepted", tuple(i for i in range(marks) if i not in (5, 50))),
+    ]
+    cycles = stream_length(start, spiral_spacing, len(plans), marks, mark_spacing, half_width)
+    stream = Stream(cycles)
+    add_burst(stream, rng, start, marks, mark_spacing, jitter=0.0)
+    quiet = []
+    for order, (name, skip) in enumerate(plans, start=1):
+        base = start + order * spiral_spacing
+        if name.startswith("exact"):
+            for i in range(marks):
+                if i not in skip:
+                    stream.add_mark(base + i * mark_spacing + 0.3, 9.0, 4.0)
+            quiet.append(base)
+            continue
+        add_burst(stream, rng, base, marks, mark_spacing, offset=rng.normal(0.0, 0.8),
+                  centre=30.0 + 4 * order, dibit_floor=3.0, skip=skip)
+
+        # Missed in three ways: absent, weak, and outside the window
+        if name == "start":
+            stream.add_mark(base + 0.2, 3.0, 4.0)
+            stream.add_mark(base + mark_spacing + 9.0, 9.0, 4.0)
+        if name == "middle":
+            stream.add_mark(base + 31 * mark_spacing - 12.0, 9.0, 4.0)
+        if name == "end":
+            stream.add_mark(base + 63 * mark_spacing + 0.1, 2.5, 4.0)
+    noise = rng.normal(0.0, 0.7, stream.wave.size)
+    for base in quiet:
+        noise[base - 40:base + marks * mark_spacing] = 0.0
+    stream.wave += noise
+
+    result = finish("missed", configuration, stream.samples(), expected_start=start)
+    counts = [spiral.count for spiral in result.spirals]
+    assert counts == [64, 63, 61, 61, 61, 1, 0, 2], counts
+    assert [spiral.valid for spiral in result.spirals] == [True] * 5 + [False, False, True]
+    exact, last_missed = result.spirals[0], result.spirals[1]
+    assert len({c.deviation for c in exact.crossings}) == 1
+    assert abs(exact.time - last_missed.time) <= 1, (exact.time, last_missed.time)
+    return result
+
+
+def case_gain():
+    rng = np.random.default_rng(4004)
+    marks, half_width, mark_spacing, spiral_spacing = 16, 3, 64, 1202
+    threshold = threshold_for(3.46)
+    amplitude_minimum = 1
+    configuration = base_configuration(
+        select=17, threshold=threshold, marks=marks, half_width=half_width,
+        mark_spacing=mark_spacing, spiral_spacing=spiral_spacing, search_gap=40,
+        spirals_per_rev=16, spiral_first=3, amplitude_minimum=amplitude_minimum,
+        time_gains=(1500, 2047), position_gains=(-2048, 2047), cross_gains=(-1024, 777),
+        learn_shift=7, rro_enable=1, learn_enable=1)
+    configuration.rro_current = random_tables(rng, 16, 30000, 30000)
+    configuration.rro_learned = random_tables(rng, 16, 30000, 30000)
+
+    # Spirals: one burst at two read gains, Sa of zero, an ordinary burst, Sa negative, Sa equal to
+    # AMP_MIN with the amplitude at both ends (position saturates), ordinary
+    start = 160
+    plans = ["gain", "gain hot", "zero", "ordinary", "negative", "at minimum", "ordinary"]
+    cycles = stream_length(start, spiral_spacing, len(plans), marks, mark_spacing, half_width)
+
+    # The two gain bursts are built in units of 4 and 5 samples, so the hotter one is exactly 25%
+    # larger and every correlation scales by 5/4
+    units = Stream(cycles)
+    offsets = rng.uniform(-1.5, 1.5, marks)
+    for i in range(marks):
+        dibit = 0.3 + 1.2 * math.exp(-((i - 9.2) / 4.0) ** 2)
+        for order in (1, 2):
+            units.add_mark(start + order * spiral_spacing + i * mark_spacing + offsets[i], 1.75, dibit)
+    unit_samples = np.rint(units.wave).astype(np.int64)
+    scale = np.zeros(unit_samples.size, dtype=np.int64)
+    scale[start + spiral_spacing - 64:start + 2 * spiral_spacing - 64] = 4
+    scale[start + 2 * spiral_spacing - 64:start + 3 * spiral_spacing - 64] = 5
+
+    stream = Stream(cycles)
+    add_burst(stream, rng, start, marks, mark_spacing, jitter=0.0)
+    for order, plan in enumerate(plans, start=1):
+        base = start + order * spiral_spacing
+        if plan == "ordinary":
+            add_burst(stream, rng, base, marks, mark_spacing, offset=rng.normal(0.0, 0.7), centre=5.0)
+        elif plan == "zero":
+            for i in range(marks):
+                stream.add_mark(base + i * mark_spacing + rng.uniform(-1, 1), 9.0, 3.0 if i % 2 else -3.0)
+        elif plan == "negative":
+            add_burst(stream, rng, base, marks, mark_spacing, dibit_peak=-5.0, dibit_floor=-1.0)
+        elif plan == "at minimum":
+            for i in range(marks):
+                stream.add_mark(base + i * mark_spacing + int(rng.integers(-2, 3)), 9.0,
+                                -18.0 if i < marks // 2 else 18.0)
+    noise = rng.normal(0.0, 0.7, stream.wave.size)
+    noise[scale > 0] = 0.0
+    stream.wave += noise
+    samples = np.where(scale > 0, unit_samples * scale, stream.samples())
+    samples = np.clip(samples, -32, 31)
+
+    adjust_amplitude_sum(samples, configuration, plans.index("zero") + 1, 0)
+    adjust_amplitude_sum(samples, configuration, plans.index("at minimum") + 1, amplitude_minimum)
+
+    result = finish("gain", configuration, samples, expected_start=start)
+    spirals = result.spirals
+    cool, hot = spirals[0], spirals[1]
+    assert cool.count == hot.count == marks
+    assert 5 * cool.sum_amplitude == 4 * hot.sum_amplitude
+    assert cool.position == hot.position and cool.time == hot.time, (cool, hot)
+    assert spirals[2].sum_amplitude == 0 and not spirals[2].valid
+    assert spirals[4].sum_amplitude < 0 and not spirals[4].valid
+    assert spirals[5].sum_amplitude == amplitude_minimum and spirals[5].valid
+    assert spirals[5].position == (1 << 23) - 1
+    assert all(spiral.count == marks for spiral in spirals)
+    return result
+
+
+def case_boundary():
+    rng = np.random.default_rng(5005)
+    marks, half_width, mark_spacing = 8, 7, 65
+    spiral_spacing = marks * mark_spacing + 2 * half_width + 80
+    spirals_per_rev, spiral_first, tracked = 3, 1, 10
+    configuration = base_configuration(
+        select=31, threshold=threshold_for(4.1), marks=marks, half_width=half_width,
+        mark_spacing=mark_spacing, spiral_spacing=spiral_spacing, search_gap=24,
+        spirals_per_rev=spirals_per_rev, spiral_first=spiral_first, amplitude_minimum=300,
+        time_gains=(100, 20), position_gains=(90, 15), cross_gains=(5, 5),
+        learn_shift=1, rro_enable=1, learn_enable=1)
+    configuration.rro_current = random_tables(rng, spirals_per_rev, 400, 400)
+    configuration.rro_learned = random_tables(rng, spirals_per_rev, 400, 400)
+
+    # The last spiral of each revolution runs late, up to the edge of its last window. Spirals 5
+    # and 6 have Sa one below AMP_MIN and equal to it.
+    start = 140
+    amplitude_minimum = 300
+    cycles = stream_length(start, spiral_spacing, tracked, marks, mark_spacing, half_width)
+    stream = Stream(cycles)
+    add_burst(stream, rng, start, marks, mark_spacing, jitter=0.0)
+    for order in range(1, tracked + 1):
+        number = (spiral_first + order) % spirals_per_rev
+        offset = 6.6 if number == spirals_per_rev - 1 else rng.normal(0.0, 1.5)
+        weak = order in (5, 6)
+        add_burst(stream, rng, start + order * spiral_spacing, marks, mark_spacing, offset=offset,
+                  centre=rng.uniform(2, 5), limit=6.7, dibit_peak=1.5 if weak else 6.0,
+                  dibit_floor=0.5 if weak else 1.0)
+    stream.add_noise(rng, 0.7)
+    samples = stream.samples()
+    adjust_amplitude_sum(samples, configuration, 5, amplitude_minimum - 1)
+    adjust_amplitude_sum(samples, configuration, 6, amplitude_minimum)
+
+    result = finish("boundary", configuration, samples, expected_start=start)
+    spirals = result.spirals
+    assert spiral_spacing % 4 != 0
+    assert sum(spiral.number == spirals_per_rev - 1 for spiral in spirals) >= 3
+    assert all(spiral.count == marks for spiral in spirals)
+    assert [spiral.valid for spiral in spirals] == [True] * 4 + [False] + [True] * 5
+    return result
+
+
+def case_acquisition():
+    rng = np.random.default_rng(6006)
+    marks, half_width, mark_spacing, spiral_spacing = 16, 3, 64, 3002
+    search_gap = 300
+    configuration = base_configuration(
+        select=12, threshold=threshold_for(3.2), marks=marks, half_width=half_width,
+        mark_spacing=mark_spacing, spiral_spacing=spiral_spacing, search_gap=search_gap,
+        spirals_per_rev=512, spiral_first=511, amplitude_minimum=500,
+        time_gains=(128, 32), position_gains=(128, 32), cross_gains=(-3, 3),
+        learn_shift=4, rro_enable=1, learn_enable=1)
+    configuration.rro_current = random_tables(rng, 512, 300, 300)
+    configuration.rro_learned = random_tables(rng, 512, 300, 300)
+
+    # The stream opens inside mark 8 of the burst before the acquired one, and a stray mark
+    # follows that burst after fewer than SEARCH_GAP quiet cycles
+    start = spiral_spacing - 8 * mark_spacing + 20
+    tracked = 3
+    cycles = stream_length(start, spiral_spacing, tracked, marks, mark_spacing, half_width)
+    stream = Stream(cycles)
+    previous = start - spiral_spacing
+    for i in range(8, marks):
+        stream.add_mark(previous + i * mark_spacing, 9.0, 4.0)
+    stray = previous + marks * mark_spacing + 4 * 90
+    stream.add_mark(stray, 9.0, 4.0)
+    assert (start - stray) // 4 > search_gap + 8
+    add_burst(stream, rng, start, marks, mark_spacing, jitter=0.0)
+    for order in range(1, tracked + 1):
+        add_burst(stream, rng, start + order * spiral_spacing, marks, mark_spacing,
+                  offset=rng.normal(0.0, 0.8), centre=rng.uniform(5, 10))
+    stream.add_noise(rng, 0.7)
+    samples = stream.samples()
+    assert model.correlate(samples, coefficients())[:24].max() > threshold_for(3.2)
+
+    result = finish("acquisition", configuration, samples, quiet_start=0, expected_start=start)
+    late = model.run(configuration, model.pack_samples(samples), ACQUISITION_QUIET_LIMIT)
+    assert late.acquisition_position == start and late.records == result.records
+    saturated = model.run(configuration, model.pack_samples(samples))
+    assert saturated.acquisition_position != start
+    return result
+
+
+def case_traffic():
+    rng = np.random.default_rng(7007)
+    marks, half_width, mark_spacing, spiral_spacing = 32, 4, 68, 2442
+    spirals_per_rev, spiral_first, tracked = 4, 0, 8
+    configuration = base_configuration(
+        select=20, threshold=threshold_for(3.2), marks=marks, half_width=half_width,
+        mark_spacing=mark_spacing, spiral_spacing=spiral_spacing, search_gap=40,
+        spirals_per_rev=spirals_per_rev, spiral_first=spiral_first, amplitude_minimum=1000,
+        time_gains=(200, 40), position_gains=(170, 25), cross_gains=(-9, 13),
+        learn_shift=3, rro_enable=1, learn_enable=1)
+    configuration.rro_current = random_tables(rng, spirals_per_rev, 300, 1200)
+    configuration.rro_learned = random_tables(rng, spirals_per_rev, 300, 1200)
+
+    start = 190
+    cycles = stream_length(start, spiral_spacing, tracked, marks, mark_spacing, half_width)
+    stream = Stream(cycles)
+    add_burst(stream, rng, start, marks, mark_spacing, jitter=0.0)
+    for order in range(1, tracked + 1):
+        number = (spiral_first + order) % spirals_per_rev
+        phase = 2 * math.pi * number / spirals_per_rev
+        add_burst(stream, rng, start + order * spiral_spacing, marks, mark_spacing,
+                  offset=1.2 * math.sin(phase) + rng.normal(0.0, 0.3),
+                  centre=15.5 + 5 * math.cos(phase) + rng.normal(0.0, 1.0), limit=3.4)
+    stream.add_noise(rng, 0.8)
+    result = finish("traffic", configuration, stream.samples(), expected_start=start)
+    assert all(spiral.valid for spiral in result.spirals)
+    return result
+
+
+CASE_BUILDERS = {
+    "workload": case_workload,
+    "peaks": case_peaks,
+    "missed": case_missed,
+    "gain": case_gain,
+    "boundary": case_boundary,
+    "acquisition": case_acquisition,
+    "traffic": case_traffic,
+}
+
+
+CASE_NOTES = {
+    "workload": "sustained traffic: 14 tracked spirals of 64 marks, 6 spirals per revolution from spiral "
+                "5 (three bank swaps), spacing 4,882 samples, noise, five missed marks, RRO and learning "
+                "on, every gain nonzero, one learned entry close to saturation",
+    "peaks": "one crossing scenario in window 2 of each spiral (list below), RRO off with a nonzero "
+             "current table",
+    "missed": "64 marks at exact times, the same with the last missed (time within one step), marks "
+              "missed at the start, middle and end, one, zero and two accepted crossings",
+    "gain": "one burst at two read gains (same time and position), Sa of zero, Sa negative, Sa equal "
+            "to AMP_MIN with a saturated position, extreme gains that saturate the integrators",
+    "boundary": "the shortest spiral spacing, 3 spirals per revolution, the last spiral of each "
+                "revolution late in its windows, Sa one below and equal to AMP_MIN",
+    "acquisition": "the stream opens inside a burst and a stray mark follows it; the engine passes over "
+                   "both and acquires the next burst (see below)",
+    "traffic": "a shorter workload for back-pressure and memory contention",
+}
+
+
+def write_readme():
+    rows = []
+    for name, note in CASE_NOTES.items():
+        meta = (CASES / name / "meta.hex").read_text().split()
+        rows.append(f"| {name} | {int(meta[0], 16):,} | {int(meta[2], 16)} | {note} |")
+    scenarios = "; ".join(scenario[0] for scenario in PEAK_SCENARIOS)
+    text = f"""Generated by model/gen_cases.py from the reference model in model/ssw_model.py. Rerun it rather than edit these files.
+
+Each folder holds one case as plain hex for $readmemh, one value per line.
+
+| File | Contents |
+|---|---|
+| meta.hex | [0] stream cycles, [1] corrections, [2] records, [3] setup writes, [4] first stream cycle of the first tracked burst span, [5] last stream cycle of the last tracked burst span, [6] learned-RRO writes, [7] guard entries |
+| setup.hex | {{addr[15:0], data[31:0]}}, APB writes in order before the stream, CONTROL with enable last |
+| samples.hex | rc_sample in each stream cycle, [5:0] oldest |
+| corrections.hex | sv_data of each correction, in order |
+| records.hex | three words per record in write order: {{16'h0, bank[3:0], spiral[11:0]}}, time word, ampos word |
+| learned.hex | two words per learned-RRO write in order: spiral, word |
+| guards.hex | one word per tracked spiral: {{valid, stream cycle in which the right guard sample of its last window is on the pins}} |
+| gate.hex | expected rc_window_gate in each stream cycle |
+
+| Case | Stream cycles | Records | Contents |
+|---|---|---|---|
+{chr(10).join(rows)}
+
+The model takes rc_sample as 0 before stream cycle 0 and after the last one, and the engine as in SEARCH at
+stream cycle 0 with its quiet count saturated. The bench therefore starts the stream at least SEARCH_GAP + 16
+cycles after STATUS.state reads 2.
+
+The acquisition case is the exception. Its stream opens inside a burst, which the engine passes over only when
+its quiet count is below SEARCH_GAP there. The bench starts that stream within {ACQUISITION_QUIET_LIMIT} cycles
+after the engine enters SEARCH, which it does when it starts the stream as soon as STATUS.state reads 2. The
+expected files hold for any quiet count from 0 to {ACQUISITION_QUIET_LIMIT} at stream cycle 0.
+
+Every stream ends {TAIL_CYCLES} cycles after its last guard cycle, so the last correction and learned-RRO write
+fall inside it. The next spiral's span may open before the stream ends (gate.hex shows it), but its last window
+closes at least {RELEASE_CYCLES} cycles after the end. The bench clears CONTROL.enable before then, so that no
+further record is written before the readout.
+
+setup.hex writes the RRO entries of every tracked spiral and of the next one. RRO entries that setup.hex does
+not write, and record words that records.hex does not name, are not used by the case, so a bench may access
+them freely during tracking.
+
+Peaks scenarios, one per spiral in this order: {scenarios}.
+"""
+    (CASES / "README").write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=list(CASE_BUILDERS))
+    arguments = parser.parse_args()
+    CASES.mkdir(parents=True, exist_ok=True)
+    for name in arguments.cases:
+        CASE_BUILDERS[name]()
+    write_readme()
+
+
+if __name__ == "__main__":
+    main()
