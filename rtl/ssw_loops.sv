@@ -1,0 +1,227 @@
+// Coupled timing and position PI loops with RRO correction and learning
+//
+// The RRO entries of a burst's spiral are read from both tables when its
+// first window opens. A valid fit then passes through three stages: the RRO
+// subtract (edge 13), the six gain products (edge 14) and the integrator sums
+// with saturation (edge 15), which give the correction for the link. The
+// learned entry is formed at edge 14 and written through the arbiter after it.
+module ssw_loops (
+    input  logic               clk,
+    input  logic               rst_n,
+    input  logic               access_rst_n,
+    input  logic               scan_enable,
+
+    input  logic               loop_start,
+    input  logic signed [23:0] fit_time,
+    input  logic signed [23:0] fit_position,
+    input  logic               clear,
+
+    input  logic               burst_open,
+    input  logic [8:0]         burst_spiral,
+
+    input  logic               rro_enable,
+    input  logic               learn_enable,
+    input  logic [3:0]         learn_shift,
+    input  logic signed [11:0] gain_pt,
+    input  logic signed [11:0] gain_it,
+    input  logic signed [11:0] gain_pp,
+    input  logic signed [11:0] gain_ip,
+    input  logic signed [11:0] gain_ct,
+    input  logic signed [11:0] gain_cp,
+
+    output logic               rro_read_request,
+    output logic [8:0]         rro_address,
+    input  logic               current_read_valid,
+    input  logic [31:0]        current_read_data,
+    input  logic               learned_read_valid,
+    input  logic [31:0]        learned_read_data,
+    output logic               learned_write_request,
+    output logic [31:0]        learned_write_data,
+
+    output logic               correction_valid,
+    output logic [47:0]        correction_data,
+    output logic signed [23:0] integrator_time,
+    output logic signed [23:0] integrator_position
+);
+
+    function automatic logic signed [23:0] sat24(input logic signed [30:0] value);
+        if (value > 31'sd8388607) begin
+            sat24 = 24'sh7FFFFF;
+        end else if (value < -31'sd8388608) begin
+            sat24 = 24'sh800000;
+        end else begin
+            sat24 = value[23:0];
+        end
+    endfunction
+
+    function automatic logic signed [15:0] sat16(input logic signed [24:0] value);
+        if (value > 25'sd32767) begin
+            sat16 = 16'sh7FFF;
+        end else if (value < -25'sd32768) begin
+            sat16 = 16'sh8000;
+        end else begin
+            sat16 = value[15:0];
+        end
+    endfunction
+
+    logic               gated_clk;
+    logic               gate_enable;
+    logic [31:0]        current_entry;
+    logic [31:0]        learned_entry;
+    logic               valid_subtract;
+    logic               valid_product;
+    logic signed [23:0] error_time;
+    logic signed [23:0] error_position;
+    logic signed [28:0] integral_step_time;
+    logic signed [27:0] proportional_time;
+    logic signed [28:0] integral_step_position;
+    logic signed [27:0] proportional_position;
+
+    logic signed [15:0] rro_time;
+    logic signed [15:0] rro_position;
+    logic signed [35:0] product_it;
+    logic signed [35:0] product_ct;
+    logic signed [35:0] product_ip;
+    logic signed [35:0] product_cp;
+    logic signed [35:0] product_pt;
+    logic signed [35:0] product_pp;
+    logic signed [36:0] sum_time;
+    logic signed [36:0] sum_position;
+    logic signed [23:0] next_integrator_time;
+    logic signed [23:0] next_integrator_position;
+    logic signed [23:0] output_time;
+    logic signed [23:0] output_position;
+    logic signed [15:0] learned_time;
+    logic signed [15:0] learned_position;
+
+    assign gate_enable = current_read_valid || learned_read_valid || loop_start || valid_subtract
+                         || valid_product || correction_valid || clear;
+
+    ssw_clock_gate u_gate (
+        .clk(clk),
+        .enable(gate_enable),
+        .test_enable(scan_enable),
+        .gated_clk(gated_clk)
+    );
+
+    // RRO read at the first window and learned write after the loop stage
+    always_ff @(posedge clk or negedge access_rst_n) begin
+        if (!access_rst_n) begin
+            rro_read_request <= 1'b0;
+            rro_address <= '0;
+        end else begin
+            rro_read_request <= burst_open;
+            if (burst_open) begin
+                rro_address <= burst_spiral;
+            end
+        end
+    end
+
+    assign learned_time = sat16(25'(signed'(learned_entry[15:0])) + 25'(error_time >>> learn_shift));
+    assign learned_position = sat16(25'(signed'(learned_entry[31:16])) + 25'(error_position >>> learn_shift));
+
+    always_ff @(posedge clk or negedge access_rst_n) begin
+        if (!access_rst_n) begin
+            learned_write_request <= 1'b0;
+            learned_write_data <= '0;
+        end else begin
+            learned_write_request <= valid_subtract && learn_enable;
+            if (valid_subtract) begin
+                learned_write_data <= {learned_position, learned_time};
+            end
+        end
+    end
+
+    // RRO entries of the burst
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            current_entry <= '0;
+            learned_entry <= '0;
+        end else begin
+            if (current_read_valid) begin
+                current_entry <= current_read_data;
+            end
+            if (learned_read_valid) begin
+                learned_entry <= learned_read_data;
+            end
+        end
+    end
+
+    // Edge 13: RRO subtract
+    assign rro_time = rro_enable ? signed'(current_entry[15:0]) : 16'sd0;
+    assign rro_position = rro_enable ? signed'(current_entry[31:16]) : 16'sd0;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_subtract <= 1'b0;
+            error_time <= '0;
+            error_position <= '0;
+        end else begin
+            valid_subtract <= loop_start;
+            if (loop_start) begin
+                error_time <= sat24(31'(fit_time) - 31'(rro_time));
+                error_position <= sat24(31'(fit_position) - 31'(rro_position));
+            end
+        end
+    end
+
+    // Edge 14: gain products
+    assign product_it = gain_it * error_time;
+    assign product_ct = gain_ct * error_position;
+    assign product_ip = gain_ip * error_position;
+    assign product_cp = gain_cp * error_time;
+    assign product_pt = gain_pt * error_time;
+    assign product_pp = gain_pp * error_position;
+    assign sum_time = 37'(product_it) + 37'(product_ct);
+    assign sum_position = 37'(product_ip) + 37'(product_cp);
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_product <= 1'b0;
+            integral_step_time <= '0;
+            proportional_time <= '0;
+            integral_step_position <= '0;
+            proportional_position <= '0;
+        end else begin
+            valid_product <= valid_subtract;
+            if (valid_subtract) begin
+                integral_step_time <= sum_time[36:8];
+                proportional_time <= product_pt[35:8];
+                integral_step_position <= sum_position[36:8];
+                proportional_position <= product_pp[35:8];
+            end
+        end
+    end
+
+    // Edge 15: integrators and outputs
+    assign next_integrator_time = sat24(31'(integrator_time) + 31'(integral_step_time));
+    assign next_integrator_position = sat24(31'(integrator_position) + 31'(integral_step_position));
+    assign output_time = sat24(31'(next_integrator_time) + 31'(proportional_time));
+    assign output_position = sat24(31'(next_integrator_position) + 31'(proportional_position));
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            integrator_time <= '0;
+            integrator_position <= '0;
+        end else if (clear) begin
+            integrator_time <= '0;
+            integrator_position <= '0;
+        end else if (valid_product) begin
+            integrator_time <= next_integrator_time;
+            integrator_position <= next_integrator_position;
+        end
+    end
+
+    always_ff @(posedge gated_clk or negedge access_rst_n) begin
+        if (!access_rst_n) begin
+            correction_valid <= 1'b0;
+            correction_data <= '0;
+        end else begin
+            correction_valid <= valid_product && !clear;
+            if (valid_product) begin
+                correction_data <= {output_position, output_time};
+            end
+        end
+    end
+
+endmodule
