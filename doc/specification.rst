@@ -117,7 +117,8 @@ correlated. The timebase is not corrected from the measurements, so software
 sets ``S`` to the measured spiral period.
 
 Configuration must satisfy ``2 <= N <= 64``, ``1 <= H <= 31``,
-``D >= 64``, ``S >= N * D + 2H + 80`` and ``SPIRALS_PER_REV`` from 1 to
+``D >= 64``, ``D >= 2H + 5`` (so that two windows never share a guard),
+``S >= N * D + 2H + 80`` and ``SPIRALS_PER_REV`` from 1 to
 512. Other values give undefined measurements but never hang the engine.
 
 Crossings
@@ -232,7 +233,7 @@ entries from both tables when the burst's first window opens. An RRO word
 holds the timing value in bits [15:0] and the position value in bits [31:16],
 both signed, in the units of ``time`` and ``pos``.
 
-* errors: ``et = sat24(time - rt)`` and ``ep = sat24(pos - rp)``, where
+* errors: ``et = sat16(time - rt)`` and ``ep = sat16(pos - rp)``, where
   ``rt`` and ``rp`` come from the current RRO table when
   ``CONTROL.rro_enable`` is 1 and are 0 otherwise;
 * timing loop: ``It' = sat24(It + ((Kit * et + Kct * ep) >>> 8))`` and
@@ -244,7 +245,9 @@ both signed, in the units of ``time`` and ``pos``.
   spiral becomes ``{sat16(lp + (ep >>> LEARN.shift)), sat16(lt + (et >>> LEARN.shift))}``,
   where ``lt`` and ``lp`` are its values as read at the burst start.
 
-The gains are 12-bit signed values from the gain registers. ``sat24`` and
+The gains are 12-bit signed values from the gain registers. The errors are
+held to 16 bits (128 samples or marks), far beyond a window's reach, so the six
+loop products stay 12 by 16 bits. ``sat24`` and
 ``sat16`` clamp to the signed range of that width. The integrators are
 cleared in ``IDLE``. An invalid spiral leaves the integrators and the learned
 table unchanged and sends no correction.

@@ -291,7 +291,7 @@ def run(configuration, sample_words, quiet_start=QUIET_LIMIT):
     gain_cross_time = signed(register(GAIN_CROSS), 12)
     gain_cross_position = signed(register(GAIN_CROSS) >> 16, 12)
     learn_shift = field_of(register(LEARN), 0, 4)
-    assert 2 <= marks <= 64 and 1 <= half_width <= 31 and mark_spacing >= 64
+    assert 2 <= marks <= 64 and 1 <= half_width <= 31 and mark_spacing >= max(64, 2 * half_width + 5)
     assert spiral_spacing >= marks * mark_spacing + 2 * half_width + 80
     assert 1 <= spirals_per_rev <= 512
 
@@ -353,8 +353,8 @@ def run(configuration, sample_words, quiet_start=QUIET_LIMIT):
         # Loops and learned RRO
         if valid:
             current = configuration.rro_current[number] if rro_enable else 0
-            error_time = saturate(time - signed(current, 16), 24)
-            error_position = saturate(position - signed(current >> 16, 16), 24)
+            error_time = saturate(time - signed(current, 16), 16)
+            error_position = saturate(position - signed(current >> 16, 16), 16)
             integrator_time = saturate(
                 integrator_time + ((gain_integral_time * error_time
                                     + gain_cross_time * error_position) >> 8), 24)

@@ -1,0 +1,27 @@
+include = "signoff/ssw_engine.limits.toml"
+design = "designs/ssw_engine.json"
+
+[files]
+synth = "build/ssw_engine/synth/ssw_engine.v"
+odb = "build/ssw_engine/final.odb"
+gds = "build/ssw_engine/final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ssw_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ssw_engine_shift.sdc"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
