@@ -1,13 +1,10 @@
 // Least-squares sums over the accepted crossings of a burst, and the time and position solve
 //
-// The sums run on a gated clock that is enabled only when a crossing is added
-// or a burst starts. During the last window the time fit's denominator, its
-// weights and y(Dn) are formed from the sums without and with the last
-// crossing, and the matching set is held when that window closes. The time
-// product is then split around the last deviation: with
-// T = T' + delta * K, where T' holds the sums so far and the whole-sample part
-// of the last deviation, T' * y(Dn) is formed while the last crossing is still
-// being interpolated, and only delta * (K * y(Dn)) waits for the fraction.
+// One multiply-accumulate unit, a product stage followed by an accumulate
+// stage, does all the wide arithmetic. After each crossing other than the last
+// a step counter runs the time fit from the sums so far, without and with the
+// last crossing, so that when the last window closes only the product with
+// y(Dn), the amplitude centroid and the deviation of the last crossing remain.
 module ssw_fit (
     input  logic                      clk,
     input  logic                      rst_n,
@@ -20,10 +17,14 @@ module ssw_fit (
     input  logic                      crossing_accept,
     input  logic [5:0]                crossing_index,
     input  logic                      crossing_last,
+    // The whole deviation is taken at edge 9, so the offset and fraction
+    // inputs stay only for the port list of the engine.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic signed [6:0]         crossing_offset,
     input  logic signed [11:0]        crossing_amplitude,
     input  logic signed [15:0]        crossing_deviation,
     input  logic signed [8:0]         crossing_fraction,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic                      fit_done,
     output logic                      fit_valid,
     output logic [6:0]                fit_count,
@@ -32,8 +33,36 @@ module ssw_fit (
     output logic signed [17:0]        fit_amplitude
 );
 
-    logic [3:0]         added_stage;
-    logic [5:0]         finish_stage;
+    typedef enum logic [4:0] {
+        OP_NONE,
+        OP_SPREAD,
+        OP_WEIGHT_IT,
+        OP_WEIGHT_T,
+        OP_COUNT_SQUARES,
+        OP_DENOMINATOR,
+        OP_DENOMINATOR_WITH,
+        OP_SLOPE,
+        OP_TIME_T,
+        OP_TIME_WITHOUT,
+        OP_TIME_WITH,
+        OP_SLOPE_SCALED,
+        OP_AMPLITUDE,
+        OP_TIME_LOW,
+        OP_TIME_HIGH,
+        OP_POSITION,
+        OP_INDEX_TIME,
+        OP_DEVIATION
+    } operation_t;
+
+    localparam int STEPS = 11;
+    localparam int SPLIT = 27;
+
+    logic [5:0]         done_stage;
+    logic [3:0]         step;
+    logic [3:0]         step_next;
+    operation_t         planned;
+    operation_t         issue;
+    operation_t         operation;
 
     logic               sums_write;
     logic               sums_clk;
@@ -46,48 +75,43 @@ module ssw_fit (
     logic signed [22:0] sum_ia;
 
     logic [5:0]         last_index;
-    logic [11:0]        last_square;
-    logic [6:0]         count_with;
-    logic [10:0]        sum_i_with;
-    logic [16:0]        sum_ii_with;
-    logic [20:0]        denominator_without;
-    logic [20:0]        denominator_with;
-    logic signed [18:0] weight_t_without;
-    logic signed [18:0] weight_t_with;
-    logic signed [12:0] weight_it_without;
-    logic signed [12:0] weight_it_with;
-    logic signed [19:0] slope_with;
+    logic signed [6:0]  minus_last;
+
+    logic signed [27:0] multiplicand;
+    logic signed [18:0] multiplier;
+    logic signed [46:0] product;
+    logic signed [23:0] product_high;
+    logic signed [57:0] addend;
+    logic signed [57:0] product_placed;
+    logic signed [57:0] product_high_placed;
+    logic signed [57:0] result;
+
+    logic signed [27:0] spread;
+    logic signed [12:0] weight_it;
+    logic signed [18:0] weight_t;
+    logic signed [18:0] slope;
+    logic signed [41:0] time_without;
+    logic signed [41:0] time_with;
+    logic signed [34:0] slope_scaled;
+    logic signed [57:0] accumulator;
+
+    logic [20:0]        reciprocal_operand;
+    logic [4:0]         exponent;
+    logic [15:0]        reciprocal;
     logic [4:0]         exponent_without;
     logic [4:0]         exponent_with;
     logic [15:0]        reciprocal_without;
     logic [15:0]        reciprocal_with;
 
-    logic signed [18:0] weight_t_hold;
-    logic signed [12:0] weight_it_hold;
-    logic signed [19:0] slope_hold;
-    logic [15:0]        reciprocal_hold;
-    logic [4:0]         exponent_hold;
+    logic signed [41:0] time_selected;
+    logic [15:0]        reciprocal_selected;
+    logic [4:0]         exponent_selected;
 
     logic [16:0]        amplitude_total;
     logic signed [22:0] weighted_amplitude_total;
-    logic [4:0]         amplitude_exponent;
-    logic [15:0]        amplitude_reciprocal;
-
-    logic signed [40:0] product_t;
-    logic signed [40:0] product_it;
-    logic signed [26:0] product_offset;
-    logic signed [36:0] slope_scaled;
-    logic signed [41:0] time_base;
-    logic [36:0]        time_low;
-    logic signed [37:0] time_high;
-    logic signed [57:0] time_main;
-    logic signed [45:0] time_fraction;
-    logic signed [57:0] time_product;
-    logic signed [40:0] time_shifted;
-    logic [27:0]        position_low;
-    logic signed [27:0] position_high;
-    logic signed [39:0] position_product;
+    logic signed [38:0] position_product;
     logic signed [31:0] position_raw;
+    logic signed [40:0] time_shifted;
     logic               valid_stage;
 
     function automatic logic signed [23:0] saturate(logic signed [40:0] value);
@@ -100,25 +124,38 @@ module ssw_fit (
         end
     endfunction
 
-    // Crossing stages
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            added_stage <= '0;
-            finish_stage <= '0;
-            fit_done <= 1'b0;
-        end else if (!enable) begin
-            added_stage <= '0;
-            finish_stage <= '0;
-            fit_done <= 1'b0;
+    // Fit sequence restarts at edge 10 of every crossing but the last
+    always_comb begin
+        if (done_stage[3] && !crossing_last) begin
+            step_next = 4'd1;
+        end else if (step == 4'(STEPS)) begin
+            step_next = '0;
+        end else if (step != 4'd0) begin
+            step_next = step + 4'd1;
         end else begin
-            added_stage <= {added_stage[2:0], crossing_done && crossing_accept};
-            finish_stage <= {finish_stage[4:0], crossing_done && crossing_last};
-            fit_done <= finish_stage[5];
+            step_next = '0;
         end
     end
 
-    // Sums update at edge 10
-    assign sums_write = burst_start || added_stage[3];
+    // Crossing stages
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            done_stage <= '0;
+            step <= '0;
+            fit_done <= 1'b0;
+        end else if (!enable) begin
+            done_stage <= '0;
+            step <= '0;
+            fit_done <= 1'b0;
+        end else begin
+            done_stage <= {done_stage[4:0], crossing_done};
+            fit_done <= done_stage[5] && crossing_last;
+            step <= step_next;
+        end
+    end
+
+    // Sums update at edge 10, sum of i * dev at edge 11
+    assign sums_write = burst_start || (crossing_accept && (done_stage[3] || (operation == OP_INDEX_TIME)));
 
     ssw_clock_gate u_sums_gate (
         .clk(clk),
@@ -144,165 +181,268 @@ module ssw_fit (
             sum_it <= '0;
             sum_a <= '0;
             sum_ia <= '0;
-        end else if (added_stage[3]) begin
+        end else if (operation == OP_INDEX_TIME) begin
+            sum_it <= 28'(result);
+        end else begin
             count <= count + 7'd1;
             sum_i <= sum_i + 11'(crossing_index);
             sum_ii <= sum_ii + 17'(crossing_index * crossing_index);
             sum_t <= sum_t + 22'(crossing_deviation);
-            sum_it <= sum_it + 28'(crossing_deviation * signed'({1'b0, crossing_index}));
             sum_a <= sum_a + 18'(crossing_amplitude);
-            sum_ia <= sum_ia + 23'(crossing_amplitude * signed'({1'b0, crossing_index}));
+            sum_ia <= weighted_amplitude_total;
         end
     end
 
-    // Denominator and weights without and with the last crossing
     assign last_index = 6'(marks - 7'd1);
-    assign last_square = 12'(last_index * last_index);
+    assign minus_last = -7'(signed'({1'b0, last_index}));
+
+    // Time-fit set of the last crossing's outcome
+    assign time_selected = crossing_accept ? time_with : time_without;
+    assign reciprocal_selected = crossing_accept ? reciprocal_with : reciprocal_without;
+    assign exponent_selected = crossing_accept ? exponent_with : exponent_without;
+
+    // Operation planned one cycle ahead; the amplitude product comes straight from the close
+    function automatic operation_t schedule(logic [3:0] stage, logic last, logic accept, logic [3:0] count_step);
+        if (stage[0] && last) begin
+            return OP_TIME_LOW;
+        end else if (stage[1] && last) begin
+            return OP_TIME_HIGH;
+        end else if (stage[2] && last) begin
+            return OP_POSITION;
+        end else if (stage[3] && !last) begin
+            return OP_INDEX_TIME;
+        end else if (stage[3] && accept) begin
+            return OP_DEVIATION;
+        end else begin
+            case (count_step)
+                4'd1: return OP_SPREAD;
+                4'd2: return OP_WEIGHT_IT;
+                4'd3: return OP_WEIGHT_T;
+                4'd4: return OP_COUNT_SQUARES;
+                4'd5: return OP_DENOMINATOR;
+                4'd6: return OP_DENOMINATOR_WITH;
+                4'd7: return OP_SLOPE;
+                4'd8: return OP_TIME_T;
+                4'd9: return OP_TIME_WITHOUT;
+                4'd10: return OP_TIME_WITH;
+                4'd11: return OP_SLOPE_SCALED;
+                default: return OP_NONE;
+            endcase
+        end
+    endfunction
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count_with <= '0;
-            sum_i_with <= '0;
-            sum_ii_with <= '0;
-            denominator_without <= '0;
-            denominator_with <= '0;
-            weight_t_without <= '0;
-            weight_t_with <= '0;
-            weight_it_without <= '0;
-            weight_it_with <= '0;
-            slope_with <= '0;
+            planned <= OP_NONE;
+        end else if (!enable) begin
+            planned <= OP_NONE;
         end else begin
-            count_with <= count + 7'd1;
-            sum_i_with <= sum_i + 11'(last_index);
-            sum_ii_with <= sum_ii + 17'(last_square);
-            denominator_without <= 21'(25'(count) * 25'(sum_ii) - 25'(sum_i) * 25'(sum_i));
-            denominator_with <= 21'(25'(count_with) * 25'(sum_ii_with) - 25'(sum_i_with) * 25'(sum_i_with));
-            weight_t_without <= 19'((20'(sum_ii) <<< 1) - 20'(last_index) * 20'(sum_i));
-            weight_t_with <= 19'((20'(sum_ii_with) <<< 1) - 20'(last_index) * 20'(sum_i_with));
-            weight_it_without <= 13'(14'(last_index) * 14'(count) - (14'(sum_i) <<< 1));
-            weight_it_with <= 13'(14'(last_index) * 14'(count_with) - (14'(sum_i_with) <<< 1));
-            slope_with <= 20'(weight_t_with) + 20'(signed'({1'b0, last_index})) * 20'(weight_it_with);
+            planned <= schedule({done_stage[2:0], crossing_done}, crossing_last, crossing_accept, step_next);
         end
+    end
+
+    assign issue = crossing_done ? OP_AMPLITUDE : planned;
+
+    // Product operands
+    always_comb begin
+        case (issue)
+            OP_SPREAD: begin
+                multiplicand = 28'(sum_t);
+                multiplier = 19'(minus_last);
+            end
+            OP_WEIGHT_IT: begin
+                multiplicand = 28'(count);
+                multiplier = 19'(last_index);
+            end
+            OP_WEIGHT_T: begin
+                multiplicand = 28'(sum_i);
+                multiplier = 19'(minus_last);
+            end
+            OP_COUNT_SQUARES: begin
+                multiplicand = 28'(sum_ii);
+                multiplier = 19'(count);
+            end
+            OP_DENOMINATOR: begin
+                multiplicand = 28'(sum_i);
+                multiplier = -19'(sum_i);
+            end
+            OP_DENOMINATOR_WITH, OP_SLOPE: begin
+                multiplicand = 28'(weight_it);
+                multiplier = 19'(last_index);
+            end
+            OP_TIME_T: begin
+                multiplicand = 28'(sum_t);
+                multiplier = weight_t;
+            end
+            OP_TIME_WITHOUT: begin
+                multiplicand = sum_it;
+                multiplier = 19'(weight_it);
+            end
+            OP_TIME_WITH: begin
+                multiplicand = spread;
+                multiplier = 19'(minus_last);
+            end
+            OP_SLOPE_SCALED: begin
+                multiplicand = 28'(slope);
+                multiplier = 19'(reciprocal_with);
+            end
+            OP_AMPLITUDE: begin
+                multiplicand = 28'(crossing_amplitude);
+                multiplier = crossing_accept ? 19'(crossing_index) : '0;
+            end
+            OP_TIME_LOW: begin
+                multiplicand = 28'(time_selected[SPLIT-1:0]);
+                multiplier = 19'(reciprocal_selected);
+            end
+            OP_TIME_HIGH: begin
+                multiplicand = 28'(signed'(time_selected[41:SPLIT]));
+                multiplier = 19'(reciprocal_selected);
+            end
+            OP_POSITION: begin
+                multiplicand = 28'(weighted_amplitude_total);
+                multiplier = 19'(reciprocal);
+            end
+            OP_INDEX_TIME: begin
+                multiplicand = 28'(crossing_deviation);
+                multiplier = 19'(crossing_index);
+            end
+            OP_DEVIATION: begin
+                multiplicand = 28'(slope_scaled[SPLIT-1:0]);
+                multiplier = 19'(crossing_deviation);
+            end
+            default: begin
+                multiplicand = '0;
+                multiplier = '0;
+            end
+        endcase
+    end
+
+    // Product stage; the top of K * y(Dn) takes a small second product
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operation <= OP_NONE;
+            product <= '0;
+            product_high <= '0;
+        end else begin
+            operation <= issue;
+            product <= 47'(multiplicand) * 47'(multiplier);
+            product_high <= 24'(crossing_deviation) * 24'(signed'(slope_scaled[34:SPLIT]));
+        end
+    end
+
+    // Accumulate stage
+    always_comb begin
+        case (operation)
+            OP_SPREAD: addend = 58'(sum_it);
+            OP_WEIGHT_IT: addend = -(58'(sum_i) <<< 1);
+            OP_WEIGHT_T: addend = 58'(sum_ii) <<< 1;
+            OP_DENOMINATOR, OP_DENOMINATOR_WITH, OP_TIME_WITHOUT, OP_TIME_HIGH: addend = accumulator;
+            OP_SLOPE: addend = 58'(weight_t);
+            OP_TIME_WITH: addend = 58'(time_without);
+            OP_AMPLITUDE: addend = 58'(sum_ia);
+            OP_TIME_LOW: addend = 58'sd1 <<< (16 + exponent_selected);
+            OP_POSITION: addend = 58'sd1 <<< (7 + exponent);
+            OP_INDEX_TIME: addend = 58'(sum_it);
+            OP_DEVIATION: addend = accumulator;
+            default: addend = '0;
+        endcase
+    end
+
+    assign product_placed = (operation == OP_TIME_HIGH) ? (58'(product) <<< SPLIT) : 58'(product);
+    assign product_high_placed = (operation == OP_DEVIATION) ? (58'(product_high) <<< SPLIT) : '0;
+    assign result = addend + product_placed + product_high_placed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spread <= '0;
+            weight_it <= '0;
+            weight_t <= '0;
+            slope <= '0;
+            time_without <= '0;
+            time_with <= '0;
+            slope_scaled <= '0;
+            accumulator <= '0;
+            weighted_amplitude_total <= '0;
+            position_product <= '0;
+        end else begin
+            case (operation)
+                OP_SPREAD: spread <= 28'(result);
+                OP_WEIGHT_IT: weight_it <= 13'(result);
+                OP_WEIGHT_T: weight_t <= 19'(result);
+                OP_SLOPE: slope <= 19'(result);
+                OP_TIME_WITHOUT: time_without <= 42'(result);
+                OP_TIME_WITH: time_with <= 42'(result);
+                OP_SLOPE_SCALED: slope_scaled <= 35'(result);
+                OP_AMPLITUDE: weighted_amplitude_total <= 23'(result);
+                OP_POSITION: position_product <= 39'(result);
+                OP_COUNT_SQUARES, OP_DENOMINATOR, OP_DENOMINATOR_WITH, OP_TIME_T, OP_TIME_LOW, OP_TIME_HIGH, OP_DEVIATION: accumulator <= result;
+                default: ;
+            endcase
+        end
+    end
+
+    // Amplitude sum with the last crossing, edge 6
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            amplitude_total <= '0;
+        end else if (crossing_accept) begin
+            amplitude_total <= 17'(sum_a + 18'(crossing_amplitude));
+        end else begin
+            amplitude_total <= 17'(sum_a);
+        end
+    end
+
+    // Reciprocal of Dn at step 7, of Dn with the last crossing at step 8, else of Sa
+    always_comb begin
+        case (step)
+            4'd7: reciprocal_operand = 21'(accumulator);
+            4'd8: reciprocal_operand = 21'(accumulator) + 21'(sum_ii);
+            default: reciprocal_operand = 21'(amplitude_total);
+        endcase
     end
 
     ssw_reciprocal #(
         .WIDTH(21)
-    ) u_denominator_without (
+    ) u_reciprocal (
         .clk(clk),
         .rst_n(rst_n),
-        .operand(denominator_without),
-        .exponent(exponent_without),
-        .reciprocal(reciprocal_without)
+        .operand(reciprocal_operand),
+        .exponent(exponent),
+        .reciprocal(reciprocal)
     );
 
-    ssw_reciprocal #(
-        .WIDTH(21)
-    ) u_denominator_with (
-        .clk(clk),
-        .rst_n(rst_n),
-        .operand(denominator_with),
-        .exponent(exponent_with),
-        .reciprocal(reciprocal_with)
-    );
-
-    // Time-fit set selected when the last window closes
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            weight_t_hold <= '0;
-            weight_it_hold <= '0;
-            slope_hold <= '0;
-            reciprocal_hold <= '0;
-            exponent_hold <= '0;
-        end else if (crossing_done && crossing_last) begin
-            if (crossing_accept) begin
-                weight_t_hold <= weight_t_with;
-                weight_it_hold <= weight_it_with;
-                slope_hold <= slope_with;
-                reciprocal_hold <= reciprocal_with;
-                exponent_hold <= exponent_with;
-            end else begin
-                weight_t_hold <= weight_t_without;
-                weight_it_hold <= weight_it_without;
-                slope_hold <= '0;
-                reciprocal_hold <= reciprocal_without;
-                exponent_hold <= exponent_without;
+            exponent_without <= '0;
+            exponent_with <= '0;
+            reciprocal_without <= '0;
+            reciprocal_with <= '0;
+        end else begin
+            if (step == 4'd8) begin
+                exponent_without <= exponent;
+            end
+            if (step == 4'd9) begin
+                exponent_with <= exponent;
+                reciprocal_without <= reciprocal;
+            end
+            if (step == 4'd10) begin
+                reciprocal_with <= reciprocal;
             end
         end
     end
 
-    // Amplitude sums with the last crossing, edge 6
+    // Position shift and centre, edge 11
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            amplitude_total <= '0;
-            weighted_amplitude_total <= '0;
-        end else if (crossing_accept) begin
-            amplitude_total <= 17'(sum_a + 18'(crossing_amplitude));
-            weighted_amplitude_total <= sum_ia + 23'(crossing_amplitude * signed'({1'b0, crossing_index}));
-        end else begin
-            amplitude_total <= 17'(sum_a);
-            weighted_amplitude_total <= sum_ia;
-        end
-    end
-
-    // y(Sa), edges 7 and 8; valid spirals have Sa >= 0
-    ssw_reciprocal #(
-        .WIDTH(17)
-    ) u_amplitude (
-        .clk(clk),
-        .rst_n(rst_n),
-        .operand(amplitude_total),
-        .exponent(amplitude_exponent),
-        .reciprocal(amplitude_reciprocal)
-    );
-
-    // Time: edge 7 St * wt, Sit * wit, (p - E) * K and K * y(Dn); edge 8 T';
-    // edge 9 T' * y(Dn) in two halves; edge 10 halves joined and delta * K * y(Dn);
-    // edge 11 sum and rounding; edge 12 shift and saturation
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            product_t <= '0;
-            product_it <= '0;
-            product_offset <= '0;
-            slope_scaled <= '0;
-            time_base <= '0;
-            time_low <= '0;
-            time_high <= '0;
-            time_main <= '0;
-            time_fraction <= '0;
-            time_product <= '0;
-        end else begin
-            product_t <= 41'(sum_t) * 41'(weight_t_hold);
-            product_it <= 41'(sum_it) * 41'(weight_it_hold);
-            product_offset <= 27'(crossing_offset) * 27'(slope_hold);
-            slope_scaled <= 37'(slope_hold) * 37'(signed'({1'b0, reciprocal_hold}));
-            time_base <= 42'(product_t) + 42'(product_it) + (42'(product_offset) <<< 8);
-            time_low <= 37'(time_base[20:0]) * 37'(reciprocal_hold);
-            time_high <= 38'(signed'(time_base[41:21])) * 38'(signed'({1'b0, reciprocal_hold}));
-            time_main <= (58'(time_high) <<< 21) + 58'(signed'({1'b0, time_low}));
-            time_fraction <= 46'(crossing_fraction) * 46'(slope_scaled);
-            time_product <= time_main + 58'(time_fraction) + (58'sd1 <<< (16 + exponent_hold));
-        end
-    end
-
-    assign time_shifted = 41'(time_product >>> (17 + exponent_hold));
-
-    // Position: edge 9 Sia * y(Sa) in two halves; edge 10 joined and rounded;
-    // edge 11 shift and centre; edge 12 saturation
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            position_low <= '0;
-            position_high <= '0;
-            position_product <= '0;
             position_raw <= '0;
             valid_stage <= 1'b0;
         end else begin
-            position_low <= 28'(weighted_amplitude_total[11:0]) * 28'(amplitude_reciprocal);
-            position_high <= 28'(signed'(weighted_amplitude_total[22:12])) * 28'(signed'({1'b0, amplitude_reciprocal}));
-            position_product <= (40'(position_high) <<< 12) + 40'(signed'({1'b0, position_low})) + (40'sd1 <<< (7 + amplitude_exponent));
-            position_raw <= 32'(position_product >>> (8 + amplitude_exponent)) - 32'(signed'({1'b0, last_index, 7'd0}));
+            position_raw <= 32'(position_product >>> (8 + exponent)) - 32'(signed'({1'b0, last_index, 7'd0}));
             valid_stage <= (count >= 7'd2) && (19'(sum_a) >= 19'(signed'({1'b0, amp_min})));
         end
     end
+
+    assign time_shifted = 41'(accumulator >>> (17 + exponent_selected));
 
     // Result, edge 12
     always_ff @(posedge clk or negedge rst_n) begin
@@ -312,7 +452,7 @@ module ssw_fit (
             fit_time <= '0;
             fit_position <= '0;
             fit_amplitude <= '0;
-        end else if (finish_stage[5]) begin
+        end else if (done_stage[5] && crossing_last) begin
             fit_valid <= valid_stage;
             fit_count <= count;
             fit_amplitude <= sum_a;

@@ -3,7 +3,9 @@
 // The RRO entries of a burst's spiral are read from both tables when its
 // first window opens. A valid fit then passes through three stages: the RRO
 // subtract (edge 13), the six gain products (edge 14) and the integrator sums
-// with saturation (edge 15), which give the correction for the link. The
+// with saturation (edge 15), which give the correction for the link. Each
+// product is built from radix-4 Booth digits of its gain and reduced in a
+// carry-save tree, the two integral products of a loop in one tree. The
 // learned entry is formed at edge 14 and written through the arbiter after it.
 module ssw_loops (
     input  logic               clk,
@@ -64,29 +66,65 @@ module ssw_loops (
         end
     endfunction
 
+    // Rows of gain * multiplicand: one per radix-4 Booth digit of the gain,
+    // each as {~sign, bits[15:0]} of the selected multiple, with the negate
+    // bit of the digit below in its free low bits. The sign offsets and the
+    // negate bit of the top digit are left to the caller.
+    function automatic logic [5:0][28:0] booth_rows(input logic [11:0] gain, input logic [15:0] multiplicand);
+        logic [2:0]  triple;
+        logic        one;
+        logic        two;
+        logic [16:0] selected;
+        for (int k = 0; k < 6; k++) begin
+            triple = {gain[2*k+1], gain[2*k], (k == 0) ? 1'b0 : gain[2*k-1]};
+            one = triple[1] ^ triple[0];
+            two = (triple == 3'b100) || (triple == 3'b011);
+            if (one) begin
+                selected = {multiplicand[15], multiplicand};
+            end else if (two) begin
+                selected = {multiplicand, 1'b0};
+            end else begin
+                selected = '0;
+            end
+            selected = selected ^ {17{triple[2]}};
+            booth_rows[k] = 29'({!selected[16], selected[15:0]}) << (2 * k);
+            if (k > 0) begin
+                booth_rows[k][2*k-2] = gain[2*k-1];
+            end
+        end
+    endfunction
+
+    // Sign offsets of the Booth rows: -(2^16 + 2^18 + ... + 2^26) per product
+    localparam logic [28:0] SIGN_OFFSET = -(29'd1365 << 16);
+    localparam logic [28:0] SIGN_OFFSET_PAIR = -(29'd2730 << 16);
+
     logic               gated_clk;
     logic               gate_enable;
     logic [31:0]        current_entry;
     logic [31:0]        learned_entry;
     logic               valid_subtract;
     logic               valid_product;
-    logic signed [23:0] error_time;
-    logic signed [23:0] error_position;
-    logic signed [28:0] integral_step_time;
-    logic signed [27:0] proportional_time;
-    logic signed [28:0] integral_step_position;
-    logic signed [27:0] proportional_position;
+    logic signed [15:0] error_time;
+    logic signed [15:0] error_position;
+    logic signed [20:0] integral_step_time;
+    logic signed [19:0] proportional_time;
+    logic signed [20:0] integral_step_position;
+    logic signed [19:0] proportional_position;
 
     logic signed [15:0] rro_time;
     logic signed [15:0] rro_position;
-    logic signed [35:0] product_it;
-    logic signed [35:0] product_ct;
-    logic signed [35:0] product_ip;
-    logic signed [35:0] product_cp;
-    logic signed [35:0] product_pt;
-    logic signed [35:0] product_pp;
-    logic signed [36:0] sum_time;
-    logic signed [36:0] sum_position;
+    logic [12:0][28:0]  rows_time;
+    logic [12:0][28:0]  rows_position;
+    logic [6:0][28:0]   rows_proportional_time;
+    logic [6:0][28:0]   rows_proportional_position;
+    logic [1:0][28:0]   partial_time;
+    logic [1:0][28:0]   partial_position;
+    logic [1:0][28:0]   partial_proportional_time;
+    logic [1:0][28:0]   partial_proportional_position;
+    logic signed [20:0] sum_time;
+    logic signed [20:0] sum_position;
+    logic signed [19:0] product_pt;
+    logic signed [19:0] product_pp;
     logic signed [23:0] next_integrator_time;
     logic signed [23:0] next_integrator_position;
     logic signed [23:0] output_time;
@@ -126,9 +164,7 @@ module ssw_loops (
             learned_write_data <= '0;
         end else begin
             learned_write_request <= valid_subtract && learn_enable;
-            if (valid_subtract) begin
-                learned_write_data <= {learned_position, learned_time};
-            end
+            learned_write_data <= {learned_position, learned_time};
         end
     end
 
@@ -148,6 +184,9 @@ module ssw_loops (
     end
 
     // Edge 13: RRO subtract
+    // The stage registers load on every gated edge because only the edge after
+    // a valid one uses them; the link and the arbiter take their data with the
+    // valid bit.
     assign rro_time = rro_enable ? signed'(current_entry[15:0]) : 16'sd0;
     assign rro_position = rro_enable ? signed'(current_entry[31:16]) : 16'sd0;
 
@@ -158,22 +197,47 @@ module ssw_loops (
             error_position <= '0;
         end else begin
             valid_subtract <= loop_start;
-            if (loop_start) begin
-                error_time <= sat24(31'(fit_time) - 31'(rro_time));
-                error_position <= sat24(31'(fit_position) - 31'(rro_position));
-            end
+            error_time <= sat16(25'(fit_time) - 25'(rro_time));
+            error_position <= sat16(25'(fit_position) - 25'(rro_position));
         end
     end
 
     // Edge 14: gain products
-    assign product_it = gain_it * error_time;
-    assign product_ct = gain_ct * error_position;
-    assign product_ip = gain_ip * error_position;
-    assign product_cp = gain_cp * error_time;
-    assign product_pt = gain_pt * error_time;
-    assign product_pp = gain_pp * error_position;
-    assign sum_time = 37'(product_it) + 37'(product_ct);
-    assign sum_position = 37'(product_ip) + 37'(product_cp);
+    assign rows_time[5:0] = booth_rows(gain_it, error_time);
+    assign rows_time[11:6] = booth_rows(gain_ct, error_position);
+    assign rows_time[12] = SIGN_OFFSET_PAIR | {17'd0, gain_it[11] & gain_ct[11], gain_it[11] ^ gain_ct[11], 10'd0};
+    assign rows_position[5:0] = booth_rows(gain_ip, error_position);
+    assign rows_position[11:6] = booth_rows(gain_cp, error_time);
+    assign rows_position[12] = SIGN_OFFSET_PAIR | {17'd0, gain_ip[11] & gain_cp[11], gain_ip[11] ^ gain_cp[11], 10'd0};
+    assign rows_proportional_time[5:0] = booth_rows(gain_pt, error_time);
+    assign rows_proportional_time[6] = SIGN_OFFSET | {18'd0, gain_pt[11], 10'd0};
+    assign rows_proportional_position[5:0] = booth_rows(gain_pp, error_position);
+    assign rows_proportional_position[6] = SIGN_OFFSET | {18'd0, gain_pp[11], 10'd0};
+
+    ssw_compressor #(.WIDTH(29), .ROWS(13), .OUTPUTS(2)) u_time_tree (
+        .rows(rows_time),
+        .sums(partial_time)
+    );
+
+    ssw_compressor #(.WIDTH(29), .ROWS(13), .OUTPUTS(2)) u_position_tree (
+        .rows(rows_position),
+        .sums(partial_position)
+    );
+
+    ssw_compressor #(.WIDTH(29), .ROWS(7), .OUTPUTS(2)) u_proportional_time_tree (
+        .rows(rows_proportional_time),
+        .sums(partial_proportional_time)
+    );
+
+    ssw_compressor #(.WIDTH(29), .ROWS(7), .OUTPUTS(2)) u_proportional_position_tree (
+        .rows(rows_proportional_position),
+        .sums(partial_proportional_position)
+    );
+
+    assign sum_time = 21'((partial_time[0] + partial_time[1]) >> 8);
+    assign sum_position = 21'((partial_position[0] + partial_position[1]) >> 8);
+    assign product_pt = 20'((partial_proportional_time[0] + partial_proportional_time[1]) >> 8);
+    assign product_pp = 20'((partial_proportional_position[0] + partial_proportional_position[1]) >> 8);
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -184,12 +248,10 @@ module ssw_loops (
             proportional_position <= '0;
         end else begin
             valid_product <= valid_subtract;
-            if (valid_subtract) begin
-                integral_step_time <= sum_time[36:8];
-                proportional_time <= product_pt[35:8];
-                integral_step_position <= sum_position[36:8];
-                proportional_position <= product_pp[35:8];
-            end
+            integral_step_time <= sum_time;
+            proportional_time <= product_pt;
+            integral_step_position <= sum_position;
+            proportional_position <= product_pp;
         end
     end
 
@@ -218,9 +280,7 @@ module ssw_loops (
             correction_data <= '0;
         end else begin
             correction_valid <= valid_product && !clear;
-            if (valid_product) begin
-                correction_data <= {output_position, output_time};
-            end
+            correction_data <= {output_position, output_time};
         end
     end
 
