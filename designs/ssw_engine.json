@@ -59,10 +59,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 3,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=peaks",
+      "+test=missed",
+      "+test=gain",
+      "+test=acquisition",
+      "+test=boundary",
+      "+test=backpressure",
+      "+test=contention",
+      "+test=reset_traffic",
+      "+test=reset_link",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/specification.rst",

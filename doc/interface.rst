@@ -43,8 +43,10 @@ APB access
 
 Every access goes through the bridge to the core domain and takes
 ``apb_pready`` low for at least five ``apb_pclk`` cycles. An access to an
-address that is not mapped completes with ``apb_pslverr`` high, reads 0 and
-writes nothing. While the core is in reset, or the bridge's handshake has not
+address that is not mapped (register offsets 0x44 to 0xFC included) completes
+with ``apb_pslverr`` high, reads 0 and writes nothing. ``apb_pready`` is high
+while no access is in progress, and ``apb_pready``, ``apb_pslverr`` and
+``apb_prdata`` are meaningful only in the last cycle of an access. While the core is in reset, or the bridge's handshake has not
 returned to idle after a reset, every access completes in its first access
 cycle with ``apb_pslverr`` high and ``apb_prdata`` 0, and no request reaches
 the core.
@@ -161,7 +163,13 @@ Reset              Minimum length              Effect
 Both               the longer of the two       As both.
 =================  ==========================  ================================================
 
-An access in the first ``apb_pclk`` cycle after either reset ends may
-complete with ``apb_pslverr`` while the other domain's synchronizer settles.
-From the sixth ``apb_pclk`` cycle after both resets have ended, accesses
-complete normally.
+An access that starts in the first ``apb_pclk`` cycles after either reset
+ends has one of two outcomes: it is refused with ``apb_pslverr`` and has no
+effect, or it is done normally. Which one depends on where the other domain's
+synchronizer stands. From the sixth ``apb_pclk`` cycle after both resets have
+ended, accesses complete normally.
+
+When ``core_rst_n`` is asserted, ``sv_valid`` may stay high until the second
+rising edge of ``core_clk`` after the assertion and is low from then on. An APB
+access in progress ends within four ``apb_pclk`` periods, and ``apb_pready``
+and ``apb_pslverr`` may change at the moment the reset is asserted.
