@@ -199,6 +199,75 @@ def adjust_amplitude_sum(samples, configuration, order, target, quiet_start=mode
     raise AssertionError(f"amplitude sum of spiral {order} did not reach {target}")
 
 
+def ramp_to_peak(samples, peak, rise, threshold):
+    """Reshape the samples before a peak so that the sync correlation climbs through THR.
+
+    c[peak - rise] to c[peak - 1] rise in steps of about 60 from THR + 40, c[peak - rise - 1] stays
+    below THR and c[peak] keeps its value, so the above-threshold run opens rise positions before
+    its only peak. Single-sample moves that most reduce the squared error are taken until none
+    helps; integer steps keep the result the same on every machine.
+    """
+    positions = list(range(peak - rise - 1, peak + 1))
+    targets = [threshold - 100] + [threshold + 40 + 60 * j for j in range(rise)]
+    targets.append(correlation_at(samples, peak))
+    low = positions[0] - SYNC_TAPS + 1
+
+    def errors():
+        return np.array([correlation_at(samples, n) - t for n, t in zip(positions, targets)])
+
+    current = (errors() ** 2).sum()
+    while current:
+        best = None
+        for position in range(low, peak + 1):
+            for step in (-8, -4, -3, -2, -1, 1, 2, 3, 4, 8):
+                value = samples[position] + step
+                if not -30 <= value <= 29:
+                    continue
+                samples[position] = value
+                trial = (errors() ** 2).sum()
+                samples[position] = value - step
+                if trial < current and (best is None or trial < best[0]):
+                    best = (trial, position, step)
+        if best is None:
+            break
+        current, position, step = best
+        samples[position] += step
+    assert np.abs(errors()).max() < 25, (peak, errors())
+
+
+def search_with_rule(correlation, threshold, gap, cycles, quiet_start, rule):
+    """Acquisition position under the run count as specified ("held") or a faulty one.
+
+    "unheld" compares the quiet count of the peak's cycle, which is 0 after the first cycle of a
+    run. "counting" keeps adding one to the run count in each further cycle of the run, as if the
+    quiet time were measured up to the peak's cycle.
+    """
+    quiet = quiet_start
+    above_before = False
+    run = 0
+    for cycle in range(cycles):
+        positions = range(4 * cycle, 4 * cycle + 4)
+        above = any(correlation[n] > threshold for n in positions)
+        if above and not above_before:
+            run = quiet
+        elif above and rule == "counting":
+            run += 1
+        count = quiet if rule == "unheld" else run
+        quiet = 0 if above else min(quiet + 1, model.QUIET_LIMIT)
+        peaks = [n for n in positions
+                 if correlation[n] > threshold
+                 and correlation[n] > (correlation[n - 1] if n > 0 else 0)
+                 and correlation[n] >= correlation[n + 1]]
+        if peaks and count >= gap:
+            return peaks[0]
+        above_before = above
+    return None
+
+
+def above_cycles(correlation, threshold, cycles):
+    return [bool((correlation[4 * k:4 * k + 4] > threshold).any()) for k in range(cycles)]
+
+
 # Case files
 
 def hex_lines(values, digits):
@@ -645,8 +714,9 @@ def case_acquisition():
     rng = np.random.default_rng(6006)
     marks, half_width, mark_spacing, spiral_spacing = 16, 3, 64, 3002
     search_gap = 300
+    threshold = threshold_for(3.2)
     configuration = base_configuration(
-        select=12, threshold=threshold_for(3.2), marks=marks, half_width=half_width,
+        select=12, threshold=threshold, marks=marks, half_width=half_width,
         mark_spacing=mark_spacing, spiral_spacing=spiral_spacing, search_gap=search_gap,
         spirals_per_rev=512, spiral_first=511, amplitude_minimum=500,
         time_gains=(128, 32), position_gains=(128, 32), cross_gains=(-3, 3),
@@ -654,31 +724,63 @@ def case_acquisition():
     configuration.rro_current = random_tables(rng, 512, 300, 300)
     configuration.rro_learned = random_tables(rng, 512, 300, 300)
 
-    # The stream opens inside mark 8 of the burst before the acquired one, and a stray mark
-    # follows that burst after fewer than SEARCH_GAP quiet cycles
-    start = spiral_spacing - 8 * mark_spacing + 20
+    # The stream opens inside mark 8 of a burst, and a stray mark follows that burst after fewer
+    # than SEARCH_GAP quiet cycles
+    previous = 20 - 8 * mark_spacing
+    stray = previous + marks * mark_spacing + 4 * 90
+
+    # A decoy run opens after SEARCH_GAP - 1 quiet cycles and peaks two cycles later. The first
+    # mark of the acquired burst also rises for two cycles before its peak, so the run count must
+    # be held across cycles for acquisition to succeed there.
+    rise = 5
+    decoy = 4 * (stray // 4 + search_gap + 2)
+    start = 4 * (decoy // 4 + search_gap + 24)
     tracked = 3
     cycles = stream_length(start, spiral_spacing, tracked, marks, mark_spacing, half_width)
     stream = Stream(cycles)
-    previous = start - spiral_spacing
     for i in range(8, marks):
         stream.add_mark(previous + i * mark_spacing, 9.0, 4.0)
-    stray = previous + marks * mark_spacing + 4 * 90
     stream.add_mark(stray, 9.0, 4.0)
     assert (start - stray) // 4 > search_gap + 8
+    stream.add_mark(decoy, 9.0, 4.0)
     add_burst(stream, rng, start, marks, mark_spacing, jitter=0.0)
     for order in range(1, tracked + 1):
         add_burst(stream, rng, start + order * spiral_spacing, marks, mark_spacing,
                   offset=rng.normal(0.0, 0.8), centre=rng.uniform(5, 10))
     stream.add_noise(rng, 0.7)
     samples = stream.samples()
-    assert model.correlate(samples, coefficients())[:24].max() > threshold_for(3.2)
+    ramp_to_peak(samples, decoy, rise, threshold)
+    ramp_to_peak(samples, start, rise, threshold)
+    correlation = model.correlate(samples, coefficients())
+    assert correlation[:24].max() > threshold
+
+    # Run shapes: the stray ends in its peak cycle, the decoy and the first mark are above
+    # threshold from two cycles before their peak cycles, and the decoy has no earlier peak
+    above = above_cycles(correlation, threshold, cycles)
+    stray_last = stray // 4
+    assert above[stray_last] and not any(above[stray_last + 1:decoy // 4 - 2])
+    for peak in (decoy, start):
+        assert above[peak // 4 - 3:peak // 4 + 1] == [False, True, True, True], peak
+        assert np.all(np.diff(correlation[peak - rise - 1:peak + 1]) > 0), peak
+        assert correlation[peak] >= correlation[peak + 1]
+    assert decoy // 4 - 2 - stray_last - 1 == search_gap - 1
+    assert not any(above[decoy // 4 + 1:start // 4 - 2])
 
     result = finish("acquisition", configuration, samples, quiet_start=0, expected_start=start)
     late = model.run(configuration, model.pack_samples(samples), ACQUISITION_QUIET_LIMIT)
     assert late.acquisition_position == start and late.records == result.records
     saturated = model.run(configuration, model.pack_samples(samples))
     assert saturated.acquisition_position != start
+
+    # A run count that is not held passes over the first mark; one that counts on through the
+    # run acquires at the decoy
+    for quiet_start in (0, ACQUISITION_QUIET_LIMIT):
+        positions = {rule: search_with_rule(correlation, threshold, search_gap, cycles,
+                                            quiet_start, rule)
+                     for rule in ("held", "unheld", "counting")}
+        assert positions["held"] == start, positions
+        assert positions["unheld"] not in (None, start), positions
+        assert positions["counting"] == decoy, positions
     return result
 
 
@@ -734,8 +836,10 @@ CASE_NOTES = {
             "to AMP_MIN with a saturated position, extreme gains that saturate the integrators",
     "boundary": "the shortest spiral spacing, 3 spirals per revolution, the last spiral of each "
                 "revolution late in its windows, Sa one below and equal to AMP_MIN",
-    "acquisition": "the stream opens inside a burst and a stray mark follows it; the engine passes over "
-                   "both and acquires the next burst (see below)",
+    "acquisition": "the stream opens inside a burst, followed by a stray mark and by a run that peaks two "
+                   "cycles after it opens, each fewer than SEARCH_GAP quiet cycles after the last; the "
+                   "engine passes over all three and acquires the next burst, whose first mark also peaks "
+                   "two cycles into its run (see below)",
     "traffic": "a shorter workload for back-pressure and memory contention",
 }
 
