@@ -322,7 +322,10 @@ Resets
 
 ``core_rst_n`` and ``apb_presetn`` are asserted asynchronously and released
 through a two-flop synchronizer in their own domain, which ``test_mode``
-bypasses. Each reset is also synchronized into the other domain, and the
+bypasses. One flop is the exception: the APB slave's ``apb_pslverr`` register
+is released straight from the pin and refuses every access until the slave's
+synchronized reset has ended, so that an access which starts in the first
+cycle after the reset is refused rather than answered without being done. Each reset is also synchronized into the other domain, and the
 bridge flops on both sides are held in reset while either domain is.
 
 Every flop that forms a macro access (``csb0``, ``web0``, address, data and

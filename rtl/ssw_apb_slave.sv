@@ -3,11 +3,13 @@
 // Every access is decided in its setup phase, so pready and pslverr are
 // registered. A normal access holds its address and data in flops without
 // reset, raises the level request once the handshake is idle, and completes
-// when the synchronized acknowledge arrives. While the bridge is held in
-// reset, an access completes in its first access cycle with pslverr.
+// when the synchronized acknowledge arrives. While the bridge or the slave
+// itself is held in reset, an access completes in its first access cycle
+// with pslverr.
 module ssw_apb_slave (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        pin_rst_n,
     input  logic        bridge_rst_n,
 
     input  logic        psel,
@@ -50,14 +52,12 @@ module ssw_apb_slave (
         if (!rst_n) begin
             state <= IDLE;
             pready <= 1'b1;
-            pslverr <= 1'b0;
             prdata <= '0;
         end else begin
             case (state)
                 IDLE: begin
                     if (setup) begin
                         if (!bridge_rst_n) begin
-                            pslverr <= 1'b1;
                             prdata <= '0;
                             state <= DONE;
                         end else begin
@@ -69,19 +69,45 @@ module ssw_apb_slave (
                 WAIT: begin
                     if (!bridge_rst_n) begin
                         pready <= 1'b1;
-                        pslverr <= 1'b1;
                         prdata <= '0;
                         state <= DONE;
                     end else if (request && acknowledge_sync) begin
                         pready <= 1'b1;
-                        pslverr <= response_error;
                         prdata <= response_data;
                         state <= DONE;
                     end
                 end
                 default: begin
-                    pslverr <= 1'b0;
                     state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Error response
+    // This flop leaves reset with the pin, two edges before the rest of the
+    // slave, and refuses until the slave is running. An access set up in the
+    // first cycle after the reset is released therefore ends with pslverr in
+    // its first access cycle instead of a ready answer that nothing served.
+    always_ff @(posedge clk or negedge pin_rst_n) begin
+        if (!pin_rst_n) begin
+            pslverr <= 1'b0;
+        end else if (!rst_n) begin
+            pslverr <= 1'b1;
+        end else begin
+            case (state)
+                IDLE: begin
+                    pslverr <= setup && !bridge_rst_n;
+                end
+                WAIT: begin
+                    if (!bridge_rst_n) begin
+                        pslverr <= 1'b1;
+                    end else if (request && acknowledge_sync) begin
+                        pslverr <= response_error;
+                    end
+                end
+                default: begin
+                    pslverr <= 1'b0;
                 end
             endcase
         end

@@ -93,6 +93,7 @@ module ssw_engine #(
     ssw_apb_slave u_apb_slave (
         .clk(apb_pclk),
         .rst_n(apb_rst_n),
+        .pin_rst_n(apb_presetn),
         .bridge_rst_n(apb_bridge_rst_n),
         .psel(apb_psel),
         .penable(apb_penable),

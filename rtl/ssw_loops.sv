@@ -46,50 +46,92 @@ module ssw_loops (
     output logic signed [23:0] integrator_position
 );
 
-    function automatic logic signed [23:0] sat24(input logic signed [30:0] value);
-        if (value > 31'sd8388607) begin
-            sat24 = 24'sh7FFFFF;
-        end else if (value < -31'sd8388608) begin
+    // Saturation of a sign-extended sum, by its top bits
+    function automatic logic signed [23:0] sat24(input logic [31:0] value);
+        if ((&value[31:23]) || !(|value[31:23])) begin
+            sat24 = value[23:0];
+        end else if (value[31]) begin
             sat24 = 24'sh800000;
         end else begin
-            sat24 = value[23:0];
+            sat24 = 24'sh7FFFFF;
         end
     endfunction
 
-    function automatic logic signed [15:0] sat16(input logic signed [24:0] value);
-        if (value > 25'sd32767) begin
-            sat16 = 16'sh7FFF;
-        end else if (value < -25'sd32768) begin
+    function automatic logic signed [15:0] sat16(input logic [31:0] value);
+        if ((&value[31:15]) || !(|value[31:15])) begin
+            sat16 = value[15:0];
+        end else if (value[31]) begin
             sat16 = 16'sh8000;
         end else begin
-            sat16 = value[15:0];
+            sat16 = 16'sh7FFF;
         end
     endfunction
 
-    // Rows of gain * multiplicand: one per radix-4 Booth digit of the gain,
-    // each as {~sign, bits[15:0]} of the selected multiple, with the negate
-    // bit of the digit below in its free low bits. The sign offsets and the
-    // negate bit of the top digit are left to the caller.
-    function automatic logic [5:0][28:0] booth_rows(input logic [11:0] gain, input logic [15:0] multiplicand);
-        logic [2:0]  triple;
-        logic        one;
-        logic        two;
-        logic [16:0] selected;
+    // Carry-select sum in 8-bit blocks, each summed for both carries
+    function automatic logic [31:0] add32(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
+        logic       carry;
+        logic [8:0] sum_low;
+        logic [8:0] sum_high;
+        carry = carry_in;
+        for (int k = 0; k < 4; k++) begin
+            sum_low = {1'b0, a[8*k +: 8]} + {1'b0, b[8*k +: 8]};
+            sum_high = {1'b0, a[8*k +: 8]} + {1'b0, b[8*k +: 8]} + 9'd1;
+            add32[8*k +: 8] = carry ? sum_high[7:0] : sum_low[7:0];
+            carry = carry ? sum_high[8] : sum_low[8];
+        end
+    endfunction
+
+    // sat24(sat24(integrator + step) + proportional) from the unsaturated step sum
+    function automatic logic signed [23:0] limited_sum(input logic signed [23:0] integrator,
+                                                       input logic signed [20:0] step,
+                                                       input logic signed [19:0] proportional,
+                                                       input logic [31:0] step_sum);
+        logic [31:0] a;
+        logic [31:0] b;
+        logic [31:0] c;
+        logic [31:0] total;
+        a = 32'(integrator);
+        b = 32'(step);
+        c = 32'(proportional);
+        total = add32(a ^ b ^ c, {((a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0])), 1'b0}, 1'b0);
+        if ((&step_sum[31:23]) || !(|step_sum[31:23])) begin
+            limited_sum = sat24(total);
+        end else if (step_sum[31]) begin
+            limited_sum = proportional[19] ? 24'sh800000 : 24'sh800000 + 24'(proportional);
+        end else begin
+            limited_sum = proportional[19] ? 24'sh7FFFFF + 24'(proportional) : 24'sh7FFFFF;
+        end
+    endfunction
+
+    // Radix-4 Booth digits of a gain: negate, one and two times per digit
+    function automatic logic [5:0][2:0] booth_digits(input logic [11:0] gain);
+        logic [2:0] triple;
         for (int k = 0; k < 6; k++) begin
             triple = {gain[2*k+1], gain[2*k], (k == 0) ? 1'b0 : gain[2*k-1]};
-            one = triple[1] ^ triple[0];
-            two = (triple == 3'b100) || (triple == 3'b011);
-            if (one) begin
+            booth_digits[k][2] = triple[2];
+            booth_digits[k][1] = (triple == 3'b100) || (triple == 3'b011);
+            booth_digits[k][0] = triple[1] ^ triple[0];
+        end
+    endfunction
+
+    // Rows of gain * multiplicand: one per Booth digit of the gain, each as
+    // {~sign, bits[15:0]} of the selected multiple, with the negate bit of the
+    // digit below in its free low bits. The sign offsets and the negate bit of
+    // the top digit are left to the caller.
+    function automatic logic [5:0][28:0] booth_rows(input logic [5:0][2:0] digits, input logic [15:0] multiplicand);
+        logic [16:0] selected;
+        for (int k = 0; k < 6; k++) begin
+            if (digits[k][0]) begin
                 selected = {multiplicand[15], multiplicand};
-            end else if (two) begin
+            end else if (digits[k][1]) begin
                 selected = {multiplicand, 1'b0};
             end else begin
                 selected = '0;
             end
-            selected = selected ^ {17{triple[2]}};
+            selected = selected ^ {17{digits[k][2]}};
             booth_rows[k] = 29'({!selected[16], selected[15:0]}) << (2 * k);
             if (k > 0) begin
-                booth_rows[k][2*k-2] = gain[2*k-1];
+                booth_rows[k][2*k-2] = digits[k-1][2];
             end
         end
     endfunction
@@ -111,6 +153,12 @@ module ssw_loops (
     logic signed [20:0] integral_step_position;
     logic signed [19:0] proportional_position;
 
+    logic [5:0][2:0]    digits_pt;
+    logic [5:0][2:0]    digits_it;
+    logic [5:0][2:0]    digits_pp;
+    logic [5:0][2:0]    digits_ip;
+    logic [5:0][2:0]    digits_ct;
+    logic [5:0][2:0]    digits_cp;
     logic signed [15:0] rro_time;
     logic signed [15:0] rro_position;
     logic [12:0][28:0]  rows_time;
@@ -125,6 +173,12 @@ module ssw_loops (
     logic signed [20:0] sum_position;
     logic signed [19:0] product_pt;
     logic signed [19:0] product_pp;
+    logic [31:0]        total_time;
+    logic [31:0]        total_position;
+    logic [31:0]        total_proportional_time;
+    logic [31:0]        total_proportional_position;
+    logic [31:0]        step_time;
+    logic [31:0]        step_position;
     logic signed [23:0] next_integrator_time;
     logic signed [23:0] next_integrator_position;
     logic signed [23:0] output_time;
@@ -155,8 +209,8 @@ module ssw_loops (
         end
     end
 
-    assign learned_time = sat16(25'(signed'(learned_entry[15:0])) + 25'(error_time >>> learn_shift));
-    assign learned_position = sat16(25'(signed'(learned_entry[31:16])) + 25'(error_position >>> learn_shift));
+    assign learned_time = sat16(32'(signed'(learned_entry[15:0])) + 32'(error_time >>> learn_shift));
+    assign learned_position = sat16(32'(signed'(learned_entry[31:16])) + 32'(error_position >>> learn_shift));
 
     always_ff @(posedge clk or negedge access_rst_n) begin
         if (!access_rst_n) begin
@@ -197,22 +251,43 @@ module ssw_loops (
             error_position <= '0;
         end else begin
             valid_subtract <= loop_start;
-            error_time <= sat16(25'(fit_time) - 25'(rro_time));
-            error_position <= sat16(25'(fit_position) - 25'(rro_position));
+            error_time <= sat16(add32(32'(fit_time), ~32'(rro_time), 1'b1));
+            error_position <= sat16(add32(32'(fit_position), ~32'(rro_position), 1'b1));
         end
     end
 
     // Edge 14: gain products
-    assign rows_time[5:0] = booth_rows(gain_it, error_time);
-    assign rows_time[11:6] = booth_rows(gain_ct, error_position);
-    assign rows_time[12] = SIGN_OFFSET_PAIR | {17'd0, gain_it[11] & gain_ct[11], gain_it[11] ^ gain_ct[11], 10'd0};
-    assign rows_position[5:0] = booth_rows(gain_ip, error_position);
-    assign rows_position[11:6] = booth_rows(gain_cp, error_time);
-    assign rows_position[12] = SIGN_OFFSET_PAIR | {17'd0, gain_ip[11] & gain_cp[11], gain_ip[11] ^ gain_cp[11], 10'd0};
-    assign rows_proportional_time[5:0] = booth_rows(gain_pt, error_time);
-    assign rows_proportional_time[6] = SIGN_OFFSET | {18'd0, gain_pt[11], 10'd0};
-    assign rows_proportional_position[5:0] = booth_rows(gain_pp, error_position);
-    assign rows_proportional_position[6] = SIGN_OFFSET | {18'd0, gain_pp[11], 10'd0};
+    // The gains are recoded into Booth digits in registers of their own, which
+    // take a register write one cycle later, so that the digit decode and its
+    // fanout stay out of the product stage.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            digits_pt <= '0;
+            digits_it <= '0;
+            digits_pp <= '0;
+            digits_ip <= '0;
+            digits_ct <= '0;
+            digits_cp <= '0;
+        end else begin
+            digits_pt <= booth_digits(gain_pt);
+            digits_it <= booth_digits(gain_it);
+            digits_pp <= booth_digits(gain_pp);
+            digits_ip <= booth_digits(gain_ip);
+            digits_ct <= booth_digits(gain_ct);
+            digits_cp <= booth_digits(gain_cp);
+        end
+    end
+
+    assign rows_time[5:0] = booth_rows(digits_it, error_time);
+    assign rows_time[11:6] = booth_rows(digits_ct, error_position);
+    assign rows_time[12] = SIGN_OFFSET_PAIR | {17'd0, digits_it[5][2] & digits_ct[5][2], digits_it[5][2] ^ digits_ct[5][2], 10'd0};
+    assign rows_position[5:0] = booth_rows(digits_ip, error_position);
+    assign rows_position[11:6] = booth_rows(digits_cp, error_time);
+    assign rows_position[12] = SIGN_OFFSET_PAIR | {17'd0, digits_ip[5][2] & digits_cp[5][2], digits_ip[5][2] ^ digits_cp[5][2], 10'd0};
+    assign rows_proportional_time[5:0] = booth_rows(digits_pt, error_time);
+    assign rows_proportional_time[6] = SIGN_OFFSET | {18'd0, digits_pt[5][2], 10'd0};
+    assign rows_proportional_position[5:0] = booth_rows(digits_pp, error_position);
+    assign rows_proportional_position[6] = SIGN_OFFSET | {18'd0, digits_pp[5][2], 10'd0};
 
     ssw_compressor #(.WIDTH(29), .ROWS(13), .OUTPUTS(2)) u_time_tree (
         .rows(rows_time),
@@ -234,10 +309,14 @@ module ssw_loops (
         .sums(partial_proportional_position)
     );
 
-    assign sum_time = 21'((partial_time[0] + partial_time[1]) >> 8);
-    assign sum_position = 21'((partial_position[0] + partial_position[1]) >> 8);
-    assign product_pt = 20'((partial_proportional_time[0] + partial_proportional_time[1]) >> 8);
-    assign product_pp = 20'((partial_proportional_position[0] + partial_proportional_position[1]) >> 8);
+    assign total_time = add32(32'(partial_time[0]), 32'(partial_time[1]), 1'b0);
+    assign total_position = add32(32'(partial_position[0]), 32'(partial_position[1]), 1'b0);
+    assign total_proportional_time = add32(32'(partial_proportional_time[0]), 32'(partial_proportional_time[1]), 1'b0);
+    assign total_proportional_position = add32(32'(partial_proportional_position[0]), 32'(partial_proportional_position[1]), 1'b0);
+    assign sum_time = total_time[28:8];
+    assign sum_position = total_position[28:8];
+    assign product_pt = total_proportional_time[27:8];
+    assign product_pp = total_proportional_position[27:8];
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -256,10 +335,15 @@ module ssw_loops (
     end
 
     // Edge 15: integrators and outputs
-    assign next_integrator_time = sat24(31'(integrator_time) + 31'(integral_step_time));
-    assign next_integrator_position = sat24(31'(integrator_position) + 31'(integral_step_position));
-    assign output_time = sat24(31'(next_integrator_time) + 31'(proportional_time));
-    assign output_position = sat24(31'(next_integrator_position) + 31'(proportional_position));
+    // The output adds the proportional term to the saturated integrator. It is
+    // formed beside the integrator sum instead of after it: the three-term sum
+    // where the integrator stays in range, else the limit plus the term.
+    assign step_time = add32(32'(integrator_time), 32'(integral_step_time), 1'b0);
+    assign step_position = add32(32'(integrator_position), 32'(integral_step_position), 1'b0);
+    assign next_integrator_time = sat24(step_time);
+    assign next_integrator_position = sat24(step_position);
+    assign output_time = limited_sum(integrator_time, integral_step_time, proportional_time, step_time);
+    assign output_position = limited_sum(integrator_position, integral_step_position, proportional_position, step_position);
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -1,11 +1,11 @@
 // Sequencer: template load, acquisition and the window schedule
 //
-// A 32-bit counter follows the position of lane 0 in the window stage. In
-// SEARCH the search flags drive the quiet and run counts until a mark that
-// follows a long enough gap is acquired. In TRACK the expected mark positions E(j, i) are built by adding the mark and
-// spiral spacings, and the window bits are registered one cycle ahead so that
-// they line up with the window stage. The window gate at the pins is formed
-// from the same schedule, 20 positions ahead.
+// In SEARCH the search flags drive the quiet and run counts until a mark that
+// follows a long enough gap is acquired. In TRACK three offsets follow the
+// position one cycle ahead of the window stage, measured from the spiral
+// origin, the expected mark and the start of its window. They step by four
+// positions a cycle and by a precomputed spacing step at a window event, so
+// the window bits and the gate at the pins come from registered offsets.
 module ssw_sequencer (
     input  logic        clk,
     input  logic        rst_n,
@@ -51,9 +51,6 @@ module ssw_sequencer (
     // stage.
     localparam logic [31:0] SEARCH_LAG = 32'd8;
 
-    logic [31:0] stage_position;
-    logic [31:0] next_position;
-
     logic        search_first;
     logic        above_previous;
     logic [15:0] quiet;
@@ -65,16 +62,23 @@ module ssw_sequencer (
     logic [15:0] run_now;
     logic        acquire;
 
-    logic [31:0] spiral_origin;
-    logic [31:0] mark_expected;
-    logic [31:0] window_start;
+    logic [20:0] spiral_step;
+    logic [20:0] spiral_window_step;
+    logic [16:0] mark_step;
+    logic [16:0] mark_window_step;
+
+    logic [31:0] spiral_offset;
+    logic [31:0] mark_offset;
+    logic [31:0] window_offset;
+    logic [31:0] spiral_offset_next;
+    logic [31:0] mark_offset_next;
+    logic [31:0] window_offset_next;
     logic [5:0]  window_width;
     logic [5:0]  mark_index;
     logic [8:0]  spiral;
     logic        advance_pending;
     logic        window_open;
 
-    logic [31:0] offset;
     logic [31:0] lane_offset [4];
     logic [3:0]  inner;
     logic [3:0]  close;
@@ -84,8 +88,6 @@ module ssw_sequencer (
     logic        track_windows;
     logic        advance;
     logic        next_mark;
-    logic [31:0] next_origin;
-    logic [31:0] next_expected;
     logic [9:0]  spiral_increment;
     logic [8:0]  next_spiral;
     logic [31:0] gate_start_offset;
@@ -95,17 +97,6 @@ module ssw_sequencer (
     assign tracking = (state == TRACK) && enable;
     assign idle = (state == IDLE);
     assign load_start = (state == IDLE) && enable;
-
-    // Window-stage position
-    assign next_position = stage_position + 32'd4;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage_position <= '0;
-        end else begin
-            stage_position <= next_position;
-        end
-    end
 
     // Acquisition
     assign above_any = |search_above;
@@ -194,12 +185,27 @@ module ssw_sequencer (
         end
     end
 
-    // Window of the current mark, one cycle ahead of the window stage
-    assign offset = next_position - window_start;
+    // Offset steps at a window event
+    // Registered from the configuration one cycle before use, which the rule
+    // of configuring while disabled covers.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spiral_step <= '0;
+            spiral_window_step <= '0;
+            mark_step <= '0;
+            mark_window_step <= '0;
+        end else begin
+            spiral_step <= 21'd4 - {1'b0, spiral_spacing};
+            spiral_window_step <= 21'd4 - {1'b0, spiral_spacing} + {16'd0, half_width};
+            mark_step <= 17'd4 - {1'b0, mark_spacing};
+            mark_window_step <= 17'd4 - {1'b0, mark_spacing} + {12'd0, half_width};
+        end
+    end
 
+    // Window of the current mark, one cycle ahead of the window stage
     always_comb begin
         for (int j = 0; j < 4; j++) begin
-            lane_offset[j] = offset + 32'(j);
+            lane_offset[j] = window_offset + 32'(j);
             inner[j] = lane_offset[j] < {26'd0, window_width};
             close[j] = lane_offset[j] == {26'd0, window_width};
         end
@@ -207,7 +213,7 @@ module ssw_sequencer (
 
     // A window that was scheduled behind the current position, which only a
     // bad configuration gives, is closed at once so that tracking goes on.
-    assign passed = signed'(offset) > signed'({26'd0, window_width});
+    assign passed = signed'(window_offset) > signed'({26'd0, window_width});
     assign close_any = (|close) || passed;
 
     assign last_mark = ({1'b0, mark_index} + 7'd1) >= marks;
@@ -215,17 +221,44 @@ module ssw_sequencer (
     assign advance = (tracking && advance_pending) || (track_windows && close_any && last_mark);
     assign next_mark = track_windows && close_any && !last_mark;
 
-    // Next mark and next spiral
-    assign next_origin = spiral_origin + {12'd0, spiral_spacing};
-    assign next_expected = advance ? next_origin : mark_expected + {16'd0, mark_spacing};
     assign spiral_increment = {1'b0, spiral} + 10'd1;
     assign next_spiral = (spiral_increment >= spirals_per_rev) ? 9'd0 : spiral_increment[8:0];
 
+    // Offsets of the next cycle
+    // At acquisition the spiral origin is the peak, SEARCH_LAG positions
+    // behind the window stage plus its lane, and the position one cycle ahead
+    // is eight positions past the window stage at the next edge.
+    always_comb begin
+        spiral_offset_next = spiral_offset + 32'd4;
+        mark_offset_next = mark_offset + 32'd4;
+        window_offset_next = window_offset + 32'd4;
+        if (acquire) begin
+            spiral_offset_next = SEARCH_LAG + 32'd8 - {30'd0, peak_lane};
+        end else if (advance) begin
+            spiral_offset_next = spiral_offset + {{11{spiral_step[20]}}, spiral_step};
+            mark_offset_next = spiral_offset + {{11{spiral_step[20]}}, spiral_step};
+            window_offset_next = spiral_offset + {{11{spiral_window_step[20]}}, spiral_window_step};
+        end else if (next_mark) begin
+            mark_offset_next = mark_offset + {{15{mark_step[16]}}, mark_step};
+            window_offset_next = mark_offset + {{15{mark_window_step[16]}}, mark_window_step};
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            spiral_origin <= '0;
-            mark_expected <= '0;
-            window_start <= '0;
+            spiral_offset <= 32'd4;
+            mark_offset <= 32'd4;
+            window_offset <= 32'd4;
+        end else begin
+            spiral_offset <= spiral_offset_next;
+            mark_offset <= mark_offset_next;
+            window_offset <= window_offset_next;
+        end
+    end
+
+    // Mark and spiral
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             window_width <= '0;
             mark_index <= '0;
             spiral <= '0;
@@ -235,19 +268,15 @@ module ssw_sequencer (
             spiral <= '0;
             advance_pending <= 1'b0;
         end else if (acquire) begin
-            spiral_origin <= stage_position - SEARCH_LAG + {30'd0, peak_lane};
             spiral <= spiral_first[8:0];
             advance_pending <= 1'b1;
         end else if (advance || next_mark) begin
             if (advance) begin
-                spiral_origin <= next_origin;
                 mark_index <= '0;
                 spiral <= next_spiral;
             end else begin
                 mark_index <= mark_index + 6'd1;
             end
-            mark_expected <= next_expected;
-            window_start <= next_expected - {27'd0, half_width};
             window_width <= {half_width, 1'b1};
             advance_pending <= 1'b0;
         end
@@ -284,8 +313,8 @@ module ssw_sequencer (
 
     // Window gate at the pins, which run 16 positions ahead of the window
     // stage and are registered once more here
-    assign gate_start_offset = stage_position + 32'd55 + {27'd0, half_width} - spiral_origin;
-    assign gate_end_offset = offset + 32'd16 - {26'd0, window_width};
+    assign gate_start_offset = spiral_offset + 32'd51 + {27'd0, half_width};
+    assign gate_end_offset = window_offset + 32'd16 - {26'd0, window_width};
     assign gate_next = track_windows && !gate_start_offset[31] && !(last_mark && (signed'(gate_end_offset) > 32'sd0));
 
     always_ff @(posedge clk or negedge rst_n) begin
