@@ -8,6 +8,7 @@
     "rtl/ssw_reset_sync.sv",
     "rtl/ssw_delay_line.sv",
     "rtl/ssw_coefficients.sv",
+    "rtl/ssw_adder.sv",
     "rtl/ssw_compressor.sv",
     "rtl/ssw_sync_correlator.sv",
     "rtl/ssw_dibit_correlator.sv",

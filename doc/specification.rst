@@ -142,6 +142,9 @@ For an accepted crossing:
   ``delta = (r * y(q) + 2^(8+e(q))) >>> (9 + e(q))``, clamped to
   [-128, 128], where ``y`` and ``e`` are the reciprocal defined below and
   ``>>>`` is an arithmetic shift;
+  The clamp never acts on an accepted crossing (``|r| <= q`` keeps the
+  offset within half a sample for every curvature up to 2^17), so the
+  hardware does not build it;
 * deviation from the expected position, in 1/256 sample,
   ``dev = 256 * (p - E) + delta``, 16 bits signed;
 * amplitude ``a = d[p]``, the dibit correlation at the same position.

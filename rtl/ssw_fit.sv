@@ -56,18 +56,22 @@ module ssw_fit (
 
     localparam int STEPS = 11;
     localparam int SPLIT = 27;
+    localparam int OPERATIONS = 18;
 
     logic [5:0]         done_stage;
     logic [3:0]         step;
     logic [3:0]         step_next;
-    operation_t         planned;
-    operation_t         issue;
-    operation_t         operation;
+    logic [OPERATIONS-1:0] planned;
+    logic [OPERATIONS-1:0] issue;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [OPERATIONS-1:0] operation;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     logic               sums_write;
     logic               sums_clk;
     logic [6:0]         count;
     logic [10:0]        sum_i;
+    logic signed [11:0] sum_i_negative;
     logic [16:0]        sum_ii;
     logic signed [21:0] sum_t;
     logic signed [27:0] sum_it;
@@ -79,11 +83,21 @@ module ssw_fit (
 
     logic signed [27:0] multiplicand;
     logic signed [18:0] multiplier;
-    logic signed [46:0] product;
-    logic signed [23:0] product_high;
+    logic [9:0][2:0]    multiplier_digit;
+    logic [10:0][57:0]  product_rows;
+    logic [1:0][57:0]   product_partial;
+    logic [1:0][57:0]   product;
+    logic [3:0][2:0]    slope_digit;
+    logic [4:0][30:0]   high_rows;
+    logic [1:0][30:0]   high_partial;
+    logic [1:0][30:0]   product_high;
+    logic               add_accumulator;
+    logic               add_index_time;
     logic signed [57:0] addend;
-    logic signed [57:0] product_placed;
-    logic signed [57:0] product_high_placed;
+    logic signed [57:0] addend_saved;
+    logic signed [57:0] late_addend;
+    logic [5:0][57:0]   sum_rows;
+    logic [1:0][57:0]   sum_partial;
     logic signed [57:0] result;
 
     logic signed [27:0] spread;
@@ -113,6 +127,16 @@ module ssw_fit (
     logic signed [31:0] position_raw;
     logic signed [40:0] time_shifted;
     logic               valid_stage;
+
+    function automatic logic [2:0] recode(logic high, logic middle, logic low);
+        logic negate;
+        logic double;
+        logic single;
+        negate = high & ~(middle & low);
+        double = (high & ~middle & ~low) | (~high & middle & low);
+        single = middle ^ low;
+        return {negate, double, single};
+    endfunction
 
     function automatic logic signed [23:0] saturate(logic signed [40:0] value);
         if (value > 41'sd8388607) begin
@@ -155,7 +179,7 @@ module ssw_fit (
     end
 
     // Sums update at edge 10, sum of i * dev at edge 11
-    assign sums_write = burst_start || (crossing_accept && (done_stage[3] || (operation == OP_INDEX_TIME)));
+    assign sums_write = burst_start || (crossing_accept && (done_stage[3] || operation[OP_INDEX_TIME]));
 
     ssw_clock_gate u_sums_gate (
         .clk(clk),
@@ -168,6 +192,7 @@ module ssw_fit (
         if (!rst_n) begin
             count <= '0;
             sum_i <= '0;
+            sum_i_negative <= '0;
             sum_ii <= '0;
             sum_t <= '0;
             sum_it <= '0;
@@ -176,16 +201,18 @@ module ssw_fit (
         end else if (burst_start) begin
             count <= '0;
             sum_i <= '0;
+            sum_i_negative <= '0;
             sum_ii <= '0;
             sum_t <= '0;
             sum_it <= '0;
             sum_a <= '0;
             sum_ia <= '0;
-        end else if (operation == OP_INDEX_TIME) begin
+        end else if (operation[OP_INDEX_TIME]) begin
             sum_it <= 28'(result);
         end else begin
             count <= count + 7'd1;
             sum_i <= sum_i + 11'(crossing_index);
+            sum_i_negative <= sum_i_negative - 12'(crossing_index);
             sum_ii <= sum_ii + 17'(crossing_index * crossing_index);
             sum_t <= sum_t + 22'(crossing_deviation);
             sum_a <= sum_a + 18'(crossing_amplitude);
@@ -193,15 +220,23 @@ module ssw_fit (
         end
     end
 
-    assign last_index = 6'(marks - 7'd1);
-    assign minus_last = -7'(signed'({1'b0, last_index}));
+    // Last index registered, so the configuration stays off the product path
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_index <= '0;
+            minus_last <= '0;
+        end else begin
+            last_index <= 6'(marks - 7'd1);
+            minus_last <= 7'sd1 - 7'(signed'(marks));
+        end
+    end
 
     // Time-fit set of the last crossing's outcome
     assign time_selected = crossing_accept ? time_with : time_without;
     assign reciprocal_selected = crossing_accept ? reciprocal_with : reciprocal_without;
     assign exponent_selected = crossing_accept ? exponent_with : exponent_without;
 
-    // Operation planned one cycle ahead; the amplitude product comes straight from the close
+    // Operation planned one cycle ahead, one-hot; the amplitude product comes straight from the close
     function automatic operation_t schedule(logic [3:0] stage, logic last, logic accept, logic [3:0] count_step);
         if (stage[0] && last) begin
             return OP_TIME_LOW;
@@ -233,124 +268,219 @@ module ssw_fit (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            planned <= OP_NONE;
+            planned <= '0;
         end else if (!enable) begin
-            planned <= OP_NONE;
+            planned <= '0;
         end else begin
-            planned <= schedule({done_stage[2:0], crossing_done}, crossing_last, crossing_accept, step_next);
+            planned <= OPERATIONS'(1) << schedule({done_stage[2:0], crossing_done}, crossing_last, crossing_accept, step_next);
         end
     end
 
-    assign issue = crossing_done ? OP_AMPLITUDE : planned;
+    assign issue = crossing_done ? (OPERATIONS'(1) << OP_AMPLITUDE) : planned;
 
-    // Product operands
+    // Product operands, an AND-OR of the one-hot operation
     always_comb begin
-        case (issue)
-            OP_SPREAD: begin
-                multiplicand = 28'(sum_t);
-                multiplier = 19'(minus_last);
-            end
-            OP_WEIGHT_IT: begin
-                multiplicand = 28'(count);
-                multiplier = 19'(last_index);
-            end
-            OP_WEIGHT_T: begin
-                multiplicand = 28'(sum_i);
-                multiplier = 19'(minus_last);
-            end
-            OP_COUNT_SQUARES: begin
-                multiplicand = 28'(sum_ii);
-                multiplier = 19'(count);
-            end
-            OP_DENOMINATOR: begin
-                multiplicand = 28'(sum_i);
-                multiplier = -19'(sum_i);
-            end
-            OP_DENOMINATOR_WITH, OP_SLOPE: begin
-                multiplicand = 28'(weight_it);
-                multiplier = 19'(last_index);
-            end
-            OP_TIME_T: begin
-                multiplicand = 28'(sum_t);
-                multiplier = weight_t;
-            end
-            OP_TIME_WITHOUT: begin
-                multiplicand = sum_it;
-                multiplier = 19'(weight_it);
-            end
-            OP_TIME_WITH: begin
-                multiplicand = spread;
-                multiplier = 19'(minus_last);
-            end
-            OP_SLOPE_SCALED: begin
-                multiplicand = 28'(slope);
-                multiplier = 19'(reciprocal_with);
-            end
-            OP_AMPLITUDE: begin
-                multiplicand = 28'(crossing_amplitude);
-                multiplier = crossing_accept ? 19'(crossing_index) : '0;
-            end
-            OP_TIME_LOW: begin
-                multiplicand = 28'(time_selected[SPLIT-1:0]);
-                multiplier = 19'(reciprocal_selected);
-            end
-            OP_TIME_HIGH: begin
-                multiplicand = 28'(signed'(time_selected[41:SPLIT]));
-                multiplier = 19'(reciprocal_selected);
-            end
-            OP_POSITION: begin
-                multiplicand = 28'(weighted_amplitude_total);
-                multiplier = 19'(reciprocal);
-            end
-            OP_INDEX_TIME: begin
-                multiplicand = 28'(crossing_deviation);
-                multiplier = 19'(crossing_index);
-            end
-            OP_DEVIATION: begin
-                multiplicand = 28'(slope_scaled[SPLIT-1:0]);
-                multiplier = 19'(crossing_deviation);
-            end
-            default: begin
-                multiplicand = '0;
-                multiplier = '0;
-            end
-        endcase
+        multiplicand = '0;
+        multiplier = '0;
+        if (issue[OP_SPREAD]) begin
+            multiplicand = multiplicand | 28'(sum_t);
+            multiplier = multiplier | 19'(minus_last);
+        end
+        if (issue[OP_WEIGHT_IT]) begin
+            multiplicand = multiplicand | 28'(count);
+            multiplier = multiplier | 19'(last_index);
+        end
+        if (issue[OP_WEIGHT_T]) begin
+            multiplicand = multiplicand | 28'(sum_i);
+            multiplier = multiplier | 19'(minus_last);
+        end
+        if (issue[OP_COUNT_SQUARES]) begin
+            multiplicand = multiplicand | 28'(sum_ii);
+            multiplier = multiplier | 19'(count);
+        end
+        if (issue[OP_DENOMINATOR]) begin
+            multiplicand = multiplicand | 28'(sum_i);
+            multiplier = multiplier | 19'(sum_i_negative);
+        end
+        if (issue[OP_DENOMINATOR_WITH] || issue[OP_SLOPE]) begin
+            multiplicand = multiplicand | 28'(weight_it);
+            multiplier = multiplier | 19'(last_index);
+        end
+        if (issue[OP_TIME_T]) begin
+            multiplicand = multiplicand | 28'(sum_t);
+            multiplier = multiplier | weight_t;
+        end
+        if (issue[OP_TIME_WITHOUT]) begin
+            multiplicand = multiplicand | sum_it;
+            multiplier = multiplier | 19'(weight_it);
+        end
+        if (issue[OP_TIME_WITH]) begin
+            multiplicand = multiplicand | spread;
+            multiplier = multiplier | 19'(minus_last);
+        end
+        if (issue[OP_SLOPE_SCALED]) begin
+            multiplicand = multiplicand | 28'(slope);
+            multiplier = multiplier | 19'(reciprocal_with);
+        end
+        if (issue[OP_AMPLITUDE]) begin
+            multiplicand = multiplicand | 28'(crossing_amplitude);
+            multiplier = multiplier | (crossing_accept ? 19'(crossing_index) : '0);
+        end
+        if (issue[OP_TIME_LOW]) begin
+            multiplicand = multiplicand | 28'(time_selected[SPLIT-1:0]);
+            multiplier = multiplier | 19'(reciprocal_selected);
+        end
+        if (issue[OP_TIME_HIGH]) begin
+            multiplicand = multiplicand | 28'(signed'(time_selected[41:SPLIT]));
+            multiplier = multiplier | 19'(reciprocal_selected);
+        end
+        if (issue[OP_POSITION]) begin
+            multiplicand = multiplicand | 28'(weighted_amplitude_total);
+            multiplier = multiplier | 19'(reciprocal);
+        end
+        if (issue[OP_INDEX_TIME]) begin
+            multiplicand = multiplicand | 28'(crossing_deviation);
+            multiplier = multiplier | 19'(crossing_index);
+        end
+        if (issue[OP_DEVIATION]) begin
+            multiplicand = multiplicand | 28'(slope_scaled[SPLIT-1:0]);
+            multiplier = multiplier | 19'(crossing_deviation);
+        end
     end
 
-    // Product stage; the top of K * y(Dn) takes a small second product
+    // Product stage, radix-4 Booth rows reduced to carry-save form
+    // The high half of T' * y(Dn) is placed at the split before the register.
+    // The rows are sign-extended to the accumulator width, so that the two
+    // halves add up to the product without a sign correction.
+    always_comb begin
+        for (int digit = 0; digit < 10; digit++) begin
+            multiplier_digit[digit] = recode(multiplier[(2*digit+1 > 18) ? 18 : 2*digit+1], multiplier[2*digit], (digit == 0) ? 1'b0 : multiplier[2*digit-1]);
+        end
+    end
+
+    for (genvar digit = 0; digit < 10; digit++) begin : g_product_row
+        logic signed [28:0] magnitude;
+
+        assign magnitude = multiplier_digit[digit][1] ? {multiplicand, 1'b0} : (multiplier_digit[digit][0] ? 29'(multiplicand) : '0);
+        assign product_rows[digit] = 58'(signed'(magnitude ^ {29{multiplier_digit[digit][2]}})) << (2 * digit);
+    end
+
+    always_comb begin
+        product_rows[10] = '0;
+        for (int digit = 0; digit < 10; digit++) begin
+            product_rows[10][2*digit] = multiplier_digit[digit][2];
+        end
+    end
+
+    ssw_compressor #(
+        .WIDTH(58),
+        .ROWS(11),
+        .OUTPUTS(2)
+    ) u_product_tree (
+        .rows(product_rows),
+        .sums(product_partial)
+    );
+
+    // Top of K * y(Dn) times the deviation, placed at the split
+    always_comb begin
+        for (int digit = 0; digit < 4; digit++) begin
+            slope_digit[digit] = recode(slope_scaled[SPLIT+2*digit+1], slope_scaled[SPLIT+2*digit], (digit == 0) ? 1'b0 : slope_scaled[SPLIT+2*digit-1]);
+        end
+    end
+
+    for (genvar digit = 0; digit < 4; digit++) begin : g_high_row
+        logic signed [16:0] magnitude;
+
+        assign magnitude = slope_digit[digit][1] ? {crossing_deviation, 1'b0} : (slope_digit[digit][0] ? 17'(crossing_deviation) : '0);
+        assign high_rows[digit] = 31'(signed'(magnitude ^ {17{slope_digit[digit][2]}})) << (2 * digit);
+    end
+
+    always_comb begin
+        high_rows[4] = '0;
+        for (int digit = 0; digit < 4; digit++) begin
+            high_rows[4][2*digit] = slope_digit[digit][2];
+        end
+    end
+
+    ssw_compressor #(
+        .WIDTH(31),
+        .ROWS(5),
+        .OUTPUTS(2)
+    ) u_high_tree (
+        .rows(high_rows),
+        .sums(high_partial)
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            operation <= OP_NONE;
+            operation <= '0;
+            add_accumulator <= 1'b0;
+            add_index_time <= 1'b0;
+            addend_saved <= '0;
             product <= '0;
             product_high <= '0;
         end else begin
             operation <= issue;
-            product <= 47'(multiplicand) * 47'(multiplier);
-            product_high <= 24'(crossing_deviation) * 24'(signed'(slope_scaled[34:SPLIT]));
+            add_accumulator <= issue[OP_DENOMINATOR] || issue[OP_DENOMINATOR_WITH] || issue[OP_TIME_WITHOUT] || issue[OP_TIME_WITH] || issue[OP_TIME_HIGH] || issue[OP_DEVIATION];
+            addend_saved <= addend;
+            add_index_time <= issue[OP_SPREAD] || issue[OP_INDEX_TIME];
+            product[0] <= issue[OP_TIME_HIGH] ? (product_partial[0] << SPLIT) : product_partial[0];
+            product[1] <= issue[OP_TIME_HIGH] ? (product_partial[1] << SPLIT) : product_partial[1];
+            product_high <= issue[OP_DEVIATION] ? high_partial : '0;
+        end
+    end
+
+    // Addend of the accumulate stage, registered with the product
+    // The accumulator and the sum of i * dev are added late, since the
+    // operation just before may still be writing them.
+    always_comb begin
+        addend = '0;
+        if (issue[OP_WEIGHT_IT]) begin
+            addend = addend | (58'(sum_i_negative) <<< 1);
+        end
+        if (issue[OP_WEIGHT_T]) begin
+            addend = addend | (58'(sum_ii) <<< 1);
+        end
+        if (issue[OP_SLOPE]) begin
+            addend = addend | 58'(weight_t);
+        end
+        if (issue[OP_AMPLITUDE]) begin
+            addend = addend | 58'(sum_ia);
+        end
+        if (issue[OP_TIME_LOW]) begin
+            addend = addend | (58'sd1 <<< (16 + exponent_selected));
+        end
+        if (issue[OP_POSITION]) begin
+            addend = addend | (58'sd1 <<< (7 + exponent));
         end
     end
 
     // Accumulate stage
-    always_comb begin
-        case (operation)
-            OP_SPREAD: addend = 58'(sum_it);
-            OP_WEIGHT_IT: addend = -(58'(sum_i) <<< 1);
-            OP_WEIGHT_T: addend = 58'(sum_ii) <<< 1;
-            OP_DENOMINATOR, OP_DENOMINATOR_WITH, OP_TIME_WITHOUT, OP_TIME_HIGH: addend = accumulator;
-            OP_SLOPE: addend = 58'(weight_t);
-            OP_TIME_WITH: addend = 58'(time_without);
-            OP_AMPLITUDE: addend = 58'(sum_ia);
-            OP_TIME_LOW: addend = 58'sd1 <<< (16 + exponent_selected);
-            OP_POSITION: addend = 58'sd1 <<< (7 + exponent);
-            OP_INDEX_TIME: addend = 58'(sum_it);
-            OP_DEVIATION: addend = accumulator;
-            default: addend = '0;
-        endcase
-    end
+    assign late_addend = (add_accumulator ? accumulator : '0) | (add_index_time ? 58'(sum_it) : '0);
 
-    assign product_placed = (operation == OP_TIME_HIGH) ? (58'(product) <<< SPLIT) : 58'(product);
-    assign product_high_placed = (operation == OP_DEVIATION) ? (58'(product_high) <<< SPLIT) : '0;
-    assign result = addend + product_placed + product_high_placed;
+    assign sum_rows[0] = addend_saved;
+    assign sum_rows[1] = late_addend;
+    assign sum_rows[2] = product[0];
+    assign sum_rows[3] = product[1];
+    assign sum_rows[4] = 58'(product_high[0]) << SPLIT;
+    assign sum_rows[5] = 58'(product_high[1]) << SPLIT;
+
+    ssw_compressor #(
+        .WIDTH(58),
+        .ROWS(6),
+        .OUTPUTS(2)
+    ) u_sum_tree (
+        .rows(sum_rows),
+        .sums(sum_partial)
+    );
+
+    ssw_adder #(
+        .WIDTH(58)
+    ) u_sum (
+        .a(sum_partial[0]),
+        .b(sum_partial[1]),
+        .sum(result)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -365,19 +495,36 @@ module ssw_fit (
             weighted_amplitude_total <= '0;
             position_product <= '0;
         end else begin
-            case (operation)
-                OP_SPREAD: spread <= 28'(result);
-                OP_WEIGHT_IT: weight_it <= 13'(result);
-                OP_WEIGHT_T: weight_t <= 19'(result);
-                OP_SLOPE: slope <= 19'(result);
-                OP_TIME_WITHOUT: time_without <= 42'(result);
-                OP_TIME_WITH: time_with <= 42'(result);
-                OP_SLOPE_SCALED: slope_scaled <= 35'(result);
-                OP_AMPLITUDE: weighted_amplitude_total <= 23'(result);
-                OP_POSITION: position_product <= 39'(result);
-                OP_COUNT_SQUARES, OP_DENOMINATOR, OP_DENOMINATOR_WITH, OP_TIME_T, OP_TIME_LOW, OP_TIME_HIGH, OP_DEVIATION: accumulator <= result;
-                default: ;
-            endcase
+            if (operation[OP_SPREAD]) begin
+                spread <= 28'(result);
+            end
+            if (operation[OP_WEIGHT_IT]) begin
+                weight_it <= 13'(result);
+            end
+            if (operation[OP_WEIGHT_T]) begin
+                weight_t <= 19'(result);
+            end
+            if (operation[OP_SLOPE]) begin
+                slope <= 19'(result);
+            end
+            if (operation[OP_TIME_WITHOUT]) begin
+                time_without <= 42'(result);
+            end
+            if (operation[OP_TIME_WITH]) begin
+                time_with <= 42'(result);
+            end
+            if (operation[OP_SLOPE_SCALED]) begin
+                slope_scaled <= 35'(result);
+            end
+            if (operation[OP_AMPLITUDE]) begin
+                weighted_amplitude_total <= 23'(result);
+            end
+            if (operation[OP_POSITION]) begin
+                position_product <= 39'(result);
+            end
+            if (operation[OP_COUNT_SQUARES] || operation[OP_DENOMINATOR] || operation[OP_DENOMINATOR_WITH] || operation[OP_TIME_T] || operation[OP_TIME_WITHOUT] || operation[OP_TIME_LOW] || operation[OP_TIME_HIGH] || operation[OP_DEVIATION]) begin
+                accumulator <= result;
+            end
         end
     end
 

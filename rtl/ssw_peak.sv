@@ -6,7 +6,8 @@
 // neighbour from lane 0 of the next cycle. When the window closes, the crossing
 // is held until the next close, and the parabola's offset is formed over
 // edges 6 to 9: curvature and numerator, the reciprocal of the curvature, the
-// numerator normalized by the same exponent, and the rounded product.
+// numerator normalized by the same exponent and recoded into Booth digits, and
+// the rounded product.
 module ssw_peak (
     input  logic                      clk,
     input  logic                      rst_n,
@@ -74,11 +75,29 @@ module ssw_peak (
     logic signed [16:0] numerator;
     logic signed [16:0] numerator_early;
     logic signed [17:0] numerator_scaled;
-    logic [4:0]         early_exponent;
+    logic [8:0][2:0]    numerator_digit;
+    logic [4:0]         exponent;
     logic [15:0]        reciprocal;
-    logic signed [34:0] product;
-    logic signed [9:0]  rounded;
+    logic [9:0][34:0]   product_rows;
+    logic [1:0][34:0]   product_partial;
+    // Only the rounded top of the product is used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [34:0]        product;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [8:0]  fraction;
+    logic signed [6:0]  offset_less;
+
+    function automatic logic [8:0][2:0] booth_digits(logic [17:0] operand);
+        logic [8:0][2:0] digits;
+        logic [18:0]     extended;
+        extended = {operand, 1'b0};
+        for (int digit = 0; digit < 9; digit++) begin
+            digits[digit][2] = extended[2*digit+2] & ~(extended[2*digit+1] & extended[2*digit]);
+            digits[digit][1] = (extended[2*digit+2] & ~extended[2*digit+1] & ~extended[2*digit]) | (~extended[2*digit+2] & extended[2*digit+1] & extended[2*digit]);
+            digits[digit][0] = extended[2*digit+1] ^ extended[2*digit];
+        end
+        return digits;
+    endfunction
 
     // Lane comparisons
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -213,12 +232,14 @@ module ssw_peak (
             crossing_index <= '0;
             crossing_last <= 1'b0;
             crossing_offset <= '0;
+            offset_less <= '0;
             crossing_amplitude <= '0;
         end else if (win_close) begin
             crossing_accept <= next_rising && next_falling;
             crossing_index <= win_index;
             crossing_last <= win_last;
             crossing_offset <= next_offset;
+            offset_less <= next_offset - 7'sd1;
             crossing_amplitude <= next_amplitude;
         end
     end
@@ -258,42 +279,71 @@ module ssw_peak (
         .clk(clk),
         .rst_n(rst_n),
         .operand(curvature),
-        .exponent(early_exponent),
+        .exponent(exponent),
         .reciprocal(reciprocal)
     );
 
     // Numerator scaled by 2^(16-e), so the product below has a fixed shift
+    assign numerator_scaled = 18'(35'(numerator_early) <<< (5'd16 - exponent));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             numerator_early <= '0;
-            numerator_scaled <= '0;
+            numerator_digit <= '0;
         end else begin
             numerator_early <= numerator;
-            numerator_scaled <= 18'(35'(numerator_early) <<< (5'd16 - early_exponent));
+            numerator_digit <= booth_digits(numerator_scaled);
         end
     end
 
-    // Offset multiply, round and clamp
-    assign product = 35'(numerator_scaled) * 35'(signed'({1'b0, reciprocal})) + 35'sd16777216;
-    assign rounded = 10'(product >>> 25);
+    // Offset multiply and round
+    // Each radix-4 row is the reciprocal times the digit's magnitude, inverted
+    // when negative; the negation ones and the rounding constant share the
+    // last row.
+    for (genvar digit = 0; digit < 9; digit++) begin : g_product_row
+        logic [16:0] magnitude;
+
+        assign magnitude = numerator_digit[digit][1] ? {reciprocal, 1'b0} : (numerator_digit[digit][0] ? {1'b0, reciprocal} : '0);
+        assign product_rows[digit] = 35'(signed'({1'b0, magnitude} ^ {18{numerator_digit[digit][2]}})) << (2 * digit);
+    end
 
     always_comb begin
-        if (rounded > 10'sd128) begin
-            fraction = 9'sd128;
-        end else if (rounded < -10'sd128) begin
-            fraction = -9'sd128;
-        end else begin
-            fraction = 9'(rounded);
+        product_rows[9] = 35'd16777216;
+        for (int digit = 0; digit < 9; digit++) begin
+            product_rows[9][2*digit] = numerator_digit[digit][2];
         end
     end
 
+    ssw_compressor #(
+        .WIDTH(35),
+        .ROWS(10),
+        .OUTPUTS(2)
+    ) u_product_tree (
+        .rows(product_rows),
+        .sums(product_partial)
+    );
+
+    ssw_adder #(
+        .WIDTH(35)
+    ) u_product_sum (
+        .a(product_partial[0]),
+        .b(product_partial[1]),
+        .sum(product)
+    );
+
+    // No clamp to +-128 is built: with |r| <= q, which acceptance ensures,
+    // the rounded offset stays within that range for every curvature and this
+    // reciprocal table, and the offset of a missed crossing is never used.
+    assign fraction = product[33:25];
+
+    // Deviation; a negative fraction borrows from the whole-sample part
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             crossing_fraction <= '0;
             crossing_deviation <= '0;
         end else begin
             crossing_fraction <= fraction;
-            crossing_deviation <= (16'(crossing_offset) <<< 8) + 16'(fraction);
+            crossing_deviation <= {fraction[8] ? 8'(offset_less) : 8'(crossing_offset), fraction[7:0]};
         end
     end
 

@@ -14,13 +14,34 @@ module ssw_reciprocal #(
     output logic [15:0]      reciprocal
 );
 
+    localparam logic [15:0][11:0] SLOPE = {
+        12'd1057, 12'd1128, 12'd1205, 12'd1291, 12'd1387, 12'd1494, 12'd1613, 12'd1748,
+        12'd1900, 12'd2072, 12'd2270, 12'd2497, 12'd2759, 12'd3066, 12'd3427, 12'd3855
+    };
+    localparam logic [15:0][15:0] INTERCEPT = {
+        16'd33821, 16'd34948, 16'd36153, 16'd37443, 16'd38830, 16'd40323, 16'd41935, 16'd43682,
+        16'd45580, 16'd47651, 16'd49919, 16'd52414, 16'd55171, 16'd58234, 16'd61656, 16'd65507
+    };
+
+    function automatic logic [15:0][23:0] line_base();
+        logic [15:0][23:0] base;
+        for (int index = 0; index < 16; index++) begin
+            base[index] = {INTERCEPT[index], 8'd255} - 24'(SLOPE[index]) * 24'd255;
+        end
+        return base;
+    endfunction
+
+    localparam logic [15:0][23:0] BASE = line_base();
+
     logic [4:0]        leading;
     logic [11:0]       scaled;
     logic [3:0]        segment;
     logic [7:0]        fraction;
-    logic [11:0]       slope;
-    logic [15:0]       intercept;
-    logic [11:0]       correction;
+    logic [8:0][23:0]  rows;
+    logic [1:0][23:0]  partial;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [23:0]       line;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Normalize and segment select
     always_comb begin
@@ -46,56 +67,38 @@ module ssw_reciprocal #(
         end
     end
 
-    // Segment line
-    always_comb begin
-        case (segment)
-            4'd0: slope = 12'd3855;
-            4'd1: slope = 12'd3427;
-            4'd2: slope = 12'd3066;
-            4'd3: slope = 12'd2759;
-            4'd4: slope = 12'd2497;
-            4'd5: slope = 12'd2270;
-            4'd6: slope = 12'd2072;
-            4'd7: slope = 12'd1900;
-            4'd8: slope = 12'd1748;
-            4'd9: slope = 12'd1613;
-            4'd10: slope = 12'd1494;
-            4'd11: slope = 12'd1387;
-            4'd12: slope = 12'd1291;
-            4'd13: slope = 12'd1205;
-            4'd14: slope = 12'd1128;
-            default: slope = 12'd1057;
-        endcase
+    // Segment line as one carry-save sum
+    // B - ((A * v) >> 8) is the top of 256 * B + 255 - A * v, and with
+    // A * v = 255 * A - A * ~v that becomes a per-segment constant plus eight
+    // plain rows of A against the inverted fraction bits.
+    for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_row
+        assign rows[bit_index] = 24'(SLOPE[segment] & {12{~fraction[bit_index]}}) << bit_index;
     end
 
-    always_comb begin
-        case (segment)
-            4'd0: intercept = 16'd65507;
-            4'd1: intercept = 16'd61656;
-            4'd2: intercept = 16'd58234;
-            4'd3: intercept = 16'd55171;
-            4'd4: intercept = 16'd52414;
-            4'd5: intercept = 16'd49919;
-            4'd6: intercept = 16'd47651;
-            4'd7: intercept = 16'd45580;
-            4'd8: intercept = 16'd43682;
-            4'd9: intercept = 16'd41935;
-            4'd10: intercept = 16'd40323;
-            4'd11: intercept = 16'd38830;
-            4'd12: intercept = 16'd37443;
-            4'd13: intercept = 16'd36153;
-            4'd14: intercept = 16'd34948;
-            default: intercept = 16'd33821;
-        endcase
-    end
+    assign rows[8] = BASE[segment];
 
-    assign correction = 12'((20'(slope) * 20'(fraction)) >> 8);
+    ssw_compressor #(
+        .WIDTH(24),
+        .ROWS(9),
+        .OUTPUTS(2)
+    ) u_tree (
+        .rows(rows),
+        .sums(partial)
+    );
+
+    ssw_adder #(
+        .WIDTH(24)
+    ) u_line (
+        .a(partial[0]),
+        .b(partial[1]),
+        .sum(line)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reciprocal <= '0;
         end else begin
-            reciprocal <= intercept - 16'(correction);
+            reciprocal <= line[23:8];
         end
     end
 

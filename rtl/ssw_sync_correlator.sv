@@ -26,6 +26,7 @@ module ssw_sync_correlator #(
         logic [MIDDLE-1:0][15:0]  middle;
         logic [MIDDLE:0][15:0]    late_rows;
         logic [1:0][15:0]         late_sums;
+        logic [15:0]              total;
 
         // Booth rows, grouped by digit weight
         for (genvar digit = 0; digit < 3; digit++) begin : g_digit
@@ -81,11 +82,19 @@ module ssw_sync_correlator #(
             .sums(late_sums)
         );
 
+        ssw_adder #(
+            .WIDTH(16)
+        ) u_final (
+            .a(late_sums[0]),
+            .b(late_sums[1]),
+            .sum(total)
+        );
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 correlation[lane] <= '0;
             end else begin
-                correlation[lane] <= late_sums[0] + late_sums[1];
+                correlation[lane] <= total;
             end
         end
     end
