@@ -27,3 +27,12 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+[[timing.macro_pin]]
+name = ["u_*/u_macro/addr0*", "u_*/u_macro/wmask0*", "u_*/u_macro/addr1*"]
+reason = "the SRAM Liberty limits these pins to 0.04 ns, which no sky130hd driver meets at ss; they are held to the SDC's 0.75 ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where a scan chain passes from core_clk to apb_pclk"

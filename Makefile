@@ -1,0 +1,147 @@
+# ssw_engine build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+BUILD_DIR ?= build/ssw_engine
+BUILD := $(abspath $(BUILD_DIR))
+THREADS ?= 8
+# Optional CPU list for the OpenROAD and Yosys runs, for example PIN="taskset -c 0-7"
+PIN ?=
+export THREADS
+
+SKY130_CONFIG := $(abspath flow/sky130/config.mk)
+IHP_CONFIG := $(abspath flow/ihp/config.mk)
+include $(SKY130_CONFIG)
+
+RTL := $(wildcard rtl/*.sv rtl/kit/*/*.sv)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+ORFS := $(PIN) $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(THREADS)
+
+# Input stamps
+# A checkout is laid anew in every session while build/ survives, so stages
+# follow the content of their inputs, not their dates. Each stamp holds the
+# checksum of a stage's own inputs and is rewritten only when that changes.
+INPUTS := $(BUILD)/inputs
+.PHONY: FORCE
+FORCE:
+
+define input_stamp
+$(INPUTS)/$(1).md5: FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Synthesis, sky130hd
+SKY130_WORK := $(BUILD)/orfs
+SKY130_NETLIST := $(BUILD)/synth/ssw_engine.v
+
+.PHONY: synth
+synth: $(SKY130_NETLIST)
+
+$(SRAM_LIB_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib
+	mkdir -p $(@D)
+	sed '/max_transition/d' $< > $@
+
+$(eval $(call input_stamp,synth,$(RTL) flow/sky130/config.mk constraints/ssw_engine_func.sdc constraints/ssw_engine_interface.sdc))
+$(SKY130_NETLIST): $(INPUTS)/synth.md5 $(ADDITIONAL_LIBS)
+	rm -rf $(SKY130_WORK)/results $(SKY130_WORK)/objects
+	$(ORFS) DESIGN_CONFIG=$(SKY130_CONFIG) WORK_HOME=$(SKY130_WORK) BUILD_DIR=$(BUILD) \
+	    $(SKY130_WORK)/results/sky130hd/ssw_engine/base/1_2_yosys.v
+	mkdir -p $(@D)
+	cp $(SKY130_WORK)/results/sky130hd/ssw_engine/base/1_2_yosys.v $@
+	cp $(SKY130_WORK)/reports/sky130hd/ssw_engine/base/synth_stat.txt $(BUILD)/synth/stat.txt
+	@grep -E "^ +[0-9]+ +[0-9.E+]+ ssw_engine$$" $(BUILD)/synth/stat.txt | awk '{print "Synthesized cells, SRAMs included:", $$1}'
+
+# Reference synthesis, IHP SG13G2
+IHP_WORK := $(BUILD)/ihp
+IHP_NETLIST := $(IHP_WORK)/ssw_engine_ihp.v
+IHP_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+               $(foreach size,512x32 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+
+.PHONY: synth-ihp check-ihp
+synth-ihp: $(IHP_NETLIST)
+
+$(eval $(call input_stamp,synth_ihp,$(RTL) flow/ihp/config.mk flow/ihp/ssw_engine_ihp.sdc))
+$(IHP_NETLIST): $(INPUTS)/synth_ihp.md5
+	rm -rf $(IHP_WORK)/orfs/results $(IHP_WORK)/orfs/objects
+	$(ORFS) DESIGN_CONFIG=$(IHP_CONFIG) WORK_HOME=$(IHP_WORK)/orfs \
+	    $(IHP_WORK)/orfs/results/ihp-sg13g2/ssw_engine/base/1_2_yosys.v
+	cp $(IHP_WORK)/orfs/results/ihp-sg13g2/ssw_engine/base/1_2_yosys.v $@
+	cp $(IHP_WORK)/orfs/reports/ihp-sg13g2/ssw_engine/base/synth_stat.txt $(IHP_WORK)/stat.txt
+
+check-ihp: $(IHP_NETLIST)
+	NETLIST=$< LIBERTY="$(IHP_LIBERTY)" yosys -q -c flow/ihp/check_cells.tcl
+
+# Layout stages, each reading the previous stage's database
+OPENROAD := $(PIN) openroad -exit -no_init -threads $(THREADS)
+LAYOUT_ENV := BUILD=$(BUILD) NETLIST=$(SKY130_NETLIST) SDC=$(abspath constraints/ssw_engine_func.sdc)
+LOGS := $(BUILD)/logs
+LAYOUT_SCRIPTS := flow/sky130/setup.tcl $(CONSTRAINTS)
+
+.PHONY: floorplan power_grid scan global_place scan_chains place check-layout flow
+
+floorplan: $(BUILD)/2_floorplan.odb
+power_grid: $(BUILD)/3_power_grid.odb
+scan: $(BUILD)/4_scan.odb
+global_place: $(BUILD)/5_global_place.odb
+scan_chains: $(BUILD)/6_scan_chains.odb
+place: $(BUILD)/7_placed.odb
+
+define layout_stage
+$(eval $(call input_stamp,$(1),flow/sky130/$(3).tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+$(BUILD)/$(1).odb: $(2) $(INPUTS)/$(1).md5 $(ADDITIONAL_LIBS)
+	mkdir -p $(LOGS)
+	$(LAYOUT_ENV) $(OPENROAD) flow/sky130/$(3).tcl > $(LOGS)/$(1).log 2>&1 || \
+	    (tail -30 $(LOGS)/$(1).log; exit 1)
+	grep -E "^(Die|Synthesized|tns|wns|worst slack|Scan|Chain|Power)" $(LOGS)/$(1).log || true
+endef
+
+$(eval $(call layout_stage,2_floorplan,$(SKY130_NETLIST),floorplan))
+$(eval $(call layout_stage,3_power_grid,$(BUILD)/2_floorplan.odb,power_grid))
+$(eval $(call layout_stage,4_scan,$(BUILD)/3_power_grid.odb,scan_replace))
+$(eval $(call layout_stage,5_global_place,$(BUILD)/4_scan.odb,global_place))
+$(eval $(call layout_stage,6_scan_chains,$(BUILD)/5_global_place.odb,scan_stitch))
+$(eval $(call layout_stage,7_placed,$(BUILD)/6_scan_chains.odb,detail_place))
+
+# Floorplan and scan targets on the placed design
+check-layout: $(BUILD)/7_placed.odb
+	BUILD=$(BUILD) DATABASE=$< $(OPENROAD) flow/sky130/check_layout.tcl
+
+# The flow that every change must pass: synthesis through global placement
+flow: $(BUILD)/5_global_place.odb
+
+# Feed points of the grid for the sign-off configuration's [power] table
+.PHONY: power-sources
+power-sources: $(BUILD)/3_power_grid.odb
+	DATABASE=$< OUTPUT=$(BUILD)/power_sources.toml $(OPENROAD) flow/sky130/power_sources.tcl
+
+# Picture of the placed layout for the README and run records
+.PHONY: picture
+picture: $(BUILD)/7_placed.odb
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen DATABASE=$< OUTPUT=runs/ssw_engine_placed.png $(OPENROAD) flow/sky130/picture.tcl
+
+# Checks
+SIGNOFF_CONFIG := signoff/ssw_engine.toml
+
+.PHONY: test-model check-function check-early check-stitched ci signoff
+test-model:
+	python3 -m unittest tests/test_model.py
+
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+check-early: $(BUILD)/6_scan_chains.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+
+check-stitched: $(BUILD)/6_scan_chains.odb
+	BUILD=$(BUILD) DATABASE=$< $(OPENROAD) flow/sky130/check_layout.tcl
+
+# The test command of every landing
+ci: test-model check-function flow check-stitched check-early

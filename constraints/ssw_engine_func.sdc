@@ -1,0 +1,21 @@
+# ssw_engine functional mode
+
+# Clocks
+create_clock -name core_clk -period 13.333 [get_ports core_clk]
+create_clock -name apb_pclk -period 25.0 [get_ports apb_pclk]
+
+# Test pins are held off in functional operation.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_enable]
+
+source [file join [file dirname [info script]] ssw_engine_interface.sdc]
+
+# Scan pins
+# The chains only shift in the shift mode, so here the scan pins are treated
+# as asynchronous and bounded like the resets.
+set_input_delay 0.0 -clock core_clk [get_ports {scan_in[*]}]
+set_output_delay 0.0 -clock core_clk [get_ports {scan_out[*]}]
+set_max_delay 13.333 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}] ;# asynchronous in functional mode
+set_max_delay 13.333 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}] ;# asynchronous in functional mode

@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by readers who had
+only the requirements and the plan. The first round gave DR1 to DR11, the
+second SR1 to SR6. Every finding below held against the plan as written, and
+each now has a fix in the specification and a bench run or layout run that
+covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Key
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A toggle handshake with a core reset alone after one APB write sees the
+       old toggle as new and repeats the write; every later read returns the
+       result of the one before. An APB reset alone does the mirror image.
+     - serious
+     - Four-phase level handshake. Bridge flops on both sides are held in
+       reset while either domain is, and the APB side answers with
+       ``apb_pslverr`` and raises no request until the handshake is idle.
+       Minimum reset lengths in the interface's reset table.
+     - ``test=resets``
+   * - DR2
+     - A peak on the last window position gives zero curvature or an offset
+       of -1.5 samples, which enters the fit.
+     - serious
+     - A guard position at each window end; the maximum is taken over the
+       inner positions and accepted only above the threshold and above its
+       neighbours (rule of SR2).
+     - ``test=peaks``
+   * - DR3
+     - A 64-mark burst with mark 10 lost gives a denominator of 1,346,336,
+       but a table indexed by the count holds 1,312,416, so slope and
+       intercept are 2.6% off.
+     - serious
+     - Sums over the true indices of accepted crossings; the time-fit
+       reciprocal is formed during the last window with and without the last
+       crossing; fewer than two accepted crossings make the spiral invalid.
+     - ``test=missed``
+   * - DR4
+     - The fan-out starts from the delay line at edge 2, so products could
+       not land at edge 2 and ``sv_valid`` would rise in cycle 17.
+     - serious
+     - Edge 2 is the replicated delay line; digit selects and the tree take
+       edges 3 and 4.
+     - ``FIGURE latency_cycles`` of every run, and placed timing at ss
+   * - DR5
+     - One head reading 25% hotter moves a multiply-only position with gain.
+     - serious
+     - Position is a ratio of amplitude sums; its reciprocal runs beside the
+       interpolation.
+     - ``test=gain``
+   * - DR6
+     - A throughput figure from the timebase prints 4 even for a design that
+       skips inputs.
+     - serious
+     - The figure counts the samples the bench drove over the span of its
+       bursts, and is 0 on any mismatch; the spiral spacing (4,882 samples)
+       is not a multiple of four.
+     - ``test=workload`` and the goal on ``bench_samples_per_cycle``
+   * - DR7
+     - Macros flush with the west or east core edge leave no room for the
+       drivers of their west-side pins and for port 1's tie cells; the 0.04 ns
+       pin slew allows only about 30 um of wire.
+     - serious
+     - A 60 um outer channel at every end macro, or mirroring towards a
+       neighbour's channel; routing margins north and south; drivers near
+       the address and mask pins.
+     - The floorplan check in CI; routing and slew at sign-off
+   * - DR8
+     - A 5-bit coefficient needs three radix-4 digits, so a tap adds three
+       rows; a one-stage 72-row tree needs 12.0 ns against about 11.4 ns.
+     - serious
+     - Three Booth rows per tap; the tree crosses the register between edges
+       3 and 4.
+     - ``test=workload`` and ``test=peaks`` against the model, and placed
+       timing at ss
+   * - DR9
+     - A burst ending just before a time-based bank swap writes its record
+       into the new active bank.
+     - minor
+     - The swap follows the last spiral's record, counted by spiral;
+       ``STATUS`` gives the completed bank and revolution count.
+     - ``test=boundary``
+   * - DR10
+     - A core reset within 0.1 ns of a clock edge cuts a macro write or a link
+       transfer part-way.
+     - minor
+     - Macro access and link flops take a reset asserted synchronously to
+       ``core_clk`` (extended by SR4).
+     - ``test=resets``
+   * - DR11
+     - The half-cycle read budget rests on the SRAM's only Liberty view,
+       typical at 1.8 V and 25 C.
+     - minor
+     - Every figure that rests on it is marked as an estimate, with a 10%
+       derate on the macros.
+     - Documents and run records; the SDC's macro derate
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Key
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR1
+     - With whole crossing times in the fit sums, the reciprocal's relative
+       error scales the whole time: 64 marks 100 samples apart move the
+       fitted centre by about 1.4 samples when only the last mark is missed.
+     - serious
+     - The sums hold each crossing's deviation from its expected time, and the
+       time is the fitted deviation at the burst centre.
+     - ``test=missed`` (all marks against the last one missed)
+   * - SR2
+     - A peak midway between two samples (900, 1200, 1200, 900) has no value
+       strictly above both neighbours and is rejected.
+     - serious
+     - The earliest maximum is kept and accepted when strictly above the
+       earlier neighbour and at or above the later one.
+     - ``test=peaks``
+   * - SR3
+     - Nothing aligns the windows with the spirals after reset, so the engine
+       may never lock, and the spiral number is unknown.
+     - serious
+     - A search state acquires the first mark after a quiet gap;
+       ``SPIRAL_FIRST`` numbers the acquired burst, and RRO subtraction
+       waits for ``CONTROL.rro_enable``.
+     - ``test=acquisition``
+   * - SR4
+     - A core reset clears ``sv_data`` and the macro's data inputs at once
+       while ``sv_valid``, ``csb0`` and ``web0`` are still asserted.
+     - serious
+     - Every flop that forms a macro access or link transfer, data included,
+       takes the synchronously asserted reset; the bridge's address and data
+       have no reset and change only while the request is low.
+     - ``test=resets``
+   * - SR5
+     - No rule for a new correction while the previous one waits on
+       ``sv_ready``.
+     - serious
+     - The presented correction stays stable, the newest later one waits in a
+       pending register, and ``DROP_COUNT`` counts the replaced ones.
+     - ``test=traffic``
+   * - SR6
+     - Two accepted crossings with dibit amplitudes +40 and -40 give an
+       amplitude sum of 0, and the position is arbitrary.
+     - serious
+     - A spiral is also invalid when its amplitude sum is below ``AMP_MIN``;
+       it sends no correction and changes no loop state.
+     - ``test=gain``

@@ -1,0 +1,29 @@
+# Electrical repair and detailed placement
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 6_scan_chains
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# High-fanout nets such as scan_enable and the resets, and the long scan
+# links, get buffered before legalization. A fanout limit here made the
+# repair stall for over 15 minutes on the nets with thousands of loads, so
+# only slew and capacitance drive it.
+estimate_parasitics -placement
+repair_design
+
+# Legalization
+# conb_1 beside some cells breaks npc.2, so it keeps a site free each side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_constraints
+
+report_setup_timing "Placed"
+report_design_area
+save_stage 7_placed
