@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-SYNC_TAPS = 24
+SYNC_TAPS = 16
 DIBIT_TAPS = 32
 QUIET_LIMIT = 65535
 

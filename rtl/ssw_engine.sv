@@ -1,6 +1,6 @@
 // Spiral timing engine
 module ssw_engine #(
-    parameter int SYNC_TAPS = 24
+    parameter int SYNC_TAPS = 16
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,

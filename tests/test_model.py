@@ -154,11 +154,11 @@ class Samples(unittest.TestCase):
     def test_correlation_alignment(self):
         samples = np.zeros(64, dtype=np.int64)
         samples[40] = 1
-        taps = list(range(1, 25))
+        taps = list(range(1, model.SYNC_TAPS + 1))
         correlation = model.correlate(samples, taps)
         # Coefficient 0 meets the oldest sample, so a lone sample reaches c[40] through the last tap
-        self.assertEqual(correlation[40], 24)
-        self.assertEqual(correlation[40 + 23], 1)
+        self.assertEqual(correlation[40], model.SYNC_TAPS)
+        self.assertEqual(correlation[40 + model.SYNC_TAPS - 1], 1)
         self.assertEqual(correlation[39], 0)
 
 
