@@ -45,7 +45,7 @@ and ``d`` fits 12 bits signed. The sync-mark products are formed as three
 radix-4 Booth rows per tap: a coefficient ``b4..b0`` is extended to
 ``b4 b4 b3 b2 b1 b0 0`` and recoded into digits of weight 1, 4 and 16, each
 in {-2, -1, 0, 1, 2}, when the template is loaded. That gives ``3T`` rows per
-lane (72 at 24 taps).
+lane (48 at the 16 taps that the first synthesis chose).
 
 Template
 --------
