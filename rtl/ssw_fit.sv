@@ -46,7 +46,6 @@ module ssw_fit (
         OP_TIME_WITHOUT,
         OP_TIME_WITH,
         OP_SLOPE_SCALED,
-        OP_AMPLITUDE,
         OP_TIME_LOW,
         OP_TIME_HIGH,
         OP_POSITION,
@@ -56,12 +55,11 @@ module ssw_fit (
 
     localparam int STEPS = 11;
     localparam int SPLIT = 27;
-    localparam int OPERATIONS = 18;
+    localparam int OPERATIONS = 17;
 
     logic [5:0]         done_stage;
     logic [3:0]         step;
     logic [3:0]         step_next;
-    logic [OPERATIONS-1:0] planned;
     logic [OPERATIONS-1:0] issue;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [OPERATIONS-1:0] operation;
@@ -121,6 +119,7 @@ module ssw_fit (
     logic [15:0]        reciprocal_selected;
     logic [4:0]         exponent_selected;
 
+    logic signed [18:0] amplitude_product;
     logic [16:0]        amplitude_total;
     logic signed [22:0] weighted_amplitude_total;
     logic signed [38:0] position_product;
@@ -236,7 +235,7 @@ module ssw_fit (
     assign reciprocal_selected = crossing_accept ? reciprocal_with : reciprocal_without;
     assign exponent_selected = crossing_accept ? exponent_with : exponent_without;
 
-    // Operation planned one cycle ahead, one-hot; the amplitude product comes straight from the close
+    // Operation planned one cycle ahead, one-hot
     function automatic operation_t schedule(logic [3:0] stage, logic last, logic accept, logic [3:0] count_step);
         if (stage[0] && last) begin
             return OP_TIME_LOW;
@@ -268,15 +267,13 @@ module ssw_fit (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            planned <= '0;
+            issue <= '0;
         end else if (!enable) begin
-            planned <= '0;
+            issue <= '0;
         end else begin
-            planned <= OPERATIONS'(1) << schedule({done_stage[2:0], crossing_done}, crossing_last, crossing_accept, step_next);
+            issue <= OPERATIONS'(1) << schedule({done_stage[2:0], crossing_done}, crossing_last, crossing_accept, step_next);
         end
     end
-
-    assign issue = crossing_done ? (OPERATIONS'(1) << OP_AMPLITUDE) : planned;
 
     // Product operands, an AND-OR of the one-hot operation
     always_comb begin
@@ -321,10 +318,6 @@ module ssw_fit (
         if (issue[OP_SLOPE_SCALED]) begin
             multiplicand = multiplicand | 28'(slope);
             multiplier = multiplier | 19'(reciprocal_with);
-        end
-        if (issue[OP_AMPLITUDE]) begin
-            multiplicand = multiplicand | 28'(crossing_amplitude);
-            multiplier = multiplier | (crossing_accept ? 19'(crossing_index) : '0);
         end
         if (issue[OP_TIME_LOW]) begin
             multiplicand = multiplicand | 28'(time_selected[SPLIT-1:0]);
@@ -444,9 +437,6 @@ module ssw_fit (
         if (issue[OP_SLOPE]) begin
             addend = addend | 58'(weight_t);
         end
-        if (issue[OP_AMPLITUDE]) begin
-            addend = addend | 58'(sum_ia);
-        end
         if (issue[OP_TIME_LOW]) begin
             addend = addend | (58'sd1 <<< (16 + exponent_selected));
         end
@@ -492,7 +482,6 @@ module ssw_fit (
             time_with <= '0;
             slope_scaled <= '0;
             accumulator <= '0;
-            weighted_amplitude_total <= '0;
             position_product <= '0;
         end else begin
             if (operation[OP_SPREAD]) begin
@@ -516,9 +505,6 @@ module ssw_fit (
             if (operation[OP_SLOPE_SCALED]) begin
                 slope_scaled <= 35'(result);
             end
-            if (operation[OP_AMPLITUDE]) begin
-                weighted_amplitude_total <= 23'(result);
-            end
             if (operation[OP_POSITION]) begin
                 position_product <= 39'(result);
             end
@@ -528,7 +514,19 @@ module ssw_fit (
         end
     end
 
-    // Amplitude sum with the last crossing, edge 6
+    // Amplitude sums with the last crossing, edge 6
+    // The index-weighted sum has a small multiplier of its own, so that the
+    // close does not steer the operands of the shared product stage.
+    assign amplitude_product = crossing_accept ? 19'(crossing_amplitude) * 19'(signed'({1'b0, crossing_index})) : '0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            weighted_amplitude_total <= '0;
+        end else if (crossing_done) begin
+            weighted_amplitude_total <= sum_ia + 23'(amplitude_product);
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             amplitude_total <= '0;

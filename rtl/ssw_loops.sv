@@ -137,6 +137,8 @@ module ssw_loops (
     logic               valid_subtract;
     logic               valid_product;
     logic signed [15:0] error_time;
+    (* keep *) logic signed [15:0] error_time_proportional;
+    (* keep *) logic signed [15:0] error_position_proportional;
     logic signed [15:0] error_position;
     logic [1:0][24:0]   integral_step_time;
     logic               integral_carry_time;
@@ -263,15 +265,21 @@ module ssw_loops (
         .sum(difference_position)
     );
 
+    // The proportional products take copies of the errors, which keeps the
+    // fanout of each error register to one product tree pair.
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             valid_subtract <= 1'b0;
             error_time <= '0;
             error_position <= '0;
+            error_time_proportional <= '0;
+            error_position_proportional <= '0;
         end else begin
             valid_subtract <= loop_start;
             error_time <= sat16(~difference_time);
             error_position <= sat16(~difference_position);
+            error_time_proportional <= sat16(~difference_time);
+            error_position_proportional <= sat16(~difference_position);
         end
     end
 
@@ -303,9 +311,9 @@ module ssw_loops (
     assign rows_position[5:0] = booth_rows(digits_ip, error_position);
     assign rows_position[11:6] = booth_rows(digits_cp, error_time);
     assign rows_position[12] = SIGN_OFFSET_PAIR | {21'd0, digits_ip[5][2] & digits_cp[5][2], digits_ip[5][2] ^ digits_cp[5][2], 10'd0};
-    assign rows_proportional_time[5:0] = booth_rows(digits_pt, error_time);
+    assign rows_proportional_time[5:0] = booth_rows(digits_pt, error_time_proportional);
     assign rows_proportional_time[6] = SIGN_OFFSET | {22'd0, digits_pt[5][2], 10'd0};
-    assign rows_proportional_position[5:0] = booth_rows(digits_pp, error_position);
+    assign rows_proportional_position[5:0] = booth_rows(digits_pp, error_position_proportional);
     assign rows_proportional_position[6] = SIGN_OFFSET | {22'd0, digits_pp[5][2], 10'd0};
 
     ssw_compressor #(.WIDTH(33), .ROWS(13), .OUTPUTS(2)) u_time_tree (

@@ -78,14 +78,12 @@ module ssw_peak (
     logic [8:0][2:0]    numerator_digit;
     logic [4:0]         exponent;
     logic [15:0]        reciprocal;
-    logic [9:0][34:0]   product_rows;
-    logic [1:0][34:0]   product_partial;
+    logic [9:0][40:0]   product_rows;
+    logic [1:0][40:0]   product_partial;
     // Only the rounded top of the product is used
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [34:0]        product;
+    logic [40:0]        product;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [8:0]  fraction;
-    logic signed [6:0]  offset_less;
 
     function automatic logic [8:0][2:0] booth_digits(logic [17:0] operand);
         logic [8:0][2:0] digits;
@@ -232,14 +230,12 @@ module ssw_peak (
             crossing_index <= '0;
             crossing_last <= 1'b0;
             crossing_offset <= '0;
-            offset_less <= '0;
             crossing_amplitude <= '0;
         end else if (win_close) begin
             crossing_accept <= next_rising && next_falling;
             crossing_index <= win_index;
             crossing_last <= win_last;
             crossing_offset <= next_offset;
-            offset_less <= next_offset - 7'sd1;
             crossing_amplitude <= next_amplitude;
         end
     end
@@ -298,24 +294,25 @@ module ssw_peak (
 
     // Offset multiply and round
     // Each radix-4 row is the reciprocal times the digit's magnitude, inverted
-    // when negative; the negation ones and the rounding constant share the
-    // last row.
+    // when negative. The negation ones, the rounding constant and the
+    // whole-sample offset above the fraction share the last row, so that the
+    // top of the sum is the deviation without a borrow select after the adder.
     for (genvar digit = 0; digit < 9; digit++) begin : g_product_row
         logic [16:0] magnitude;
 
         assign magnitude = numerator_digit[digit][1] ? {reciprocal, 1'b0} : (numerator_digit[digit][0] ? {1'b0, reciprocal} : '0);
-        assign product_rows[digit] = 35'(signed'({1'b0, magnitude} ^ {18{numerator_digit[digit][2]}})) << (2 * digit);
+        assign product_rows[digit] = 41'(signed'({1'b0, magnitude} ^ {18{numerator_digit[digit][2]}})) << (2 * digit);
     end
 
     always_comb begin
-        product_rows[9] = 35'd16777216;
+        product_rows[9] = (41'(crossing_offset) << 33) | 41'd16777216;
         for (int digit = 0; digit < 9; digit++) begin
             product_rows[9][2*digit] = numerator_digit[digit][2];
         end
     end
 
     ssw_compressor #(
-        .WIDTH(35),
+        .WIDTH(41),
         .ROWS(10),
         .OUTPUTS(2)
     ) u_product_tree (
@@ -324,7 +321,7 @@ module ssw_peak (
     );
 
     ssw_adder #(
-        .WIDTH(35)
+        .WIDTH(41)
     ) u_product_sum (
         .a(product_partial[0]),
         .b(product_partial[1]),
@@ -334,16 +331,15 @@ module ssw_peak (
     // No clamp to +-128 is built: with |r| <= q, which acceptance ensures,
     // the rounded offset stays within that range for every curvature and this
     // reciprocal table, and the offset of a missed crossing is never used.
-    assign fraction = product[33:25];
-
-    // Deviation; a negative fraction borrows from the whole-sample part
+    // The offset row has no bits below 33, so its lowest bit flips the
+    // fraction's sign bit and nothing beneath it.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             crossing_fraction <= '0;
             crossing_deviation <= '0;
         end else begin
-            crossing_fraction <= fraction;
-            crossing_deviation <= {fraction[8] ? 8'(offset_less) : 8'(crossing_offset), fraction[7:0]};
+            crossing_fraction <= {product[33] ^ crossing_offset[0], product[32:25]};
+            crossing_deviation <= product[40:25];
         end
     end
 

@@ -42,6 +42,9 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+# Constants cross module boundaries, so unused carry-save inputs are removed
+# instead of hanging thousands of loads on one tie cell.
+export SYNTH_OPT_HIER = 1
 export ABC_CLOCK_PERIOD_IN_PS = 13333
 
 # Enable flops would become sedfxtp at scan replacement, which costs twice

@@ -8,8 +8,16 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # links, get buffered before legalization. A fanout limit here made the
 # repair stall for over 15 minutes on the nets with thousands of loads, so
 # only slew and capacitance drive it.
+# The test pins are held by case analysis in the functional constraints, and
+# repair leaves a constant net alone, so they are released while the
+# electrical repair buffers scan_enable's thousands of loads.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_enable test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
+
+# Setup repair at the slow corner, with ideal clocks until the tree is built
+repair_timing -setup -setup_margin 0.1 -max_passes 5
 
 # Legalization
 # conb_1 beside some cells breaks npc.2, so it keeps a site free each side.

@@ -151,4 +151,9 @@ place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -corner_avoidance 0
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
     -halo_width_x $keepout -halo_width_y $keepout
 
+# Tie cells
+# Each constant gets its own tie cell next to its loads.
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
+
 save_stage 2_floorplan

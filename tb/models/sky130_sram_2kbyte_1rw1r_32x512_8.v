@@ -94,7 +94,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
 
     always @(posedge clk0) begin
         if (change_time > edge_time && $realtime - change_time < WINDOW)
-            $display("BENCH FAIL %m: port 0 input changed %0.3f ns before a rising edge", $realtime - change_time);
+            $display("BENCH FAIL %m: port 0 pins changed %0.3f ns before a rising edge", $realtime - change_time);
         edge_time = $realtime;
     end
 
@@ -102,7 +102,7 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         if (csb0 !== 1'b1 || csb0_seen !== 1'b1) begin
             change_time = $realtime;
             if (edge_time >= 0.0 && $realtime > edge_time && $realtime - edge_time < WINDOW)
-                $display("BENCH FAIL %m: port 0 input changed %0.3f ns after a rising edge", $realtime - edge_time);
+                $display("BENCH FAIL %m: port 0 pins changed %0.3f ns after a rising edge", $realtime - edge_time);
         end
         csb0_seen = csb0;
     end
