@@ -28,7 +28,7 @@ First round
        reset while either domain is, and the APB side answers with
        ``apb_pslverr`` and raises no request until the handshake is idle.
        Minimum reset lengths in the interface's reset table.
-     - ``test=resets``
+     - ``test=reset_traffic``, ``test=reset_sweep``
    * - DR2
      - A peak on the last window position gives zero curvature or an offset
        of -1.5 samples, which enters the fit.
@@ -97,7 +97,7 @@ First round
      - minor
      - Macro access and link flops take a reset asserted synchronously to
        ``core_clk`` (extended by SR4).
-     - ``test=resets``
+     - ``test=reset_link``
    * - DR11
      - The half-cycle read budget rests on the SRAM's only Liberty view,
        typical at 1.8 V and 25 C.
@@ -140,7 +140,8 @@ Second round
      - A search state acquires the first mark after a quiet gap;
        ``SPIRAL_FIRST`` numbers the acquired burst, and RRO subtraction
        waits for ``CONTROL.rro_enable``.
-     - ``test=acquisition``
+     - ``test=acquisition`` (the stream opens inside a burst, and a decoy
+       run follows a gap one cycle short of ``SEARCH_GAP``)
    * - SR4
      - A core reset clears ``sv_data`` and the macro's data inputs at once
        while ``sv_valid``, ``csb0`` and ``web0`` are still asserted.
@@ -148,14 +149,14 @@ Second round
      - Every flop that forms a macro access or link transfer, data included,
        takes the synchronously asserted reset; the bridge's address and data
        have no reset and change only while the request is low.
-     - ``test=resets``
+     - ``test=reset_link``, ``test=reset_sweep``
    * - SR5
      - No rule for a new correction while the previous one waits on
        ``sv_ready``.
      - serious
      - The presented correction stays stable, the newest later one waits in a
        pending register, and ``DROP_COUNT`` counts the replaced ones.
-     - ``test=traffic``
+     - ``test=backpressure``
    * - SR6
      - Two accepted crossings with dibit amplitudes +40 and -40 give an
        amplitude sum of 0, and the position is arbitrary.

@@ -71,6 +71,8 @@ module ssw_fit (
     logic [10:0]        sum_i;
     logic signed [11:0] sum_i_negative;
     logic [16:0]        sum_ii;
+    logic [11:0]        index_square;
+    logic [16:0]        sum_ii_next;
     logic signed [21:0] sum_t;
     logic signed [27:0] sum_it;
     logic signed [17:0] sum_a;
@@ -78,23 +80,19 @@ module ssw_fit (
 
     logic [5:0]         last_index;
     logic signed [6:0]  minus_last;
+    logic signed [13:0] centre_offset;
 
-    logic signed [27:0] multiplicand;
+    logic signed [34:0] multiplicand;
     logic signed [18:0] multiplier;
     logic [9:0][2:0]    multiplier_digit;
-    logic [10:0][57:0]  product_rows;
+    logic [11:0][57:0]  product_rows;
     logic [1:0][57:0]   product_partial;
     logic [1:0][57:0]   product;
-    logic [3:0][2:0]    slope_digit;
-    logic [4:0][30:0]   high_rows;
-    logic [1:0][30:0]   high_partial;
-    logic [1:0][30:0]   product_high;
-    logic               add_accumulator;
-    logic               add_index_time;
+    (* keep *) logic [3:0] add_accumulator;
+    (* keep *) logic [3:0] add_index_time;
     logic signed [57:0] addend;
-    logic signed [57:0] addend_saved;
     logic signed [57:0] late_addend;
-    logic [5:0][57:0]   sum_rows;
+    logic [2:0][57:0]   sum_rows;
     logic [1:0][57:0]   sum_partial;
     logic signed [57:0] result;
 
@@ -119,10 +117,12 @@ module ssw_fit (
     logic [15:0]        reciprocal_selected;
     logic [4:0]         exponent_selected;
 
-    logic signed [18:0] amplitude_product;
+    logic [6:0][22:0]   amplitude_rows;
+    logic [1:0][22:0]   amplitude_partial;
+    logic signed [22:0] amplitude_sum;
     logic [16:0]        amplitude_total;
     logic signed [22:0] weighted_amplitude_total;
-    logic signed [38:0] position_product;
+    logic signed [40:0] position_product;
     logic signed [31:0] position_raw;
     logic signed [40:0] time_shifted;
     logic               valid_stage;
@@ -212,21 +212,40 @@ module ssw_fit (
             count <= count + 7'd1;
             sum_i <= sum_i + 11'(crossing_index);
             sum_i_negative <= sum_i_negative - 12'(crossing_index);
-            sum_ii <= sum_ii + 17'(crossing_index * crossing_index);
+            sum_ii <= sum_ii_next;
             sum_t <= sum_t + 22'(crossing_deviation);
             sum_a <= sum_a + 18'(crossing_amplitude);
             sum_ia <= weighted_amplitude_total;
         end
     end
 
+    // Square of the index, held from edge 5 and taken one cycle early
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            index_square <= '0;
+        end else begin
+            index_square <= 12'(crossing_index * crossing_index);
+        end
+    end
+
+    ssw_adder #(
+        .WIDTH(17)
+    ) u_square_sum (
+        .a(sum_ii),
+        .b(17'(index_square)),
+        .sum(sum_ii_next)
+    );
+
     // Last index registered, so the configuration stays off the product path
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             last_index <= '0;
             minus_last <= '0;
+            centre_offset <= '0;
         end else begin
             last_index <= 6'(marks - 7'd1);
             minus_last <= 7'sd1 - 7'(signed'(marks));
+            centre_offset <= -14'({1'b0, 6'(marks - 7'd1), 7'd0});
         end
     end
 
@@ -280,150 +299,68 @@ module ssw_fit (
         multiplicand = '0;
         multiplier = '0;
         if (issue[OP_SPREAD]) begin
-            multiplicand = multiplicand | 28'(sum_t);
+            multiplicand = multiplicand | 35'(sum_t);
             multiplier = multiplier | 19'(minus_last);
         end
         if (issue[OP_WEIGHT_IT]) begin
-            multiplicand = multiplicand | 28'(count);
+            multiplicand = multiplicand | 35'(count);
             multiplier = multiplier | 19'(last_index);
         end
         if (issue[OP_WEIGHT_T]) begin
-            multiplicand = multiplicand | 28'(sum_i);
+            multiplicand = multiplicand | 35'(sum_i);
             multiplier = multiplier | 19'(minus_last);
         end
         if (issue[OP_COUNT_SQUARES]) begin
-            multiplicand = multiplicand | 28'(sum_ii);
+            multiplicand = multiplicand | 35'(sum_ii);
             multiplier = multiplier | 19'(count);
         end
         if (issue[OP_DENOMINATOR]) begin
-            multiplicand = multiplicand | 28'(sum_i);
+            multiplicand = multiplicand | 35'(sum_i);
             multiplier = multiplier | 19'(sum_i_negative);
         end
         if (issue[OP_DENOMINATOR_WITH] || issue[OP_SLOPE]) begin
-            multiplicand = multiplicand | 28'(weight_it);
+            multiplicand = multiplicand | 35'(weight_it);
             multiplier = multiplier | 19'(last_index);
         end
         if (issue[OP_TIME_T]) begin
-            multiplicand = multiplicand | 28'(sum_t);
+            multiplicand = multiplicand | 35'(sum_t);
             multiplier = multiplier | weight_t;
         end
         if (issue[OP_TIME_WITHOUT]) begin
-            multiplicand = multiplicand | sum_it;
+            multiplicand = multiplicand | 35'(sum_it);
             multiplier = multiplier | 19'(weight_it);
         end
         if (issue[OP_TIME_WITH]) begin
-            multiplicand = multiplicand | spread;
+            multiplicand = multiplicand | 35'(spread);
             multiplier = multiplier | 19'(minus_last);
         end
         if (issue[OP_SLOPE_SCALED]) begin
-            multiplicand = multiplicand | 28'(slope);
+            multiplicand = multiplicand | 35'(slope);
             multiplier = multiplier | 19'(reciprocal_with);
         end
         if (issue[OP_TIME_LOW]) begin
-            multiplicand = multiplicand | 28'(time_selected[SPLIT-1:0]);
+            multiplicand = multiplicand | 35'(time_selected[SPLIT-1:0]);
             multiplier = multiplier | 19'(reciprocal_selected);
         end
         if (issue[OP_TIME_HIGH]) begin
-            multiplicand = multiplicand | 28'(signed'(time_selected[41:SPLIT]));
+            multiplicand = multiplicand | 35'(signed'(time_selected[41:SPLIT]));
             multiplier = multiplier | 19'(reciprocal_selected);
         end
         if (issue[OP_POSITION]) begin
-            multiplicand = multiplicand | 28'(weighted_amplitude_total);
+            multiplicand = multiplicand | 35'(weighted_amplitude_total);
             multiplier = multiplier | 19'(reciprocal);
         end
         if (issue[OP_INDEX_TIME]) begin
-            multiplicand = multiplicand | 28'(crossing_deviation);
+            multiplicand = multiplicand | 35'(crossing_deviation);
             multiplier = multiplier | 19'(crossing_index);
         end
         if (issue[OP_DEVIATION]) begin
-            multiplicand = multiplicand | 28'(slope_scaled[SPLIT-1:0]);
+            multiplicand = multiplicand | slope_scaled;
             multiplier = multiplier | 19'(crossing_deviation);
         end
     end
 
-    // Product stage, radix-4 Booth rows reduced to carry-save form
-    // The high half of T' * y(Dn) is placed at the split before the register.
-    // The rows are sign-extended to the accumulator width, so that the two
-    // halves add up to the product without a sign correction.
-    always_comb begin
-        for (int digit = 0; digit < 10; digit++) begin
-            multiplier_digit[digit] = recode(multiplier[(2*digit+1 > 18) ? 18 : 2*digit+1], multiplier[2*digit], (digit == 0) ? 1'b0 : multiplier[2*digit-1]);
-        end
-    end
-
-    for (genvar digit = 0; digit < 10; digit++) begin : g_product_row
-        logic signed [28:0] magnitude;
-
-        assign magnitude = multiplier_digit[digit][1] ? {multiplicand, 1'b0} : (multiplier_digit[digit][0] ? 29'(multiplicand) : '0);
-        assign product_rows[digit] = 58'(signed'(magnitude ^ {29{multiplier_digit[digit][2]}})) << (2 * digit);
-    end
-
-    always_comb begin
-        product_rows[10] = '0;
-        for (int digit = 0; digit < 10; digit++) begin
-            product_rows[10][2*digit] = multiplier_digit[digit][2];
-        end
-    end
-
-    ssw_compressor #(
-        .WIDTH(58),
-        .ROWS(11),
-        .OUTPUTS(2)
-    ) u_product_tree (
-        .rows(product_rows),
-        .sums(product_partial)
-    );
-
-    // Top of K * y(Dn) times the deviation, placed at the split
-    always_comb begin
-        for (int digit = 0; digit < 4; digit++) begin
-            slope_digit[digit] = recode(slope_scaled[SPLIT+2*digit+1], slope_scaled[SPLIT+2*digit], (digit == 0) ? 1'b0 : slope_scaled[SPLIT+2*digit-1]);
-        end
-    end
-
-    for (genvar digit = 0; digit < 4; digit++) begin : g_high_row
-        logic signed [16:0] magnitude;
-
-        assign magnitude = slope_digit[digit][1] ? {crossing_deviation, 1'b0} : (slope_digit[digit][0] ? 17'(crossing_deviation) : '0);
-        assign high_rows[digit] = 31'(signed'(magnitude ^ {17{slope_digit[digit][2]}})) << (2 * digit);
-    end
-
-    always_comb begin
-        high_rows[4] = '0;
-        for (int digit = 0; digit < 4; digit++) begin
-            high_rows[4][2*digit] = slope_digit[digit][2];
-        end
-    end
-
-    ssw_compressor #(
-        .WIDTH(31),
-        .ROWS(5),
-        .OUTPUTS(2)
-    ) u_high_tree (
-        .rows(high_rows),
-        .sums(high_partial)
-    );
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            operation <= '0;
-            add_accumulator <= 1'b0;
-            add_index_time <= 1'b0;
-            addend_saved <= '0;
-            product <= '0;
-            product_high <= '0;
-        end else begin
-            operation <= issue;
-            add_accumulator <= issue[OP_DENOMINATOR] || issue[OP_DENOMINATOR_WITH] || issue[OP_TIME_WITHOUT] || issue[OP_TIME_WITH] || issue[OP_TIME_HIGH] || issue[OP_DEVIATION];
-            addend_saved <= addend;
-            add_index_time <= issue[OP_SPREAD] || issue[OP_INDEX_TIME];
-            product[0] <= issue[OP_TIME_HIGH] ? (product_partial[0] << SPLIT) : product_partial[0];
-            product[1] <= issue[OP_TIME_HIGH] ? (product_partial[1] << SPLIT) : product_partial[1];
-            product_high <= issue[OP_DEVIATION] ? high_partial : '0;
-        end
-    end
-
-    // Addend of the accumulate stage, registered with the product
+    // Addend of the accumulate stage, one more row of the product tree
     // The accumulator and the sum of i * dev are added late, since the
     // operation just before may still be writing them.
     always_comb begin
@@ -434,6 +371,9 @@ module ssw_fit (
         if (issue[OP_WEIGHT_T]) begin
             addend = addend | (58'(sum_ii) <<< 1);
         end
+        if (issue[OP_DENOMINATOR_WITH]) begin
+            addend = addend | 58'(sum_ii);
+        end
         if (issue[OP_SLOPE]) begin
             addend = addend | 58'(weight_t);
         end
@@ -441,23 +381,80 @@ module ssw_fit (
             addend = addend | (58'sd1 <<< (16 + exponent_selected));
         end
         if (issue[OP_POSITION]) begin
-            addend = addend | (58'sd1 <<< (7 + exponent));
+            addend = addend | (58'sd1 <<< (7 + exponent)) | (58'(centre_offset) <<< (8 + exponent));
+        end
+    end
+
+    // Product stage, radix-4 Booth rows reduced to carry-save form
+    // The high half of T' * y(Dn) is placed at the split before the register,
+    // where its addend is zero. The rows are sign-extended to the accumulator
+    // width, so that the halves add up to the product without a correction.
+    always_comb begin
+        for (int digit = 0; digit < 10; digit++) begin
+            multiplier_digit[digit] = recode(multiplier[(2*digit+1 > 18) ? 18 : 2*digit+1], multiplier[2*digit], (digit == 0) ? 1'b0 : multiplier[2*digit-1]);
+        end
+    end
+
+    for (genvar digit = 0; digit < 10; digit++) begin : g_product_row
+        logic signed [35:0] magnitude;
+
+        assign magnitude = multiplier_digit[digit][1] ? {multiplicand, 1'b0} : (multiplier_digit[digit][0] ? 36'(multiplicand) : '0);
+        assign product_rows[digit] = 58'(signed'(magnitude ^ {36{multiplier_digit[digit][2]}})) << (2 * digit);
+    end
+
+    always_comb begin
+        product_rows[10] = '0;
+        for (int digit = 0; digit < 10; digit++) begin
+            product_rows[10][2*digit] = multiplier_digit[digit][2];
+        end
+    end
+
+    assign product_rows[11] = addend;
+
+    ssw_compressor #(
+        .WIDTH(58),
+        .ROWS(12),
+        .OUTPUTS(2)
+    ) u_product_tree (
+        .rows(product_rows),
+        .sums(product_partial)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operation <= '0;
+            add_accumulator <= '0;
+            add_index_time <= '0;
+            product <= '0;
+        end else begin
+            operation <= issue;
+            add_accumulator <= {4{issue[OP_DENOMINATOR] || issue[OP_DENOMINATOR_WITH] || issue[OP_TIME_WITHOUT] || issue[OP_TIME_WITH] || issue[OP_TIME_HIGH] || issue[OP_DEVIATION]}};
+            add_index_time <= {4{issue[OP_SPREAD] || issue[OP_INDEX_TIME]}};
+            product[0] <= issue[OP_TIME_HIGH] ? (product_partial[0] << SPLIT) : product_partial[0];
+            product[1] <= issue[OP_TIME_HIGH] ? (product_partial[1] << SPLIT) : product_partial[1];
         end
     end
 
     // Accumulate stage
-    assign late_addend = (add_accumulator ? accumulator : '0) | (add_index_time ? 58'(sum_it) : '0);
+    // Each copy of the late-addend selects drives one group of bits, which
+    // keeps the select nets off the buffer trees.
+    for (genvar group = 0; group < 4; group++) begin : g_late_group
+        localparam int LOW = 15 * group;
+        localparam int HIGH = (group == 3) ? 57 : 15 * group + 14;
 
-    assign sum_rows[0] = addend_saved;
-    assign sum_rows[1] = late_addend;
-    assign sum_rows[2] = product[0];
-    assign sum_rows[3] = product[1];
-    assign sum_rows[4] = 58'(product_high[0]) << SPLIT;
-    assign sum_rows[5] = 58'(product_high[1]) << SPLIT;
+        logic [57:0] index_time_wide;
+
+        assign index_time_wide = 58'(sum_it);
+        assign late_addend[HIGH:LOW] = (add_accumulator[group] ? accumulator[HIGH:LOW] : '0) | (add_index_time[group] ? index_time_wide[HIGH:LOW] : '0);
+    end
+
+    assign sum_rows[0] = late_addend;
+    assign sum_rows[1] = product[0];
+    assign sum_rows[2] = product[1];
 
     ssw_compressor #(
         .WIDTH(58),
-        .ROWS(6),
+        .ROWS(3),
         .OUTPUTS(2)
     ) u_sum_tree (
         .rows(sum_rows),
@@ -506,7 +503,7 @@ module ssw_fit (
                 slope_scaled <= 35'(result);
             end
             if (operation[OP_POSITION]) begin
-                position_product <= 39'(result);
+                position_product <= 41'(result);
             end
             if (operation[OP_COUNT_SQUARES] || operation[OP_DENOMINATOR] || operation[OP_DENOMINATOR_WITH] || operation[OP_TIME_T] || operation[OP_TIME_WITHOUT] || operation[OP_TIME_LOW] || operation[OP_TIME_HIGH] || operation[OP_DEVIATION]) begin
                 accumulator <= result;
@@ -516,14 +513,36 @@ module ssw_fit (
 
     // Amplitude sums with the last crossing, edge 6
     // The index-weighted sum has a small multiplier of its own, so that the
-    // close does not steer the operands of the shared product stage.
-    assign amplitude_product = crossing_accept ? 19'(crossing_amplitude) * 19'(signed'({1'b0, crossing_index})) : '0;
+    // close does not steer the operands of the shared product stage. The
+    // accept flag only picks the sum at the register, since it fans out widely.
+    for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_amplitude_row
+        assign amplitude_rows[bit_index] = crossing_index[bit_index] ? 23'(crossing_amplitude) << bit_index : '0;
+    end
+
+    assign amplitude_rows[6] = sum_ia;
+
+    ssw_compressor #(
+        .WIDTH(23),
+        .ROWS(7),
+        .OUTPUTS(2)
+    ) u_amplitude_tree (
+        .rows(amplitude_rows),
+        .sums(amplitude_partial)
+    );
+
+    ssw_adder #(
+        .WIDTH(23)
+    ) u_amplitude_sum (
+        .a(amplitude_partial[0]),
+        .b(amplitude_partial[1]),
+        .sum(amplitude_sum)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             weighted_amplitude_total <= '0;
         end else if (crossing_done) begin
-            weighted_amplitude_total <= sum_ia + 23'(amplitude_product);
+            weighted_amplitude_total <= crossing_accept ? amplitude_sum : sum_ia;
         end
     end
 
@@ -538,10 +557,11 @@ module ssw_fit (
     end
 
     // Reciprocal of Dn at step 7, of Dn with the last crossing at step 8, else of Sa
+    // The sum of squares of Dn with the last crossing joins its product as
+    // an addend, since only this reciprocal reads that accumulator value.
     always_comb begin
         case (step)
-            4'd7: reciprocal_operand = 21'(accumulator);
-            4'd8: reciprocal_operand = 21'(accumulator) + 21'(sum_ii);
+            4'd7, 4'd8: reciprocal_operand = 21'(accumulator);
             default: reciprocal_operand = 21'(amplitude_total);
         endcase
     end
@@ -576,13 +596,15 @@ module ssw_fit (
         end
     end
 
-    // Position shift and centre, edge 11
+    // Position shift, edge 11
+    // The centre offset is a multiple of the shift's step, so it joins the
+    // rounding addend of the product and the shift stays exact.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             position_raw <= '0;
             valid_stage <= 1'b0;
         end else begin
-            position_raw <= 32'(position_product >>> (8 + exponent)) - 32'(signed'({1'b0, last_index, 7'd0}));
+            position_raw <= 32'(position_product >>> (8 + exponent));
             valid_stage <= (count >= 7'd2) && (19'(sum_a) >= 19'(signed'({1'b0, amp_min})));
         end
     end

@@ -36,3 +36,62 @@ reason = "the SRAM Liberty limits these pins to 0.04 ns, which no sky130hd drive
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where a scan chain passes from core_clk to apb_pclk"
+
+# Ports that the locked budgets leave out: clocks, resets and test pins in
+# the functional mode, and every port in the shift mode, where the interface
+# budgets stay as in the functional mode and scan data has 10 ns.
+[[timing.port]]
+name = "core_*"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "shift"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rc_*"
+modes = ["shift"]
+input_ns = [0.0, 8.7]
+output_ns = [0.0, 8.7]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "sv_*"
+modes = ["shift"]
+input_ns = [0.0, 5.3]
+output_ns = [0.0, 6.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "core_*"
+modes = ["shift"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20

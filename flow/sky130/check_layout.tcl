@@ -189,13 +189,27 @@ foreach net [$block getNets] {
 }
 
 # Scan chains
-set scan_enable [[$block findBTerm scan_enable] getNet]
+# The enable reaches the flops through repair's buffer tree, so every net
+# of that tree counts as scan_enable.
+set enable_nets [list [[$block findBTerm scan_enable] getNet]]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+    foreach iterm [[lindex $enable_nets $index] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend enable_nets [$output getNet]
+                }
+            }
+        }
+    }
+}
 set scan_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sky130_fd_sc_hd__sdf* $master]} {
         dict set scan_flops [$inst getName] 0
-        if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+        if {[[$inst findITerm SCE] getNet] ni $enable_nets} {
             miss "[$inst getName] has SCE off scan_enable"
         }
     } elseif {[string match sky130_fd_sc_hd__df* $master] || [string match sky130_fd_sc_hd__edf* $master]} {

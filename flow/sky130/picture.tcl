@@ -1,9 +1,10 @@
-# Layout picture: cells, SRAMs and pins, without the supply grid
+# Layout picture: cells, SRAMs and pins. The supply grid would cover
+# everything at this scale, so its wires are dropped from the copy in memory.
 read_db $::env(DATABASE)
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Misc/Instances/Names" visible false
-gui::set_display_controls "Tracks/*" visible false
+foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+}
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Blockages/*" visible false
-save_image -resolution 4 $::env(OUTPUT)
+save_image -resolution 3 $::env(OUTPUT)
