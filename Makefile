@@ -111,7 +111,7 @@ $(eval $(call layout_stage,7_placed,$(BUILD)/6_scan_chains.odb,detail_place))
 
 # Floorplan and scan targets on the placed design
 check-layout: $(BUILD)/7_placed.odb
-	BUILD=$(BUILD) DATABASE=$< $(OPENROAD) flow/sky130/check_layout.tcl
+	BUILD=$(BUILD) DATABASE=$< LEGALIZED=1 $(OPENROAD) flow/sky130/check_layout.tcl
 
 # The flow that every change must pass: synthesis through global placement
 flow: $(BUILD)/5_global_place.odb

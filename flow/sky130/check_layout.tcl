@@ -106,8 +106,27 @@ foreach row {north south} {
 }
 
 # Keep-outs
+# Every SRAM carries a hard blockage 5 um beyond its outline. Global
+# placement may still leave cells over it until legalization, so cells are
+# held to the keep-outs only in a legalized database (LEGALIZED=1).
 set keepout 5000
+foreach macro $macros {
+    set halo [$macro getBBox]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMin] <= [$halo xMin] - $keepout && [$box xMax] >= [$halo xMax] + $keepout &&
+            [$box yMin] <= [$halo yMin] - $keepout && [$box yMax] >= [$halo yMax] + $keepout} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        miss "[$macro getName] has no 5 um placement keep-out"
+    }
+}
+set legalized [expr {[info exists ::env(LEGALIZED)] && $::env(LEGALIZED)}]
 foreach inst [$block getInsts] {
+    if {!$legalized} break
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     foreach macro $macros {

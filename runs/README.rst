@@ -1,0 +1,19 @@
+Runs
+====
+
+Every run is the ``make place`` chain (synthesis, floorplan, power grid, scan
+replacement, global placement, scan stitching, repair and detailed placement)
+at 8 threads, on the commit named. Slack is at ss (1.60 V, 100 C) with 5%
+OCV, 0.4 ns uncertainty, ideal clocks and placement parasitics. No run has
+reached clock-tree synthesis, so hold, overflow and DRC have not been
+measured yet.
+
+=======  =======  ==========  =========  =========  ====  ========  ===  =====================
+Run      Commit   Stage       WNS (ns)   TNS (ns)   Hold  Overflow  DRC  Area (um2, cells+SRAM)
+=======  =======  ==========  =========  =========  ====  ========  ===  =====================
+place-1  86dccc4  placed      -4.333     -372.4     --    --        --   2,575,526
+place-2  a63479d  placed      -3.670     -84.9      --    --        --   2,464,428
+=======  =======  ==========  =========  =========  ====  ========  ===  =====================
+
+Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
+``place-1.rst``, ``place-2.rst``.
