@@ -11,8 +11,9 @@ SG13G2 as the reference.
 
 ![Placed layout](runs/ssw_engine_placed.png)
 
-The picture is the placed database of run `place-2` (commit in the table
-below): the seven SRAMs in two rows along the north and south core edges, the
+The picture is the placed database of run `place-3` (commit 3f4e438). At
+this scale the renderer draws no standard cells, so it shows the floorplan:
+the seven SRAMs in two rows along the north and south core edges, the
 logic in the middle band, samples entering on the west edge and the servo
 link leaving on the east edge.
 
@@ -24,12 +25,12 @@ and placed setup timing at ss is not yet within the 5% aimed at (see below).
 
 | Target (specification) | Result | Run, commit | State |
 |---|---|---|---|
-| 4 samples per core cycle, sustained | 4.000 (`FIGURE samples_per_cycle`) | `check-function`, a63479d | met on RTL |
-| Latency at most 16 core cycles | 16 in every run | `check-function`, a63479d | met on RTL |
-| Bench, coverage (90% lines and branches), mutants | all pass; 5 survivors listed below | `check-function`, a63479d | met on RTL |
-| About 37,000 cells | 45,601 synthesized (16 sync taps) | `place-2`, a63479d | planned size corrected, see runs/synthesis-recipe.rst |
-| 1.6:1 outline at 44% starting utilization | 2941.95 x 1838.72 um die, 44.0% | `place-2`, a63479d | met |
-| Setup at ss with OCV, 13.333 ns | see runs/README.rst | `place-2` | open |
+| 4 samples per core cycle, sustained | 4.000 (`FIGURE samples_per_cycle`) | `check-function`, 3f4e438 | met on RTL |
+| Latency at most 16 core cycles | 16 in every run | `check-function`, 3f4e438 | met on RTL |
+| Bench, coverage (90% lines and branches), mutants | all pass (mutant bars met, 5 survivors) | `check-function`, 3f4e438 | met on RTL |
+| About 37,000 cells | 44,937 synthesized (16 sync taps) | `place-3`, 3f4e438 | planned size corrected, see runs/synthesis-recipe.rst |
+| 1.6:1 outline at 44% starting utilization | 2941.95 x 1838.72 um die, 44.0% | `place-3`, 3f4e438 | met |
+| Setup at ss with OCV, 13.333 ns (placed, ideal clocks) | WNS -0.796 ns, TNS -8.8 ns | `place-3`, 3f4e438 | open; aim -0.67 ns at placement, 0 at sign-off |
 | Hold at ss and ff | not measured (ideal clocks) | | open |
 | Port budgets, IR drop, DRC, LVS, antennas | not measured (no routed layout) | | open |
 | IHP reference maps every instance | `make check-ihp` passes | flow bring-up | met |
@@ -76,3 +77,25 @@ Verilator, Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in
 | `flow/` | ORFS synthesis settings (sky130hd, IHP) and the layout stages in Tcl |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table, run records and the layout picture |
+
+## Open items
+
+- Placed setup at ss misses the 5% aim by 0.13 ns (WNS -0.796 ns, fit and
+  peak product stages); the cause and the next change are in
+  runs/place-3.rst.
+- Nothing after placement has been run: clock trees, hold repair, routing,
+  antennas, GDS, the whole sign-off in both modes, IR drop with the
+  west/east feed points, the scan shift simulation, the four-state reset
+  simulation, and the IHP-against-sky130 record comparison. The IR feed
+  points are written by `make power-sources` but not yet in the sign-off
+  configuration.
+- Five mutants survive the bench although the bars are met: an inverted bit
+  of a peak product row (rtl/ssw_peak.sv), a stuck PRBS bit in the dibit
+  offset count (rtl/ssw_coefficients.sv), the unreset exponent of the fit's
+  reciprocal, the first-mark condition of the burst's spiral number, and the
+  condition that latches the acquisition run count (rtl/ssw_sequencer.sv).
+  Each needs a better test.
+- The locked planned size (74,000 cells) is twice the specification's
+  37,000; the row `lock_cells` in signoff/pending records it.
+- The layout picture shows the floorplan only; the renderer draws no
+  standard cells at whole-die scale.
