@@ -33,7 +33,7 @@ and placed setup timing at ss is not yet within the 5% aimed at (see below).
 | Setup at ss with OCV, 13.333 ns (placed, ideal clocks) | WNS -0.796 ns, TNS -8.8 ns | `place-3`, 3f4e438 | open; aim -0.67 ns at placement, 0 at sign-off |
 | Hold at ss and ff | not measured (ideal clocks) | | open |
 | Port budgets, IR drop, DRC, LVS, antennas | not measured (no routed layout) | | open |
-| IHP reference maps every instance | `make check-ihp` passes | flow bring-up, RTL of commit 2605788 | met then, not rerun since |
+| IHP reference maps every instance | 70,968 instances, 7 IHP SRAMs, all mapped | `make check-ihp`, 9371275 | met |
 | Records bit-identical on IHP netlist and sky130 routed netlist | not run (no routed netlist) | | open |
 
 Figures from the RTL rest on the kit's SRAM model and the project's bench.
