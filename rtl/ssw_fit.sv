@@ -249,10 +249,23 @@ module ssw_fit (
         end
     end
 
-    // Time-fit set of the last crossing's outcome
-    assign time_selected = crossing_accept ? time_with : time_without;
-    assign reciprocal_selected = crossing_accept ? reciprocal_with : reciprocal_without;
-    assign exponent_selected = crossing_accept ? exponent_with : exponent_without;
+    // Time-fit set of the last crossing's outcome, taken when the crossing
+    // closes (edge 5), so that the accept flag's fanout stays off the
+    // product stage that reads the set at edges 6 and 7. Windows close at
+    // least 16 cycles apart (D >= 64), and the fit steps of the previous
+    // crossing have written time_with by the end of the 15th cycle after
+    // its close, so the set is complete when it is taken.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            time_selected <= '0;
+            reciprocal_selected <= '0;
+            exponent_selected <= '0;
+        end else if (crossing_done) begin
+            time_selected <= crossing_accept ? time_with : time_without;
+            reciprocal_selected <= crossing_accept ? reciprocal_with : reciprocal_without;
+            exponent_selected <= crossing_accept ? exponent_with : exponent_without;
+        end
+    end
 
     // Operation planned one cycle ahead, one-hot
     function automatic operation_t schedule(logic [3:0] stage, logic last, logic accept, logic [3:0] count_step);
