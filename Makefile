@@ -10,6 +10,7 @@ export FLOW_HOME PDK_ROOT
 BUILD_DIR ?= build/ssw_engine
 BUILD := $(abspath $(BUILD_DIR))
 THREADS ?= 8
+PYTHON_EXE ?= python3
 # Optional CPU list for the OpenROAD and Yosys runs, for example PIN="taskset -c 0-7"
 PIN ?=
 export THREADS
@@ -80,11 +81,12 @@ check-ihp: $(IHP_NETLIST)
 
 # Layout stages, each reading the previous stage's database
 OPENROAD := $(PIN) openroad -exit -no_init -threads $(THREADS)
-LAYOUT_ENV := BUILD=$(BUILD) NETLIST=$(SKY130_NETLIST) SDC=$(abspath constraints/ssw_engine_func.sdc)
+LAYOUT_ENV := BUILD=$(BUILD) NETLIST=$(SKY130_NETLIST) SDC=$(abspath constraints/ssw_engine_func.sdc) \
+              RCX_RULES=$(SKY130_PLATFORM)/rcx_patterns.rules FILL_RULES=$(SKY130_PLATFORM)/fill.json
 LOGS := $(BUILD)/logs
 LAYOUT_SCRIPTS := flow/sky130/setup.tcl $(CONSTRAINTS)
 
-.PHONY: floorplan power_grid scan global_place scan_chains place check-layout flow
+.PHONY: floorplan power_grid scan global_place scan_chains place clock_tree global_route route eco final gds check-layout flow
 
 floorplan: $(BUILD)/2_floorplan.odb
 power_grid: $(BUILD)/3_power_grid.odb
@@ -92,9 +94,15 @@ scan: $(BUILD)/4_scan.odb
 global_place: $(BUILD)/5_global_place.odb
 scan_chains: $(BUILD)/6_scan_chains.odb
 place: $(BUILD)/7_placed.odb
+clock_tree: $(BUILD)/8_cts.odb
+global_route: $(BUILD)/9_global_route.odb
+route: $(BUILD)/10_routed.odb
+eco: $(BUILD)/11_eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 define layout_stage
-$(eval $(call input_stamp,$(1),flow/sky130/$(3).tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+$(eval $(call input_stamp,$(1),flow/sky130/$(3).tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk $(4)))
 $(BUILD)/$(1).odb: $(2) $(INPUTS)/$(1).md5 $(ADDITIONAL_LIBS)
 	mkdir -p $(LOGS)
 	$(LAYOUT_ENV) $(OPENROAD) flow/sky130/$(3).tcl > $(LOGS)/$(1).log 2>&1 || \
@@ -108,6 +116,29 @@ $(eval $(call layout_stage,4_scan,$(BUILD)/3_power_grid.odb,scan_replace))
 $(eval $(call layout_stage,5_global_place,$(BUILD)/4_scan.odb,global_place))
 $(eval $(call layout_stage,6_scan_chains,$(BUILD)/5_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,7_placed,$(BUILD)/6_scan_chains.odb,detail_place))
+$(eval $(call layout_stage,8_cts,$(BUILD)/7_placed.odb,clock_tree,flow/sky130/clock_report.tcl))
+$(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb,global_route))
+$(eval $(call layout_stage,10_routed,$(BUILD)/9_global_route.odb,detail_route))
+$(BUILD)/10_routed.spef: $(BUILD)/10_routed.odb flow/sky130/extract.tcl
+	STAGE=10_routed $(LAYOUT_ENV) $(OPENROAD) flow/sky130/extract.tcl > $(LOGS)/10_routed_extract.log 2>&1 || \
+	    (tail -30 $(LOGS)/10_routed_extract.log; exit 1)
+$(eval $(call layout_stage,11_eco,$(BUILD)/10_routed.odb $(BUILD)/10_routed.spef,eco))
+$(eval $(call layout_stage,final,$(BUILD)/11_eco.odb,final))
+
+# GDS
+# KLayout reads the LEF paths of its technology file relative to the DEF's
+# folder, so the technology file is written beside the final DEF.
+KLAYOUT_TECH := $(BUILD)/klayout.lyt
+$(BUILD)/final.gds: $(BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(SKY130_PLATFORM)/sky130hd.lyt --output $(KLAYOUT_TECH) \
+	    --lef-files $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEF) $(ADDITIONAL_LEFS) \
+	    --reference-dir $(BUILD)
+	klayout -zz -rd design_name=ssw_engine -rd in_def=$(BUILD)/final.def \
+	    -rd in_files="$(SKY130_PLATFORM)/gds/sky130_fd_sc_hd.gds $(ADDITIONAL_GDS)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/final_gds.log 2>&1 || (tail -30 $(LOGS)/final_gds.log; exit 1)
+	@grep -iE "error|warn" $(LOGS)/final_gds.log | head -20 || true
 
 # Floorplan and scan targets on the placed design
 check-layout: $(BUILD)/7_placed.odb
@@ -116,10 +147,11 @@ check-layout: $(BUILD)/7_placed.odb
 # The flow that every change must pass: synthesis through global placement
 flow: $(BUILD)/5_global_place.odb
 
-# Feed points of the grid for the sign-off configuration's [power] table
+# Feed points of the grid for the sign-off configuration's [power] table,
+# committed as signoff/ssw_engine.power.toml
 .PHONY: power-sources
 power-sources: $(BUILD)/3_power_grid.odb
-	DATABASE=$< OUTPUT=$(BUILD)/power_sources.toml $(OPENROAD) flow/sky130/power_sources.tcl
+	DATABASE=$< OUTPUT=signoff/ssw_engine.power.toml $(OPENROAD) flow/sky130/power_sources.tcl
 
 # Picture of the placed layout for the README and run records
 .PHONY: picture
@@ -134,10 +166,10 @@ SIGNOFF_CONFIG := signoff/ssw_engine.toml
 test-model:
 	python3 -m unittest tests/test_model.py
 
-check-function:
+check-function: $(SRAM_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-check-early: $(BUILD)/6_scan_chains.odb
+check-early: $(BUILD)/6_scan_chains.odb $(SRAM_LEFS)
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
 check-stitched: $(BUILD)/6_scan_chains.odb
@@ -145,3 +177,48 @@ check-stitched: $(BUILD)/6_scan_chains.odb
 
 # The test command of every landing
 ci: test-model check-function flow check-stitched check-early
+
+# SRAM abstracts for sign-off
+# The kit's SRAM LEFs carry no antenna values. The copies give each input
+# pin the gate area that the global-route stage gives the database.
+SRAM_LEF_DIR := $(BUILD)/sram_lef
+SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(SRAM_LEF_DIR)/$(name).lef)
+$(SRAM_LEF_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+	mkdir -p $(@D)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# Whole sign-off from a clean checkout: layout to GDS, the sign-off command
+# in both modes at every corner, and the project's own checks
+.PHONY: signoff-run
+signoff-run: $(BUILD)/final.odb $(BUILD)/final.gds $(SKY130_NETLIST) $(SRAM_LEFS)
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
+# Gate-level scan shift and reset simulations
+# check-scan shifts a pattern through every chain of a netlist written from
+# SCAN_DATABASE. check-reset-x runs RESET_NETLIST from unknown flops through
+# each reset. The -negative targets break a copy of the netlist and expect
+# the check to fail on it.
+SCAN_DATABASE ?= $(BUILD)/7_placed.odb
+SCAN_WORK := $(BUILD)/scan_shift
+STITCH_LOG := $(wildcard $(LOGS)/6_scan_chains.log)
+RESET_NETLIST ?= $(SKY130_NETLIST)
+RESET_WORK := $(BUILD)/reset_x
+
+.PHONY: check-scan check-scan-negative check-reset-x check-reset-x-negative
+
+$(SCAN_WORK)/netlist.v: $(SCAN_DATABASE) FORCE
+	mkdir -p $(@D)
+	DATABASE=$< OUTPUT=$@ $(OPENROAD) flow/sky130/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || \
+	    (tail -20 $(@D)/write_netlist.log; exit 1)
+
+check-scan: $(SCAN_WORK)/netlist.v
+	$(PIN) flow/sky130/scan_shift.sh $< $(SCAN_WORK) $(STITCH_LOG)
+
+check-scan-negative: $(SCAN_WORK)/netlist.v
+	$(PIN) tests/test_scan_shift.sh $< $(SCAN_WORK)/negative
+
+check-reset-x: $(RESET_NETLIST)
+	$(PIN) flow/sky130/reset_x.sh $< $(RESET_WORK)
+
+check-reset-x-negative: $(RESET_NETLIST)
+	$(PIN) tests/test_reset_x.sh $< $(RESET_WORK)/negative

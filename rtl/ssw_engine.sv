@@ -472,9 +472,16 @@ module ssw_engine #(
     logic [31:0] engine_write_data [7];
     logic        engine_read_valid [7];
     logic        mem_enable [7];
+    logic        mem_select [7];
     logic        mem_write [7];
     logic [8:0]  mem_address [7];
     logic [31:0] mem_write_data [7];
+
+    // The SRAMs stay deselected while the chains shift, so that shifting
+    // neither writes them nor draws their read current.
+    for (genvar m = 0; m < 7; m++) begin : g_select
+        assign mem_select[m] = mem_enable[m] && !scan_enable;
+    end
 
     assign engine_request[0] = template_request;
     assign engine_write[0] = 1'b0;
@@ -537,7 +544,7 @@ module ssw_engine #(
 
     ssw_sram_256x32 u_template (
         .clk(core_clk),
-        .enable(mem_enable[0]),
+        .enable(mem_select[0]),
         .write(mem_write[0]),
         .address(mem_address[0][7:0]),
         .write_data(mem_write_data[0]),
@@ -568,7 +575,7 @@ module ssw_engine #(
 
     ssw_sram_512x32 u_record_time0 (
         .clk(core_clk),
-        .enable(mem_enable[1]),
+        .enable(mem_select[1]),
         .write(mem_write[1]),
         .address(mem_address[1]),
         .write_data(mem_write_data[1]),
@@ -577,7 +584,7 @@ module ssw_engine #(
 
     ssw_sram_512x32 u_record_time1 (
         .clk(core_clk),
-        .enable(mem_enable[2]),
+        .enable(mem_select[2]),
         .write(mem_write[2]),
         .address(mem_address[2]),
         .write_data(mem_write_data[2]),
@@ -586,7 +593,7 @@ module ssw_engine #(
 
     ssw_sram_512x32 u_record_ampos0 (
         .clk(core_clk),
-        .enable(mem_enable[3]),
+        .enable(mem_select[3]),
         .write(mem_write[3]),
         .address(mem_address[3]),
         .write_data(mem_write_data[3]),
@@ -595,7 +602,7 @@ module ssw_engine #(
 
     ssw_sram_512x32 u_record_ampos1 (
         .clk(core_clk),
-        .enable(mem_enable[4]),
+        .enable(mem_select[4]),
         .write(mem_write[4]),
         .address(mem_address[4]),
         .write_data(mem_write_data[4]),
@@ -604,7 +611,7 @@ module ssw_engine #(
 
     ssw_sram_512x32 u_rro_current (
         .clk(core_clk),
-        .enable(mem_enable[5]),
+        .enable(mem_select[5]),
         .write(mem_write[5]),
         .address(mem_address[5]),
         .write_data(mem_write_data[5]),
@@ -613,7 +620,7 @@ module ssw_engine #(
 
     ssw_sram_512x32 u_rro_learned (
         .clk(core_clk),
-        .enable(mem_enable[6]),
+        .enable(mem_select[6]),
         .write(mem_write[6]),
         .address(mem_address[6]),
         .write_data(mem_write_data[6]),

@@ -60,7 +60,8 @@ module ssw_fit (
     logic [5:0]         done_stage;
     logic [3:0]         step;
     logic [3:0]         step_next;
-    logic [OPERATIONS-1:0] issue;
+    (* keep *) logic [OPERATIONS-1:0] issue;
+    (* keep *) logic [2:0][OPERATIONS-1:0] issue_copy;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [OPERATIONS-1:0] operation;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -84,6 +85,7 @@ module ssw_fit (
 
     logic signed [34:0] multiplicand;
     logic signed [18:0] multiplier;
+    logic [2:0][53:0]   operands;
     logic [9:0][2:0]    multiplier_digit;
     logic [11:0][57:0]  product_rows;
     logic [1:0][57:0]   product_partial;
@@ -297,81 +299,97 @@ module ssw_fit (
         end
     endfunction
 
+    // The operand selects read three copies of the operation, one for each
+    // part of the operands, since one register would drive over a hundred
+    // loads.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             issue <= '0;
+            issue_copy <= '0;
         end else if (!enable) begin
             issue <= '0;
+            issue_copy <= '0;
         end else begin
             issue <= OPERATIONS'(1) << schedule({done_stage[2:0], crossing_done}, crossing_last, crossing_accept, step_next);
+            issue_copy <= {3{OPERATIONS'(1) << schedule({done_stage[2:0], crossing_done}, crossing_last, crossing_accept, step_next)}};
         end
     end
 
     // Product operands, an AND-OR of the one-hot operation
-    always_comb begin
-        multiplicand = '0;
-        multiplier = '0;
-        if (issue[OP_SPREAD]) begin
-            multiplicand = multiplicand | 35'(sum_t);
-            multiplier = multiplier | 19'(minus_last);
+    function automatic logic [53:0] operand_select(logic [OPERATIONS-1:0] selected);
+        logic signed [34:0] selected_multiplicand;
+        logic signed [18:0] selected_multiplier;
+        selected_multiplicand = '0;
+        selected_multiplier = '0;
+        if (selected[OP_SPREAD]) begin
+            selected_multiplicand = selected_multiplicand | 35'(sum_t);
+            selected_multiplier = selected_multiplier | 19'(minus_last);
         end
-        if (issue[OP_WEIGHT_IT]) begin
-            multiplicand = multiplicand | 35'(count);
-            multiplier = multiplier | 19'(last_index);
+        if (selected[OP_WEIGHT_IT]) begin
+            selected_multiplicand = selected_multiplicand | 35'(count);
+            selected_multiplier = selected_multiplier | 19'(last_index);
         end
-        if (issue[OP_WEIGHT_T]) begin
-            multiplicand = multiplicand | 35'(sum_i);
-            multiplier = multiplier | 19'(minus_last);
+        if (selected[OP_WEIGHT_T]) begin
+            selected_multiplicand = selected_multiplicand | 35'(sum_i);
+            selected_multiplier = selected_multiplier | 19'(minus_last);
         end
-        if (issue[OP_COUNT_SQUARES]) begin
-            multiplicand = multiplicand | 35'(sum_ii);
-            multiplier = multiplier | 19'(count);
+        if (selected[OP_COUNT_SQUARES]) begin
+            selected_multiplicand = selected_multiplicand | 35'(sum_ii);
+            selected_multiplier = selected_multiplier | 19'(count);
         end
-        if (issue[OP_DENOMINATOR]) begin
-            multiplicand = multiplicand | 35'(sum_i);
-            multiplier = multiplier | 19'(sum_i_negative);
+        if (selected[OP_DENOMINATOR]) begin
+            selected_multiplicand = selected_multiplicand | 35'(sum_i);
+            selected_multiplier = selected_multiplier | 19'(sum_i_negative);
         end
-        if (issue[OP_DENOMINATOR_WITH] || issue[OP_SLOPE]) begin
-            multiplicand = multiplicand | 35'(weight_it);
-            multiplier = multiplier | 19'(last_index);
+        if (selected[OP_DENOMINATOR_WITH] || selected[OP_SLOPE]) begin
+            selected_multiplicand = selected_multiplicand | 35'(weight_it);
+            selected_multiplier = selected_multiplier | 19'(last_index);
         end
-        if (issue[OP_TIME_T]) begin
-            multiplicand = multiplicand | 35'(sum_t);
-            multiplier = multiplier | weight_t;
+        if (selected[OP_TIME_T]) begin
+            selected_multiplicand = selected_multiplicand | 35'(sum_t);
+            selected_multiplier = selected_multiplier | weight_t;
         end
-        if (issue[OP_TIME_WITHOUT]) begin
-            multiplicand = multiplicand | 35'(sum_it);
-            multiplier = multiplier | 19'(weight_it);
+        if (selected[OP_TIME_WITHOUT]) begin
+            selected_multiplicand = selected_multiplicand | 35'(sum_it);
+            selected_multiplier = selected_multiplier | 19'(weight_it);
         end
-        if (issue[OP_TIME_WITH]) begin
-            multiplicand = multiplicand | 35'(spread);
-            multiplier = multiplier | 19'(minus_last);
+        if (selected[OP_TIME_WITH]) begin
+            selected_multiplicand = selected_multiplicand | 35'(spread);
+            selected_multiplier = selected_multiplier | 19'(minus_last);
         end
-        if (issue[OP_SLOPE_SCALED]) begin
-            multiplicand = multiplicand | 35'(slope);
-            multiplier = multiplier | 19'(reciprocal_with);
+        if (selected[OP_SLOPE_SCALED]) begin
+            selected_multiplicand = selected_multiplicand | 35'(slope);
+            selected_multiplier = selected_multiplier | 19'(reciprocal_with);
         end
-        if (issue[OP_TIME_LOW]) begin
-            multiplicand = multiplicand | 35'(time_selected[SPLIT-1:0]);
-            multiplier = multiplier | 19'(reciprocal_selected);
+        if (selected[OP_TIME_LOW]) begin
+            selected_multiplicand = selected_multiplicand | 35'(time_selected[SPLIT-1:0]);
+            selected_multiplier = selected_multiplier | 19'(reciprocal_selected);
         end
-        if (issue[OP_TIME_HIGH]) begin
-            multiplicand = multiplicand | 35'(signed'(time_selected[41:SPLIT]));
-            multiplier = multiplier | 19'(reciprocal_selected);
+        if (selected[OP_TIME_HIGH]) begin
+            selected_multiplicand = selected_multiplicand | 35'(signed'(time_selected[41:SPLIT]));
+            selected_multiplier = selected_multiplier | 19'(reciprocal_selected);
         end
-        if (issue[OP_POSITION]) begin
-            multiplicand = multiplicand | 35'(weighted_amplitude_total);
-            multiplier = multiplier | 19'(reciprocal);
+        if (selected[OP_POSITION]) begin
+            selected_multiplicand = selected_multiplicand | 35'(weighted_amplitude_total);
+            selected_multiplier = selected_multiplier | 19'(reciprocal);
         end
-        if (issue[OP_INDEX_TIME]) begin
-            multiplicand = multiplicand | 35'(crossing_deviation);
-            multiplier = multiplier | 19'(crossing_index);
+        if (selected[OP_INDEX_TIME]) begin
+            selected_multiplicand = selected_multiplicand | 35'(crossing_deviation);
+            selected_multiplier = selected_multiplier | 19'(crossing_index);
         end
-        if (issue[OP_DEVIATION]) begin
-            multiplicand = multiplicand | slope_scaled;
-            multiplier = multiplier | 19'(crossing_deviation);
+        if (selected[OP_DEVIATION]) begin
+            selected_multiplicand = selected_multiplicand | slope_scaled;
+            selected_multiplier = selected_multiplier | 19'(crossing_deviation);
         end
+        return {selected_multiplicand, selected_multiplier};
+    endfunction
+
+    for (genvar part = 0; part < 3; part++) begin : g_operands
+        assign operands[part] = operand_select(issue_copy[part]);
     end
+
+    assign multiplicand = {operands[1][53:37], operands[0][36:19]};
+    assign multiplier = operands[2][18:0];
 
     // Addend of the accumulate stage, one more row of the product tree
     // The accumulator and the sum of i * dev are added late, since the

@@ -77,7 +77,7 @@ module ssw_peak (
     logic signed [17:0] numerator_scaled;
     logic [8:0][2:0]    numerator_digit;
     logic [4:0]         exponent;
-    logic [15:0]        reciprocal;
+    logic [1:0][15:0]   reciprocal;
     logic [9:0][40:0]   product_rows;
     logic [1:0][40:0]   product_partial;
     // Only the rounded top of the product is used
@@ -269,8 +269,11 @@ module ssw_peak (
     end
 
     // Reciprocal of the curvature
+    // Each reciprocal bit drives two loads in each of nine rows, so the rows
+    // share two copies of the register.
     ssw_reciprocal #(
-        .WIDTH(17)
+        .WIDTH(17),
+        .COPIES(2)
     ) u_curvature_reciprocal (
         .clk(clk),
         .rst_n(rst_n),
@@ -300,7 +303,7 @@ module ssw_peak (
     for (genvar digit = 0; digit < 9; digit++) begin : g_product_row
         logic [16:0] magnitude;
 
-        assign magnitude = numerator_digit[digit][1] ? {reciprocal, 1'b0} : (numerator_digit[digit][0] ? {1'b0, reciprocal} : '0);
+        assign magnitude = numerator_digit[digit][1] ? {reciprocal[digit / 5], 1'b0} : (numerator_digit[digit][0] ? {1'b0, reciprocal[digit / 5]} : '0);
         assign product_rows[digit] = 41'(signed'({1'b0, magnitude} ^ {18{numerator_digit[digit][2]}})) << (2 * digit);
     end
 

@@ -3,15 +3,18 @@
 // The first stage finds the leading one e and the 12-bit fraction u below it,
 // and the second applies the segment's line B[s] - ((A[s] * v) >> 8) with
 // s = u[11:8] and v = u[7:0]. An operand of 0 gives B[0] and e = 0. The
-// exponent is registered with the first stage, one cycle ahead of y.
+// exponent is registered with the first stage, one cycle ahead of y. With
+// COPIES above one, y is held in that many equal registers, each for a share
+// of the loads.
 module ssw_reciprocal #(
-    parameter int WIDTH = 17
+    parameter int WIDTH = 17,
+    parameter int COPIES = 1
 ) (
-    input  logic             clk,
-    input  logic             rst_n,
-    input  logic [WIDTH-1:0] operand,
-    output logic [4:0]       exponent,
-    output logic [15:0]      reciprocal
+    input  logic                    clk,
+    input  logic                    rst_n,
+    input  logic [WIDTH-1:0]        operand,
+    output logic [4:0]              exponent,
+    output logic [COPIES-1:0][15:0] reciprocal
 );
 
     localparam logic [15:0][11:0] SLOPE = {
@@ -94,12 +97,18 @@ module ssw_reciprocal #(
         .sum(line)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            reciprocal <= '0;
-        end else begin
-            reciprocal <= line[23:8];
+    for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+        (* keep *) logic [15:0] held;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                held <= '0;
+            end else begin
+                held <= line[23:8];
+            end
         end
+
+        assign reciprocal[copy] = held;
     end
 
 endmodule

@@ -1,4 +1,4 @@
-include = "signoff/ssw_engine.limits.toml"
+include = ["signoff/ssw_engine.limits.toml", "signoff/ssw_engine.power.toml"]
 design = "designs/ssw_engine.json"
 
 [files]
@@ -8,10 +8,12 @@ gds = "build/ssw_engine/final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/ssw_engine/sram_lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/ssw_engine/sram_lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[mode]]

@@ -7,6 +7,7 @@ set west [expr {[$die xMin] / 1000.0 + 1.0}]
 set east [expr {[$die xMax] / 1000.0 - 1.0}]
 
 set output [open $::env(OUTPUT) w]
+puts $output "# Written by flow/sky130/power_sources.tcl (make power-sources) from the power grid stage"
 puts $output "\[power\]"
 foreach name {VDD VSS} {
     set heights {}

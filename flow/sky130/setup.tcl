@@ -133,7 +133,10 @@ proc port_names {patterns} {
     return $names
 }
 
-proc load_stage {name} {
+# A stage after the clock tree reads the constraints with the tree built and
+# with parasitics estimated first, so that the port budgets count from the
+# propagated arrivals.
+proc load_stage {name {parasitics ""}} {
     read_db $::build/$name.odb
     read_libraries
 
@@ -144,16 +147,24 @@ proc load_stage {name} {
         sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
         sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
     }
-    read_constraints
     source $::env(LAYOUT_RC)
+    set_routing_layers -signal met1-met4 -clock met3-met4
+    if {$parasitics ne ""} {
+        set ::clock_tree_built 1
+        estimate_parasitics -$parasitics
+    }
+    read_constraints
+    if {$parasitics ne ""} {
+        estimate_parasitics -$parasitics
+    }
 }
 
 proc save_stage {name} {
     write_db $::build/$name.odb
 }
 
-proc report_setup_timing {title} {
-    estimate_parasitics -placement
+proc report_setup_timing {title {parasitics placement}} {
+    estimate_parasitics -$parasitics
     puts "$title"
     report_worst_slack -max -digits 3
     report_tns -max -digits 3

@@ -1,0 +1,60 @@
+# Clock trees, then setup and hold repair against the built trees
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 7_placed
+
+source [file join [file dirname [info script]] clock_report.tcl]
+estimate_parasitics -placement
+set detached [detach_macro_clocks]
+
+# Trees
+# core_clk reaches the flops and the clock gates, apb_pclk the APB slave,
+# the bridge's APB side and the lockup latch.
+repair_clock_inverters
+clock_tree_synthesis \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -sink_clustering_enable \
+    -balance_levels \
+    -repair_clock_nets \
+    -dont_use_dummy_load
+attach_macro_clocks $detached
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Port budgets follow the tree
+# The constraints are read again with the tree built, so that the port
+# delays count from the registers' mean clock arrival at each corner.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+estimate_parasitics -placement
+report_clock_arrivals "Built trees"
+
+# Setup, then hold at both corners
+# scan_enable is released while hold is repaired, so that the shift paths
+# through the scan inputs get their buffers too.
+repair_timing -setup -setup_margin 0.1 -max_passes 10
+unset_case_analysis [get_ports scan_enable]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_case_analysis 0 [get_ports scan_enable]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supplies
+check_constraints
+
+estimate_parasitics -placement
+report_clock_arrivals "Repaired"
+puts "Clock trees"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3
+report_design_area
+save_stage 8_cts
