@@ -362,4 +362,11 @@ stitched by placement into eight balanced chains. A chain changes clock
 domain at most once, through a ``sky130_fd_sc_hd__dlxtn`` lockup latch, and
 no chain ends on a synchronizer's first stage. ``scan_in`` and ``scan_out``
 are ports of the RTL, with ``scan_out`` driven low until the chains are
-stitched.
+stitched. While ``scan_enable`` is high every SRAM is deselected, so that
+shifting neither writes the memories nor draws their read current.
+
+The ``core_clk`` tree reaches the flops, the three clock gates and the seven
+SRAM clock pins. Each SRAM's clock pin hangs on the leaf net of the nearest
+register that captures its read data, so the SRAM and that register see the
+same edge; the SRAM launches its read data on the falling edge, which leaves
+the capture half a cycle (6.7 ns) across the channel.
