@@ -1,6 +1,7 @@
 """Write the testbench cases in tests/cases/ from the reference model."""
 
 import argparse
+import functools
 import math
 import shutil
 import sys
@@ -30,9 +31,12 @@ SYNC_TAPS = 16
 # so a mark midway between samples still reaches 0.6 of its peak, well above a threshold set for 3.2
 # of 9. The PRBS is chosen with them so that the dibit pattern adds almost nothing to the sync
 # correlation at the peak and its neighbours, and the peak does not move with the dibit amplitude.
+# Its complement keeps that property, and the boundary case uses it, so that every bit of the
+# template's PRBS word is seen at both values.
 
 SYNC_COEFFICIENTS = [11, -16, 0, -10, 9, 15, 2, 10, 3, 10, 11, 14, 14, -16, -16, 1]
 PRBS = 0xF470F874
+PRBS_COMPLEMENT = ~PRBS & 0xFFFFFFFF
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 TAIL_CYCLES = 32
@@ -77,13 +81,13 @@ def pack_gain(low, high):
 def base_configuration(select, threshold, marks, half_width, mark_spacing, spiral_spacing,
                        search_gap, spirals_per_rev, spiral_first, amplitude_minimum,
                        time_gains, position_gains, cross_gains, learn_shift, rro_enable,
-                       learn_enable, fill_unused=True):
+                       learn_enable, fill_unused=True, prbs=PRBS):
     configuration = model.Configuration(sync_taps=SYNC_TAPS)
-    words = template_words(coefficients(), PRBS, threshold, fill_unused)
+    words = template_words(coefficients(), prbs, threshold, fill_unused)
     configuration.template_ram[8 * select:8 * select + 8] = words
 
     # Neighbouring templates differ, so a wrong select shows
-    decoy = template_words([-value for value in coefficients()], ~PRBS, threshold // 2, fill_unused)
+    decoy = template_words([-value for value in coefficients()], ~prbs, threshold // 2, fill_unused)
     for other in (select - 1, select + 1):
         if 0 <= other < 32:
             configuration.template_ram[8 * other:8 * other + 8] = decoy
@@ -104,14 +108,15 @@ def base_configuration(select, threshold, marks, half_width, mark_spacing, spira
 
 
 class Stream:
-    def __init__(self, cycles):
+    def __init__(self, cycles, prbs=PRBS):
         self.wave = np.zeros(4 * cycles)
+        self.prbs = prbs
 
     def add_mark(self, peak, sync_amplitude, dibit_amplitude):
         signs = [1 if value >= 0 else -1 for value in coefficients()]
         symbols = np.zeros(32)
         symbols[32 - SYNC_TAPS:] += sync_amplitude * np.array(signs)
-        symbols += dibit_amplitude * np.array([1 if (PRBS >> k) & 1 else -1 for k in range(32)])
+        symbols += dibit_amplitude * np.array([1 if (self.prbs >> k) & 1 else -1 for k in range(32)])
         first = peak - 31
         base = math.floor(first)
         fraction = first - base
@@ -184,7 +189,7 @@ def add_burst(stream, rng, base, marks, mark_spacing, offset=0.0, sync=9.0, cent
 
 def adjust_amplitude_sum(samples, configuration, order, target, quiet_start=model.QUIET_LIMIT):
     """Move the oldest dibit-only samples of a spiral's accepted marks until its Sa equals target."""
-    prbs = [1 if (PRBS >> k) & 1 else -1 for k in range(4)]
+    prbs = configuration.template()[1]
     for _ in range(8):
         result = model.run(configuration, model.pack_samples(samples), quiet_start)
         spiral = result.spirals[order - 1]
@@ -427,13 +432,78 @@ PEAK_SCENARIOS = [
     ("at threshold", [(0.0, "p", 4)], [("threshold", 0)], model.BELOW_THRESHOLD, 0),
     ("threshold plus one", [(0.0, "p", 4)], [("threshold plus one", 0)], model.ACCEPTED, 0),
     ("no mark", [], [], model.BELOW_THRESHOLD, None),
+    ("offset nearest below a rounding point", [("p", "s", "d")], [("rounding", ("below", 0))],
+     model.ACCEPTED, 0),
+    ("offset second nearest below a rounding point", [("p", "s", "d")], [("rounding", ("below", 1))],
+     model.ACCEPTED, 0),
+    ("offset third nearest below a rounding point", [("p", "s", "d")], [("rounding", ("below", 2))],
+     model.ACCEPTED, 0),
+    ("offset nearest above a rounding point", [("p", "s", "d")], [("rounding", ("above", 0))],
+     model.ACCEPTED, 0),
+    ("offset second nearest above a rounding point", [("p", "s", "d")], [("rounding", ("above", 1))],
+     model.ACCEPTED, 0),
+    ("offset third nearest above a rounding point", [("p", "s", "d")], [("rounding", ("above", 2))],
+     model.ACCEPTED, 0),
 ]
+
+
+def rounding_remainder(middle, left, right):
+    """Part of r * y(q) + 2^(8+e) that the offset's shift drops, and the shift's step."""
+    curvature = 2 * middle - left - right
+    y, e = model.reciprocal(curvature)
+    step = 1 << (9 + e)
+    return ((right - left) * y + (1 << (8 + e))) % step, step
+
+
+@functools.cache
+def rounding_marks(side):
+    """Lone marks near E, each with a nudge of the sample after E, nearest first to a rounding point.
+
+    "below" ranks by the dropped remainder's distance below the step, "above" by the remainder
+    itself. The mark's position and amplitudes give the coarse choice, and the sample after the
+    peak, which moves the right neighbour alone, the fine one. The mark is formed alone, which
+    holds in a peaks window, where no other mark or noise reaches the peak's neighbours.
+    """
+    peak = 40
+    amplitudes = np.arange(7.0, 11.0, 0.004)
+    taps = np.array(coefficients())
+    candidates = {}
+    for dibit in (2.0, 3.0, 4.0, 5.0, 6.0):
+        for offset in np.arange(-0.4, 0.4, 0.004):
+            sync_part = Stream(16, 0)
+            sync_part.add_mark(peak + offset, 1.0, 0.0)
+            dibit_part = Stream(16)
+            dibit_part.add_mark(peak + offset, 0.0, dibit)
+            waves = amplitudes[:, None] * sync_part.wave[None, :] + dibit_part.wave[None, :]
+            samples = np.clip(np.rint(waves), -32, 31).astype(np.int64)
+            values = [samples[:, n - SYNC_TAPS + 1:n + 1] @ taps for n in (peak - 1, peak, peak + 1)]
+            for row, key in enumerate(zip(*values, samples[:, peak + 1])):
+                mark = (round(float(offset), 3), round(float(amplitudes[row]), 3), dibit)
+                candidates.setdefault(tuple(int(value) for value in key), mark)
+    ranked = {}
+    for (left, middle, right, after), mark in sorted(candidates.items()):
+        for nudge in range(-30 - after, 30 - after):
+            if not middle > left or not middle >= right + nudge:
+                continue
+            remainder, step = rounding_remainder(middle, left, right + nudge)
+            distance = (step - remainder if side == "below" else remainder) / step
+            key = (left, middle, right + nudge)
+            if key not in ranked or distance < ranked[key][0]:
+                ranked[key] = (distance, mark, nudge)
+    return sorted(ranked.values())[:3]
+
+
+def rounding_mark(side, rank):
+    distance, (offset, amplitude, dibit), nudge = rounding_marks(side)[rank]
+    return {"p": offset, "s": amplitude, "d": dibit, "nudge": nudge}
+
 
 def scenario_wave(marks, values, expected, size):
     stream = Stream(size // 4)
     for offset, sync, dibit in marks:
         offset = values.get(offset, offset) if isinstance(offset, str) else offset
         sync = values.get(sync, sync) if isinstance(sync, str) else sync
+        dibit = values.get(dibit, dibit) if isinstance(dibit, str) else dibit
         stream.add_mark(expected + offset, sync, dibit)
     return stream.wave
 
@@ -475,26 +545,32 @@ def case_peaks():
     rng = np.random.default_rng(2002)
     marks, half_width, mark_spacing, spiral_spacing = 4, 3, 64, 402
     threshold = threshold_for(4.33)
+    amplitude_minimum = 100
     spirals = len(PEAK_SCENARIOS)
     configuration = base_configuration(
         select=0, threshold=threshold, marks=marks, half_width=half_width,
         mark_spacing=mark_spacing, spiral_spacing=spiral_spacing, search_gap=24,
-        spirals_per_rev=32, spiral_first=31, amplitude_minimum=100,
+        spirals_per_rev=32, spiral_first=31, amplitude_minimum=amplitude_minimum,
         time_gains=(256, 64), position_gains=(200, 40), cross_gains=(20, -20),
         learn_shift=0, rro_enable=0, learn_enable=1, fill_unused=False)
     configuration.rro_current = random_tables(rng, 32, 500, 500)
     configuration.rro_learned = random_tables(rng, 32, 100, 100)
 
-    # Three ordinary marks per spiral around the scenario in window 2
+    # Three ordinary marks per spiral around the scenario in window 2. A rounding scenario keeps
+    # only the mark in window 3, so that the two crossings alone set the fitted time and a step of
+    # the offset always moves it.
     start = 150
     cycles = stream_length(start, spiral_spacing, spirals, marks, mark_spacing, half_width)
     stream = Stream(cycles)
     stream.add_mark(start, 9.0, 5.0)
     special = {}
-    for order in range(1, spirals + 1):
+    for order, (name, _, equalities, _, _) in enumerate(PEAK_SCENARIOS, start=1):
         base = start + order * spiral_spacing
+        rounding = any(first == "rounding" for first, _ in equalities)
         for i in (0, 1, 3):
-            stream.add_mark(base + i * mark_spacing + rng.uniform(-0.3, 0.3), 9.0, 3.0 + i)
+            jitter = rng.uniform(-0.3, 0.3)
+            if not rounding or i == 3:
+                stream.add_mark(base + i * mark_spacing + jitter, 9.0, 3.0 + i)
         special[order] = base + 2 * mark_spacing
 
     # Noise away from the scenario windows
@@ -504,10 +580,17 @@ def case_peaks():
     stream.wave += noise
 
     # Scenario marks, solved for their equalities
+    nudges = {}
     for order, (name, scenario, equalities, _, _) in enumerate(PEAK_SCENARIOS, start=1):
-        values = solve_scenario(scenario, equalities, special[order], threshold, stream.wave.size)
+        if equalities and equalities[0][0] == "rounding":
+            values = rounding_mark(*equalities[0][1])
+            nudges[special[order] + 1] = values["nudge"]
+        else:
+            values = solve_scenario(scenario, equalities, special[order], threshold, stream.wave.size)
         stream.wave += scenario_wave(scenario, values, special[order], stream.wave.size)
     samples = stream.samples()
+    for position, nudge in nudges.items():
+        samples[position] += nudge
 
     # Exact values after rounding
     for order, (name, _, equalities, _, _) in enumerate(PEAK_SCENARIOS, start=1):
@@ -518,6 +601,8 @@ def case_peaks():
                 goals.append(("value", threshold, e + second))
             elif first == "threshold plus one":
                 goals.append(("value", threshold + 1, e + second))
+            elif first == "rounding":
+                continue
             else:
                 goals.append(("equal", e + first, e + second))
         if goals:
@@ -527,6 +612,15 @@ def case_peaks():
     for spiral, (name, _, _, outcome, offset) in zip(result.spirals, PEAK_SCENARIOS):
         crossing = spiral.crossings[2]
         others = spiral.crossings[:2] + spiral.crossings[3:]
+        if "rounding point" in name:
+            others = spiral.crossings[3:]
+            assert spiral.count == 2 and spiral.valid, name
+            for step in (-1, 1):
+                moved = model.fit(spiral.count, spiral.sum_index, spiral.sum_index_squared,
+                                  spiral.sum_time + step, spiral.sum_index_time + 2 * step,
+                                  spiral.sum_amplitude, spiral.sum_index_amplitude, marks,
+                                  amplitude_minimum)
+                assert moved[1] != spiral.time, name
         assert all(c.outcome == model.ACCEPTED for c in others), name
         if outcome is not None:
             assert crossing.outcome == outcome, (name, crossing)
@@ -536,6 +630,12 @@ def case_peaks():
             assert crossing.peak - crossing.expected == offset, (name, crossing)
         if name.startswith("flat") and outcome == model.ACCEPTED:
             assert crossing.middle == crossing.right and crossing.delta == 128, (name, crossing)
+        if "rounding point" in name:
+            remainder, step = rounding_remainder(crossing.middle, crossing.left, crossing.right)
+            distance = step - remainder if "below" in name else remainder
+            assert distance < step >> 15, (name, crossing, distance, step)
+            print(f"peaks: {name}, L M R {crossing.left} {crossing.middle} {crossing.right}, "
+                  f"{distance} of {step} from the rounding point")
     return result
 
 
@@ -684,7 +784,7 @@ def case_boundary():
         mark_spacing=mark_spacing, spiral_spacing=spiral_spacing, search_gap=24,
         spirals_per_rev=spirals_per_rev, spiral_first=spiral_first, amplitude_minimum=300,
         time_gains=(100, 20), position_gains=(90, 15), cross_gains=(5, 5),
-        learn_shift=1, rro_enable=1, learn_enable=1)
+        learn_shift=1, rro_enable=1, learn_enable=1, prbs=PRBS_COMPLEMENT)
     configuration.rro_current = random_tables(rng, spirals_per_rev, 400, 400)
     configuration.rro_learned = random_tables(rng, spirals_per_rev, 400, 400)
 
@@ -693,7 +793,7 @@ def case_boundary():
     start = 140
     amplitude_minimum = 300
     cycles = stream_length(start, spiral_spacing, tracked, marks, mark_spacing, half_width)
-    stream = Stream(cycles)
+    stream = Stream(cycles, PRBS_COMPLEMENT)
     add_burst(stream, rng, start, marks, mark_spacing, jitter=0.0)
     for order in range(1, tracked + 1):
         number = (spiral_first + order) % spirals_per_rev
@@ -735,12 +835,13 @@ def case_acquisition():
     previous = 20 - 8 * mark_spacing
     stray = previous + marks * mark_spacing + 4 * 90
 
-    # A decoy run opens after SEARCH_GAP - 1 quiet cycles and peaks two cycles later. The first
-    # mark of the acquired burst also rises for two cycles before its peak, so the run count must
-    # be held across cycles for acquisition to succeed there.
+    # A decoy run opens after SEARCH_GAP - 1 quiet cycles and peaks two cycles later. The run of
+    # the acquired burst's first mark opens after exactly SEARCH_GAP quiet cycles and also rises
+    # for two cycles before its peak, so the run count must be held across cycles, and taken
+    # from the cycle before the run, for acquisition to succeed there.
     rise = 5
     decoy = 4 * (stray // 4 + search_gap + 2)
-    start = 4 * (decoy // 4 + search_gap + 24)
+    start = 4 * (decoy // 4 + search_gap + 3)
     tracked = 3
     cycles = stream_length(start, spiral_spacing, tracked, marks, mark_spacing, half_width)
     stream = Stream(cycles)
@@ -771,6 +872,7 @@ def case_acquisition():
         assert correlation[peak] >= correlation[peak + 1]
     assert decoy // 4 - 2 - stray_last - 1 == search_gap - 1
     assert not any(above[decoy // 4 + 1:start // 4 - 2])
+    assert start // 4 - 2 - decoy // 4 - 1 == search_gap
 
     result = finish("acquisition", configuration, samples, quiet_start=0, expected_start=start)
     late = model.run(configuration, model.pack_samples(samples), ACQUISITION_QUIET_LIMIT)
@@ -779,7 +881,8 @@ def case_acquisition():
     assert saturated.acquisition_position != start
 
     # A run count that is not held passes over the first mark; one that counts on through the
-    # run acquires at the decoy
+    # run acquires at the decoy; one that is a cycle short, as with a gap one larger, passes over
+    # the first mark
     for quiet_start in (0, ACQUISITION_QUIET_LIMIT):
         positions = {rule: search_with_rule(correlation, threshold, search_gap, cycles,
                                             quiet_start, rule)
@@ -787,6 +890,8 @@ def case_acquisition():
         assert positions["held"] == start, positions
         assert positions["unheld"] not in (None, start), positions
         assert positions["counting"] == decoy, positions
+        short = search_with_rule(correlation, threshold, search_gap + 1, cycles, quiet_start, "held")
+        assert short not in (None, decoy, start), short
     return result
 
 
@@ -841,11 +946,12 @@ CASE_NOTES = {
     "gain": "one burst at two read gains (same time and position), Sa of zero, Sa negative, Sa equal "
             "to AMP_MIN with a saturated position, extreme gains that saturate the integrators",
     "boundary": "the shortest spiral spacing, 3 spirals per revolution, the last spiral of each "
-                "revolution late in its windows, Sa one below and equal to AMP_MIN",
+                "revolution late in its windows, Sa one below and equal to AMP_MIN, the complement of "
+                "the other cases' PRBS",
     "acquisition": "the stream opens inside a burst, followed by a stray mark and by a run that peaks two "
                    "cycles after it opens, each fewer than SEARCH_GAP quiet cycles after the last; the "
-                   "engine passes over all three and acquires the next burst, whose first mark also peaks "
-                   "two cycles into its run (see below)",
+                   "engine passes over all three and acquires the next burst, whose first mark opens its "
+                   "run after exactly SEARCH_GAP quiet cycles and also peaks two cycles into it (see below)",
     "traffic": "a shorter workload for back-pressure and memory contention",
 }
 
@@ -896,6 +1002,10 @@ not write, and record words that records.hex does not name, are not used by the 
 them freely during tracking.
 
 Peaks scenarios, one per spiral in this order: {scenarios}.
+
+The rounding scenarios put the offset within a few parts in 10^5 of a rounding step of the interpolation, or
+exactly on one, from below and from above. Their spirals have marks in windows 2 and 3 only, so that a change
+of the offset by one step always moves the fitted time.
 """
     (CASES / "README").write_text(text)
 

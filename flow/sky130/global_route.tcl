@@ -26,7 +26,6 @@ set_global_routing_layer_adjustment met1 0.5
 set_global_routing_layer_adjustment met2 0.4
 set_global_routing_layer_adjustment met3 0.25
 set_global_routing_layer_adjustment met4 0.15
-set_macro_extension 2
 
 file mkdir $::build/reports
 pin_access
