@@ -75,7 +75,7 @@ module ssw_peak (
     logic signed [16:0] numerator;
     logic signed [16:0] numerator_early;
     logic signed [17:0] numerator_scaled;
-    logic [8:0][2:0]    numerator_digit;
+    (* keep *) logic [1:0][8:0][2:0] numerator_digit;
     logic [4:0]         exponent;
     logic [1:0][15:0]   reciprocal;
     logic [9:0][40:0]   product_rows;
@@ -270,7 +270,8 @@ module ssw_peak (
 
     // Reciprocal of the curvature
     // Each reciprocal bit drives two loads in each of nine rows, so the rows
-    // share two copies of the register.
+    // share two copies of the register. The Booth digits likewise have two
+    // copies, one for the low and one for the high half of every row.
     ssw_reciprocal #(
         .WIDTH(17),
         .COPIES(2)
@@ -291,7 +292,7 @@ module ssw_peak (
             numerator_digit <= '0;
         end else begin
             numerator_early <= numerator;
-            numerator_digit <= booth_digits(numerator_scaled);
+            numerator_digit <= {2{booth_digits(numerator_scaled)}};
         end
     end
 
@@ -302,15 +303,22 @@ module ssw_peak (
     // top of the sum is the deviation without a borrow select after the adder.
     for (genvar digit = 0; digit < 9; digit++) begin : g_product_row
         logic [16:0] magnitude;
+        logic [2:0]  low_digit;
+        logic [2:0]  high_digit;
+        logic [15:0] multiple;
 
-        assign magnitude = numerator_digit[digit][1] ? {reciprocal[digit / 5], 1'b0} : (numerator_digit[digit][0] ? {1'b0, reciprocal[digit / 5]} : '0);
-        assign product_rows[digit] = 41'(signed'({1'b0, magnitude} ^ {18{numerator_digit[digit][2]}})) << (2 * digit);
+        assign low_digit = numerator_digit[0][digit];
+        assign high_digit = numerator_digit[1][digit];
+        assign multiple = reciprocal[digit / 5];
+        assign magnitude[8:0] = low_digit[1] ? {multiple[7:0], 1'b0} : (low_digit[0] ? multiple[8:0] : '0);
+        assign magnitude[16:9] = high_digit[1] ? multiple[15:8] : (high_digit[0] ? {1'b0, multiple[15:9]} : '0);
+        assign product_rows[digit] = 41'(signed'({1'b0, magnitude} ^ {{9{high_digit[2]}}, {9{low_digit[2]}}})) << (2 * digit);
     end
 
     always_comb begin
         product_rows[9] = (41'(crossing_offset) << 33) | 41'd16777216;
         for (int digit = 0; digit < 9; digit++) begin
-            product_rows[9][2*digit] = numerator_digit[digit][2];
+            product_rows[9][2*digit] = numerator_digit[0][digit][2];
         end
     end
 

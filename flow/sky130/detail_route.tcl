@@ -6,8 +6,6 @@ file mkdir $::build/reports
 
 detailed_route \
     -output_drc $::build/reports/10_routed_drc.rpt \
-    -bottom_routing_layer met1 \
-    -top_routing_layer met4 \
     -droute_end_iter 64 \
     -verbose 1
 
@@ -18,8 +16,6 @@ for {set round 0} {$round < 3} {incr round} {
     if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break
     detailed_route \
         -output_drc $::build/reports/10_routed_drc.rpt \
-        -bottom_routing_layer met1 \
-        -top_routing_layer met4 \
         -droute_end_iter 64 \
         -verbose 1
 }

@@ -74,8 +74,6 @@ dict for {name net} $nets {
 global_route -end_incremental
 detailed_route \
     -output_drc $::build/reports/11_eco_drc.rpt \
-    -bottom_routing_layer met1 \
-    -top_routing_layer met4 \
     -droute_end_iter 64 \
     -verbose 1
 check_antennas -report_file $::build/reports/11_eco_antennas.rpt

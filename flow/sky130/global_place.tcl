@@ -35,11 +35,13 @@ foreach row {north south} {
 # one half keeps related logic together without crowding the routing.
 set density 0.5
 # The first pass places the cells against the pins' regions only, and the
-# pins then move to their placed logic before the final pass.
+# pins then move to their placed logic before the final pass. The final pass
+# weights the nets of the worst paths, since the product stages lost about
+# 0.8 ns to wire between placement and global routing.
 global_placement -skip_io -density $density
 constrain_ports
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -corner_avoidance 0
-global_placement -density $density
+global_placement -density $density -timing_driven
 
 report_setup_timing "Global placement"
 save_stage 5_global_place
