@@ -303,10 +303,10 @@ Edge  Stage                                                       Unit
 3     Booth digit selects and first half of the compression tree  sync corr.
 4     rest of the tree and final sum                              sync corr.
 5     window maximum, neighbour and threshold test, close         peak
-6     ``q``, ``r``, amplitude sum (reciprocal of ``Sa`` starts)   peak
-7     normalize and segment select                                reciprocal
-8     ``A * v``, ``B -`` product                                  reciprocal
-9     offset multiply and round, ``dev``                          peak
+6     ``q`` normalized, ``r``, amplitude sum (``1/Sa`` starts)    peak
+7     ``A * v``, ``B -`` product; ``r`` in Booth digits           reciprocal
+8     offset product in carry-save form                           peak
+9     offset sum and round, ``dev``                               peak
 10    sums update                                                 fit
 11    ``St * wt``, ``Sit * wit``, ``Sia * y(Sa)``                 fit
 12    time and position solve, validity                           fit

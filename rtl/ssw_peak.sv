@@ -5,9 +5,10 @@
 // its neighbours and its acceptance flags. A maximum in lane 3 takes its right
 // neighbour from lane 0 of the next cycle. When the window closes, the crossing
 // is held until the next close, and the parabola's offset is formed over
-// edges 6 to 9: curvature and numerator, the reciprocal of the curvature, the
-// numerator normalized by the same exponent and recoded into Booth digits, and
-// the rounded product.
+// edges 6 to 9: curvature and numerator with the curvature normalized, the
+// reciprocal of the curvature beside the numerator normalized by the same
+// exponent and recoded into Booth digits, the product in carry-save form, and
+// its rounded sum.
 module ssw_peak (
     input  logic                      clk,
     input  logic                      rst_n,
@@ -73,13 +74,13 @@ module ssw_peak (
 
     logic [16:0]        curvature;
     logic signed [16:0] numerator;
-    logic signed [16:0] numerator_early;
     logic signed [17:0] numerator_scaled;
     (* keep *) logic [1:0][8:0][2:0] numerator_digit;
     logic [4:0]         exponent;
     logic [1:0][15:0]   reciprocal;
     logic [9:0][40:0]   product_rows;
     logic [1:0][40:0]   product_partial;
+    logic [1:0][40:0]   product_carry_save;
     // Only the rounded top of the product is used
     /* verilator lint_off UNUSEDSIGNAL */
     logic [40:0]        product;
@@ -258,12 +259,15 @@ module ssw_peak (
     end
 
     // Curvature and numerator
+    // The curvature goes straight into the reciprocal's first stage, which
+    // registers it normalized at edge 6, so that the product stages have
+    // edges 8 and 9 to themselves.
+    assign curvature = 17'((18'(best_value) <<< 1) - 18'(best_left) - 18'(best_right));
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            curvature <= '0;
             numerator <= '0;
         end else begin
-            curvature <= 17'((18'(best_value) <<< 1) - 18'(best_left) - 18'(best_right));
             numerator <= 17'(best_right) - 17'(best_left);
         end
     end
@@ -284,14 +288,12 @@ module ssw_peak (
     );
 
     // Numerator scaled by 2^(16-e), so the product below has a fixed shift
-    assign numerator_scaled = 18'(35'(numerator_early) <<< (5'd16 - exponent));
+    assign numerator_scaled = 18'(35'(numerator) <<< (5'd16 - exponent));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            numerator_early <= '0;
             numerator_digit <= '0;
         end else begin
-            numerator_early <= numerator;
             numerator_digit <= {2{booth_digits(numerator_scaled)}};
         end
     end
@@ -331,11 +333,19 @@ module ssw_peak (
         .sums(product_partial)
     );
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_carry_save <= '0;
+        end else begin
+            product_carry_save <= product_partial;
+        end
+    end
+
     ssw_adder #(
         .WIDTH(41)
     ) u_product_sum (
-        .a(product_partial[0]),
-        .b(product_partial[1]),
+        .a(product_carry_save[0]),
+        .b(product_carry_save[1]),
         .sum(product)
     );
 

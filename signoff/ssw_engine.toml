@@ -39,6 +39,42 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the lockup latch where a scan chain passes from core_clk to apb_pclk"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register and memory word is 32 bits wide, so the byte address's two low bits are ignored (interface, Ports)"
+
+# Crossings
+# The APB bridge is a four-phase handshake between the two clocks, and each
+# reset is synchronized into both domains.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_apb_bridge.acknowledge"]
+reason = "the bridge's request into the core domain and its acknowledge back, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_address", "u_apb_slave.request_data", "u_apb_slave.request_write"]
+reason = "held from before the request rises until the acknowledge returns; the core side takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_data", "u_apb_bridge.response_error"]
+reason = "held from before the acknowledge rises until the request falls; the APB side takes them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["apb_presetn"]
+to = ["u_apb_slave.pslverr"]
+modes = ["func"]
+reason = "the error response flop is released straight from the pin and refuses every access until the synchronized reset ends, so that an access in the first cycle after the reset is refused (specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through two flops in each domain; the access reset also asserts through two flops"
+
 # Ports that the locked budgets leave out: clocks, resets and test pins in
 # the functional mode, and every port in the shift mode, where the interface
 # budgets stay as in the functional mode and scan data has 10 ns.
