@@ -1,12 +1,15 @@
 Runs
 ====
 
-Every run is the ``make place`` chain (synthesis, floorplan, power grid, scan
-replacement, global placement, scan stitching, repair and detailed placement)
-at 8 threads, on the commit named. Slack is at ss (1.60 V, 100 C) with 5%
-OCV, 0.4 ns uncertainty, ideal clocks and placement parasitics. No run has
-reached clock-tree synthesis, so hold, overflow and DRC have not been
-measured yet.
+Every run is the ``make`` chain of layout stages (synthesis, floorplan, power
+grid, scan replacement, global placement, scan stitching, repair and detailed
+placement, then clock tree, global route, detailed route, ECO and fill where
+the stage column says so) at 8 threads, on the commit named. Slack is at ss
+(1.60 V, 100 C) with 5% OCV and 0.4 ns uncertainty: at placement with ideal
+clocks and placement parasitics, at the clock tree with propagated clocks
+and placement parasitics, at global route with global-route parasitics, and
+from the routed stages on with extracted parasitics. Hold is at ff (1.95 V,
+-40 C).
 
 =======  =======  ==========  =========  =========  ====  ========  ===  =====================
 Run      Commit   Stage       WNS (ns)   TNS (ns)   Hold  Overflow  DRC  Area (um2, cells+SRAM)
@@ -15,7 +18,10 @@ place-1  86dccc4  placed      -4.333     -372.4     --    --        --   2,575,5
 place-2  a63479d  placed      -3.670     -84.9      --    --        --   2,464,428
 place-3  3f4e438  placed      -0.796     -8.8       --    --        --   2,459,268
 place-4  ded318e  placed      -0.808     -3.95      --    --        --   2,460,965
+place-5  720b8e9  placed      -1.190     -7.72      --    --        --   2,461,610
+place-5  720b8e9  clock tree  -0.829     -2.67      0.029 --        --   2,476,905
+place-5  720b8e9  global rt.  -1.802     -14.8      0.052 0         --   2,492,984
 =======  =======  ==========  =========  =========  ====  ========  ===  =====================
 
 Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
-``place-1.rst``, ``place-2.rst``, ``place-3.rst``, ``place-4.rst``.
+``place-1.rst`` to ``place-5.rst``.
