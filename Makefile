@@ -222,3 +222,35 @@ check-reset-x: $(RESET_NETLIST)
 
 check-reset-x-negative: $(RESET_NETLIST)
 	$(PIN) tests/test_reset_x.sh $< $(RESET_WORK)/negative
+
+# Workload records on the IHP reference and on the sky130 layout
+# check-records simulates the IHP synthesized netlist and a netlist written
+# from RECORDS_DATABASE on the workload case, and compares their records and
+# corrections bit for bit and with the case's expected files. The -negative
+# target swaps one cell of the fit in a copy of the layout netlist and
+# expects the comparison to fail.
+RECORDS_DATABASE ?= $(BUILD)/7_placed.odb
+RECORDS_REFERENCE ?= $(IHP_NETLIST)
+RECORDS_WORK ?= $(BUILD)/records
+RECORDS := $(PIN) python3 tb/records/check_records.py --reference $(RECORDS_REFERENCE) \
+    --work $(RECORDS_WORK) --jobs $(THREADS)
+
+.PHONY: check-records check-records-negative
+
+$(RECORDS_WORK)/layout.v: $(RECORDS_DATABASE) FORCE
+	mkdir -p $(@D)
+	DATABASE=$< OUTPUT=$@ $(OPENROAD) tb/records/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || \
+	    (tail -20 $(@D)/write_netlist.log; exit 1)
+
+check-records: $(RECORDS_REFERENCE) $(RECORDS_WORK)/layout.v
+	$(RECORDS) --layout $(RECORDS_WORK)/layout.v
+
+# The first xor2 of the fit's shared adder, through which every fit result
+# passes, becomes an and2
+check-records-negative: $(RECORDS_REFERENCE) $(RECORDS_WORK)/layout.v
+	sed '0,/sky130_fd_sc_hd__xor2_1 \\u_fit\/u_sum\//s//sky130_fd_sc_hd__and2_1 \\u_fit\/u_sum\//' \
+	    $(RECORDS_WORK)/layout.v > $(RECORDS_WORK)/swapped.v
+	! cmp -s $(RECORDS_WORK)/layout.v $(RECORDS_WORK)/swapped.v
+	$(RECORDS) --layout $(RECORDS_WORK)/swapped.v --layout-name swapped > $(RECORDS_WORK)/negative.log; \
+	    status=$$?; cat $(RECORDS_WORK)/negative.log; \
+	    test $$status -ne 0 && grep -q "lines differ" $(RECORDS_WORK)/negative.log
