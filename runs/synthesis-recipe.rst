@@ -35,3 +35,13 @@ the lowest accepted value, which gives 55,286 cells (commit 86dccc4). The
 count is still 49% above the plan's estimate, because the fit, the loops and
 the delay line are larger than estimated (see the README), so the planned
 size is corrected to the measured count and nothing is padded or cut.
+
+ABC's delay target
+------------------
+
+The peak's offset product came out of synthesis with 11.4 ns of logic and its
+41-bit sum mapped partly as chains of ``maj3`` cells. Synthesis with
+``ABC_CLOCK_PERIOD_IN_PS`` at 5,000 in place of 13,333 (commit 95d22f1,
+synthesis only) gave the same worst path to 0.01 ns (11.41 ns) and 45,432
+cells against 45,534, so the target stays at the clock period and the stage
+was split in the RTL instead (commit cf1488c).
