@@ -33,9 +33,11 @@ estimate_parasitics -placement
 report_clock_arrivals "Built trees"
 
 # Setup, then hold at both corners
-# scan_enable is released while hold is repaired, so that the shift paths
-# through the scan inputs get their buffers too.
-repair_timing -setup -setup_margin 0.1 -max_passes 10
+# Routed and extracted, place-5 read 0.8 ns worse than the placement
+# estimate, so setup is repaired here with that much margin. scan_enable is
+# released while hold is repaired, so that the shift paths through the scan
+# inputs get their buffers too.
+repair_timing -setup -setup_margin 0.8 -max_passes 10
 unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_enable]

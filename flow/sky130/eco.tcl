@@ -1,14 +1,12 @@
 # Timing ECO on the routed database
 # Parasitics come from extraction of the routed wires, in a session of its
 # own. Cells that repair adds or resizes are legalized with the rest locked,
-# and only the nets whose pins changed are routed again.
+# and the design is then routed again.
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 10_routed placement
+load_stage 10_routed $::build/10_routed.spef
 set block [ord::get_db_block]
 file mkdir $::build/reports
-
-read_spef $::build/10_routed.spef
 puts "Routed, extracted"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -21,7 +19,6 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.02 -max_passes 10
 unset_case_analysis [get_ports scan_enable]
@@ -47,35 +44,37 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-        lappend changed $inst
-    }
-}
 
-# Nets to route again
-set nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-puts "ECO: [llength $changed] cells added, resized or moved, [dict size $nets] nets to route again"
-dict for {name net} $nets {
+# Routing again
+# An incremental detailed route stopped on pins of untouched nets that had
+# lost their access points next to moved cells (DRT-1231), and an incremental
+# global route on the loaded database found no capacity (GRT-0232), so the
+# whole design is routed again with the global-route stage's settings.
+puts "ECO: [llength $changed] cells added, resized or moved"
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.4
+set_global_routing_layer_adjustment met3 0.25
+set_global_routing_layer_adjustment met4 0.15
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::build/reports/11_eco_congestion.rpt
 detailed_route \
     -output_drc $::build/reports/11_eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
+for {set round 0} {$round < 3} {incr round} {
+    if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break
+    detailed_route \
+        -output_drc $::build/reports/11_eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+}
 check_antennas -report_file $::build/reports/11_eco_antennas.rpt
 
 set_placement_padding -global -left 0 -right 0

@@ -42,7 +42,7 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.05 -max_passes 10
+repair_timing -setup -setup_margin 0.3 -max_passes 10
 unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set_case_analysis 0 [get_ports scan_enable]

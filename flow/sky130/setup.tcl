@@ -134,8 +134,17 @@ proc port_names {patterns} {
 }
 
 # A stage after the clock tree reads the constraints with the tree built and
-# with parasitics estimated first, so that the port budgets count from the
-# propagated arrivals.
+# with parasitics first, estimated or from a SPEF file, so that the port
+# budgets count from the propagated arrivals. The parasitics are annotated
+# again after the constraints, whose port loads would otherwise be missed.
+proc annotate_parasitics {source} {
+    if {[file exists $source]} {
+        read_spef $source
+    } else {
+        estimate_parasitics -$source
+    }
+}
+
 proc load_stage {name {parasitics ""}} {
     read_db $::build/$name.odb
     read_libraries
@@ -151,11 +160,11 @@ proc load_stage {name {parasitics ""}} {
     set_routing_layers -signal met1-met4 -clock met3-met4
     if {$parasitics ne ""} {
         set ::clock_tree_built 1
-        estimate_parasitics -$parasitics
+        annotate_parasitics $parasitics
     }
     read_constraints
     if {$parasitics ne ""} {
-        estimate_parasitics -$parasitics
+        annotate_parasitics $parasitics
     }
 }
 
