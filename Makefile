@@ -254,3 +254,78 @@ check-records-negative: $(RECORDS_REFERENCE) $(RECORDS_WORK)/layout.v
 	$(RECORDS) --layout $(RECORDS_WORK)/swapped.v --layout-name swapped > $(RECORDS_WORK)/negative.log; \
 	    status=$$?; cat $(RECORDS_WORK)/negative.log; \
 	    test $$status -ne 0 && grep -q "lines differ" $(RECORDS_WORK)/negative.log
+
+# Hand-off views
+# views writes from VIEWS_DATABASE the abstract, the netlists, the SPEF and
+# timing model of each corner and the constraints of each mode, and copies
+# the GDS (VIEWS_GDS, none if empty) and the IHP reference netlist beside
+# them. A database without routing gives estimated views, and only with
+# PARASITICS=placement.
+VIEWS_DATABASE ?= $(BUILD)/final.odb
+VIEWS_GDS ?= $(BUILD)/final.gds
+VIEWS_DIR ?= $(BUILD)/views
+PARASITICS ?=
+VIEWS_ENV = $(LAYOUT_ENV) DATABASE=$(abspath $(VIEWS_DATABASE)) VIEWS=$(abspath $(VIEWS_DIR)) PARASITICS=$(PARASITICS)
+RCX_RULES_slow := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/ssw_engine,.lef .v _power.v _slow.lib _fast.lib _slow.spef _fast.spef \
+    _func.sdc _shift.sdc _ihp.v $(if $(VIEWS_GDS),.gds))
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(eval $(call input_stamp,views_abstract,flow/sky130/views_abstract.tcl))
+$(eval $(call input_stamp,views_timing,flow/sky130/views_timing.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+$(eval $(call input_stamp,views_sdc,flow/sky130/views_sdc.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+
+$(VIEWS_DIR)/ssw_engine.lef $(VIEWS_DIR)/ssw_engine.v $(VIEWS_DIR)/ssw_engine_power.v &: \
+        $(VIEWS_DATABASE) $(INPUTS)/views_abstract.md5
+	mkdir -p $(VIEWS_DIR)
+	$(VIEWS_ENV) $(OPENROAD) flow/sky130/views_abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || \
+	    (tail -20 $(VIEWS_DIR)/abstract.log; exit 1)
+
+$(VIEWS_DIR)/ssw_engine_%.lib $(VIEWS_DIR)/ssw_engine_%.spef: $(VIEWS_DATABASE) $(INPUTS)/views_timing.md5 $(ADDITIONAL_LIBS)
+	mkdir -p $(VIEWS_DIR)
+	$(VIEWS_ENV) VIEW_CORNER=$* VIEW_RCX_RULES=$(RCX_RULES_$*) $(OPENROAD) flow/sky130/views_timing.tcl \
+	    > $(VIEWS_DIR)/timing_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1)
+	@grep -E "^(Parasitics|Timing model)" $(VIEWS_DIR)/timing_$*.log
+
+$(VIEWS_DIR)/ssw_engine_%.sdc: $(VIEWS_DIR)/ssw_engine_slow.spef $(VIEWS_DIR)/ssw_engine_fast.spef $(INPUTS)/views_sdc.md5
+	$(VIEWS_ENV) MODE=$* SDC=$(abspath constraints/ssw_engine_$*.sdc) $(OPENROAD) flow/sky130/views_sdc.tcl \
+	    > $(VIEWS_DIR)/sdc_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1)
+
+$(VIEWS_DIR)/ssw_engine.gds: $(VIEWS_GDS)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/ssw_engine_ihp.v: $(IHP_NETLIST)
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Clock and utilization measurements on the final layout
+# check-layout-final measures, in each mode at both corners and with the
+# parasitics of the SPEF views, the utilization, the clock insertion delay
+# and skew, each port register's offset from the mean clock arrival, and the
+# slew at every pin of the clock networks. PORT_SKEW_NS sets the port
+# register bound in place of sign-off's. The -negative target measures a
+# database without a clock tree and expects the measurement to fail.
+MEASURE_NEGATIVE_DATABASE ?= $(BUILD)/7_placed.odb
+
+.PHONY: check-layout-final check-layout-final-negative
+
+check-layout-final: $(VIEWS_DIR)/ssw_engine_slow.spef $(VIEWS_DIR)/ssw_engine_fast.spef
+	mkdir -p $(LOGS)
+	status=0; \
+	for mode in func shift; do \
+	    log=$(LOGS)/measure_$$mode.log; \
+	    $(LAYOUT_ENV) DATABASE=$(abspath $(VIEWS_DATABASE)) SPEF_DIR=$(abspath $(VIEWS_DIR)) \
+	        SDC=$(abspath constraints)/ssw_engine_$$mode.sdc $(OPENROAD) flow/sky130/measure_layout.tcl \
+	        > $$log 2>&1 || status=1; \
+	    sed -n '/^Layout measurements/,$$p' $$log; \
+	    grep -q "^LAYOUT MEASUREMENT" $$log || tail -5 $$log; \
+	    echo; \
+	done; \
+	exit $$status
+
+check-layout-final-negative: $(MEASURE_NEGATIVE_DATABASE) $(ADDITIONAL_LIBS)
+	$(LAYOUT_ENV) OPENROAD="$(OPENROAD)" tests/test_measure_layout.sh $< $(BUILD)/measure_negative

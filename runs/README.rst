@@ -21,7 +21,7 @@ place-4  ded318e  placed      -0.808     -3.95      --    --        --   2,460,9
 place-5  720b8e9  placed      -1.190     -7.72      --    --        --   2,461,610
 place-5  720b8e9  clock tree  -0.829     -2.67      0.029 --        --   2,476,905
 place-5  720b8e9  global rt.  -1.802     -14.8      0.052 0         --   2,492,984
-place-5  720b8e9  routed      -1.399     -5.46      0.038 0         0    2,492,984
+place-5  720b8e9  routed      -1.399     -5.46      0.038 0         0    2,493,232
 place-6  cf1488c  placed      +0.461     0.00       --    --        --   2,451,612
 =======  =======  ==========  =========  =========  ====  ========  ===  =====================
 
