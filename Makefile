@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -79,10 +80,17 @@ $(IHP_NETLIST): $(INPUTS)/synth_ihp.md5
 check-ihp: $(IHP_NETLIST)
 	NETLIST=$< LIBERTY="$(IHP_LIBERTY)" yosys -q -c flow/ihp/check_cells.tcl
 
+# The default target builds the hand-off views from a clean checkout
+.PHONY: all
+all: views
+
 # Layout stages, each reading the previous stage's database
 OPENROAD := $(PIN) openroad -exit -no_init -threads $(THREADS)
+# Extraction rules of the kit: maximum RC for the slow corner, minimum for the fast one
+RCX_RULES_slow := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 LAYOUT_ENV := BUILD=$(BUILD) NETLIST=$(SKY130_NETLIST) SDC=$(abspath constraints/ssw_engine_func.sdc) \
-              RCX_RULES=$(SKY130_PLATFORM)/rcx_patterns.rules FILL_RULES=$(SKY130_PLATFORM)/fill.json
+              RCX_RULES_slow=$(RCX_RULES_slow) RCX_RULES_fast=$(RCX_RULES_fast) FILL_RULES=$(SKY130_PLATFORM)/fill.json
 LOGS := $(BUILD)/logs
 LAYOUT_SCRIPTS := flow/sky130/setup.tcl $(CONSTRAINTS)
 
@@ -119,10 +127,10 @@ $(eval $(call layout_stage,7_placed,$(BUILD)/6_scan_chains.odb,detail_place))
 $(eval $(call layout_stage,8_cts,$(BUILD)/7_placed.odb,clock_tree,flow/sky130/clock_report.tcl))
 $(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb,global_route))
 $(eval $(call layout_stage,10_routed,$(BUILD)/9_global_route.odb,detail_route))
-$(BUILD)/10_routed.spef: $(BUILD)/10_routed.odb flow/sky130/extract.tcl
-	STAGE=10_routed $(LAYOUT_ENV) $(OPENROAD) flow/sky130/extract.tcl > $(LOGS)/10_routed_extract.log 2>&1 || \
-	    (tail -30 $(LOGS)/10_routed_extract.log; exit 1)
-$(eval $(call layout_stage,11_eco,$(BUILD)/10_routed.odb $(BUILD)/10_routed.spef,eco))
+$(BUILD)/10_routed_%.spef: $(BUILD)/10_routed.odb flow/sky130/extract.tcl
+	STAGE=10_routed CORNER=$* $(LAYOUT_ENV) $(OPENROAD) flow/sky130/extract.tcl > $(LOGS)/10_routed_$*_extract.log 2>&1 || \
+	    (tail -30 $(LOGS)/10_routed_$*_extract.log; exit 1)
+$(eval $(call layout_stage,11_eco,$(BUILD)/10_routed.odb $(BUILD)/10_routed_slow.spef $(BUILD)/10_routed_fast.spef,eco))
 $(eval $(call layout_stage,final,$(BUILD)/11_eco.odb,final))
 
 # GDS
@@ -187,11 +195,23 @@ $(SRAM_LEF_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 	mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
-# Whole sign-off from a clean checkout: layout to GDS, the sign-off command
-# in both modes at every corner, and the project's own checks
-.PHONY: signoff-run
-signoff-run: $(BUILD)/final.odb $(BUILD)/final.gds $(SKY130_NETLIST) $(SRAM_LEFS)
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+# Whole sign-off
+# From a clean checkout: the layout to GDS, the project's own checks on the
+# final layout, and the sign-off command in both modes at every corner. Every
+# check runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+FINAL_CHECKS := check-ihp check-reset-x check-layout-final \
+    "check-scan SCAN_DATABASE=$(BUILD)/final.odb" "check-records RECORDS_DATABASE=$(BUILD)/final.odb"
+
+.PHONY: signoff
+signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(SKY130_NETLIST) $(SRAM_LEFS)
+	status=0; \
+	for check in $(FINAL_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # Gate-level scan shift and reset simulations
 # check-scan shifts a pattern through every chain of a netlist written from
@@ -266,8 +286,6 @@ VIEWS_GDS ?= $(BUILD)/final.gds
 VIEWS_DIR ?= $(BUILD)/views
 PARASITICS ?=
 VIEWS_ENV = $(LAYOUT_ENV) DATABASE=$(abspath $(VIEWS_DATABASE)) VIEWS=$(abspath $(VIEWS_DIR)) PARASITICS=$(PARASITICS)
-RCX_RULES_slow := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-RCX_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/ssw_engine,.lef .v _power.v _slow.lib _fast.lib _slow.spef _fast.spef \
     _func.sdc _shift.sdc _ihp.v $(if $(VIEWS_GDS),.gds))
 

@@ -20,6 +20,12 @@ clock_tree_synthesis \
     -dont_use_dummy_load
 attach_macro_clocks $detached
 
+# Clock roots
+# The trees' roots stand near the centre of their sinks, up to 1.6 mm from
+# the clock pins, which the SoC drives like any other input (3.6 ns of slew
+# at ss through that wire). Every long clock wire gets buffers.
+repair_clock_nets -max_wire_length 250
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 

@@ -4,7 +4,7 @@
 # and the design is then routed again.
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 10_routed $::build/10_routed.spef
+load_stage 10_routed [list slow $::build/10_routed_slow.spef fast $::build/10_routed_fast.spef]
 set block [ord::get_db_block]
 file mkdir $::build/reports
 puts "Routed, extracted"
@@ -86,10 +86,13 @@ check_constraints
 
 save_stage 11_eco
 
-# Timing after the ECO
+# Timing after the ECO, at the slow corner's extraction
 # The extraction drops the router's patches, so it follows the save.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 slow
+extract_parasitics -ext_model_file $::env(RCX_RULES_slow)
 puts "ECO"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

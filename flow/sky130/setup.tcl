@@ -134,12 +134,14 @@ proc port_names {patterns} {
 }
 
 # A stage after the clock tree reads the constraints with the tree built and
-# with parasitics first, estimated or from a SPEF file, so that the port
+# with parasitics first, estimated or from a SPEF file of each corner, so that the port
 # budgets count from the propagated arrivals. The parasitics are annotated
 # again after the constraints, whose port loads would otherwise be missed.
 proc annotate_parasitics {source} {
-    if {[file exists $source]} {
-        read_spef $source
+    if {[llength $source] > 1} {
+        foreach {corner spef} $source {
+            read_spef -corner $corner $spef
+        }
     } else {
         estimate_parasitics -$source
     }

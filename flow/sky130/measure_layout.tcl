@@ -1,0 +1,303 @@
+# Utilization, clock arrivals and clock slew of a layout in one mode
+source [file join [file dirname [info script]] setup.tcl]
+
+set database $::env(DATABASE)
+set mode [regsub {^ssw_engine_} [file rootname [file tail $::env(SDC)]] {}]
+set corners {slow fast}
+set rows {}
+set misses 0
+set failures {}
+
+proc row {item clock corner value limit result} {
+    lappend ::rows [list $item $clock $corner $value $limit $result]
+    if {$result eq "MISS"} {
+        incr ::misses
+    }
+}
+
+proc cannot {text} {
+    lappend ::failures $text
+}
+
+proc port_net {port} {
+    return [get_nets [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getName]]
+}
+
+proc ns {seconds} {
+    return [format "%.3f" [expr {$seconds * 1e9}]]
+}
+
+read_db $database
+read_libraries
+source $::env(LAYOUT_RC)
+
+# Parasitics
+# SPEF_DIR names the SPEF views of the same database. Without them the
+# parasitics are estimated from placement.
+set annotated [expr {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""}]
+if {$annotated} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(SPEF_DIR)/ssw_engine_$corner.spef
+    }
+    set parasitics "from $::env(SPEF_DIR)"
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+set ::clock_tree_built 1
+read_constraints
+if {!$annotated} {
+    estimate_parasitics -placement
+}
+
+# Utilization
+# Cells are every standard cell but fill, and the SRAMs' keep-outs are taken
+# from the hard blockages that hold them.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set blocked_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        continue
+    }
+    set box [$inst getBBox]
+    foreach blockage [$block getBlockages] {
+        set halo [$blockage getBBox]
+        if {![$blockage isSoft] && [$halo xMin] <= [$box xMin] && [$halo yMin] <= [$box yMin] &&
+            [$halo xMax] >= [$box xMax] && [$halo yMax] >= [$box yMax]} {
+            set box $halo
+        }
+    }
+    set width [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+    set height [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+    set blocked_area [expr {$blocked_area + double($width) * $height / $dbu / $dbu}]
+}
+if {$cell_area == 0 || $core_area <= $blocked_area} {
+    cannot "no standard cells or no free core area"
+} else {
+    set utilization [expr {100 * $cell_area / ($core_area - $blocked_area)}]
+    row "Utilization, SRAMs and keep-outs excluded" - - [format "%.1f%%" $utilization] none -
+}
+
+# Clock arrivals
+# Each register's arrival is midway between early and late, as for the
+# reference of the port delays.
+set arrivals {}
+set mean_arrivals {}
+foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $pins]} {
+        cannot "$name reaches no register through a propagated clock"
+        continue
+    }
+    foreach corner $corners {
+        if {![dict exists $means $corner]} {
+            cannot "$name has no arrival at the $corner corner"
+        }
+    }
+    dict set arrivals $name $pins
+    dict set mean_arrivals $name $means
+    dict for {corner mean} $means {
+        set times [lmap {pin corner_times} $pins {dict get $corner_times $corner}]
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        row "Insertion delay min / mean / max, ns" $name $corner "[ns $low] / [ns $mean] / [ns $high]" none -
+        row "Skew over [llength $times] registers, ns" $name $corner [ns [expr {$high - $low}]] none -
+    }
+
+    # The tree is missing where the clock port's own net reaches registers.
+    set names [lmap pin [dict keys $pins] {get_full_name $pin}]
+    foreach source [get_property $clock sources] {
+        set direct 0
+        foreach pin [get_pins -of_objects [port_net $source]] {
+            if {[get_full_name $pin] in $names} {
+                incr direct
+            }
+        }
+        if {$direct > 1} {
+            cannot "no clock tree: port [get_full_name $source] drives $direct register clock pins of $name directly"
+        }
+    }
+}
+
+# Port registers
+# Registers on a path from an input port or to an output port whose delay
+# counts from the clock's arrival. Paths bounded by set_max_delay, such as
+# the resets and the functional scan pins, are left out.
+set clock_pins {}
+dict for {clock pins} $arrivals {
+    dict for {pin corner_times} $pins {
+        dict set clock_pins [get_full_name [get_cells -of_objects $pin]] [list $clock $pin]
+    }
+}
+set port_registers {}
+foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$path is_check] && ![$path is_path_delay]} {
+        lappend port_registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 10000 -unique_paths_to_endpoint] {
+    if {[$path is_output_delay]} {
+        lappend port_registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+    }
+}
+set registers_by_clock {}
+foreach register [lsort -unique $port_registers] {
+    if {[dict exists $clock_pins $register]} {
+        lassign [dict get $clock_pins $register] clock pin
+        dict lappend registers_by_clock $clock $pin
+    }
+}
+if {![dict size $registers_by_clock]} {
+    cannot "no register on a port path"
+}
+
+# Each port register against the mean arrival of all the clock's registers,
+# which is where the port budgets count from. The bound is sign-off's for a
+# block with macros, 3% of the period and at least 0.5 ns.
+foreach clock [dict keys $registers_by_clock] {
+    set period [get_property [get_clocks $clock] period]
+    set limit [expr {max(0.03 * $period, 0.5)}]
+    if {[info exists ::env(PORT_SKEW_NS)]} {
+        set limit $::env(PORT_SKEW_NS)
+    }
+    set pins [dict get $arrivals $clock]
+    set registers [dict get $registers_by_clock $clock]
+    foreach corner $corners {
+        if {![dict exists $mean_arrivals $clock $corner]} continue
+        set mean [dict get $mean_arrivals $clock $corner]
+        set worst 0
+        set worst_pin ""
+        foreach pin $registers {
+            set offset [expr {abs([dict get $pins $pin $corner] - $mean)}]
+            if {$offset > $worst} {
+                set worst $offset
+                set worst_pin $pin
+            }
+        }
+        set result [expr {$worst * 1e9 > $limit ? "MISS" : "pass"}]
+        row "Port register offset, [llength $registers] registers, ns" $clock $corner \
+            "[ns $worst] [get_full_name $worst_pin]" [format "%.3f" $limit] $result
+    }
+}
+
+# Clock slew
+# The limits are the design-wide and clock-path max transitions of the
+# constraints as read.
+set written [file tempfile sdc_file .sdc]
+close $written
+write_sdc -no_timestamp $sdc_file
+set design_limit ""
+set clock_limits {}
+foreach line [split [read [set channel [open $sdc_file]]] "\n"] {
+    if {[regexp {^set_max_transition\s+([0-9.eE+-]+)\s+\[current_design\]} $line -> value]} {
+        set design_limit $value
+    } elseif {[regexp {^set_max_transition\s+-clock_path\s+([0-9.eE+-]+)\s+\[get_clocks \{?([^\]\}]+)} $line -> value names]} {
+        foreach name $names {
+            dict set clock_limits $name $value
+        }
+    }
+}
+close $channel
+file delete $sdc_file
+
+# Every pin of each clock's network, from the port through buffers,
+# inverters and clock gates to the register and SRAM clock pins
+proc clock_network {port} {
+    set found {}
+    set nets [list [port_net $port]]
+    set seen {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $seen [get_full_name $net]]} continue
+        dict set seen [get_full_name $net] 1
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            lappend found $pin
+            foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+                set next [get_nets -quiet -of_objects $output]
+                if {$next ne "" && [sta::is_clock $output]} {
+                    lappend found $output
+                    lappend nets $next
+                }
+            }
+        }
+    }
+    return $found
+}
+
+foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    set limits {}
+    if {$design_limit ne ""} {
+        lappend limits $design_limit
+    }
+    if {[dict exists $clock_limits $name]} {
+        lappend limits [dict get $clock_limits $name]
+    }
+    set limit ""
+    set shown none
+    if {[llength $limits]} {
+        set limit [tcl::mathfunc::min {*}$limits]
+        set shown [format "%.3f" $limit]
+    }
+    set pins {}
+    foreach source [get_property $clock sources] {
+        lappend pins {*}[clock_network $source]
+    }
+    foreach corner $corners {
+        set scene [sta::find_scene $corner]
+        set worst 0
+        set worst_pin ""
+        set over 0
+        foreach pin $pins {
+            set slew 0
+            foreach vertex [$pin vertices] {
+                foreach edge {rise fall} {
+                    set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list $scene] max false 6])}]
+                }
+            }
+            if {$limit ne "" && $slew > $limit} {
+                incr over
+            }
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin $pin
+            }
+        }
+        if {$worst_pin eq ""} {
+            cannot "no slew on the clock network of $name at the $corner corner"
+            continue
+        }
+        set result [expr {$limit eq "" ? "-" : $over ? "MISS" : "pass"}]
+        set value [format "%.3f %s" $worst [get_full_name $worst_pin]]
+        if {$over} {
+            append value ", $over over the limit"
+        }
+        row "Clock pin slew, [llength $pins] pins, ns" $name $corner $value $shown $result
+    }
+}
+
+# Table
+puts ""
+puts "Layout measurements: [file tail $database], mode $mode, parasitics $parasitics"
+puts [format "%-44s %-9s %-5s %-6s %-6s %s" Item Clock Corner Limit Result Value]
+foreach entry $rows {
+    lassign $entry item clock corner value limit result
+    puts [format "%-44s %-9s %-5s %-6s %-6s %s" $item $clock $corner $limit $result $value]
+}
+foreach text $failures {
+    puts "CANNOT MEASURE $text"
+}
+if {$misses || [llength $failures]} {
+    puts "LAYOUT MEASUREMENT FAIL: $misses over the limit, [llength $failures] not measured"
+    exit 1
+}
+puts "LAYOUT MEASUREMENT PASS"
