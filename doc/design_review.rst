@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by readers who had
-only the requirements and the plan. The first round gave DR1 to DR11, the
-second SR1 to SR6. Every finding below held against the plan as written, and
-each now has a fix in the specification and a bench run or layout run that
-covers it. Bench runs are named by their plusargs (``test=NAME``).
+The findings on the plan came in two rounds, DR1 to DR11 and SR1 to SR6.
+Every finding below held against the plan as written, and each now has a fix
+in the specification and a bench run, layout run or check that covers it.
+Bench runs are named by their plusargs (``test=NAME``), layout runs by their
+names in runs/, and checks by their make targets.
 
 First round
 -----------
@@ -52,7 +52,8 @@ First round
      - serious
      - Edge 2 is the replicated delay line; digit selects and the tree take
        edges 3 and 4.
-     - ``FIGURE latency_cycles`` of every run, and placed timing at ss
+     - ``FIGURE latency_cycles`` of every run; placed timing at ss (runs
+       place-1 to place-6) and the timing checks of ``make signoff``
    * - DR5
      - One head reading 25% hotter moves a multiply-only position with gain.
      - serious
@@ -75,7 +76,8 @@ First round
      - A 60 um outer channel at every end macro, or mirroring towards a
        neighbour's channel; routing margins north and south; drivers near
        the address and mask pins.
-     - The floorplan check in CI; routing and slew at sign-off
+     - The floorplan check in CI (``check-stitched``); routing and slew in
+       the ``routing`` and ``electrical`` checks of ``make signoff``
    * - DR8
      - A 5-bit coefficient needs three radix-4 digits, so a tap adds three
        rows; a one-stage 72-row tree needs 12.0 ns against about 11.4 ns.
@@ -83,7 +85,7 @@ First round
      - Three Booth rows per tap; the tree crosses the register between edges
        3 and 4.
      - ``test=workload`` and ``test=peaks`` against the model, and placed
-       timing at ss
+       timing at ss (runs place-1 to place-6)
    * - DR9
      - A burst ending just before a time-based bank swap writes its record
        into the new active bank.
@@ -97,7 +99,8 @@ First round
      - minor
      - Macro access and link flops take a reset asserted synchronously to
        ``core_clk`` (extended by SR4).
-     - ``test=reset_link``
+     - ``test=reset_link``; ``check-reset-x`` (no control output unknown
+       after either reset, from unknown flops, on the synthesized netlist)
    * - DR11
      - The half-cycle read budget rests on the SRAM's only Liberty view,
        typical at 1.8 V and 25 C.

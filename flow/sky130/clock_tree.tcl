@@ -23,8 +23,18 @@ attach_macro_clocks $detached
 # Clock roots
 # The trees' roots stand near the centre of their sinks, up to 1.6 mm from
 # the clock pins, which the SoC drives like any other input (3.6 ns of slew
-# at ss through that wire). Every long clock wire gets buffers.
-repair_clock_nets -max_wire_length 250
+# at ss through that wire). A strong buffer beside each clock pin drives the
+# wire instead; buffering the wire itself (repair_clock_nets) also buffered
+# long wires inside the trees and spread the arrivals by 2.3 ns.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach clock {core_clk apb_pclk} {
+    set port_box [[$block findBTerm $clock] getBBox]
+    set x [expr {min(max([$port_box xMin] / 1000.0, 15.0), [$die xMax] / 1000.0 - 15.0)}]
+    set y [expr {min(max([$port_box yMin] / 1000.0, 25.0), [$die yMax] / 1000.0 - 25.0)}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $clock] \
+        -location [list $x $y] -buffer_name ${clock}_pin_buffer -net_name ${clock}_root
+}
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
