@@ -19,6 +19,22 @@ foreach master [[$block getDataBase] getLibs] {
     }
 }
 
+# Port buffers
+# Every port that switches gets a buffer beside its pin. buffer_ports leaves
+# out the clocks, which have their own, and the test pins, which the
+# constraints hold by case analysis.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+set die [$block getDieArea]
+foreach port {scan_enable test_mode} {
+    set port_box [[$block findBTerm $port] getBBox]
+    set x [expr {min(max([$port_box xMin] / 1000.0, 15.0), [$die xMax] / 1000.0 - 15.0)}]
+    set y [expr {min(max([$port_box yMin] / 1000.0, 25.0), [$die yMax] / 1000.0 - 25.0)}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets $port] \
+        -location [list $x $y] -buffer_name ${port}_pin_buffer -net_name ${port}_pin
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
 # Routing resources
 # Most of the core is logic at low density with the SRAMs on met1 to met3,
 # so the lower layers keep more of their tracks back for pin access.
