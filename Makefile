@@ -175,10 +175,10 @@ test-model:
 	python3 -m unittest tests/test_model.py
 
 check-function: $(SRAM_LEFS)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 check-early: $(BUILD)/6_scan_chains.odb $(SRAM_LEFS)
-	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --early $< --out build/signoff/early
 
 check-stitched: $(BUILD)/6_scan_chains.odb
 	BUILD=$(BUILD) DATABASE=$< $(OPENROAD) flow/sky130/check_layout.tcl
@@ -210,7 +210,7 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(SKY130_NETLIST) $(SRAM_LEFS)
 	for check in $(FINAL_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Gate-level scan shift and reset simulations

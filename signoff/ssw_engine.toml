@@ -1,19 +1,26 @@
 include = ["signoff/ssw_engine.limits.toml", "signoff/ssw_engine.power.toml"]
 design = "designs/ssw_engine.json"
+# 45,000 cells and seven SRAMs over a 2.9 mm die: every tool gets three times
+# its usual time
+patience = 3
+
+# The build folder of the layout; another is given by -D layout=FOLDER
+[vars]
+layout = "build/ssw_engine"
 
 [files]
-synth = "build/ssw_engine/synth/ssw_engine.v"
-odb = "build/ssw_engine/final.odb"
-gds = "build/ssw_engine/final.gds"
+synth = "$layout/synth/ssw_engine.v"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/ssw_engine/sram_lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$layout/sram_lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/ssw_engine/sram_lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$layout/sram_lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[mode]]
