@@ -67,10 +67,9 @@ detailed_placement
 global_route -end_incremental
 
 # Antennas
+# repair_antennas places its diodes and routes them itself; a legalization
+# and incremental route after it stopped on an internal error.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
 check_antennas
 
 check_placement -verbose
