@@ -1,7 +1,7 @@
 # Timing ECO on the routed database
 # Parasitics come from extraction of the routed wires, in a session of its
 # own. Cells that repair adds or resizes are legalized with the rest locked,
-# and the design is then routed again.
+# and the design is then routed again if anything changed.
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 10_routed [list slow $::build/10_routed_slow.spef fast $::build/10_routed_fast.spef]
@@ -37,45 +37,49 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+puts "ECO: [llength $changed] cells added or resized"
+
+# With nothing changed the routed wires stand, and only the filler goes back.
+if {[llength $changed] > 0} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+
+    # Routing again
+    # An incremental detailed route stopped on pins of untouched nets that had
+    # lost their access points next to moved cells (DRT-1231), and an incremental
+    # global route on the loaded database found no capacity (GRT-0232), so the
+    # whole design is routed again with the global-route stage's settings.
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set_global_routing_layer_adjustment met1 0.5
+    set_global_routing_layer_adjustment met2 0.4
+    set_global_routing_layer_adjustment met3 0.25
+    set_global_routing_layer_adjustment met4 0.15
+    pin_access
+    global_route -congestion_iterations 50 -congestion_report_file $::build/reports/11_eco_congestion.rpt
+    detailed_route \
+        -output_drc $::build/reports/11_eco_drc.rpt \
+        -droute_end_iter 64 \
+        -verbose 1
+    for {set round 0} {$round < 3} {incr round} {
+        if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break
+        detailed_route \
+            -output_drc $::build/reports/11_eco_drc.rpt \
+            -droute_end_iter 64 \
+            -verbose 1
+    }
+    check_antennas -report_file $::build/reports/11_eco_antennas.rpt
+}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
     }
 }
-
-# Routing again
-# An incremental detailed route stopped on pins of untouched nets that had
-# lost their access points next to moved cells (DRT-1231), and an incremental
-# global route on the loaded database found no capacity (GRT-0232), so the
-# whole design is routed again with the global-route stage's settings.
-puts "ECO: [llength $changed] cells added, resized or moved"
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.4
-set_global_routing_layer_adjustment met3 0.25
-set_global_routing_layer_adjustment met4 0.15
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $::build/reports/11_eco_congestion.rpt
-detailed_route \
-    -output_drc $::build/reports/11_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-for {set round 0} {$round < 3} {incr round} {
-    if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break
-    detailed_route \
-        -output_drc $::build/reports/11_eco_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
-}
-check_antennas -report_file $::build/reports/11_eco_antennas.rpt
 
 set_placement_padding -global -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
