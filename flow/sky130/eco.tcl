@@ -81,7 +81,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The tie cells' padding serves the legalizer only: filler beside them is
+# clean, as in the routed stage.
 set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
 global_connect

@@ -1,0 +1,36 @@
+Route-1: place-6 through the clock tree, routing and ECO
+========================================================
+
+Commit cf1488c for the RTL; the layout stages as of the commit named in each
+step. The placed database is place-6's.
+
+Clock tree
+----------
+
+The first tree left each clock pin driving its tree's root over 1.3 to
+1.6 mm of wire from the pin's buffer-sized driver (the constraints' driving
+cell): 3.56 ns of slew at ss at the root, against the design's 0.75 ns, and
+2 ns of insertion before the root. ``repair_clock_nets -max_wire_length 250``
+mended the root but also buffered 45 long wires inside the trees and spread
+the core_clk arrivals from 4.94 to 7.26 ns at ss. A clkbuf_16 beside each
+clock pin (commit 94065d3) fixed the root alone::
+
+    core_clk   3894 sinks  min 3.110  mean 3.687  max 4.113
+    apb_pclk     91 sinks  min 0.942  mean 0.950  max 0.967
+
+Setup repair against the tree, with 0.8 ns of margin for the estimate's
+optimism, left +0.642 ns at the placement estimate; hold repair at both
+corners +0.048 ns.
+
+Global route
+------------
+
+132 port buffers (``buffer_ports``) and one buffer each on ``scan_enable`` and
+``test_mode`` went in before the route. No overflow (18.9% of the resources).
+With global-route parasitics the worst slack was -0.411 ns (TNS -4.0) before
+repair and -0.061 ns (TNS -0.11) after it; hold +0.064 ns; no antenna
+violation. An earlier attempt stopped after the antenna repair, in the
+legalization and incremental route that followed it, with "invalid command
+name" on a truncated command; a stray second process of the same stage was
+writing the same log at the time, so the cause is not settled. Those steps
+were dropped: the antenna repair places and routes its diodes itself.
