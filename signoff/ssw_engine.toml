@@ -77,6 +77,13 @@ modes = ["func"]
 reason = "the error response flop is released straight from the pin and refuses every access until the synchronized reset ends, so that an access in the first cycle after the reset is refused (specification, Resets)"
 
 [[crossing]]
+scheme = "other"
+from = ["u_apb_slave.prdata"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "one scan chain ends in the APB domain on a read-data flop; in functional mode scan_out carries no data and is bounded like the other scan pins"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
 modes = ["func"]

@@ -260,8 +260,10 @@ module ssw_engine_tb;
         if (monitors_on) begin
             link_monitor();
             gate_monitor();
-            if (scan_out !== 8'h00)
-                fail($sformatf("scan_out is %h, not 0", scan_out));
+            // scan_out is low in the RTL; once the chains are stitched it
+            // carries each chain's last flop, so only a known value is asked.
+            if ($isunknown(scan_out))
+                fail($sformatf("scan_out is %b, not a known value", scan_out));
         end
 
         core_cycle++;

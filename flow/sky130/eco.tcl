@@ -12,6 +12,66 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3
 
+# Scan order at the lockup latch
+# Where a chain leaves core_clk after a synchronizer's second stage and then
+# its first, the first stage drives the lockup latch as well as the second
+# stage, which the synchronizer's structure forbids. The two swap places in
+# the chain, so that the first stage feeds only the second and the second
+# drives the latch.
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set rewired 0
+foreach latch [$block getInsts] {
+    if {![string match scan_lockup_* [$latch getName]]} continue
+    set driver [driver_iterm [[$latch findITerm D] getNet]]
+    set buffer_input NULL
+    if {[[$driver getInst] findITerm SCD] eq "NULL"} {
+        set buffer_input [[$driver getInst] findITerm A]
+        set driver [driver_iterm [$buffer_input getNet]]
+    }
+    set first [$driver getInst]
+    set first_output [[$first findITerm Q] getNet]
+    set second_input [[$first findITerm SCD] getNet]
+    set second [[driver_iterm $second_input] getInst]
+    if {[$second findITerm SCD] eq "NULL" || [[$second findITerm D] getNet] ne $first_output} continue
+    set before_second [[$second findITerm SCD] getNet]
+    puts "Scan: [$second getName] moves after [$first getName], ahead of [$latch getName]"
+    [$first findITerm SCD] disconnect
+    [$first findITerm SCD] connect $before_second
+    [$second findITerm SCD] disconnect
+    [$second findITerm SCD] connect $first_output
+    set latch_input [expr {$buffer_input ne "NULL" ? $buffer_input : [$latch findITerm D]}]
+    $latch_input disconnect
+    $latch_input connect [[$second findITerm Q] getNet]
+    incr rewired
+}
+
+# Lockup latch clocks
+# The tree builder hung each lockup latch on an inner net of the core_clk
+# tree, whose slew at the latch (240 ps at tt) is over the clock-pin limit.
+# The latch moves to the leaf net of the flop that launches into it.
+foreach latch [$block getInsts] {
+    if {![string match scan_lockup_* [$latch getName]]} continue
+    set driver [driver_iterm [[$latch findITerm D] getNet]]
+    if {[[$driver getInst] findITerm CLK] eq "NULL"} {
+        set driver [driver_iterm [[[$driver getInst] findITerm A] getNet]]
+    }
+    set leaf [[[$driver getInst] findITerm CLK] getNet]
+    set gate [$latch findITerm GATE_N]
+    if {[$gate getNet] eq $leaf} continue
+    puts "Scan: [$latch getName] clocked from [$leaf getName]"
+    $gate disconnect
+    $gate connect $leaf
+    incr rewired
+}
+
 # Cells as routed
 set before {}
 foreach inst [$block getInsts] {
@@ -40,7 +100,7 @@ foreach inst [$block getInsts] {
 puts "ECO: [llength $changed] cells added or resized"
 
 # With nothing changed the routed wires stand, and only the filler goes back.
-if {[llength $changed] > 0} {
+if {[llength $changed] > 0 || $rewired > 0} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
 
