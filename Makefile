@@ -80,6 +80,16 @@ $(IHP_NETLIST): $(INPUTS)/synth_ihp.md5
 check-ihp: $(IHP_NETLIST)
 	NETLIST=$< LIBERTY="$(IHP_LIBERTY)" yosys -q -c flow/ihp/check_cells.tcl
 
+# A copy of the netlist with one buffer taken from the sky130 library must fail
+.PHONY: check-ihp-negative
+check-ihp-negative: $(IHP_NETLIST)
+	sed '0,/^ *sg13g2_buf_1 /s//  sky130_fd_sc_hd__buf_1 /' $< > $(IHP_WORK)/foreign.v
+	echo '(* blackbox *) module sky130_fd_sc_hd__buf_1(input A, output X); endmodule' >> $(IHP_WORK)/foreign.v
+	! cmp -s $< $(IHP_WORK)/foreign.v
+	NETLIST=$(IHP_WORK)/foreign.v LIBERTY="$(IHP_LIBERTY)" yosys -q -c flow/ihp/check_cells.tcl \
+	    > $(IHP_WORK)/negative.log 2>&1; status=$$?; cat $(IHP_WORK)/negative.log; \
+	    test $$status -ne 0 && grep -q "IHP CHECK FAIL" $(IHP_WORK)/negative.log
+
 # The default target builds the hand-off views from a clean checkout
 .PHONY: all
 all: views
