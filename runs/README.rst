@@ -23,7 +23,10 @@ place-5  720b8e9  clock tree  -0.829     -2.67      0.029 --        --   2,476,9
 place-5  720b8e9  global rt.  -1.802     -14.8      0.052 0         --   2,492,984
 place-5  720b8e9  routed      -1.399     -5.46      0.038 0         0    2,493,232
 place-6  cf1488c  placed      +0.461     0.00       --    --        --   2,451,612
+route-1  94065d3  clock tree  +0.642     0.00       0.048 --        --   2,466,354
+route-1  5f5fcf2  global rt.  -0.061     -0.11      0.064 0         --   2,474,573
+route-1  5f5fcf2  routed      +0.288     0.00       0.056 0         0    2,474,783
 =======  =======  ==========  =========  =========  ====  ========  ===  =====================
 
 Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
-``place-1.rst`` to ``place-6.rst``.
+``place-1.rst`` to ``place-6.rst``, ``route-1.rst``.

@@ -34,3 +34,28 @@ legalization and incremental route that followed it, with "invalid command
 name" on a truncated command; a stray second process of the same stage was
 writing the same log at the time, so the cause is not settled. Those steps
 were dropped: the antenna repair places and routes its diodes itself.
+
+Detailed route
+--------------
+
+Detailed routing on met1 to met4 ended with no violation, and the antenna
+repair's rounds with no violation either. A sign-off run on this database
+(``--only`` all but the decks, commit 5f5fcf2) passed setup and hold in both
+modes at every corner with the sign-off's own extraction::
+
+    setup_slack_ns=0.28821 hold_slack_ns=0.055806 timed_endpoints=24022
+
+and found four things to mend, which the ECO stage and the configuration
+then took up (commit 5955834):
+
+- crossings: the core reset's bridge synchronizer stood second stage, then
+  first stage, at the end of chain 5's core_clk part, so the first stage
+  also drove the lockup latch; and ``scan_out[5]`` comes from an APB
+  read-data flop, which had no crossing entry;
+- clocks: the lockup latch hung on an inner net of the core_clk tree, with
+  241 ps of slew at tt against 150;
+- electrical: 249 pins over 0.75 ns of slew at ss, most of them on nets that
+  had gained antenna diodes after the last repair, and one SRAM output at
+  27.98 fF against its 27.56;
+- gatesim, power and ir: the bench required ``scan_out`` to be 0, which holds
+  in the RTL only.
