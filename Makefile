@@ -171,11 +171,12 @@ flow: $(BUILD)/5_global_place.odb
 power-sources: $(BUILD)/3_power_grid.odb
 	DATABASE=$< OUTPUT=signoff/ssw_engine.power.toml $(OPENROAD) flow/sky130/power_sources.tcl
 
-# Picture of the placed layout for the README and run records
+# Picture of the final layout for the README and run records, drawn by
+# KLayout from the GDS
 .PHONY: picture
-picture: $(BUILD)/7_placed.odb
+picture: $(BUILD)/final.gds
 	mkdir -p runs
-	QT_QPA_PLATFORM=offscreen DATABASE=$< OUTPUT=runs/ssw_engine_placed.png $(OPENROAD) flow/sky130/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/sky130/picture.py $< runs/ssw_engine_layout.png
 
 # Checks
 SIGNOFF_CONFIG := signoff/ssw_engine.toml

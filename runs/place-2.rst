@@ -21,6 +21,7 @@ The fit still misses in its accumulate stage: the late-addend select
 (3f4e438) moves the addend into the product tree and duplicates the selects;
 the module estimate went from -1.9 to +0.7 ns.
 
-The layout picture (``ssw_engine_placed.png``) is from this run. At the
+The layout picture of that time (``ssw_engine_placed.png``, since replaced)
+was from this run. At the
 whole-die scale the renderer draws the SRAMs and pins but not
 the standard cells, so it shows the floorplan rather than the cell spread.

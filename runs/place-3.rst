@@ -3,7 +3,8 @@ place-3: fit accumulate stage rebuilt
 
 Commit 3f4e438, 44,937 synthesized cells (SRAM wrappers included), die
 2941.95 x 1838.72 um at 44.0%, placed with setup repair. The layout picture
-(``ssw_engine_placed.png``) is from this run.
+of that time (``ssw_engine_placed.png``, since replaced by the routed
+layout's) was from this run.
 
 =========  =========  =========
 Module     place-2    place-3
