@@ -26,7 +26,11 @@ place-6  cf1488c  placed      +0.461     0.00       --    --        --   2,451,6
 route-1  94065d3  clock tree  +0.642     0.00       0.048 --        --   2,466,354
 route-1  5f5fcf2  global rt.  -0.061     -0.11      0.064 0         --   2,474,573
 route-1  5f5fcf2  routed      +0.288     0.00       0.056 0         0    2,474,783
+route-1  5955834  final       +0.404     0.00       0.059 0         0    2,476,351
 =======  =======  ==========  =========  =========  ====  ========  ===  =====================
 
 Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
-``place-1.rst`` to ``place-6.rst``, ``route-1.rst``.
+``place-1.rst`` to ``place-6.rst``, ``route-1.rst``, ``signoff-1.rst``
+(the whole sign-off; its figures are in ``signoff.csv``). The route-1 final
+row is the sign-off's own extraction and timing; the DRC column counts the
+router's markers.
