@@ -77,29 +77,29 @@ All registers reset to 0 except where stated. Unused bits read 0 and
 ignore writes. A write to a read-only register completes with
 ``apb_pslverr`` high.
 
-=======  ==================  ===  ==========================================================
-Address  Name                Acc  Fields
-=======  ==================  ===  ==========================================================
-0x00     ``ID``              RO   0x5353_5701
-0x04     ``CONTROL``         RW   [0] enable, [1] rro_enable, [2] learn_enable
-0x08     ``STATUS``          RO   [1:0] state (0 idle, 1 load, 2 search, 3 track),
-                                  [2] completed_bank, [3] any_completed,
-                                  [31:16] revolutions
-0x0C     ``TEMPLATE_SELECT`` RW   [4:0] template
-0x10     ``MARK_SPACING``    RW   [15:0] ``D`` in samples
-0x14     ``SPIRAL_SPACING``  RW   [19:0] ``S`` in samples
-0x18     ``BURST``           RW   [6:0] marks ``N``, [12:8] half_width ``H``
-0x1C     ``SEARCH_GAP``      RW   [15:0] quiet cycles before a burst start
-0x20     ``SPIRALS``         RW   [9:0] spirals per revolution, [25:16] ``SPIRAL_FIRST``
-0x24     ``AMP_MIN``         RW   [17:0] least ``Sa`` of a valid spiral
-0x28     ``GAIN_TIME``       RW   [11:0] ``Kpt``, [27:16] ``Kit``
-0x2C     ``GAIN_POS``        RW   [11:0] ``Kpp``, [27:16] ``Kip``
-0x30     ``GAIN_CROSS``      RW   [11:0] ``Kct`` (position into timing), [27:16] ``Kcp``
-0x34     ``LEARN``           RW   [3:0] shift
-0x38     ``DROP_COUNT``      RO   [15:0] corrections replaced while waiting, wraps
-0x3C     ``INTEGRATOR_TIME`` RO   [23:0] ``It``, sign-extended
-0x40     ``INTEGRATOR_POS``  RO   [23:0] ``Ip``, sign-extended
-=======  ==================  ===  ==========================================================
+=======  ====================  ===  ==========================================================
+Address  Name                  Acc  Fields
+=======  ====================  ===  ==========================================================
+0x00     ``ID``                RO   0x5353_5701
+0x04     ``CONTROL``           RW   [0] enable, [1] rro_enable, [2] learn_enable
+0x08     ``STATUS``            RO   [1:0] state (0 idle, 1 load, 2 search, 3 track),
+                                    [2] completed_bank, [3] any_completed,
+                                    [31:16] revolutions
+0x0C     ``TEMPLATE_SELECT``   RW   [4:0] template
+0x10     ``MARK_SPACING``      RW   [15:0] ``D`` in samples
+0x14     ``SPIRAL_SPACING``    RW   [19:0] ``S`` in samples
+0x18     ``BURST``             RW   [6:0] marks ``N``, [12:8] half_width ``H``
+0x1C     ``SEARCH_GAP``        RW   [15:0] quiet cycles before a burst start
+0x20     ``SPIRALS``           RW   [9:0] spirals per revolution, [25:16] ``SPIRAL_FIRST``
+0x24     ``AMP_MIN``           RW   [17:0] least ``Sa`` of a valid spiral
+0x28     ``GAIN_TIME``         RW   [11:0] ``Kpt``, [27:16] ``Kit``
+0x2C     ``GAIN_POS``          RW   [11:0] ``Kpp``, [27:16] ``Kip``
+0x30     ``GAIN_CROSS``        RW   [11:0] ``Kct`` (position into timing), [27:16] ``Kcp``
+0x34     ``LEARN``             RW   [3:0] shift
+0x38     ``DROP_COUNT``        RO   [15:0] corrections replaced while waiting, wraps
+0x3C     ``INTEGRATOR_TIME``   RO   [23:0] ``It``, sign-extended
+0x40     ``INTEGRATOR_POS``    RO   [23:0] ``Ip``, sign-extended
+=======  ====================  ===  ==========================================================
 
 The configuration registers other than ``CONTROL`` should be written while
 ``enable`` is 0. A change while tracking takes effect at the next window

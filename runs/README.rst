@@ -11,26 +11,28 @@ and placement parasitics, at global route with global-route parasitics, and
 from the routed stages on with extracted parasitics. Hold is at ff (1.95 V,
 -40 C).
 
-=======  =======  ==========  =========  =========  ====  ========  ===  =====================
-Run      Commit   Stage       WNS (ns)   TNS (ns)   Hold  Overflow  DRC  Area (um2, cells+SRAM)
-=======  =======  ==========  =========  =========  ====  ========  ===  =====================
-place-1  86dccc4  placed      -4.333     -372.4     --    --        --   2,575,526
-place-2  a63479d  placed      -3.670     -84.9      --    --        --   2,464,428
-place-3  3f4e438  placed      -0.796     -8.8       --    --        --   2,459,268
-place-4  ded318e  placed      -0.808     -3.95      --    --        --   2,460,965
-place-5  720b8e9  placed      -1.190     -7.72      --    --        --   2,461,610
-place-5  720b8e9  clock tree  -0.829     -2.67      0.029 --        --   2,476,905
-place-5  720b8e9  global rt.  -1.802     -14.8      0.052 0         --   2,492,984
-place-5  720b8e9  routed      -1.399     -5.46      0.038 0         0    2,493,232
-place-6  cf1488c  placed      +0.461     0.00       --    --        --   2,451,612
-route-1  94065d3  clock tree  +0.642     0.00       0.048 --        --   2,466,354
-route-1  5f5fcf2  global rt.  -0.061     -0.11      0.064 0         --   2,474,573
-route-1  5f5fcf2  routed      +0.288     0.00       0.056 0         0    2,474,783
-route-1  5955834  final       +0.404     0.00       0.059 0         0    2,476,351
-=======  =======  ==========  =========  =========  ====  ========  ===  =====================
+=======  =======  ==========  =========  =========  =====  ========  ===  =====================
+Run      Commit   Stage       WNS (ns)   TNS (ns)   Hold   Overflow  DRC  Area (um2, cells+SRAM)
+=======  =======  ==========  =========  =========  =====  ========  ===  =====================
+place-1  86dccc4  placed      -4.333     -372.4     --     --        --   2,575,526
+place-2  a63479d  placed      -3.670     -84.9      --     --        --   2,464,428
+place-3  3f4e438  placed      -0.796     -8.8       --     --        --   2,459,268
+place-4  ded318e  placed      -0.808     -3.95      --     --        --   2,460,965
+place-5  720b8e9  placed      -1.190     -7.72      --     --        --   2,461,610
+place-5  720b8e9  clock tree  -0.829     -2.67      0.029  --        --   2,476,905
+place-5  720b8e9  global rt.  -1.802     -14.8      0.052  0         --   2,492,984
+place-5  720b8e9  routed      -1.399     -5.46      0.038  0         0    2,493,232
+place-6  cf1488c  placed      +0.461     0.00       --     --        --   2,451,612
+route-1  94065d3  clock tree  +0.642     0.00       0.048  --        --   2,466,354
+route-1  5f5fcf2  global rt.  -0.061     -0.11      0.064  0         --   2,474,573
+route-1  5f5fcf2  routed      +0.288     0.00       0.056  0         0    2,474,783
+route-1  5955834  final       +0.404     0.00       0.059  0         0    2,476,351
+route-1  29b7cfb  no fill     +0.404     0.00       0.059  0         0    2,476,351
+route-2  (trial)  ECO route   --         --         --     0         4    --
+=======  =======  ==========  =========  =========  =====  ========  ===  =====================
 
 Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
-``place-1.rst`` to ``place-6.rst``, ``route-1.rst``, ``signoff-1.rst``
-(the whole sign-off; its figures are in ``signoff.csv``). The route-1 final
+``place-1.rst`` to ``place-6.rst``, ``route-1.rst``, ``route-2.rst``
+(stopped), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
 row is the sign-off's own extraction and timing; the DRC column counts the
 router's markers.

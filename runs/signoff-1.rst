@@ -40,10 +40,9 @@ Diagnosis:
   reach the GDS: the stream-out has no GDS layer for the fill datatype. Every
   other item of both checks passed.
 
-Fixes that followed: the final stage adds no metal fill (commit 29b7cfb), and
-the ECO repairs antennas on its global route and then slew and capacitance
-with the diodes in place, before the detailed route (under trial as
-route-2).
+Fixes that followed: the final stage adds no metal fill (commit 29b7cfb).
+An ECO that repairs antennas on its global route and then slew and
+capacitance with the diodes in place was tried as route-2 and stopped.
 
 The project's own checks on the same layout all pass (``make`` targets,
 ``BUILD_DIR=build/p6``)::
@@ -62,3 +61,22 @@ from ``check-layout-final``, mode func::
     Skew over 3887 registers, ns               core_clk  slow  none   -      1.015
     Port register offset, 139 registers, ns    core_clk  slow  0.500  pass   0.239
     Clock pin slew, 4935 pins, ns              core_clk  slow  0.750  pass   0.623
+
+Signoff-2: the same layout without metal fill
+---------------------------------------------
+
+The final stage was run again on route-1's ECO database with the flow at
+commit 29b7cfb (no metal fill), the GDS streamed again, and the whole
+sign-off repeated with ``--record``. Verdict ``SIGNOFF FAIL``, 28 passed,
+only ``electrical`` failed, with the same pins as above::
+
+    PASS  lvs          11 of 11 items passed, 1062 s
+    PASS  drc          3 of 3 items passed, 1809 s
+        note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8,
+              sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+        note: density was not checked
+
+The figures are unchanged (``runs/signoff.csv``). The pending list read by
+this run did not yet hold the electrical row. A run of the electrical check
+alone with the row in place (``--only electrical``) prints every failing
+item with its pending reason and ends ``open: electrical``.

@@ -11,40 +11,40 @@ SG13G2 as the reference.
 
 ![Routed layout](runs/ssw_engine_layout.png)
 
-The picture is the GDS of run `route-1` (layout flow at commit 5955834, RTL
-cf1488c), drawn by KLayout: the seven SRAMs in two rows along the north and
+The picture is the GDS of run `route-1` as signed off in `signoff-2` (flow
+at commit 29b7cfb, RTL cf1488c), drawn by KLayout (`make picture`): the seven SRAMs in two rows along the north and
 south core edges with their read/write pins towards the middle band, the
 timing-driven placement of the logic in the middle of that band, samples
 entering on the west edge and the servo link leaving on the east edge.
 
 **Status: not signed off.** The design has been taken to GDS and through the
-whole sign-off in both modes at every corner (run `signoff-1`): 26 checks
-pass, among them setup and hold slack, clocks, crossings, equivalence with
-the RTL, gate-level bench, power, IR drop and routing. Three fail and stand
-in `signoff/pending`: `electrical` (slew on nets that gained antenna diodes
-after the last repair, and one SRAM output's capacitance), and `drc` and
-`lvs`, which both failed only because the metal fill in the database was
-not streamed into the GDS; the fill has since been taken out of the flow.
+whole sign-off in both modes at every corner. The last run (`signoff-2`,
+route-1's layout with the flow at commit 29b7cfb) passes 28 checks, among
+them setup and hold slack, clocks, crossings, equivalence with the RTL, the
+gate-level bench, power, IR drop, routing, antennas, DRC and LVS. One fails
+and stands in `signoff/pending`: `electrical`, for slew on nets that gained
+antenna diodes after the ECO's last repair and one SRAM output's
+capacitance.
 
 ## Targets and results
 
 | Target (specification) | Result | Run, commit | State |
 |---|---|---|---|
-| 4 samples per core cycle, sustained | 4.000 (`FIGURE samples_per_cycle`), also on the final netlist | `signoff-1`, 5955834 | met |
-| Latency at most 16 core cycles | 16 in every run | `signoff-1`, 5955834 | met |
-| Bench, coverage (90% lines and branches), mutants | all pass; 3 mutants survive, each argued equivalent (see below) | `signoff-1`, 5955834 | met |
+| 4 samples per core cycle, sustained | 4.000 (`FIGURE samples_per_cycle`), also on the final netlist | `signoff-2`, 29b7cfb | met |
+| Latency at most 16 core cycles | 16 in every run | `signoff-2`, 29b7cfb | met |
+| Bench, coverage (90% lines and branches), mutants | all pass; 3 mutants survive, each argued equivalent (see below) | `signoff-2`, 29b7cfb | met |
 | About 37,000 cells | 45,724 synthesized (16 sync taps) | `place-6`, cf1488c | planned size corrected, see runs/synthesis-recipe.rst |
 | 1.6:1 outline at 44% starting utilization | 2941.95 x 1838.72 um die, 44.0% | `place-6`, cf1488c | met |
 | Placed setup within 5% of the period (WNS >= -0.67 ns) | +0.461 ns | `place-6`, cf1488c | met |
-| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.404 ns worst | `signoff-1`, 5955834 | met |
-| Hold at every corner, both modes | +0.059 ns worst | `signoff-1`, 5955834 | met |
-| Port budgets and port-register skew | pass (worst offset 0.24 ns of 0.5 at ss, func) | `signoff-1`; `check-layout-final` | met |
+| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.404 ns worst | `signoff-2`, 29b7cfb | met |
+| Hold at every corner, both modes | +0.059 ns worst | `signoff-2`, 29b7cfb | met |
+| Port budgets and port-register skew | pass (worst offset 0.24 ns of 0.5 at ss, func) | `signoff-2`; `check-layout-final` | met |
 | Clock trees: insertion, skew, clock-pin slew | core_clk 2.82 / 3.38 / 3.83 ns at ss, skew 1.02 ns; clock pins at most 0.62 ns at ss | `check-layout-final`, route-1 | measured; the requirements set no bound on insertion or skew |
-| Static IR drop at most 3%, fed at the met5 strap ends west and east | pass | `signoff-1`, 5955834 | met |
-| Power on the workload | 91.2 mW (SRAMs at 5 mW each) | `signoff-1`, 5955834 | measured |
-| Slew, capacitance, fanout | 138 pins over 0.75 ns slew at ss, 3 over capacitance | `signoff-1`, 5955834 | open (pending) |
-| Antennas, routing DRC, opens and shorts | pass | `signoff-1`, 5955834 | met |
-| DRC and LVS on the GDS | every item passed but gds/wires: the metal fill in the database was missing from the GDS | `signoff-1`, 5955834 | open (pending); fill removed in commit 29b7cfb |
+| Static IR drop at most 3%, fed at the met5 strap ends west and east | pass | `signoff-2`, 29b7cfb | met |
+| Power on the workload | 91.2 mW (SRAMs at 5 mW each) | `signoff-2`, 29b7cfb | measured |
+| Slew, capacitance, fanout | 138 pins over 0.75 ns slew at ss, 3 over capacitance | `signoff-2`, 29b7cfb | open (pending) |
+| Antennas, routing DRC, opens and shorts | pass | `signoff-2`, 29b7cfb | met |
+| DRC and LVS on the GDS | pass (SRAMs as the kit's black boxes; density not checked) | `signoff-2`, 29b7cfb | met; in `signoff-1` both failed only on metal fill missing from the GDS |
 | Scan: 8 chains, one domain change through a lockup latch | shift simulation passes through every chain | `check-scan`, route-1 | met |
 | No control output unknown after reset | pass (synthesized netlist, Icarus) | `check-reset-x`, cf1488c | met |
 | IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | `check-ihp`, cf1488c | met |
@@ -131,13 +131,15 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   over capacitance, all on nets that gained antenna diodes in the ECO's
   detailed-route rounds after its last electrical repair (worst: an output
   port's net, 3.04 ns and 165 fF), and one SRAM output (`dout0[24]` of the
-  amplitude/position bank 0) at 31.9 fF against its Liberty's 27.6 fF. The
-  change under trial repairs antennas on the ECO's global route first and
-  then repairs slew and capacitance with the diodes in place.
-- `drc`, `lvs` (pending): failed only on metal fill shapes that the stream-out
-  did not write (no GDS layer for the fill datatype). The final stage no
-  longer adds metal fill (commit 29b7cfb); the kit's density rules are not
-  among the checks run, and the fill is left to the chip's integration.
+  amplitude/position bank 0) at 31.9 fF against its Liberty's 27.6 fF. A
+  trial that repairs antennas on the ECO's global route first and then slew
+  and capacitance with the diodes in place needed 22 diodes instead of 581,
+  but its detailed route held at 4 violations and was stopped
+  (runs/route-2.rst); that change is not in the flow.
+- No metal fill: in `signoff-1` the fill shapes did not reach the GDS (the
+  stream-out has no GDS layer for the fill datatype) and `drc` and `lvs`
+  failed on that alone, so the final stage adds none (commit 29b7cfb). The
+  kit's density rules are not among the checks run; fill is left open.
 - Three mutants survive (the bars are met). Each is equivalent as far as the
   bench can show: the peak's Booth-digit register and the fit reciprocal's
   exponent register without reset (each loads a value held at its reset
