@@ -44,7 +44,7 @@ Fixes that followed: the final stage adds no metal fill (commit 29b7cfb).
 An ECO that repairs antennas on its global route and then slew and
 capacitance with the diodes in place was tried as route-2 and stopped.
 
-The project's own checks on the same layout all pass (``make`` targets,
+The project's own checks on the same layout (with its metal fill) all pass (``make`` targets,
 ``BUILD_DIR=build/p6``)::
 
     SCAN SHIFT PASS: 8 chains, 798 shift cycles

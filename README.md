@@ -50,6 +50,12 @@ capacitance.
 | IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | `check-ihp`, cf1488c | met |
 | Records bit-identical on the IHP netlist and the sky130 routed netlist | 92 lines identical, 14 records and 14 corrections | `check-records`, route-1 | met |
 
+The project's checks marked route-1 ran on route-1's first final database
+and GDS, which still held metal fill; the final stage run again for
+`signoff-2` removed only the fill, so cells, nets and wires are the same.
+`check-reset-x` and `check-ihp` read the synthesized netlists of the frozen
+RTL.
+
 Figures from the RTL rest on the kit's SRAM model and the project's bench.
 Every timing figure rests on the SRAMs' only Liberty view (typical, 1.8 V,
 25 C, with a 10% derate), so paths through the SRAMs are estimates.
