@@ -75,3 +75,8 @@ min = 4.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 16
+
+# outline: 1.6:1 at 44% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 5420000
