@@ -10,6 +10,15 @@ set_case_analysis 0 [get_ports scan_enable]
 
 source [file join [file dirname [info script]] ssw_engine_interface.sdc]
 
+# Clock domain crossing
+# The APB bridge is a four-phase handshake through two-flop synchronizers,
+# and the handshake holds its address and data stable. Each direction is
+# bounded to one core period, without clock latency, and has no hold check.
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk] ;# crossing, held stable by the handshake
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk] ;# crossing, held stable by the handshake
+
 # Scan pins
 # The chains only shift in the shift mode, so here the scan pins are treated
 # as asynchronous and bounded like the resets.

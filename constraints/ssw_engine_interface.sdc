@@ -48,15 +48,6 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set_output_delay {*}$apb_outside -max 12.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
-# Clock domain crossing
-# The APB bridge is a four-phase handshake through two-flop synchronizers,
-# and the handshake holds its address and data stable. Each direction is
-# bounded to one core period, without clock latency, and has no hold check.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk] ;# crossing, held stable by the handshake
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk] ;# crossing, held stable by the handshake
-
 # Resets
 # Both resets assert asynchronously and are released through synchronizers,
 # so their pins are bounded to one core period and have no hold check. The

@@ -11,10 +11,20 @@ set_case_analysis 1 [get_ports scan_enable]
 
 source [file join [file dirname [info script]] ssw_engine_interface.sdc]
 
+# Functional crossing
+# The tester drives both clocks in phase, so the scan path from core_clk
+# through the lockup latch to apb_pclk is timed in full here. The bridge's
+# own crossing paths end on D pins, which capture nothing while scan_enable
+# selects the scan input, so they keep the functional mode's bound instead.
+set functional_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk] -through $functional_inputs
+set_max_delay 13.333 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk] -through $functional_inputs
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk] -through $functional_inputs ;# D pins unused in shift
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk] -through $functional_inputs ;# D pins unused in shift
+
 # Scan pins
 # Every chain starts in the core domain, so its input and output are timed
-# against core_clk. The one chain that ends in the APB domain reaches
-# scan_out through the crossing bound above.
+# against core_clk, and so is the one chain that ends in the APB domain.
 set scan_clock [at_mean_arrival core_clk]
 set_input_delay {*}$scan_clock -max 10.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$scan_clock -min 0.0 [get_ports {scan_in[*]}]
