@@ -181,7 +181,7 @@ picture: $(BUILD)/final.gds
 # Checks
 SIGNOFF_CONFIG := signoff/ssw_engine.toml
 
-.PHONY: test-model check-function check-early check-stitched ci signoff
+.PHONY: test-model check-function check-early check-stitched check-stitched-negative ci signoff
 test-model:
 	python3 -m unittest tests/test_model.py
 
@@ -193,6 +193,11 @@ check-early: $(BUILD)/6_scan_chains.odb $(SRAM_LEFS)
 
 check-stitched: $(BUILD)/6_scan_chains.odb
 	BUILD=$(BUILD) DATABASE=$< $(OPENROAD) flow/sky130/check_layout.tcl
+
+# A copy of the stitched database in which one synchronizer's second stage
+# comes ahead of its first on the chain must fail
+check-stitched-negative: $(BUILD)/6_scan_chains.odb
+	OPENROAD="$(OPENROAD)" tests/test_check_stitched.sh $< $(BUILD)/stitched_negative
 
 # The test command of every landing
 ci: test-model check-function flow check-stitched check-early

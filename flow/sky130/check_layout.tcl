@@ -273,6 +273,47 @@ proc next_cell {net} {
     return ""
 }
 
+# Every load on a net, through any repair buffers
+proc loads {net} {
+    set result {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} continue
+        if {[regexp {__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+            lappend result {*}[loads [[$inst findITerm X] getNet]]
+        } else {
+            lappend result $iterm
+        }
+    }
+    return $result
+}
+
+# Synchronizer first stages
+# The first stage (register meta of ssw_sync) may drive its own second stage
+# only, at D and at SCD. The second stage is the scan flop of the same
+# synchronizer whose D is on the first stage's Q.
+proc check_first_stage {chain inst} {
+    set hierarchy [lrange [split [$inst getName] /] 0 end-1]
+    set targets [loads [[$inst findITerm Q] getNet]]
+    set second ""
+    foreach iterm $targets {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [lrange [split [$load getName] /] 0 end-1] eq $hierarchy &&
+            [string match sky130_fd_sc_hd__sdf* [[$load getMaster] getName]]} {
+            set second $load
+        }
+    }
+    if {$second eq ""} {
+        miss "chain $chain: synchronizer first stage [$inst getName] has no second stage"
+    }
+    foreach iterm $targets {
+        set load [$iterm getInst]
+        if {$load ne $second || [[$iterm getMTerm] getName] ni {D SCD}} {
+            miss "chain $chain: synchronizer first stage [$inst getName] drives [$load getName] [[$iterm getMTerm] getName]"
+        }
+    }
+}
+
 set lengths {}
 for {set index 0} {$index < 8} {incr index} {
     set bterm [$block findBTerm "scan_in\[$index\]"]
@@ -323,6 +364,9 @@ for {set index 0} {$index < 8} {incr index} {
             lappend domains $domain
         } elseif {![llength $domains]} {
             lappend domains $domain
+        }
+        if {[string match meta* [lindex [split $name /] end]]} {
+            check_first_stage $index $inst
         }
         set after_latch 0
         incr length

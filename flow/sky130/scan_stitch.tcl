@@ -41,21 +41,65 @@ proc clock_pin {inst} {
     return $pin
 }
 
-# Synchronizer first stages
-# The first flop of ssw_sync is its register meta. No chain may end there,
-# because its capture would then be a scan output.
-set flops {}
-set first_stages 0
+# Synchronizer pairs
+# The first flop of ssw_sync is its register meta, and its Q may feed
+# nothing but the second stage. The second stage therefore follows it on the
+# chain, and the two are ordered as one unit at the first stage's place, so
+# that no chain ends on a first stage or leaves it for a lockup latch.
+set scan_flops {}
+set first_stages {}
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
-    set domain [clock_port [[clock_pin $inst] getNet]]
-    set first [string match meta* [lindex [split [$inst getName] /] end]]
-    incr first_stages $first
-    lassign [$inst getLocation] x y
-    lappend flops [list $inst $domain $first $x $y]
+    lappend scan_flops $inst
+    if {[string match meta* [lindex [split [$inst getName] /] end]]} {
+        lappend first_stages $inst
+    }
 }
-if {$first_stages == 0} {
+if {![llength $first_stages]} {
     error "no synchronizer first stage found: the register name in ssw_sync has changed"
+}
+
+set second_stage [dict create]
+foreach first $first_stages {
+    set seconds {}
+    foreach iterm [[[$first findITerm Q] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+            lappend seconds $inst
+        }
+    }
+    if {[llength $seconds] != 1} {
+        error "synchronizer first stage [$first getName] drives [llength $seconds] scan flops, not one second stage"
+    }
+    dict set second_stage [$first getName] [lindex $seconds 0]
+}
+set seconds [lmap inst [dict values $second_stage] {$inst getName}]
+
+# A unit is one flop or a synchronizer pair, with its domain, size and place.
+set flops {}
+set total 0
+foreach inst $scan_flops {
+    if {[$inst getName] in $seconds} continue
+    set domain [clock_port [[clock_pin $inst] getNet]]
+    set members [list $inst]
+    if {[dict exists $second_stage [$inst getName]]} {
+        set second [dict get $second_stage [$inst getName]]
+        if {[clock_port [[clock_pin $second] getNet]] ne $domain} {
+            error "the stages of synchronizer [$inst getName] are on different clocks"
+        }
+        lappend members $second
+    }
+    incr total [llength $members]
+    lassign [$inst getLocation] x y
+    lappend flops [list $members $domain [llength $members] $x $y]
+}
+
+proc flop_count {units} {
+    set count 0
+    foreach unit $units {
+        incr count [lindex $unit 2]
+    }
+    return $count
 }
 
 set core [lsearch -all -inline -index 1 $flops core_clk]
@@ -63,9 +107,9 @@ set apb [lsearch -all -inline -index 1 $flops apb_pclk]
 if {[llength $core] + [llength $apb] != [llength $flops]} {
     error "scan flops on a clock other than core_clk and apb_pclk"
 }
-set total [llength $flops]
 set length [expr {int(ceil(double($total) / $chain_count))}]
-if {[llength $apb] >= $length} {
+set apb_count [flop_count $apb]
+if {$apb_count >= $length} {
     error "the APB domain has more flops than one chain holds"
 }
 
@@ -112,18 +156,18 @@ proc mean_x {cells} {
 set core [lsort -integer -index 3 $core]
 set apb_x [mean_x $apb]
 set position 0
-foreach cell $core {
-    if {[lindex $cell 3] >= $apb_x} break
-    incr position
+foreach unit $core {
+    if {[lindex $unit 3] >= $apb_x} break
+    incr position [lindex $unit 2]
 }
 set apb_chain [expr {min($chain_count - 1, $position / $length)}]
 
 set sizes {}
-set remaining [expr {[llength $core] - ($length - [llength $apb])}]
+set remaining [expr {[flop_count $core] - ($length - $apb_count)}]
 set left [expr {$chain_count - 1}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$chain == $apb_chain} {
-        lappend sizes [expr {$length - [llength $apb]}]
+        lappend sizes [expr {$length - $apb_count}]
     } else {
         set size [expr {($remaining + $left - 1) / $left}]
         lappend sizes $size
@@ -132,11 +176,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 }
 
+# Columns
+# A synchronizer pair that would overrun a column by one flop waits for the
+# next column, and the next single flop by x takes its place.
 set chains {}
-set start 0
 foreach size $sizes {
-    set column [lrange $core $start [expr {$start + $size - 1}]]
-    set start [expr {$start + $size}]
+    set column {}
+    set count 0
+    while {$count < $size} {
+        set index 0
+        if {$count + [lindex $core 0 2] > $size} {
+            set index [lsearch -exact -integer -index 2 $core 1]
+            if {$index < 0} {
+                error "no single flop is left to fill a column"
+            }
+        }
+        lappend column [lindex $core $index]
+        incr count [lindex $core $index 2]
+        set core [lreplace $core $index $index]
+    }
     set split [expr {[llength $column] / 2}]
     set order [band_order [lrange $column 0 [expr {$split - 1}]] 1]
     lappend order {*}[band_order [lrange $column $split end] 0]
@@ -145,6 +203,17 @@ foreach size $sizes {
 set chain [lindex $chains $apb_chain]
 lappend chain {*}[band_order $apb 1]
 lset chains $apb_chain $chain
+
+# Units to flops
+set chains [lmap chain $chains {
+    set cells {}
+    foreach unit $chain {
+        foreach inst [lindex $unit 0] {
+            lappend cells [list $inst [lindex $unit 1]]
+        }
+    }
+    set cells
+}]
 if {[llength [concat {*}$chains]] != $total} {
     error "the chains hold [llength [concat {*}$chains]] of $total scan flops"
 }
@@ -171,12 +240,6 @@ set index 0
 foreach chain $chains {
     set port_in [$block findBTerm "scan_in\[$index\]"]
     set port_out [$block findBTerm "scan_out\[$index\]"]
-
-    # A chain never ends on a synchronizer's first stage.
-    set domain [lindex $chain end 1]
-    set last [lindex [lsearch -all -index 2 [lsearch -all -inline -index 1 $chain $domain] 0] end]
-    set last [expr {[llength $chain] - [llength [lsearch -all -index 1 $chain $domain]] + $last}]
-    set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
 
     set net [$port_in getNet]
     if {$net eq "NULL"} {
