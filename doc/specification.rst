@@ -350,10 +350,16 @@ Clock          Port       Functional                     Scan shift
 ``apb_pclk``   north      25 ns (40 MHz), asynchronous   50 ns
 =============  =========  =============================  ==========
 
-The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 50 ns
-with ``test_mode`` and ``scan_enable`` high. The only crossing is the APB
-bridge. Its paths are bounded by ``set_max_delay -ignore_clock_latency`` at
-one core period, with ``set_false_path -hold``.
+The modes are ``func`` and ``shift``. In ``func`` the only crossing is the
+APB bridge, and its paths are bounded by ``set_max_delay
+-ignore_clock_latency`` at one core period, with ``set_false_path -hold``.
+In ``shift`` the tester drives both clocks from one source, in phase, at
+50 ns, with ``test_mode`` and ``scan_enable`` high. The two clocks are then
+synchronous, and the shift constraints check setup and hold between them on
+the scan paths, also through the lockup latch where a chain passes from
+``core_clk`` to ``apb_pclk``. The crossing bound is kept in ``shift`` only on
+the bridge's functional paths, which end on D pins that capture nothing
+while ``scan_enable`` is high.
 
 Clock gates (``ssw_clock_gate``, built on ``sky130_fd_sc_hd__sdlclkp``) cover
 the record writer, the fit sums and the loop state, with ``scan_enable`` as
@@ -370,3 +376,78 @@ SRAM clock pins. Each SRAM's clock pin hangs on the leaf net of the nearest
 register that captures its read data, so the SRAM and that register see the
 same edge; the SRAM launches its read data on the falling edge, which leaves
 the capture half a cycle (6.7 ns) across the channel.
+
+Layout
+------
+
+The seven SRAMs sit in two rows flush with the north and south core edges,
+with their read-write pins facing the middle band that holds the logic.
+Samples and the core clock enter on the west edge, the servo link leaves on
+the east edge, and APB, resets and test pins use the widest gap in the north
+row. The grid is derived in the power grid description, and the outline,
+pins and views are given in the integration notes.
+
+The block goes to chip integration without metal fill. The chip's fill step
+covers the whole die, this block included, and the specification's limits do
+not check density at block level, so the final stage adds no fill.
+
+Size
+----
+
+The table counts the cells of the sky130hd synthesized netlist of the frozen
+RTL (commit cf1488c, run place-6), before scan replacement, clock trees and
+repair buffers. Every cell is counted under the top-level instance that holds
+it, and each instance belongs to one unit. The seven SRAM macros are counted
+apart (45,724 instances with them). The estimates were made before the RTL,
+for 24 sync-mark taps, and the synthesized design has 16.
+
+==========================  ========  ===========  ======  ====================================
+Unit                        Estimate  Synthesized  Change  Top-level instances
+==========================  ========  ===========  ======  ====================================
+Delay line and correlators  21,000    15,917       -24%    ``u_delay_line``,
+                                                           ``u_sync_correlator``,
+                                                           ``u_dibit_correlator``,
+                                                           ``u_coefficients``,
+                                                           ``u_template_loader``
+Peak and reciprocals        4,500     4,932        +10%    ``u_peak``, which holds the
+                                                           curvature reciprocal
+Fit                         4,500     9,724        +116%   ``u_fit``, with its own reciprocal
+Loops and RRO               3,500     8,836        +152%   ``u_loops``, ``u_link``
+Control and APB             3,500     6,056        +73%    ``u_sequencer``, ``u_apb_slave``,
+                                                           ``u_apb_bridge``, ``u_registers``,
+                                                           ``u_record_writer``, the arbiters
+                                                           ``u_template_arbiter`` and
+                                                           ``g_port[1..6].u_arbiter``, the five
+                                                           reset synchronizers ``u_*_reset``,
+                                                           and 24 cells at the top level (SRAM
+                                                           deselect in shift, request decode,
+                                                           ``scan_out`` ties)
+SRAM wrappers               none      252                  ``u_template``, ``u_record_*``,
+                                                           ``u_rro_*`` (36 cells each)
+Total                       37,000    45,717       +24%
+==========================  ========  ===========  ======  ====================================
+
+The correlators are below their estimate because the sync-mark bank has 16
+taps, not 24. Their delay line is 2,401 cells, of which 2,166 are buffers
+(``sky130_fd_sc_hd__buf_4``) on its fan-out to the taps.
+
+The fit is over twice its estimate. It does all its wide arithmetic in one
+58-bit multiply-accumulate, a 12-row carry-save tree (1,806 cells) and a
+58-bit adder (605), which forms the time fit twice, with and without the last
+crossing. It also holds its own reciprocal (979 cells) and 901 flops.
+
+The loops are two and a half times their estimate. Their six 12 by 16 bit
+gain products go through four 33-bit carry-save trees (2,312 cells), and
+twelve adders (1,592) form the errors, the proportional and integral sums
+and the learned entries. The remaining 4,555 cells include the Booth digit
+selects of the products, the saturation of both loops and 471 flops.
+
+Control and APB is larger mainly through the sequencer (2,905 cells), whose
+window schedule keeps three registered offsets with precomputed spacing steps,
+so that the window bits and the gate at the pins come from registers. The
+seven memory arbiters add 1,261 cells, because each registers the whole
+access (address, data and controls) that drives its macro's pins, and the
+record writer adds 339.
+
+The planned size is corrected to the synthesized count, and nothing is padded
+or cut to meet the estimate.

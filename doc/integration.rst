@@ -1,0 +1,312 @@
+Spiral timing engine: integration notes
+=======================================
+
+``ssw_engine`` is delivered as one hard block for sky130hd, 2941.95 by
+1838.72 um since run place-6, with seven SRAM macros inside and its own
+power grid, together with the IHP SG13G2 synthesized netlist as the
+functional reference. The ports and their behaviour are in the interface
+description, and the operation in the specification.
+
+The block is not signed off yet. In run signoff-2 every sign-off check
+passed except ``electrical`` (slew on nets that gained antenna diodes late
+in the ECO, and the load on one SRAM output). Figures name the run that
+made them, and the closing run renews them.
+
+Views
+-----
+
+``make`` (target ``views``) writes the views into
+``build/ssw_engine/views/`` from the final database (``VIEWS_DATABASE``) and
+the GDS of ``make gds``. Each script runs in its own OpenROAD session.
+
+=========================  ===========================  ======  ======  ========================================
+File                       Made by                      Corner  Supply  Contents
+=========================  ===========================  ======  ======  ========================================
+``ssw_engine.gds``         ``make gds``, KLayout        none    yes     final DEF with the kit's cell and SRAM
+                                                                        GDS, without metal fill or seal ring
+``ssw_engine.lef``         ``write_abstract_lef``       none    yes     outline, pins and obstructions, without
+                                                                        antenna data
+``ssw_engine_slow.lib``    ``write_timing_model``       ss      pins    timing model, functional mode
+``ssw_engine_fast.lib``    ``write_timing_model``       ff      pins    timing model, functional mode
+``ssw_engine_slow.spef``   OpenRCX, kit's maximum RC    ss      no      every signal net
+``ssw_engine_fast.spef``   OpenRCX, kit's minimum RC    ff      no      every signal net
+``ssw_engine.v``           ``write_verilog``            none    no      for simulation and STA, without tap and
+                                                                        filler cells
+``ssw_engine_power.v``     ``write_verilog``            none    yes     every cell, for LVS and power analysis
+``ssw_engine_func.sdc``    ``write_sdc``                none    no      functional constraints, trees built
+``ssw_engine_shift.sdc``   ``write_sdc``                none    no      shift constraints, trees built
+``ssw_engine_ihp.v``       ``make synth-ihp``           typ.    no      IHP reference, synthesized at 13.333 ns
+=========================  ===========================  ======  ======  ========================================
+
+The corners are ss at 1.60 V and 100 C and ff at 1.95 V and -40 C. The
+timing models list ``VDD`` and ``VSS`` as plain input pins, without arcs or
+capacitance.
+
+The SDC views are self-contained. Each port delay names as its reference pin
+the register whose clock arrival is nearest the mean at both corners, so the
+budgets count from the mean clock arrival at the block's registers. The
+source constraints in ``constraints/`` need the sign-off command's
+``sdc.tcl`` to find that register and are not meant for the chip.
+
+A database without routing gives estimated views, and only with
+``PARASITICS=placement``. The views of run route-1 came from its first final
+database, which still held metal fill, and the closing run writes them again.
+
+Outline and pins
+----------------
+
+The origin is the lower-left corner of the die. The core is inset by
+10.12 um on the west and east edges and by 21.76 um on the north and south
+edges. The south edge has no pins.
+
+=====  =====  =================================================  ==================  ======
+Edge   Layer  Ports                                              Span (um)           Pins
+=====  =====  =================================================  ==================  ======
+west   met3   ``core_clk``, ``rc_sample``, ``rc_window_gate``    y 520.5 to 1338.6   26
+east   met3   ``sv_data``, ``sv_valid``, ``sv_ready``            y 602.1 to 787.8    50
+north  met2   ``apb_*``, ``core_rst_n``, ``test_mode``,          x 1557.3 to 2127.7  106
+              ``scan_enable``, ``scan_in``, ``scan_out``
+=====  =====  =================================================  ==================  ======
+
+A met2 pin is 0.14 by 0.485 um and a met3 pin 0.8 by 0.3 um, each at the die
+edge. The pins lie on the routing tracks at least 2 um apart (2.30 um on
+met2 and 2.04 um on met3 at the closest). The tool places them inside fixed
+regions: on the west and east edges within the band between the two SRAM
+rows, and on the north edge within the widest gap of the north row, each
+60 um clear of the macros. The positions above are those of route-1 and move
+if the pins are placed again, so the chip takes them from the LEF.
+
+The block routes its signals on met1 to met4 (clock trees on met3 and met4).
+The grid has met1 rails, vertical met4 straps 1.6 um wide every 46 um, and
+horizontal met5 straps 3.2 um wide, 68 um apart for each net. met5 carries
+the straps and nothing else. The SRAMs use met1 to met3 inside and have
+their supply rings on met4.
+
+The abstract obstructs nwell, pwell, li1 and met1 to met5 over the whole
+outline, apart from a strip 19.2 um deep along the south edge in which the
+block has no shapes. The chip therefore routes around the block on every
+layer. The gaps of about 31 um between the met5 straps are free, but the
+abstract does not open them, and routing over the block on met5 needs an
+abstract that does.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on met5. Each net has 26 straps that run across
+the whole die: ``VSS`` centred at y = 55.76 um and every 68 um up to
+1755.76 um, ``VDD`` at 89.76 um and every 68 um up to 1789.76 um. The chip
+joins every strap at both its ends, at the west and east die edges, which
+are the 52 feed points per net of the sign-off's IR analysis
+(``signoff/ssw_engine.power.toml``).
+
+The specification's limit for static IR drop is 3% per rail at the block,
+with each SRAM taken at 5 mW. That share adds to the drop of the chip's grid
+up to the strap ends, which the chip must hold within its own share.
+
+=======================================  ====================================  ==========
+Figure                                   Value                                 Run
+=======================================  ====================================  ==========
+Static IR drop, worst rail               0.34% (6.1 mV) on ``VSS``, 0.29% on   signoff-2
+                                         ``VDD``, both at ``u_record_ampos1``
+Power on the workload, tt, 1.80 V, 25 C  91.2 mW                               signoff-2
+=======================================  ====================================  ==========
+
+The power comes from the activity of a zero-delay simulation of the workload,
+so it leaves out glitches, and the SRAMs' share rests on their only Liberty
+view. Both figures are estimates.
+
+Clocks and modes
+----------------
+
+Both clocks enter at their pins and drive a ``sky130_fd_sc_hd__clkbuf_16``
+beside the pin, which feeds the block's own tree. The timing models give the
+insertion as clock-tree-path arcs.
+
+=============  =====  ==========  =======  ========================  ========================
+Clock          Pin    Functional  Shift    Insertion at ss, min /    Insertion at ff, min /
+                                           mean / max (ns)           mean / max (ns)
+=============  =====  ==========  =======  ========================  ========================
+``core_clk``   west   13.333 ns   50 ns    2.82 / 3.38 / 3.83        1.05 / 1.27 / 1.44
+``apb_pclk``   north  25 ns       50 ns    0.90 / 0.91 / 0.93        0.35 / 0.36 / 0.36
+=============  =====  ==========  =======  ========================  ========================
+
+Insertion figures are from ``check-layout-final`` on route-1. In functional
+operation ``apb_pclk`` is asynchronous to ``core_clk``. In shift the tester
+drives both clocks from one source, in phase, at 50 ns. The constraints
+define both clocks at the pins with no source latency, so the chip must bring
+them to the two pins in phase. Any skew between the pins comes off the
+margins where chain 5 passes from one clock to the other.
+
+=========  ===============  =================  ====================================================
+Mode       ``test_mode``    ``scan_enable``    Clocks
+=========  ===============  =================  ====================================================
+``func``   0                0                  asynchronous, the APB bridge bounded to 13.333 ns
+                                               without clock latency and without hold check
+``shift``  1                1                  synchronous, setup and hold checked between them
+                                               on the scan paths
+=========  ===============  =================  ====================================================
+
+``test_mode`` bypasses the reset synchronizers. ``scan_enable`` also
+deselects every SRAM and is the test enable of the clock gates.
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths below
+are from the scan stitching of run place-6, which route-1 carried to the
+final layout, and they change with the next placement.
+
+==================  ==========  ===========================================================
+Chains              Flops       Clocks
+==================  ==========  ===========================================================
+0 to 4, 6 and 7     497 each    ``core_clk``
+5                   498         407 on ``core_clk``, then the lockup latch
+                                ``scan_lockup_5``, then 91 on ``apb_pclk``, ending at an
+                                APB read-data flop
+==================  ==========  ===========================================================
+
+The scan shift simulation (``check-scan``) shifts through all eight chains in
+798 cycles.
+
+Port budgets
+------------
+
+The block was closed to these budgets, counted from the mean clock arrival
+at its registers. An input delay is the time that the chip takes from that
+clock edge to a valid level at the pin, and an output delay is the time that
+the chip allows from the pin to its capturing register, its setup and
+uncertainty included. Every minimum is 0 ns, so the block meets hold with no
+delay outside it. The ``shift`` mode keeps the functional budgets on every
+port except the scan pins.
+
+===============  ==========================================  ============  ==============================
+Interface        Ports                                       Clock         Budget
+===============  ==========================================  ============  ==============================
+read channel     ``rc_sample``                               ``core_clk``  input 8.7 ns
+read channel     ``rc_window_gate``                          ``core_clk``  output 8.7 ns
+servo link       ``sv_ready``                                ``core_clk``  input 5.3 ns
+servo link       ``sv_data``, ``sv_valid``                   ``core_clk``  output 6.0 ns
+APB              ``apb_psel``, ``apb_penable``,              ``apb_pclk``  input 12.0 ns
+                 ``apb_pwrite``, ``apb_paddr``,
+                 ``apb_pwdata``
+APB              ``apb_prdata``, ``apb_pready``,             ``apb_pclk``  output 12.0 ns
+                 ``apb_pslverr``
+resets           ``core_rst_n``, ``apb_presetn``             none          at most 13.333 ns to every
+                                                                           register, no hold check
+scan, ``shift``  ``scan_in``, ``scan_out``                   ``core_clk``  input and output 10.0 ns
+scan, ``func``   ``scan_in``, ``scan_out``                   none          at most 13.333 ns, no hold
+                                                                           check
+test             ``test_mode``, ``scan_enable``              none          held by case analysis
+===============  ==========================================  ============  ==============================
+
+The constraints drive every input with a ``sky130_fd_sc_hd__buf_2``, load
+every output with 20 fF and limit transitions to 0.75 ns throughout. The
+port registers sit within 0.24 ns of the mean ``core_clk`` arrival and
+0.02 ns of the mean ``apb_pclk`` arrival at ss (``check-layout-final`` on
+route-1), so the mean stands for each of them closely. The read channel's
+FIR output is not registered, so its budget is 8.7 ns, 65% of the core
+period, which leaves the block about 4.2 ns from the pins to its input
+registers.
+
+Resets
+------
+
+The resets are given in full in the interface description. In short:
+
+=================  =======================================  ==========================================
+Reset              Minimum length, both clocks running      Asserted alone
+=================  =======================================  ==========================================
+``core_rst_n``     4 ``core_clk`` and 4 ``apb_pclk``        The engine goes to ``IDLE`` and its
+                   periods                                  registers to their reset values, the link
+                                                            drops ``sv_valid`` within two
+                                                            ``core_clk`` edges, samples are ignored and
+                                                            the SRAMs keep their contents. An APB
+                                                            access in progress ends with
+                                                            ``apb_pslverr`` (a write in it may or may
+                                                            not be done), and so does every access
+                                                            until the bridge is idle after the reset.
+``apb_presetn``    4 ``apb_pclk`` and 4 ``core_clk``        The APB side goes idle and the bridge's
+                   periods                                  core side drops any request. The engine,
+                                                            its registers and the link run on.
+=================  =======================================  ==========================================
+
+From the sixth ``apb_pclk`` cycle after both resets have ended, every
+access completes normally.
+
+What the chip must do
+---------------------
+
+The block leaves these to the chip:
+
+* Metal fill and density. The GDS has no fill, and the density rules have
+  not been checked on the block. The chip's fill step covers the block, and
+  the chip's DRC then checks density over the whole die.
+* SRAM timing. The kit has only a typical Liberty view of the SRAMs
+  (1.8 V, 25 C). The block's timing at ss and ff uses it with a 10% derate on
+  the macros' own delays, so every path through an SRAM is an estimate. No
+  path from or to a pin passes through an SRAM, so the timing models do not
+  depend on it, but the block's own timing must be checked again when corner
+  views of the SRAMs exist.
+* SRAM layout checks. DRC and LVS of the block (signoff-2) took the SRAMs
+  as the kit's black boxes.
+* Antennas. The LEF abstract carries no antenna data. Inside the block every
+  output pin is driven by a ``sky130_fd_sc_hd__buf_4``, and every input pin
+  reaches the gate of one cell: a buffer (``sky130_fd_sc_hd__clkbuf_16`` on
+  the clocks), or on ``rc_sample`` and ten ``apb_paddr`` bits the delay cell
+  ``sky130_fd_sc_hd__dlygate4sd3_1``. 19 of the ``rc_sample`` nets
+  also carry an antenna diode. ``apb_paddr[1:0]`` are not connected. The
+  chip's antenna check on its wires to the pins must take the gate areas
+  from these cells, or run on the merged layout. Figures from the final
+  database of route-1.
+
+Timing model
+------------
+
+Each Liberty model is written by ``write_timing_model`` in its own OpenROAD
+session (``flow/sky130/views_timing.tcl``), which loads only its corner's
+libraries, because with both loaded the fast model takes the slow
+clock-to-output delays. The session extracts the routed database with that
+corner's rules and reads the functional constraints with the trees built,
+but without the driving cells, which the model would otherwise add to every
+arc from an input while the chip times its own drivers.
+
+The model has setup and hold arcs from each input to its clock, a
+clock-to-output arc for each output, and the insertion of both trees. It
+leaves out:
+
+* the register-to-register paths inside the block, and every path through
+  the SRAMs;
+* the APB crossing, which never reaches a pin;
+* hold on the resets and on ``scan_in``, which have no hold check in the
+  functional mode, and every arc of ``test_mode``, ``scan_enable`` and
+  ``apb_paddr[1:0]``;
+* the shift mode.
+
+The models stand in for the block in the chip's functional timing at ss and
+ff. The shift mode and any analysis inside the block take the netlist, the
+SPEF of the corner and the SDC of the mode.
+
+Record comparison
+-----------------
+
+The IHP reference netlist and the sky130 layout must give the same spiral
+records bit for bit. ``make check-records
+RECORDS_DATABASE=build/ssw_engine/final.odb`` repeats the comparison. It
+writes a netlist from the database without the cells that have only supply
+pins, builds the IHP netlist if needed (``make synth-ihp``), and simulates
+both with Verilator on the workload case (``tests/cases/workload``). The
+cells take their logic from each kit's typical Liberty, without delays, and
+the SRAMs are the IHP models and the project's sky130 models
+(``tb/models/``), under the bench in ``tb/records/``. Each run dumps every
+record bank after each revolution and at the end, the learned RRO table and
+every correction on the link. The two dumps must be identical line by line,
+and both must equal the lines expected from the model's case files.
+
+The script also takes two netlists directly, for example those of the
+hand-off::
+
+    python3 tb/records/check_records.py --reference views/ssw_engine_ihp.v \
+        --layout views/ssw_engine.v --work build/records
+
+In route-1 the dumps held 92 identical lines, with 14 records and 14
+corrections. ``make check-records-negative`` changes one cell of the fit
+in a copy of the layout netlist and expects the comparison to fail.
+``make check-ihp`` checks that every instance of the IHP netlist is an
+``sg13g2`` cell or an IHP SRAM (71,338 instances, 7 SRAMs, commit cf1488c).
