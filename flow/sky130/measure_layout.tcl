@@ -285,6 +285,89 @@ foreach clock [all_clocks] {
     }
 }
 
+# SRAM clock pins
+# The registers' skew above leaves the macros out, as the port budgets do.
+# The tree is aimed at 0.4 ns over the registers and the SRAM clock pins
+# together; the aim is reported, not enforced.
+set skew_aim 0.4
+foreach clock [dict keys $arrivals] {
+    set macro_times {}
+    foreach macro [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
+        set pin [get_pins [get_full_name $macro]/clk0]
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $times $clock]} {
+            lappend macro_times [dict get $times $clock]
+        }
+    }
+    if {![llength $macro_times]} continue
+    foreach corner $corners {
+        set times [lmap {pin corner_times} [dict get $arrivals $clock] {dict get $corner_times $corner}]
+        lappend times {*}[lmap macro $macro_times {dict get $macro $corner}]
+        set spread [expr {([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1e9}]
+        row "Skew with [llength $macro_times] SRAM clock pins, ns" $clock $corner [format "%.3f" $spread] \
+            [format "%.3f" $skew_aim] [expr {$spread <= $skew_aim ? "aim" : "over aim"}]
+    }
+}
+
+# SRAM input slew
+# The SRAM Liberty's tables stop near 0.04 ns of input slew, so the macro's
+# setup and hold at these slews are extrapolated. The design-wide limit of
+# the constraints binds.
+set pin_groups {addr0 din0 wmask0 csb0 web0 clk0}
+foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    foreach group $pin_groups {
+        set worst 0
+        set worst_pin ""
+        foreach pin [get_pins -hierarchical */u_macro/$group*] {
+            set slew 0
+            foreach vertex [$pin vertices] {
+                foreach edge {rise fall} {
+                    set slew [expr {max($slew, [$vertex slew_scenes_string $edge [list $scene] max false 6])}]
+                }
+            }
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin $pin
+            }
+        }
+        if {$worst_pin eq ""} {
+            cannot "no slew at the SRAM pins $group at the $corner corner"
+            continue
+        }
+        set limit [expr {$design_limit eq "" ? "none" : [format "%.3f" $design_limit]}]
+        set result [expr {$design_limit eq "" ? "-" : $worst > $design_limit ? "MISS" : "pass"}]
+        row "SRAM $group slew, worst pin, ns" - $corner [format "%.3f %s" $worst [get_full_name $worst_pin]] $limit $result
+    }
+}
+
+# Lockup latches
+# In shift the scan path passes from core_clk to apb_pclk through a latch.
+# Its setup and hold are shown in full at both corners.
+if {$mode eq "shift"} {
+    set latches [get_cells -quiet scan_lockup_*]
+    if {![llength $latches]} {
+        cannot "no lockup latch in the shift mode"
+    }
+    foreach latch $latches {
+        set name [get_full_name $latch]
+        foreach {corner delay check} {slow max setup fast min hold slow min hold fast max setup} {
+            foreach {through label} [list [get_pins $name/D] "into" [get_pins $name/Q] "out of"] {
+                set paths [find_timing_paths -through $through -path_delay $delay -corner $corner]
+                if {![llength $paths]} {
+                    cannot "no $check path $label $name at the $corner corner"
+                    continue
+                }
+                set slack [get_property [lindex $paths 0] slack]
+                row "Lockup $check $label $name, slack ns" - $corner [ns $slack] 0.000 [expr {$slack >= 0 ? "pass" : "MISS"}]
+                if {$corner eq "slow" && $delay eq "max" || $corner eq "fast" && $delay eq "min"} {
+                    report_checks -through $through -path_delay $delay -corner $corner -format full_clock_expanded -digits 3
+                }
+            }
+        }
+    }
+}
+
 # Table
 puts ""
 puts "Layout measurements: [file tail $database], mode $mode, parasitics $parasitics"
