@@ -88,3 +88,154 @@ proc attach_macro_clocks {detached} {
         $clock_iterm connect [[$register findITerm CLK] getNet]
     }
 }
+
+# Leaf balancing
+# The tree builder leaves core_clk's register leaves spread over 0.7 ns at
+# ss, from unequal loads on its last H-tree level, and the clock-gate
+# branches 0.4 ns early. Each leaf driver (the buffer or clock gate whose net
+# reaches registers or SRAM clock pins) that is early gets clock delay cells
+# ahead of it, until every leaf lies within the window below the latest.
+# The delays are measured after each pass, so a pass never overshoots by
+# more than one cell's error.
+set ::clock_delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
+}
+
+proc leaf_arrivals {clock} {
+    sta::worst_slack_cmd max
+    set leaves {}
+    set pins [sta::all_registers -clock_pins]
+    foreach macro [sram_macros] {
+        lappend pins [get_pins [get_full_name $macro]/clk0]
+    }
+    foreach pin $pins {
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $times $clock slow]} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || [$driver isBlock]} continue
+        dict lappend leaves $driver [expr {[dict get $times $clock slow] * 1e9}]
+    }
+    return $leaves
+}
+
+proc cell_delay {inst} {
+    set input [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]
+    set output [expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]
+    set times {}
+    foreach pin [list [$inst getName]/$input [$inst getName]/$output] {
+        set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+        dict for {clock corners} $arrival {
+            lappend times [expr {[dict get $corners slow] * 1e9}]
+        }
+    }
+    return [expr {[lindex $times 1] - [lindex $times 0]}]
+}
+
+# A driver of both registers and further clock cells is no leaf: delay
+# ahead of it would also move the leaves below it.
+proc drives_clock_cells {driver} {
+    set output [expr {[$driver findITerm X] ne "NULL" ? "X" : "GCLK"}]
+    foreach iterm [[[$driver findITerm $output] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {clkbuf|clkdlybuf|clkinv|dlclkp} $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Such a driver's registers get a buffer of their own, which the next pass
+# treats as a leaf.
+proc split_leaf {driver} {
+    set output [expr {[$driver findITerm X] ne "NULL" ? "X" : "GCLK"}]
+    set net [[$driver findITerm $output] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![regexp {clkbuf|clkdlybuf|clkinv|dlclkp} $master]} {
+            lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    lassign [$driver getLocation] x y
+    set name "clock_leaf_[$driver getId]"
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets [$net getName]] -load_pins $sinks \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+}
+
+proc balance_clock_leaves {clock window} {
+    set block [ord::get_db_block]
+    set delays {
+        sky130_fd_sc_hd__clkdlybuf4s50_1 0.80 sky130_fd_sc_hd__clkdlybuf4s25_1 0.50
+        sky130_fd_sc_hd__clkdlybuf4s15_1 0.35 sky130_fd_sc_hd__clkbuf_2 0.16
+        sky130_fd_sc_hd__clkbuf_1 0.12
+    }
+    set inserted {}
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        estimate_parasitics -placement
+        set leaves [leaf_arrivals $clock]
+        set latest 0
+        set earliest 1e9
+        dict for {driver times} $leaves {
+            set latest [expr {max($latest, [tcl::mathfunc::max {*}$times])}]
+            set earliest [expr {min($earliest, [tcl::mathfunc::min {*}$times])}]
+        }
+
+        # The delays of the cells inserted so far, as built
+        foreach inst $inserted {
+            dict lappend measured [[$inst getMaster] getName] [cell_delay $inst]
+        }
+        if {[info exists measured]} {
+            dict for {master values} $measured {
+                dict set delays $master [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            }
+            unset measured
+        }
+        puts [format "Leaf balance %s pass %d: %d leaves, arrivals %.3f to %.3f ns" \
+            $clock $pass [dict size $leaves] $earliest $latest]
+
+        if {$pass == 1} {
+            set goal [expr {$latest - $window / 2}]
+        }
+        set count 0
+        set mixed 0
+        dict for {driver times} $leaves {
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            if {[drives_clock_cells $driver] && $goal - $mean >= $window / 2} {
+                split_leaf $driver
+                incr mixed
+                continue
+            }
+            set deficit [expr {$goal - $mean}]
+            if {$deficit < $window / 2} continue
+            set choice ""
+            foreach {master delay} $delays {
+                if {$delay <= $deficit && ($choice eq "" || $delay > [dict get $delays $choice])} {
+                    set choice $master
+                }
+            }
+            if {$choice eq ""} continue
+            set input [expr {[$driver findITerm A] ne "NULL" ? "A" : "CLK"}]
+            set iterm [$driver findITerm $input]
+            lassign [$driver getLocation] x y
+            set name "clock_balance_[$driver getId]_$pass"
+            set result [insert_buffer -buffer_cell $choice -net [get_nets [[$iterm getNet] getName]] \
+                -load_pins [list [get_pins [$driver getName]/$input]] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name $name -net_name ${name}_net]
+            lappend inserted [sta::sta_to_db_inst [get_cells $result]]
+            incr count
+        }
+        puts "Leaf balance $clock pass $pass: $count delay cells, $mixed registers' nets split from their clock buffers"
+        if {$count == 0 && $mixed == 0} break
+    }
+    return [llength $inserted]
+}

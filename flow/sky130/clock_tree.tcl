@@ -20,6 +20,37 @@ clock_tree_synthesis \
     -dont_use_dummy_load
 attach_macro_clocks $detached
 
+# Lockup latch clocks
+# The tree builder hangs each lockup latch on an inner net of the core_clk
+# tree, whose slew at the latch (240 ps at tt) is over the clock-pin limit.
+# The latch moves to the leaf net of the flop that launches into it.
+foreach latch [[ord::get_db_block] getInsts] {
+    if {![string match scan_lockup_* [$latch getName]]} continue
+    set driver [[[$latch findITerm D] getNet] getITerms]
+    set launch ""
+    foreach iterm $driver {
+        if {[$iterm isOutputSignal]} {
+            set launch [$iterm getInst]
+        }
+    }
+    while {$launch ne "" && [$launch findITerm CLK] eq "NULL"} {
+        set upstream ""
+        foreach iterm [[[$launch findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set upstream [$iterm getInst]
+            }
+        }
+        set launch $upstream
+    }
+    if {$launch eq ""} {
+        error "no flop launches into [$latch getName]"
+    }
+    set gate [$latch findITerm GATE_N]
+    $gate disconnect
+    $gate connect [[$launch findITerm CLK] getNet]
+    puts "Scan: [$latch getName] clocked from [[[$launch findITerm CLK] getNet] getName]"
+}
+
 # Clock roots
 # The trees' roots stand near the centre of their sinks, up to 1.6 mm from
 # the clock pins, which the SoC drives like any other input (3.6 ns of slew
@@ -47,6 +78,16 @@ estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 report_clock_arrivals "Built trees"
+
+# Designed skew
+# Early core_clk leaves are delayed to within 0.2 ns of the latest, so that
+# the flops and SRAM clock pins see one edge within about 0.4 ns once routed.
+# The port budgets then count from the new mean arrival.
+balance_clock_leaves core_clk 0.2
+estimate_parasitics -placement
+read_constraints
+estimate_parasitics -placement
+report_clock_arrivals "Balanced trees"
 
 # Setup, then hold at both corners
 # Routed and extracted, place-5 read 0.8 ns worse than the placement
