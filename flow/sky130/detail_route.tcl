@@ -7,6 +7,7 @@ file mkdir $::build/reports
 detailed_route \
     -output_drc $::build/reports/10_routed_drc.rpt \
     -droute_end_iter 64 \
+    -drc_report_iter_step 5 \
     -verbose 1
 
 # Antennas
@@ -17,6 +18,7 @@ for {set round 0} {$round < 3} {incr round} {
     detailed_route \
         -output_drc $::build/reports/10_routed_drc.rpt \
         -droute_end_iter 64 \
+        -drc_report_iter_step 5 \
         -verbose 1
 }
 check_antennas -report_file $::build/reports/10_routed_antennas.rpt

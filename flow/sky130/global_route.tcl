@@ -46,13 +46,20 @@ set_global_routing_layer_adjustment met4 0.15
 file mkdir $::build/reports
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $::build/reports/congestion.rpt -verbose
+
+# Antennas on the global routes
+# Diodes put in on the global routes are cheap and few (22 where the
+# detailed route's rounds had needed 581), and the electrical repair below
+# then sees their load. repair_antennas places and routes its diodes itself.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 estimate_parasitics -global_routing
 report_setup_timing "Global route" global_routing
 
 # Electrical and timing repair on routed parasitics
-# Each repair moves cells, so the changed nets are routed again after each
-# legalization.
-repair_design
+# The margins leave room for the diodes of the detailed route's antenna
+# rounds. Each repair moves cells, so the changed nets are routed again
+# after each legalization.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -66,9 +73,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Antennas
-# repair_antennas places its diodes and routes them itself; a legalization
-# and incremental route after it stopped on an internal error.
+# Antennas on the nets that the repairs made
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_antennas
 
