@@ -335,7 +335,10 @@ foreach corner $corners {
             cannot "no slew at the SRAM pins $group at the $corner corner"
             continue
         }
-        set limit [expr {$design_limit eq "" ? "none" : [format "%.3f" $design_limit]}]
+        set limit none
+        if {$design_limit ne ""} {
+            set limit [format "%.3f" $design_limit]
+        }
         set result [expr {$design_limit eq "" ? "-" : $worst > $design_limit ? "MISS" : "pass"}]
         row "SRAM $group slew, worst pin, ns" - $corner [format "%.3f %s" $worst [get_full_name $worst_pin]] $limit $result
     }
@@ -359,7 +362,7 @@ if {$mode eq "shift"} {
                     continue
                 }
                 set slack [get_property [lindex $paths 0] slack]
-                row "Lockup $check $label $name, slack ns" - $corner [ns $slack] 0.000 [expr {$slack >= 0 ? "pass" : "MISS"}]
+                row "Lockup $check $label $name, slack ns" - $corner [format "%.3f" $slack] 0.000 [expr {$slack >= 0 ? "pass" : "MISS"}]
                 if {$corner eq "slow" && $delay eq "max" || $corner eq "fast" && $delay eq "min"} {
                     report_checks -through $through -path_delay $delay -corner $corner -format full_clock_expanded -digits 3
                 }
