@@ -371,11 +371,54 @@ are ports of the RTL, with ``scan_out`` driven low until the chains are
 stitched. While ``scan_enable`` is high every SRAM is deselected, so that
 shifting neither writes the memories nor draws their read current.
 
-The ``core_clk`` tree reaches the flops, the three clock gates and the seven
-SRAM clock pins. Each SRAM's clock pin hangs on the leaf net of the nearest
-register that captures its read data, so the SRAM and that register see the
-same edge; the SRAM launches its read data on the falling edge, which leaves
-the capture half a cycle (6.7 ns) across the channel.
+Both clocks enter at their pins, and each pin drives a
+``sky130_fd_sc_hd__clkbuf_16`` placed beside it, which drives the wire to
+the root of that clock's tree. The chip drives a clock pin like any other
+input, and the ``core_clk`` root stands near the centre of its sinks, up to
+1.6 mm from the pin, so without this buffer the root saw 3.6 ns of slew at ss
+(run route-1). The tree builder (``clock_tree_synthesis``) builds each tree
+as an H-tree of ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, with the sinks
+clustered and the levels balanced. The ``core_clk`` tree reaches the flops
+and the three clock gates, and the ``apb_pclk`` tree the APB slave and the
+bridge's APB side under the north gap.
+
+Two kinds of sink are placed on the tree by the flow and not by the tree
+builder. Each SRAM's clock pin is taken off the clock before the tree is
+built and joined afterwards to the leaf net of the nearest register that
+captures its read data, so the SRAM and that register see the same edge. The
+SRAM launches its read data on the falling edge, which leaves half a cycle
+(6.7 ns) for the data to reach that register. Each lockup latch moves to the
+leaf net of the flop that launches into it, because the tree builder hangs
+it on an inner net of the ``core_clk`` tree, where its clock slew was over
+the limit for clock pins (run route-1).
+
+The ``core_clk`` skew is designed rather than left to the tree builder. A
+probe of route-1's final database found two causes of its skew (table
+below). The last level of the H-tree drove 7 to 19 leaf buffers per
+branch over up to 820 um of wire, so the branches were unequally loaded, and
+the branches behind the clock gates arrived 0.4 to 0.6 ns ahead of the
+rest. After the tree is built, every early leaf driver (the buffer or
+clock gate whose net reaches registers or SRAM clock pins) therefore gets
+clock delay cells ahead of it, until every leaf lies within 0.2 ns of the
+latest at the placement estimate. The cells are ``clkdlybuf4s50``,
+``clkdlybuf4s25``, ``clkdlybuf4s15``, ``clkbuf_2`` and ``clkbuf_1``, the
+largest that fits the deficit first, and their delays are measured again
+after each pass. A driver that feeds both registers and further clock cells
+first gets a ``clkbuf_8`` of its own for the registers, which then counts as
+a leaf. Routing spreads the leaves again, so the aim once routed is 0.4 ns
+over the flops and the SRAM clock pins. The port budgets count from the mean
+arrival after this step.
+
+====================================  ==========================  ==================
+``core_clk`` at ss                    Before (route-1)            After
+====================================  ==========================  ==================
+insertion min / mean / max            2.82 / 3.38 / 3.83 ns       closing run
+skew over the registers               1.02 ns                     closing run
+====================================  ==========================  ==================
+
+The route-1 figures are from ``check-layout-final`` on its final database.
+At the placement estimate on place-6's placed database, the balancing took
+the leaves from 0.96 to 0.38 ns apart over the flops and SRAM clock pins.
 
 Layout
 ------
@@ -384,8 +427,125 @@ The seven SRAMs sit in two rows flush with the north and south core edges,
 with their read-write pins facing the middle band that holds the logic.
 Samples and the core clock enter on the west edge, the servo link leaves on
 the east edge, and APB, resets and test pins use the widest gap in the north
-row. The grid is derived in the power grid description, and the outline,
-pins and views are given in the integration notes.
+row. The floorplan stage derives the outline from the synthesized netlist,
+so the figures below are those of run place-6, whose floorplan route-1
+kept. The power grid is derived in the power grid description, and the pin
+positions and views are given in the integration notes.
+
+Outline
+~~~~~~~
+
+The die is a 1.6:1 rectangle sized for 44% starting utilization, which
+counts the synthesized cells and the SRAMs over the core. The core is inset
+by 10 um on the west and east edges, which leaves room for the pins and
+their wires, and by 20 um on the north and south edges, because the macros
+sit flush with the core edge and their far-edge pins are reached from
+outside them. Both margins are rounded up, to the site width (0.46 um) and
+to the row height (2.72 um). With the die width ``W = 1.6 H``, the stage
+solves ``(W - 20.24) (H - 43.52)`` equal to the core area needed for the die
+height ``H`` and rounds the core to whole rows.
+
+===========================  =========================  ===========================================
+Quantity                     Value                      From
+===========================  =========================  ===========================================
+Synthesized cells            411,785 um2                netlist of commit cf1488c
+SRAMs                        1,897,943 um2              six 683.10 by 416.54 um, one 479.78 by
+                                                        397.50 um
+Core needed                  5,249,383 um2              (cells + SRAMs) / 0.44
+Margins                      10.12 um, 21.76 um         22 sites west and east, 8 rows north and
+                                                        south
+Core                         2921.46 by 1795.20 um      660 rows of 6,351 sites, 5,244,605 um2
+Die                          2941.95 by 1838.72 um      1.6 times as wide as high
+Utilization                  44.0%                      2,309,728 um2 over the core
+===========================  =========================  ===========================================
+
+SRAM rows
+~~~~~~~~~
+
+The north row is placed as drawn (R0) and the south row mirrored (MX), so
+that both turn their RW pins to the middle band. Each row is filled from
+both core ends with 60 um between neighbours and between an end macro and
+the core edge (60.26 um on the site grid).
+
+===================  ======  =======================  =================
+Instance             Row     x (um)                   y (um)
+===================  ======  =======================  =================
+``u_record_time0``   north   70.38 to 753.48          1400.42 to 1816.96
+``u_record_ampos0``  north   813.74 to 1496.84        1400.42 to 1816.96
+``u_rro_current``    north   2188.22 to 2871.32       1400.42 to 1816.96
+``u_template``       south   70.38 to 550.16          21.76 to 419.26
+``u_record_time1``   south   610.42 to 1293.52        21.76 to 438.30
+``u_record_ampos1``  south   1353.78 to 2036.88       21.76 to 438.30
+``u_rro_learned``    south   2188.22 to 2871.32       21.76 to 438.30
+===================  ======  =======================  =================
+
+The middle band is 962.12 um high. The north row's gap is 691.38 um wide and
+the south row's 151.34 um. The RW port also has pins on the macro's west
+side (``clk0``, ``csb0``, ``web0`` and the upper address bits, up to 185 um
+from the pin edge), and port 1's tie-off pins are on its east side and far
+edge. Every macro therefore needs tie cells, drivers and wires beside its
+short edges, and the 60 um channels hold them. Left open, the channels
+between neighbouring macros fill with logic in global placement, and global
+routing then overflows at their mouths. Global placement puts a soft
+blockage over each of these channels, which keeps the placer out, while
+legalization, tie cells and buffers may still use them. Every macro has a
+5 um keep-out on all sides, and the tap cells keep the same halo.
+
+Before global placement, each macro's read-data capture registers and the
+drivers of its address, data and control pins (with any buffers between)
+are placed in rows along its pin edge, each cell at its own pin's x,
+from 6 um off the macro. They are held there through global placement and
+released for detailed placement. On place-6's netlist this step places 77
+cells in 9 rows at each macro (76 at the template), a band about 30 um deep.
+Placed freely, these cells sat up to 300 um from the pin edge, and the
+read-data nets missed the macro outputs' 27.6 fF capacitance limit.
+
+Pins and port budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+The pin placer keeps each group of ports inside a fixed region, 60 um clear
+of the macros. The west and east regions lie in the middle band, and the
+north region in the north row's gap.
+
+=====  ============================================  ===================
+Edge   Ports                                         Region (um)
+=====  ============================================  ===================
+west   ``core_clk``, ``rc_sample``,                  y 498.30 to 1340.42
+       ``rc_window_gate``
+east   ``sv_data``, ``sv_valid``, ``sv_ready``       y 498.30 to 1340.42
+north  ``apb_*``, ``core_rst_n``, ``test_mode``,     x 1556.84 to 2128.22
+       ``scan_enable``, ``scan_in``, ``scan_out``
+=====  ============================================  ===================
+
+The constraints give each port the delay that the chip takes outside the
+block, counted from the mean clock arrival at the block's registers. The
+rest of the period, less the 0.4 ns setup uncertainty, is left inside the
+block, from the pin to a register's D pin with its setup for an input, and
+from the clock at a register to the pin for an output. For example, the
+samples arrive 8.7 ns into the 13.333 ns period, which leaves 4.63 ns and
+4.23 ns after the uncertainty. That is the tightest budget, so the 24
+sample registers sit at the pins and the fan-out to the correlators starts
+one stage later. Note that a port register clocked later than the mean gains
+the difference and one clocked earlier loses it, which the designed skew
+keeps small.
+
+=================================  ======  =======  =====  ===================
+Ports                              Period  Outside  Left   Inside, less 0.4 ns
+=================================  ======  =======  =====  ===================
+``rc_sample``, in                  13.333  8.7      4.633  4.23
+``rc_window_gate``, out            13.333  8.7      4.633  4.23
+``sv_ready``, in                   13.333  5.3      8.033  7.63
+``sv_data``, ``sv_valid``, out     13.333  6.0      7.333  6.93
+APB inputs                         25.0    12.0     13.0   12.6
+APB outputs                        25.0    12.0     13.0   12.6
+``scan_in``, ``scan_out``, shift   50.0    10.0     40.0   39.6
+=================================  ======  =======  =====  ===================
+
+All figures are in ns. The resets and, in ``func``, the scan pins have no
+clocked budget and are bounded to 13.333 ns between pin and register.
+
+Metal fill
+~~~~~~~~~~
 
 The block goes to chip integration without metal fill. The chip's fill step
 covers the whole die, this block included, and the specification's limits do

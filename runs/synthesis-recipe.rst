@@ -31,10 +31,13 @@ recipe in ``flow/sky130/config.mk``.
 
 At 24 taps that recipe counted 60,894 cells (commit 3266f20). The plan sets
 ``SYNC_TAPS`` within 16 to 32 to come nearest 37,000 cells, so it is now 16,
-the lowest accepted value, which gives 55,286 cells (commit 86dccc4). The
-count is still 49% above the plan's estimate, because the fit, the loops and
-the delay line are larger than estimated (see the README), so the planned
-size is corrected to the measured count and nothing is padded or cut.
+the lowest accepted value, which gives 55,286 cells (commit 86dccc4), still
+49% above the plan's estimate. The frozen RTL (commit cf1488c, run place-6)
+synthesizes to 45,717 cells, 24% above it. The specification's Size section
+gives that count by unit. The fit, the loops, and control and APB are 73 to
+152% over their estimates, while the delay line and correlators are 24%
+under theirs. The planned size is therefore corrected to the measured
+count, and nothing is padded or cut.
 
 ABC's delay target
 ------------------

@@ -92,7 +92,7 @@ proc attach_macro_clocks {detached} {
 # Leaf balancing
 # The tree builder leaves core_clk's register leaves spread over 0.7 ns at
 # ss, from unequal loads on its last H-tree level, and the clock-gate
-# branches 0.4 ns early. Each leaf driver (the buffer or clock gate whose net
+# branches 0.4 to 0.6 ns early. Each leaf driver (the buffer or clock gate whose net
 # reaches registers or SRAM clock pins) that is early gets clock delay cells
 # ahead of it, until every leaf lies within the window below the latest.
 # The delays are measured after each pass, so a pass never overshoots by

@@ -8,8 +8,8 @@ estimate_parasitics -placement
 set detached [detach_macro_clocks]
 
 # Trees
-# core_clk reaches the flops and the clock gates, apb_pclk the APB slave,
-# the bridge's APB side and the lockup latch.
+# core_clk reaches the flops, the clock gates and the lockup latches, apb_pclk
+# the APB slave and the bridge's APB side.
 repair_clock_inverters
 clock_tree_synthesis \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
