@@ -104,13 +104,14 @@ LAYOUT_ENV := BUILD=$(BUILD) NETLIST=$(SKY130_NETLIST) SDC=$(abspath constraints
 LOGS := $(BUILD)/logs
 LAYOUT_SCRIPTS := flow/sky130/setup.tcl $(CONSTRAINTS)
 
-.PHONY: floorplan power_grid scan global_place scan_chains place clock_tree global_route route eco final gds check-layout flow
+.PHONY: floorplan power_grid scan global_place scan_chains fanout_trees place clock_tree global_route route eco final gds check-layout flow
 
 floorplan: $(BUILD)/2_floorplan.odb
 power_grid: $(BUILD)/3_power_grid.odb
 scan: $(BUILD)/4_scan.odb
 global_place: $(BUILD)/5_global_place.odb
 scan_chains: $(BUILD)/6_scan_chains.odb
+fanout_trees: $(BUILD)/6_fanout.odb
 place: $(BUILD)/7_placed.odb
 clock_tree: $(BUILD)/8_cts.odb
 global_route: $(BUILD)/9_global_route.odb
@@ -133,7 +134,8 @@ $(eval $(call layout_stage,3_power_grid,$(BUILD)/2_floorplan.odb,power_grid))
 $(eval $(call layout_stage,4_scan,$(BUILD)/3_power_grid.odb,scan_replace))
 $(eval $(call layout_stage,5_global_place,$(BUILD)/4_scan.odb,global_place))
 $(eval $(call layout_stage,6_scan_chains,$(BUILD)/5_global_place.odb,scan_stitch))
-$(eval $(call layout_stage,7_placed,$(BUILD)/6_scan_chains.odb,detail_place))
+$(eval $(call layout_stage,6_fanout,$(BUILD)/6_scan_chains.odb,fanout_trees))
+$(eval $(call layout_stage,7_placed,$(BUILD)/6_fanout.odb,detail_place))
 $(eval $(call layout_stage,8_cts,$(BUILD)/7_placed.odb,clock_tree,flow/sky130/clock_report.tcl))
 $(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb,global_route))
 $(eval $(call layout_stage,10_routed,$(BUILD)/9_global_route.odb,detail_route))

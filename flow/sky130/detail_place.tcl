@@ -1,16 +1,16 @@
 # Electrical repair and detailed placement
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 6_scan_chains
+load_stage 6_fanout
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# High-fanout nets such as scan_enable and the resets, and the long scan
-# links, get buffered before legalization. A fanout limit here made the
-# repair stall for over 15 minutes on the nets with thousands of loads, so
-# only slew and capacitance drive it.
+# scan_enable and the large resets come with buffer trees from the fanout
+# stage, and this repair mends the rest, such as the long scan links. A
+# fanout limit here made the repair stall for over 15 minutes on the nets
+# with thousands of loads, so only slew and capacitance drive it.
 # The test pins are held by case analysis in the functional constraints, and
 # repair leaves a constant net alone, so they are released while the
-# electrical repair buffers scan_enable's thousands of loads.
+# electrical repair checks the scan_enable tree and test_mode.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_enable test_mode}]
 repair_design
