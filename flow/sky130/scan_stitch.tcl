@@ -61,11 +61,19 @@ if {![llength $first_stages]} {
 
 set second_stage [dict create]
 foreach first $first_stages {
+    # Timing-driven placement may leave a buffer between the two stages.
     set seconds {}
-    foreach iterm [[[$first findITerm Q] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "D" && [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
-            lappend seconds $inst
+    set nets [list [[$first findITerm Q] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "D" && [string match sky130_fd_sc_hd__sdf* $master]} {
+                lappend seconds $inst
+            } elseif {[$iterm isInputSignal] && [regexp {__(clk)?buf_[0-9]+$} $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+            }
         }
     }
     if {[llength $seconds] != 1} {
