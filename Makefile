@@ -116,7 +116,7 @@ place: $(BUILD)/7_placed.odb
 clock_tree: $(BUILD)/8_cts.odb
 global_route: $(BUILD)/9_global_route.odb
 route: $(BUILD)/10_routed.odb
-eco: $(BUILD)/11_eco.odb
+eco: $(BUILD)/12_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -124,7 +124,7 @@ define layout_stage
 $(eval $(call input_stamp,$(1),flow/sky130/$(3).tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk $(4)))
 $(BUILD)/$(1).odb: $(2) $(INPUTS)/$(1).md5 $(ADDITIONAL_LIBS)
 	mkdir -p $(LOGS)
-	$(LAYOUT_ENV) $(OPENROAD) flow/sky130/$(3).tcl > $(LOGS)/$(1).log 2>&1 || \
+	$$(LAYOUT_ENV) $(OPENROAD) flow/sky130/$(3).tcl > $(LOGS)/$(1).log 2>&1 || \
 	    (tail -30 $(LOGS)/$(1).log; exit 1)
 	grep -E "^(Die|Synthesized|tns|wns|worst slack|Scan|Chain|Power)" $(LOGS)/$(1).log || true
 endef
@@ -139,11 +139,23 @@ $(eval $(call layout_stage,7_placed,$(BUILD)/6_fanout.odb,detail_place))
 $(eval $(call layout_stage,8_cts,$(BUILD)/7_placed.odb,clock_tree,flow/sky130/clock_report.tcl))
 $(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb,global_route))
 $(eval $(call layout_stage,10_routed,$(BUILD)/9_global_route.odb,detail_route))
-$(BUILD)/10_routed_%.spef: $(BUILD)/10_routed.odb flow/sky130/extract.tcl
-	STAGE=10_routed CORNER=$* $(LAYOUT_ENV) $(OPENROAD) flow/sky130/extract.tcl > $(LOGS)/10_routed_$*_extract.log 2>&1 || \
-	    (tail -30 $(LOGS)/10_routed_$*_extract.log; exit 1)
+
+# Extraction of a routed stage at one corner
+define extraction
+$(BUILD)/$(1)_%.spef: $(BUILD)/$(1).odb flow/sky130/extract.tcl
+	STAGE=$(1) CORNER=$$* $(LAYOUT_ENV) $(OPENROAD) flow/sky130/extract.tcl > $(LOGS)/$(1)_$$*_extract.log 2>&1 || \
+	    (tail -30 $(LOGS)/$(1)_$$*_extract.log; exit 1)
+endef
+$(eval $(call extraction,10_routed))
+$(eval $(call extraction,11_eco))
+
+# Two ECO rounds, each on the extraction of the one before; the second stops
+# on any slew or capacitance over its limit.
 $(eval $(call layout_stage,11_eco,$(BUILD)/10_routed.odb $(BUILD)/10_routed_slow.spef $(BUILD)/10_routed_fast.spef,eco))
-$(eval $(call layout_stage,final,$(BUILD)/11_eco.odb,final))
+$(BUILD)/11_eco.odb: private LAYOUT_ENV += ECO_FROM=10_routed ECO_TO=11_eco
+$(eval $(call layout_stage,12_eco,$(BUILD)/11_eco.odb $(BUILD)/11_eco_slow.spef $(BUILD)/11_eco_fast.spef,eco))
+$(BUILD)/12_eco.odb: private LAYOUT_ENV += ECO_FROM=11_eco ECO_TO=12_eco ECO_LAST=1
+$(eval $(call layout_stage,final,$(BUILD)/12_eco.odb,final))
 
 # GDS
 # KLayout reads the LEF paths of its technology file relative to the DEF's

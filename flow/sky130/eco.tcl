@@ -1,85 +1,43 @@
-# Timing ECO on the routed database
+# Timing and electrical ECO on the routed database
 # Parasitics come from extraction of the routed wires, in a session of its
-# own. Cells that repair adds or resizes are legalized with the rest locked,
-# and the design is then routed again if anything changed.
+# own. Only the nets that the repair changes are routed again. The flow runs
+# two rounds, ECO_FROM to ECO_TO, since the wires routed in the first round
+# and its antenna diodes can leave a few pins just over the slew limit; the
+# last round (ECO_LAST) stops on any that remain.
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 10_routed [list slow $::build/10_routed_slow.spef fast $::build/10_routed_fast.spef]
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+load_stage $from [list slow $::build/${from}_slow.spef fast $::build/${from}_fast.spef]
 set block [ord::get_db_block]
 file mkdir $::build/reports
 puts "Routed, extracted"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3
+report_check_types -max_slew -max_capacitance -violators
 
-# Scan order at the lockup latch
-# Where a chain leaves core_clk after a synchronizer's second stage and then
-# its first, the first stage drives the lockup latch as well as the second
-# stage, which the synchronizer's structure forbids. The two swap places in
-# the chain, so that the first stage feeds only the second and the second
-# drives the latch.
-proc driver_iterm {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-set rewired 0
-foreach latch [$block getInsts] {
-    if {![string match scan_lockup_* [$latch getName]]} continue
-    set driver [driver_iterm [[$latch findITerm D] getNet]]
-    set buffer_input NULL
-    if {[[$driver getInst] findITerm SCD] eq "NULL"} {
-        set buffer_input [[$driver getInst] findITerm A]
-        set driver [driver_iterm [$buffer_input getNet]]
-    }
-    set first [$driver getInst]
-    set first_output [[$first findITerm Q] getNet]
-    set second_input [[$first findITerm SCD] getNet]
-    set second [[driver_iterm $second_input] getInst]
-    if {[$second findITerm SCD] eq "NULL" || [[$second findITerm D] getNet] ne $first_output} continue
-    set before_second [[$second findITerm SCD] getNet]
-    puts "Scan: [$second getName] moves after [$first getName], ahead of [$latch getName]"
-    [$first findITerm SCD] disconnect
-    [$first findITerm SCD] connect $before_second
-    [$second findITerm SCD] disconnect
-    [$second findITerm SCD] connect $first_output
-    set latch_input [expr {$buffer_input ne "NULL" ? $buffer_input : [$latch findITerm D]}]
-    $latch_input disconnect
-    $latch_input connect [[$second findITerm Q] getNet]
-    incr rewired
-}
-
-# Lockup latch clocks
-# The tree builder hung each lockup latch on an inner net of the core_clk
-# tree, whose slew at the latch (240 ps at tt) is over the clock-pin limit.
-# The latch moves to the leaf net of the flop that launches into it.
-foreach latch [$block getInsts] {
-    if {![string match scan_lockup_* [$latch getName]]} continue
-    set driver [driver_iterm [[$latch findITerm D] getNet]]
-    if {[[$driver getInst] findITerm CLK] eq "NULL"} {
-        set driver [driver_iterm [[[$driver getInst] findITerm A] getNet]]
-    }
-    set leaf [[[$driver getInst] findITerm CLK] getNet]
-    set gate [$latch findITerm GATE_N]
-    if {[$gate getNet] eq $leaf} continue
-    puts "Scan: [$latch getName] clocked from [$leaf getName]"
-    $gate disconnect
-    $gate connect $leaf
-    incr rewired
-}
-
-# Cells as routed
+# Cells and nets as routed
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [llength [$net getITerms]]
+}
 
+# Repair
+# The incremental global route starts before any edit, so that it follows
+# every net that the repair touches. The margins leave room for diodes that
+# the antenna rounds below may add.
 remove_fillers
-repair_design
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.4
+set_global_routing_layer_adjustment met3 0.25
+set_global_routing_layer_adjustment met4 0.15
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.02 -max_passes 10
 unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin 0.02
@@ -98,48 +56,87 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO: [llength $changed] cells added or resized"
-
-# With nothing changed the routed wires stand, and only the filler goes back.
-if {[llength $changed] > 0 || $rewired > 0} {
+if {[llength $changed]} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
-
-    # Routing again
-    # An incremental detailed route stopped on pins of untouched nets that had
-    # lost their access points next to moved cells (DRT-1231), and an incremental
-    # global route on the loaded database found no capacity (GRT-0232), so the
-    # whole design is routed again with the global-route stage's settings.
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    set_global_routing_layer_adjustment met1 0.5
-    set_global_routing_layer_adjustment met2 0.4
-    set_global_routing_layer_adjustment met3 0.25
-    set_global_routing_layer_adjustment met4 0.15
-    pin_access
-    global_route -congestion_iterations 50 -congestion_report_file $::build/reports/11_eco_congestion.rpt
-    detailed_route \
-        -output_drc $::build/reports/11_eco_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
-    for {set round 0} {$round < 3} {incr round} {
-        if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break
-        detailed_route \
-            -output_drc $::build/reports/11_eco_drc.rpt \
-            -droute_end_iter 64 \
-            -verbose 1
-    }
-    check_antennas -report_file $::build/reports/11_eco_antennas.rpt
 }
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# Nets to route again
+# Every net of a changed cell, every net whose pins changed, and every net
+# on a cell within 5 um of a changed cell: a new neighbour can cover the
+# access points of pins on untouched nets, and the detailed route then stops
+# on them (DRT-1231).
+set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+set bin [expr {20 * [$block getDbUnitsPerMicron]}]
+set bins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    dict lappend bins [expr {$x / $bin}],[expr {$y / $bin}] $inst
+}
+set dirty {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set neighbours [list $inst]
+    for {set i [expr {([$box xMin] - $reach) / $bin - 1}]} {$i <= ([$box xMax] + $reach) / $bin} {incr i} {
+        for {set j [expr {([$box yMin] - $reach) / $bin - 1}]} {$j <= ([$box yMax] + $reach) / $bin} {incr j} {
+            if {![dict exists $bins $i,$j]} continue
+            foreach other [dict get $bins $i,$j] {
+                set other_box [$other getBBox]
+                if {[$other_box xMin] > [$box xMax] + $reach || [$other_box xMax] < [$box xMin] - $reach ||
+                    [$other_box yMin] > [$box yMax] + $reach || [$other_box yMax] < [$box yMin] - $reach} continue
+                lappend neighbours $other
+            }
+        }
+    }
+    foreach other $neighbours {
+        foreach iterm [$other getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set dirty [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+        dict set dirty $name 1
+    }
+}
+set destroyed 0
+foreach name [dict keys $dirty] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "ECO: [dict size $dirty] nets to route again, $destroyed routed ones among them"
+global_route -end_incremental -congestion_report_file $::build/reports/${to}_congestion.rpt
+
+if {[dict size $dirty]} {
+    detailed_route \
+        -output_drc $::build/reports/${to}_drc.rpt \
+        -droute_end_iter 64 \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    for {set round 0} {$round < 3} {incr round} {
+        if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break
+        detailed_route \
+            -output_drc $::build/reports/${to}_drc.rpt \
+            -droute_end_iter 64 \
+            -drc_report_iter_step 5 \
+            -verbose 1
+    }
+}
+check_antennas -report_file $::build/reports/${to}_antennas.rpt
 
 # The tie cells' padding serves the legalizer only: filler beside them is
 # clean, as in the routed stage.
@@ -151,10 +148,12 @@ global_connect
 check_supplies
 check_constraints
 
-save_stage 11_eco
+save_stage $to
 
-# Timing after the ECO, at the slow corner's extraction
-# The extraction drops the router's patches, so it follows the save.
+# Timing and electrical checks on the slow corner's extraction
+# After the last round no wire changes, so a slew or capacitance over its
+# limit there stops the flow before the sign-off. The extraction drops the
+# router's patches, so it follows the save.
 foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
@@ -167,3 +166,11 @@ report_tns -max -digits 3
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3
 report_design_area
+report_check_types -max_slew -max_capacitance -violators
+set slew_over [sta::max_slew_violation_count]
+set cap_over [sta::max_capacitance_violation_count]
+puts "Electrical at ss after $to: $slew_over pins over slew, $cap_over over capacitance"
+if {($slew_over || $cap_over) && [info exists ::env(ECO_LAST)]} {
+    file delete $::build/$to.odb
+    error "the ECO leaves $slew_over slew and $cap_over capacitance violations at ss"
+}
