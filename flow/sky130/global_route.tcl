@@ -51,7 +51,11 @@ global_route -congestion_iterations 50 -congestion_report_file $::build/reports/
 # Diodes put in on the global routes are cheap and few (22 where the
 # detailed route's rounds had needed 581), and the electrical repair below
 # then sees their load. repair_antennas places and routes its diodes itself.
+# The diodes leave the router's incremental state behind the netlist, and
+# the repair below then stops on EST-0104, so the design is routed globally
+# once more with the diodes in place.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+global_route -congestion_iterations 50 -congestion_report_file $::build/reports/congestion_diodes.rpt
 estimate_parasitics -global_routing
 report_setup_timing "Global route" global_routing
 
