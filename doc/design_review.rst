@@ -74,10 +74,14 @@ First round
        pin slew allows only about 30 um of wire.
      - serious
      - A 60 um outer channel at every end macro, or mirroring towards a
-       neighbour's channel; routing margins north and south; drivers near
-       the address and mask pins.
-     - The floorplan check in CI (``check-stitched``); routing and slew in
-       the ``routing`` and ``electrical`` checks of ``make signoff``
+       neighbour's channel; routing margins north and south. The drivers of
+       every address, data and control pin and the read-data registers are
+       placed in rows along the pin edge before global placement. The Liberty
+       limit of 0.04 ns is met by no sky130hd driver, so the pins are held to
+       the design-wide 0.75 ns and their setup is extrapolated.
+     - The floorplan check in CI (``check-stitched``); the worst slew of each
+       SRAM pin group at ss and ff in ``check-layout-final``; routing and slew
+       in the ``routing`` and ``electrical`` checks of ``make signoff``
    * - DR8
      - A 5-bit coefficient needs three radix-4 digits, so a tap adds three
        rows; a one-stage 72-row tree needs 12.0 ns against about 11.4 ns.

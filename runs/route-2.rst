@@ -21,5 +21,10 @@ their load. The detailed route, however, held at 4 violations from its 20th
 iteration to its 41st, and the run was stopped there, since it would not
 have finished with a clean route and a whole sign-off within the session.
 
-Diagnosis still open: the 4 markers were not read before the run was
-stopped. The next trial reads ``11_eco_drc.rpt`` at that point.
+The 4 markers could not be read afterwards. The detailed router writes its
+report only when it ends, so the stopped run left ``11_eco_drc.rpt`` empty,
+and what the markers were stays unknown. Every detailed route of the flow
+now writes its report every 5 iterations (``-drc_report_iter_step 5``), so a
+route that stalls can be read while it runs. The ECO that followed
+(``eco-1``) no longer destroys every wire, which was the setting in which
+this route stalled.
