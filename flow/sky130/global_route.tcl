@@ -47,22 +47,12 @@ file mkdir $::build/reports
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $::build/reports/congestion.rpt -verbose
 
-# Antennas on the global routes
-# Diodes put in on the global routes are cheap and few (22 where the
-# detailed route's rounds had needed 581), and the electrical repair below
-# then sees their load. repair_antennas places and routes its diodes itself.
-# The diodes leave the router's incremental state behind the netlist, and
-# the repair below then stops on EST-0104, so the design is routed globally
-# once more with the diodes in place.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-global_route -congestion_iterations 50 -congestion_report_file $::build/reports/congestion_diodes.rpt
 estimate_parasitics -global_routing
 report_setup_timing "Global route" global_routing
 
 # Electrical and timing repair on routed parasitics
-# The margins leave room for the diodes of the detailed route's antenna
-# rounds. Each repair moves cells, so the changed nets are routed again
-# after each legalization.
+# The margins leave room for the antenna diodes that come later. Each repair
+# moves cells, so the changed nets are routed again after each legalization.
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
@@ -77,7 +67,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# Antennas on the nets that the repairs made
+# Antennas
+# Repaired before the buffering above, the global routes needed 2,416
+# diodes for 951 violations, and the router's state was then left without
+# routes for the repair (EST-0026, EST-0104). After the repair the long nets
+# are buffered and few diodes remain. repair_antennas places and routes its
+# diodes itself.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_antennas
 
