@@ -68,11 +68,10 @@ detailed_placement
 global_route -end_incremental
 
 # Antennas
-# Repaired before the buffering above, the global routes needed 2,416
-# diodes for 951 violations, and the router's state was then left without
-# routes for the repair (EST-0026, EST-0104). After the repair the long nets
-# are buffered and few diodes remain. repair_antennas places and routes its
-# diodes itself.
+# They are repaired after the buffering above. Repaired before it, the
+# global routes needed 2,416 diodes for 951 violations (about as many as
+# here), and the router was then left without routes for the repair
+# (EST-0026, EST-0104). repair_antennas places and routes its diodes itself.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 check_antennas
 
