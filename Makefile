@@ -141,21 +141,31 @@ $(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb,global_route))
 $(eval $(call layout_stage,10_routed,$(BUILD)/9_global_route.odb,detail_route))
 
 # Extraction of a routed stage at one corner
+$(eval $(call input_stamp,extract,flow/sky130/extract.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
 define extraction
-$(BUILD)/$(1)_%.spef: $(BUILD)/$(1).odb flow/sky130/extract.tcl
+$(BUILD)/$(1)_%.spef: $(BUILD)/$(1).odb $(INPUTS)/extract.md5
 	STAGE=$(1) CORNER=$$* $(LAYOUT_ENV) $(OPENROAD) flow/sky130/extract.tcl > $(LOGS)/$(1)_$$*_extract.log 2>&1 || \
 	    (tail -30 $(LOGS)/$(1)_$$*_extract.log; exit 1)
 endef
 $(eval $(call extraction,10_routed))
 $(eval $(call extraction,11_eco))
 
-# Two ECO rounds, each on the extraction of the one before; the second stops
-# on any slew or capacitance over its limit.
+# Two ECO rounds, each on the extraction of the one before
 $(eval $(call layout_stage,11_eco,$(BUILD)/10_routed.odb $(BUILD)/10_routed_slow.spef $(BUILD)/10_routed_fast.spef,eco))
 $(BUILD)/11_eco.odb: private LAYOUT_ENV += ECO_FROM=10_routed ECO_TO=11_eco
 $(eval $(call layout_stage,12_eco,$(BUILD)/11_eco.odb $(BUILD)/11_eco_slow.spef $(BUILD)/11_eco_fast.spef,eco))
-$(BUILD)/12_eco.odb: private LAYOUT_ENV += ECO_FROM=11_eco ECO_TO=12_eco ECO_LAST=1
-$(eval $(call layout_stage,final,$(BUILD)/12_eco.odb,final))
+$(BUILD)/12_eco.odb: private LAYOUT_ENV += ECO_FROM=11_eco ECO_TO=12_eco
+$(eval $(call extraction,12_eco))
+
+# The last round's own extraction must be clean of slew and capacitance
+# misses before the final stage
+$(eval $(call input_stamp,electrical,flow/sky130/electrical.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+$(BUILD)/12_eco.electrical: $(BUILD)/12_eco_slow.spef $(BUILD)/12_eco_fast.spef $(INPUTS)/electrical.md5
+	STAGE=12_eco $(LAYOUT_ENV) $(OPENROAD) flow/sky130/electrical.tcl > $(LOGS)/12_eco_electrical.log 2>&1 || \
+	    (grep -E "^(Electrical|worst)|VIOLATED" $(LOGS)/12_eco_electrical.log | head -30; tail -3 $(LOGS)/12_eco_electrical.log; exit 1)
+	grep -E "^(Electrical|worst|tns)" $(LOGS)/12_eco_electrical.log
+	touch $@
+$(eval $(call layout_stage,final,$(BUILD)/12_eco.odb $(BUILD)/12_eco.electrical,final))
 
 # GDS
 # KLayout reads the LEF paths of its technology file relative to the DEF's

@@ -1,15 +1,23 @@
 # Timing and electrical ECO on the routed database
 # Parasitics come from extraction of the routed wires, in a session of its
 # own. Only the nets that the repair changes are routed again. The flow runs
-# two rounds, ECO_FROM to ECO_TO, since the wires routed in the first round
-# and its antenna diodes can leave a few pins just over the slew limit; the
-# last round (ECO_LAST) stops on any that remain.
+# two rounds, ECO_FROM to ECO_TO, each on the extraction of the one before,
+# and electrical.tcl then reads the last round's own extraction.
 source [file join [file dirname [info script]] setup.tcl]
 
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
-load_stage $from [list slow $::build/${from}_slow.spef fast $::build/${from}_fast.spef]
+set extracted [list slow $::build/${from}_slow.spef fast $::build/${from}_fast.spef]
+load_stage $from $extracted
 set block [ord::get_db_block]
+
+# Without an estimate the repair gave the nets that it made wire-load
+# parasitics (EST-0027) and put a clkbuf_1 on 140 fF of routed wire. The
+# placement estimate is set up for every net and the extraction read over
+# it, so that untouched nets keep their extracted parasitics and the nets
+# that the repair changes are estimated from their placement.
+estimate_parasitics -placement
+annotate_parasitics $extracted
 file mkdir $::build/reports
 puts "Routed, extracted"
 report_worst_slack -max -digits 3
@@ -150,27 +158,6 @@ check_constraints
 
 save_stage $to
 
-# Timing and electrical checks on the slow corner's extraction
-# After the last round no wire changes, so a slew or capacitance over its
-# limit there stops the flow before the sign-off. The extraction drops the
-# router's patches, so it follows the save.
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 slow
-extract_parasitics -ext_model_file $::env(RCX_RULES_slow)
-puts "ECO"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -max -digits 3
-report_checks -path_delay max -corner slow -format full_clock_expanded -digits 3
-report_checks -path_delay min -corner fast -format full_clock_expanded -digits 3
-report_design_area
-report_check_types -max_slew -max_capacitance -violators
-set slew_over [sta::max_slew_violation_count]
-set cap_over [sta::max_capacitance_violation_count]
-puts "Electrical at ss after $to: $slew_over pins over slew, $cap_over over capacitance"
-if {($slew_over || $cap_over) && [info exists ::env(ECO_LAST)]} {
-    file delete $::build/$to.odb
-    error "the ECO leaves $slew_over slew and $cap_over capacitance violations at ss"
-}
+# The stage's timing and electrical state is read from a fresh extraction
+# in a session of its own (electrical.tcl): extracted in this session, the
+# parasitics did not replace those of the nets that the repair had made.
