@@ -39,25 +39,40 @@ and the whole stage 29 minutes at 4 threads.
 Result
 ------
 
+The stage's own check after the route read 3 pins over the slew limit::
+
+    Electrical at ss after the ECO: 3 pins over slew, 0 over capacitance
+
+That figure was wrong. The database, extracted again in a session of its
+own as the next round reads it, had 137 pins over their slew or capacitance
+limit, the worst at 2.66 ns on the net of an output port's buffer::
+
+    output22459/A                           0.75    2.66   -1.91 (VIOLATED)
+
+The repair had inserted a ``clkbuf_1`` that drives 140 fF of routed wire on
+that net. The session had only the extracted parasitics, so the repair gave
+every net it made or changed wire-load parasitics instead of an estimate::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+and the extraction at the end of the session did not replace those nets'
+parasitics in the timer. Three changes followed (commit 21f02fd): the
+placement estimate is set up for every net before the extracted parasitics
+are read over it, so that the nets that the repair changes are estimated
+from their placement; the ECO runs in two rounds, the second on the first's
+extraction; and the last round's state is read from its own extraction in a
+fresh session (``flow/sky130/electrical.tcl``), which stops the flow on any
+slew or capacitance miss.
+
 =========================================  ==============  ==============
-Figure, extracted at ss                    route-1 ECO     eco-1
+Figure                                     route-1 ECO     eco-1
 =========================================  ==============  ==============
 Nets routed again                          every net       10,208
 Antenna diodes added in the ECO            581             28
-Worst setup slack (ns)                     +0.404          +0.329
-Worst hold slack at ff (ns)                +0.059          +0.056
-Pins over the 0.75 ns slew limit           138             3
-Pins over their capacitance limit          3               0
+Pins over slew or capacitance, fresh       141             137
+extraction at ss
 =========================================  ==============  ==============
 
-The three pins left were ``din0[3]`` of the amplitude/position bank 0 at
-0.77 ns, and two nets at 0.75 ns that were routed again after the repair.
-The stage's new electrical check stopped on them, as it must::
-
-    Electrical at ss after the ECO: 3 pins over slew, 0 over capacitance
-    Error: eco.tcl, 167 the ECO leaves 3 slew and 0 capacitance violations at ss
-
-The flow therefore runs the ECO twice (``11_eco`` and ``12_eco``), the second
-on the first's extraction, and only the second stops on a violation. On
-route-1's database the SRAM data drivers stand far from the macro pins; the
-placement stage now puts them at the pin edge, which the closing run shows.
+The trial's setup and hold slack (+0.329 and +0.056 ns in its own session)
+are left out for the same reason. Its second round, on the old script, was
+stopped.
