@@ -36,15 +36,8 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# The incremental global route starts before any edit, so that it follows
-# every net that the repair touches. The margins leave room for diodes that
-# the antenna rounds below may add.
+# The margins leave room for diodes that the antenna rounds below may add.
 remove_fillers
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.4
-set_global_routing_layer_adjustment met3 0.25
-set_global_routing_layer_adjustment met4 0.15
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.02 -max_passes 10
 unset_case_analysis [get_ports scan_enable]
@@ -127,7 +120,17 @@ foreach name [dict keys $dirty] {
     }
 }
 puts "ECO: [dict size $dirty] nets to route again, $destroyed routed ones among them"
-global_route -end_incremental -congestion_report_file $::build/reports/${to}_congestion.rpt
+
+# Guides
+# The incremental global route cannot follow a repair on placement
+# estimates (EST-0104), so the whole design gets new guides, with the global
+# route stage's settings. The detailed route keeps every wire that stands
+# and routes only the nets without one.
+set_global_routing_layer_adjustment met1 0.5
+set_global_routing_layer_adjustment met2 0.4
+set_global_routing_layer_adjustment met3 0.25
+set_global_routing_layer_adjustment met4 0.15
+global_route -congestion_iterations 50 -congestion_report_file $::build/reports/${to}_congestion.rpt
 
 if {[dict size $dirty]} {
     detailed_route \
