@@ -11,13 +11,6 @@ set extracted [list slow $::build/${from}_slow.spef fast $::build/${from}_fast.s
 load_stage $from $extracted
 set block [ord::get_db_block]
 
-# Without an estimate the repair gave the nets that it made wire-load
-# parasitics (EST-0027) and put a clkbuf_1 on 140 fF of routed wire. The
-# placement estimate is set up for every net and the extraction read over
-# it, so that untouched nets keep their extracted parasitics and the nets
-# that the repair changes are estimated from their placement.
-estimate_parasitics -placement
-annotate_parasitics $extracted
 file mkdir $::build/reports
 puts "Routed, extracted"
 report_worst_slack -max -digits 3
@@ -36,13 +29,21 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# The margins leave room for diodes that the antenna rounds below may add.
+# Timing is repaired on the extracted parasitics. With only those, a repair
+# gives the nets that it makes wire-load parasitics (EST-0027), which put a
+# clkbuf_1 on 140 fF of routed wire in a trial, and placement estimates
+# cannot be read under the extraction (EST-0104). Slew and capacitance are
+# therefore repaired on the placement estimate of every net, with margins
+# for the estimate's optimism and for the diodes of the antenna rounds below.
 remove_fillers
-repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.02 -max_passes 10
 unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_enable]
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_enable test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
 
 # Legalize the new and resized cells only
 set changed {}
