@@ -29,20 +29,95 @@ foreach net [$block getNets] {
 }
 
 # Repair
-# Timing is repaired on the extracted parasitics. With only those, a repair
-# gives the nets that it makes wire-load parasitics (EST-0027), which put a
-# clkbuf_1 on 140 fF of routed wire in a trial, and placement estimates
-# cannot be read under the extraction (EST-0104). Slew and capacitance are
-# therefore repaired on the placement estimate of every net, with margins
-# for the estimate's optimism and for the diodes of the antenna rounds below.
+# Timing is repaired on the extracted parasitics. Slew and capacitance are
+# mended by upsizing the driver of each net over its limit, which leaves the
+# net's extracted wire valid. repair_design is not used here: on the
+# extraction alone it gives the nets that it makes wire-load parasitics
+# (EST-0027) and put a clkbuf_1 on 140 fF of routed wire in a trial, the
+# placement estimate cannot be read under the extraction (EST-0104), and on
+# the estimate alone it saw 14 of the 97 pins over, since the extracted wire
+# was up to 2.4 times the estimate.
 remove_fillers
 repair_timing -setup -setup_margin 0.02 -max_passes 10
 unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_enable]
-estimate_parasitics -placement
+
+# Each driver gets the smallest drive of its cell family that brings its
+# worst pin 20% under the limit, or the largest there is. The test pins are
+# released, so that the scan_enable tree is seen too.
+proc upsize_drivers {} {
+    tee -quiet -variable report {
+        report_check_types -max_slew -max_capacitance -violators
+    }
+    set needs {}
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name limit value]} {
+            if {[string match *VIOLATED* $line]} {
+                error "unparsed violation: $line"
+            }
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} continue
+        set inst [get_full_name [get_cells -of_objects $driver]]
+        set ratio [expr {$value / (0.8 * $limit)}]
+        if {![dict exists $needs $inst] || [dict get $needs $inst] < $ratio} {
+            dict set needs $inst $ratio
+        }
+    }
+    set resized 0
+    set stuck {}
+    dict for {inst ratio} $needs {
+        set master [get_property [get_cells $inst] ref_name]
+        if {![regexp {^(sky130_fd_sc_hd__.+)_([0-9]+)$} $master -> family size]} {
+            lappend stuck $inst
+            continue
+        }
+        set sizes {}
+        foreach cell [get_lib_cells -quiet */${family}_*] {
+            if {[regexp "^${family}_(\[0-9\]+)\$" [get_name $cell] -> drive] && ![get_property $cell dont_use]} {
+                lappend sizes $drive
+            }
+        }
+        set choice ""
+        foreach drive [lsort -integer -unique $sizes] {
+            if {$drive <= $size} continue
+            set choice $drive
+            if {$drive >= $size * $ratio} break
+        }
+        if {$choice eq ""} {
+            lappend stuck $inst
+            continue
+        }
+        replace_cell [get_cells $inst] [lindex [get_lib_cells */${family}_$choice] 0]
+        incr resized
+    }
+    puts "ECO sizing: [dict size $needs] drivers over a limit, $resized upsized, [llength $stuck] at their largest"
+
+    # A driver at its largest drive hands its whole net to a buf_8 beside
+    # it, which then drives the routed wire.
+    foreach inst $stuck {
+        set cell [get_cells $inst]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set net [get_nets -of_objects $output]
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+        set name "eco_driver_[[sta::sta_to_db_inst $cell] getId]"
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -load_pins $loads \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+        puts "ECO sizing: $inst at its largest drive, a buf_8 drives its [llength $loads] loads"
+        incr resized
+    }
+    return $resized
+}
+
 unset_case_analysis [get_ports {scan_enable test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+for {set pass 0} {$pass < 3} {incr pass} {
+    if {![upsize_drivers]} break
+}
 set_case_analysis 0 [get_ports {scan_enable test_mode}]
 
 # Legalize the new and resized cells only
