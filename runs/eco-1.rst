@@ -56,13 +56,24 @@ every net it made or changed wire-load parasitics instead of an estimate::
     [WARNING EST-0027] no estimated parasitics. Using wire load models.
 
 and the extraction at the end of the session did not replace those nets'
-parasitics in the timer. Three changes followed (commit 21f02fd): the
-placement estimate is set up for every net before the extracted parasitics
-are read over it, so that the nets that the repair changes are estimated
-from their placement; the ECO runs in two rounds, the second on the first's
-extraction; and the last round's state is read from its own extraction in a
-fresh session (``flow/sky130/electrical.tcl``), which stops the flow on any
-slew or capacitance miss.
+parasitics in the timer.
+
+What followed, each tried on route-3's routed database (runs/route-3.rst):
+
+- the placement estimate of every net with the extraction read over it, so
+  that changed nets would be estimated: the repair stopped at once on
+  ``[ERROR EST-0104] inconsistent parasitics state``, with or without an
+  incremental global route;
+- the repair on the placement estimate alone: it found 14 slew violations
+  where the extraction had 97 pins over, since the extracted wire of those
+  nets was up to 2.4 times the estimate (0.138 pF against 0.057 on one);
+- the stage as it stands (commit eedbb39): timing repaired on the
+  extraction, and each net over its slew or capacitance limit mended by
+  upsizing its driver, which leaves the net's extracted wire valid, or by a
+  buf_8 beside a driver already at its largest drive. The ECO runs in two
+  rounds, the second on the first's extraction, and the last round is read
+  from its own extraction in a fresh session (``flow/sky130/electrical.tcl``),
+  which stops the flow on any slew or capacitance miss.
 
 =========================================  ==============  ==============
 Figure                                     route-1 ECO     eco-1
