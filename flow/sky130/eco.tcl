@@ -136,12 +136,15 @@ puts "ECO: [llength $changed] cells added or resized"
 # A changed cell that abutted an untouched one covered the only access
 # point of its neighbour's pin (DRT-1231 on a reset pin), so changed cells
 # keep a site free on each side.
-set changed_names [lmap inst $changed {$inst getName}]
 if {[llength $changed]} {
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    set_placement_padding -instances $changed_names -left 1 -right 1
+    foreach inst $changed {
+        dpl::set_padding_inst $inst 1 1
+    }
     detailed_placement
-    set_placement_padding -instances $changed_names -left 0 -right 0
+    foreach inst $changed {
+        dpl::set_padding_inst $inst 0 0
+    }
 }
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
