@@ -102,7 +102,9 @@ RCX_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.m
 LAYOUT_ENV := BUILD=$(BUILD) NETLIST=$(SKY130_NETLIST) SDC=$(abspath constraints/ssw_engine_func.sdc) \
               RCX_RULES_slow=$(RCX_RULES_slow) RCX_RULES_fast=$(RCX_RULES_fast) FILL_RULES=$(SKY130_PLATFORM)/fill.json
 LOGS := $(BUILD)/logs
-LAYOUT_SCRIPTS := flow/sky130/setup.tcl $(CONSTRAINTS)
+# The layout stages read the functional constraints, which source the
+# interface file; the shift constraints serve the sign-off and the views.
+LAYOUT_SCRIPTS := flow/sky130/setup.tcl constraints/ssw_engine_func.sdc constraints/ssw_engine_interface.sdc
 
 .PHONY: floorplan power_grid scan global_place scan_chains fanout_trees place clock_tree global_route route eco final gds check-layout flow
 
@@ -334,7 +336,7 @@ views: $(VIEW_FILES)
 
 $(eval $(call input_stamp,views_abstract,flow/sky130/views_abstract.tcl))
 $(eval $(call input_stamp,views_timing,flow/sky130/views_timing.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
-$(eval $(call input_stamp,views_sdc,flow/sky130/views_sdc.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+$(eval $(call input_stamp,views_sdc,flow/sky130/views_sdc.tcl $(CONSTRAINTS) flow/sky130/setup.tcl flow/sky130/config.mk))
 
 $(VIEWS_DIR)/ssw_engine.lef $(VIEWS_DIR)/ssw_engine.v $(VIEWS_DIR)/ssw_engine_power.v &: \
         $(VIEWS_DATABASE) $(INPUTS)/views_abstract.md5

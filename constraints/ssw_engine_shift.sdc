@@ -12,15 +12,14 @@ set_case_analysis 1 [get_ports scan_enable]
 source [file join [file dirname [info script]] ssw_engine_interface.sdc]
 
 # Functional crossing
-# The tester drives both clocks in phase, so the scan path from core_clk
-# through the lockup latch to apb_pclk is timed in full here. The bridge's
-# own crossing paths end on D pins, which capture nothing while scan_enable
-# selects the scan input, so they keep the functional mode's bound instead.
-set functional_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk] -through $functional_inputs
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk] -through $functional_inputs
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk] -through $functional_inputs ;# D pins unused in shift
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk] -through $functional_inputs ;# D pins unused in shift
+# The tester drives both clocks in phase, so the two are timed as
+# synchronous, with setup and hold through the lockup latch where a chain
+# passes from core_clk to apb_pclk. The bridge's paths from apb_pclk end on
+# core_clk D pins, which capture nothing while scan_enable selects the scan
+# input; against the later core_clk arrival they have no hold check here,
+# and their setup is timed at the shift period.
+set core_data_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks apb_pclk] -to $core_data_pins ;# D pins capture nothing in shift
 
 # Scan pins
 # Every chain starts in the core domain, so its input and output are timed

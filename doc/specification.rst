@@ -357,9 +357,11 @@ In ``shift`` the tester drives both clocks from one source, in phase, at
 50 ns, with ``test_mode`` and ``scan_enable`` high. The two clocks are then
 synchronous, and the shift constraints check setup and hold between them on
 the scan paths, also through the lockup latch where a chain passes from
-``core_clk`` to ``apb_pclk``. The crossing bound is kept in ``shift`` only on
-the bridge's functional paths, which end on D pins that capture nothing
-while ``scan_enable`` is high.
+``core_clk`` to ``apb_pclk``. One exception remains in ``shift``: the
+bridge's paths from ``apb_pclk`` into ``core_clk`` D pins have no hold check,
+because those D pins capture nothing while ``scan_enable`` is high and the
+later ``core_clk`` arrival would otherwise fail them. Their setup is timed at
+50 ns.
 
 Clock gates (``ssw_clock_gate``, built on ``sky130_fd_sc_hd__sdlclkp``) cover
 the record writer, the fit sums and the loop state, with ``scan_enable`` as

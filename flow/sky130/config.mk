@@ -34,9 +34,9 @@ export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITI
 # Synthesis
 # Hierarchical synthesis keeps each module's cells under its instance name,
 # which the floorplan and the scan stitching read. ABC's delay script with
-# the adder map off and no ABC pass inside the generic synthesis gave 61,000
-# cells and the shortest paths; the area script with the same switches gave
-# 141,000 cells, mostly nand2 trees in the carry-save arithmetic, and the
+# the adder map off and no ABC pass inside the generic synthesis gave 59,000
+# cells at 24 sync-mark taps and the shortest paths; the area script with
+# the same switches gave 171,000 cells, mostly nand2 trees in the carry-save arithmetic, and the
 # stock adder map left ripple chains of half adders in the sequencer.
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 0

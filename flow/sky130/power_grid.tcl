@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # signals, so its straps are wide and close. met4 carries signals, so its
 # straps are narrow and only close enough that every row segment in a 60 um
 # channel between SRAMs meets one. The widths and pitches are derived in the
-# floorplan document from the 3% static drop per rail.
+# power grid description from the 3% static drop per rail.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 46.0 -offset 23.0
