@@ -217,19 +217,58 @@ set_global_routing_layer_adjustment met3 0.25
 set_global_routing_layer_adjustment met4 0.15
 global_route -congestion_iterations 50 -congestion_report_file $::build/reports/${to}_congestion.rpt
 
+# Pin access
+# The detailed route can stop on a pin whose access point it no longer finds
+# (DRT-1231 on a flop's reset pin next to the changed cells). The pin's net
+# and every net of its cell then lose their wires and the route runs again.
+# The router names the pin only in the log, which the flow writes to
+# logs/STAGE.log.
+proc route_changed {to} {
+    set log $::build/logs/$to.log
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        if {![catch {
+            detailed_route \
+                -output_drc $::build/reports/${to}_drc.rpt \
+                -droute_end_iter 64 \
+                -drc_report_iter_step 5 \
+                -verbose 1
+        } message]} {
+            return
+        }
+        flush stdout
+        set pins {}
+        if {[string match *DRT-1231* $message] && [file exists $log]} {
+            set channel [open $log]
+            set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+            close $channel
+        }
+        if {![llength $pins]} {
+            error $message
+        }
+        set name [lindex $pins end]
+        set instance_name [string range $name 0 [expr {[string last / $name] - 1}]]
+        set inst [[ord::get_db_block] findInst $instance_name]
+        if {$inst eq "NULL"} {
+            error "$message: no instance $instance_name"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "ECO: $name had no access point, the nets of $instance_name are routed again (attempt $attempt)"
+    }
+    error "the detailed route still finds a pin without access point"
+}
+
 if {[dict size $dirty]} {
-    detailed_route \
-        -output_drc $::build/reports/${to}_drc.rpt \
-        -droute_end_iter 64 \
-        -drc_report_iter_step 5 \
-        -verbose 1
+    route_changed $to
     for {set round 0} {$round < 3} {incr round} {
         if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break
-        detailed_route \
-            -output_drc $::build/reports/${to}_drc.rpt \
-            -droute_end_iter 64 \
-            -drc_report_iter_step 5 \
-            -verbose 1
+        route_changed $to
     }
 }
 check_antennas -report_file $::build/reports/${to}_antennas.rpt
