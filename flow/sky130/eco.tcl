@@ -153,38 +153,16 @@ foreach inst [$block getInsts] {
 }
 
 # Nets to route again
-# Every net of a changed cell, every net whose pins changed, and every net
-# on a cell within 5 um of a changed cell: a new neighbour can cover the
-# access points of pins on untouched nets, and the detailed route then stops
-# on them (DRT-1231).
-set reach [expr {5 * [$block getDbUnitsPerMicron]}]
-set bin [expr {20 * [$block getDbUnitsPerMicron]}]
-set bins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    lassign [$inst getLocation] x y
-    dict lappend bins [expr {$x / $bin}],[expr {$y / $bin}] $inst
-}
+# Every net of a changed cell and every net whose pins changed. Routing
+# again the nets of the cells within 5 um of a changed one as well left a
+# flop's reset pin without an access point among the wires that stood
+# (DRT-1231), and a detailed route run again in the same session after that
+# error stalled at 757 violations.
 set dirty {}
 foreach inst $changed {
-    set box [$inst getBBox]
-    set neighbours [list $inst]
-    for {set i [expr {([$box xMin] - $reach) / $bin - 1}]} {$i <= ([$box xMax] + $reach) / $bin} {incr i} {
-        for {set j [expr {([$box yMin] - $reach) / $bin - 1}]} {$j <= ([$box yMax] + $reach) / $bin} {incr j} {
-            if {![dict exists $bins $i,$j]} continue
-            foreach other [dict get $bins $i,$j] {
-                set other_box [$other getBBox]
-                if {[$other_box xMin] > [$box xMax] + $reach || [$other_box xMax] < [$box xMin] - $reach ||
-                    [$other_box yMin] > [$box yMax] + $reach || [$other_box yMax] < [$box yMin] - $reach} continue
-                lappend neighbours $other
-            }
-        }
-    }
-    foreach other $neighbours {
-        foreach iterm [$other getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-                dict set dirty [[$iterm getNet] getName] 1
-            }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set dirty [[$iterm getNet] getName] 1
         }
     }
 }
@@ -217,58 +195,19 @@ set_global_routing_layer_adjustment met3 0.25
 set_global_routing_layer_adjustment met4 0.15
 global_route -congestion_iterations 50 -congestion_report_file $::build/reports/${to}_congestion.rpt
 
-# Pin access
-# The detailed route can stop on a pin whose access point it no longer finds
-# (DRT-1231 on a flop's reset pin next to the changed cells). The pin's net
-# and every net of its cell then lose their wires and the route runs again.
-# The router names the pin only in the log, which the flow writes to
-# logs/STAGE.log.
-proc route_changed {to} {
-    set log $::build/logs/$to.log
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
-        if {![catch {
-            detailed_route \
-                -output_drc $::build/reports/${to}_drc.rpt \
-                -droute_end_iter 64 \
-                -drc_report_iter_step 5 \
-                -verbose 1
-        } message]} {
-            return
-        }
-        flush stdout
-        set pins {}
-        if {[string match *DRT-1231* $message] && [file exists $log]} {
-            set channel [open $log]
-            set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-            close $channel
-        }
-        if {![llength $pins]} {
-            error $message
-        }
-        set name [lindex $pins end]
-        set instance_name [string range $name 0 [expr {[string last / $name] - 1}]]
-        set inst [[ord::get_db_block] findInst $instance_name]
-        if {$inst eq "NULL"} {
-            error "$message: no instance $instance_name"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        puts "ECO: $name had no access point, the nets of $instance_name are routed again (attempt $attempt)"
-    }
-    error "the detailed route still finds a pin without access point"
-}
-
 if {[dict size $dirty]} {
-    route_changed $to
+    detailed_route \
+        -output_drc $::build/reports/${to}_drc.rpt \
+        -droute_end_iter 64 \
+        -drc_report_iter_step 5 \
+        -verbose 1
     for {set round 0} {$round < 3} {incr round} {
         if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break
-        route_changed $to
+        detailed_route \
+            -output_drc $::build/reports/${to}_drc.rpt \
+            -droute_end_iter 64 \
+            -drc_report_iter_step 5 \
+            -verbose 1
     }
 }
 check_antennas -report_file $::build/reports/${to}_antennas.rpt
