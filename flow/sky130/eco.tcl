@@ -189,13 +189,12 @@ puts "ECO: [dict size $dirty] nets to route again, $destroyed routed ones among 
 # estimates (EST-0104), so the whole design gets new guides, with the global
 # route stage's settings. The detailed route keeps every wire that stands
 # and routes only the nets without one.
-set_global_routing_layer_adjustment met1 0.5
-set_global_routing_layer_adjustment met2 0.4
-set_global_routing_layer_adjustment met3 0.25
-set_global_routing_layer_adjustment met4 0.15
-global_route -congestion_iterations 50 -congestion_report_file $::build/reports/${to}_congestion.rpt
-
 if {[dict size $dirty]} {
+    set_global_routing_layer_adjustment met1 0.5
+    set_global_routing_layer_adjustment met2 0.4
+    set_global_routing_layer_adjustment met3 0.25
+    set_global_routing_layer_adjustment met4 0.15
+    global_route -congestion_iterations 50 -congestion_report_file $::build/reports/${to}_congestion.rpt
     detailed_route \
         -output_drc $::build/reports/${to}_drc.rpt \
         -droute_end_iter 64 \
