@@ -153,10 +153,21 @@ $(eval $(call extraction,10_routed))
 $(eval $(call extraction,11_eco))
 
 # Two ECO rounds, each on the extraction of the one before
-$(eval $(call layout_stage,11_eco,$(BUILD)/10_routed.odb $(BUILD)/10_routed_slow.spef $(BUILD)/10_routed_fast.spef,eco))
-$(BUILD)/11_eco.odb: private LAYOUT_ENV += ECO_FROM=10_routed ECO_TO=11_eco
-$(eval $(call layout_stage,12_eco,$(BUILD)/11_eco.odb $(BUILD)/11_eco_slow.spef $(BUILD)/11_eco_fast.spef,eco))
-$(BUILD)/12_eco.odb: private LAYOUT_ENV += ECO_FROM=11_eco ECO_TO=12_eco
+# A round that stops on a pin without access point (DRT-1231) in its
+# incremental detailed route is run again with every net routed afresh.
+define eco_stage
+$(eval $(call input_stamp,$(1),flow/sky130/eco.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+$(BUILD)/$(1).odb: $(BUILD)/$(2).odb $(BUILD)/$(2)_slow.spef $(BUILD)/$(2)_fast.spef $(INPUTS)/$(1).md5 $(ADDITIONAL_LIBS)
+	mkdir -p $(LOGS)
+	ECO_FROM=$(2) ECO_TO=$(1) $(LAYOUT_ENV) $(OPENROAD) flow/sky130/eco.tcl > $(LOGS)/$(1).log 2>&1 || \
+	    { grep -q "DRT-1231" $(LOGS)/$(1).log && echo "$(1): DRT-1231, routing every net again" && \
+	      ECO_FROM=$(2) ECO_TO=$(1) ECO_FULL_ROUTE=1 $(LAYOUT_ENV) $(OPENROAD) flow/sky130/eco.tcl \
+	          > $(LOGS)/$(1)_full_route.log 2>&1; } || \
+	    (tail -30 $(LOGS)/$(1).log; exit 1)
+	grep -hE "^(ECO|worst slack|tns)" $(LOGS)/$(1).log $(LOGS)/$(1)_full_route.log 2>/dev/null || true
+endef
+$(eval $(call eco_stage,11_eco,10_routed))
+$(eval $(call eco_stage,12_eco,11_eco))
 $(eval $(call extraction,12_eco))
 
 # The last round's own extraction must be clean of slew and capacitance

@@ -153,12 +153,22 @@ foreach inst [$block getInsts] {
 }
 
 # Nets to route again
-# Every net of a changed cell and every net whose pins changed. Routing
+# Every net of a changed cell and every net whose pins changed, or with
+# ECO_FULL_ROUTE every net. The flow takes the full route when the
+# incremental one stops on a pin without access point (DRT-1231): route-3's
+# routed database stopped there even with nothing changed. Routing
 # again the nets of the cells within 5 um of a changed one as well left a
 # flop's reset pin without an access point among the wires that stood
 # (DRT-1231), and a detailed route run again in the same session after that
 # error stalled at 757 violations.
 set dirty {}
+if {[info exists ::env(ECO_FULL_ROUTE)]} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set dirty [$net getName] 1
+        }
+    }
+}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
