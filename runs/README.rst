@@ -29,10 +29,17 @@ route-1  5f5fcf2  routed      +0.288     0.00       0.056  0         0    2,474,
 route-1  5955834  final       +0.404     0.00       0.059  0         0    2,476,351
 route-1  29b7cfb  no fill     +0.404     0.00       0.059  0         0    2,476,351
 route-2  (trial)  ECO route   --         --         --     0         4    --
+eco-1    ce46a20  ECO route   --         --         --     0         0    --
+route-3  94d0671  placed      +0.347     0.00       --     --        --   2,452,956
+route-3  035e4d8  clock tree  +0.482     0.00       0.052  --        --   2,468,459
+route-3  035e4d8  global rt.  -0.007     -0.01      0.054  0         --   --
+route-3  035e4d8  routed      +0.179     0.00       0.065  0         0    2,481,910
+route-3  d551870  ECO         --         --         --     --        --   --
 =======  =======  ==========  =========  =========  =====  ========  ===  =====================
 
 Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
 ``place-1.rst`` to ``place-6.rst``, ``route-1.rst``, ``route-2.rst``
-(stopped), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
+(stopped), ``eco-1.rst`` (incremental ECO on route-1's database),
+``route-3.rst`` (the first closing layout, whose ECO stopped on DRT-1231), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
 row is the sign-off's own extraction and timing; the DRC column counts the
 router's markers.

@@ -39,7 +39,7 @@ reason = "scan chains are stitched after global placement"
 
 [[timing.macro_pin]]
 name = ["u_*/u_macro/addr0*", "u_*/u_macro/wmask0*", "u_*/u_macro/addr1*"]
-reason = "the SRAM Liberty limits these pins to 0.04 ns, which no sky130hd driver meets at ss; they are held to the SDC's 0.75 ns"
+reason = "the SRAM Liberty limits these pins to 0.04 ns, which no sky130hd driver meets at ss; they are held to the SDC's 0.75 ns, and check-layout-final reports the worst slew of each SRAM pin group at ss and ff, at which the macro's setup is extrapolated from its tables"
 
 [[allow]]
 what = "latch"
