@@ -361,7 +361,9 @@ the scan paths, also through the lockup latch where a chain passes from
 bridge's paths from ``apb_pclk`` into ``core_clk`` D pins have no hold check,
 because those D pins capture nothing while ``scan_enable`` is high and the
 later ``core_clk`` arrival would otherwise fail them. Their setup is timed at
-50 ns.
+50 ns. Each ``scan_out`` is timed against the clock of the flop that ends its
+chain, so the chain that ends in the APB domain is timed against
+``apb_pclk``.
 
 Clock gates (``ssw_clock_gate``, built on ``sky130_fd_sc_hd__sdlclkp``) cover
 the record writer, the fit sums and the loop state, with ``scan_enable`` as

@@ -55,6 +55,13 @@ reason = "every register and memory word is 32 bits wide, so the byte address's 
 # The APB bridge is a four-phase handshake between the two clocks, and each
 # reset is synchronized into both domains.
 [[crossing]]
+scheme = "other"
+from = ["u_apb_slave.request_data"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "one scan chain ends in the APB domain, in this layout on a request-data flop (the stitching decides which APB flop is last, so this entry follows the layout); in functional mode scan_out carries no data and is bounded like the other scan pins. Listed first, so that it takes this crossing before the bridge's entries"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_slave.request", "u_apb_bridge.acknowledge"]
 reason = "the bridge's request into the core domain and its acknowledge back, each through two flops"
@@ -75,13 +82,6 @@ from = ["apb_presetn"]
 to = ["u_apb_slave.pslverr"]
 modes = ["func"]
 reason = "the error response flop is released straight from the pin and refuses every access until the synchronized reset ends, so that an access in the first cycle after the reset is refused (specification, Resets)"
-
-[[crossing]]
-scheme = "other"
-from = ["u_apb_slave.prdata"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "one scan chain ends in the APB domain on a read-data flop; in functional mode scan_out carries no data and is bounded like the other scan pins"
 
 [[crossing]]
 scheme = "reset"
