@@ -29,7 +29,7 @@ set_false_path -hold -from [get_clocks apb_pclk] -to $core_data_pins ;# D pins c
 set scan_outputs [get_ports {scan_out[*]}]
 set apb_scan_out {}
 foreach flop [all_registers -clock apb_pclk -edge_triggered] {
-    set nets [get_nets -quiet -of_objects [get_pins -of_objects $flop -filter "direction == output"]]
+    set nets [get_nets -quiet -of_objects [get_pins -quiet -of_objects $flop -filter "direction == output"]]
     for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
         foreach port [get_ports -quiet -of_objects $nets] {
             if {[lsearch -exact $scan_outputs $port] >= 0 && [lsearch -exact $apb_scan_out $port] < 0} {
@@ -39,8 +39,8 @@ foreach flop [all_registers -clock apb_pclk -edge_triggered] {
         set next {}
         foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
             set cell [get_cells -of_objects $load]
-            if {[llength [get_pins -of_objects $cell -filter "direction == input"]] == 1} {
-                lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            if {[llength [get_pins -quiet -of_objects $cell -filter "direction == input"]] == 1} {
+                lappend next {*}[get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
             }
         }
         set nets $next

@@ -35,11 +35,17 @@ route-3  035e4d8  clock tree  +0.482     0.00       0.052  --        --   2,468,
 route-3  035e4d8  global rt.  -0.007     -0.01      0.054  0         --   --
 route-3  035e4d8  routed      +0.179     0.00       0.065  0         0    2,481,910
 route-3  d551870  ECO         --         --         --     --        --   --
+route-4  4c0db7c  placed      +0.201     0.00       --     --        --   2,452,589
+route-4  4c0db7c  clock tree  +0.459     0.00       0.047  --        --   2,468,549
+route-4  4c0db7c  global rt.  +0.033     0.00       0.052  0         --   2,482,141
+route-4  4c0db7c  routed      +0.214     0.00       0.074  0         0    2,482,356
+route-4  d9e631b  ECO         +0.211     0.00       0.074  0         0    --
 =======  =======  ==========  =========  =========  =====  ========  ===  =====================
 
 Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
 ``place-1.rst`` to ``place-6.rst``, ``route-1.rst``, ``route-2.rst``
 (stopped), ``eco-1.rst`` (incremental ECO on route-1's database),
-``route-3.rst`` (the first closing layout, whose ECO stopped on DRT-1231), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
+``route-3.rst`` (the first closing layout, whose ECO stopped on DRT-1231),
+``route-4.rst`` (the closing run and its sign-off, signoff-4), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
 row is the sign-off's own extraction and timing; the DRC column counts the
 router's markers.
