@@ -2,15 +2,14 @@ Spiral timing engine: integration notes
 =======================================
 
 ``ssw_engine`` is delivered as one hard block for sky130hd, 2941.95 by
-1838.72 um since run place-6, with seven SRAM macros inside and its own
+1838.72 um in run route-4, with seven SRAM macros inside and its own
 power grid, together with the IHP SG13G2 synthesized netlist as the
 functional reference. The ports and their behaviour are in the interface
 description, and the operation in the specification.
 
-The block is not signed off yet. In run signoff-2 every sign-off check
-passed except ``electrical`` (slew on nets that gained antenna diodes late
-in the ECO, and the load on one SRAM output). Figures name the run that
-made them, and the closing run renews them.
+The sign-off verdict is given in the project README, in its status line
+and its table of targets and results. Every figure below names the run that
+made it.
 
 Views
 -----
@@ -49,8 +48,8 @@ source constraints in ``constraints/`` need the sign-off command's
 ``sdc.tcl`` to find that register and are not meant for the chip.
 
 A database without routing gives estimated views, and only with
-``PARASITICS=placement``. The views of run route-1 came from its first final
-database, which still held metal fill, and the closing run writes them again.
+``PARASITICS=placement``. The views of run route-4 are written from its final
+database, which holds no metal fill.
 
 Outline and pins
 ----------------
@@ -62,8 +61,8 @@ edges. The south edge has no pins.
 =====  =====  =================================================  ==================  ======
 Edge   Layer  Ports                                              Span (um)           Pins
 =====  =====  =================================================  ==================  ======
-west   met3   ``core_clk``, ``rc_sample``, ``rc_window_gate``    y 520.5 to 1338.6   26
-east   met3   ``sv_data``, ``sv_valid``, ``sv_ready``            y 602.1 to 787.8    50
+west   met3   ``core_clk``, ``rc_sample``, ``rc_window_gate``    y 755.1 to 1338.6   26
+east   met3   ``sv_data``, ``sv_valid``, ``sv_ready``            y 596.0 to 747.0    50
 north  met2   ``apb_*``, ``core_rst_n``, ``test_mode``,          x 1557.3 to 2127.7  106
               ``scan_enable``, ``scan_in``, ``scan_out``
 =====  =====  =================================================  ==================  ======
@@ -73,8 +72,9 @@ edge. The pins lie on the routing tracks at least 2 um apart (2.30 um on
 met2 and 2.04 um on met3 at the closest). The tool places them inside fixed
 regions: on the west and east edges within the band between the two SRAM
 rows, and on the north edge within the widest gap of the north row, each
-60 um clear of the macros. The positions above are those of route-1 and move
-if the pins are placed again, so the chip takes them from the LEF.
+60 um clear of the macros. The positions above are read from the final DEF
+of route-4 and move if the pins are placed again, so the chip takes them
+from the LEF.
 
 The block routes its signals on met1 to met4 (clock trees on met3 and met4).
 The grid has met1 rails, vertical met4 straps 1.6 um wide every 46 um, and
@@ -106,9 +106,9 @@ up to the strap ends, which the chip must hold within its own share.
 =======================================  ====================================  ==========
 Figure                                   Value                                 Run
 =======================================  ====================================  ==========
-Static IR drop, worst rail               0.34% (6.1 mV) on ``VSS``, 0.29% on   signoff-2
+Static IR drop, worst rail               0.34% (6.1 mV) on ``VSS``, 0.29% on   signoff-4
                                          ``VDD``, both at ``u_record_ampos1``
-Power on the workload, tt, 1.80 V, 25 C  91.2 mW                               signoff-2
+Power on the workload, tt, 1.80 V, 25 C  92.9 mW                               signoff-4
 =======================================  ====================================  ==========
 
 The power comes from the activity of a zero-delay simulation of the workload,
@@ -126,44 +126,57 @@ insertion as clock-tree-path arcs.
 Clock          Pin    Functional  Shift    Insertion at ss, min /    Insertion at ff, min /
                                            mean / max (ns)           mean / max (ns)
 =============  =====  ==========  =======  ========================  ========================
-``core_clk``   west   13.333 ns   50 ns    2.82 / 3.38 / 3.83        1.05 / 1.27 / 1.44
-``apb_pclk``   north  25 ns       50 ns    0.90 / 0.91 / 0.93        0.35 / 0.36 / 0.36
+``core_clk``   west   13.333 ns   50 ns    3.45 / 3.67 / 3.94        1.27 / 1.37 / 1.48
+``apb_pclk``   north  25 ns       50 ns    0.91 / 0.93 / 0.94        0.35 / 0.36 / 0.37
 =============  =====  ==========  =======  ========================  ========================
 
-Insertion figures are from ``check-layout-final`` on route-1. In functional
-operation ``apb_pclk`` is asynchronous to ``core_clk``. In shift the tester
-drives both clocks from one source, in phase, at 50 ns. The constraints
-define both clocks at the pins with no source latency, so the chip must bring
-them to the two pins in phase. Any skew between the pins comes off the
-margins where chain 5 passes from one clock to the other.
+The insertion figures come from the functional-mode measurement of
+``check-layout-final`` on route-4, with the SPEF of each corner. The skew
+over the registers was 0.49 ns at ss and 0.21 ns at ff on ``core_clk`` (3887
+registers), and 0.03 ns and 0.01 ns on ``apb_pclk`` (91 registers).
+
+In functional operation ``apb_pclk`` is asynchronous to ``core_clk``. In
+shift the tester drives both clocks from one source, in phase, at 50 ns, and
+the constraints time the two clocks as synchronous. They define both clocks
+at the pins with no source latency, so the chip must bring them to the two
+pins in phase. Any skew between the pins comes off the margins where chain 5
+passes from one clock to the other and at ``scan_out[5]``.
 
 =========  ===============  =================  ====================================================
 Mode       ``test_mode``    ``scan_enable``    Clocks
 =========  ===============  =================  ====================================================
 ``func``   0                0                  asynchronous, the APB bridge bounded to 13.333 ns
                                                without clock latency and without hold check
-``shift``  1                1                  synchronous, setup and hold checked between them
-                                               on the scan paths
+``shift``  1                1                  synchronous, setup and hold checked between them,
+                                               except hold from ``apb_pclk`` into the D pins of
+                                               ``core_clk`` registers
 =========  ===============  =================  ====================================================
 
 ``test_mode`` bypasses the reset synchronizers. ``scan_enable`` also
 deselects every SRAM and is the test enable of the clock gates.
 
+The one exception in shift covers the bridge's paths from ``apb_pclk`` to
+the functional D pins of ``core_clk`` registers. While ``scan_enable`` is
+asserted every scan flop takes its scan input and these D pins capture
+nothing. They therefore have no hold check against the later ``core_clk``
+arrival, but their setup is still timed at the shift period. Functional
+mode keeps the crossing bound given in the table.
+
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths below
-are from the scan stitching of run place-6, which route-1 carried to the
-final layout, and they change with the next placement.
+are from the scan stitching of run route-4, traced again on its final
+netlist, and they change with the next placement.
 
 ==================  ==========  ===========================================================
 Chains              Flops       Clocks
 ==================  ==========  ===========================================================
 0 to 4, 6 and 7     497 each    ``core_clk``
 5                   498         407 on ``core_clk``, then the lockup latch
-                                ``scan_lockup_5``, then 91 on ``apb_pclk``, ending at an
-                                APB read-data flop
+                                ``scan_lockup_5``, then 91 on ``apb_pclk``, ending at
+                                ``u_apb_slave/request_data[5]``
 ==================  ==========  ===========================================================
 
-The scan shift simulation (``check-scan``) shifts through all eight chains in
-798 cycles.
+The scan shift simulation (``check-scan``) shifted through all eight chains
+of route-4 in 798 cycles.
 
 Port budgets
 ------------
@@ -174,7 +187,12 @@ clock edge to a valid level at the pin, and an output delay is the time that
 the chip allows from the pin to its capturing register, its setup and
 uncertainty included. Every minimum is 0 ns, so the block meets hold with no
 delay outside it. The ``shift`` mode keeps the functional budgets on every
-port except the scan pins.
+port except the scan pins. There every ``scan_in`` is timed against
+``core_clk``, because every chain starts in the core domain, and each
+``scan_out`` against the clock of the flop that ends its chain. In route-4
+that puts ``scan_out[5]`` on ``apb_pclk``, since chain 5 ends in the APB
+domain. Timed against ``core_clk``, whose registers are clocked later,
+that output would miss hold.
 
 ===============  ==========================================  ============  ==============================
 Interface        Ports                                       Clock         Budget
@@ -190,7 +208,9 @@ APB              ``apb_prdata``, ``apb_pready``,             ``apb_pclk``  outpu
                  ``apb_pslverr``
 resets           ``core_rst_n``, ``apb_presetn``             none          at most 13.333 ns to every
                                                                            register, no hold check
-scan, ``shift``  ``scan_in``, ``scan_out``                   ``core_clk``  input and output 10.0 ns
+scan, ``shift``  ``scan_in``, ``scan_out`` except            ``core_clk``  input and output 10.0 ns
+                 ``scan_out[5]``
+scan, ``shift``  ``scan_out[5]``                             ``apb_pclk``  output 10.0 ns
 scan, ``func``   ``scan_in``, ``scan_out``                   none          at most 13.333 ns, no hold
                                                                            check
 test             ``test_mode``, ``scan_enable``              none          held by case analysis
@@ -198,12 +218,12 @@ test             ``test_mode``, ``scan_enable``              none          held 
 
 The constraints drive every input with a ``sky130_fd_sc_hd__buf_2``, load
 every output with 20 fF and limit transitions to 0.75 ns throughout. The
-port registers sit within 0.24 ns of the mean ``core_clk`` arrival and
-0.02 ns of the mean ``apb_pclk`` arrival at ss (``check-layout-final`` on
-route-1), so the mean stands for each of them closely. The read channel's
-FIR output is not registered, so its budget is 8.7 ns, 65% of the core
-period, which leaves the block about 4.2 ns from the pins to its input
-registers.
+139 port registers on ``core_clk`` sit within 0.16 ns of its mean arrival
+and the 84 on ``apb_pclk`` within 0.02 ns of its own at ss
+(``check-layout-final`` on route-4), so the mean stands for each of them
+closely. The read channel's FIR output is not registered, so its budget is
+8.7 ns, 65% of the core period, which leaves the block about 4.2 ns from
+the pins to its input registers.
 
 Resets
 ------
@@ -240,21 +260,26 @@ The block leaves these to the chip:
   the chip's DRC then checks density over the whole die.
 * SRAM timing. The kit has only a typical Liberty view of the SRAMs
   (1.8 V, 25 C). The block's timing at ss and ff uses it with a 10% derate on
-  the macros' own delays, so every path through an SRAM is an estimate. No
-  path from or to a pin passes through an SRAM, so the timing models do not
+  the macros' own delays, so every path through an SRAM is an estimate. The
+  view's tables stop at 0.04 ns of input transition, while in route-4 the
+  SRAM input pins reached 0.64 ns at ss (``addr0``), within the design-wide
+  0.75 ns, so the macros' setup and hold there are extrapolated. No path
+  from or to a pin passes through an SRAM, so the timing models do not
   depend on it, but the block's own timing must be checked again when corner
   views of the SRAMs exist.
-* SRAM layout checks. DRC and LVS of the block (signoff-2) took the SRAMs
+* SRAM layout checks. DRC and LVS of the block (signoff-4) took the SRAMs
   as the kit's black boxes.
 * Antennas. The LEF abstract carries no antenna data. Inside the block every
   output pin is driven by a ``sky130_fd_sc_hd__buf_4``, and every input pin
-  reaches the gate of one cell: a buffer (``sky130_fd_sc_hd__clkbuf_16`` on
-  the clocks), or on ``rc_sample`` and ten ``apb_paddr`` bits the delay cell
-  ``sky130_fd_sc_hd__dlygate4sd3_1``. 19 of the ``rc_sample`` nets
-  also carry an antenna diode. ``apb_paddr[1:0]`` are not connected. The
-  chip's antenna check on its wires to the pins must take the gate areas
-  from these cells, or run on the merged layout. Figures from the final
-  database of route-1.
+  reaches the gate of one cell. That cell is a buffer
+  (``sky130_fd_sc_hd__clkbuf_16`` on the clocks), or the delay cell
+  ``sky130_fd_sc_hd__dlygate4sd3_1`` on all 24 ``rc_sample`` bits and on
+  nine ``apb_paddr`` bits (2, 3, 6, 8, 9, 10, 11, 13 and 14). Six of the
+  ``rc_sample`` nets (bits 5, 8, 10, 11, 15 and 20) also carry a
+  ``sky130_fd_sc_hd__diode_2``, and no other pin net has a diode.
+  ``apb_paddr[1:0]`` are not connected. The chip's antenna check on its
+  wires to the pins must take the gate areas from these cells, or run on the
+  merged layout. These figures are read from the final netlist of route-4.
 
 Timing model
 ------------
@@ -305,7 +330,7 @@ hand-off::
     python3 tb/records/check_records.py --reference views/ssw_engine_ihp.v \
         --layout views/ssw_engine.v --work build/records
 
-In route-1 the dumps held 92 identical lines, with 14 records and 14
+In route-4 the dumps held 92 identical lines, with 14 records and 14
 corrections. ``make check-records-negative`` changes one cell of the fit
 in a copy of the layout netlist and expects the comparison to fail.
 ``make check-ihp`` checks that every instance of the IHP netlist is an

@@ -4,14 +4,17 @@ Route-4 and signoff-4: the closing run
 Route-4 is the closing run. ``build/`` was linked to a new, empty folder
 under /var/cache, main was cloned afresh, and ``make`` ran every stage from
 committed files at 8 threads, with the RTL frozen at cf1488c. The run was
-split in two steps: ``make route`` on commit 4c0db7c (synthesis through
-detailed routing), then, after pulling main, ``make signoff
-SIGNOFF_ARGS=--record`` on commit d9e631b (extraction, both ECO rounds, the
-electrical check, the final stage, the GDS, the project's checks and the
-whole sign-off). The commits between the two change only the ECO stage, the
-Makefile's ECO and check rules, the sign-off configuration's reasons and
-documents, so no stage that had run was run again, and every stage follows
-the checksums of its inputs.
+split: ``make route`` on commit 4c0db7c (synthesis through detailed
+routing), then ``make signoff SIGNOFF_ARGS=--record`` after pulling main, on
+commit d9e631b (extraction, both ECO rounds, the electrical check, the final
+stage and the GDS). That sign-off failed on the shift constraints and a
+pending row (below), so after the fixes ``make signoff
+SIGNOFF_ARGS=--record`` ran again on commit 54143e3, where every layout
+stage was current and only the project's checks and the sign-off ran. The
+commits in between change the ECO stage before it ran, the Makefile's rules,
+the shift constraints, the sign-off configuration and documents; no stage
+that had run was run again, and every stage follows the checksums of its
+inputs.
 
 Stages
 ------
@@ -155,3 +158,50 @@ The check was seen to fail on route-3's routed database (``97 pins over
 slew``), and the ECO's fall-back to a full route on DRT-1231 was run on
 route-3's database too: the route converged to 0 violations, and its
 antenna rounds left one net over the ratio.
+
+Sign-off
+--------
+
+The first sign-off of this layout (on d9e631b) failed three checks:
+``crossings`` and ``slack`` on the APB chain's ``scan_out`` (above), and
+``electrical`` on its own pending row, since nothing failed under it any
+more::
+
+    fail pending/*: nothing fails under the pending row ssw_engine:electrical:*: remove the row
+
+After commit 54143e3 the whole sign-off passed::
+
+    PASS  electrical   19 of 19 items passed, 141 s
+    PASS  slack        45 of 45 items passed, 142 s
+    PASS  lvs          11 of 11 items passed, 623 s
+    PASS  drc          3 of 3 items passed, 1143 s
+    SIGNOFF PASS ssw_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with its figures recorded in ``runs/signoff.csv``:
+
+=====================================  ============  ============
+Figure                                 signoff-2     signoff-4
+=====================================  ============  ============
+Setup slack, worst (ns)                +0.404        +0.211
+Hold slack, worst (ns)                 +0.059        +0.074
+Pins over slew or capacitance          141           0
+Clock skew, core_clk (ns)              1.015         0.494
+Clock latency, core_clk mean (ns)      3.375         3.667
+Power on the workload (mW)             91.2          92.9
+Clock power (mW)                       12.0          12.5
+IR drop, worst rail                    0.34%         0.34%
+Wire length (um)                       2,632,920     2,830,506
+Cells placed, fill aside               --            56,703
+=====================================  ============  ============
+
+In the same ``make signoff`` run ``check-ihp``, ``check-reset-x``,
+``check-scan`` (8 chains, 798 cycles) and ``check-records`` (92 lines
+identical) passed. ``check-layout-final`` passed in the functional mode and
+stopped in shift, where the flow's strict constraint reader refused a
+``get_pins`` on a diode without an output pin in the new ``scan_out`` walk.
+The query got ``-quiet`` (commit e3544b5), which changes no path's timing,
+and ``check-layout-final`` passed when run again alone on the same layout;
+its figures are those quoted above.
+
+What went unchecked: density and fill (left to the chip), the SRAMs' inside
+(black boxes for DRC and LVS), and SRAM timing beyond the typical view.

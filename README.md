@@ -11,54 +11,54 @@ SG13G2 as the reference.
 
 ![Routed layout](runs/ssw_engine_layout.png)
 
-The picture is the GDS of run `route-1` as signed off in `signoff-2` (flow
-at commit 29b7cfb, RTL cf1488c), drawn by KLayout (`make picture`): the seven SRAMs in two rows along the north and
-south core edges with their read/write pins towards the middle band, the
-timing-driven placement of the logic in the middle of that band, samples
-entering on the west edge and the servo link leaving on the east edge.
+The picture is the GDS of the closing run `route-4` (commit e3544b5, RTL
+cf1488c), drawn by KLayout (`make picture`): the seven SRAMs in two rows
+along the north and south core edges with their pins towards the middle
+band, their read-data registers and pin drivers in rows along those edges,
+the logic in the middle band, samples entering on the west edge and the
+servo link leaving on the east edge.
 
-**Status: not signed off.** The design has been taken to GDS and through the
-whole sign-off in both modes at every corner. The last run (`signoff-2`,
-route-1's layout with the flow at commit 29b7cfb) passes 28 checks, among
-them setup and hold slack, clocks, crossings, equivalence with the RTL, the
-gate-level bench, power, IR drop, routing, antennas, DRC and LVS. One fails
-and stands in `signoff/pending`: `electrical`, for slew on nets that gained
-antenna diodes after the ECO's last repair and one SRAM output's
-capacitance.
+**Status: SIGNOFF PASS.** The closing run, `make signoff` from a clean clone
+into an empty build folder (`route-4` and its sign-off `signoff-4`: synthesis
+to detailed route at commit 4c0db7c, ECO, final stage and GDS at d9e631b,
+sign-off and the project's checks at 54143e3), passed all 29 checks of the
+sign-off command in both modes at every corner, with nothing pending
+(`signoff/pending` is empty). In the same run `check-ihp`, `check-reset-x`,
+`check-scan` and `check-records` passed; `check-layout-final` stopped on a
+constraint query that matched a diode, was fixed in the shift constraints
+alone (e3544b5, no change to any path's timing) and passed when run again
+on the same layout. The run was split in two steps and is recorded in
+runs/route-4.rst.
 
 ## Targets and results
 
 | Target (specification) | Result | Run, commit | State |
 |---|---|---|---|
-| 4 samples per core cycle, sustained | 4.000 (`FIGURE samples_per_cycle`), also on the final netlist | `signoff-2`, 29b7cfb | met |
-| Latency at most 16 core cycles | 16 in every run | `signoff-2`, 29b7cfb | met |
-| Bench, coverage (90% lines and branches), mutants | all pass; 3 mutants survive, each argued equivalent (see below) | `signoff-2`, 29b7cfb | met |
-| About 37,000 cells | 45,724 synthesized (16 sync taps) | `place-6`, cf1488c | planned size corrected, see runs/synthesis-recipe.rst |
-| 1.6:1 outline at 44% starting utilization | 2941.95 x 1838.72 um die, 44.0% | `place-6`, cf1488c | met |
-| Placed setup within 5% of the period (WNS >= -0.67 ns) | +0.461 ns | `place-6`, cf1488c | met |
-| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.404 ns worst | `signoff-2`, 29b7cfb | met |
-| Hold at every corner, both modes | +0.059 ns worst | `signoff-2`, 29b7cfb | met |
-| Port budgets and port-register skew | pass (worst offset 0.24 ns of 0.5 at ss, func) | `signoff-2`; `check-layout-final` | met |
-| Clock trees: insertion, skew, clock-pin slew | core_clk 2.82 / 3.38 / 3.83 ns at ss, skew 1.02 ns; clock pins at most 0.62 ns at ss | `check-layout-final`, route-1 | measured; the requirements set no bound on insertion or skew |
-| Static IR drop at most 3%, fed at the met5 strap ends west and east | pass | `signoff-2`, 29b7cfb | met |
-| Power on the workload | 91.2 mW (SRAMs at 5 mW each) | `signoff-2`, 29b7cfb | measured |
-| Slew, capacitance, fanout | 138 pins over 0.75 ns slew at ss, 3 over capacitance | `signoff-2`, 29b7cfb | open (pending) |
-| Antennas, routing DRC, opens and shorts | pass | `signoff-2`, 29b7cfb | met |
-| DRC and LVS on the GDS | pass (SRAMs as the kit's black boxes; density not checked) | `signoff-2`, 29b7cfb | met; in `signoff-1` both failed only on metal fill missing from the GDS |
-| Scan: 8 chains, one domain change through a lockup latch | shift simulation passes through every chain | `check-scan`, route-1 | met |
-| No control output unknown after reset | pass (synthesized netlist, Icarus) | `check-reset-x`, cf1488c | met |
-| IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | `check-ihp`, cf1488c | met |
-| Records bit-identical on the IHP netlist and the sky130 routed netlist | 92 lines identical, 14 records and 14 corrections | `check-records`, route-1 | met |
-
-The project's checks marked route-1 ran on route-1's first final database
-and GDS, which still held metal fill; the final stage run again for
-`signoff-2` removed only the fill, so cells, nets and wires are the same.
-`check-reset-x` and `check-ihp` read the synthesized netlists of the frozen
-RTL.
+| 4 samples per core cycle, sustained | 4.000, also on the final netlist | `signoff-4`, 54143e3 | met |
+| Latency at most 16 core cycles | 16 in every run | `signoff-4`, 54143e3 | met |
+| Bench, coverage (90% lines and branches), mutants | all pass; 3 mutants survive, each argued equivalent (see below) | `signoff-4`, 54143e3 | met |
+| About 37,000 cells | 45,717 synthesized cells and 7 SRAMs (16 sync taps); by unit in the specification's Size section | `route-4`, 4c0db7c | planned size corrected |
+| 1.6:1 outline at 44% starting utilization, die at most 5,420,000 um2 | 2941.95 x 1838.72 um (5,409,422 um2), 44.0% | `route-4`, 4c0db7c | met |
+| Placed setup within 5% of the period (WNS >= -0.67 ns) | +0.201 ns | `route-4`, 4c0db7c | met |
+| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns worst | `signoff-4`, 54143e3 | met |
+| Hold at every corner, both modes | +0.074 ns worst | `signoff-4`, 54143e3 | met |
+| Port budgets and port-register skew | pass (worst offset 0.25 ns) | `signoff-4`; `check-layout-final` | met |
+| Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns over registers and SRAM clock pins (1.02 in route-1); clock pins at most 0.61 ns at ss | `check-layout-final`, route-4 | met; the skew misses the flow's own 0.4 ns aim by 0.09 ns |
+| Slew, capacitance, fanout | no pin over its limit; SRAM input pins at most 0.64 ns at ss | `signoff-4`; `check-layout-final` | met |
+| Static IR drop at most 3%, fed at the met5 strap ends west and east | 0.34% (6.1 mV) | `signoff-4`, 54143e3 | met |
+| Power on the workload | 92.9 mW, clock 12.5 mW, SRAMs 49.0 mW at their Liberty power | `signoff-4`, 54143e3 | measured |
+| Antennas, routing DRC, opens and shorts | pass | `signoff-4`, 54143e3 | met |
+| DRC and LVS on the GDS | pass (SRAMs as the kit's black boxes; no metal fill, density left to the chip) | `signoff-4`, 54143e3 | met |
+| Scan: 8 chains, one domain change through a lockup latch | shift simulation passes through every chain; lockup latch hold +0.289 ns at ff in shift | `check-scan`, `check-layout-final`, route-4 | met |
+| No control output unknown after reset | pass (synthesized netlist, Icarus) | `check-reset-x`, route-4 | met |
+| IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | `check-ihp`, route-4 | met |
+| Records bit-identical on the IHP netlist and the sky130 routed netlist | 92 lines identical, 14 records and 14 corrections | `check-records`, route-4 | met |
 
 Figures from the RTL rest on the kit's SRAM model and the project's bench.
 Every timing figure rests on the SRAMs' only Liberty view (typical, 1.8 V,
-25 C, with a 10% derate), so paths through the SRAMs are estimates.
+25 C, with a 10% derate), so paths through the SRAMs are estimates, and the
+SRAM power is the Liberty's (7.1 mW a macro on the workload, above the
+5 mW that the IR limit assumes).
 
 ## RTL freeze
 
@@ -90,14 +90,18 @@ fails.
 
 The layout stages are the project's own Tcl in `flow/sky130/`, each saving a
 database in `build/ssw_engine/`: `2_floorplan`, `3_power_grid`, `4_scan`
-(scan flops), `5_global_place`, `6_scan_chains` (eight chains stitched by
-placement), `7_placed`, `8_cts` (clock trees and repair at both corners),
-`9_global_route` (port buffers, routing, repair, antennas), `10_routed`
-(detailed routing on met1 to met4, filler), `11_eco` (repair on the
-extracted parasitics of each corner, routed again if anything changed),
-`final` (metal fill), then `final.gds` by KLayout. Every stage follows the
-checksums of its own inputs, so a fresh checkout with an old `build/` redoes
-only what changed. Run them with `make gds THREADS=8 PIN="taskset -c 0-7"`;
+(scan flops), `5_global_place` (the SRAMs' read-data registers and pin
+drivers held at the pin edges), `6_scan_chains` (eight chains stitched by
+placement), `6_fanout` (buffer trees for `scan_enable` and the two large
+resets), `7_placed`, `8_cts` (clock trees with designed skew, repair at both
+corners), `9_global_route` (port buffers, routing, repair, antennas),
+`10_routed` (detailed routing on met1 to met4, antenna rounds, filler),
+`11_eco` and `12_eco` (repair on the extracted parasitics of each corner,
+routing again only the changed nets; the second round stops on any slew or
+capacitance over its limit at ss), `final` (no metal fill, see the
+specification's Layout section), then `final.gds` by KLayout. Every stage
+follows the checksums of its own inputs, so a fresh checkout with an old
+`build/` redoes only what changed. Run them with `make gds THREADS=8`;
 results repeat at a fixed thread count.
 
 The project's own checks, each with a target that feeds it a bad input and
@@ -105,9 +109,10 @@ expects it to fail:
 
 | Check | Target | Failing-input target |
 |---|---|---|
+| Floorplan, keep-outs, pin sides, chains and synchronizer order on the stitched database (in CI) | `check-stitched` | `check-stitched-negative` |
 | Scan shift through every chain (Icarus, cell models) | `check-scan` | `check-scan-negative` |
 | No control output unknown after reset (Icarus, four-state, synthesized netlist) | `check-reset-x` | `check-reset-x-negative` |
-| Utilization, clock insertion and skew, port-register offsets, clock-pin slew | `check-layout-final` | `check-layout-final-negative` |
+| Utilization, clock insertion and skew (with the SRAM clock pins against the 0.4 ns aim), port-register offsets, clock-pin slew, SRAM input slew by pin group, lockup-latch setup and hold in shift | `check-layout-final` | `check-layout-final-negative` |
 | IHP reference maps every instance | `check-ihp` | `check-ihp-negative` |
 | Workload records identical on the IHP netlist and the sky130 layout netlist | `check-records` | `check-records-negative` |
 
@@ -133,19 +138,6 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
 
 ## Open items
 
-- `electrical` (pending): at ss 138 pins over the 0.75 ns slew limit and 3
-  over capacitance, all on nets that gained antenna diodes in the ECO's
-  detailed-route rounds after its last electrical repair (worst: an output
-  port's net, 3.04 ns and 165 fF), and one SRAM output (`dout0[24]` of the
-  amplitude/position bank 0) at 31.9 fF against its Liberty's 27.6 fF. A
-  trial that repairs antennas on the ECO's global route first and then slew
-  and capacitance with the diodes in place needed 22 diodes instead of 581,
-  but its detailed route held at 4 violations and was stopped
-  (runs/route-2.rst); that change is not in the flow.
-- No metal fill: in `signoff-1` the fill shapes did not reach the GDS (the
-  stream-out has no GDS layer for the fill datatype) and `drc` and `lvs`
-  failed on that alone, so the final stage adds none (commit 29b7cfb). The
-  kit's density rules are not among the checks run; fill is left open.
 - Three mutants survive (the bars are met). Each is equivalent as far as the
   bench can show: the peak's Booth-digit register and the fit reciprocal's
   exponent register without reset (each loads a value held at its reset
@@ -153,14 +145,22 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   first-mark condition of the burst's spiral number stuck true (it only
   reloads the value already held unless a burst's first window is passed,
   which needs a spacing outside the specification's limits).
-- The locked planned size (74,000 cells) is twice the specification's
-  37,000; the row `lock_cells` in signoff/pending records it.
-- The scan stitching can end a chain's core_clk part on a synchronizer's
-  first stage ahead of the lockup latch; the ECO stage swaps the two stages
-  (it did so in route-1), but the stitcher itself does not avoid it yet,
-  and the stitched-database check in CI does not look for it.
-- The sign-off and the project's checks of route-1 were run stage by stage
-  on a build folder (`make ... BUILD_DIR`), not as one `make signoff` from a
-  clean checkout; `make signoff` runs the same targets in one go.
 - Paths through the SRAMs rest on their only, typical Liberty view with a
-  10% derate, and are estimates.
+  10% derate, and are estimates. The SRAM input pins are held to the
+  design-wide 0.75 ns, and their setup at those slews is extrapolated from
+  tables that stop near 0.04 ns.
+- The block carries no metal fill by decision (specification, Layout), and
+  density is left to the chip's fill and DRC.
+- The ECO mends slew and capacitance by upsizing drivers on the extraction,
+  because the repair command could not be run on extracted and estimated
+  parasitics together (runs/eco-1.rst); a net that upsizing cannot mend
+  gets a buffer whose wire no extraction sees until the next round. An
+  incremental ECO route that stops on a pin without access point
+  (DRT-1231, seen on route-3's database) is run again with every net routed
+  afresh; route-4 did not need it.
+- The core_clk skew is 0.49 ns at ss, 0.09 ns over the flow's 0.4 ns aim:
+  the balancing works on the placement estimate (runs/route-4.rst).
+- The sign-off's crossing entry for the scan chain that ends in the APB
+  domain names that chain's last flop in route-4 (`u_apb_slave.request_data`);
+  another placement may end the chain on another APB flop, and the entry
+  must follow it.
