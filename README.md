@@ -80,6 +80,13 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 the floorplan and scan check `flow/sky130/check_layout.tcl`, and `signoff run
 --early` on the stitched database.
 
+CI aims at 20 minutes and takes about 25 (a clean clone with an empty HOME
+on commit 54143e3, at 4 threads beside other runs: 1,479 s). Global
+placement takes 19 of them: the timing-driven pass and the SRAM pin-edge
+rows are what keep the placed design within the setup target. The function
+checks take about 3 minutes, synthesis 2, stitching, the stitched check and
+the early sign-off about 2.
+
 `make` builds the hand-off views in `build/ssw_engine/views/` from a clean
 checkout: the GDS, the LEF abstract, a Liberty timing model and a SPEF for
 the slow and the fast corner, the netlist (with and without supply pins),
