@@ -87,8 +87,8 @@ straps and takes every instance at its power on the workload.
 =====  ==============  ======================  ==========
 Rail   Worst drop      Where                   Run
 =====  ==============  ======================  ==========
-VSS    6.1 mV, 0.34%   ``u_record_ampos1``     signoff-2
-VDD    5.2 mV, 0.29%   ``u_record_ampos1``     signoff-2
+VSS    6.1 mV, 0.34%   ``u_record_ampos1``     signoff-4
+VDD    5.2 mV, 0.29%   ``u_record_ampos1``     signoff-4
 =====  ==============  ======================  ==========
 
 That run took 91.2 mW in all. Its SRAMs drew their Liberty power on the

@@ -413,16 +413,17 @@ a leaf. Routing spreads the leaves again, so the aim once routed is 0.4 ns
 over the flops and the SRAM clock pins. The port budgets count from the mean
 arrival after this step.
 
-====================================  ==========================  ==================
-``core_clk`` at ss                    Before (route-1)            After
-====================================  ==========================  ==================
-insertion min / mean / max            2.82 / 3.38 / 3.83 ns       closing run
-skew over the registers               1.02 ns                     closing run
-====================================  ==========================  ==================
+====================================  ==========================  ==========================
+``core_clk`` at ss                    Before (route-1)            After (route-4)
+====================================  ==========================  ==========================
+insertion min / mean / max            2.82 / 3.38 / 3.83 ns       3.45 / 3.67 / 3.94 ns
+skew over the registers and SRAMs     1.02 ns                     0.49 ns
+====================================  ==========================  ==========================
 
-The route-1 figures are from ``check-layout-final`` on its final database.
-At the placement estimate on place-6's placed database, the balancing took
-the leaves from 0.96 to 0.38 ns apart over the flops and SRAM clock pins.
+Both are from ``check-layout-final`` on the final database of the run. The
+closing run (route-4) put 363 clock delay cells in the tree and misses the
+0.4 ns aim by 0.09 ns, because the balancing works on the placement
+estimate. At ff its skew is 0.21 ns.
 
 Layout
 ------
