@@ -37,15 +37,15 @@ left on the resets::
     Tree access_rst_n: 609 loads, buffers by level from the leaves 58 16 4 1
     Tree rst_n: 3000 loads, buffers by level from the leaves 128 32 8 2 1
 
-==========================================  ==============  ==============
-Detailed placement                          place-6         route-3
-==========================================  ==============  ==============
-Stage time, fanout trees                    none            28 s
-Stage time, repair and legalization         51 s            36 s
-Slew and capacitance misses found by repair 43 and 133      60 and 6
-Buffers inserted by repair                  925             62
-Placed WNS (ns)                             +0.461          +0.347
-==========================================  ==============  ==============
+=============================================  ==============  ==============
+Detailed placement                             place-6         route-3
+=============================================  ==============  ==============
+Stage time, fanout trees                       none            28 s
+Stage time, repair and legalization            51 s            36 s
+Slew and capacitance misses found by repair    43 and 133      60 and 6
+Buffers inserted by repair                     925             62
+Placed WNS (ns)                                +0.461          +0.347
+=============================================  ==============  ==============
 
 The place-6 stage times were measured again on its database at 4 threads,
 since its logs keep none. The 20 minutes that the repair once spent on
@@ -107,9 +107,8 @@ order:
 =====================================================  =========================================
 Repair                                                 Outcome
 =====================================================  =========================================
-``repair_design`` after ``global_route                 ``[ERROR EST-0104] inconsistent
--start_incremental``, placement estimate with the      parasitics state``
-extraction read over it
+``repair_design`` after an incremental global route,   EST-0104, inconsistent parasitics
+placement estimate with the extraction read over it    state
 the same without the incremental global route          the same error
 ``repair_design`` on the placement estimate alone      saw 14 slew violations of the 97 pins;
                                                        the extracted wire of those nets was up

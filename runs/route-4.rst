@@ -19,30 +19,30 @@ inputs.
 Stages
 ------
 
-=================  ========  ===========================================================
-Stage              Time      Result
-=================  ========  ===========================================================
-synthesis          2 min     45,724 instances (45,717 cells and seven SRAMs)
-floorplan to scan  9 s       die 2941.95 x 1838.72 um, 3,977 scan flops
-global placement   20 min    77 cells at each SRAM's pin edge (76 at the template)
-scan stitching     3 s       eight chains of 497 flops, chain 5 with 498
-fanout trees       28 s      ``scan_enable`` 163 / 64 / 16 / 4 / 1 buffers, ``rst_n``
-                             128 / 32 / 8 / 2 / 1, ``access_rst_n`` 65 / 17 / 5 / 2 / 1
-detailed placement 40 s      WNS +0.201 ns, TNS 0
-clock tree         2 min     354 delay cells in the first pass, 9 more after; 45 hold
-                             buffers; WNS +0.459 ns, hold +0.047 ns
-global route       5.5 min   no overflow (20.2%); WNS -0.245 ns before the repair and
-                             +0.033 ns after; 2,394 antenna diodes
-detailed route     22 min    0 violations; 86 diodes in its antenna rounds
-ECO, first round   4.5 min   extracted: WNS +0.214 ns, hold +0.074 ns, 15 pins over the
-                             slew limit; 3 drivers mended, 7 nets routed again, no
-                             DRT-1231
-ECO, second round  4 min     its own extraction showed no driver over a limit; nothing
-                             changed
-electrical check   1.5 min   ``Electrical: 0 pins over slew, 0 over capacitance``;
-                             WNS +0.211 ns, hold +0.074 ns
-final and GDS      1 min     no metal fill
-=================  ========  ===========================================================
+===================  ========  ===========================================================
+Stage                Time      Result
+===================  ========  ===========================================================
+synthesis            2 min     45,724 instances (45,717 cells and seven SRAMs)
+floorplan to scan    9 s       die 2941.95 x 1838.72 um, 3,977 scan flops
+global placement     20 min    77 cells at each SRAM's pin edge (76 at the template)
+scan stitching       3 s       eight chains of 497 flops, chain 5 with 498
+fanout trees         28 s      ``scan_enable`` 163 / 64 / 16 / 4 / 1 buffers, ``rst_n``
+                               128 / 32 / 8 / 2 / 1, ``access_rst_n`` 65 / 17 / 5 / 2 / 1
+detailed placement   40 s      WNS +0.201 ns, TNS 0
+clock tree           2 min     354 delay cells in the first pass, 9 more after; 45 hold
+                               buffers; WNS +0.459 ns, hold +0.047 ns
+global route         5.5 min   no overflow (20.2%); WNS -0.245 ns before the repair and
+                               +0.033 ns after; 2,394 antenna diodes
+detailed route       22 min    0 violations; 86 diodes in its antenna rounds
+ECO, first round     4.5 min   extracted: WNS +0.214 ns, hold +0.074 ns, 15 pins over the
+                               slew limit; 3 drivers mended, 7 nets routed again, no
+                               DRT-1231
+ECO, second round    4 min     its own extraction showed no driver over a limit; nothing
+                               changed
+electrical check     1.5 min   ``Electrical: 0 pins over slew, 0 over capacitance``;
+                               WNS +0.211 ns, hold +0.074 ns
+final and GDS        1 min     no metal fill
+===================  ========  ===========================================================
 
 Stage times are wall-clock at 8 threads while another run shared the
 machine.
