@@ -203,5 +203,12 @@ The query got ``-quiet`` (commit e3544b5), which changes no path's timing,
 and ``check-layout-final`` passed when run again alone on the same layout;
 its figures are those quoted above.
 
+``signoff run signoff/ssw_engine.toml --release`` on the same layout and
+commit e3544b5 then gave::
+
+    PASS  drc          3 of 3 items passed, 1428 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ssw_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 What went unchecked: density and fill (left to the chip), the SRAMs' inside
 (black boxes for DRC and LVS), and SRAM timing beyond the typical view.

@@ -60,6 +60,31 @@ Every timing figure rests on the SRAMs' only Liberty view (typical, 1.8 V,
 SRAM power is the Liberty's (7.1 mW a macro on the workload, above the
 5 mW that the IR limit assumes).
 
+## Release 1.0
+
+Release 1.0 is the layout of the closing run `route-4`, signed off in
+`signoff-4` (SIGNOFF PASS, 29 checks, nothing pending) at commit 54143e3,
+with the flow and documents as of this commit. `signoff run
+signoff/ssw_engine.toml --release` on the same layout (commit e3544b5) gave
+`SIGNOFF PASS ssw_engine: 30 passed`, its figures within 2% of
+runs/signoff.csv.
+The hand-off views come from `make` on the same build
+(`build/ssw_engine/views/`): GDS, LEF abstract, Liberty and SPEF at ss and
+ff, netlists with and without supply pins, SDC per mode and the IHP
+reference netlist. doc/integration.rst is written for the integrator; the
+points to read first:
+
+- The block has no metal fill, and its abstract obstructs every layer over
+  the outline, so the chip routes around it and fills it with the die.
+- `core_clk` and `apb_pclk` must reach their pins in phase in shift, where
+  the tester drives both from one source at 50 ns; in functional operation
+  they are asynchronous.
+- SRAM timing and power rest on the kit's only, typical Liberty view (10%
+  derate), and must be checked again when corner views exist.
+- The Liberty models cover the port paths at ss and ff in the functional
+  mode only; shift timing and anything inside the block need the netlist,
+  the SPEF and the SDC of the mode.
+
 ## RTL freeze
 
 The RTL is frozen at commit cf1488c (the peak's offset product over edges 8
