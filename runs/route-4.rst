@@ -68,7 +68,7 @@ Skew with the SRAM clock pins (ns)     1.02                        0.49
 Skew at ff (ns)                        0.39                        0.21
 Clock delay cells                      none                        363
 Hold buffers, tree and global route    111 and 1                   45 and 6
-Clock power on the workload (mW)       12.0 (signoff-2)            see below
+Clock power on the workload (mW)       12.0 (signoff-2)            12.5 (signoff-4)
 =====================================  ==========================  ==========================
 
 The 0.4 ns aim is missed by 0.09 ns at ss. The balancing works on the
