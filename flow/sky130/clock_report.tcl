@@ -49,16 +49,30 @@ proc report_clock_arrivals {title} {
     }
 }
 
-# SRAM clock pins on the register tree
-# The tree builder gives macro clock pins a tree of their own, which reaches
-# them up to 0.6 ns apart from the registers beside them. Each SRAM's clock
+# SRAM clock pins
+# Each SRAM's clock pin is driven by its own clock gate, placed beside the
+# pin, and the gate is a sink of the register tree like any other. A clock
+# pin that is still on the free clock would get a tree of its own from the
+# tree builder, up to 0.6 ns apart from the registers beside it, so such a
 # pin is taken off the clock before the tree is built and joined after it to
-# the leaf net of the nearest register that captures its read data, so that
-# the SRAM and that register see the same edge.
+# the leaf net of the nearest register that captures its read data.
+proc clock_gate_driven {iterm} {
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal] && [regexp {dlclkp} [[[$candidate getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc detach_macro_clocks {} {
     set detached {}
     foreach macro [sram_macros] {
         set clock_iterm [[sta::sta_to_db_inst $macro] findITerm clk0]
+        if {[clock_gate_driven $clock_iterm]} {
+            puts [format "  %-28s gated by %s" [get_full_name $macro] [[$clock_iterm getNet] getName]]
+            continue
+        }
         set pin_box [$clock_iterm getBBox]
         set nearest ""
         set best 1e30

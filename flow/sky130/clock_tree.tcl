@@ -9,16 +9,47 @@ set detached [detach_macro_clocks]
 
 # Trees
 # core_clk reaches the flops, the clock gates and the lockup latches, apb_pclk
-# the APB slave and the bridge's APB side.
+# the APB slave and the bridge's APB side. Only the root is a clkbuf_16.
+# Given the whole list, the tree builder made every level a clkbuf_16 (nine
+# levels, 12.5 mW of clock power on the workload), although a leaf cluster
+# of about 20 flops within 50 um is a load that a clkbuf_8 drives well
+# inside the slew limit.
 repair_clock_inverters
 clock_tree_synthesis \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
+    -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 \
     -sink_clustering_enable \
-    -balance_levels \
     -repair_clock_nets \
     -dont_use_dummy_load
 attach_macro_clocks $detached
+
+# Single-load levels
+# Where a clock net has clock gates as well as flops, the tree builder puts
+# the flops behind a buffer of their own (clkbuf_regs_*), which then drives
+# only the root of their tree (0.47 ns for one 12.8 fF load in route-4).
+# Such a buffer is taken out. The delay buffers that the builder puts ahead
+# of the gates stay, since they match the gates to the register tree.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_regs_* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || [llength [$output getBTerms]] != 0} continue
+    set load [lindex $loads 0]
+    if {![regexp {__clkbuf_} [[[$load getInst] getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    $load disconnect
+    $load connect $input
+    puts "Clock tree: [$inst getName] drove only [[$load getInst] getName], removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
 
 # Lockup latch clocks
 # The tree builder hangs each lockup latch on an inner net of the core_clk
@@ -84,6 +115,38 @@ report_clock_arrivals "Built trees"
 # the flops and SRAM clock pins see one edge within about 0.4 ns once routed.
 # The port budgets then count from the new mean arrival.
 balance_clock_leaves core_clk 0.2
+
+# Designed skew for the fit's products
+# The fit's product registers capture its multiplier tree, the longest path
+# in the design, and launch into the sums with about 2.8 ns to spare
+# (place-7 estimate). Their clock is taken about 0.4 ns later than their
+# leaf's by a delay cell on each leaf net that reaches them. The skew
+# measurement of the final layout leaves these registers out and reports
+# them on their own.
+set late_pins {}
+foreach register [all_registers -edge_triggered] {
+    if {![string match u_fit/product* [get_full_name $register]]} continue
+    set pin [get_pins -quiet [get_full_name $register]/CLK]
+    if {$pin eq ""} continue
+    dict lappend late_pins [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set index 0
+dict for {net pins} $late_pins {
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s15_2 -net [get_nets $net] -load_pins $pins \
+        -location [list $x $y] -buffer_name clock_skew_fit_$index -net_name clock_skew_fit_${index}_net
+    puts "Designed skew: [llength $pins] fit product registers on $net behind clock_skew_fit_$index"
+    incr index
+}
+
 estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement

@@ -31,8 +31,9 @@ foreach row {north south} {
 }
 
 # SRAM pin neighbours
-# Each macro's read data is captured by registers in its wrapper, and its
-# address, data and control pins are driven from registers in the arbiters.
+# Each macro's read data is captured by registers in its wrapper, its
+# address, data and control pins are driven from registers in the arbiters,
+# and its clock pin from its own clock gate.
 # Placed freely, those cells sat up to 300 um from the pin edge, and the
 # read-data nets missed the macro output's capacitance limit. They are put
 # in rows along the pin edge, each at its own pin's x, and held there
@@ -46,8 +47,16 @@ proc neighbours {macro} {
     foreach iterm [$macro getITerms] {
         if {[$iterm getSigType] ne "SIGNAL"} continue
         set net [$iterm getNet]
-        if {$net eq "NULL" || [string match clk* [[$iterm getMTerm] getName]]} continue
+        if {$net eq "NULL"} continue
         set x [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]
+        if {[string match clk* [[$iterm getMTerm] getName]]} {
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal] && [regexp {dlclkp} [[[$candidate getInst] getMaster] getName]]} {
+                    lappend found [list [$candidate getInst] $x]
+                }
+            }
+            continue
+        }
         if {[$iterm isOutputSignal]} {
             set nets [list $net]
             while {[llength $nets]} {

@@ -288,9 +288,38 @@ foreach clock [all_clocks] {
 # SRAM clock pins
 # The registers' skew above leaves the macros out, as the port budgets do.
 # The tree is aimed at 0.4 ns over the registers and the SRAM clock pins
-# together; the aim is reported, not enforced.
+# together; the aim is reported, not enforced. Registers that the clock tree
+# stage delays on purpose (behind a clock_skew_* cell) are left out of that
+# spread and reported on their own.
 set skew_aim 0.4
+proc designed_late {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        if {[string match clock_skew_* [get_full_name [get_cells -of_objects $driver]]]} {
+            return 1
+        }
+    }
+    return 0
+}
 foreach clock [dict keys $arrivals] {
+    set late {}
+    set balanced {}
+    dict for {pin corner_times} [dict get $arrivals $clock] {
+        if {[designed_late $pin]} {
+            dict set late $pin $corner_times
+        } else {
+            dict set balanced $pin $corner_times
+        }
+    }
+    if {[dict size $late]} {
+        foreach corner $corners {
+            set times [lmap {pin corner_times} $late {dict get $corner_times $corner}]
+            set others [lmap {pin corner_times} $balanced {dict get $corner_times $corner}]
+            set mean [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+            row "Designed late registers, [dict size $late], min / max after the mean, ns" $clock $corner \
+                "[ns [expr {[tcl::mathfunc::min {*}$times] - $mean}]] / [ns [expr {[tcl::mathfunc::max {*}$times] - $mean}]]" none -
+        }
+    }
+    dict set arrivals $clock $balanced
     set macro_times {}
     foreach macro [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
         set pin [get_pins [get_full_name $macro]/clk0]
