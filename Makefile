@@ -96,6 +96,7 @@ all: views
 
 # Layout stages, each reading the previous stage's database
 OPENROAD := $(PIN) openroad -exit -no_init -threads $(THREADS)
+OPENROAD_PYTHON := $(PIN) openroad -python -exit -no_init -threads $(THREADS)
 # Extraction rules of the kit: maximum RC for the slow corner, minimum for the fast one
 RCX_RULES_slow := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 RCX_RULES_fast := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
@@ -345,7 +346,7 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/ssw_engine,.lef .v _power.v _slow.lib _fa
 .PHONY: views
 views: $(VIEW_FILES)
 
-$(eval $(call input_stamp,views_abstract,flow/sky130/views_abstract.tcl))
+$(eval $(call input_stamp,views_abstract,flow/sky130/views_abstract.tcl flow/sky130/views_antenna.py))
 $(eval $(call input_stamp,views_timing,flow/sky130/views_timing.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
 $(eval $(call input_stamp,views_sdc,flow/sky130/views_sdc.tcl $(CONSTRAINTS) flow/sky130/setup.tcl flow/sky130/config.mk))
 
@@ -354,6 +355,29 @@ $(VIEWS_DIR)/ssw_engine.lef $(VIEWS_DIR)/ssw_engine.v $(VIEWS_DIR)/ssw_engine_po
 	mkdir -p $(VIEWS_DIR)
 	$(VIEWS_ENV) $(OPENROAD) flow/sky130/views_abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || \
 	    (tail -20 $(VIEWS_DIR)/abstract.log; exit 1)
+	$(VIEWS_ENV) $(OPENROAD_PYTHON) flow/sky130/views_antenna.py \
+	    > $(VIEWS_DIR)/antenna.log 2>&1 || (tail -20 $(VIEWS_DIR)/antenna.log; exit 1)
+	@grep -E "^Antenna areas" $(VIEWS_DIR)/antenna.log
+
+# check-views-antenna compares the abstract's antenna areas with the
+# database again. The -negative target drops one pin's gate area from a copy
+# of the abstract and expects the comparison to fail.
+ANTENNA_NEGATIVE := $(BUILD)/antenna_negative
+
+.PHONY: check-views-antenna check-views-antenna-negative
+
+check-views-antenna: $(VIEWS_DIR)/ssw_engine.lef
+	$(VIEWS_ENV) CHECK_ONLY=1 $(OPENROAD_PYTHON) flow/sky130/views_antenna.py > $(VIEWS_DIR)/antenna_check.log 2>&1; \
+	    status=$$?; grep -E "ANTENNA ERROR|^Antenna areas" $(VIEWS_DIR)/antenna_check.log || tail -5 $(VIEWS_DIR)/antenna_check.log; \
+	    exit $$status
+
+check-views-antenna-negative: $(VIEWS_DIR)/ssw_engine.lef
+	mkdir -p $(ANTENNA_NEGATIVE)
+	sed '0,/^ *ANTENNAGATEAREA /{//d}' $< > $(ANTENNA_NEGATIVE)/ssw_engine.lef
+	! cmp -s $< $(ANTENNA_NEGATIVE)/ssw_engine.lef
+	$(VIEWS_ENV) VIEWS=$(ANTENNA_NEGATIVE) CHECK_ONLY=1 $(OPENROAD_PYTHON) flow/sky130/views_antenna.py \
+	    > $(ANTENNA_NEGATIVE)/check.log 2>&1; status=$$?; grep -E "expected|ANTENNA ERROR" $(ANTENNA_NEGATIVE)/check.log; \
+	    test $$status -ne 0 && grep -q "differ from the database" $(ANTENNA_NEGATIVE)/check.log
 
 $(VIEWS_DIR)/ssw_engine_%.lib $(VIEWS_DIR)/ssw_engine_%.spef: $(VIEWS_DATABASE) $(INPUTS)/views_timing.md5 $(ADDITIONAL_LIBS)
 	mkdir -p $(VIEWS_DIR)
