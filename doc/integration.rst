@@ -23,8 +23,8 @@ File                       Made by                      Corner  Supply  Contents
 =========================  ===========================  ======  ======  ========================================
 ``ssw_engine.gds``         ``make gds``, KLayout        none    yes     final DEF with the kit's cell and SRAM
                                                                         GDS, without metal fill or seal ring
-``ssw_engine.lef``         ``write_abstract_lef``       none    yes     outline, pins and obstructions, without
-                                                                        antenna data
+``ssw_engine.lef``         ``write_abstract_lef``,      none    yes     outline, pins with their antenna areas,
+                           ``views_antenna.py``                         and obstructions
 ``ssw_engine_slow.lib``    ``write_timing_model``       ss      pins    timing model, functional mode
 ``ssw_engine_fast.lib``    ``write_timing_model``       ff      pins    timing model, functional mode
 ``ssw_engine_slow.spef``   OpenRCX, kit's maximum RC    ss      no      every signal net
@@ -75,6 +75,39 @@ rows, and on the north edge within the widest gap of the north row, each
 60 um clear of the macros. The positions above are read from the final DEF
 of route-4 and move if the pins are placed again, so the chip takes them
 from the LEF.
+
+Each signal pin carries the antenna areas of its net inside the block, so
+that the chip's router can check its own wires to the pin. An input pin has
+``ANTENNAGATEAREA``, the sum of the gate areas of the cell and SRAM inputs on
+its net, and an output pin has ``ANTENNADIFFAREA``, the diffusion area of its
+driver's output. A ``sky130_fd_sc_hd__diode_2`` on a pin's net adds its
+0.4347 um2 to the pin's diffusion area. The areas carry no layer and hold on
+every layer, as in the kit's cell LEFs. ``flow/sky130/views_antenna.py``
+reads them from the masters in the final database. The cells' values there
+are those of the kit's cell LEF, and each SRAM input has the 0.06 um2 that
+the global-route stage gives it. The script writes the areas into the
+abstract and then reads the abstract back into an empty database to check that every pin's
+areas equal the database's (``make check-views-antenna`` repeats that
+check). ``VDD`` and ``VSS`` have none, and neither do ``apb_paddr[1:0]``,
+whose nets reach no cell. The abstract has no partial metal areas, so the
+chip's check leaves out the block's own wire from the pin to the first cell.
+
+The figures below come from the final database of route-4 (the 1.0
+layout), written into its abstract by the abstract step of ``make views``.
+
+==============================  ===================================================  ==========  ==========
+Cells on the net                Pins                                                 Gate (um2)  Diff (um2)
+==============================  ===================================================  ==========  ==========
+``clkbuf_16``                   ``core_clk``, ``apb_pclk``                           0.852
+``buf_6``                       ``scan_in[6:0]``, ``core_rst_n``, ``sv_ready``       0.495
+``buf_4``                       the other 44 inputs                                  0.2475
+``dlygate4sd3_1``               18 ``rc_sample`` bits, ``apb_paddr`` bits 2, 3, 6,   0.126
+                                8, 9, 10, 11, 13 and 14
+``dlygate4sd3_1``, ``diode_2``  ``rc_sample`` bits 5, 8, 10, 11, 15 and 20           0.126       0.4347
+``buf_4`` driving               all 92 outputs                                                   0.891
+==============================  ===================================================  ==========  ==========
+
+The cell names drop the prefix ``sky130_fd_sc_hd__``.
 
 The block routes its signals on met1 to met4 (clock trees on met3 and met4).
 The grid has met1 rails, vertical met4 straps 1.6 um wide every 46 um, and
@@ -269,17 +302,10 @@ The block leaves these to the chip:
   views of the SRAMs exist.
 * SRAM layout checks. DRC and LVS of the block (signoff-4) took the SRAMs
   as the kit's black boxes.
-* Antennas. The LEF abstract carries no antenna data. Inside the block every
-  output pin is driven by a ``sky130_fd_sc_hd__buf_4``, and every input pin
-  reaches the gate of one cell. That cell is a buffer
-  (``sky130_fd_sc_hd__clkbuf_16`` on the clocks), or the delay cell
-  ``sky130_fd_sc_hd__dlygate4sd3_1`` on all 24 ``rc_sample`` bits and on
-  nine ``apb_paddr`` bits (2, 3, 6, 8, 9, 10, 11, 13 and 14). Six of the
-  ``rc_sample`` nets (bits 5, 8, 10, 11, 15 and 20) also carry a
-  ``sky130_fd_sc_hd__diode_2``, and no other pin net has a diode.
-  ``apb_paddr[1:0]`` are not connected. The chip's antenna check on its
-  wires to the pins must take the gate areas from these cells, or run on the
-  merged layout. These figures are read from the final netlist of route-4.
+* Antennas beyond the pins. The abstract gives each pin the gate and
+  diffusion areas of its net inside the block (see Outline and pins), but
+  no metal areas, so the chip's antenna check counts only the chip's own
+  wires to the pins.
 
 Timing model
 ------------
