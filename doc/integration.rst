@@ -108,12 +108,18 @@ Figure                                   Value                                 R
 =======================================  ====================================  ==========
 Static IR drop, worst rail               0.34% (6.1 mV) on ``VSS``, 0.29% on   signoff-4
                                          ``VDD``, both at ``u_record_ampos1``
-Power on the workload, tt, 1.80 V, 25 C  92.9 mW                               signoff-4
+Power on the workload, tt, 1.80 V, 25 C  92.9 mW as signed off, with 5 mW      signoff-4
+                                         added to each SRAM (35.0 mW)
+Power on the workload, Liberty views     57.9 mW, of which SRAMs 14.0 mW       signoff-4
 =======================================  ====================================  ==========
 
 The power comes from the activity of a zero-delay simulation of the workload,
-so it leaves out glitches, and the SRAMs' share rests on their only Liberty
-view. Both figures are estimates.
+so it leaves out glitches. The SRAMs' Liberty view gives a 512x32 macro
+2.09 mW and the 256x32 1.45 mW, almost all of it clock-pin energy on every
+``core_clk`` edge. The sign-off adds the limits' 5 mW to each SRAM, and its
+IR analysis takes every instance at that figure, so each SRAM draws about
+7 mW there, above the specification's 5 mW, and the drop above is on the
+safe side. Both figures are estimates.
 
 Clocks and modes
 ----------------

@@ -91,8 +91,10 @@ VSS    6.1 mV, 0.34%   ``u_record_ampos1``     signoff-4
 VDD    5.2 mV, 0.29%   ``u_record_ampos1``     signoff-4
 =====  ==============  ======================  ==========
 
-That run took 91.2 mW in all. Its SRAMs drew their Liberty power on the
-workload, 7.1 mW each (6.4 mW for ``u_template``), which is above the
-specification's 5 mW, so the drop with the SRAMs at 5 mW is lower still. The SRAM power rests on the kit's only, typical
-Liberty view, and the derivation above rests on pre-layout power, so both are
-estimates.
+That run took 92.9 mW in all, 57.9 mW from the Liberty views and 35.0 mW
+that the sign-off adds, 5 mW for each SRAM. Each 512x32 macro therefore
+counts 7.09 mW (2.09 mW from its Liberty) and ``u_template`` 6.45 mW
+(1.45 mW). That is above the specification's 5 mW, so the drop with the
+SRAMs at 5 mW is lower still. The SRAM power rests on the kit's only,
+typical Liberty view, and the derivation above rests on pre-layout power, so
+both are estimates.

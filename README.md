@@ -46,7 +46,7 @@ runs/route-4.rst.
 | Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns over registers and SRAM clock pins (1.02 in route-1); clock pins at most 0.61 ns at ss | `check-layout-final`, route-4 | met; the skew misses the flow's own 0.4 ns aim by 0.09 ns |
 | Slew, capacitance, fanout | no pin over its limit; SRAM input pins at most 0.64 ns at ss | `signoff-4`; `check-layout-final` | met |
 | Static IR drop at most 3%, fed at the met5 strap ends west and east | 0.34% (6.1 mV) | `signoff-4`, 54143e3 | met |
-| Power on the workload | 92.9 mW, clock 12.5 mW, SRAMs 49.0 mW at their Liberty power | `signoff-4`, 54143e3 | measured |
+| Power on the workload | 92.9 mW as signed off, which adds the limits' 5 mW to each of the 7 SRAMs (35.0 mW); 57.9 mW from the Liberty views (clock 12.5 mW, SRAMs 14.0 mW) | `signoff-4`, 54143e3 | measured |
 | Antennas, routing DRC, opens and shorts | pass | `signoff-4`, 54143e3 | met |
 | DRC and LVS on the GDS | pass (SRAMs as the kit's black boxes; no metal fill, density left to the chip) | `signoff-4`, 54143e3 | met |
 | Scan: 8 chains, one domain change through a lockup latch | shift simulation passes through every chain; lockup latch hold +0.289 ns at ff in shift | `check-scan`, `check-layout-final`, route-4 | met |
@@ -56,9 +56,12 @@ runs/route-4.rst.
 
 Figures from the RTL rest on the kit's SRAM model and the project's bench.
 Every timing figure rests on the SRAMs' only Liberty view (typical, 1.8 V,
-25 C, with a 10% derate), so paths through the SRAMs are estimates, and the
-SRAM power is the Liberty's (7.1 mW a macro on the workload, above the
-5 mW that the IR limit assumes).
+25 C, with a 10% derate), so paths through the SRAMs are estimates. That
+view gives a 512x32 macro 2.09 mW on the workload and the 256x32 1.45 mW,
+nearly all of it clock-pin energy on every `core_clk` edge, selected or not.
+The sign-off adds the 5 mW per SRAM that the limits set for static IR drop,
+so its power figure and its IR analysis take each SRAM at about 7 mW, and
+the 0.34% drop is on the safe side of the specification's 5 mW.
 
 ## Release 1.0
 
