@@ -236,6 +236,25 @@ check-stitched: $(BUILD)/6_scan_chains.odb
 check-stitched-negative: $(BUILD)/6_scan_chains.odb
 	OPENROAD="$(OPENROAD)" tests/test_check_stitched.sh $< $(BUILD)/stitched_negative
 
+# Workload cycle counts for the power figures
+# The bench's workload test on the RTL, with probes bound to the sequencer and
+# the SRAM wrappers. They print the cycles in TRACK and in a window and each
+# SRAM's selected cycles.
+POWER_PROBE_WORK := $(BUILD)/power_probe
+POWER_PROBE_THREADS ?= 2
+
+.PHONY: power-probe
+power-probe:
+	mkdir -p $(POWER_PROBE_WORK)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+	    -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(POWER_PROBE_WORK)/obj --cc --main --exe --build -j $(POWER_PROBE_THREADS) \
+	    --prefix Vbench --top-module ssw_engine_tb -o bench --x-initial unique --x-assign unique \
+	    -Itb -Irtl/kit/sky130 -Irtl $(wildcard tb/models/*.v) tb/probes/sky130_fd_sc_hd__sdlclkp_2.sv \
+	    rtl/kit/sky130/*.sv $(filter-out rtl/ssw_engine.sv,$(wildcard rtl/*.sv)) rtl/ssw_engine.sv tb/ssw_engine_tb.sv \
+	    tb/probes/ssw_power_probe.sv > $(POWER_PROBE_WORK)/build.log 2>&1
+	$(POWER_PROBE_WORK)/obj/bench +verilator+seed+1 +test=workload +period_ns=13.333 | tee $(POWER_PROBE_WORK)/workload.log
+	grep -q '^BENCH PASS' $(POWER_PROBE_WORK)/workload.log
+
 # The test command of every landing
 ci: test-model check-function flow check-stitched check-early
 

@@ -119,7 +119,8 @@ so it leaves out glitches. The SRAMs' Liberty view gives a 512x32 macro
 ``core_clk`` edge. The sign-off adds the limits' 5 mW to each SRAM, and its
 IR analysis takes every instance at that figure, so each SRAM draws about
 7 mW there, above the specification's 5 mW, and the drop above is on the
-safe side. Both figures are estimates.
+safe side. Both figures are estimates. The specification gives the power
+by group and by unit.
 
 Clocks and modes
 ----------------

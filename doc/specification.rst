@@ -14,8 +14,8 @@ The engine is one flat block built for sky130hd. The same RTL is also
 synthesized for IHP SG13G2 as the reference, and only the SRAM and clock
 gate wrappers differ between the two kits. Ports, registers and the outcome
 of every conflict are given in the interface description. This document
-gives the operation, the arithmetic to the bit, the pipeline, the clocking
-and the floorplan.
+gives the operation, the arithmetic to the bit, the pipeline, the clocking,
+the floorplan and the power on the workload.
 
 Samples and positions
 ---------------------
@@ -616,3 +616,134 @@ record writer adds 339.
 
 The planned size is corrected to the synthesized count, and nothing is padded
 or cut to meet the estimate.
+
+Power
+-----
+
+The power below is that of the sign-off's power run in signoff-4, on the
+final netlist and extracted parasitics of route-4 at tt, 1.80 V, 25 C. The
+activity comes from the bench's workload test (``test=workload``) run on that
+netlist without delays, 20,338 core cycles at 13.333 ns. Every instance takes
+its power from its Liberty view, and the sign-off then adds to every SRAM
+instance the 5 mW per SRAM that the specification allows for static IR drop
+(``power.macro_mw`` in the limits). Its power figure is therefore 35.0 mW
+above the Liberty power, and its IR analysis takes each SRAM at about 7 mW.
+Both figures are given.
+
+=======================================  ============  =============
+Group (signoff-4)                        Liberty (mW)  Sign-off (mW)
+=======================================  ============  =============
+Clock network                            12.55         12.55
+Sequential                               13.49         13.49
+Combinational                            17.86         17.86
+SRAM clock pins (``clk0`` internal)      13.87         13.87
+SRAM leakage and pin switching           0.12          0.12
+5 mW added to each of the 7 SRAMs        none          35.00
+Total                                    57.87         92.87
+=======================================  ============  =============
+
+The groups are the sign-off's. An instance that drives a clock belongs to the
+clock network (tree buffers, balancing delay cells and the three clock gates),
+a register to the sequential group, with its clock pin, and every other cell
+to the combinational group.
+
+Nearly all of an SRAM's Liberty power is clock-pin energy. The kit's view
+gives ``clk0`` 13.81 pJ per edge on a 512x32 macro and 9.59 pJ on the
+256x32, the same whatever ``csb0`` and ``web0`` are, so at 75 MHz a macro
+draws 2.07 mW (1.44 mW) whether it is selected or not. Port 1 gets no clock
+and draws nothing.
+
+By unit, every cell is counted under the top-level instance that holds it, as
+in the Size section, except the clock network, which is not split. An SRAM's
+unit holds its macro and its wrapper's read-data register.
+
+========================================  ============  =============
+Unit (signoff-4)                          Liberty (mW)  Sign-off (mW)
+========================================  ============  =============
+``u_sync_correlator``                     9.35          9.35
+``u_dibit_correlator``                    4.58          4.58
+``u_delay_line``                          2.01          2.01
+``u_fit``                                 5.54          5.54
+``u_peak``                                2.05          2.05
+``u_record_time0``                        2.18          7.18
+``u_record_time1``                        2.18          7.18
+``u_record_ampos0``                       2.18          7.18
+``u_record_ampos1``                       2.18          7.18
+``u_rro_current``                         2.18          7.18
+``u_rro_learned``                         2.18          7.18
+``u_template``                            1.54          6.54
+Other units                               5.34          5.34
+Clock network                             12.55         12.55
+Other top-level cells                     1.80          1.80
+Total                                     57.87         92.87
+========================================  ============  =============
+
+Of the other units the sequencer takes 1.34 mW and the seven arbiters
+1.19 mW. The loops take only 0.66 mW, as their registers sit behind a clock
+gate. The other top-level cells are mostly the buffers that the flow's repair
+put on long nets.
+
+Activity on the workload
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The access rates and the window share come from ``make power-probe``, which
+runs the same workload test on the RTL with probes bound to the sequencer and
+to the SRAM wrappers (``tb/probes/ssw_power_probe.sv``) and counts core cycles.
+The selected cycles agree with the ``csb0`` activity that signoff-4 annotated
+from its netlist simulation.
+
+====================  ======  ===============  ======  ===============
+SRAM                  Macro   Selected cycles  Writes  Share of cycles
+====================  ======  ===============  ======  ===============
+``u_template``        256x32  32               24      0.16%
+``u_record_time0``    512x32  33               14      0.16%
+``u_record_time1``    512x32  27               14      0.13%
+``u_record_ampos0``   512x32  33               14      0.16%
+``u_record_ampos1``   512x32  27               14      0.13%
+``u_rro_current``     512x32  26               6       0.13%
+``u_rro_learned``     512x32  58               20      0.29%
+====================  ======  ===============  ======  ===============
+
+The shares are of the 20,339 core cycles of the run. The correlators work on
+every cycle, while the window stage holds a position of a crossing window
+(``win_inner`` not zero) only in 2,240 cycles, 2.5 cycles for each of the
+896 windows (14 spirals of 64 marks).
+
+=========================================  ======  ===========  ===============
+Core cycles (``make power-probe``)         Count   Of the run   Of ``TRACK``
+=========================================  ======  ===========  ===============
+Whole run                                  20,339  100%
+In ``TRACK``                               18,207  89.5%        100%
+Window stage in a window (``win_inner``)   2,240   11.0%        12.3%
+Gate at the pins high (``window_gate``)    15,141  74.4%        83.2%
+=========================================  ======  ===========  ===============
+
+Where power can be recovered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two parts of the Liberty power do work in only a small share of the cycles.
+
+* SRAM clocks. The seven macros take 13.87 mW of clock-pin power, 24% of the
+  Liberty power, and each is selected in at most 0.29% of the cycles. A
+  clock gate in each wrapper that passes ``clk0`` only in selected cycles
+  would leave, by the view's energy per edge, those cycles' share and the
+  gates' own power. The flat energy per edge is the kit's model, not a
+  measurement, so it is not known how much of it silicon draws. The gate
+  also adds its delay between the macro's clock pin and the leaf net that
+  it shares with its read-data register, which the half-cycle read budget
+  must then absorb.
+* Correlators in ``TRACK``. ``u_sync_correlator`` and ``u_dibit_correlator``
+  take 13.93 mW, 24% of the Liberty power, and in ``SEARCH`` they must run
+  on every cycle. In ``TRACK`` the window stage is outside a
+  window in 15,967 cycles, 78.5% of the run, so if their power followed the
+  cycles in which they work, about 10.9 mW of it would fall in those cycles.
+  A gate has to open some cycles ahead of each window for the guard positions
+  and the correlators' pipeline, which these counts leave out. The delay
+  line (2.01 mW) must keep shifting to hold the samples of the next window,
+  and the gate at the pins is high in 83.2% of the ``TRACK`` cycles, so a
+  gate that followed it would leave most of them in.
+
+The 35.0 mW that the sign-off adds is the specification's allowance for the
+SRAMs in the IR analysis, and no RTL change alters it. The clock network
+(12.55 mW) feeds the correlators' and SRAMs' registers too, and is not split
+by unit here.
