@@ -118,11 +118,11 @@ balance_clock_leaves core_clk 0.2
 
 # Designed skew for the fit's products
 # The fit's product registers capture its multiplier tree, the longest path
-# in the design, and launch into the sums with about 2.8 ns to spare
-# (route-4's placement after the tree). Their clock is taken about 0.4 ns later than their
-# leaf's by a delay cell on each leaf net that reaches them. The skew
-# measurement of the final layout leaves these registers out and reports
-# them on their own.
+# in the design, and launch into the sums with about 2.8 ns to spare (on
+# route-4's placement after the tree). Their clock is taken about 0.4 ns
+# later than their leaf's by a delay cell on each leaf net that reaches
+# them. The skew measurement of the final layout leaves these registers out
+# and reports them on their own.
 set late_pins {}
 foreach register [all_registers -edge_triggered] {
     if {![string match u_fit/product* [get_full_name $register]]} continue
