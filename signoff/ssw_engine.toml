@@ -43,8 +43,8 @@ reason = "the SRAM Liberty limits these pins to 0.04 ns, which no sky130hd drive
 
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*"]
-reason = "the lockup latch where a scan chain passes from core_clk to apb_pclk"
+names = ["scan_lockup_5"]
+reason = "the lockup latch where scan chain 5 passes from apb_pclk to core_clk"
 
 [[allow]]
 what = "unread_input"
@@ -54,13 +54,6 @@ reason = "every register and memory word is 32 bits wide, so the byte address's 
 # Crossings
 # The APB bridge is a four-phase handshake between the two clocks, and each
 # reset is synchronized into both domains.
-[[crossing]]
-scheme = "other"
-from = ["u_apb_slave.request_data"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "one scan chain ends in the APB domain, in this layout on a request-data flop (the stitching decides which APB flop is last, so this entry follows the layout); in functional mode scan_out carries no data and is bounded like the other scan pins. Listed first, so that it takes this crossing before the bridge's entries"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_slave.request", "u_apb_bridge.acknowledge"]

@@ -8,8 +8,8 @@ estimate_parasitics -placement
 set detached [detach_macro_clocks]
 
 # Trees
-# core_clk reaches the flops, the clock gates and the lockup latches, apb_pclk
-# the APB slave and the bridge's APB side.
+# core_clk reaches the flops and the clock gates, apb_pclk the APB slave, the
+# bridge's APB side and the lockup latch.
 repair_clock_inverters
 clock_tree_synthesis \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
@@ -21,9 +21,9 @@ clock_tree_synthesis \
 attach_macro_clocks $detached
 
 # Lockup latch clocks
-# The tree builder hangs each lockup latch on an inner net of the core_clk
-# tree, whose slew at the latch (240 ps at tt) is over the clock-pin limit.
-# The latch moves to the leaf net of the flop that launches into it.
+# The tree builder can hang a lockup latch on an inner net of its tree,
+# where the slew at the latch was over the clock-pin limit (240 ps at tt on
+# core_clk). The latch moves to the leaf net of the flop that launches into it.
 foreach latch [[ord::get_db_block] getInsts] {
     if {![string match scan_lockup_* [$latch getName]]} continue
     set driver [[[$latch findITerm D] getNet] getITerms]

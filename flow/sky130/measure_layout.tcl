@@ -345,7 +345,7 @@ foreach corner $corners {
 }
 
 # Lockup latches
-# In shift the scan path passes from core_clk to apb_pclk through a latch.
+# In shift chain 5 passes from apb_pclk to core_clk through a latch.
 # Its setup and hold are shown in full at both corners.
 if {$mode eq "shift"} {
     set latches [get_cells -quiet scan_lockup_*]

@@ -148,11 +148,19 @@ proc band_order {cells downward} {
 }
 
 # Chains
-# The core flops are cut into eight columns by x. Each chain runs down the
-# west half of its column and back up the east half, so that both of its
-# ends lie to the north, where the scan pins are. The APB flops all sit
-# under the north gap, so they join the end of the chain whose column holds
-# them, through a lockup latch, and that column takes fewer core flops.
+# The core flops are cut into eight columns by x. Each column runs down its
+# west half and back up its east half, so that both of its ends lie to the
+# north, where the scan pins are. The APB flops all sit under the north gap,
+# and the column that holds them takes fewer core flops.
+#
+# The chain ends are fixed, whatever the placement. Every chain ends on a
+# core_clk flop, so every scan_out is timed against core_clk. The APB flops
+# form the head of chain 5, from scan_in[5] through a lockup latch into the
+# core column, because the shift constraints name scan_in[5] as the only
+# scan input on apb_pclk. Chain 5 takes the column that holds the APB flops,
+# and the other columns take the other chains in order of x.
+set mixed_chain 5
+
 proc mean_x {cells} {
     set sum 0.0
     foreach cell $cells {
@@ -168,13 +176,13 @@ foreach unit $core {
     if {[lindex $unit 3] >= $apb_x} break
     incr position [lindex $unit 2]
 }
-set apb_chain [expr {min($chain_count - 1, $position / $length)}]
+set apb_column [expr {min($chain_count - 1, $position / $length)}]
 
 set sizes {}
 set remaining [expr {[flop_count $core] - ($length - $apb_count)}]
 set left [expr {$chain_count - 1}]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    if {$chain == $apb_chain} {
+for {set column 0} {$column < $chain_count} {incr column} {
+    if {$column == $apb_column} {
         lappend sizes [expr {$length - $apb_count}]
     } else {
         set size [expr {($remaining + $left - 1) / $left}]
@@ -187,7 +195,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # Columns
 # A synchronizer pair that would overrun a column by one flop waits for the
 # next column, and the next single flop by x takes its place.
-set chains {}
+set columns {}
 foreach size $sizes {
     set column {}
     set count 0
@@ -206,11 +214,13 @@ foreach size $sizes {
     set split [expr {[llength $column] / 2}]
     set order [band_order [lrange $column 0 [expr {$split - 1}]] 1]
     lappend order {*}[band_order [lrange $column $split end] 0]
-    lappend chains $order
+    lappend columns $order
 }
-set chain [lindex $chains $apb_chain]
-lappend chain {*}[band_order $apb 1]
-lset chains $apb_chain $chain
+
+set chains [lreplace $columns $apb_column $apb_column]
+set mixed [band_order $apb 1]
+lappend mixed {*}[lindex $columns $apb_column]
+set chains [linsert $chains $mixed_chain $mixed]
 
 # Units to flops
 set chains [lmap chain $chains {
@@ -224,6 +234,14 @@ set chains [lmap chain $chains {
 }]
 if {[llength [concat {*}$chains]] != $total} {
     error "the chains hold [llength [concat {*}$chains]] of $total scan flops"
+}
+
+# Chain ends
+foreach chain $chains {
+    lassign [lindex $chain end] last domain
+    if {$domain ne "core_clk" || [lsearch -exact $first_stages $last] >= 0} {
+        error "a chain would end on [$last getName], on $domain"
+    }
 }
 
 # Stitching
@@ -260,8 +278,10 @@ foreach chain $chains {
         if {$previous ne "" && $domain ne [lindex $previous 1]} {
             # Lockup latch
             # It is open while the launching clock is low, so the next
-            # domain's flop sees the data half a cycle later.
-            lassign [$inst getLocation] x y
+            # domain's flop sees the data half a cycle later. It stands at
+            # the launching flop, whose leaf net clocks it once the tree is
+            # built.
+            lassign [[lindex $previous 0] getLocation] x y
             set latch [new_cell sky130_fd_sc_hd__dlxtn_1 "scan_lockup_$index" $x $y]
             [$latch findITerm D] connect $net
             [$latch findITerm GATE_N] connect [[clock_pin [lindex $previous 0]] getNet]
