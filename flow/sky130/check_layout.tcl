@@ -314,6 +314,15 @@ proc check_first_stage {chain inst} {
     }
 }
 
+# Chain ends
+# Every chain must end on a core_clk flop, so that every scan_out is timed
+# against core_clk. Chain 5 alone starts in the APB domain and passes to
+# core_clk through its lockup latch, which the launching clock opens.
+set designed_domains {
+    0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk
+    5 {apb_pclk core_clk} 6 core_clk 7 core_clk
+}
+
 set lengths {}
 for {set index 0} {$index < 8} {incr index} {
     set bterm [$block findBTerm "scan_in\[$index\]"]
@@ -322,6 +331,7 @@ for {set index 0} {$index < 8} {incr index} {
     set domains {}
     set last ""
     set after_latch 0
+    set latch ""
     while 1 {
         set iterm [next_cell $net]
         if {$iterm eq ""} {
@@ -331,11 +341,22 @@ for {set index 0} {$index < 8} {incr index} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[string match *dlxtn* $master]} {
+            if {[$inst getName] ne "scan_lockup_$index"} {
+                miss "chain $index passes through the latch [$inst getName], not scan_lockup_$index"
+            }
+            set latch_clock [clock_root [[$inst findITerm GATE_N] getNet]]
+            if {[llength $domains] && $latch_clock ne [lindex $domains end]} {
+                miss "chain $index: [$inst getName] is clocked from $latch_clock, not from the launching [lindex $domains end]"
+            }
             set after_latch 1
+            set latch $inst
             set net [[$inst findITerm Q] getNet]
             continue
         }
         if {[string match scan_out_buffer* [$inst getName]]} {
+            if {$after_latch} {
+                miss "chain $index ends on the lockup latch [$latch getName]"
+            }
             set port [lindex [[[$inst findITerm X] getNet] getBTerms] 0]
             if {$port eq "" || [$port getName] ne "scan_out\[$index\]"} {
                 miss "chain $index does not end at scan_out\[$index\]"
@@ -378,6 +399,12 @@ for {set index 0} {$index < 8} {incr index} {
     }
     if {$last ne "" && [string match meta* [lindex [split [$last getName] /] end]]} {
         miss "chain $index ends on the synchronizer first stage [$last getName]"
+    }
+    if {$domains ne [dict get $designed_domains $index]} {
+        miss "chain $index runs on [join $domains " then "], not on [join [dict get $designed_domains $index] " then "]"
+    }
+    if {$last ne "" && [lindex $domains end] ne "core_clk"} {
+        miss "chain $index ends on [$last getName], on [lindex $domains end], not on core_clk"
     }
     lappend lengths $length
     puts "Chain $index: $length flops, [join $domains " then "]"
