@@ -140,7 +140,7 @@ shift the tester drives both clocks from one source, in phase, at 50 ns, and
 the constraints time the two clocks as synchronous. They define both clocks
 at the pins with no source latency, so the chip must bring them to the two
 pins in phase. Any skew between the pins comes off the margins where chain 5
-passes from one clock to the other and at ``scan_out[5]``.
+passes from one clock to the other and at ``scan_in[5]``.
 
 =========  ===============  =================  ====================================================
 Mode       ``test_mode``    ``scan_enable``    Clocks
@@ -162,18 +162,28 @@ nothing. They therefore have no hold check against the later ``core_clk``
 arrival, but their setup is still timed at the shift period. Functional
 mode keeps the crossing bound given in the table.
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths below
-are from the scan stitching of run route-4, traced again on its final
-netlist, and they change with the next placement.
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The stitcher fixes
+the clocks at both ends of every chain, whatever the placement, and the
+placement decides the order inside each chain and its last flop.
 
-==================  ==========  ===========================================================
-Chains              Flops       Clocks
-==================  ==========  ===========================================================
-0 to 4, 6 and 7     497 each    ``core_clk``
-5                   498         407 on ``core_clk``, then the lockup latch
-                                ``scan_lockup_5``, then 91 on ``apb_pclk``, ending at
-                                ``u_apb_slave/request_data[5]``
-==================  ==========  ===========================================================
+==================  ===========================================================
+Chains              Clocks from ``scan_in`` to ``scan_out``
+==================  ===========================================================
+0 to 4, 6 and 7     ``core_clk``
+5                   the APB flops on ``apb_pclk``, then the lockup latch
+                    ``scan_lockup_5``, then ``core_clk`` flops
+==================  ===========================================================
+
+Every chain therefore ends on a ``core_clk`` flop, and ``scan_in[5]`` is the
+only scan pin on ``apb_pclk``. The chain lengths differ by one flop at
+most.
+
+Route-4, the layout of release 1.0, was stitched before the chain ends were
+fixed, and its chain 5 runs the other way: 407 flops on ``core_clk``, then
+``scan_lockup_5`` on ``core_clk``, then the 91 APB flops, ending at
+``u_apb_slave/request_data[5]``. In that layout ``scan_in[5]`` is on
+``core_clk`` and ``scan_out[5]`` on ``apb_pclk``, and its chains hold 497
+flops each and chain 5 498.
 
 The scan shift simulation (``check-scan``) shifted through all eight chains
 of route-4 in 798 cycles.
@@ -187,12 +197,10 @@ clock edge to a valid level at the pin, and an output delay is the time that
 the chip allows from the pin to its capturing register, its setup and
 uncertainty included. Every minimum is 0 ns, so the block meets hold with no
 delay outside it. The ``shift`` mode keeps the functional budgets on every
-port except the scan pins. There every ``scan_in`` is timed against
-``core_clk``, because every chain starts in the core domain, and each
-``scan_out`` against the clock of the flop that ends its chain. In route-4
-that puts ``scan_out[5]`` on ``apb_pclk``, since chain 5 ends in the APB
-domain. Timed against ``core_clk``, whose registers are clocked later,
-that output would miss hold.
+port except the scan pins. There every ``scan_out`` is timed against
+``core_clk``, because every chain ends on a ``core_clk`` flop, and so is
+every ``scan_in`` except ``scan_in[5]``, which feeds the APB flops at the
+head of chain 5 and is timed against ``apb_pclk``.
 
 ===============  ==========================================  ============  ==============================
 Interface        Ports                                       Clock         Budget
@@ -208,9 +216,9 @@ APB              ``apb_prdata``, ``apb_pready``,             ``apb_pclk``  outpu
                  ``apb_pslverr``
 resets           ``core_rst_n``, ``apb_presetn``             none          at most 13.333 ns to every
                                                                            register, no hold check
-scan, ``shift``  ``scan_in``, ``scan_out`` except            ``core_clk``  input and output 10.0 ns
-                 ``scan_out[5]``
-scan, ``shift``  ``scan_out[5]``                             ``apb_pclk``  output 10.0 ns
+scan, ``shift``  ``scan_in`` except ``scan_in[5]``,          ``core_clk``  input and output 10.0 ns
+                 ``scan_out``
+scan, ``shift``  ``scan_in[5]``                              ``apb_pclk``  input 10.0 ns
 scan, ``func``   ``scan_in``, ``scan_out``                   none          at most 13.333 ns, no hold
                                                                            check
 test             ``test_mode``, ``scan_enable``              none          held by case analysis

@@ -356,24 +356,43 @@ APB bridge, and its paths are bounded by ``set_max_delay
 In ``shift`` the tester drives both clocks from one source, in phase, at
 50 ns, with ``test_mode`` and ``scan_enable`` high. The two clocks are then
 synchronous, and the shift constraints check setup and hold between them on
-the scan paths, also through the lockup latch where a chain passes from
-``core_clk`` to ``apb_pclk``. One exception remains in ``shift``: the
+the scan paths, also through the lockup latch where chain 5 passes from
+``apb_pclk`` to ``core_clk``. One exception remains in ``shift``: the
 bridge's paths from ``apb_pclk`` into ``core_clk`` D pins have no hold check,
 because those D pins capture nothing while ``scan_enable`` is high and the
 later ``core_clk`` arrival would otherwise fail them. Their setup is timed at
-50 ns. Each ``scan_out`` is timed against the clock of the flop that ends its
-chain, so the chain that ends in the APB domain is timed against
-``apb_pclk``.
+50 ns. Every ``scan_out`` is timed against ``core_clk``, because every chain
+ends on a ``core_clk`` flop, and ``scan_in[5]`` against ``apb_pclk``, because
+it feeds the APB flops at the head of chain 5. Every other ``scan_in`` is
+timed against ``core_clk``.
 
 Clock gates (``ssw_clock_gate``, built on ``sky130_fd_sc_hd__sdlclkp``) cover
 the record writer, the fit sums and the loop state, with ``scan_enable`` as
 the test enable. The flops are replaced by scan flops after the floorplan and
-stitched by placement into eight balanced chains. A chain changes clock
-domain at most once, through a ``sky130_fd_sc_hd__dlxtn`` lockup latch, and
-no chain ends on a synchronizer's first stage. ``scan_in`` and ``scan_out``
-are ports of the RTL, with ``scan_out`` driven low until the chains are
-stitched. While ``scan_enable`` is high every SRAM is deselected, so that
-shifting neither writes the memories nor draws their read current.
+stitched after global placement into eight balanced chains, one for each
+column of the core. The stitcher fixes which clock each chain starts and
+ends on, so the constraints hold for any placement, while the order inside
+a column and the last flop follow the placement.
+
+===============  =====================================================
+Chains           Order from ``scan_in`` to ``scan_out``
+===============  =====================================================
+0 to 4, 6 and 7  ``core_clk`` flops of the chain's column
+5                the APB flops, the lockup latch ``scan_lockup_5``,
+                 then the ``core_clk`` flops of the column under the
+                 APB flops
+===============  =====================================================
+
+The lockup latch is a ``sky130_fd_sc_hd__dlxtn`` clocked by ``apb_pclk`` and
+open while it is low, so the ``core_clk`` flop after it, whose clock arrives
+later, still takes the data one cycle after the last APB flop launched it.
+The two stages of a synchronizer stay next to each other on a chain, which
+keeps every chain from ending on a first stage and every lockup latch from
+following one. ``check-stitched`` holds the stitched database to these
+rules. ``scan_in`` and ``scan_out`` are ports of the RTL, with ``scan_out``
+driven low until the chains are stitched. While ``scan_enable`` is high
+every SRAM is deselected, so that shifting neither writes the memories nor
+draws their read current.
 
 Both clocks enter at their pins, and each pin drives a
 ``sky130_fd_sc_hd__clkbuf_16`` placed beside it, which drives the wire to
@@ -391,10 +410,10 @@ builder. Each SRAM's clock pin is taken off the clock before the tree is
 built and joined afterwards to the leaf net of the nearest register that
 captures its read data, so the SRAM and that register see the same edge. The
 SRAM launches its read data on the falling edge, which leaves half a cycle
-(6.7 ns) for the data to reach that register. Each lockup latch moves to the
-leaf net of the flop that launches into it, because the tree builder hangs
-it on an inner net of the ``core_clk`` tree, where its clock slew was over
-the limit for clock pins (run route-1).
+(6.7 ns) for the data to reach that register. The lockup latch moves to the
+leaf net of the APB flop that launches into it, because the tree builder can
+hang it on an inner net, where its clock slew was over the limit for clock
+pins (run route-1, with the latch then on ``core_clk``).
 
 The ``core_clk`` skew is designed rather than left to the tree builder. A
 probe of route-1's final database found two causes of its skew (table

@@ -192,7 +192,9 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   afresh; route-4 did not need it.
 - The core_clk skew is 0.49 ns at ss, 0.09 ns over the flow's 0.4 ns aim:
   the balancing works on the placement estimate (runs/route-4.rst).
-- The sign-off's crossing entry for the scan chain that ends in the APB
-  domain names that chain's last flop in route-4 (`u_apb_slave.request_data`);
-  another placement may end the chain on another APB flop, and the entry
-  must follow it.
+- The stitcher fixes the chain ends (every chain ends on core_clk, and
+  chain 5 starts with the APB flops), and the shift constraints and the
+  sign-off configuration name those fixed ports. Route-4 was stitched
+  before that, with chain 5 ending on an APB flop, so these constraints
+  hold for a layout stitched again from global placement onwards, not for
+  route-4's database.
