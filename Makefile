@@ -231,10 +231,10 @@ check-early: $(BUILD)/6_scan_chains.odb $(SRAM_LEFS)
 check-stitched: $(BUILD)/6_scan_chains.odb
 	BUILD=$(BUILD) DATABASE=$< $(OPENROAD) flow/sky130/check_layout.tcl
 
-# Two copies of the stitched database must fail: one in which a
-# synchronizer's second stage comes ahead of its first on the chain, and one
-# in which chain 5 runs from core_clk into the APB domain and ends on an APB
-# flop
+# Three copies of the stitched database must fail: one in which a
+# synchronizer's second stage comes ahead of its first on the chain, one in
+# which chain 5 runs from core_clk into the APB domain and ends on an APB
+# flop, and one whose lockup latch is on the capturing clock
 check-stitched-negative: $(BUILD)/6_scan_chains.odb
 	OPENROAD="$(OPENROAD)" tests/test_check_stitched.sh $< $(BUILD)/stitched_negative
 

@@ -1,5 +1,5 @@
 #!/bin/bash
-# The stitched-database check on two broken copies: test_check_stitched.sh DATABASE WORK_DIR
+# The stitched-database check on three broken copies: test_check_stitched.sh DATABASE WORK_DIR
 set -uo pipefail
 
 database=$(realpath "$1")
@@ -136,6 +136,36 @@ DATABASE=$database OUTPUT=$work/apb_end.odb $OPENROAD "$work/apb_end.tcl" > "$wo
 apb_last=$(sed -n 's/^Reordered: chain 5 ends at //p' "$work/apb_end.log")
 echo "Reordered: chain 5 ends at $apb_last"
 
+# Latch on the capturing clock
+# scan_lockup_5 moves to the clock net of the core_clk flop after it, where
+# it would be open during that flop's own edge.
+cat > "$work/latch_clock.tcl" <<'TCL'
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set latch [$block findInst scan_lockup_5]
+if {$latch eq "NULL"} {
+    error "no scan_lockup_5"
+}
+set capture ""
+foreach iterm [[[$latch findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set capture [$iterm getInst]
+    }
+}
+if {$capture eq ""} {
+    error "scan_lockup_5 drives no scan flop"
+}
+[$latch findITerm GATE_N] disconnect
+[$latch findITerm GATE_N] connect [[$capture findITerm CLK] getNet]
+puts "Reclocked: scan_lockup_5 from the clock of [$capture getName]"
+write_db $::env(OUTPUT)
+TCL
+DATABASE=$database OUTPUT=$work/latch_clock.odb $OPENROAD "$work/latch_clock.tcl" > "$work/latch_clock.log" 2>&1 || {
+    tail -5 "$work/latch_clock.log"
+    exit 1
+}
+grep "^Reclocked: " "$work/latch_clock.log"
+
 # The check must fail on each copy, and for the broken part
 passed=0
 failed=0
@@ -155,5 +185,6 @@ expect_miss() {
 }
 expect_miss swapped "synchronizer first stage $first drives"
 expect_miss apb_end "chain 5 ends on $apb_last, on apb_pclk, not on core_clk"
+expect_miss latch_clock "chain 5: scan_lockup_5 is clocked from core_clk, not from the launching apb_pclk"
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
