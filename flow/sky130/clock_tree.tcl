@@ -8,8 +8,8 @@ estimate_parasitics -placement
 set detached [detach_macro_clocks]
 
 # Trees
-# core_clk reaches the flops, the clock gates and the lockup latches, apb_pclk
-# the APB slave and the bridge's APB side. Only the root is a clkbuf_16.
+# core_clk reaches the flops and the clock gates, apb_pclk the APB slave, the
+# bridge's APB side and the lockup latch. Only the root is a clkbuf_16.
 # Given the whole list, the tree builder made every level a clkbuf_16 (nine
 # levels, 12.5 mW of clock power on the workload), although a leaf cluster
 # of about 20 flops within 50 um is a load that a clkbuf_8 drives well
@@ -52,9 +52,9 @@ foreach inst [$block getInsts] {
 }
 
 # Lockup latch clocks
-# The tree builder hangs each lockup latch on an inner net of the core_clk
-# tree, whose slew at the latch (240 ps at tt) is over the clock-pin limit.
-# The latch moves to the leaf net of the flop that launches into it.
+# The tree builder can hang a lockup latch on an inner net of its tree,
+# where the slew at the latch was over the clock-pin limit (240 ps at tt on
+# core_clk). The latch moves to the leaf net of the flop that launches into it.
 foreach latch [[ord::get_db_block] getInsts] {
     if {![string match scan_lockup_* [$latch getName]]} continue
     set driver [[[$latch findITerm D] getNet] getITerms]
