@@ -1,91 +1,82 @@
-// Behavioural model of the sky130 OpenRAM 512x32 macro, without access messages
+// Cycle model of the sky130 OpenRAM macro sky130_sram_2kbyte_1rw1r_32x512_8
+// (512 words of 32 bits, a read-write port 0 and a read port 1), written from
+// the macro's pins and Liberty timing. Each port samples its pins at the
+// rising edge of its clock and does the access in the low phase. A read word
+// appears on dout 3 ns after the falling edge, and dout is unknown from 1 ns
+// after the next rising edge. Power pins and the array's analog behaviour
+// are not modelled.
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
 `ifdef USE_POWER_PINS
-    vccd1,
-    vssd1,
+    inout             vccd1,
+    inout             vssd1,
 `endif
-    clk0, csb0, web0, wmask0, addr0, din0, dout0,
-    clk1, csb1, addr1, dout1
+    input             clk0,
+    input             csb0,
+    input             web0,
+    input      [3:0]  wmask0,
+    input      [8:0]  addr0,
+    input      [31:0] din0,
+    output reg [31:0] dout0,
+    input             clk1,
+    input             csb1,
+    input      [8:0]  addr1,
+    output reg [31:0] dout1
 );
 
-    parameter NUM_WMASKS = 4;
-    parameter DATA_WIDTH = 32;
-    parameter ADDR_WIDTH = 9;
-    parameter RAM_DEPTH = 1 << ADDR_WIDTH;
-    parameter DELAY = 3;
-    parameter T_HOLD = 1;
+    // The Liberty gives 0.38 to 0.53 ns from the falling edge. The model
+    // waits 3 ns, so that logic which samples dout early in the low phase
+    // sees an unknown word.
+    localparam READ_DELAY = 3;
+    localparam HOLD = 1;
 
-`ifdef USE_POWER_PINS
-    inout vccd1;
-    inout vssd1;
-`endif
-    input                   clk0;
-    input                   csb0;
-    input                   web0;
-    input  [NUM_WMASKS-1:0] wmask0;
-    input  [ADDR_WIDTH-1:0] addr0;
-    input  [DATA_WIDTH-1:0] din0;
-    output [DATA_WIDTH-1:0] dout0;
-    input                   clk1;
-    input                   csb1;
-    input  [ADDR_WIDTH-1:0] addr1;
-    output [DATA_WIDTH-1:0] dout1;
+    reg [31:0] memory [0:511];
 
-    reg                  csb0_reg;
-    reg                  web0_reg;
-    reg [NUM_WMASKS-1:0] wmask0_reg;
-    reg [ADDR_WIDTH-1:0] addr0_reg;
-    reg [DATA_WIDTH-1:0] din0_reg;
-    reg [DATA_WIDTH-1:0] dout0;
-    reg                  csb1_reg;
-    reg [ADDR_WIDTH-1:0] addr1_reg;
-    reg [DATA_WIDTH-1:0] dout1;
-    reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];
+    // Port 0 pins at the rising edge
+    reg        select0;
+    reg        write0;
+    reg [3:0]  mask0;
+    reg [8:0]  address0;
+    reg [31:0] data0;
 
-    // Port 0 inputs registered at the rising edge
     always @(posedge clk0) begin
-        csb0_reg = csb0;
-        web0_reg = web0;
-        wmask0_reg = wmask0;
-        addr0_reg = addr0;
-        din0_reg = din0;
-        #(T_HOLD) dout0 = {DATA_WIDTH{1'bx}};
+        select0 = !csb0;
+        write0 = !web0;
+        mask0 = wmask0;
+        address0 = addr0;
+        data0 = din0;
+        #(HOLD) dout0 = 32'bx;
     end
 
-    // Port 1 inputs registered at the rising edge
+    // Port 0 access
+    integer lane;
+
+    always @(negedge clk0) begin
+        if (select0 && write0)
+            for (lane = 0; lane < 4; lane = lane + 1)
+                if (mask0[lane])
+                    memory[address0][8*lane +: 8] = data0[8*lane +: 8];
+        if (select0 && !write0)
+            dout0 <= #(READ_DELAY) memory[address0];
+    end
+
+    // Port 1
+    reg       select1;
+    reg [8:0] address1;
+
     always @(posedge clk1) begin
-        csb1_reg = csb1;
-        addr1_reg = addr1;
-        #(T_HOLD) dout1 = {DATA_WIDTH{1'bx}};
-    end
-
-    // Write and read at the falling edge
-    always @(negedge clk0) begin
-        if (!csb0_reg && !web0_reg) begin
-            if (wmask0_reg[0])
-                mem[addr0_reg][7:0] = din0_reg[7:0];
-            if (wmask0_reg[1])
-                mem[addr0_reg][15:8] = din0_reg[15:8];
-            if (wmask0_reg[2])
-                mem[addr0_reg][23:16] = din0_reg[23:16];
-            if (wmask0_reg[3])
-                mem[addr0_reg][31:24] = din0_reg[31:24];
-        end
-    end
-
-    always @(negedge clk0) begin
-        if (!csb0_reg && web0_reg)
-            dout0 <= #(DELAY) mem[addr0_reg];
+        select1 = !csb1;
+        address1 = addr1;
+        #(HOLD) dout1 = 32'bx;
     end
 
     always @(negedge clk1) begin
-        if (!csb1_reg)
-            dout1 <= #(DELAY) mem[addr1_reg];
+        if (select1)
+            dout1 <= #(READ_DELAY) memory[address1];
     end
 
-    // Input timing around the rising edge
-    // Port 0 inputs of an access may change only at a rising edge of clk0 in a
-    // zero-delay simulation, so any change within WINDOW ns of an edge comes
+    // Port 0 pins next to a rising edge
+    // In a zero-delay simulation the pins of an access change only at a
+    // rising edge of clk0, so a change within WINDOW ns of an edge comes
     // from an asynchronous path, such as a reset that cuts an access.
     localparam real WINDOW = 0.5;
     real edge_time = -1.0;
