@@ -318,8 +318,9 @@ writes a netlist from the database without the cells that have only supply
 pins, builds the IHP netlist if needed (``make synth-ihp``), and simulates
 both with Verilator on the workload case (``tests/cases/workload``). The
 cells take their logic from each kit's typical Liberty, without delays, and
-the SRAMs are the IHP models and the project's sky130 models
-(``tb/models/``), under the bench in ``tb/records/``. Each run dumps every
+the SRAMs are the IHP models and the project's sky130 cycle models
+(``tb/models/``, written from the macros' Liberty timing), under the bench
+in ``tb/records/``. Each run dumps every
 record bank after each revolution and at the end, the learned RRO table and
 every correction on the link. The two dumps must be identical line by line,
 and both must equal the lines expected from the model's case files.

@@ -54,7 +54,7 @@ runs/route-4.rst.
 | IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | `check-ihp`, route-4 | met |
 | Records bit-identical on the IHP netlist and the sky130 routed netlist | 92 lines identical, 14 records and 14 corrections | `check-records`, route-4 | met |
 
-Figures from the RTL rest on the kit's SRAM model and the project's bench.
+Figures from the RTL rest on the project's SRAM models and bench.
 Every timing figure rests on the SRAMs' only Liberty view (typical, 1.8 V,
 25 C, with a 10% derate), so paths through the SRAMs are estimates, and the
 SRAM power is the Liberty's (7.1 mW a macro on the workload, above the
@@ -147,6 +147,17 @@ expects it to fail:
 | Utilization, clock insertion and skew (with the SRAM clock pins against the 0.4 ns aim), port-register offsets, clock-pin slew, SRAM input slew by pin group, lockup-latch setup and hold in shift | `check-layout-final` | `check-layout-final-negative` |
 | IHP reference maps every instance | `check-ihp` | `check-ihp-negative` |
 | Workload records identical on the IHP netlist and the sky130 layout netlist | `check-records` | `check-records-negative` |
+
+The sky130 SRAMs simulate on the project's own cycle models in `tb/models/`,
+written from the macros' pins and Liberty timing. Every simulation uses them:
+the sign-off's bench, coverage, mutant and gate runs through `[[macro]]
+model`, and `check-records`, `check-reset-x` and `check-scan`. A model also
+prints BENCH FAIL when a port 0 pin changes within 0.5 ns of a rising clock
+edge, which in a zero-delay run only an asynchronous path can do. The kit's
+OpenRAM models print a line at every access unless their `VERBOSE` parameter
+is 0, and nothing can set it in the Verilator runs of `check-records`: the
+layout netlist from OpenROAD carries no parameters, and Verilator takes no
+hierarchical defparam.
 
 Tools, all used where they are installed: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS counts as signed off),
