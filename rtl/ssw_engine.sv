@@ -476,11 +476,27 @@ module ssw_engine #(
     logic        mem_write [7];
     logic [8:0]  mem_address [7];
     logic [31:0] mem_write_data [7];
+    logic [6:0]  capture_enable;
+    logic [6:0]  macro_clk;
+    logic [6:0]  capture_clk;
 
     // The SRAMs stay deselected while the chains shift, so that shifting
     // neither writes them nor draws their read current.
     for (genvar m = 0; m < 7; m++) begin : g_select
         assign mem_select[m] = mem_enable[m] && !scan_enable;
+    end
+
+    // Read capture enables
+    // A read at edge k is captured by the wrapper at edge k+1, which is the
+    // only edge that capture_clk passes for it.
+    always_ff @(posedge core_clk or negedge access_rst_n) begin
+        if (!access_rst_n) begin
+            capture_enable <= '0;
+        end else begin
+            for (int m = 0; m < 7; m++) begin
+                capture_enable[m] <= mem_select[m] && !mem_write[m];
+            end
+        end
     end
 
     assign engine_request[0] = template_request;
@@ -542,8 +558,26 @@ module ssw_engine #(
 
     assign mem_address[0][8] = 1'b0;
 
-    ssw_sram_256x32 u_template (
+    // SRAM clock gates
+    // A macro sees a clock edge only in a cycle that its port selects. While
+    // the chains shift every gate is open and no port is selected.
+    ssw_clock_gate u_template_macro_gate (
         .clk(core_clk),
+        .enable(mem_select[0]),
+        .test_enable(scan_enable),
+        .gated_clk(macro_clk[0])
+    );
+
+    ssw_clock_gate u_template_capture_gate (
+        .clk(core_clk),
+        .enable(capture_enable[0]),
+        .test_enable(scan_enable),
+        .gated_clk(capture_clk[0])
+    );
+
+    ssw_sram_256x32 u_template (
+        .clk(macro_clk[0]),
+        .capture_clk(capture_clk[0]),
         .enable(mem_select[0]),
         .write(mem_write[0]),
         .address(mem_address[0][7:0]),
@@ -573,8 +607,23 @@ module ssw_engine #(
         );
     end
 
-    ssw_sram_512x32 u_record_time0 (
+    ssw_clock_gate u_record_time0_macro_gate (
         .clk(core_clk),
+        .enable(mem_select[1]),
+        .test_enable(scan_enable),
+        .gated_clk(macro_clk[1])
+    );
+
+    ssw_clock_gate u_record_time0_capture_gate (
+        .clk(core_clk),
+        .enable(capture_enable[1]),
+        .test_enable(scan_enable),
+        .gated_clk(capture_clk[1])
+    );
+
+    ssw_sram_512x32 u_record_time0 (
+        .clk(macro_clk[1]),
+        .capture_clk(capture_clk[1]),
         .enable(mem_select[1]),
         .write(mem_write[1]),
         .address(mem_address[1]),
@@ -582,8 +631,23 @@ module ssw_engine #(
         .read_data(memory_read_data[1])
     );
 
-    ssw_sram_512x32 u_record_time1 (
+    ssw_clock_gate u_record_time1_macro_gate (
         .clk(core_clk),
+        .enable(mem_select[2]),
+        .test_enable(scan_enable),
+        .gated_clk(macro_clk[2])
+    );
+
+    ssw_clock_gate u_record_time1_capture_gate (
+        .clk(core_clk),
+        .enable(capture_enable[2]),
+        .test_enable(scan_enable),
+        .gated_clk(capture_clk[2])
+    );
+
+    ssw_sram_512x32 u_record_time1 (
+        .clk(macro_clk[2]),
+        .capture_clk(capture_clk[2]),
         .enable(mem_select[2]),
         .write(mem_write[2]),
         .address(mem_address[2]),
@@ -591,8 +655,23 @@ module ssw_engine #(
         .read_data(memory_read_data[2])
     );
 
-    ssw_sram_512x32 u_record_ampos0 (
+    ssw_clock_gate u_record_ampos0_macro_gate (
         .clk(core_clk),
+        .enable(mem_select[3]),
+        .test_enable(scan_enable),
+        .gated_clk(macro_clk[3])
+    );
+
+    ssw_clock_gate u_record_ampos0_capture_gate (
+        .clk(core_clk),
+        .enable(capture_enable[3]),
+        .test_enable(scan_enable),
+        .gated_clk(capture_clk[3])
+    );
+
+    ssw_sram_512x32 u_record_ampos0 (
+        .clk(macro_clk[3]),
+        .capture_clk(capture_clk[3]),
         .enable(mem_select[3]),
         .write(mem_write[3]),
         .address(mem_address[3]),
@@ -600,8 +679,23 @@ module ssw_engine #(
         .read_data(memory_read_data[3])
     );
 
-    ssw_sram_512x32 u_record_ampos1 (
+    ssw_clock_gate u_record_ampos1_macro_gate (
         .clk(core_clk),
+        .enable(mem_select[4]),
+        .test_enable(scan_enable),
+        .gated_clk(macro_clk[4])
+    );
+
+    ssw_clock_gate u_record_ampos1_capture_gate (
+        .clk(core_clk),
+        .enable(capture_enable[4]),
+        .test_enable(scan_enable),
+        .gated_clk(capture_clk[4])
+    );
+
+    ssw_sram_512x32 u_record_ampos1 (
+        .clk(macro_clk[4]),
+        .capture_clk(capture_clk[4]),
         .enable(mem_select[4]),
         .write(mem_write[4]),
         .address(mem_address[4]),
@@ -609,8 +703,23 @@ module ssw_engine #(
         .read_data(memory_read_data[4])
     );
 
-    ssw_sram_512x32 u_rro_current (
+    ssw_clock_gate u_rro_current_macro_gate (
         .clk(core_clk),
+        .enable(mem_select[5]),
+        .test_enable(scan_enable),
+        .gated_clk(macro_clk[5])
+    );
+
+    ssw_clock_gate u_rro_current_capture_gate (
+        .clk(core_clk),
+        .enable(capture_enable[5]),
+        .test_enable(scan_enable),
+        .gated_clk(capture_clk[5])
+    );
+
+    ssw_sram_512x32 u_rro_current (
+        .clk(macro_clk[5]),
+        .capture_clk(capture_clk[5]),
         .enable(mem_select[5]),
         .write(mem_write[5]),
         .address(mem_address[5]),
@@ -618,8 +727,23 @@ module ssw_engine #(
         .read_data(memory_read_data[5])
     );
 
-    ssw_sram_512x32 u_rro_learned (
+    ssw_clock_gate u_rro_learned_macro_gate (
         .clk(core_clk),
+        .enable(mem_select[6]),
+        .test_enable(scan_enable),
+        .gated_clk(macro_clk[6])
+    );
+
+    ssw_clock_gate u_rro_learned_capture_gate (
+        .clk(core_clk),
+        .enable(capture_enable[6]),
+        .test_enable(scan_enable),
+        .gated_clk(capture_clk[6])
+    );
+
+    ssw_sram_512x32 u_rro_learned (
+        .clk(macro_clk[6]),
+        .capture_clk(capture_clk[6]),
         .enable(mem_select[6]),
         .write(mem_write[6]),
         .address(mem_address[6]),
