@@ -209,6 +209,9 @@ module ssw_engine #(
     logic [8:0]  burst_spiral;
     logic        tracking;
     logic        idle;
+    logic        delay_line_enable;
+    logic        correlator_enable;
+    logic        peak_enable;
     logic        template_request;
     logic [7:0]  template_address;
     logic        template_read_valid;
@@ -240,6 +243,9 @@ module ssw_engine #(
         .window_gate(rc_window_gate),
         .burst_open(burst_open),
         .burst_spiral(burst_spiral),
+        .delay_line_enable(delay_line_enable),
+        .correlator_enable(correlator_enable),
+        .peak_enable(peak_enable),
         .state(state),
         .tracking(tracking),
         .idle(idle)
@@ -286,9 +292,44 @@ module ssw_engine #(
     logic [23:0]                     fit_time;
     logic [23:0]                     fit_position;
     logic [17:0]                     fit_amplitude;
+    logic                            delay_line_clk;
+    logic                            sync_correlator_clk;
+    logic                            dibit_correlator_clk;
+    logic                            peak_clk;
+
+    // Datapath clock gates
+    // In TRACK these units run only around the windows. The peak's window
+    // state and held crossing stay on core_clk.
+    ssw_clock_gate u_delay_line_gate (
+        .clk(core_clk),
+        .enable(delay_line_enable),
+        .test_enable(scan_enable),
+        .gated_clk(delay_line_clk)
+    );
+
+    ssw_clock_gate u_sync_correlator_gate (
+        .clk(core_clk),
+        .enable(correlator_enable),
+        .test_enable(scan_enable),
+        .gated_clk(sync_correlator_clk)
+    );
+
+    ssw_clock_gate u_dibit_correlator_gate (
+        .clk(core_clk),
+        .enable(correlator_enable),
+        .test_enable(scan_enable),
+        .gated_clk(dibit_correlator_clk)
+    );
+
+    ssw_clock_gate u_peak_gate (
+        .clk(core_clk),
+        .enable(peak_enable),
+        .test_enable(scan_enable),
+        .gated_clk(peak_clk)
+    );
 
     ssw_delay_line #(.SYNC_TAPS(SYNC_TAPS)) u_delay_line (
-        .clk(core_clk),
+        .clk(delay_line_clk),
         .rst_n(rst_n),
         .sample_in(rc_sample),
         .sync_samples(sync_samples),
@@ -309,7 +350,7 @@ module ssw_engine #(
     );
 
     ssw_sync_correlator #(.SYNC_TAPS(SYNC_TAPS)) u_sync_correlator (
-        .clk(core_clk),
+        .clk(sync_correlator_clk),
         .rst_n(rst_n),
         .samples(sync_samples),
         .booth_digit(booth_digit),
@@ -318,7 +359,7 @@ module ssw_engine #(
     );
 
     ssw_dibit_correlator u_dibit_correlator (
-        .clk(core_clk),
+        .clk(dibit_correlator_clk),
         .rst_n(rst_n),
         .samples(dibit_samples),
         .prbs(prbs),
@@ -328,6 +369,7 @@ module ssw_engine #(
 
     ssw_peak u_peak (
         .clk(core_clk),
+        .datapath_clk(peak_clk),
         .rst_n(rst_n),
         .enable(enable),
         .sync_correlation(sync_correlation),

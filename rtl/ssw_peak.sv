@@ -8,9 +8,11 @@
 // edges 6 to 9: curvature and numerator with the curvature normalized, the
 // reciprocal of the curvature beside the numerator normalized by the same
 // exponent and recoded into Booth digits, the product in carry-save form, and
-// its rounded sum.
+// its rounded sum. The window state and the held crossing run on clk, and
+// everything else on datapath_clk, which stops between windows in TRACK.
 module ssw_peak (
     input  logic                      clk,
+    input  logic                      datapath_clk,
     input  logic                      rst_n,
     input  logic                      enable,
     input  logic [3:0][15:0]          sync_correlation,
@@ -202,7 +204,7 @@ module ssw_peak (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge datapath_clk or negedge rst_n) begin
         if (!rst_n) begin
             base <= '0;
             best_value <= '0;
@@ -242,7 +244,7 @@ module ssw_peak (
     end
 
     // Search flags; lane 3 is completed by lane 0 of the next cycle
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge datapath_clk or negedge rst_n) begin
         if (!rst_n) begin
             previous <= '0;
             above_stage <= '0;
@@ -264,7 +266,7 @@ module ssw_peak (
     // edges 8 and 9 to themselves.
     assign curvature = 17'((18'(best_value) <<< 1) - 18'(best_left) - 18'(best_right));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge datapath_clk or negedge rst_n) begin
         if (!rst_n) begin
             numerator <= '0;
         end else begin
@@ -280,7 +282,7 @@ module ssw_peak (
         .WIDTH(17),
         .COPIES(2)
     ) u_curvature_reciprocal (
-        .clk(clk),
+        .clk(datapath_clk),
         .rst_n(rst_n),
         .operand(curvature),
         .exponent(exponent),
@@ -290,7 +292,7 @@ module ssw_peak (
     // Numerator scaled by 2^(16-e), so the product below has a fixed shift
     assign numerator_scaled = 18'(35'(numerator) <<< (5'd16 - exponent));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge datapath_clk or negedge rst_n) begin
         if (!rst_n) begin
             numerator_digit <= '0;
         end else begin
@@ -333,7 +335,7 @@ module ssw_peak (
         .sums(product_partial)
     );
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge datapath_clk or negedge rst_n) begin
         if (!rst_n) begin
             product_carry_save <= '0;
         end else begin
@@ -354,7 +356,7 @@ module ssw_peak (
     // reciprocal table, and the offset of a missed crossing is never used.
     // The offset row has no bits below 33, so its lowest bit flips the
     // fraction's sign bit and nothing beneath it.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge datapath_clk or negedge rst_n) begin
         if (!rst_n) begin
             crossing_fraction <= '0;
             crossing_deviation <= '0;

@@ -35,6 +35,10 @@ module ssw_sequencer (
     output logic        burst_open,
     output logic [8:0]  burst_spiral,
 
+    output logic        delay_line_enable,
+    output logic        correlator_enable,
+    output logic        peak_enable,
+
     output logic [1:0]  state,
     output logic        tracking,
     output logic        idle
@@ -50,6 +54,17 @@ module ssw_sequencer (
     // two cycles (eight positions) after their positions left the window
     // stage.
     localparam logic [31:0] SEARCH_LAG = 32'd8;
+
+    // Datapath clock leads and drains, in cycles
+    // Cycle s forms a window's first inner bits and cycle c its close. The
+    // units must be clocked at edges s-10 to c-1 (delay line), s-1 to c+1
+    // (correlators) and s+1 to c+6 (peak). Each lead and drain has two cycles
+    // of margin over its bound.
+    localparam int DELAY_LINE_LEAD = 14;  // the first inner dibit sum needs eight cycles of history ahead of its line edge s-1
+    localparam int CORRELATOR_LEAD = 5;   // the left guard's sync sum passes the middle register at edge s-1
+    localparam int PEAK_LEAD = 3;         // previous takes the left guard's correlation at edge s+1
+    localparam int CORRELATOR_DRAIN = 1;  // the right guard's correlation is registered at edge c+1
+    localparam int PEAK_DRAIN = 6;        // the offset pipeline after the capture at c+2 ends at edge c+6
 
     logic        search_first;
     logic        above_previous;
@@ -93,6 +108,7 @@ module ssw_sequencer (
     logic [31:0] gate_start_offset;
     logic [31:0] gate_end_offset;
     logic        gate_next;
+    logic [2:0]  drain;
 
     assign tracking = (state == TRACK) && enable;
     assign idle = (state == IDLE);
@@ -322,6 +338,34 @@ module ssw_sequencer (
             window_gate <= 1'b0;
         end else begin
             window_gate <= gate_next;
+        end
+    end
+
+    // Datapath clock enables
+    // A unit's enable is set while the window offset lies within its lead of
+    // the window or its drain after the close is running, and always outside
+    // TRACK. The register and the gate's latch make each term govern the
+    // edge after next, which the leads and drains above count in.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain <= '0;
+        end else if (track_windows && close_any) begin
+            drain <= 3'(PEAK_DRAIN);
+        end else if (drain != 3'd0) begin
+            drain <= drain - 3'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delay_line_enable <= 1'b1;
+            correlator_enable <= 1'b1;
+            peak_enable <= 1'b1;
+        end else begin
+            delay_line_enable <= !track_windows || (signed'(window_offset) >= -(4 * DELAY_LINE_LEAD + 3));
+            correlator_enable <= !track_windows || (signed'(window_offset) >= -(4 * CORRELATOR_LEAD + 3))
+                                 || (drain > 3'(PEAK_DRAIN - CORRELATOR_DRAIN));
+            peak_enable <= !track_windows || (signed'(window_offset) >= -(4 * PEAK_LEAD + 3)) || (drain != 3'd0);
         end
     end
 
