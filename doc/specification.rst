@@ -366,8 +366,9 @@ chain, so the chain that ends in the APB domain is timed against
 ``apb_pclk``.
 
 Clock gates (``ssw_clock_gate``, built on ``sky130_fd_sc_hd__sdlclkp``) cover
-the record writer, the fit sums and the loop state, with ``scan_enable`` as
-the test enable. The flops are replaced by scan flops after the floorplan and
+the record writer, the fit sums, the loop state, the SRAMs and the
+correlator datapath, with ``scan_enable`` as the test enable (see Clock
+gates below). The flops are replaced by scan flops after the floorplan and
 stitched by placement into eight balanced chains. A chain changes clock
 domain at most once, through a ``sky130_fd_sc_hd__dlxtn`` lockup latch, and
 no chain ends on a synchronizer's first stage. ``scan_in`` and ``scan_out``
@@ -424,6 +425,89 @@ Both are from ``check-layout-final`` on the final database of the run. The
 closing run (route-4) put 363 clock delay cells in the tree and misses the
 0.4 ns aim by 0.09 ns, because the balancing works on the placement
 estimate. At ff its skew is 0.21 ns.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate latches its enable while the clock is low, so an enable that a
+register sets at one edge decides whether the next edge passes. The test
+enable is ``scan_enable`` on every gate, which opens all of them while the
+chains shift. In capture the functional enables apply.
+
+==============================  ================================  ==============================================
+Instance                        Enable                            Clocks
+==============================  ================================  ==============================================
+``u_<memory>_clock_gate``       ``memory_clock_enable`` of the    the macro (``clk0``, on IHP ``A_CLK``) and the
+                                port                              wrapper's read-data register
+``u_delay_line_gate``           ``delay_line_enable``             pin register and delay line
+``u_sync_correlator_gate``      ``sync_correlator_enable``        sync-mark correlator
+``u_dibit_correlator_gate``     ``dibit_correlator_enable``       dibit correlator
+``u_peak_gate``                 ``peak_enable``                   the peak's maximum, search flags and offset
+                                                                  pipeline
+``u_fit/u_sums_gate``           a sums write                      the fit sums
+``u_loops/u_gate``              loop activity                     the loop state
+``u_record_writer/u_gate``      a record or bank clear            the record writer
+==============================  ================================  ==============================================
+
+The memories are ``template``, ``record_time0``, ``record_time1``,
+``record_ampos0``, ``record_ampos1``, ``rro_current`` and ``rro_learned``.
+One gate drives both the macro's clock pin and the 32 flops that capture its
+read data, so the two see the same edge as before. Its enable is
+``mem_select || select_previous``, where ``select_previous`` is
+``mem_select`` registered on the access reset. A macro therefore sees the
+edge of each access and the one after it, which captures a read's word and
+registers ``csb0`` high again. Without that trailing edge the macro would
+sit with its wordline and its sense or write enables on while the gated
+clock stays low, a state its Liberty and characterization do not cover.
+``select_previous`` resets to 1, so the macros are clocked, deselected,
+through a reset, and the first edge after the access reset leaves them idle
+as before. While shifting, the gates are open but no port is selected.
+
+In ``TRACK`` the delay line, the correlators and the peak run only around
+the windows, since nothing else uses their results there. We count from
+cycle ``s``, in which the sequencer forms a window's first inner bits, and
+cycle ``c``, in which it forms the close. The first inner position's dibit
+sum reaches eight cycles back, so the delay line must see edges ``s-10`` to
+``c-1``. The left guard's sync sum enters the middle register at ``s-1``,
+the first inner dibit sum at ``s``, and both correlators register their
+last sums at ``c+1``. The peak's ``previous`` register takes the left guard
+at ``s+1``, and its offset pipeline ends with ``dev`` at ``c+6``. The
+sequencer registers each enable, so a term formed in cycle ``t`` governs
+edge ``t+2``. An enable is set while ``window_offset`` lies within the
+unit's lead of the window, and while its drain counts down after the close.
+A lead of ``L`` opens the gate from edge ``s-L+2``, and a drain of ``N``
+keeps it open through edge ``c+N+2``. The values below give two cycles of
+margin at both ends. When the next window of a burst is closer than a lead,
+its lead term is already set at the close, so the enable stays high between
+the two windows.
+
+=================  ====================  ===============  ==============
+Unit               Edges needed          Lead (cycles)    Drain (cycles)
+=================  ====================  ===============  ==============
+delay line         ``s-10`` to ``c-1``   14               0
+sync correlator    ``s-1`` to ``c+1``    5                1
+dibit correlator   ``s`` to ``c+1``      4                1
+peak               ``s+1`` to ``c+6``    3                6
+=================  ====================  ===============  ==============
+
+Every enable is 1 in ``IDLE``, ``LOAD`` and ``SEARCH``, in the first
+``TRACK`` cycle and after a reset, because the search flags use every
+position. ``IDLE`` is not gated, because the first ``SEARCH`` cycle needs
+the delay line from the second edge after ``enable`` is set, which would
+leave no margin. The lane replicas of the delay line are merged by
+synthesis into one 35-position line that both correlators tap, so the line
+has one gate. The peak's window state (``open``, ``pending``,
+``burst_start``, ``crossing_done``) and the crossing held until the next
+close stay on ``core_clk``, so a window that the sequencer closes at once
+(one scheduled behind the current position) is still recorded.
+
+The probe ``tests/gating_probe.sh`` runs the testbench beside the release
+1.0 RTL and compares the outputs, the crossings and, outside ``TRACK``, the
+search flags in every cycle. On the workload run (marks 68 samples apart,
+seven inner positions) the delay line gate passed 81.2% of the ``TRACK``
+edges, the sync-mark correlator's 41.8%, the dibit correlator's 36.9% and
+the peak's 56.6%. Each memory gate passed 0.34% to 0.66% of all edges of
+that run.
 
 Layout
 ------

@@ -210,7 +210,8 @@ module ssw_engine #(
     logic        tracking;
     logic        idle;
     logic        delay_line_enable;
-    logic        correlator_enable;
+    logic        sync_correlator_enable;
+    logic        dibit_correlator_enable;
     logic        peak_enable;
     logic        template_request;
     logic [7:0]  template_address;
@@ -244,7 +245,8 @@ module ssw_engine #(
         .burst_open(burst_open),
         .burst_spiral(burst_spiral),
         .delay_line_enable(delay_line_enable),
-        .correlator_enable(correlator_enable),
+        .sync_correlator_enable(sync_correlator_enable),
+        .dibit_correlator_enable(dibit_correlator_enable),
         .peak_enable(peak_enable),
         .state(state),
         .tracking(tracking),
@@ -309,14 +311,14 @@ module ssw_engine #(
 
     ssw_clock_gate u_sync_correlator_gate (
         .clk(core_clk),
-        .enable(correlator_enable),
+        .enable(sync_correlator_enable),
         .test_enable(scan_enable),
         .gated_clk(sync_correlator_clk)
     );
 
     ssw_clock_gate u_dibit_correlator_gate (
         .clk(core_clk),
-        .enable(correlator_enable),
+        .enable(dibit_correlator_enable),
         .test_enable(scan_enable),
         .gated_clk(dibit_correlator_clk)
     );
@@ -518,25 +520,28 @@ module ssw_engine #(
     logic        mem_write [7];
     logic [8:0]  mem_address [7];
     logic [31:0] mem_write_data [7];
-    logic [6:0]  capture_enable;
-    logic [6:0]  macro_clk;
-    logic [6:0]  capture_clk;
+    logic [6:0]  select_previous;
+    logic [6:0]  memory_clock_enable;
+    logic [6:0]  memory_clk;
 
     // The SRAMs stay deselected while the chains shift, so that shifting
     // neither writes them nor draws their read current.
     for (genvar m = 0; m < 7; m++) begin : g_select
         assign mem_select[m] = mem_enable[m] && !scan_enable;
+        assign memory_clock_enable[m] = mem_select[m] || select_previous[m];
     end
 
-    // Read capture enables
-    // A read at edge k is captured by the wrapper at edge k+1, which is the
-    // only edge that capture_clk passes for it.
+    // Trailing edge of each access
+    // The edge after an access captures its read data and deselects the
+    // macro. Without it the macro would be left with its wordline enabled
+    // while the gated clock stays low. The reset value keeps the macros
+    // clocked, and deselected, through a reset.
     always_ff @(posedge core_clk or negedge access_rst_n) begin
         if (!access_rst_n) begin
-            capture_enable <= '0;
+            select_previous <= '1;
         end else begin
             for (int m = 0; m < 7; m++) begin
-                capture_enable[m] <= mem_select[m] && !mem_write[m];
+                select_previous[m] <= mem_select[m];
             end
         end
     end
@@ -601,25 +606,18 @@ module ssw_engine #(
     assign mem_address[0][8] = 1'b0;
 
     // SRAM clock gates
-    // A macro sees a clock edge only in a cycle that its port selects. While
-    // the chains shift every gate is open and no port is selected.
-    ssw_clock_gate u_template_macro_gate (
+    // A macro and its read-data register see a clock edge only at an access
+    // and at the edge after it. While the chains shift every gate is open
+    // and no port is selected.
+    ssw_clock_gate u_template_clock_gate (
         .clk(core_clk),
-        .enable(mem_select[0]),
+        .enable(memory_clock_enable[0]),
         .test_enable(scan_enable),
-        .gated_clk(macro_clk[0])
-    );
-
-    ssw_clock_gate u_template_capture_gate (
-        .clk(core_clk),
-        .enable(capture_enable[0]),
-        .test_enable(scan_enable),
-        .gated_clk(capture_clk[0])
+        .gated_clk(memory_clk[0])
     );
 
     ssw_sram_256x32 u_template (
-        .clk(macro_clk[0]),
-        .capture_clk(capture_clk[0]),
+        .clk(memory_clk[0]),
         .enable(mem_select[0]),
         .write(mem_write[0]),
         .address(mem_address[0][7:0]),
@@ -649,23 +647,15 @@ module ssw_engine #(
         );
     end
 
-    ssw_clock_gate u_record_time0_macro_gate (
+    ssw_clock_gate u_record_time0_clock_gate (
         .clk(core_clk),
-        .enable(mem_select[1]),
+        .enable(memory_clock_enable[1]),
         .test_enable(scan_enable),
-        .gated_clk(macro_clk[1])
-    );
-
-    ssw_clock_gate u_record_time0_capture_gate (
-        .clk(core_clk),
-        .enable(capture_enable[1]),
-        .test_enable(scan_enable),
-        .gated_clk(capture_clk[1])
+        .gated_clk(memory_clk[1])
     );
 
     ssw_sram_512x32 u_record_time0 (
-        .clk(macro_clk[1]),
-        .capture_clk(capture_clk[1]),
+        .clk(memory_clk[1]),
         .enable(mem_select[1]),
         .write(mem_write[1]),
         .address(mem_address[1]),
@@ -673,23 +663,15 @@ module ssw_engine #(
         .read_data(memory_read_data[1])
     );
 
-    ssw_clock_gate u_record_time1_macro_gate (
+    ssw_clock_gate u_record_time1_clock_gate (
         .clk(core_clk),
-        .enable(mem_select[2]),
+        .enable(memory_clock_enable[2]),
         .test_enable(scan_enable),
-        .gated_clk(macro_clk[2])
-    );
-
-    ssw_clock_gate u_record_time1_capture_gate (
-        .clk(core_clk),
-        .enable(capture_enable[2]),
-        .test_enable(scan_enable),
-        .gated_clk(capture_clk[2])
+        .gated_clk(memory_clk[2])
     );
 
     ssw_sram_512x32 u_record_time1 (
-        .clk(macro_clk[2]),
-        .capture_clk(capture_clk[2]),
+        .clk(memory_clk[2]),
         .enable(mem_select[2]),
         .write(mem_write[2]),
         .address(mem_address[2]),
@@ -697,23 +679,15 @@ module ssw_engine #(
         .read_data(memory_read_data[2])
     );
 
-    ssw_clock_gate u_record_ampos0_macro_gate (
+    ssw_clock_gate u_record_ampos0_clock_gate (
         .clk(core_clk),
-        .enable(mem_select[3]),
+        .enable(memory_clock_enable[3]),
         .test_enable(scan_enable),
-        .gated_clk(macro_clk[3])
-    );
-
-    ssw_clock_gate u_record_ampos0_capture_gate (
-        .clk(core_clk),
-        .enable(capture_enable[3]),
-        .test_enable(scan_enable),
-        .gated_clk(capture_clk[3])
+        .gated_clk(memory_clk[3])
     );
 
     ssw_sram_512x32 u_record_ampos0 (
-        .clk(macro_clk[3]),
-        .capture_clk(capture_clk[3]),
+        .clk(memory_clk[3]),
         .enable(mem_select[3]),
         .write(mem_write[3]),
         .address(mem_address[3]),
@@ -721,23 +695,15 @@ module ssw_engine #(
         .read_data(memory_read_data[3])
     );
 
-    ssw_clock_gate u_record_ampos1_macro_gate (
+    ssw_clock_gate u_record_ampos1_clock_gate (
         .clk(core_clk),
-        .enable(mem_select[4]),
+        .enable(memory_clock_enable[4]),
         .test_enable(scan_enable),
-        .gated_clk(macro_clk[4])
-    );
-
-    ssw_clock_gate u_record_ampos1_capture_gate (
-        .clk(core_clk),
-        .enable(capture_enable[4]),
-        .test_enable(scan_enable),
-        .gated_clk(capture_clk[4])
+        .gated_clk(memory_clk[4])
     );
 
     ssw_sram_512x32 u_record_ampos1 (
-        .clk(macro_clk[4]),
-        .capture_clk(capture_clk[4]),
+        .clk(memory_clk[4]),
         .enable(mem_select[4]),
         .write(mem_write[4]),
         .address(mem_address[4]),
@@ -745,23 +711,15 @@ module ssw_engine #(
         .read_data(memory_read_data[4])
     );
 
-    ssw_clock_gate u_rro_current_macro_gate (
+    ssw_clock_gate u_rro_current_clock_gate (
         .clk(core_clk),
-        .enable(mem_select[5]),
+        .enable(memory_clock_enable[5]),
         .test_enable(scan_enable),
-        .gated_clk(macro_clk[5])
-    );
-
-    ssw_clock_gate u_rro_current_capture_gate (
-        .clk(core_clk),
-        .enable(capture_enable[5]),
-        .test_enable(scan_enable),
-        .gated_clk(capture_clk[5])
+        .gated_clk(memory_clk[5])
     );
 
     ssw_sram_512x32 u_rro_current (
-        .clk(macro_clk[5]),
-        .capture_clk(capture_clk[5]),
+        .clk(memory_clk[5]),
         .enable(mem_select[5]),
         .write(mem_write[5]),
         .address(mem_address[5]),
@@ -769,23 +727,15 @@ module ssw_engine #(
         .read_data(memory_read_data[5])
     );
 
-    ssw_clock_gate u_rro_learned_macro_gate (
+    ssw_clock_gate u_rro_learned_clock_gate (
         .clk(core_clk),
-        .enable(mem_select[6]),
+        .enable(memory_clock_enable[6]),
         .test_enable(scan_enable),
-        .gated_clk(macro_clk[6])
-    );
-
-    ssw_clock_gate u_rro_learned_capture_gate (
-        .clk(core_clk),
-        .enable(capture_enable[6]),
-        .test_enable(scan_enable),
-        .gated_clk(capture_clk[6])
+        .gated_clk(memory_clk[6])
     );
 
     ssw_sram_512x32 u_rro_learned (
-        .clk(macro_clk[6]),
-        .capture_clk(capture_clk[6]),
+        .clk(memory_clk[6]),
         .enable(mem_select[6]),
         .write(mem_write[6]),
         .address(mem_address[6]),

@@ -36,7 +36,8 @@ module ssw_sequencer (
     output logic [8:0]  burst_spiral,
 
     output logic        delay_line_enable,
-    output logic        correlator_enable,
+    output logic        sync_correlator_enable,
+    output logic        dibit_correlator_enable,
     output logic        peak_enable,
 
     output logic [1:0]  state,
@@ -56,15 +57,15 @@ module ssw_sequencer (
     localparam logic [31:0] SEARCH_LAG = 32'd8;
 
     // Datapath clock leads and drains, in cycles
-    // Cycle s forms a window's first inner bits and cycle c its close. The
-    // units must be clocked at edges s-10 to c-1 (delay line), s-1 to c+1
-    // (correlators) and s+1 to c+6 (peak). Each lead and drain has two cycles
-    // of margin over its bound.
-    localparam int DELAY_LINE_LEAD = 14;  // the first inner dibit sum needs eight cycles of history ahead of its line edge s-1
-    localparam int CORRELATOR_LEAD = 5;   // the left guard's sync sum passes the middle register at edge s-1
-    localparam int PEAK_LEAD = 3;         // previous takes the left guard's correlation at edge s+1
-    localparam int CORRELATOR_DRAIN = 1;  // the right guard's correlation is registered at edge c+1
-    localparam int PEAK_DRAIN = 6;        // the offset pipeline after the capture at c+2 ends at edge c+6
+    // Cycle s forms a window's first inner bits and cycle c its close. A lead
+    // L opens a unit's clock from edge s-L+2 and a drain N keeps it to edge
+    // c+N+2. Each has two cycles of margin over the unit's own bound.
+    localparam int DELAY_LINE_LEAD = 14;       // the first inner dibit sum reads pins loaded from edge s-10
+    localparam int SYNC_CORRELATOR_LEAD = 5;   // the left guard's sum enters the middle register at edge s-1
+    localparam int DIBIT_CORRELATOR_LEAD = 4;  // the first inner sum enters the middle register at edge s
+    localparam int PEAK_LEAD = 3;              // previous takes the left guard at edge s+1
+    localparam int CORRELATOR_DRAIN = 1;       // the right guard and the last inner sums are registered at edge c+1
+    localparam int PEAK_DRAIN = 6;             // the offset pipeline after the capture at c+2 ends at edge c+6
 
     logic        search_first;
     logic        above_previous;
@@ -343,9 +344,11 @@ module ssw_sequencer (
 
     // Datapath clock enables
     // A unit's enable is set while the window offset lies within its lead of
-    // the window or its drain after the close is running, and always outside
-    // TRACK. The register and the gate's latch make each term govern the
-    // edge after next, which the leads and drains above count in.
+    // the window or its drain after the close is running. It is always set
+    // outside the window schedule (IDLE, LOAD, SEARCH and the first TRACK
+    // cycle), where the search flags need every position. The register and
+    // the gate's latch make each term govern the edge after next, which the
+    // leads and drains above count in.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             drain <= '0;
@@ -359,12 +362,15 @@ module ssw_sequencer (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             delay_line_enable <= 1'b1;
-            correlator_enable <= 1'b1;
+            sync_correlator_enable <= 1'b1;
+            dibit_correlator_enable <= 1'b1;
             peak_enable <= 1'b1;
         end else begin
             delay_line_enable <= !track_windows || (signed'(window_offset) >= -(4 * DELAY_LINE_LEAD + 3));
-            correlator_enable <= !track_windows || (signed'(window_offset) >= -(4 * CORRELATOR_LEAD + 3))
-                                 || (drain > 3'(PEAK_DRAIN - CORRELATOR_DRAIN));
+            sync_correlator_enable <= !track_windows || (signed'(window_offset) >= -(4 * SYNC_CORRELATOR_LEAD + 3))
+                                      || (drain > 3'(PEAK_DRAIN - CORRELATOR_DRAIN));
+            dibit_correlator_enable <= !track_windows || (signed'(window_offset) >= -(4 * DIBIT_CORRELATOR_LEAD + 3))
+                                       || (drain > 3'(PEAK_DRAIN - CORRELATOR_DRAIN));
             peak_enable <= !track_windows || (signed'(window_offset) >= -(4 * PEAK_LEAD + 3)) || (drain != 3'd0);
         end
     end

@@ -36,10 +36,10 @@ for test in $tests; do
     "$work/obj/probe" +test="$test" +period_ns=13.333 > "$log" 2>&1 || true
     verdict=$(grep -E "^(BENCH PASS|BENCH FAIL)" "$log" | tail -1 || true)
     echo "== $test: ${verdict:-no bench verdict}"
-    grep "^PROBE" "$log" | grep -v "^PROBE macro" | grep -v "MISMATCH" || true
+    grep "^PROBE" "$log" | grep -v "^PROBE memory" | grep -v "MISMATCH" || true
     grep -m 5 "MISMATCH" "$log" || true
     if [ "$test" = workload ]; then
-        grep "^PROBE macro" "$log" || true
+        grep "^PROBE memory" "$log" || true
     fi
     grep -q "^BENCH PASS" "$log" && grep -q "^PROBE PASS" "$log" || status=1
 done

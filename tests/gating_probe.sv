@@ -87,20 +87,20 @@ module gating_probe;
     // tracking is sampled at the falling edge, so it is the value in the
     // cycle that ends at the next rising edge.
     logic       tracking_sampled = 1'b0;
-    logic [6:0] macro_previous = '0;
+    logic [6:0] memory_previous = '0;
     longint     core_edges = 0;
     longint     track_edges = 0;
     longint     delay_line_edges = 0;
     longint     sync_correlator_edges = 0;
     longint     dibit_correlator_edges = 0;
     longint     peak_edges = 0;
-    longint     macro_edges [7];
-    longint     macro_track_edges [7];
+    longint     memory_edges [7];
+    longint     memory_track_edges [7];
 
     initial begin
         for (int m = 0; m < 7; m++) begin
-            macro_edges[m] = 0;
-            macro_track_edges[m] = 0;
+            memory_edges[m] = 0;
+            memory_track_edges[m] = 0;
         end
     end
 
@@ -131,14 +131,14 @@ module gating_probe;
         if (tracking_sampled) peak_edges++;
     end
 
-    always @(tb.dut.macro_clk) begin
+    always @(tb.dut.memory_clk) begin
         for (int m = 0; m < 7; m++) begin
-            if (tb.dut.macro_clk[m] && !macro_previous[m]) begin
-                macro_edges[m]++;
-                if (tracking_sampled) macro_track_edges[m]++;
+            if (tb.dut.memory_clk[m] && !memory_previous[m]) begin
+                memory_edges[m]++;
+                if (tracking_sampled) memory_track_edges[m]++;
             end
         end
-        macro_previous = tb.dut.macro_clk;
+        memory_previous = tb.dut.memory_clk;
     end
 
     function automatic real percent(longint part, longint whole);
@@ -153,8 +153,8 @@ module gating_probe;
                  percent(delay_line_edges, track_edges), percent(sync_correlator_edges, track_edges),
                  percent(dibit_correlator_edges, track_edges), percent(peak_edges, track_edges));
         for (int m = 0; m < 7; m++) begin
-            $display("PROBE macro gate %s open %0.2f%% of all edges, %0.2f%% in TRACK", names[m],
-                     percent(macro_edges[m], core_edges), percent(macro_track_edges[m], track_edges));
+            $display("PROBE memory gate %s open %0.2f%% of all edges, %0.2f%% in TRACK", names[m],
+                     percent(memory_edges[m], core_edges), percent(memory_track_edges[m], track_edges));
         end
         $display("PROBE %0d cycles compared, %0d mismatches", compared, mismatches);
         if (mismatches == 0 && compared > 0)

@@ -14,6 +14,8 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
     parameter RAM_DEPTH = 1 << ADDR_WIDTH;
     parameter DELAY = 3;
     parameter T_HOLD = 1;
+    // Longest wait for the edge that ends an access, 1.5 periods at 75 MHz
+    parameter real ACCESS_END_NS = 20.0;
 
 `ifdef USE_POWER_PINS
     inout vccd1;
@@ -105,6 +107,18 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
                 $display("BENCH FAIL %m: port 0 pins changed %0.3f ns after a rising edge", $realtime - edge_time);
         end
         csb0_seen = csb0;
+    end
+
+    // Access left open
+    // The macro's wordline and sense or write enables stay on while clk0 is
+    // low after a selected edge, so the next rising edge, which registers
+    // csb0 again, must follow within ACCESS_END_NS.
+    real access_edge = -1.0;
+
+    always @(posedge clk0) begin
+        if (access_edge >= 0.0 && $realtime - access_edge > ACCESS_END_NS)
+            $display("BENCH FAIL %m: the access at %0.3f ns was ended only at %0.3f ns", access_edge, $realtime);
+        access_edge = (csb0 === 1'b0) ? $realtime : -1.0;
     end
 
 endmodule

@@ -1,7 +1,6 @@
 // 512x32 SRAM on the IHP two-port macro, port B and BIST unused
 module ssw_sram_512x32 (
     input  logic        clk,
-    input  logic        capture_clk,
     input  logic        enable,
     input  logic        write,
     input  logic [8:0]  address,
@@ -50,9 +49,8 @@ module ssw_sram_512x32 (
 
     // The macro's output is valid soon after the access edge. It is captured
     // again at the next rising edge so that read data reaches the logic in
-    // the same cycle as on sky130. capture_clk passes only that edge, so
-    // read_data holds the last word read.
-    always_ff @(posedge capture_clk) begin
+    // the same cycle as on sky130.
+    always_ff @(posedge clk) begin
         read_data <= macro_data;
     end
 

@@ -1,7 +1,6 @@
 // 256x32 SRAM on the sky130 OpenRAM macro, port 1 unused
 module ssw_sram_256x32 (
     input  logic        clk,
-    input  logic        capture_clk,
     input  logic        enable,
     input  logic        write,
     input  logic [7:0]  address,
@@ -29,9 +28,8 @@ module ssw_sram_256x32 (
 
     // The macro drives dout0 after the falling edge and only for a read, so
     // the word is captured at the next rising edge, where the IHP wrapper
-    // captures it too. capture_clk passes only that edge, so read_data holds
-    // the last word read.
-    always_ff @(posedge capture_clk) begin
+    // captures it too.
+    always_ff @(posedge clk) begin
         read_data <= macro_data;
     end
 
