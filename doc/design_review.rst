@@ -1,9 +1,11 @@
 Design review
 =============
 
-The findings on the plan came in two rounds, DR1 to DR11 and SR1 to SR6.
+The findings on the plan came in two rounds, DR1 to DR11 and SR1 to SR6,
+and those on the clock gating of release 1.1 in a third, PR1 to PR6.
 Every finding below held against the plan as written, and each now has a fix
-in the specification and a bench run, layout run or check that covers it.
+in the specification and a bench run, layout run or check that covers it,
+except where a row says that its run is still to come.
 Bench runs are named by their plusargs (``test=NAME``), layout runs by their
 names in runs/, and checks by their make targets.
 
@@ -171,3 +173,84 @@ Second round
      - A spiral is also invalid when its amplitude sum is below ``AMP_MIN``;
        it sends no correction and changes no loop state.
      - ``test=gain``
+
+Clock gating
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Key
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR1
+     - With separate gates for the macro and its read-data register, a read
+       followed at once by another access of the same macro (a template load,
+       or an APB read and then an engine write) is captured at the edge that
+       starts the next access, when ``dout0`` holds for only a few gate
+       delays. The two gated leaves can differ by the routed skew, and no
+       Liberty arc times this hold.
+     - high
+     - One gate per macro drives the macro clock and the 32 read-data flops
+       on one net, as in release 1.0.
+     - The RTL, where the clock pin and the flops share one net; a layout
+       check that each SRAM's ``clk0`` and its read-data flops stay on one
+       net is still to come with the clock tree stage
+   * - PR2
+     - A macro gated to its access cycles alone is left after each access
+       with its wordline and its sense or write enables on, while the gated
+       clock stays low until the next access, and after a reset it gets no
+       deselect edge.
+     - medium
+     - The gate's enable is ``mem_select || select_previous``, so every
+       access is followed by a deselect edge; ``select_previous`` resets to
+       1, so the macros are clocked, deselected, through a reset.
+     - The SRAM models' check that an access is ended by a rising edge
+       within 20 ns, in every bench run; ``tests/test_gating_probe.sh``
+       (fails without the trailing edge)
+   * - PR3
+     - One enable for the whole datapath stays high for about 25 cycles per
+       window, so with marks 16 to 17 cycles apart it never falls inside a
+       burst, and the gating saves only between bursts.
+     - medium
+     - One registered enable per unit from the sequencer's window offset,
+       each with its own lead and drain (specification, Clock gates). On
+       the workload the correlators are clocked for 41.8% and 36.9% of the
+       ``TRACK`` cycles.
+     - ``tests/gating_probe.sh`` on all runs (the correlator and peak gates
+       close between the windows of every burst) and on the case
+       ``sparse``, whose marks 120 samples apart also close the delay line
+       gate between windows
+   * - PR4
+     - A mutant that only widens an enable changes no output, and the
+       sign-off replaces it only if its proof ends in time.
+     - medium
+     - The SRAM enable needs no extra register beyond ``select_previous``.
+       The datapath enables are four flops and a counter in the sequencer.
+     - ``signoff run --only mutants`` at the default seed and at seed 2:
+       29 and 28 of 30 caught over all modules, 19 and 18 of 20 in control
+       logic. No survivor lies in the new enable logic, where only two
+       draws fell (a gate's clock pin, caught, and its test pin, set aside
+       by the scan rule)
+   * - PR5
+     - A window that the sequencer closes at once, because it was scheduled
+       behind the current position, could close while the peak's clock is
+       stopped, and its spiral would get no record.
+     - low
+     - The peak's window state and the crossing held until the next close
+       stay on ``core_clk``, and a passed window's offset lies inside every
+       lead, so the datapath is also clocked.
+     - Not in a bench case (every case has marks 64 to 68 samples apart);
+       the RTL keeps those registers ungated
+   * - PR6
+     - The power figures of the plan do not name their report, and the SRAM
+       part rests on a Liberty view that is typical only.
+     - low
+     - Every figure in the specification names its run. The power run of
+       the gated layout is to give its report and mark the SRAM part as an
+       estimate.
+     - Still to come: the power run of the gated layout
+

@@ -507,7 +507,9 @@ search flags in every cycle. On the workload run (marks 68 samples apart,
 seven inner positions) the delay line gate passed 81.2% of the ``TRACK``
 edges, the sync-mark correlator's 41.8%, the dibit correlator's 36.9% and
 the peak's 56.6%. Each memory gate passed 0.34% to 0.66% of all edges of
-that run.
+that run. The probe also runs the case ``sparse`` (marks 120 samples
+apart), in which the delay line gate too closes between the windows of a
+burst and was open for 45.5% of the ``TRACK`` edges.
 
 Layout
 ------

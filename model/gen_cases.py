@@ -409,6 +409,41 @@ def case_workload():
     return result
 
 
+def case_sparse():
+    rng = np.random.default_rng(8008)
+    marks, half_width, mark_spacing, spiral_spacing = 16, 5, 120, 2204
+    spirals_per_rev, spiral_first, tracked = 5, 2, 6
+    threshold = threshold_for(3.2)
+    configuration = base_configuration(
+        select=9, threshold=threshold, marks=marks, half_width=half_width,
+        mark_spacing=mark_spacing, spiral_spacing=spiral_spacing, search_gap=60,
+        spirals_per_rev=spirals_per_rev, spiral_first=spiral_first, amplitude_minimum=500,
+        time_gains=(160, 30), position_gains=(140, 25), cross_gains=(-10, 8),
+        learn_shift=3, rro_enable=1, learn_enable=1)
+    configuration.rro_current = random_tables(rng, spirals_per_rev, 300, 1500)
+    configuration.rro_learned = random_tables(rng, spirals_per_rev, 200, 800)
+
+    # Marks 30 cycles apart, so every datapath clock gate closes between the windows of a burst
+    start = 211
+    cycles = stream_length(start, spiral_spacing, tracked, marks, mark_spacing, half_width)
+    stream = Stream(cycles)
+    for i in range(marks):
+        stream.add_mark(start + i * mark_spacing, 9.0, 4.0)
+    missed = {(2, 0), (4, 7)}
+    for order in range(1, tracked + 1):
+        offset = rng.normal(0.0, 1.0)
+        for i in range(marks):
+            if (order, i) in missed:
+                continue
+            deviation = max(-4.4, min(4.4, offset + rng.normal(0.0, 0.3)))
+            dibit = 1.0 + 6.0 * math.exp(-((i - 7.5) / 5.0) ** 2)
+            stream.add_mark(start + order * spiral_spacing + i * mark_spacing + deviation, 9.0, dibit)
+    stream.add_noise(rng, 0.8)
+    result = finish("sparse", configuration, stream.samples(), expected_start=start)
+    assert all(spiral.valid for spiral in result.spirals)
+    return result
+
+
 PEAK_SCENARIOS = [
     # Name, marks as (offset from E, sync, dibit) where p and q are solved, equalities between
     # offsets from E, expected outcome (None for any miss), expected peak offset from E
@@ -932,6 +967,7 @@ CASE_BUILDERS = {
     "boundary": case_boundary,
     "acquisition": case_acquisition,
     "traffic": case_traffic,
+    "sparse": case_sparse,
 }
 
 
@@ -953,6 +989,8 @@ CASE_NOTES = {
                    "engine passes over all three and acquires the next burst, whose first mark opens its "
                    "run after exactly SEARCH_GAP quiet cycles and also peaks two cycles into it (see below)",
     "traffic": "a shorter workload for back-pressure and memory contention",
+    "sparse": "6 tracked spirals of 16 marks 120 samples apart and half width 5, with noise and two "
+              "missed marks; no testbench run reads it, the gating probe runs it as its workload",
 }
 
 

@@ -6,15 +6,15 @@ work=$1
 root=$(cd "$(dirname "$0")/.." && pwd)
 status=0
 
-# Each case: name, RTL file, sed change, text that the failing run must print
+# Each case: name, RTL file, sed change and the text that the failing run must print, split by #
 cases=(
-    "peak_drain|ssw_sequencer.sv|s/PEAK_DRAIN = 6/PEAK_DRAIN = 2/|PROBE MISMATCH"
-    "delay_line_lead|ssw_sequencer.sv|s/DELAY_LINE_LEAD = 14/DELAY_LINE_LEAD = 10/|PROBE MISMATCH"
-    "no_trailing_edge|ssw_engine.sv|s/= mem_select\[m\] || select_previous\[m\]/= mem_select[m]/|was ended only at"
+    "peak_drain#ssw_sequencer.sv#s/PEAK_DRAIN = 6/PEAK_DRAIN = 2/#PROBE MISMATCH"
+    "delay_line_lead#ssw_sequencer.sv#s/DELAY_LINE_LEAD = 14/DELAY_LINE_LEAD = 10/#PROBE MISMATCH"
+    "no_trailing_edge#ssw_engine.sv#s/= mem_select\[m\] || select_previous\[m\]/= mem_select[m]/#was ended only at"
 )
 
 for entry in "${cases[@]}"; do
-    IFS='|' read -r name file change expected <<< "$entry"
+    IFS='#' read -r name file change expected <<< "$entry"
     mkdir -p "$work/$name/override"
     sed "$change" "$root/rtl/$file" > "$work/$name/override/$file"
     if cmp -s "$root/rtl/$file" "$work/$name/override/$file"; then
