@@ -1,10 +1,10 @@
 // The top-level testbench beside an ungated reference engine, with clock gate counts
 //
 // The reference is an earlier revision of the RTL with every module renamed,
-// driven by the same inputs as the bench's engine. Their outputs and the
-// peak's crossing outputs must agree in every cycle, and the search flags in
-// every cycle outside TRACK. At the end we print how many edges each gate
-// passed.
+// driven by the same inputs as the bench's engine. Their outputs, the
+// peak's crossing outputs and its running maximum must agree in every cycle,
+// the correlations whenever the window stage reads them, and the search flags
+// outside TRACK. At the end we print how many edges each gate passed.
 module gating_probe;
 
     localparam int REPORTED = 20;
@@ -74,6 +74,29 @@ module gating_probe;
                     reference.u_peak.crossing_index, reference.u_peak.crossing_last, reference.u_peak.crossing_offset,
                     reference.u_peak.crossing_amplitude, reference.u_peak.crossing_deviation, reference.u_peak.crossing_fraction}) begin
                 mismatch("crossing");
+            end
+            if ({tb.dut.u_peak.best_value, tb.dut.u_peak.best_left, tb.dut.u_peak.best_right,
+                 tb.dut.u_peak.best_offset, tb.dut.u_peak.best_amplitude, tb.dut.u_peak.best_rising,
+                 tb.dut.u_peak.best_falling}
+                != {reference.u_peak.best_value, reference.u_peak.best_left, reference.u_peak.best_right,
+                    reference.u_peak.best_offset, reference.u_peak.best_amplitude, reference.u_peak.best_rising,
+                    reference.u_peak.best_falling}) begin
+                mismatch("window maximum");
+            end
+            // Every correlation that the window stage reads: the sync sums and
+            // the left neighbour in window and close cycles, the dibit sums of
+            // inner lanes
+            if (tb.dut.u_peak.win_inner != 4'd0 || tb.dut.u_peak.win_close) begin
+                if (tb.dut.u_peak.sync_correlation != reference.u_peak.sync_correlation
+                    || tb.dut.u_peak.previous != reference.u_peak.previous) begin
+                    mismatch("sync correlation in a window");
+                end
+                for (int lane = 0; lane < 4; lane++) begin
+                    if (tb.dut.u_peak.win_inner[lane]
+                        && tb.dut.u_peak.dibit_correlation[lane] != reference.u_peak.dibit_correlation[lane]) begin
+                        mismatch("dibit correlation in a window");
+                    end
+                end
             end
             if (tb.dut.u_sequencer.state != 2'd3
                 && {tb.dut.u_peak.search_above, tb.dut.u_peak.search_peak}
