@@ -209,6 +209,10 @@ module ssw_engine #(
     logic [8:0]  burst_spiral;
     logic        tracking;
     logic        idle;
+    logic        delay_line_enable;
+    logic        sync_correlator_enable;
+    logic        dibit_correlator_enable;
+    logic        peak_enable;
     logic        template_request;
     logic [7:0]  template_address;
     logic        template_read_valid;
@@ -240,6 +244,10 @@ module ssw_engine #(
         .window_gate(rc_window_gate),
         .burst_open(burst_open),
         .burst_spiral(burst_spiral),
+        .delay_line_enable(delay_line_enable),
+        .sync_correlator_enable(sync_correlator_enable),
+        .dibit_correlator_enable(dibit_correlator_enable),
+        .peak_enable(peak_enable),
         .state(state),
         .tracking(tracking),
         .idle(idle)
@@ -286,9 +294,44 @@ module ssw_engine #(
     logic [23:0]                     fit_time;
     logic [23:0]                     fit_position;
     logic [17:0]                     fit_amplitude;
+    logic                            delay_line_clk;
+    logic                            sync_correlator_clk;
+    logic                            dibit_correlator_clk;
+    logic                            peak_clk;
+
+    // Datapath clock gates
+    // In TRACK these units run only around the windows. The peak's window
+    // state and held crossing stay on core_clk.
+    ssw_clock_gate u_delay_line_gate (
+        .clk(core_clk),
+        .enable(delay_line_enable),
+        .test_enable(scan_enable),
+        .gated_clk(delay_line_clk)
+    );
+
+    ssw_clock_gate u_sync_correlator_gate (
+        .clk(core_clk),
+        .enable(sync_correlator_enable),
+        .test_enable(scan_enable),
+        .gated_clk(sync_correlator_clk)
+    );
+
+    ssw_clock_gate u_dibit_correlator_gate (
+        .clk(core_clk),
+        .enable(dibit_correlator_enable),
+        .test_enable(scan_enable),
+        .gated_clk(dibit_correlator_clk)
+    );
+
+    ssw_clock_gate u_peak_gate (
+        .clk(core_clk),
+        .enable(peak_enable),
+        .test_enable(scan_enable),
+        .gated_clk(peak_clk)
+    );
 
     ssw_delay_line #(.SYNC_TAPS(SYNC_TAPS)) u_delay_line (
-        .clk(core_clk),
+        .clk(delay_line_clk),
         .rst_n(rst_n),
         .sample_in(rc_sample),
         .sync_samples(sync_samples),
@@ -309,7 +352,7 @@ module ssw_engine #(
     );
 
     ssw_sync_correlator #(.SYNC_TAPS(SYNC_TAPS)) u_sync_correlator (
-        .clk(core_clk),
+        .clk(sync_correlator_clk),
         .rst_n(rst_n),
         .samples(sync_samples),
         .booth_digit(booth_digit),
@@ -318,7 +361,7 @@ module ssw_engine #(
     );
 
     ssw_dibit_correlator u_dibit_correlator (
-        .clk(core_clk),
+        .clk(dibit_correlator_clk),
         .rst_n(rst_n),
         .samples(dibit_samples),
         .prbs(prbs),
@@ -328,6 +371,7 @@ module ssw_engine #(
 
     ssw_peak u_peak (
         .clk(core_clk),
+        .datapath_clk(peak_clk),
         .rst_n(rst_n),
         .enable(enable),
         .sync_correlation(sync_correlation),
@@ -476,11 +520,30 @@ module ssw_engine #(
     logic        mem_write [7];
     logic [8:0]  mem_address [7];
     logic [31:0] mem_write_data [7];
+    logic [6:0]  select_previous;
+    logic [6:0]  memory_clock_enable;
+    logic [6:0]  memory_clk;
 
     // The SRAMs stay deselected while the chains shift, so that shifting
     // neither writes them nor draws their read current.
     for (genvar m = 0; m < 7; m++) begin : g_select
         assign mem_select[m] = mem_enable[m] && !scan_enable;
+        assign memory_clock_enable[m] = mem_select[m] || select_previous[m];
+    end
+
+    // Trailing edge of each access
+    // The edge after an access captures its read data and deselects the
+    // macro. Without it the macro would be left with its wordline enabled
+    // while the gated clock stays low. The reset value keeps the macros
+    // clocked, and deselected, through a reset.
+    always_ff @(posedge core_clk or negedge access_rst_n) begin
+        if (!access_rst_n) begin
+            select_previous <= '1;
+        end else begin
+            for (int m = 0; m < 7; m++) begin
+                select_previous[m] <= mem_select[m];
+            end
+        end
     end
 
     assign engine_request[0] = template_request;
@@ -542,8 +605,19 @@ module ssw_engine #(
 
     assign mem_address[0][8] = 1'b0;
 
-    ssw_sram_256x32 u_template (
+    // SRAM clock gates
+    // A macro and its read-data register see a clock edge only at an access
+    // and at the edge after it. While the chains shift every gate is open
+    // and no port is selected.
+    ssw_clock_gate u_template_clock_gate (
         .clk(core_clk),
+        .enable(memory_clock_enable[0]),
+        .test_enable(scan_enable),
+        .gated_clk(memory_clk[0])
+    );
+
+    ssw_sram_256x32 u_template (
+        .clk(memory_clk[0]),
         .enable(mem_select[0]),
         .write(mem_write[0]),
         .address(mem_address[0][7:0]),
@@ -573,8 +647,15 @@ module ssw_engine #(
         );
     end
 
-    ssw_sram_512x32 u_record_time0 (
+    ssw_clock_gate u_record_time0_clock_gate (
         .clk(core_clk),
+        .enable(memory_clock_enable[1]),
+        .test_enable(scan_enable),
+        .gated_clk(memory_clk[1])
+    );
+
+    ssw_sram_512x32 u_record_time0 (
+        .clk(memory_clk[1]),
         .enable(mem_select[1]),
         .write(mem_write[1]),
         .address(mem_address[1]),
@@ -582,8 +663,15 @@ module ssw_engine #(
         .read_data(memory_read_data[1])
     );
 
-    ssw_sram_512x32 u_record_time1 (
+    ssw_clock_gate u_record_time1_clock_gate (
         .clk(core_clk),
+        .enable(memory_clock_enable[2]),
+        .test_enable(scan_enable),
+        .gated_clk(memory_clk[2])
+    );
+
+    ssw_sram_512x32 u_record_time1 (
+        .clk(memory_clk[2]),
         .enable(mem_select[2]),
         .write(mem_write[2]),
         .address(mem_address[2]),
@@ -591,8 +679,15 @@ module ssw_engine #(
         .read_data(memory_read_data[2])
     );
 
-    ssw_sram_512x32 u_record_ampos0 (
+    ssw_clock_gate u_record_ampos0_clock_gate (
         .clk(core_clk),
+        .enable(memory_clock_enable[3]),
+        .test_enable(scan_enable),
+        .gated_clk(memory_clk[3])
+    );
+
+    ssw_sram_512x32 u_record_ampos0 (
+        .clk(memory_clk[3]),
         .enable(mem_select[3]),
         .write(mem_write[3]),
         .address(mem_address[3]),
@@ -600,8 +695,15 @@ module ssw_engine #(
         .read_data(memory_read_data[3])
     );
 
-    ssw_sram_512x32 u_record_ampos1 (
+    ssw_clock_gate u_record_ampos1_clock_gate (
         .clk(core_clk),
+        .enable(memory_clock_enable[4]),
+        .test_enable(scan_enable),
+        .gated_clk(memory_clk[4])
+    );
+
+    ssw_sram_512x32 u_record_ampos1 (
+        .clk(memory_clk[4]),
         .enable(mem_select[4]),
         .write(mem_write[4]),
         .address(mem_address[4]),
@@ -609,8 +711,15 @@ module ssw_engine #(
         .read_data(memory_read_data[4])
     );
 
-    ssw_sram_512x32 u_rro_current (
+    ssw_clock_gate u_rro_current_clock_gate (
         .clk(core_clk),
+        .enable(memory_clock_enable[5]),
+        .test_enable(scan_enable),
+        .gated_clk(memory_clk[5])
+    );
+
+    ssw_sram_512x32 u_rro_current (
+        .clk(memory_clk[5]),
         .enable(mem_select[5]),
         .write(mem_write[5]),
         .address(mem_address[5]),
@@ -618,8 +727,15 @@ module ssw_engine #(
         .read_data(memory_read_data[5])
     );
 
-    ssw_sram_512x32 u_rro_learned (
+    ssw_clock_gate u_rro_learned_clock_gate (
         .clk(core_clk),
+        .enable(memory_clock_enable[6]),
+        .test_enable(scan_enable),
+        .gated_clk(memory_clk[6])
+    );
+
+    ssw_sram_512x32 u_rro_learned (
+        .clk(memory_clk[6]),
         .enable(mem_select[6]),
         .write(mem_write[6]),
         .address(mem_address[6]),

@@ -4,7 +4,8 @@
 // rising edge of its clock and does the access in the low phase. A read word
 // appears on dout 3 ns after the falling edge, and dout is unknown from 1 ns
 // after the next rising edge. Power pins and the array's analog behaviour
-// are not modelled.
+// are not modelled. An access whose next rising edge comes later than 20 ns
+// is reported, since the macro holds its wordline on until that edge.
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
 `ifdef USE_POWER_PINS
     inout             vccd1,
@@ -96,6 +97,19 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
                 $display("BENCH FAIL %m: port 0 pins changed %0.3f ns after a rising edge", $realtime - edge_time);
         end
         csb0_seen = csb0;
+    end
+
+    // Access left open
+    // The macro's wordline and sense or write enables stay on while clk0 is
+    // low after a selected edge, so the next rising edge, which registers
+    // csb0 again, must follow within ACCESS_END ns (1.5 periods at 75 MHz).
+    localparam real ACCESS_END = 20.0;
+    real access_edge = -1.0;
+
+    always @(posedge clk0) begin
+        if (access_edge >= 0.0 && $realtime - access_edge > ACCESS_END)
+            $display("BENCH FAIL %m: the access at %0.3f ns was ended only at %0.3f ns", access_edge, $realtime);
+        access_edge = (csb0 === 1'b0) ? $realtime : -1.0;
     end
 
 endmodule
