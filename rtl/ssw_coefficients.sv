@@ -11,6 +11,7 @@ module ssw_coefficients #(
 ) (
     input  logic                              clk,
     input  logic                              rst_n,
+    input  logic                              scan_enable,
     input  logic                              coef_load,
     input  logic [2:0]                        coef_load_word,
     input  logic [31:0]                       coef_load_data,
@@ -45,7 +46,16 @@ module ssw_coefficients #(
     endfunction
 
     // Word loads
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic load_clk;
+
+    ssw_clock_gate u_gate (
+        .clk(clk),
+        .enable(coef_load),
+        .test_enable(scan_enable),
+        .gated_clk(load_clk)
+    );
+
+    always_ff @(posedge load_clk or negedge rst_n) begin
         if (!rst_n) begin
             booth_digit <= '0;
             prbs <= '0;

@@ -161,6 +161,7 @@ module ssw_engine #(
     ssw_registers u_registers (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_enable(scan_enable),
         .access(register_access),
         .write(bridge_write),
         .address(bridge_address[5:0]),
@@ -298,6 +299,7 @@ module ssw_engine #(
     ssw_coefficients #(.SYNC_TAPS(SYNC_TAPS)) u_coefficients (
         .clk(core_clk),
         .rst_n(rst_n),
+        .scan_enable(scan_enable),
         .coef_load(coef_load),
         .coef_load_word(coef_load_word),
         .coef_load_data(coef_load_data),

@@ -2,6 +2,7 @@
 module ssw_registers (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
 
     input  logic        access,
     input  logic        write,
@@ -133,7 +134,16 @@ module ssw_registers (
     assign write_enable = access && write && !error;
 
     // Configuration
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic config_clk;
+
+    ssw_clock_gate u_gate (
+        .clk(clk),
+        .enable(write_enable),
+        .test_enable(scan_enable),
+        .gated_clk(config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
             enable <= 1'b0;
             rro_enable <= 1'b0;
