@@ -447,6 +447,8 @@ Instance                        Enable                            Clocks
 ``u_fit/u_sums_gate``           a sums write                      the fit sums
 ``u_loops/u_gate``              loop activity                     the loop state
 ``u_record_writer/u_gate``      a record or bank clear            the record writer
+``u_registers/u_gate``          a configuration register write    the configuration registers
+``u_coefficients/u_gate``       a template word load              the Booth digits, PRBS and threshold
 ==============================  ================================  ==============================================
 
 The memories are ``template``, ``record_time0``, ``record_time1``,
