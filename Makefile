@@ -248,6 +248,17 @@ $(SRAM_LEF_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 	mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
+# Clock gating against release 1.0
+# check-gating runs every bench run and the sparse case beside the ungated
+# RTL and compares them in every cycle; the -negative target breaks a lead,
+# a drain and the SRAM trailing edge in turn and expects the probe to fail.
+.PHONY: check-gating check-gating-negative
+check-gating:
+	PROBE_JOBS=$(THREADS) tests/gating_probe.sh $(BUILD)/gating_probe
+
+check-gating-negative:
+	PROBE_JOBS=$(THREADS) tests/test_gating_probe.sh $(BUILD)/gating_negative
+
 # Whole sign-off
 # From a clean checkout: the layout to GDS, the project's own checks on the
 # final layout, and the sign-off command in both modes at every corner. Every

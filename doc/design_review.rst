@@ -230,11 +230,12 @@ Clock gating
      - medium
      - The SRAM enable needs no extra register beyond ``select_previous``.
        The datapath enables are four flops and a counter in the sequencer.
-     - ``signoff run --only mutants`` at the default seed and at seed 2:
-       29 and 28 of 30 caught over all modules, 19 and 18 of 20 in control
-       logic. No survivor lies in the new enable logic, where only two
-       draws fell (a gate's clock pin, caught, and its test pin, set aside
-       by the scan rule)
+     - ``signoff run --only mutants`` at the default seed and at seeds 2
+       and 3: 29, 28 and 26 of 30 caught over all modules, 19, 18 and 19 of
+       20 in control logic. No survivor lies in the new logic. Of the four
+       draws that fell there, two were caught (a gate's clock pin, the dibit
+       correlator's enable inverted) and two set aside by rule (a gate's
+       test pin, ``select_previous`` stuck at 1)
    * - PR5
      - A window that the sequencer closes at once, because it was scheduled
        behind the current position, could close while the peak's clock is

@@ -502,14 +502,18 @@ close stay on ``core_clk``, so a window that the sequencer closes at once
 (one scheduled behind the current position) is still recorded.
 
 The probe ``tests/gating_probe.sh`` runs the testbench beside the release
-1.0 RTL and compares the outputs, the crossings and, outside ``TRACK``, the
-search flags in every cycle. On the workload run (marks 68 samples apart,
+1.0 RTL. It compares the outputs, the crossings and the running maximum in
+every cycle, each correlation in the cycles where the window stage reads
+it, and the search flags outside ``TRACK``. On the workload run (marks 68 samples apart,
 seven inner positions) the delay line gate passed 81.2% of the ``TRACK``
 edges, the sync-mark correlator's 41.8%, the dibit correlator's 36.9% and
 the peak's 56.6%. Each memory gate passed 0.34% to 0.66% of all edges of
 that run. The probe also runs the case ``sparse`` (marks 120 samples
 apart), in which the delay line gate too closes between the windows of a
-burst and was open for 45.5% of the ``TRACK`` edges.
+burst and was open for 45.5% of the ``TRACK`` edges. With any one lead or
+drain set to its bound in the table the probe still passed on the workload,
+peaks and sparse runs, and with it one cycle below the bound it failed, so
+the bounds are exact and the margins are the two cycles above them.
 
 Layout
 ------
