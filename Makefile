@@ -433,9 +433,11 @@ $(VIEWS_DIR)/ssw_engine_ihp.v: $(IHP_NETLIST)
 # check-layout-final measures, in each mode at both corners and with the
 # parasitics of the SPEF views, the utilization, the clock insertion delay
 # and skew, each port register's offset from the mean clock arrival, and the
-# slew at every pin of the clock networks. PORT_SKEW_NS sets the port
-# register bound in place of sign-off's. The -negative target measures a
-# database without a clock tree and expects the measurement to fail.
+# slew at every pin of the clock networks, and that each SRAM's clock pin
+# and read-data registers hang below one clock gate. PORT_SKEW_NS sets the
+# port register bound in place of sign-off's. The -negative target measures
+# a database without a clock tree, and one with a read-data register moved
+# off its SRAM's gate, and expects both measurements to fail.
 MEASURE_NEGATIVE_DATABASE ?= $(BUILD)/7_placed.odb
 
 .PHONY: check-layout-final check-layout-final-negative

@@ -338,6 +338,67 @@ foreach clock [dict keys $arrivals] {
     }
 }
 
+# SRAM clock gates
+# Each SRAM's clock pin and the registers that capture its read data must
+# hang below one clock gate, so that the macro's access edge and the capture
+# edge after it are the same edges of one net. The gate is found by walking
+# up from each clock pin through clock buffers and delay cells.
+proc clock_gate_above {pin} {
+    while 1 {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} {
+            return ""
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[regexp {dlclkp} $master]} {
+            return [get_full_name $cell]
+        }
+        if {![regexp {__clk(buf|inv|dlybuf)|__(buf|inv)_} $master]} {
+            return ""
+        }
+        set pin [get_pins [get_full_name $cell]/A]
+    }
+}
+
+# The read paths are timed in the functional mode only.
+if {$mode eq "func"} {
+    foreach macro [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
+        set name [get_full_name $macro]
+        set clock_pin [get_pins $name/clk0]
+        set gate [clock_gate_above $clock_pin]
+        if {$gate eq ""} {
+            cannot "the clock pin of $name has no clock gate above it"
+            continue
+        }
+        set captures {}
+        foreach path [find_timing_paths -from $clock_pin -group_path_count 100 -endpoint_path_count 1] {
+            set register [get_cells -of_objects [get_property $path endpoint]]
+            set register_clock [get_pins -quiet [get_full_name $register]/CLK]
+            if {$register_clock eq ""} continue
+            lappend captures $register_clock
+            set above [clock_gate_above $register_clock]
+            if {$above ne $gate} {
+                cannot "[get_full_name $register] captures the read data of $name but is clocked below [expr {$above eq "" ? "no gate" : $above}], not $gate"
+            }
+        }
+        if {![llength $captures]} {
+            cannot "no register captures the read data of $name"
+            continue
+        }
+        foreach corner $corners {
+            set macro_time [dict get [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] core_clk $corner]
+            set offsets {}
+            foreach pin $captures {
+                set time [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $corner]
+                lappend offsets [expr {$time - $macro_time}]
+            }
+            row "Capture clock after $name clk0 below $gate, min / max, ns" core_clk $corner \
+                "[ns [tcl::mathfunc::min {*}$offsets]] / [ns [tcl::mathfunc::max {*}$offsets]]" none -
+        }
+    }
+}
+
 # SRAM input slew
 # The SRAM Liberty's tables stop near 0.04 ns of input slew, so the macro's
 # setup and hold at these slews are extrapolated. The design-wide limit of
