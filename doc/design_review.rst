@@ -196,9 +196,10 @@ Clock gating
      - high
      - One gate per macro drives the macro clock and the 32 read-data flops
        on one net, as in release 1.0.
-     - The RTL, where the clock pin and the flops share one net; a layout
-       check that each SRAM's ``clk0`` and its read-data flops stay on one
-       net is still to come with the clock tree stage
+     - The RTL, where the clock pin and the flops share one net;
+       ``check-layout-final``, which fails where a read-data register hangs
+       below another gate than its SRAM's clock pin (seen to fail in
+       ``check-layout-final-negative``) and gives the capture offset
    * - PR2
      - A macro gated to its access cycles alone is left after each access
        with its wordline and its sense or write enables on, while the gated
