@@ -237,6 +237,9 @@ check-stitched-negative: $(BUILD)/6_scan_chains.odb
 	OPENROAD="$(OPENROAD)" tests/test_check_stitched.sh $< $(BUILD)/stitched_negative
 
 # The test command of every landing
+# CI runs it with make -j3, so that the function checks, which need only the
+# sources and the SRAM abstracts, run beside synthesis, and the stitched check
+# beside the early sign-off.
 ci: test-model check-function flow check-stitched check-early
 
 # SRAM abstracts for sign-off
