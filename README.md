@@ -96,21 +96,50 @@ reason from a report, a review finding or a failing test.
 
 The test command, which CI runs through `.ci/run`, is
 
-    make ci
+    make -j3 ci THREADS=8
 
 It runs the model's unit tests, `signoff run signoff/ssw_engine.toml --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through global
 placement and scan stitching (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 the floorplan and scan check `flow/sky130/check_layout.tcl`, and `signoff run
---early` on the stitched database.
+--early` on the stitched database. The function checks need only the sources
+and the SRAM abstracts, so `-j3` runs them beside synthesis, and the
+stitched check beside the early sign-off. CI pins 8 threads, the count of
+the release runs, because a layout repeats exactly only at a fixed thread
+count. A plain `make ci` runs the same checks one after the other.
 
-CI aims at 20 minutes and takes about 25 (a clean clone with an empty HOME
-on commit 54143e3, at 4 threads beside other runs: 1,479 s). Global
-placement takes 19 of them: the timing-driven pass and the SRAM pin-edge
-rows are what keep the placed design within the setup target. The function
-checks take about 3 minutes, synthesis 2, stitching, the stitched check and
-the early sign-off about 2.
+CI aims at 20 minutes and takes about 26 (a clean clone with an empty HOME
+on commit a8603a2, beside other runs at a load average of 2 to 11 on 15
+cores: 1,543 s). Global placement alone takes about 22 of them, and for all
+but about 2 minutes it runs on one thread, in the resizer's repair within
+its two timing-driven passes. More threads or more steps side by side
+cannot bring CI within the aim. The timing-driven passes and the SRAM
+pin-edge rows are what keep the placed design within the setup target.
+
+| Step | `make ci`, commit 4fb220b | `make -j3 ci`, commit a8603a2 |
+|---|---|---|
+| Model unit tests | 1 s | 1 s, beside synthesis |
+| Function checks | 147 s | 140 s, beside synthesis |
+| Synthesis | 136 s | 133 s |
+| Floorplan, power grid, scan flops | 18 s | 16 s |
+| Global placement | 1,422 s | 1,298 s |
+| Scan stitching | 7 s | 6 s |
+| Stitched check | 2 s | 3 s, beside the early sign-off |
+| Early sign-off | 88 s | 88 s |
+| Whole run | 1,821 s | 1,543 s |
+| Load average during the run | 2 to 13 | 2 to 11 |
+
+Both runs were at 8 threads. Global placement also follows the load of the
+other runs on the machine, and its multi-threaded part is short: on the
+database of the first run, the iterations ahead of the first timing-driven
+pass took 94 s at 4 threads against about 90 s at 8.
+
+The two runs' layouts differ, because Yosys does not write exactly the same
+netlist every time. Four syntheses in one checkout, with and without `-j3`,
+gave the 32 buffers on the peak's numerator digits in three different
+orders, with the same cells. A layout therefore repeats exactly only from
+the same netlist and at the same thread count.
 
 `make` builds the hand-off views in `build/ssw_engine/views/` from a clean
 checkout: the GDS, the LEF abstract, a Liberty timing model and a SPEF for
@@ -134,7 +163,7 @@ capacitance over its limit at ss), `final` (no metal fill, see the
 specification's Layout section), then `final.gds` by KLayout. Every stage
 follows the checksums of its own inputs, so a fresh checkout with an old
 `build/` redoes only what changed. Run them with `make gds THREADS=8`;
-results repeat at a fixed thread count.
+results repeat from the same netlist at a fixed thread count.
 
 The project's own checks, each with a target that feeds it a bad input and
 expects it to fail:
