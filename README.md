@@ -130,10 +130,10 @@ pin-edge rows are what keep the placed design within the setup target.
 | Whole run | 1,821 s | 1,543 s |
 | Load average during the run | 2 to 13 | 2 to 11 |
 
-Both runs were at 8 threads. Global placement also follows the load of the
-other runs on the machine, and its multi-threaded part is short: on the
-database of the first run, the iterations ahead of the first timing-driven
-pass took 94 s at 4 threads against about 90 s at 8.
+Both runs were at 8 threads. Global placement follows the load of the
+other runs on the machine more than the thread count. Run again at 4 threads
+from the first run's scan-flop database, at a load average of 2 to 7, it
+took 1,140 s and wrote a database identical to the one written at 8.
 
 The two runs' layouts differ, because Yosys does not write exactly the same
 netlist every time. Four syntheses in one checkout, with and without `-j3`,
