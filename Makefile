@@ -259,6 +259,9 @@ power-probe:
 	grep -q '^BENCH PASS' $(POWER_PROBE_WORK)/workload.log
 
 # The test command of every landing
+# CI runs it with make -j3, so that the function checks, which need only the
+# sources and the SRAM abstracts, run beside synthesis, and the stitched check
+# beside the early sign-off.
 ci: test-model check-function flow check-stitched check-early
 
 # SRAM abstracts for sign-off
