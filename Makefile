@@ -154,18 +154,29 @@ $(eval $(call extraction,10_routed))
 $(eval $(call extraction,11_eco))
 
 # Two ECO rounds, each on the extraction of the one before
-# A round that stops on a pin without access point (DRT-1231) in its
-# incremental detailed route is run again with every net routed afresh.
+# A round whose incremental detailed route stops on a pin without access
+# point (DRT-1231) is run again with the nets of the pins named so far routed
+# afresh too, up to three times, and then with every net routed afresh.
 define eco_stage
 $(eval $(call input_stamp,$(1),flow/sky130/eco.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
 $(BUILD)/$(1).odb: $(BUILD)/$(2).odb $(BUILD)/$(2)_slow.spef $(BUILD)/$(2)_fast.spef $(INPUTS)/$(1).md5 $(ADDITIONAL_LIBS)
 	mkdir -p $(LOGS)
-	ECO_FROM=$(2) ECO_TO=$(1) $(LAYOUT_ENV) $(OPENROAD) flow/sky130/eco.tcl > $(LOGS)/$(1).log 2>&1 || \
-	    { grep -q "DRT-1231" $(LOGS)/$(1).log && echo "$(1): DRT-1231, routing every net again" && \
-	      ECO_FROM=$(2) ECO_TO=$(1) ECO_FULL_ROUTE=1 $(LAYOUT_ENV) $(OPENROAD) flow/sky130/eco.tcl \
-	          > $(LOGS)/$(1)_full_route.log 2>&1; } || \
-	    (tail -30 $(LOGS)/$(1).log; exit 1)
-	grep -hE "^(ECO|worst slack|tns)" $(LOGS)/$(1).log $(LOGS)/$(1)_full_route.log 2>/dev/null || true
+	rm -f $(LOGS)/$(1)_access_*.log $(LOGS)/$(1)_full_route.log
+	pins=""; log=$(LOGS)/$(1).log; \
+	for try in 1 2 3 4; do \
+	    if [ $$$$try -eq 4 ]; then \
+	        echo "$(1): DRT-1231 after three tries, routing every net again"; \
+	        log=$(LOGS)/$(1)_full_route.log; \
+	        ECO_FROM=$(2) ECO_TO=$(1) ECO_FULL_ROUTE=1 $(LAYOUT_ENV) $(OPENROAD) flow/sky130/eco.tcl > $$$$log 2>&1 && break; \
+	        tail -30 $$$$log; exit 1; \
+	    fi; \
+	    ECO_FROM=$(2) ECO_TO=$(1) ECO_ACCESS_PINS="$$$$pins" $(LAYOUT_ENV) $(OPENROAD) flow/sky130/eco.tcl > $$$$log 2>&1 && break; \
+	    grep -q "DRT-1231" $$$$log || { tail -30 $$$$log; exit 1; }; \
+	    pins="$$$$pins $$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$$$log | tr '\n' ' ')"; \
+	    echo "$(1): DRT-1231, running again with the nets of$$$$pins routed afresh"; \
+	    log=$(LOGS)/$(1)_access_$$$$try.log; \
+	done; \
+	grep -hE "^(ECO|worst slack|tns)" $$$$log
 endef
 $(eval $(call eco_stage,11_eco,10_routed))
 $(eval $(call eco_stage,12_eco,11_eco))

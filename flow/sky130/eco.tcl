@@ -154,19 +154,31 @@ foreach inst [$block getInsts] {
 
 # Nets to route again
 # Every net of a changed cell and every net whose pins changed, or with
-# ECO_FULL_ROUTE every net. The flow takes the full route when the
-# incremental one stops on a pin without access point (DRT-1231): route-3's
-# routed database stopped there even with nothing changed. Routing
-# again the nets of the cells within 5 um of a changed one as well left a
-# flop's reset pin without an access point among the wires that stood
-# (DRT-1231), and a detailed route run again in the same session after that
-# error stalled at 757 violations.
+# ECO_FULL_ROUTE every net. An incremental route can stop on a pin without
+# access point (DRT-1231) on a net it was not given: route-3's routed
+# database stopped there even with nothing changed, and route-5's on flop
+# reset pins. The flow then runs the round again in a new session with the
+# nets of those pins (ECO_ACCESS_PINS) routed afresh too, and takes the full
+# route only after three such tries. A detailed route run again in the same
+# session after that error stalled at 757 violations.
 set dirty {}
 if {[info exists ::env(ECO_FULL_ROUTE)]} {
     foreach net [$block getNets] {
         if {![$net isSpecial]} {
             dict set dirty [$net getName] 1
         }
+    }
+}
+if {[info exists ::env(ECO_ACCESS_PINS)]} {
+    # Split on spaces, since the names keep the database's backslashes
+    foreach name [split [string trim $::env(ECO_ACCESS_PINS)] " "] {
+        if {$name eq ""} continue
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "ECO: no net on pin $name"
+        }
+        dict set dirty [[$iterm getNet] getName] 1
+        puts "ECO: [[$iterm getNet] getName] routed again for pin access at $name"
     }
 }
 foreach inst $changed {
