@@ -67,7 +67,10 @@ the 0.34% drop is on the safe side of the specification's 5 mW.
 
 Release 1.0 is the layout of the closing run `route-4`, signed off in
 `signoff-4` (SIGNOFF PASS, 29 checks, nothing pending) at commit 54143e3,
-with the flow and documents as of this commit. `signoff run
+with the flow and documents as of commit 4fb220b. `git checkout 4fb220b`
+and `make signoff` rebuild it, within the netlist differences that
+synthesis leaves from run to run (see Building and testing). Its views predate the antenna areas in the
+LEF abstract and the fixed chain ends. `signoff run
 signoff/ssw_engine.toml --release` on the same layout (commit e3544b5) gave
 `SIGNOFF PASS ssw_engine: 30 passed`, its figures within 2% of
 runs/signoff.csv.
@@ -90,10 +93,15 @@ points to read first:
 
 ## RTL freeze
 
-The RTL is frozen at commit cf1488c (the peak's offset product over edges 8
-and 9). The later commits change the flow, the constraints' configuration,
-the bench and the documents, not `rtl/`. From here an RTL change needs a
-reason from a report, a review finding or a failing test.
+Release 1.0 froze the RTL at commit cf1488c. Release 1.1 changes it for
+power, on the evidence of signoff-4's power run (specification, Power): clock
+gates on the seven SRAMs, on the delay line, the correlators and the peak
+around the crossing windows in `TRACK`, and on the configuration and
+coefficient registers. The plan was reviewed before the RTL was written
+(doc/design_review.rst, PR1 to PR6). The RTL is frozen again at commit
+5ea8f44; later commits change the flow, the checks and the documents, not
+`rtl/`. From here an RTL change needs a reason from a report, a review
+finding or a failing test.
 
 ## Building and testing
 
