@@ -21,6 +21,13 @@ source [file join [file dirname [info script]] ssw_engine_interface.sdc]
 set core_data_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "lib_pin_name == D"]
 set_false_path -hold -from [get_clocks apb_pclk] -to $core_data_pins ;# D pins capture nothing in shift
 
+# The bridge's paths also reach the enables of the configuration registers'
+# clock gate. Every gate's test enable is scan_enable, which passes the clock
+# whatever the enable latch holds, so in shift those enables have no hold
+# check either.
+set gate_enable_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ *sdlclkp*"] -filter "lib_pin_name == GATE"]
+set_false_path -hold -from [get_clocks apb_pclk] -to $gate_enable_pins ;# gates open in shift
+
 # Scan pins
 # The stitcher ends every chain on a core_clk flop, and chain 5 alone starts
 # in the APB domain, with its APB flops ahead of the lockup latch. scan_in[5]
