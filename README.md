@@ -18,50 +18,89 @@ band, their read-data registers and pin drivers in rows along those edges,
 the logic in the middle band, samples entering on the west edge and the
 servo link leaving on the east edge.
 
-**Status: SIGNOFF PASS.** The closing run, `make signoff` from a clean clone
-into an empty build folder (`route-4` and its sign-off `signoff-4`: synthesis
-to detailed route at commit 4c0db7c, ECO, final stage and GDS at d9e631b,
-sign-off and the project's checks at 54143e3), passed all 29 checks of the
-sign-off command in both modes at every corner, with nothing pending
-(`signoff/pending` is empty). In the same run `check-ihp`, `check-reset-x`,
-`check-scan` and `check-records` passed; `check-layout-final` stopped on a
-constraint query that matched a diode, was fixed in the shift constraints
-alone (e3544b5, no change to any path's timing) and passed when run again
-on the same layout. The run was split in two steps and is recorded in
-runs/route-4.rst.
+**Status: release 1.0 is signed off (SIGNOFF PASS); release 1.1 is not.**
+Release 1.0 is the layout of `route-4` (see Release 1.0). Release 1.1 adds
+clock gating for workload power, and its first layout, `route-5` (RTL
+5ea8f44, flow 44ecd8d), meets the power target: 68.07 mW as signed off
+against 75 mW, with the cells' and SRAMs' own Liberty power down from 57.87
+to 33.07 mW. Its sign-off `signoff-5` fails three checks, which stand in
+`signoff/pending` with their figures: hold at 45 to 60 SRAM input pins
+(-0.139 ns at ss), slew on one clock net to three SRAM gates (37 pins,
+1.174 ns against 0.75 ns), and clock-pin slew at tt (97 pins over 150 ps).
+The causes and the fixes for the next layout run are in runs/route-5.rst.
+The picture above is release 1.0's layout.
 
 ## Targets and results
 
-| Target (specification) | Result | Run, commit | State |
+Release 1.0 figures are from `route-4` and `signoff-4` (layout 4c0db7c and
+d9e631b, sign-off 54143e3); release 1.1 figures from `route-5` and
+`signoff-5` (layout 5ea8f44 and 44ecd8d, sign-off 44ecd8d, with the shift
+constraint fix of ed5a818 for hold). The state is release 1.1's.
+
+| Target (specification) | Release 1.0 | Release 1.1 (route-5) | State in 1.1 |
 |---|---|---|---|
-| 4 samples per core cycle, sustained | 4.000, also on the final netlist | `signoff-4`, 54143e3 | met |
-| Latency at most 16 core cycles | 16 in every run | `signoff-4`, 54143e3 | met |
-| Bench, coverage (90% lines and branches), mutants | all pass; 3 mutants survive, each argued equivalent (see below) | `signoff-4`, 54143e3 | met |
-| About 37,000 cells | 45,717 synthesized cells and 7 SRAMs (16 sync taps); by unit in the specification's Size section | `route-4`, 4c0db7c | planned size corrected |
-| 1.6:1 outline at 44% starting utilization, die at most 5,420,000 um2 | 2941.95 x 1838.72 um (5,409,422 um2), 44.0% | `route-4`, 4c0db7c | met |
-| Placed setup within 5% of the period (WNS >= -0.67 ns) | +0.201 ns | `route-4`, 4c0db7c | met |
-| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns worst | `signoff-4`, 54143e3 | met |
-| Hold at every corner, both modes | +0.074 ns worst | `signoff-4`, 54143e3 | met |
-| Port budgets and port-register skew | pass (worst offset 0.25 ns) | `signoff-4`; `check-layout-final` | met |
-| Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns over registers and SRAM clock pins (1.02 in route-1); clock pins at most 0.61 ns at ss | `check-layout-final`, route-4 | met; the skew misses the flow's own 0.4 ns aim by 0.09 ns |
-| Slew, capacitance, fanout | no pin over its limit; SRAM input pins at most 0.64 ns at ss | `signoff-4`; `check-layout-final` | met |
-| Static IR drop at most 3%, fed at the met5 strap ends west and east | 0.34% (6.1 mV) | `signoff-4`, 54143e3 | met |
-| Power on the workload | 92.9 mW as signed off, which adds the limits' 5 mW to each of the 7 SRAMs (35.0 mW); 57.9 mW from the Liberty views (clock 12.5 mW, SRAMs 14.0 mW) | `signoff-4`, 54143e3 | measured |
-| Antennas, routing DRC, opens and shorts | pass | `signoff-4`, 54143e3 | met |
-| DRC and LVS on the GDS | pass (SRAMs as the kit's black boxes; no metal fill, density left to the chip) | `signoff-4`, 54143e3 | met |
-| Scan: 8 chains, one domain change through a lockup latch | shift simulation passes through every chain; lockup latch hold +0.289 ns at ff in shift | `check-scan`, `check-layout-final`, route-4 | met |
-| No control output unknown after reset | pass (synthesized netlist, Icarus) | `check-reset-x`, route-4 | met |
-| IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | `check-ihp`, route-4 | met |
-| Records bit-identical on the IHP netlist and the sky130 routed netlist | 92 lines identical, 14 records and 14 corrections | `check-records`, route-4 | met |
+| 4 samples per core cycle, sustained | 4.000, also on the final netlist | 4.000, also on the final netlist | met |
+| Latency at most 16 core cycles | 16 in every run | 16 in every run | met |
+| Bench, coverage (90% lines and branches), mutants | all pass | all pass (locked bench) | met |
+| Power on the workload, sign-off `power_mw` at most 75 mW | 92.87 mW | 68.07 mW | met |
+| Power, the cells' and SRAMs' own Liberty power (the rest is 5 mW per SRAM from the limits) | 57.87 mW: clock network 12.6, sequential 13.5, combinational 17.8, SRAMs 14.0 | 33.07 mW: clock network 9.8, sequential 9.6, combinational 13.6, SRAMs 0.2 | measured |
+| About 37,000 cells | 45,717 synthesized cells and 7 SRAMs | 45,862 and 7 SRAMs, 16 clock gates | planned size corrected |
+| 1.6:1 outline at 44% starting utilization, die at most 5,420,000 um2 | 2941.95 x 1838.72 um (5,409,422 um2), 44.0% | the same | met |
+| Placed setup within 5% of the period (WNS >= -0.67 ns) | +0.201 ns | +0.290 ns | met |
+| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.086 ns | met |
+| Hold at every corner, both modes | +0.074 ns | -0.139 ns at ss, 45 to 60 SRAM input pins | open (pending) |
+| Port budgets and port-register skew | pass (worst offset 0.25 ns) | pass (worst offset 0.28 ns) | met |
+| Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns; clock pins pass | core_clk 5.05 / 5.58 / 6.27 ns at ss, skew 1.22 ns; 97 clock pins over 150 ps at tt | open (pending) |
+| Slew, capacitance, fanout | no pin over its limit | 37 pins of one clock net over 0.75 ns (1.174 ns) | open (pending) |
+| Static IR drop at most 3%, fed at the met5 strap ends west and east | 0.34% (6.1 mV) | 0.25% (4.4 mV) | met |
+| Antennas, routing DRC, opens and shorts | pass | pass | met |
+| DRC and LVS on the GDS | pass (SRAMs as the kit's black boxes; no metal fill) | pass | met |
+| Scan: 8 chains, one domain change through a lockup latch | shift simulation passes | shift simulation passes, 799 cycles; every chain ends on core_clk | met |
+| No control output unknown after reset | pass | pass | met |
+| IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | met |
+| Records bit-identical on the IHP netlist and the sky130 routed netlist | 92 lines identical | 92 lines identical, 14 records and 14 corrections | met |
 
 Figures from the RTL rest on the project's SRAM models and bench.
 Every timing figure rests on the SRAMs' only Liberty view (typical, 1.8 V,
-25 C, with a 10% derate), so paths through the SRAMs are estimates. That
-view gives a 512x32 macro 2.09 mW on the workload and the 256x32 1.45 mW,
-nearly all of it clock-pin energy on every `core_clk` edge, selected or not.
-The sign-off adds the 5 mW per SRAM that the limits set for static IR drop,
-so its power figure and its IR analysis take each SRAM at about 7 mW, and
-the 0.34% drop is on the safe side of the specification's 5 mW.
+25 C, with a 10% derate), so paths through the SRAMs are estimates, and so
+are the SRAMs' power figures. In release 1.0 that view gave a 512x32 macro
+2.09 mW on the workload and the 256x32 1.45 mW, nearly all of it clock-pin
+energy on every `core_clk` edge, selected or not. In release 1.1 a macro's
+clock passes its gate only for an access and the edge after it, and the
+seven draw 0.17 mW together. The sign-off adds the 5 mW per SRAM that the
+limits set for static IR drop, so its IR analysis took each SRAM at about
+7 mW in release 1.0 (0.34%, on the safe side) and at about 5 mW in
+release 1.1 (0.25%).
+
+## Release 1.1
+
+Release 1.1 cuts the workload power, on the evidence of signoff-4's power
+run (specification, Power). Its RTL (5ea8f44) puts a clock gate in front of
+each SRAM, open only for an access and the edge after it; gates the delay
+line, the two correlators and the peak in `TRACK` around each crossing
+window, each with its own lead and drain from the sequencer; and gates the
+configuration and coefficient registers on their writes. Every gate's test
+enable is `scan_enable`. The plan was reviewed before the RTL was written
+(doc/design_review.rst, PR1 to PR6), and the clock tree was rebuilt with
+clkbuf_8 leaves and designed skew at the fit's products.
+
+The findings on release 1.0 were fixed first: the sky130 SRAM models are
+the project's own (c7041b3), the stitcher fixes every chain's end
+(25163e4, fce954a), the LEF abstract carries antenna areas (250dbc5), CI
+runs its independent steps side by side (a8603a2; still over its aim, see
+Building and testing), and the power figures name both the sign-off's and
+the Liberty views' totals (3f4e66e).
+
+`route-5` is the release run: a clean clone at 5ea8f44 into an empty build
+folder, `make signoff THREADS=8 SIGNOFF_ARGS=--record`. It stopped twice at
+the electrical check, the second time after the ECO's DRT-1231 fix
+(44ecd8d), and the sign-off then ran on that layout as it stood
+(runs/route-5.rst). The workload power, 68.07 mW, meets the 75 mW target,
+and the records, scan, reset, IHP, DRC, LVS, IR and power checks pass. Hold
+at the SRAM inputs, one clock net's slew and the clock-pin slew at tt do
+not, so release 1.1 is not signed off: no views were written from it and
+`signoff run --release` was not run. `runs/signoff.csv` still holds
+release 1.0's figures.
 
 ## Release 1.0
 
@@ -221,13 +260,27 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
 
 ## Open items
 
-- Three mutants survive (the bars are met). Each is equivalent as far as the
-  bench can show: the peak's Booth-digit register and the fit reciprocal's
-  exponent register without reset (each loads a value held at its reset
-  value during reset, on every edge, before any reader uses it), and the
-  first-mark condition of the burst's spiral number stuck true (it only
-  reloads the value already held unless a burst's first window is passed,
-  which needs a spacing outside the specification's limits).
+- Release 1.1 is not signed off. `signoff/pending` lists route-5's misses:
+  hold at 45 to 60 SRAM input pins (-0.139 ns at ss), whose gated macro
+  clock comes later than the arbiters' pin registers; slew on one clock net
+  that the tree builder ran 2.1 mm along the north SRAM row to three SRAM
+  gates (it clusters clock gates as macro sinks up to 1,366 um apart); and
+  97 register clock pins over the sign-off's 150 ps at tt, most likely from
+  the clkbuf_8 leaves. The fixes for the next layout run, none run yet, are
+  in runs/route-5.rst. `check-layout-final` fails on the same clock net.
+- The core_clk tree of route-5 has 5.6 ns of mean insertion and 1.22 ns of
+  skew at ss (release 1.0: 3.7 and 0.49), 491 clock delay cells and 590
+  hold buffers; the tree builder's delay buffers that match the register
+  tree to the gates' branch add about 0.9 ns.
+- Mutants: in signoff-5 two survive, 29 of 30 and 19 of 20 caught (the bars
+  are met): the fit reciprocal's exponent register without reset (it loads
+  a value held at its reset value during reset, before any reader uses it),
+  and the first-mark condition of the burst's spiral number stuck true (it
+  only reloads the value already held unless a burst's first window is
+  passed, which needs a spacing outside the specification's limits). Both
+  were argued equivalent in release 1.0. Seeds 2 and 3 drew other
+  survivors in existing logic (doc/design_review.rst, PR4); the better tests
+  proposed for them are not written yet.
 - Paths through the SRAMs rest on their only, typical Liberty view with a
   10% derate, and are estimates. The SRAM input pins are held to the
   design-wide 0.75 ns, and their setup at those slews is extrapolated from
@@ -237,15 +290,20 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
 - The ECO mends slew and capacitance by upsizing drivers on the extraction,
   because the repair command could not be run on extracted and estimated
   parasitics together (runs/eco-1.rst); a net that upsizing cannot mend
-  gets a buffer whose wire no extraction sees until the next round. An
-  incremental ECO route that stops on a pin without access point
-  (DRT-1231, seen on route-3's database) is run again with every net routed
-  afresh; route-4 did not need it.
-- The core_clk skew is 0.49 ns at ss, 0.09 ns over the flow's 0.4 ns aim:
-  the balancing works on the placement estimate (runs/route-4.rst).
+  gets a buffer whose wire no extraction sees until the next round, and on
+  a clock net (route-5) that buffer is a buf_8 rather than a clock buffer.
+  An incremental ECO route that stops on a pin without access point
+  (DRT-1231, on reset pins of nets it was not given in route-3 and in both
+  of route-5's rounds) is run again with those pins' nets routed afresh, up
+  to three times, and then with every net routed afresh.
 - The stitcher fixes the chain ends (every chain ends on core_clk, and
   chain 5 starts with the APB flops), and the shift constraints and the
   sign-off configuration name those fixed ports. Route-4 was stitched
   before that, with chain 5 ending on an APB flop, so these constraints
-  hold for a layout stitched again from global placement onwards, not for
-  route-4's database.
+  hold for route-5 and later layouts, not for route-4's database or the
+  release 1.0 views.
+- CI takes about 26 minutes against its 20-minute aim, 22 of them in global
+  placement's single-threaded repair (Building and testing).
+- Synthesis does not write exactly the same netlist every time (the order
+  of 32 buffers in the peak), so a layout repeats exactly only from the
+  same netlist at the same thread count.
