@@ -375,25 +375,47 @@ column of the core. The stitcher fixes which clock each chain starts and
 ends on, so the constraints hold for any placement, while the order inside
 a column and the last flop follow the placement.
 
-===============  ==============================================
+===============  =====================================================
+Chains           Order from ``scan_in`` to ``scan_out``
+===============  =====================================================
+0 to 4, 6 and 7  ``core_clk`` flops of the chain's column
+5                the APB flops, the lockup latch ``scan_lockup_5``,
+                 then the ``core_clk`` flops of the column under the
+                 APB flops
+===============  =====================================================
+
+The lockup latch is a ``sky130_fd_sc_hd__dlxtn`` clocked by ``apb_pclk`` and
+open while it is low, so the ``core_clk`` flop after it, whose clock arrives
+later, still takes the data one cycle after the last APB flop launched it.
+The two stages of a synchronizer stay next to each other on a chain, which
+keeps every chain from ending on a first stage and every lockup latch from
+following one. ``check-stitched`` holds the stitched database to these
+rules. ``scan_in`` and ``scan_out`` are ports of the RTL, with ``scan_out``
+driven low until the chains are stitched. While ``scan_enable`` is high
+every SRAM is deselected, so that shifting neither writes the memories nor
+draws their read current.
+
 Both clocks enter at their pins, and each pin drives a
 ``sky130_fd_sc_hd__clkbuf_16`` placed beside it, which drives the wire to
 the root of that clock's tree. The chip drives a clock pin like any other
 input, and the ``core_clk`` root stands near the centre of its sinks, up to
 1.6 mm from the pin, so without this buffer the root saw 3.6 ns of slew at ss
 (run route-1). The tree builder (``clock_tree_synthesis``) builds each tree
-as an H-tree of ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, with the sinks
-clustered and the levels balanced. The ``core_clk`` tree reaches the flops
-and the three clock gates, and the ``apb_pclk`` tree the APB slave and the
-bridge's APB side under the north gap.
+as an H-tree under a ``clkbuf_16`` root, of ``clkbuf_4`` and ``clkbuf_8``
+levels with ``clkbuf_8`` leaves (route-4 had ``clkbuf_16`` throughout), with
+the sinks clustered. The ``core_clk`` tree reaches the flops and the 16 clock
+gates, each of which gets a subtree of its own, and the ``apb_pclk`` tree
+the APB slave and the bridge's APB side under the north gap.
 
-Two kinds of sink are placed on the tree by the flow and not by the tree
-builder. Each SRAM's clock pin is taken off the clock before the tree is
-built and joined afterwards to the leaf net of the nearest register that
-captures its read data, so the SRAM and that register see the same edge. The
-SRAM launches its read data on the falling edge, which leaves half a cycle
-(6.7 ns) for the data to reach that register. The lockup latch moves to the
-leaf net of the APB flop that launches into it, because the tree builder can
+Each SRAM's clock pin is driven by the SRAM's own clock gate, placed beside
+the pin, which also clocks the registers that capture its read data, so the
+SRAM and those registers see the same edge (``check-layout-final`` holds
+the layout to this). The SRAM launches its read data on the falling edge,
+which leaves half a cycle (6.7 ns) for the data to reach them. In route-4,
+before the gates, each SRAM clock pin was joined after the tree to the leaf
+net of the nearest read-data register. The flow, not the tree builder,
+moves the lockup latch to the leaf net of the APB flop that launches into
+it, because the tree builder can
 hang it on an inner net, where its clock slew was over the limit for clock
 pins (run route-1, with the latch then on ``core_clk``).
 
@@ -425,6 +447,14 @@ Both are from ``check-layout-final`` on the final database of the run. The
 closing run (route-4) put 363 clock delay cells in the tree and misses the
 0.4 ns aim by 0.09 ns, because the balancing works on the placement
 estimate. At ff its skew is 0.21 ns.
+
+After the balancing, the fit's product registers, which capture the
+longest path in the design and launch into paths with about 2.8 ns to
+spare, get a clock delay cell on each leaf net that reaches them, about
+0.4 ns at ss. ``check-layout-final`` reports them apart from the skew. With
+the 16 gates of the gated RTL, route-5 came out at 5.05 / 5.58 / 6.27 ns of
+insertion and 1.22 ns of skew at ss, with 491 clock delay cells, and is not
+signed off (runs/route-5.rst).
 
 Clock gates
 ~~~~~~~~~~~
@@ -839,3 +869,30 @@ The 35.0 mW that the sign-off adds is the specification's allowance for the
 SRAMs in the IR analysis, and no RTL change alters it. The clock network
 (12.55 mW) feeds the correlators' and SRAMs' registers too, and is not split
 by unit here.
+
+With the clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+The gated RTL (Clock gates above) was laid out as route-5, and signoff-5's
+power run on the same workload gives 68.07 mW as signed off, of which
+33.07 mW is the Liberty power, against 92.87 and 57.87 mW for signoff-4.
+Both columns below are summed from each run's ``power/instances.tsv``, with
+the clock gates, clock buffers and clock delay cells in the clock network.
+
+===========================  =========  =========
+Liberty power (mW)           signoff-4  signoff-5
+===========================  =========  =========
+Clock network                12.62      9.76
+Sequential                   13.51      9.57
+Combinational                17.76      13.56
+SRAMs                        13.98      0.17
+Total                        57.87      33.07
+===========================  =========  =========
+
+The SRAMs' share fell to almost nothing, as each macro now takes two edges
+per access. The correlators fell by less than their gates' open share
+(41.8% and 36.9% of the ``TRACK`` edges) suggests, from 13.93 to 9.28 mW,
+because their first adder rows still switch whenever the delay line shifts,
+and the delay line is clocked in 81.2% of the ``TRACK`` cycles. Route-5 is
+not signed off (runs/route-5.rst), so these figures stand until the next
+layout of the same RTL.
