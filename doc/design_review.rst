@@ -4,8 +4,7 @@ Design review
 The findings on the plan came in two rounds, DR1 to DR11 and SR1 to SR6,
 and those on the clock gating of release 1.1 in a third, PR1 to PR6.
 Every finding below held against the plan as written, and each now has a fix
-in the specification and a bench run, layout run or check that covers it,
-except where a row says that its run is still to come.
+in the specification and a bench run, layout run or check that covers it.
 Bench runs are named by their plusargs (``test=NAME``), layout runs by their
 names in runs/, and checks by their make targets.
 
@@ -251,8 +250,8 @@ Clock gating
      - The power figures of the plan do not name their report, and the SRAM
        part rests on a Liberty view that is typical only.
      - low
-     - Every figure in the specification names its run. The power run of
-       the gated layout is to give its report and mark the SRAM part as an
-       estimate.
-     - Still to come: the power run of the gated layout
+     - Every figure in the specification names its run, and the SRAM part
+       is marked as resting on the typical-only view.
+     - signoff-5's power run on route-5 (68.07 mW as signed off, 33.07 mW
+       from the Liberty views, SRAMs 0.17 mW); specification, Power
 

@@ -9,7 +9,11 @@ description, and the operation in the specification.
 
 The sign-off verdict is given in the project README, in its status line
 and its table of targets and results. Every figure below names the run that
-made it.
+made it. These notes describe release 1.0 (route-4), the signed-off
+release. Release 1.1 (route-5) adds clock gates and is not signed off yet;
+where it changes what the chip sees, such as the fixed scan chain ends, the
+antenna areas in the abstract and the clock insertion delay, the notes
+say so or the README's table gives its figure.
 
 Views
 -----
