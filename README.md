@@ -223,7 +223,8 @@ expects it to fail:
 | Floorplan, keep-outs, pin sides, chains and synchronizer order on the stitched database (in CI) | `check-stitched` | `check-stitched-negative` |
 | Scan shift through every chain (Icarus, cell models) | `check-scan` | `check-scan-negative` |
 | No control output unknown after reset (Icarus, four-state, synthesized netlist) | `check-reset-x` | `check-reset-x-negative` |
-| Utilization, clock insertion and skew (with the SRAM clock pins against the 0.4 ns aim), port-register offsets, clock-pin slew, SRAM input slew by pin group, lockup-latch setup and hold in shift | `check-layout-final` | `check-layout-final-negative` |
+| Utilization, clock insertion and skew (with the SRAM clock pins against the 0.4 ns aim, designed-late registers apart), port-register offsets, clock-pin slew, each SRAM's clock pin and read-data registers below one gate, SRAM input slew by pin group, lockup-latch setup and hold in shift | `check-layout-final` | `check-layout-final-negative` |
+| Gated RTL against the release 1.0 RTL, every output and crossing in every cycle of every bench run and the `sparse` case | `check-gating` | `check-gating-negative` |
 | IHP reference maps every instance | `check-ihp` | `check-ihp-negative` |
 | Workload records identical on the IHP netlist and the sky130 layout netlist | `check-records` | `check-records-negative` |
 
