@@ -9,16 +9,21 @@ set detached [detach_macro_clocks]
 
 # Trees
 # core_clk reaches the flops and the clock gates, apb_pclk the APB slave, the
-# bridge's APB side and the lockup latch. Only the root is a clkbuf_16.
-# Given the whole list, the tree builder made every level a clkbuf_16 (nine
-# levels, 12.5 mW of clock power on the workload), although a leaf cluster
-# of about 20 flops within 50 um is a load that a clkbuf_8 drives well
-# inside the slew limit.
+# bridge's APB side and the lockup latch. The levels are clkbuf_4 and
+# clkbuf_8 under a clkbuf_16 root; given the whole list, the tree builder
+# made every level a clkbuf_16 (route-4: nine levels, 12.5 mW of clock
+# power). The leaves stay clkbuf_16: with clkbuf_8 leaves route-5 had 97
+# clock pins over the sign-off's 150 ps at tt. The clock gates count as
+# macro sinks, which the builder grouped by four within 1,366 um, so that
+# one leaf net of route-5 ran 2.1 mm to three SRAM gates (1.17 ns of slew
+# with its antenna diodes); they are grouped by two within 200 um instead.
 repair_clock_inverters
 clock_tree_synthesis \
     -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
-    -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8 \
+    -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16 \
+    -macro_clustering_max_diameter 200 \
+    -macro_clustering_size 2 \
     -sink_clustering_enable \
     -repair_clock_nets \
     -dont_use_dummy_load
