@@ -45,6 +45,8 @@ route-5  5ea8f44  clock tree  +0.612     0.00       0.028   --        --   2,471
 route-5  5ea8f44  global rt.  +0.039     0.00       -0.256  0         --   2,483,725
 route-5  5ea8f44  routed      +0.077     0.00       -0.199  0         0    2,483,958
 route-5  44ecd8d  ECO         +0.086     0.00       -0.139  0         0    --
+route-6  1f798d5  clock tree  +0.643     0.00       0.037   --        --   2,468,030
+route-6  1f798d5  global rt.  +0.059     0.00       0.028   0         --   2,479,283
 =======  =======  ==========  =========  =========  ======  ========  ===  =====================
 
 Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
@@ -53,6 +55,7 @@ Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
 ``route-3.rst`` (the first closing layout, whose ECO stopped on DRT-1231),
 ``route-4.rst`` (the closing run and its sign-off, signoff-4),
 ``route-5.rst`` (the gated RTL of release 1.1 and its sign-off, signoff-5,
-which failed on hold at the SRAM inputs and clock slew), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
+which failed on hold at the SRAM inputs and clock slew, with route-6, its
+placement under the corrected clock tree, taken to global route), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
 row is the sign-off's own extraction and timing; the DRC column counts the
 router's markers.

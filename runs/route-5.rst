@@ -94,10 +94,11 @@ LVS, DRC and goals. The misses:
   likely cause.
 
 Each stands in signoff/pending with these figures. The fixes for the next
-layout run, none of them run yet: the clock gates clustered as macro sinks
-within about 200 um (``-macro_clustering_max_diameter``), clkbuf_16 leaf
-buffers again, and hold margin at the SRAM input pins (or the arbiters' pin
-registers on their SRAM's gated leaf).
+layout run: the clock gates clustered as macro sinks by two within 200 um
+(``-macro_clustering_max_diameter``, ``-macro_clustering_size``) and
+clkbuf_16 leaf buffers again, both in 1f798d5 and taken to global route as
+route-6 (below); and hold margin at the SRAM input pins (or the arbiters'
+pin registers on their SRAM's gated leaf), not yet written.
 
 The project's checks: ``check-ihp`` (71,812 instances, 7 IHP SRAMs) and
 ``check-reset-x`` passed in the run. ``check-scan``, ``check-records`` and
@@ -189,3 +190,27 @@ Static IR drop, worst rail          0.34%         0.25%
 
 Hold is given after the shift constraint fix of ed5a818; the run itself
 read -0.958 ns in shift.
+
+Route-6: the corrected tree to global route
+-------------------------------------------
+
+Route-6 ran the clock tree and global route stages of commit 1f798d5 at 4
+threads on route-5's placed database (``7_placed.odb``, copied), to judge
+the tree's fixes before a whole run. It stopped at global route by plan.
+
+=====================================  ==========================  ==========================
+At the tree and global route           route-5                     route-6
+=====================================  ==========================  ==========================
+Gate clusters (macro sinks)            up to 4 within 1,366 um     up to 2 within 200 um
+Leaf buffers                           clkbuf_8                    clkbuf_16
+Leaves balanced                        593                         418
+Clock delay cells                      465                         245
+Insertion after repair, ss (ns)        5.10 / 5.94 / 6.48          4.65 / 5.30 / 5.86
+Hold buffers at the tree               205                         77
+Tree stage WNS / hold (ns)             +0.612 / +0.028             +0.643 / +0.037
+Global route WNS / hold (ns)           +0.039 / -0.256             +0.059 / +0.028
+=====================================  ==========================  ==========================
+
+Global route had no overflow. Whether the clock pins meet 150 ps at tt and
+the SRAM input pins meet hold at ss and tt is known only after detailed
+route, the ECO and the sign-off.
