@@ -27,8 +27,8 @@ to 33.07 mW. Its sign-off `signoff-5` fails three checks, which stand in
 `signoff/pending` with their figures: hold at 45 to 60 SRAM input pins
 (-0.139 ns at ss), slew on one clock net to three SRAM gates (37 pins,
 1.174 ns against 0.75 ns), and clock-pin slew at tt (97 pins over 150 ps).
-The causes and the fixes for the next layout run are in runs/route-5.rst.
-The picture above is release 1.0's layout.
+The causes, and the clock tree's fixes taken to global route in route-6,
+are in runs/route-5.rst. The picture above is release 1.0's layout.
 
 ## Targets and results
 
@@ -267,8 +267,13 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   that the tree builder ran 2.1 mm along the north SRAM row to three SRAM
   gates (it clusters clock gates as macro sinks up to 1,366 um apart); and
   97 register clock pins over the sign-off's 150 ps at tt, most likely from
-  the clkbuf_8 leaves. The fixes for the next layout run, none run yet, are
-  in runs/route-5.rst. `check-layout-final` fails on the same clock net.
+  the clkbuf_8 leaves. `check-layout-final` fails on the same clock net.
+  The clock tree's fixes (gates clustered within 200 um, clkbuf_16 leaves)
+  are in commit 1f798d5 and were taken to global route on route-5's
+  placement (route-6: hold +0.028 ns there instead of -0.256, 245 clock
+  delay cells instead of 465); hold margin at the SRAM input pins is not
+  written yet. The next step is a whole `make signoff` of 1f798d5 or later
+  from a clean clone (runs/route-5.rst).
 - The core_clk tree of route-5 has 5.6 ns of mean insertion and 1.22 ns of
   skew at ss (release 1.0: 3.7 and 0.49), 491 clock delay cells and 590
   hold buffers; the tree builder's delay buffers that match the register
