@@ -183,7 +183,9 @@ pin-edge rows are what keep the placed design within the setup target.
 Both runs were at 8 threads. Global placement follows the load of the
 other runs on the machine more than the thread count. Run again at 4 threads
 from the first run's scan-flop database, at a load average of 2 to 7, it
-took 1,140 s and wrote a database identical to the one written at 8.
+took 1,140 s and wrote a database identical to the one written at 8. The
+same `.ci/run` from clean clones with an empty HOME took 1,665 s on commit
+ed5a818 and 1,606 s on fe33e5d, beside other runs, and passed both times.
 
 The two runs' layouts differ, because Yosys does not write exactly the same
 netlist every time. Four syntheses in one checkout, with and without `-j3`,
