@@ -166,6 +166,25 @@ proc drives_clock_cells {driver} {
     return 0
 }
 
+# The clock cell that drives a clock cell's input, or "" at a port
+proc clock_parent {inst} {
+    set input [expr {[$inst findITerm A] ne "NULL" ? "A" : "CLK"}]
+    set iterm [$inst findITerm $input]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return ""
+    }
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set parent [$candidate getInst]
+            if {[regexp {clkbuf|clkdlybuf|clkinv|dlclkp} [[$parent getMaster] getName]]} {
+                return $parent
+            }
+            return ""
+        }
+    }
+    return ""
+}
+
 # Such a driver's registers get a buffer of their own, which the next pass
 # treats as a leaf.
 proc split_leaf {driver} {
@@ -193,7 +212,7 @@ proc balance_clock_leaves {clock window} {
         sky130_fd_sc_hd__clkbuf_1 0.12
     }
     set inserted {}
-    for {set pass 1} {$pass <= 4} {incr pass} {
+    for {set pass 1} {$pass <= 6} {incr pass} {
         estimate_parasitics -placement
         set leaves [leaf_arrivals $clock]
         set latest 0
@@ -221,15 +240,50 @@ proc balance_clock_leaves {clock window} {
         }
         set count 0
         set mixed 0
+
+        # Where every leaf below a clock cell is early, the delay goes in
+        # once ahead of the highest such cell rather than ahead of each
+        # leaf: a clock gate whose whole branch is early gets one delay
+        # cell at its clock pin. Each cell's figure is the smallest deficit
+        # of the leaves below it.
+        set deficits {}
+        set below {}
+        set parents {}
         dict for {driver times} $leaves {
             set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-            if {[drives_clock_cells $driver] && $goal - $mean >= $window / 2} {
+            set deficit [expr {$goal - $mean}]
+            dict set deficits $driver $deficit
+            set node $driver
+            while {$node ne ""} {
+                if {![dict exists $below $node] || [dict get $below $node] > $deficit} {
+                    dict set below $node $deficit
+                }
+                if {![dict exists $parents $node]} {
+                    dict set parents $node [clock_parent $node]
+                }
+                set node [dict get $parents $node]
+            }
+        }
+        set targets {}
+        dict for {driver deficit} $deficits {
+            if {$deficit < $window / 2} continue
+            if {[dict get $below $driver] < $window / 2} {
+                # Its own registers are early, a clock cell below it is not
                 split_leaf $driver
                 incr mixed
                 continue
             }
-            set deficit [expr {$goal - $mean}]
-            if {$deficit < $window / 2} continue
+            # The climb stops below a cell whose smallest deficit no
+            # delay cell fits, or the leaves under it would get none.
+            set smallest [tcl::mathfunc::min {*}[dict values $delays]]
+            set node $driver
+            while {[dict get $parents $node] ne "" &&
+                   [dict get $below [dict get $parents $node]] >= max($window / 2, $smallest)} {
+                set node [dict get $parents $node]
+            }
+            dict set targets $node [dict get $below $node]
+        }
+        dict for {driver deficit} $targets {
             set choice ""
             foreach {master delay} $delays {
                 if {$delay <= $deficit && ($choice eq "" || $delay > [dict get $delays $choice])} {
