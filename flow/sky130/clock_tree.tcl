@@ -115,6 +115,208 @@ read_constraints
 estimate_parasitics -placement
 report_clock_arrivals "Built trees"
 
+# Clock slew
+# The tree builder stops splitting a region at 15 sinks however large the
+# region is. On route-6's placement the clock gates' tree ended in two
+# clkbuf_8 nets of 7 and 18 loads across about 1 by 1 mm (1.7 ns of slew at
+# ss, estimated), and two leaves of the coefficient registers ran 690 um
+# (0.19 ns at tt against the sign-off's 150 ps at register clock pins,
+# 0.28 ns at ss). A clock net is mended here, before the leaves are
+# balanced, where a register or latch clock pin on it sees more than the
+# first limit at ss on the placement estimate (0.22 ns, about 150 ps at tt)
+# or any pin more than the second (0.65 ns, against the 0.75 ns limit at
+# ss; the register tree's inner nets, up to 0.61 ns here, routed within the
+# limit in route-5, and splitting them made the whole tree 1.3 ns later in
+# a trial on route-6's placement): a net wider than the given span is split in halves along its longer side, each half
+# behind a clkbuf_16 at its centre, down to that span; a clkbuf driver
+# smaller than clkbuf_16 is upsized; a delay cell or a clock gate gets a
+# clkbuf_16 behind it for all its loads.
+proc clock_net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match *__diode_* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc clock_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# The clock network: the nets from every register, latch, clock gate and
+# SRAM clock pin back through buffers and gates to the clock ports. A
+# clkbuf can drive a data net too (the timing repair uses them), so the
+# network is traced rather than taken from the drivers' cells.
+proc clock_network_nets {} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set pin ""
+        if {[[$inst getMaster] isBlock]} {
+            set pin clk0
+        } elseif {[regexp {__s?dlclkp_} $master]} {
+            set pin CLK
+        }
+        if {$pin eq ""} continue
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend queue [$iterm getNet]
+        }
+    }
+    set seen {}
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] $net
+        set driver [clock_net_driver $net]
+        if {$driver eq "" || ![regexp {__(clkbuf|clkdlybuf|buf|sdlclkp|dlclkp)_} [[$driver getMaster] getName]]} continue
+        foreach input {A CLK} {
+            set iterm [$driver findITerm $input]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet]
+            }
+        }
+    }
+    return [dict values $seen]
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc split_clock_net {net loads span} {
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dbu 1000.0
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {[llength $loads] < 2 || max($width, $height) <= $span} {
+        return 0
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed {}
+    foreach iterm $loads x $xs y $ys {
+        lappend keyed [list [expr {$axis ? $y : $x}] $iterm $x $y]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set half [expr {[llength $keyed] / 2}]
+    set added 0
+    foreach group [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
+        # A single load stays on the net: a buffer beside it would only
+        # add delay.
+        if {[llength $group] < 2} continue
+        set pins {}
+        set group_loads {}
+        set sx 0
+        set sy 0
+        foreach entry $group {
+            lassign $entry key iterm x y
+            lappend pins [get_pins [iterm_name $iterm]]
+            lappend group_loads $iterm
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set cx [expr {$sx / [llength $group] / $dbu}]
+        set cy [expr {$sy / [llength $group] / $dbu}]
+        set name "clock_split_${::clock_split_count}"
+        incr ::clock_split_count
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$net getName]] \
+            -load_pins $pins -location [list $cx $cy] -buffer_name $name -net_name ${name}_net]
+        incr added
+        set inst [sta::sta_to_db_inst [get_cells $buffer]]
+        set added [expr {$added + [split_clock_net [[$inst findITerm X] getNet] $group_loads $span]}]
+    }
+    return $added
+}
+
+set ::clock_split_count 0
+# One pass only: in a trial on route-6's tree, the slews read again in the
+# same session after the changes were those of the nets before them (0.36 ns
+# on a net that report_dcalc gave 0.22), so the result is judged by the
+# next stage, in a session of its own.
+proc repair_clock_slew {register_limit limit span title} {
+    estimate_parasitics -placement
+    set slow {}
+    foreach net [clock_network_nets] {
+        set inst [clock_net_driver $net]
+        if {$inst eq "" || ![regexp {__(clkbuf|clkdlybuf|sdlclkp|dlclkp)} [[$inst getMaster] getName]]} continue
+        set worst 0
+        set worst_register 0
+        foreach load [clock_net_loads $net] {
+            set slew [get_property [get_pins [iterm_name $load]] slew_max]
+            if {$slew eq ""} continue
+            set worst [expr {max($worst, $slew)}]
+            set load_inst [$load getInst]
+            if {![$load_inst isBlock] && ![regexp {__(clkbuf|clkdlybuf|sdlclkp|dlclkp)} [[$load_inst getMaster] getName]]} {
+                set worst_register [expr {max($worst_register, $slew)}]
+            }
+        }
+        if {$worst_register > $register_limit || $worst > $limit} {
+            lappend slow [list $net $inst $worst_register $worst]
+        }
+    }
+    puts [format "Clock slew %s: %d clock nets over %.2f ns at a register or %.2f ns at any pin, at ss" \
+        $title [llength $slow] $register_limit $limit]
+    # Drivers are upsized after every split: an insert_buffer after a swap
+    # or a replace_cell stopped on an inconsistent parasitics estimate
+    # (EST-0104).
+    set upsize {}
+    foreach entry $slow {
+        lassign $entry net inst worst_register worst
+        set master [[$inst getMaster] getName]
+        set loads [clock_net_loads $net]
+        set actions {}
+        if {[regexp {__clkbuf_([0-9]+)$} $master -> size] && $size < 16} {
+            lappend upsize $inst
+            lappend actions "upsized"
+        }
+        set added [split_clock_net $net $loads $span]
+        if {$added} {
+            lappend actions "split by $added clkbuf_16"
+        } elseif {![regexp {__clkbuf_} $master]} {
+            set pins [lmap iterm $loads {get_pins [iterm_name $iterm]}]
+            lassign [$inst getLocation] x y
+            set name "clock_split_${::clock_split_count}"
+            incr ::clock_split_count
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$net getName]] \
+                -load_pins $pins -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name $name -net_name ${name}_net
+            lappend actions "a clkbuf_16 behind $master"
+        }
+        if {![llength $actions]} {
+            lappend actions "left as it is"
+        }
+        puts [format "Clock slew: %s, %d loads, %.3f ns at a register, %.3f ns at any pin: %s" \
+            [$net getName] [llength $loads] $worst_register $worst [join $actions ", "]]
+    }
+    foreach inst $upsize {
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    }
+    estimate_parasitics -placement
+}
+
+repair_clock_slew 0.22 0.65 300 "of the built trees"
+
 # Designed skew
 # Early core_clk leaves are delayed to within 0.2 ns of the latest, so that
 # the flops and SRAM clock pins see one edge within about 0.4 ns once routed.
@@ -146,11 +348,19 @@ dict for {net pins} $late_pins {
     }
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s15_2 -net [get_nets $net] -load_pins $pins \
-        -location [list $x $y] -buffer_name clock_skew_fit_$index -net_name clock_skew_fit_${index}_net
+    # The delay cell drives a clock buffer, which drives the registers: a
+    # clkdlybuf4s15_2 driving its ten registers itself gave them 0.20 to
+    # 0.34 ns of slew at tt on route-6's placement, over the 150 ps limit.
+    set drive [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets $net] -load_pins $pins \
+        -location [list $x $y] -buffer_name clock_skew_fit_$index -net_name clock_skew_fit_${index}_net]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s15_2 -net [get_nets $net] \
+        -load_pins [get_pins -of_objects [get_cells $drive] -filter "direction == input"] \
+        -location [list $x $y] -buffer_name clock_skew_fit_${index}_delay -net_name clock_skew_fit_${index}_delay_net
     puts "Designed skew: [llength $pins] fit product registers on $net behind clock_skew_fit_$index"
     incr index
 }
+
+repair_clock_slew 0.22 0.65 300 "after the designed skew"
 
 estimate_parasitics -placement
 read_constraints
