@@ -37,12 +37,6 @@ foreach net [$block getNets] {
 # placement estimate cannot be read under the extraction (EST-0104), and on
 # the estimate alone it saw 14 of the 97 pins over, since the extracted wire
 # was up to 2.4 times the estimate.
-remove_fillers
-repair_timing -setup -setup_margin 0.02 -max_passes 10
-unset_case_analysis [get_ports scan_enable]
-repair_timing -hold -hold_margin 0.02
-set_case_analysis 0 [get_ports scan_enable]
-
 # Each driver gets the smallest drive of its cell family that brings its
 # worst pin 20% under the limit, or the largest there is. The test pins are
 # released, so that the scan_enable tree is seen too.
@@ -98,7 +92,8 @@ proc upsize_drivers {} {
     puts "ECO sizing: [dict size $needs] drivers over a limit, $resized upsized, [llength $stuck] at their largest"
 
     # A driver at its largest drive hands its whole net to a buf_8 beside
-    # it, which then drives the routed wire.
+    # it, which then drives the routed wire; a clock buffer or clock gate
+    # hands it to a clkbuf_16.
     foreach inst $stuck {
         set cell [get_cells $inst]
         set output [get_pins -of_objects $cell -filter "direction == output"]
@@ -106,19 +101,47 @@ proc upsize_drivers {} {
         set loads [get_pins -of_objects $net -filter "direction == input"]
         lassign [[sta::sta_to_db_inst $cell] getLocation] x y
         set name "eco_driver_[[sta::sta_to_db_inst $cell] getId]"
-        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net -load_pins $loads \
+        set buffer sky130_fd_sc_hd__buf_8
+        if {[regexp {__(clkbuf|clkdlybuf|sdlclkp|dlclkp)} [get_property $cell ref_name]]} {
+            set buffer sky130_fd_sc_hd__clkbuf_16
+        }
+        insert_buffer -buffer_cell $buffer -net $net -load_pins $loads \
             -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
-        puts "ECO sizing: $inst at its largest drive, a buf_8 drives its [llength $loads] loads"
+        puts "ECO sizing: $inst at its largest drive, a [string range $buffer 17 end] drives its [llength $loads] loads"
         incr resized
     }
     return $resized
 }
 
-unset_case_analysis [get_ports {scan_enable test_mode}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    if {![upsize_drivers]} break
+proc repair_electrical {} {
+    unset_case_analysis [get_ports {scan_enable test_mode}]
+    set changed 0
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set resized [upsize_drivers]
+        if {!$resized} break
+        incr changed $resized
+    }
+    set_case_analysis 0 [get_ports {scan_enable test_mode}]
+    return $changed
 }
-set_case_analysis 0 [get_ports {scan_enable test_mode}]
+
+proc repair_hold {} {
+    unset_case_analysis [get_ports scan_enable]
+    repair_timing -hold -hold_margin 0.02
+    set_case_analysis 0 [get_ports scan_enable]
+}
+
+# Slew and capacitance are mended first: a buffer that the sizing put on a
+# clock net after the hold repair delayed three SRAM gates in route-5 and
+# left 45 to 60 SRAM input pins at -0.14 ns of hold. Hold is repaired again
+# if the sizing after the timing repair changed anything.
+remove_fillers
+repair_electrical
+repair_timing -setup -setup_margin 0.02 -max_passes 10
+repair_hold
+if {[repair_electrical]} {
+    repair_hold
+}
 
 # Legalize the new and resized cells only
 set changed {}
