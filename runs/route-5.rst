@@ -214,3 +214,51 @@ Global route WNS / hold (ns)           +0.039 / -0.256             +0.059 / +0.0
 Global route had no overflow. Whether the clock pins meet 150 ps at tt and
 the SRAM input pins meet hold at ss and tt is known only after detailed
 route, the ECO and the sign-off.
+
+Route-7: clock slew repaired, branches balanced once, to global route
+---------------------------------------------------------------------
+
+Route-7 ran the clock tree and global route stages of the working copy that
+became commits 4838b9f and f868826 at 4 threads, again on route-5's placed
+database, and stopped at global route by plan. Reading route-6's tree at tt
+with placement parasitics (a session of its own with the tt Liberty) still
+showed 125 register clock pins over 150 ps and 1.15 ns at two SRAM gates'
+clock pins. Three causes:
+
+- The tree builder stops splitting a region at 15 sinks however large it
+  is, so the clock gates' tree ended in two clkbuf_8 nets of 7 and 18 loads,
+  each across about 1 by 1 mm (1.7 ns of slew at ss). The same net with an
+  ECO buffer on it gave route-5 its slew misses and, through that buffer, its
+  hold misses at the SRAM inputs.
+- Each designed-skew delay cell (``clkdlybuf4s15_2``) drove eight to twelve
+  fit product registers itself: 0.20 to 0.34 ns at tt.
+- Two leaves of the coefficient registers ran 690 um, and three
+  ``config_clk`` leaves had clkbuf_8 drivers (0.15 to 0.19 ns at tt).
+
+The clock tree stage now splits such nets in halves behind clkbuf_16 cells
+down to 300 um and upsizes their drivers, and each designed-skew delay cell
+drives a clkbuf_8. Splitting the gates' tree made their branches up to
+1.9 ns earlier than the register tree, and padding every early leaf took
+795 delay cells in a first trial; the balancing now puts the delay once
+ahead of the highest clock cell whose whole branch is early (a gate's clock
+pin, for instance), which took 66.
+
+=====================================  ==========================  ==========================
+At the tree and global route           route-6                     route-7
+=====================================  ==========================  ==========================
+Clock nets split or upsized            --                          6 (17 clkbuf_16 added)
+Leaves balanced                        418                         423
+Clock delay cells (balancing)          245                         66
+Clock buffers (clkbuf_*)               785                         692
+Insertion after repair, ss (ns)        4.65 / 5.30 / 5.86          4.97 / 5.62 / 6.30
+Hold buffers at the tree               77                          131
+Tree stage WNS / hold (ns)             +0.643 / +0.037             +0.589 / +0.033
+Global route WNS / hold (ns)           +0.059 / +0.028             +0.100 / +0.030
+Register clock pins over 150 ps, tt    125 (worst 1.15 ns)         0 (worst 148 ps)
+=====================================  ==========================  ==========================
+
+Insertion is the earliest, mean and latest register clock arrival; the
+latest is a designed-late fit product register. The tt figures are the
+placement estimate at global route, not the sign-off's routed figure.
+Global route had no overflow. Leaf arrivals ended 5.42 to 5.84 ns after six
+balancing passes, wider than the 0.2 ns window, which the hold buffers show.
