@@ -47,6 +47,8 @@ route-5  5ea8f44  routed      +0.077     0.00       -0.199  0         0    2,483
 route-5  44ecd8d  ECO         +0.086     0.00       -0.139  0         0    --
 route-6  1f798d5  clock tree  +0.643     0.00       0.037   --        --   2,468,030
 route-6  1f798d5  global rt.  +0.059     0.00       0.028   0         --   2,479,283
+route-7  f868826  clock tree  +0.589     0.00       0.033   --        --   2,468,373
+route-7  f868826  global rt.  +0.100     0.00       0.030   0         --   2,480,352
 =======  =======  ==========  =========  =========  ======  ========  ===  =====================
 
 Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
@@ -56,6 +58,8 @@ Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
 ``route-4.rst`` (the closing run and its sign-off, signoff-4),
 ``route-5.rst`` (the gated RTL of release 1.1 and its sign-off, signoff-5,
 which failed on hold at the SRAM inputs and clock slew, with route-6, its
-placement under the corrected clock tree, taken to global route), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
+placement under the corrected clock tree, and route-7, the same placement
+with the clock slew repair and branch balancing, both taken to global
+route), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
 row is the sign-off's own extraction and timing; the DRC column counts the
 router's markers.
