@@ -402,10 +402,23 @@ input, and the ``core_clk`` root stands near the centre of its sinks, up to
 1.6 mm from the pin, so without this buffer the root saw 3.6 ns of slew at ss
 (run route-1). The tree builder (``clock_tree_synthesis``) builds each tree
 as an H-tree under a ``clkbuf_16`` root, of ``clkbuf_4`` and ``clkbuf_8``
-levels with ``clkbuf_8`` leaves (route-4 had ``clkbuf_16`` throughout), with
-the sinks clustered. The ``core_clk`` tree reaches the flops and the 16 clock
-gates, each of which gets a subtree of its own, and the ``apb_pclk`` tree
-the APB slave and the bridge's APB side under the north gap.
+levels with ``clkbuf_16`` leaves (route-4 had ``clkbuf_16`` throughout,
+route-5 ``clkbuf_8`` leaves, which left 97 register clock pins over 150 ps
+at tt), with the sinks clustered. The ``core_clk`` tree reaches the flops
+and the 16 clock gates, each of which gets a subtree of its own, and the
+``apb_pclk`` tree the APB slave and the bridge's APB side under the north
+gap. The gates count as macro sinks of the tree builder, grouped by two
+within 200 um.
+
+The tree builder stops splitting a region at 15 sinks however large the
+region is, so the gates' part of the tree ended in nets that run about 1 mm
+each way (1.7 ns of slew at ss on route-5's placement). Once the tree is
+built, every clock net whose register or latch clock pins see more than
+0.22 ns at ss on the placement estimate (about 150 ps at tt), or any of whose
+pins sees more than 0.65 ns, is mended: a net wider than 300 um is split in
+halves along its longer side, each half behind a ``clkbuf_16`` at its
+centre, down to 300 um; a smaller ``clkbuf`` driver becomes a ``clkbuf_16``;
+a delay cell or a gate gets a ``clkbuf_16`` behind it.
 
 Each SRAM's clock pin is driven by the SRAM's own clock gate, placed beside
 the pin, which also clocks the registers that capture its read data, so the
@@ -427,7 +440,11 @@ the branches behind the clock gates arrived 0.4 to 0.6 ns ahead of the
 rest. After the tree is built, every early leaf driver (the buffer or
 clock gate whose net reaches registers or SRAM clock pins) therefore gets
 clock delay cells ahead of it, until every leaf lies within 0.2 ns of the
-latest at the placement estimate. The cells are ``clkdlybuf4s50``,
+latest at the placement estimate. Where every leaf below a clock cell is
+early, the delay goes in once, ahead of the highest such cell (a gate's
+clock pin, for instance), by the smallest deficit below it: on route-5's
+placement this took 66 delay cells where padding each leaf took 795
+(run route-7). The cells are ``clkdlybuf4s50``,
 ``clkdlybuf4s25``, ``clkdlybuf4s15``, ``clkbuf_2`` and ``clkbuf_1``, the
 largest that fits the deficit first, and their delays are measured again
 after each pass. A driver that feeds both registers and further clock cells
@@ -451,7 +468,8 @@ estimate. At ff its skew is 0.21 ns.
 After the balancing, the fit's product registers, which capture the
 longest path in the design and launch into paths with about 2.8 ns to
 spare, get a clock delay cell on each leaf net that reaches them, about
-0.4 ns at ss. ``check-layout-final`` reports them apart from the skew. With
+0.4 ns at ss, which drives a ``clkbuf_8`` that drives the registers (a delay
+cell driving ten registers itself gave them up to 0.34 ns of slew at tt). ``check-layout-final`` reports them apart from the skew. With
 the 16 gates of the gated RTL, route-5 came out at 5.05 / 5.58 / 6.27 ns of
 insertion and 1.22 ns of skew at ss, with 491 clock delay cells, and is not
 signed off (runs/route-5.rst).
