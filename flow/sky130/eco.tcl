@@ -38,7 +38,8 @@ foreach net [$block getNets] {
 # the estimate alone it saw 14 of the 97 pins over, since the extracted wire
 # was up to 2.4 times the estimate.
 # Each driver gets the smallest drive of its cell family that brings its
-# worst pin 20% under the limit, or the largest there is. The test pins are
+# worst pin 30% under the limit, or the largest there is (20% left route-8's
+# second round 0.01 to 0.02 ns over on nets that it routed again). The test pins are
 # released, so that the scan_enable tree is seen too.
 proc upsize_drivers {} {
     tee -quiet -variable report {
@@ -57,7 +58,7 @@ proc upsize_drivers {} {
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         if {$driver eq ""} continue
         set inst [get_full_name [get_cells -of_objects $driver]]
-        set ratio [expr {$value / (0.8 * $limit)}]
+        set ratio [expr {$value / (0.7 * $limit)}]
         if {![dict exists $needs $inst] || [dict get $needs $inst] < $ratio} {
             dict set needs $inst $ratio
         }
@@ -91,23 +92,59 @@ proc upsize_drivers {} {
     }
     puts "ECO sizing: [dict size $needs] drivers over a limit, $resized upsized, [llength $stuck] at their largest"
 
-    # A driver at its largest drive hands its whole net to a buf_8 beside
-    # it, which then drives the routed wire; a clock buffer or clock gate
-    # hands it to a clkbuf_16.
+    # A driver at its largest drive hands its net to buffers. A buffer
+    # beside the driver only moves the long wire to the next cell: in
+    # route-8 a buf_8 put beside the scan_enable port buffer still drove
+    # 1.7 mm to the root of its fanout tree (0.95 ns at ss). So loads that
+    # spread over more than 300 um are split in halves along the longer
+    # side, each half of two or more loads behind a buffer at its centre;
+    # otherwise one buffer stands midway between the driver and the loads'
+    # centre. Data nets get buf_16, clock nets clkbuf_16.
     foreach inst $stuck {
         set cell [get_cells $inst]
         set output [get_pins -of_objects $cell -filter "direction == output"]
         set net [get_nets -of_objects $output]
         set loads [get_pins -of_objects $net -filter "direction == input"]
         lassign [[sta::sta_to_db_inst $cell] getLocation] x y
-        set name "eco_driver_[[sta::sta_to_db_inst $cell] getId]"
-        set buffer sky130_fd_sc_hd__buf_8
+        set buffer sky130_fd_sc_hd__buf_16
         if {[regexp {__(clkbuf|clkdlybuf|sdlclkp|dlclkp)} [get_property $cell ref_name]]} {
             set buffer sky130_fd_sc_hd__clkbuf_16
         }
-        insert_buffer -buffer_cell $buffer -net $net -load_pins $loads \
-            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
-        puts "ECO sizing: $inst at its largest drive, a [string range $buffer 17 end] drives its [llength $loads] loads"
+        set points {}
+        foreach load $loads {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] lx ly
+            lappend points [list $lx $ly $load]
+        }
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}]
+        set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+        set groups {}
+        if {[llength $points] >= 4 && max($width, $height) > 300} {
+            set axis [expr {$width >= $height ? 0 : 1}]
+            set sorted [lsort -integer -index $axis $points]
+            set half [expr {[llength $sorted] / 2}]
+            foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+                set gx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group])}]
+                set gy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}]
+                lappend groups [list $gx $gy [lmap point $group {lindex $point 2}]]
+            }
+            set where "at the centres of two halves"
+        } else {
+            set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+            set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+            lappend groups [list [expr {($x + $cx) / 2}] [expr {($y + $cy) / 2}] $loads]
+            set where "midway to its loads"
+        }
+        set index 0
+        foreach group $groups {
+            lassign $group gx gy pins
+            set name "eco_driver_[[sta::sta_to_db_inst $cell] getId]_$index"
+            incr index
+            insert_buffer -buffer_cell $buffer -net $net -load_pins $pins \
+                -location [list [expr {$gx / 1000.0}] [expr {$gy / 1000.0}]] -buffer_name $name -net_name ${name}_net
+        }
+        puts "ECO sizing: $inst at its largest drive, [llength $groups] [string range $buffer 17 end] $where for its [llength $loads] loads"
         incr resized
     }
     return $resized
