@@ -63,6 +63,24 @@ proc upsize_drivers {} {
             dict set needs $inst $ratio
         }
     }
+
+    # Register clock pins are held to 0.21 ns at ss, the sign-off's 150 ps
+    # at tt with some margin: route-8's final layout had 18 register clock
+    # pins over 150 ps at tt (worst 242 ps, 0.375 ns at ss), on three leaf
+    # nets of 1 to 10 registers that spread over 300 to 570 um once routed.
+    # The ratio of tt to ss slew on those pins was 1.35 to 1.63.
+    set clock_limit 0.21
+    foreach pin [sta::all_registers -clock_pins] {
+        set value [get_property $pin slew_max]
+        if {$value eq "" || $value <= $clock_limit} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} continue
+        set inst [get_full_name [get_cells -of_objects $driver]]
+        set ratio [expr {$value / (0.7 * $clock_limit)}]
+        if {![dict exists $needs $inst] || [dict get $needs $inst] < $ratio} {
+            dict set needs $inst $ratio
+        }
+    }
     set resized 0
     set stuck {}
     dict for {inst ratio} $needs {
@@ -99,7 +117,9 @@ proc upsize_drivers {} {
     # spread over more than 300 um are split in halves along the longer
     # side, each half of two or more loads behind a buffer at its centre;
     # otherwise one buffer stands midway between the driver and the loads'
-    # centre. Data nets get buf_16, clock nets clkbuf_16.
+    # centre. Data nets get buf_16, clock nets clkbuf_16; a clock net of
+    # four or more loads is split in halves however far they spread, since
+    # a buffer beside a compact leaf would drive the same load.
     foreach inst $stuck {
         set cell [get_cells $inst]
         set output [get_pins -of_objects $cell -filter "direction == output"]
@@ -120,7 +140,8 @@ proc upsize_drivers {} {
         set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}]
         set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
         set groups {}
-        if {[llength $points] >= 4 && max($width, $height) > 300} {
+        set clock [regexp {clkbuf} $buffer]
+        if {[llength $points] >= 4 && (max($width, $height) > 300 || $clock)} {
             set axis [expr {$width >= $height ? 0 : 1}]
             set sorted [lsort -integer -index $axis $points]
             set half [expr {[llength $sorted] / 2}]
