@@ -9,11 +9,14 @@ description, and the operation in the specification.
 
 The sign-off verdict is given in the project README, in its status line
 and its table of targets and results. Every figure below names the run that
-made it. These notes describe release 1.0 (route-4), the signed-off
-release. Release 1.1 (route-5) adds clock gates and is not signed off yet;
-where it changes what the chip sees, such as the fixed scan chain ends, the
-antenna areas in the abstract and the clock insertion delay, the notes
-say so or the README's table gives its figure.
+made it. These notes describe release 1.0 (route-4) and its views. Release
+1.1 (route-8, signed off in signoff-8) adds clock gates; where it changes
+what the chip sees, the README's table of targets and runs/route-8.rst give
+its figures: the clock insertion delay (``core_clk`` 4.84 / 5.19 / 6.03 ns
+at ss against 3.45 / 3.67 / 3.94), the power (67.57 mW as signed off,
+32.57 mW from the Liberty views), the fixed scan chain ends (every chain
+ends on ``core_clk``) and the antenna areas in the LEF abstract. Its views
+come from ``make`` on route-8's build in the same way as below.
 
 Views
 -----

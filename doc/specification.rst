@@ -469,10 +469,15 @@ After the balancing, the fit's product registers, which capture the
 longest path in the design and launch into paths with about 2.8 ns to
 spare, get a clock delay cell on each leaf net that reaches them, about
 0.4 ns at ss, which drives a ``clkbuf_8`` that drives the registers (a delay
-cell driving ten registers itself gave them up to 0.34 ns of slew at tt). ``check-layout-final`` reports them apart from the skew. With
-the 16 gates of the gated RTL, route-5 came out at 5.05 / 5.58 / 6.27 ns of
-insertion and 1.22 ns of skew at ss, with 491 clock delay cells, and is not
-signed off (runs/route-5.rst).
+cell driving ten registers itself gave them up to 0.34 ns of slew at tt).
+``check-layout-final`` reports them apart from the skew. With the 16 gates
+of the gated RTL, route-5 came out at 5.05 / 5.58 / 6.27 ns of insertion
+and 1.22 ns of skew at ss, with 491 clock delay cells, and was not signed
+off (runs/route-5.rst). Release 1.1's layout, route-8, with the slew repair
+and the branch balancing, came out at 4.84 / 5.19 / 6.03 ns of insertion
+and 1.19 ns of skew at ss (0.48 ns at ff), with 41 clock delay cells of the
+``clkdlybuf`` kind and no register clock pin over 150 ps at tt; the 0.4 ns
+aim is missed, and the hold repair covers the spread (runs/route-8.rst).
 
 Clock gates
 ~~~~~~~~~~~
@@ -911,6 +916,8 @@ The SRAMs' share fell to almost nothing, as each macro now takes two edges
 per access. The correlators fell by less than their gates' open share
 (41.8% and 36.9% of the ``TRACK`` edges) suggests, from 13.93 to 9.28 mW,
 because their first adder rows still switch whenever the delay line shifts,
-and the delay line is clocked in 81.2% of the ``TRACK`` cycles. Route-5 is
-not signed off (runs/route-5.rst), so these figures stand until the next
-layout of the same RTL.
+and the delay line is clocked in 81.2% of the ``TRACK`` cycles. Route-5 was
+not signed off (runs/route-5.rst). Release 1.1's layout of the same RTL,
+route-8, signed off in signoff-8 at 67.57 mW, of which 32.57 mW is the
+Liberty power: clock network 9.40, sequential 9.55, combinational 13.44 and
+SRAMs 0.17 mW (runs/route-8.rst, with the figures by unit).

@@ -49,6 +49,12 @@ route-6  1f798d5  clock tree  +0.643     0.00       0.037   --        --   2,468
 route-6  1f798d5  global rt.  +0.059     0.00       0.028   0         --   2,479,283
 route-7  f868826  clock tree  +0.589     0.00       0.033   --        --   2,468,373
 route-7  f868826  global rt.  +0.100     0.00       0.030   0         --   2,480,352
+route-8  f465600  placed      +0.290     0.00       --      --        --   2,452,934
+route-8  f465600  clock tree  +0.589     0.00       0.033   --        --   2,468,373
+route-8  f465600  global rt.  +0.100     0.00       0.030   0         --   2,480,352
+route-8  f465600  routed      +0.335     0.00       -0.036  0         0    2,480,557
+route-8  4e87434  ECO         +0.328     0.00       0.020   0         0    --
+route-8  2439005  sign-off    +0.335     0.00       0.024   0         0    --
 =======  =======  ==========  =========  =========  ======  ========  ===  =====================
 
 Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
@@ -60,6 +66,7 @@ Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
 which failed on hold at the SRAM inputs and clock slew, with route-6, its
 placement under the corrected clock tree, and route-7, the same placement
 with the clock slew repair and branch balancing, both taken to global
-route), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
+route), ``route-8.rst`` (release 1.1: the clean-clone run, its ECO restarts
+and its sign-off, signoff-8, SIGNOFF PASS), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
 row is the sign-off's own extraction and timing; the DRC column counts the
 router's markers.
