@@ -11,47 +11,45 @@ SG13G2 as the reference.
 
 ![Routed layout](runs/ssw_engine_layout.png)
 
-The picture is the GDS of the closing run `route-4` (commit e3544b5, RTL
-cf1488c), drawn by KLayout (`make picture`): the seven SRAMs in two rows
+The picture is the GDS of release 1.1's run `route-8` (layout commit
+4e87434, RTL 5ea8f44), drawn by KLayout (`make picture`): the seven SRAMs in two rows
 along the north and south core edges with their pins towards the middle
 band, their read-data registers and pin drivers in rows along those edges,
 the logic in the middle band, samples entering on the west edge and the
 servo link leaving on the east edge.
 
-**Status: release 1.0 is signed off (SIGNOFF PASS); release 1.1 is not.**
-Release 1.0 is the layout of `route-4` (see Release 1.0). Release 1.1 adds
-clock gating for workload power, and its first layout, `route-5` (RTL
-5ea8f44, flow 44ecd8d), meets the power target: 68.07 mW as signed off
-against 75 mW, with the cells' and SRAMs' own Liberty power down from 57.87
-to 33.07 mW. Its sign-off `signoff-5` fails three checks, which stand in
-`signoff/pending` with their figures: hold at 45 to 60 SRAM input pins
-(-0.139 ns at ss), slew on one clock net to three SRAM gates (37 pins,
-1.174 ns against 0.75 ns), and clock-pin slew at tt (97 pins over 150 ps).
-The causes, and the clock tree's fixes taken to global route in route-6,
-are in runs/route-5.rst. The picture above is release 1.0's layout.
+**Status: release 1.1 is signed off (SIGNOFF PASS, nothing pending).**
+Release 1.1 adds clock gating for workload power. Its release run `route-8`
+(RTL 5ea8f44, layout 4e87434) gave `SIGNOFF PASS ssw_engine: 29 passed` in
+sign-off `signoff-8`, with the project's own checks passing in the same
+`make signoff`: workload power 67.57 mW against the 75 mW target (release
+1.0: 92.87 mW), the cells' and SRAMs' own Liberty power down from 57.87 to
+32.57 mW, setup +0.335 ns and hold +0.024 ns. `signoff run --release` on
+the same layout passed too (30 checks). Release 1.0 (`route-4`)
+stays buildable from its commit (see Release 1.0).
 
 ## Targets and results
 
 Release 1.0 figures are from `route-4` and `signoff-4` (layout 4c0db7c and
-d9e631b, sign-off 54143e3); release 1.1 figures from `route-5` and
-`signoff-5` (layout 5ea8f44 and 44ecd8d, sign-off 44ecd8d, with the shift
-constraint fix of ed5a818 for hold). The state is release 1.1's.
+d9e631b, sign-off 54143e3); release 1.1 figures from `route-8` and
+`signoff-8` (a clean clone of f465600, ECO and sign-off at 4e87434 and
+2439005; runs/route-8.rst). The state is release 1.1's.
 
-| Target (specification) | Release 1.0 | Release 1.1 (route-5) | State in 1.1 |
+| Target (specification) | Release 1.0 | Release 1.1 (route-8) | State in 1.1 |
 |---|---|---|---|
 | 4 samples per core cycle, sustained | 4.000, also on the final netlist | 4.000, also on the final netlist | met |
 | Latency at most 16 core cycles | 16 in every run | 16 in every run | met |
-| Bench, coverage (90% lines and branches), mutants | all pass | all pass (locked bench) | met |
-| Power on the workload, sign-off `power_mw` at most 75 mW | 92.87 mW | 68.07 mW | met |
-| Power, the cells' and SRAMs' own Liberty power (the rest is 5 mW per SRAM from the limits) | 57.87 mW: clock network 12.6, sequential 13.5, combinational 17.8, SRAMs 14.0 | 33.07 mW: clock network 9.8, sequential 9.6, combinational 13.6, SRAMs 0.2 | measured |
+| Bench, coverage (90% lines and branches), mutants | all pass | all pass (locked bench); 98.2% lines, 95.6% branches; mutants 29 of 30, 19 of 20 | met |
+| Power on the workload, sign-off `power_mw` at most 75 mW | 92.87 mW | 67.57 mW | met |
+| Power, the cells' and SRAMs' own Liberty power (the rest is 5 mW per SRAM from the limits) | 57.87 mW: clock network 12.6, sequential 13.5, combinational 17.8, SRAMs 14.0 | 32.57 mW: clock network 9.4, sequential 9.5, combinational 13.4, SRAMs 0.2 | measured |
 | About 37,000 cells | 45,717 synthesized cells and 7 SRAMs | 45,862 and 7 SRAMs, 16 clock gates | planned size corrected |
 | 1.6:1 outline at 44% starting utilization, die at most 5,420,000 um2 | 2941.95 x 1838.72 um (5,409,422 um2), 44.0% | the same | met |
 | Placed setup within 5% of the period (WNS >= -0.67 ns) | +0.201 ns | +0.290 ns | met |
-| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.086 ns | met |
-| Hold at every corner, both modes | +0.074 ns | -0.139 ns at ss, 45 to 60 SRAM input pins | open (pending) |
-| Port budgets and port-register skew | pass (worst offset 0.25 ns) | pass (worst offset 0.28 ns) | met |
-| Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns; clock pins pass | core_clk 5.05 / 5.58 / 6.27 ns at ss, skew 1.22 ns; 97 clock pins over 150 ps at tt | open (pending) |
-| Slew, capacitance, fanout | no pin over its limit | 37 pins of one clock net over 0.75 ns (1.174 ns) | open (pending) |
+| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.335 ns | met |
+| Hold at every corner, both modes | +0.074 ns | +0.024 ns (ff); +0.050 tt, +0.090 ss | met |
+| Port budgets and port-register skew | pass (worst offset 0.25 ns) | pass (worst offset 0.29 ns) | met |
+| Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns; clock pins pass | core_clk 4.84 / 5.19 / 6.03 ns at ss, skew 1.19 ns (0.4 ns aim missed); clock pins at most 141.6 ps at tt (limit 150) | met (skew aim open) |
+| Slew, capacitance, fanout | no pin over its limit | no pin over its limit (worst slew 0.57 ns at ss) | met |
 | Static IR drop at most 3%, fed at the met5 strap ends west and east | 0.34% (6.1 mV) | 0.25% (4.4 mV) | met |
 | Antennas, routing DRC, opens and shorts | pass | pass | met |
 | DRC and LVS on the GDS | pass (SRAMs as the kit's black boxes; no metal fill) | pass | met |
@@ -81,8 +79,10 @@ line, the two correlators and the peak in `TRACK` around each crossing
 window, each with its own lead and drain from the sequencer; and gates the
 configuration and coefficient registers on their writes. Every gate's test
 enable is `scan_enable`. The plan was reviewed before the RTL was written
-(doc/design_review.rst, PR1 to PR6), and the clock tree was rebuilt with
-clkbuf_8 leaves and designed skew at the fit's products.
+(doc/design_review.rst, PR1 to PR6). The clock tree keeps clkbuf_16
+leaves, mends clock nets whose slew the tree builder left too high, puts
+balancing delay once ahead of each early branch, and delays the fit's
+product registers on purpose (specification, Clock trees).
 
 The findings on release 1.0 were fixed first: the sky130 SRAM models are
 the project's own (c7041b3), the stitcher fixes every chain's end
@@ -91,16 +91,26 @@ runs its independent steps side by side (a8603a2; still over its aim, see
 Building and testing), and the power figures name both the sign-off's and
 the Liberty views' totals (3f4e66e).
 
-`route-5` is the release run: a clean clone at 5ea8f44 into an empty build
-folder, `make signoff THREADS=8 SIGNOFF_ARGS=--record`. It stopped twice at
-the electrical check, the second time after the ECO's DRT-1231 fix
-(44ecd8d), and the sign-off then ran on that layout as it stood
-(runs/route-5.rst). The workload power, 68.07 mW, meets the 75 mW target,
-and the records, scan, reset, IHP, DRC, LVS, IR and power checks pass. Hold
-at the SRAM inputs, one clock net's slew and the clock-pin slew at tt do
-not, so release 1.1 is not signed off: no views were written from it and
-`signoff run --release` was not run. `runs/signoff.csv` still holds
-release 1.0's figures.
+Release 1.1 is the layout of `route-8`, signed off in `signoff-8` (SIGNOFF
+PASS, 29 checks, nothing pending) with the flow at commit 4e87434 and the
+pending list emptied at 2439005; the README and run records that describe
+it follow. It is a clean clone of f465600 into an empty build folder,
+`make signoff THREADS=8 SIGNOFF_ARGS=--record`, which stopped twice after
+routing on ECO results (four `scan_enable` pins over the slew limit, then
+18 register clock pins over 150 ps at tt) and was started again in the
+same folder after each ECO fix; the stages up to detailed routing ran once
+(runs/route-8.rst). `check-ihp`, `check-reset-x`, `check-layout-final` (both
+modes), `check-scan` and `check-records` passed in the final `make signoff`.
+`make` then wrote the views into `build/ssw_engine/views/`, and
+`signoff run signoff/ssw_engine.toml --release` on the same layout (commit
+2439005) gave `SIGNOFF PASS ssw_engine: 30 passed`, its record check
+passing against `runs/signoff.csv`, which holds signoff-8's figures.
+
+The first layout of the gated RTL, `route-5`, met the power target but
+failed hold at the SRAM inputs and clock slew; the causes (the tree
+builder's long nets to the SRAM gates, and a buffer that the ECO put on one
+of them after its hold repair) and the fixes, judged to global route on its
+placement as route-6 and route-7, are in runs/route-5.rst.
 
 ## Release 1.0
 
@@ -206,10 +216,11 @@ database in `build/ssw_engine/`: `2_floorplan`, `3_power_grid`, `4_scan`
 (scan flops), `5_global_place` (the SRAMs' read-data registers and pin
 drivers held at the pin edges), `6_scan_chains` (eight chains stitched by
 placement), `6_fanout` (buffer trees for `scan_enable` and the two large
-resets), `7_placed`, `8_cts` (clock trees with designed skew, repair at both
-corners), `9_global_route` (port buffers, routing, repair, antennas),
+resets), `7_placed`, `8_cts` (clock trees, clock slew repair, branch
+balancing and designed skew, repair at both corners), `9_global_route` (port buffers, routing, repair, antennas),
 `10_routed` (detailed routing on met1 to met4, antenna rounds, filler),
-`11_eco` and `12_eco` (repair on the extracted parasitics of each corner,
+`11_eco` and `12_eco` (slew, capacitance and register clock-pin slew mended
+first, then setup and hold, on the extracted parasitics of each corner,
 routing again only the changed nets; the second round stops on any slew or
 capacitance over its limit at ss), `final` (no metal fill, see the
 specification's Layout section), then `final.gds` by KLayout. Every stage
@@ -263,24 +274,16 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
 
 ## Open items
 
-- Release 1.1 is not signed off. `signoff/pending` lists route-5's misses:
-  hold at 45 to 60 SRAM input pins (-0.139 ns at ss), whose gated macro
-  clock comes later than the arbiters' pin registers; slew on one clock net
-  that the tree builder ran 2.1 mm along the north SRAM row to three SRAM
-  gates (it clusters clock gates as macro sinks up to 1,366 um apart); and
-  97 register clock pins over the sign-off's 150 ps at tt, most likely from
-  the clkbuf_8 leaves. `check-layout-final` fails on the same clock net.
-  The clock tree's fixes (gates clustered within 200 um, clkbuf_16 leaves)
-  are in commit 1f798d5 and were taken to global route on route-5's
-  placement (route-6: hold +0.028 ns there instead of -0.256, 245 clock
-  delay cells instead of 465); hold margin at the SRAM input pins is not
-  written yet. The next step is a whole `make signoff` of 1f798d5 or later
-  from a clean clone (runs/route-5.rst).
-- The core_clk tree of route-5 has 5.6 ns of mean insertion and 1.22 ns of
-  skew at ss (release 1.0: 3.7 and 0.49), 491 clock delay cells and 590
-  hold buffers; the tree builder's delay buffers that match the register
-  tree to the gates' branch add about 0.9 ns.
-- Mutants: in signoff-5 two survive, 29 of 30 and 19 of 20 caught (the bars
+- The `core_clk` skew of release 1.1 is 1.19 ns at ss (0.48 at ff) against
+  the tree's 0.4 ns aim (release 1.0: 0.49 ns). The balancing leaves the
+  leaves 0.4 ns apart on the placement estimate after six passes and routing
+  spreads them further; hold repair absorbs it (233 hold cells against
+  release 1.0's 51), and the sign-off, which has no skew limit, passes. The
+  mean insertion is 5.19 ns at ss (release 1.0: 3.67).
+- The clock tree stage's buffer for the registers of a leaf that also drives
+  clock cells stands at the old driver rather than at its registers; in
+  route-8 one drove a register 406 um away and the ECO split it again.
+- Mutants: in signoff-8 two survive, 29 of 30 and 19 of 20 caught (the bars
   are met): the fit reciprocal's exponent register without reset (it loads
   a value held at its reset value during reset, before any reader uses it),
   and the first-mark condition of the burst's spiral number stuck true (it
@@ -298,20 +301,23 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
 - The ECO mends slew and capacitance by upsizing drivers on the extraction,
   because the repair command could not be run on extracted and estimated
   parasitics together (runs/eco-1.rst); a net that upsizing cannot mend
-  gets a buffer whose wire no extraction sees until the next round, and on
-  a clock net (route-5) that buffer is a buf_8 rather than a clock buffer.
-  An incremental ECO route that stops on a pin without access point
-  (DRT-1231, on reset pins of nets it was not given in route-3 and in both
-  of route-5's rounds) is run again with those pins' nets routed afresh, up
-  to three times, and then with every net routed afresh.
+  gets buffers midway to its loads or at the centres of their halves, whose
+  wire no extraction sees until the next round or the electrical check. An
+  incremental ECO route that stops on a pin without access point (DRT-1231,
+  on reset pins of nets it was not given in route-3 and route-5) is run
+  again with those pins' nets routed afresh, up to three times, and then
+  with every net routed afresh; route-8 did not meet it.
 - The stitcher fixes the chain ends (every chain ends on core_clk, and
   chain 5 starts with the APB flops), and the shift constraints and the
   sign-off configuration name those fixed ports. Route-4 was stitched
   before that, with chain 5 ending on an APB flop, so these constraints
   hold for route-5 and later layouts, not for route-4's database or the
   release 1.0 views.
-- CI takes about 26 minutes against its 20-minute aim, 22 of them in global
-  placement's single-threaded repair (Building and testing).
+- CI takes about 26 minutes against its 20-minute aim, 17 to 22 of them in
+  global placement's single-threaded repair (Building and testing).
 - Synthesis does not write exactly the same netlist every time (the order
   of 32 buffers in the peak), so a layout repeats exactly only from the
   same netlist at the same thread count.
+- doc/integration.rst describes release 1.0's views and figures; release
+  1.1's figures for the integrator (clock insertion, power, the fixed chain
+  ends, the antenna areas) are in this README and runs/route-8.rst.
