@@ -174,3 +174,15 @@ What was not checked, or not met
   (route-4: about 0.4 ns), since each delay cell now drives a clkbuf_8.
 - SRAM paths rest on the SRAMs' only, typical Liberty view.
 - Hold at ff is +0.024 ns, within the flow's 0.02 ns ECO margin.
+
+Release sign-off
+----------------
+
+After ``make`` had written the views from the same build, ``signoff run
+signoff/ssw_engine.toml --release`` on the route-8 layout (commit 2439005,
+its own output folder) ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ssw_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the same figures as signoff-8.
