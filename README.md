@@ -195,7 +195,8 @@ other runs on the machine more than the thread count. Run again at 4 threads
 from the first run's scan-flop database, at a load average of 2 to 7, it
 took 1,140 s and wrote a database identical to the one written at 8. The
 same `.ci/run` from clean clones with an empty HOME took 1,665 s on commit
-ed5a818 and 1,606 s on fe33e5d, beside other runs, and passed both times.
+ed5a818 and 1,606 s on fe33e5d, beside other runs, and passed both times;
+on 2439005, beside the release sign-off, it took 1,324 s and passed.
 
 The two runs' layouts differ, because Yosys does not write exactly the same
 netlist every time. Four syntheses in one checkout, with and without `-j3`,
@@ -313,8 +314,9 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   before that, with chain 5 ending on an APB flop, so these constraints
   hold for route-5 and later layouts, not for route-4's database or the
   release 1.0 views.
-- CI takes about 26 minutes against its 20-minute aim, 17 to 22 of them in
-  global placement's single-threaded repair (Building and testing).
+- CI takes 22 to 28 minutes against its 20-minute aim (1,324 s on
+  2439005), most of it in global placement's single-threaded repair
+  (Building and testing).
 - Synthesis does not write exactly the same netlist every time (the order
   of 32 buffers in the peak), so a layout repeats exactly only from the
   same netlist at the same thread count.
