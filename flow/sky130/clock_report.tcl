@@ -133,7 +133,7 @@ proc leaf_arrivals {clock} {
                 set driver [$candidate getInst]
             }
         }
-        if {$driver eq "" || [$driver isBlock]} continue
+        if {$driver eq "" || [$driver isBlock] || [string match clock_fit* [$driver getName]]} continue
         dict lappend leaves $driver [expr {[dict get $times $clock slow] * 1e9}]
     }
     return $leaves
@@ -191,17 +191,26 @@ proc split_leaf {driver} {
     set output [expr {[$driver findITerm X] ne "NULL" ? "X" : "GCLK"}]
     set net [[$driver findITerm $output] getNet]
     set sinks {}
+    set sx 0
+    set sy 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set master [[[$iterm getInst] getMaster] getName]
         if {![regexp {clkbuf|clkdlybuf|clkinv|dlclkp} $master]} {
             lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            lassign [[$iterm getInst] getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
         }
     }
-    lassign [$driver getLocation] x y
+
+    # The new buffer stands at the centre of its registers. Placed at the
+    # old driver, one such buffer of route-8 drove a register 406 um away.
+    set x [expr {$sx / [llength $sinks] / 1000.0}]
+    set y [expr {$sy / [llength $sinks] / 1000.0}]
     set name "clock_leaf_[$driver getId]"
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets [$net getName]] -load_pins $sinks \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
 }
 
 proc balance_clock_leaves {clock window} {
@@ -236,7 +245,22 @@ proc balance_clock_leaves {clock window} {
             $clock $pass [dict size $leaves] $earliest $latest]
 
         if {$pass == 1} {
-            set goal [expr {$latest - $window / 2}]
+            # A few late leaves would pull every other one up to them, so
+            # the goal counts only leaves within 0.25 ns of the mean of all.
+            set means {}
+            dict for {driver times} $leaves {
+                lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            }
+            set average [expr {[tcl::mathop::+ {*}$means] / [llength $means]}]
+            set counted {}
+            foreach mean $means {
+                if {$mean <= $average + 0.25} {
+                    lappend counted $mean
+                }
+            }
+            set goal [expr {[tcl::mathfunc::max {*}$counted] - $window / 2}]
+            puts [format "Leaf balance %s: goal %.3f ns, %d leaves later than %.3f ns left as they are" \
+                $clock $goal [expr {[llength $means] - [llength $counted]}] [expr {$average + 0.25}]]
         }
         set count 0
         set mixed 0

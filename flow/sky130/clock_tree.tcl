@@ -4,116 +4,10 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage 7_placed
 
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] clock_branches.tcl]
 estimate_parasitics -placement
 set detached [detach_macro_clocks]
-
-# Trees
-# core_clk reaches the flops and the clock gates, apb_pclk the APB slave, the
-# bridge's APB side and the lockup latch. The levels are clkbuf_4 and
-# clkbuf_8 under a clkbuf_16 root; given the whole list, the tree builder
-# made every level a clkbuf_16 (route-4: nine levels, 12.5 mW of clock
-# power). The leaves stay clkbuf_16: with clkbuf_8 leaves route-5 had 97
-# clock pins over the sign-off's 150 ps at tt. The clock gates count as
-# macro sinks, which the builder grouped by four within 1,366 um, so that
-# one leaf net of route-5 ran 2.1 mm to three SRAM gates (1.17 ns of slew
-# with its antenna diodes); they are grouped by two within 200 um instead.
-repair_clock_inverters
-clock_tree_synthesis \
-    -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
-    -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16 \
-    -macro_clustering_max_diameter 200 \
-    -macro_clustering_size 2 \
-    -sink_clustering_enable \
-    -repair_clock_nets \
-    -dont_use_dummy_load
-attach_macro_clocks $detached
-
-# Single-load levels
-# Where a clock net has clock gates as well as flops, the tree builder puts
-# the flops behind a buffer of their own (clkbuf_regs_*), which then drives
-# only the root of their tree (0.47 ns for one 12.8 fF load in route-4).
-# Such a buffer is taken out. The delay buffers that the builder puts ahead
-# of the gates stay, since they match the gates to the register tree.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_regs_* [$inst getName]]} continue
-    set output [[$inst findITerm X] getNet]
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] != 1 || [llength [$output getBTerms]] != 0} continue
-    set load [lindex $loads 0]
-    if {![regexp {__clkbuf_} [[[$load getInst] getMaster] getName]]} continue
-    set input [[$inst findITerm A] getNet]
-    $load disconnect
-    $load connect $input
-    puts "Clock tree: [$inst getName] drove only [[$load getInst] getName], removed"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-
-# Lockup latch clocks
-# The tree builder can hang a lockup latch on an inner net of its tree,
-# where the slew at the latch was over the clock-pin limit (240 ps at tt on
-# core_clk). The latch moves to the leaf net of the flop that launches into it.
-foreach latch [[ord::get_db_block] getInsts] {
-    if {![string match scan_lockup_* [$latch getName]]} continue
-    set driver [[[$latch findITerm D] getNet] getITerms]
-    set launch ""
-    foreach iterm $driver {
-        if {[$iterm isOutputSignal]} {
-            set launch [$iterm getInst]
-        }
-    }
-    while {$launch ne "" && [$launch findITerm CLK] eq "NULL"} {
-        set upstream ""
-        foreach iterm [[[$launch findITerm A] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set upstream [$iterm getInst]
-            }
-        }
-        set launch $upstream
-    }
-    if {$launch eq ""} {
-        error "no flop launches into [$latch getName]"
-    }
-    set gate [$latch findITerm GATE_N]
-    $gate disconnect
-    $gate connect [[$launch findITerm CLK] getNet]
-    puts "Scan: [$latch getName] clocked from [[[$launch findITerm CLK] getNet] getName]"
-}
-
-# Clock roots
-# The trees' roots stand near the centre of their sinks, up to 1.6 mm from
-# the clock pins, which the SoC drives like any other input (3.6 ns of slew
-# at ss through that wire). A strong buffer beside each clock pin drives the
-# wire instead; buffering the wire itself (repair_clock_nets) also buffered
-# long wires inside the trees and spread the arrivals by 2.3 ns.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-foreach clock {core_clk apb_pclk} {
-    set port_box [[$block findBTerm $clock] getBBox]
-    set x [expr {min(max([$port_box xMin] / 1000.0, 15.0), [$die xMax] / 1000.0 - 15.0)}]
-    set y [expr {min(max([$port_box yMin] / 1000.0, 25.0), [$die yMax] / 1000.0 - 25.0)}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $clock] \
-        -location [list $x $y] -buffer_name ${clock}_pin_buffer -net_name ${clock}_root
-}
-
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-
-# Port budgets follow the tree
-# The constraints are read again with the tree built, so that the port
-# delays count from the registers' mean clock arrival at each corner.
-set ::clock_tree_built 1
-estimate_parasitics -placement
-read_constraints
-estimate_parasitics -placement
-report_clock_arrivals "Built trees"
 
 # Clock slew
 # The tree builder stops splitting a region at 15 sinks however large the
@@ -290,6 +184,29 @@ proc repair_clock_slew {register_limit limit span title} {
             lappend upsize $inst
             lappend actions "upsized"
         }
+        # A register leaf becomes several leaves on its own input net, so
+        # that its registers keep their level. Split behind new buffers, as
+        # route-8's were, a leaf's registers came one level later.
+        set leaf [regexp {__clkbuf_} $master]
+        foreach load $loads {
+            set load_inst [$load getInst]
+            if {[$load_inst isBlock] || [is_clock_cell $load_inst] || [is_gate $load_inst]} {
+                set leaf 0
+            }
+        }
+        if {$leaf} {
+            set input [[$inst findITerm A] getNet]
+            set name [$inst getName]
+            foreach load $loads {
+                $load disconnect
+            }
+            set upsize [lsearch -all -inline -not -exact $upsize $inst]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            puts [format "Clock slew: %s, %d loads, %.3f ns at a register: replaced by %d leaves" \
+                $name [llength $loads] $worst_register [build_leaves $input $loads 150 16 ${name}_part]]
+            continue
+        }
         set added [split_clock_net $net $loads $span]
         if {$added} {
             lappend actions "split by $added clkbuf_16"
@@ -315,52 +232,262 @@ proc repair_clock_slew {register_limit limit span title} {
     estimate_parasitics -placement
 }
 
+
+# Clock gates
+# A gate that clocks no SRAM moves to the centre of its registers, so that
+# its branch starts where its loads are. An SRAM's gate stays beside the
+# SRAM's clock pin and becomes an sdlclkp_4, which drives the branch's
+# leaves itself.
+foreach gate [$block getInsts] {
+    if {![is_gate $gate]} continue
+    set loads [clock_net_loads [[$gate findITerm GCLK] getNet]]
+    if {[lsearch -exact [lmap load $loads {[$load getInst] isBlock}] 1] >= 0} {
+        $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+        continue
+    }
+    lassign [pin_centre $loads] x y
+    $gate setLocation $x $y
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# Fit products
+# They get a branch of their own after the tree is built, so they are off
+# the clock while the tree builder runs.
+set fit_pins {}
+foreach inst [$block getInsts] {
+    if {![string match u_fit/product* [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+    lappend fit_pins $pin
+    $pin disconnect
+}
+if {![llength $fit_pins]} {
+    error "no fit product register on the clock"
+}
+puts "Fit: [llength $fit_pins] product registers off the clock"
+
+# Trees
+# core_clk reaches the flops and the clock gates, apb_pclk the APB slave, the
+# bridge's APB side and the lockup latch. The levels are clkbuf_4 and
+# clkbuf_8 under a clkbuf_16 root; given the whole list, the tree builder
+# made every level a clkbuf_16 (route-4: nine levels, 12.5 mW of clock
+# power). The leaves stay clkbuf_16: with clkbuf_8 leaves route-5 had 97
+# clock pins over the sign-off's 150 ps at tt. The clock gates count as
+# macro sinks, which the builder grouped by four within 1,366 um, so that
+# one leaf net of route-5 ran 2.1 mm to three SRAM gates (1.17 ns of slew
+# with its antenna diodes); they are grouped by two within 200 um instead.
+repair_clock_inverters
+clock_tree_synthesis \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
+    -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16 \
+    -macro_clustering_max_diameter 200 \
+    -macro_clustering_size 2 \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -dont_use_dummy_load
+attach_macro_clocks $detached
+
+# Single-load levels
+# Where a clock net has clock gates as well as flops, the tree builder puts
+# the flops behind a buffer of their own (clkbuf_regs_*), which then drives
+# only the root of their tree (0.47 ns for one 12.8 fF load in route-4).
+# Such a buffer is taken out. The delay buffers that the builder puts ahead
+# of the gates stay, since they match the gates to the register tree.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_regs_* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] != 1 || [llength [$output getBTerms]] != 0} continue
+    set load [lindex $loads 0]
+    if {![regexp {__clkbuf_} [[[$load getInst] getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    $load disconnect
+    $load connect $input
+    puts "Clock tree: [$inst getName] drove only [[$load getInst] getName], removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Lockup latch clocks
+# The tree builder can hang a lockup latch on an inner net of its tree,
+# where the slew at the latch was over the clock-pin limit (240 ps at tt on
+# core_clk). The latch moves to the leaf net of the flop that launches into it.
+foreach latch [[ord::get_db_block] getInsts] {
+    if {![string match scan_lockup_* [$latch getName]]} continue
+    set driver [[[$latch findITerm D] getNet] getITerms]
+    set launch ""
+    foreach iterm $driver {
+        if {[$iterm isOutputSignal]} {
+            set launch [$iterm getInst]
+        }
+    }
+    while {$launch ne "" && [$launch findITerm CLK] eq "NULL"} {
+        set upstream ""
+        foreach iterm [[[$launch findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set upstream [$iterm getInst]
+            }
+        }
+        set launch $upstream
+    }
+    if {$launch eq ""} {
+        error "no flop launches into [$latch getName]"
+    }
+    set gate [$latch findITerm GATE_N]
+    $gate disconnect
+    $gate connect [[$launch findITerm CLK] getNet]
+    puts "Scan: [$latch getName] clocked from [[[$launch findITerm CLK] getNet] getName]"
+}
+
+# Clock roots
+# The trees' roots stand near the centre of their sinks, up to 1.6 mm from
+# the clock pins, which the SoC drives like any other input (3.6 ns of slew
+# at ss through that wire). A strong buffer beside each clock pin drives the
+# wire instead; buffering the wire itself (repair_clock_nets) also buffered
+# long wires inside the trees and spread the arrivals by 2.3 ns.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach clock {core_clk apb_pclk} {
+    set port_box [[$block findBTerm $clock] getBBox]
+    set x [expr {min(max([$port_box xMin] / 1000.0, 15.0), [$die xMax] / 1000.0 - 15.0)}]
+    set y [expr {min(max([$port_box yMin] / 1000.0, 25.0), [$die yMax] / 1000.0 - 25.0)}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $clock] \
+        -location [list $x $y] -buffer_name ${clock}_pin_buffer -net_name ${clock}_root
+}
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+# Port budgets follow the tree
+# The constraints are read again with the tree built, so that the port
+# delays count from the registers' mean clock arrival at each corner.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints
+estimate_parasitics -placement
+report_clock_arrivals "Built trees"
+
+set root_net [[[$block findInst [get_full_name [get_cells core_clk_pin_buffer*]]] findITerm X] getNet]
+
+# Latency buffers of the tree builder
+# The builder delays the ungated register tree by a chain of clkbuf_16
+# (1.35 ns at ss in route-8) to meet the gates' branches, and pads inside
+# the gates' subtrees too. The branches are matched below instead, so every
+# such buffer in the core_clk network is bypassed.
+estimate_parasitics -placement
+set bypassed 0
+foreach net [clock_network_nets] {
+    set inst [clock_net_driver $net]
+    if {$inst eq "" || ![string match *delaybuf_* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    foreach iterm [clock_net_loads $net] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr bypassed
+}
+puts "Clock tree: $bypassed latency buffers of the tree builder bypassed"
+
+# SRAM branches
+# The builder gives an SRAM's 33 sinks (its clock pin and 32 read-data
+# registers) up to three levels below the gate. They get one level of
+# clkbuf_16 leaves instead.
+foreach gate [$block getInsts] {
+    if {![is_gate $gate] || ![string match *sdlclkp_4 [[$gate getMaster] getName]]} continue
+    puts "Clock tree: [$gate getName] drives [rebuild_gate_branch $gate 150 16] leaves"
+}
+
+# Inner nets with slow edges
+# A register-tree buffer smaller than clkbuf_16 whose loads see more than
+# 0.35 ns at ss is upsized. In the built tree one half of the last H-tree
+# level saw 0.29 ns and the other 0.59 ns.
+estimate_parasitics -placement
+set upsize {}
+foreach net [clock_network_nets] {
+    set inst [clock_net_driver $net]
+    if {$inst eq "" || ![regexp {__clkbuf_(1|2|4|8)$} [[$inst getMaster] getName]]} continue
+    foreach load [clock_net_loads $net] {
+        set slew [get_property [get_pins [iterm_name $load]] slew_max]
+        if {$slew ne "" && $slew > 0.35} {
+            lappend upsize $inst
+            break
+        }
+    }
+}
+foreach inst $upsize {
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+}
+puts "Clock tree: [llength $upsize] inner buffers upsized to clkbuf_16"
+
+# Fit branch
+# A clkbuf_16 at the products' centre drives one level of clkbuf_16 leaves.
+# It hangs on the tree last.
+set fit_root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_skew_fit_root]
+lassign [pin_centre $fit_pins] x y
+$fit_root setLocation $x $y
+$fit_root setPlacementStatus PLACED
+set fit_net [odb::dbNet_create $block clock_skew_fit]
+$fit_net setSigType CLOCK
+[$fit_root findITerm X] connect $fit_net
+puts "Fit: [build_leaves $fit_net $fit_pins 150 16 clock_skew_fit_leaf] leaves"
+
+
 repair_clock_slew 0.22 0.65 300 "of the built trees"
 
-# Designed skew
-# Early core_clk leaves are delayed to within 0.2 ns of the latest, so that
-# the flops and SRAM clock pins see one edge within about 0.4 ns once routed.
-# The port budgets then count from the new mean arrival.
+# Gate branches
+# Each gate's branch is hung on the register tree where its sinks' mean
+# arrival meets the ungated registers' mean. The SRAM branches and the
+# delay line, whose pin registers take the rc_sample inputs, are aimed
+# 0.1 ns early, which leaves hold margin at the SRAM inputs and the input
+# pins.
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set register_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![ungated $iterm]} continue
+    if {[catch {core_arrival [get_full_name $pin]}]} continue
+    lappend register_pins [get_full_name $pin]
+}
+puts "Clock tree: [llength $register_pins] ungated core_clk register pins"
+set branches {}
+foreach gate [$block getInsts] {
+    if {![is_gate $gate]} continue
+    set offset 0.0
+    if {[string match *sdlclkp_4 [[$gate getMaster] getName]] || [string match u_delay_line_gate/* [$gate getName]]} {
+        set offset -0.1
+    }
+    lappend branches [list $gate $offset]
+}
+hang_branches $root_net $register_pins $branches
+detailed_placement
+
+# Leaf balancing
 balance_clock_leaves core_clk 0.2
+detailed_placement
 
 # Designed skew for the fit's products
-# The fit's product registers capture its multiplier tree, the longest path
-# in the design, and launch into the sums with about 2.8 ns to spare (on
-# route-4's placement after the tree). Their clock is taken about 0.4 ns
-# later than their leaf's by a delay cell on each leaf net that reaches
-# them. The skew measurement of the final layout leaves these registers out
-# and reports them on their own.
-set late_pins {}
-foreach register [all_registers -edge_triggered] {
-    if {![string match u_fit/product* [get_full_name $register]]} continue
-    set pin [get_pins -quiet [get_full_name $register]/CLK]
-    if {$pin eq ""} continue
-    dict lappend late_pins [get_full_name [get_nets -of_objects $pin]] $pin
-}
-set index 0
-dict for {net pins} $late_pins {
-    set xs {}
-    set ys {}
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
-    # The delay cell drives a clock buffer, which drives the registers: a
-    # clkdlybuf4s15_2 driving its ten registers itself gave them 0.20 to
-    # 0.34 ns of slew at tt on route-6's placement, over the 150 ps limit.
-    set drive [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets $net] -load_pins $pins \
-        -location [list $x $y] -buffer_name clock_skew_fit_$index -net_name clock_skew_fit_${index}_net]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s15_2 -net [get_nets $net] \
-        -load_pins [get_pins -of_objects [get_cells $drive] -filter "direction == input"] \
-        -location [list $x $y] -buffer_name clock_skew_fit_${index}_delay -net_name clock_skew_fit_${index}_delay_net
-    puts "Designed skew: [llength $pins] fit product registers on $net behind clock_skew_fit_$index"
-    incr index
-}
+# The product registers capture the fit's multiplier tree, the longest
+# path in the design, and launch into the sums with about 2.8 ns to spare,
+# so their branch is hung 0.4 ns after the registers' mean. The skew
+# measurement of the final layout leaves them out and reports them on
+# their own.
+set ::branch_index_base 100
+hang_branches $root_net $register_pins [list [list $fit_root 0.4]] 0
+detailed_placement
+report_branches $register_pins [list {*}$branches [list $fit_root 0.4]]
 
-repair_clock_slew 0.22 0.65 300 "after the designed skew"
+repair_clock_slew 0.22 0.65 300 "after the branches"
 
 estimate_parasitics -placement
 read_constraints

@@ -159,6 +159,11 @@ proc load_stage {name {parasitics ""}} {
         sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
     }
     source $::env(LAYOUT_RC)
+    # Clock wires are estimated as met4, not the platform's met3. Route-8's
+    # tree nets, routed on met3 and met4, extracted at about 0.13 to
+    # 0.18 fF/um against met3's 0.215, so every branch arrived 0.22 to
+    # 0.54 ns earlier than estimated, and unequally.
+    set_wire_rc -clock -layer met4
     set_routing_layers -signal met1-met4 -clock met3-met4
     if {$parasitics ne ""} {
         set ::clock_tree_built 1
