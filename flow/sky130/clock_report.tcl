@@ -191,17 +191,26 @@ proc split_leaf {driver} {
     set output [expr {[$driver findITerm X] ne "NULL" ? "X" : "GCLK"}]
     set net [[$driver findITerm $output] getNet]
     set sinks {}
+    set sx 0
+    set sy 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set master [[[$iterm getInst] getMaster] getName]
         if {![regexp {clkbuf|clkdlybuf|clkinv|dlclkp} $master]} {
             lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            lassign [[$iterm getInst] getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
         }
     }
-    lassign [$driver getLocation] x y
+
+    # The new buffer stands at the centre of its registers. Placed at the
+    # old driver, one such buffer of route-8 drove a register 406 um away.
+    set x [expr {$sx / [llength $sinks] / 1000.0}]
+    set y [expr {$sy / [llength $sinks] / 1000.0}]
     set name "clock_leaf_[$driver getId]"
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [get_nets [$net getName]] -load_pins $sinks \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
 }
 
 proc balance_clock_leaves {clock window} {
