@@ -2,332 +2,430 @@ Spiral timing engine: integration notes
 =======================================
 
 ``ssw_engine`` is delivered as one hard block for sky130hd, 2941.95 by
-1838.72 um in run route-4, with seven SRAM macros inside and its own
-power grid, together with the IHP SG13G2 synthesized netlist as the
-functional reference. The ports and their behaviour are in the interface
-description, and the operation in the specification.
+1838.72 um in route-8, with seven SRAM macros inside and its own power
+grid, together with the IHP SG13G2 synthesized netlist as the functional
+reference. These notes describe release 1.1, which is the layout of run route-8 (layout
+commit 4e87434, RTL 5ea8f44), signed off in signoff-8 at commit 2439005.
+The ports and their behaviour are in the interface description, and the
+operation in the specification. The sign-off verdict and the table of
+targets are in the project README.
 
-The sign-off verdict is given in the project README, in its status line
-and its table of targets and results. Every figure below names the run that
-made it. These notes describe release 1.0 (route-4) and its views. Release
-1.1 (route-8, signed off in signoff-8) adds clock gates; where it changes
-what the chip sees, the README's table of targets and runs/route-8.rst give
-its figures: the clock insertion delay (``core_clk`` 4.84 / 5.19 / 6.03 ns
-at ss against 3.45 / 3.67 / 3.94), the power (67.57 mW as signed off,
-32.57 mW from the Liberty views), the fixed scan chain ends (every chain
-ends on ``core_clk``) and the antenna areas in the LEF abstract. Its views
-come from ``make`` on route-8's build in the same way as below.
+Every figure below names the run that made it, route-8 for the layout and
+its views and signoff-8 for the sign-off. A later release replaces those
+figures and keeps the rest.
 
 Views
 -----
 
 ``make`` (target ``views``) writes the views into
-``build/ssw_engine/views/`` from the final database (``VIEWS_DATABASE``) and
-the GDS of ``make gds``. Each script runs in its own OpenROAD session.
+``build/ssw_engine/views/`` from the final database (``VIEWS_DATABASE``,
+``build/ssw_engine/final.odb`` by default) and the GDS of ``make gds``. The
+scripts are in ``flow/sky130/``, and each runs in its own OpenROAD session.
+The release views of route-8 were written this way after its ``make
+signoff``.
 
-=========================  ===========================  ======  ======  ========================================
-File                       Made by                      Corner  Supply  Contents
-=========================  ===========================  ======  ======  ========================================
-``ssw_engine.gds``         ``make gds``, KLayout        none    yes     final DEF with the kit's cell and SRAM
-                                                                        GDS, without metal fill or seal ring
-``ssw_engine.lef``         ``write_abstract_lef``,      none    yes     outline, pins with their antenna areas,
-                           ``views_antenna.py``                         and obstructions
-``ssw_engine_slow.lib``    ``write_timing_model``       ss      pins    timing model, functional mode
-``ssw_engine_fast.lib``    ``write_timing_model``       ff      pins    timing model, functional mode
-``ssw_engine_slow.spef``   OpenRCX, kit's maximum RC    ss      no      every signal net
-``ssw_engine_fast.spef``   OpenRCX, kit's minimum RC    ff      no      every signal net
-``ssw_engine.v``           ``write_verilog``            none    no      for simulation and STA, without tap and
-                                                                        filler cells
-``ssw_engine_power.v``     ``write_verilog``            none    yes     every cell, for LVS and power analysis
-``ssw_engine_func.sdc``    ``write_sdc``                none    no      functional constraints, trees built
-``ssw_engine_shift.sdc``   ``write_sdc``                none    no      shift constraints, trees built
-``ssw_engine_ihp.v``       ``make synth-ihp``           typ.    no      IHP reference, synthesized at 13.333 ns
-=========================  ===========================  ======  ======  ========================================
+=========================  ==========================  ======  ======  ==========================================
+File                       Made by                     Corner  Supply  Contents
+=========================  ==========================  ======  ======  ==========================================
+``ssw_engine.gds``         ``make gds``, KLayout       none    yes     final DEF merged with the kit's cell and
+                                                                       SRAM GDS, without metal fill or seal ring
+``ssw_engine.lef``         ``views_abstract.tcl``      none    yes     outline, pins and obstructions
+                           (``write_abstract_lef``)
+                           and ``views_antenna.py``                    antenna areas of the pins
+``ssw_engine.v``           ``views_abstract.tcl``      none    no      every cell with a signal pin and the
+                           (``write_verilog``)                         SRAMs (56,242 instances), for simulation
+                                                                       and STA
+``ssw_engine_power.v``     ``views_abstract.tcl``      none    yes     every cell, taps and fill included
+                           (``write_verilog``)                         (466,569 instances), for LVS and power
+``ssw_engine_slow.lib``    ``views_timing.tcl``        ss      pins    timing model, functional mode
+                           (``write_timing_model``)
+``ssw_engine_fast.lib``    ``views_timing.tcl``        ff      pins    timing model, functional mode
+                           (``write_timing_model``)
+``ssw_engine_slow.spef``   ``views_timing.tcl``        ss      no      every signal net (54,543), kit's maximum
+                           (OpenRCX)                                   RC rules
+``ssw_engine_fast.spef``   ``views_timing.tcl``        ff      no      every signal net, kit's minimum RC rules
+                           (OpenRCX)
+``ssw_engine_func.sdc``    ``views_sdc.tcl``           none    no      functional constraints, trees built
+                           (``write_sdc``)
+``ssw_engine_shift.sdc``   ``views_sdc.tcl``           none    no      shift constraints, trees built
+                           (``write_sdc``)
+``ssw_engine_ihp.v``       ``make synth-ihp``, Yosys   typ.    no      IHP reference, synthesized at 13.333 ns
+                                                                       (``core_clk``) and 25 ns (``apb_pclk``)
+=========================  ==========================  ======  ======  ==========================================
 
-The corners are ss at 1.60 V and 100 C and ff at 1.95 V and -40 C. The
-timing models list ``VDD`` and ``VSS`` as plain input pins, without arcs or
-capacitance.
+The instance and net counts are those of route-8. The corners are ss at
+1.60 V and 100 C and ff at 1.95 V and -40 C. The IHP netlist is mapped to
+the typical library at 1.20 V and 25 C, and ``check-ihp`` found 71,812
+instances in it, all ``sg13g2`` cells or IHP SRAMs (route-8).
 
-The SDC views are self-contained. Each port delay names as its reference pin
-the register whose clock arrival is nearest the mean at both corners, so the
-budgets count from the mean clock arrival at the block's registers. The
-source constraints in ``constraints/`` need the sign-off command's
-``sdc.tcl`` to find that register and are not meant for the chip.
+Before extraction the SPEF script sets the via and contact resistances to
+the kit's values, because the platform's technology LEF gives via3 and via4
+9 and 65 times less. The timing models list ``VDD`` and ``VSS`` as plain
+input pins, without arcs or capacitance.
+
+The SDC views are self-contained and are read on the built trees. Each
+port delay names as its reference pin the register whose clock arrival is
+nearest the mean at both corners. In route-8 that is
+``u_registers/spiral_spacing[16]`` for ``core_clk`` (0.002 ns after the
+mean at ss, 0.003 ns before it at ff) and ``u_apb_slave/prdata[24]`` for
+``apb_pclk`` (at the mean within 1 ps). The shift view also lists by name
+the D pins whose hold it cuts. Both views therefore fit only the netlist
+they were written from. The source constraints in ``constraints/`` need the
+sign-off command's ``sdc.tcl`` to find the reference register and are not
+meant for the chip.
 
 A database without routing gives estimated views, and only with
-``PARASITICS=placement``. The views of run route-4 are written from its final
-database, which holds no metal fill.
+``PARASITICS=placement``.
 
 Outline and pins
 ----------------
 
-The origin is the lower-left corner of the die. The core is inset by
-10.12 um on the west and east edges and by 21.76 um on the north and south
-edges. The south edge has no pins.
+The origin is the lower-left corner of the die. The core runs from
+(10.12, 21.76) to (2931.58, 1816.96) um, so it is inset by 10.12 um on the
+west edge, 10.37 um on the east edge and 21.76 um on the north and south
+edges. The south edge has no pins. The 182 signal pins are placed in three
+groups.
 
-=====  =====  =================================================  ==================  ======
-Edge   Layer  Ports                                              Span (um)           Pins
-=====  =====  =================================================  ==================  ======
-west   met3   ``core_clk``, ``rc_sample``, ``rc_window_gate``    y 755.1 to 1338.6   26
-east   met3   ``sv_data``, ``sv_valid``, ``sv_ready``            y 596.0 to 747.0    50
-north  met2   ``apb_*``, ``core_rst_n``, ``test_mode``,          x 1557.3 to 2127.7  106
+=====  =====  =================================================  =====================  ====
+Edge   Layer  Ports                                              Span of the pins (um)  Pins
+=====  =====  =================================================  =====================  ====
+west   met3   ``core_clk``, ``rc_sample``, ``rc_window_gate``    y 750.91 to 1338.73    26
+east   met3   ``sv_data``, ``sv_valid``, ``sv_ready``            y 597.91 to 734.89     50
+north  met2   ``apb_*``, ``core_rst_n``, ``test_mode``,          x 1557.26 to 2127.80   106
               ``scan_enable``, ``scan_in``, ``scan_out``
-=====  =====  =================================================  ==================  ======
+=====  =====  =================================================  =====================  ====
 
-A met2 pin is 0.14 by 0.485 um and a met3 pin 0.8 by 0.3 um, each at the die
-edge. The pins lie on the routing tracks at least 2 um apart (2.30 um on
-met2 and 2.04 um on met3 at the closest). The tool places them inside fixed
-regions: on the west and east edges within the band between the two SRAM
-rows, and on the north edge within the widest gap of the north row, each
-60 um clear of the macros. The positions above are read from the final DEF
-of route-4 and move if the pins are placed again, so the chip takes them
-from the LEF.
+The spans and sizes are read from route-8's abstract. A met2 pin is 0.14
+by 0.485 um and a met3 pin 0.8 by 0.3 um, each at the die edge. The pins lie
+on the routing tracks, 2.30 um apart on met2 and 2.04 um on met3 at the
+closest. The pin placer keeps each group inside a fixed region (specification, Pins
+and port budgets), so a later layout moves pins within those regions. The
+chip therefore takes the positions from the LEF.
 
-Each signal pin carries the antenna areas of its net inside the block, so
-that the chip's router can check its own wires to the pin. An input pin has
-``ANTENNAGATEAREA``, the sum of the gate areas of the cell and SRAM inputs on
-its net, and an output pin has ``ANTENNADIFFAREA``, the diffusion area of its
-driver's output. A ``sky130_fd_sc_hd__diode_2`` on a pin's net adds its
-0.4347 um2 to the pin's diffusion area. The areas carry no layer and hold on
-every layer, as in the kit's cell LEFs. ``flow/sky130/views_antenna.py``
-reads them from the masters in the final database. The cells' values there
-are those of the kit's cell LEF, and each SRAM input has the 0.06 um2 that
-the global-route stage gives it. The script writes the areas into the
-abstract and then reads the abstract back into an empty database to check that every pin's
-areas equal the database's (``make check-views-antenna`` repeats that
-check). ``VDD`` and ``VSS`` have none, and neither do ``apb_paddr[1:0]``,
-whose nets reach no cell. The abstract has no partial metal areas, so the
-chip's check leaves out the block's own wire from the pin to the first cell.
+Routing layers and obstructions
+-------------------------------
 
-The figures below come from the final database of route-4 (the 1.0
-layout), written into its abstract by the abstract step of ``make views``.
+The block routes its signals on met1 to met4 and its clock trees on met3
+and met4. In route-8 the routed wire was 1,096,159 um on met1, 896,565 um
+on met2, 647,749 um on met3 and 173,460 um on met4, and none on li1 or met5
+(signoff-8). The grid has met1 rails 0.48 um wide under every row, vertical
+met4 straps 1.6 um wide every 46 um, and horizontal met5 straps 3.2 um wide,
+68 um apart for each net. met5 carries the straps and nothing else. The
+SRAMs use met1 to met3 inside and have their supply rings on met4. The grid
+is derived in the power grid description.
 
-==============================  ===================================================  ==========  ==========
-Cells on the net                Pins                                                 Gate (um2)  Diff (um2)
-==============================  ===================================================  ==========  ==========
-``clkbuf_16``                   ``core_clk``, ``apb_pclk``                           0.852
-``buf_6``                       ``scan_in[6:0]``, ``core_rst_n``, ``sv_ready``       0.495
-``buf_4``                       the other 44 inputs                                  0.2475
-``dlygate4sd3_1``               18 ``rc_sample`` bits, ``apb_paddr`` bits 2, 3, 6,   0.126
-                                8, 9, 10, 11, 13 and 14
-``dlygate4sd3_1``, ``diode_2``  ``rc_sample`` bits 5, 8, 10, 11, 15 and 20           0.126       0.4347
-``buf_4`` driving               all 92 outputs                                                   0.891
-==============================  ===================================================  ==========  ==========
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``.
+It obstructs nwell, pwell, li1 and met1 to met5 over the whole width from
+y = 19.195 um to the north edge, and leaves free only the strip along the
+south edge, in which the block has no shapes. The chip therefore routes
+around the block on every layer. The gaps of about 31 um between the met5
+straps are free in the layout, but the abstract does not open them, and
+routing over the block on met5 needs an abstract that does.
 
-The cell names drop the prefix ``sky130_fd_sc_hd__``.
+Supply pins and IR drop
+-----------------------
 
-The block routes its signals on met1 to met4 (clock trees on met3 and met4).
-The grid has met1 rails, vertical met4 straps 1.6 um wide every 46 um, and
-horizontal met5 straps 3.2 um wide, 68 um apart for each net. met5 carries
-the straps and nothing else. The SRAMs use met1 to met3 inside and have
-their supply rings on met4.
+``VDD`` and ``VSS`` are pins on met5, each made of its 26 straps, which run
+across the whole die. ``VSS`` is centred at y = 55.76 um and every 68 um up
+to 1755.76 um, and ``VDD`` at 89.76 um and every 68 um up to 1789.76 um
+(route-8). The chip joins every strap at both its ends, at the west and
+east die edges. These are the 52 feed points per net that the sign-off's IR
+analysis takes (``signoff/ssw_engine.power.toml``).
 
-The abstract obstructs nwell, pwell, li1 and met1 to met5 over the whole
-outline, apart from a strip 19.2 um deep along the south edge in which the
-block has no shapes. The chip therefore routes around the block on every
-layer. The gaps of about 31 um between the met5 straps are free, but the
-abstract does not open them, and routing over the block on met5 needs an
-abstract that does.
+The specification's limit for static IR drop is 3% per rail at the block,
+with each SRAM taken at 5 mW. That share adds to the drop of the chip's grid
+up to the strap ends, which the chip must hold within its own share. The
+sign-off adds the 5 mW to each SRAM's own Liberty power, so it takes each
+macro at about 5.0 mW.
+
+==========  ===================  =========================================  =========
+Rail        Static IR drop       Worst instance                             Run
+==========  ===================  =========================================  =========
+``VSS``     0.25% (4.42 mV)      ``u_record_ampos1/u_macro``                signoff-8
+``VDD``     0.22% (3.89 mV)      ``clkbuf_4_6__f_core_clk_regs``            signoff-8
+==========  ===================  =========================================  =========
 
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on met5. Each net has 26 straps that run across
-the whole die: ``VSS`` centred at y = 55.76 um and every 68 um up to
-1755.76 um, ``VDD`` at 89.76 um and every 68 um up to 1789.76 um. The chip
-joins every strap at both its ends, at the west and east die edges, which
-are the 52 feed points per net of the sign-off's IR analysis
-(``signoff/ssw_engine.power.toml``).
+The sign-off's power run takes the final netlist and extracted parasitics at
+tt, 1.80 V and 25 C, with the activity of the bench's workload test
+simulated on that netlist without delays. It therefore leaves out glitches.
+Every instance takes its power from its Liberty view, and the sign-off's
+``power_mw`` then adds the 5 mW per SRAM that the limits allow for static
+IR drop (35.0 mW for the seven). ``power_mw`` is therefore the
+conservative figure, and the Liberty total is the estimate of what the block
+draws on the workload.
 
-The specification's limit for static IR drop is 3% per rail at the block,
-with each SRAM taken at 5 mW. That share adds to the drop of the chip's grid
-up to the strap ends, which the chip must hold within its own share.
+==========================================  ============  =========
+Figure                                      Value (mW)    Run
+==========================================  ============  =========
+Sign-off ``power_mw`` (limit 75 mW)         67.57         signoff-8
+Liberty power, clock network                9.40          signoff-8
+Liberty power, sequential                   9.55          signoff-8
+Liberty power, combinational                13.44         signoff-8
+Liberty power, SRAMs                        0.17          signoff-8
+Liberty power, total                        32.57         signoff-8
+==========================================  ============  =========
 
-=======================================  ====================================  ==========
-Figure                                   Value                                 Run
-=======================================  ====================================  ==========
-Static IR drop, worst rail               0.34% (6.1 mV) on ``VSS``, 0.29% on   signoff-4
-                                         ``VDD``, both at ``u_record_ampos1``
-Power on the workload, tt, 1.80 V, 25 C  92.9 mW as signed off, with 5 mW      signoff-4
-                                         added to each SRAM (35.0 mW)
-Power on the workload, Liberty views     57.9 mW, of which SRAMs 14.0 mW       signoff-4
-=======================================  ====================================  ==========
+The groups are summed from the sign-off's ``power/instances.tsv`` by cell
+name. Every ``clkbuf``, ``clkdlybuf`` and clock gate (``sdlclkp``) cell
+counts as clock network. Flops, the lockup latch and the 233 hold cells
+(``dlygate4sd3_1``, 0.04 mW) count as sequential, and every other standard
+cell as combinational. The sign-off's own groups differ slightly (clock
+network 9.36, sequential 9.52 and combinational 13.51 mW in signoff-8),
+because it counts as clock network only the cells on clock nets and the hold
+cells as combinational.
 
-The power comes from the activity of a zero-delay simulation of the workload,
-so it leaves out glitches. The SRAMs' Liberty view gives a 512x32 macro
-2.09 mW and the 256x32 1.45 mW, almost all of it clock-pin energy on every
-``core_clk`` edge. The sign-off adds the limits' 5 mW to each SRAM, and its
-IR analysis takes every instance at that figure, so each SRAM draws about
-7 mW there, above the specification's 5 mW, and the drop above is on the
-safe side. Both figures are estimates. The specification gives the power
-by group and by unit.
+The SRAMs draw little because each macro's clock passes its gate only for an
+access and the edge after it. Their figure comes from the kit's only,
+typical Liberty view, so it is an estimate like all SRAM figures here. The
+run record of route-8 gives the power by unit, and the specification
+(Power) explains the groups and the activity.
 
-Clocks and modes
-----------------
+Clocks
+------
 
 Both clocks enter at their pins and drive a ``sky130_fd_sc_hd__clkbuf_16``
-beside the pin, which feeds the block's own tree. The timing models give the
-insertion as clock-tree-path arcs.
+beside the pin, which feeds the block's own tree. Each register's arrival
+below is measured midway between early and late, from the clock pin, with
+the constraints' ``sky130_fd_sc_hd__buf_2`` driving the pin.
 
-=============  =====  ==========  =======  ========================  ========================
-Clock          Pin    Functional  Shift    Insertion at ss, min /    Insertion at ff, min /
-                                           mean / max (ns)           mean / max (ns)
-=============  =====  ==========  =======  ========================  ========================
-``core_clk``   west   13.333 ns   50 ns    3.45 / 3.67 / 3.94        1.27 / 1.37 / 1.48
-``apb_pclk``   north  25 ns       50 ns    0.91 / 0.93 / 0.94        0.35 / 0.36 / 0.37
-=============  =====  ==========  =======  ========================  ========================
+=============  =========  ==========================  ==========================
+Clock          Registers  Insertion at ss, min /      Insertion at ff, min /
+                          mean / max (ns)             mean / max (ns)
+=============  =========  ==========================  ==========================
+``core_clk``   3,900      4.84 / 5.19 / 6.03          1.77 / 1.91 / 2.25
+``apb_pclk``   92         0.91 / 0.93 / 0.95          0.36 / 0.36 / 0.37
+=============  =========  ==========================  ==========================
 
-The insertion figures come from the functional-mode measurement of
-``check-layout-final`` on route-4, with the SPEF of each corner. The skew
-over the registers was 0.49 ns at ss and 0.21 ns at ff on ``core_clk`` (3887
-registers), and 0.03 ns and 0.01 ns on ``apb_pclk`` (91 registers).
+The figures come from ``check-layout-final`` on route-8 with the view SPEFs.
+The skew over the registers is 1.19 ns at ss and 0.48 ns at ff on
+``core_clk``, and 0.03 ns and 0.02 ns on ``apb_pclk``. The ``core_clk``
+figures include the 114 fit registers that the tree delays on purpose, 0.24
+to 0.64 ns after the mean at ss. At tt the mean arrival is 2.89 ns on
+``core_clk`` and 0.53 ns on ``apb_pclk`` (signoff-8). The ``apb_pclk``
+registers are the 91 APB flops and the lockup latch ``scan_lockup_5``.
 
-In functional operation ``apb_pclk`` is asynchronous to ``core_clk``. In
-shift the tester drives both clocks from one source, in phase, at 50 ns, and
-the constraints time the two clocks as synchronous. They define both clocks
-at the pins with no source latency, so the chip must bring them to the two
-pins in phase. Any skew between the pins comes off the margins where chain 5
-passes from one clock to the other and at ``scan_in[5]``.
-
-=========  ===============  =================  ====================================================
-Mode       ``test_mode``    ``scan_enable``    Clocks
-=========  ===============  =================  ====================================================
-``func``   0                0                  asynchronous, the APB bridge bounded to 13.333 ns
-                                               without clock latency and without hold check
-``shift``  1                1                  synchronous, setup and hold checked between them,
-                                               except hold from ``apb_pclk`` into the D pins of
-                                               ``core_clk`` registers
-=========  ===============  =================  ====================================================
-
-``test_mode`` bypasses the reset synchronizers. ``scan_enable`` also
-deselects every SRAM and is the test enable of the clock gates.
-
-The one exception in shift covers the bridge's paths from ``apb_pclk`` to
-the functional D pins of ``core_clk`` registers. While ``scan_enable`` is
-asserted every scan flop takes its scan input and these D pins capture
-nothing. They therefore have no hold check against the later ``core_clk``
-arrival, but their setup is still timed at the shift period. Functional
-mode keeps the crossing bound given in the table.
-
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The stitcher fixes
-the clocks at both ends of every chain, whatever the placement, and the
-placement decides the order inside each chain and its last flop.
-
-==================  ===========================================================
-Chains              Clocks from ``scan_in`` to ``scan_out``
-==================  ===========================================================
-0 to 4, 6 and 7     ``core_clk``
-5                   the APB flops on ``apb_pclk``, then the lockup latch
-                    ``scan_lockup_5``, then ``core_clk`` flops
-==================  ===========================================================
-
-Every chain therefore ends on a ``core_clk`` flop, and ``scan_in[5]`` is the
-only scan pin on ``apb_pclk``. The chain lengths differ by one flop at
-most.
-
-Route-4, the layout of release 1.0, was stitched before the chain ends were
-fixed, and its chain 5 runs the other way: 407 flops on ``core_clk``, then
-``scan_lockup_5`` on ``core_clk``, then the 91 APB flops, ending at
-``u_apb_slave/request_data[5]``. In that layout ``scan_in[5]`` is on
-``core_clk`` and ``scan_out[5]`` on ``apb_pclk``, and its chains hold 497
-flops each and chain 5 498.
-
-The scan shift simulation (``check-scan``) shifted through all eight chains
-of route-4 in 798 cycles.
+The timing models give the insertion as clock-tree-path arcs. In route-8's
+models the rising edge reaches the ``core_clk`` registers 4.74 to 5.93 ns
+after the pin at ss and 1.73 to 2.21 ns at ff, and the ``apb_pclk``
+registers 0.80 to 0.84 ns and 0.31 to 0.33 ns. These are about 0.1 ns at ss
+and 0.04 ns at ff below the table, because the models are written without
+the driving cell.
 
 Port budgets
 ------------
 
-The block was closed to these budgets, counted from the mean clock arrival
-at its registers. An input delay is the time that the chip takes from that
-clock edge to a valid level at the pin, and an output delay is the time that
-the chip allows from the pin to its capturing register, its setup and
-uncertainty included. Every minimum is 0 ns, so the block meets hold with no
-delay outside it. The ``shift`` mode keeps the functional budgets on every
-port except the scan pins. There every ``scan_out`` is timed against
-``core_clk``, because every chain ends on a ``core_clk`` flop, and so is
-every ``scan_in`` except ``scan_in[5]``, which feeds the APB flops at the
-head of chain 5 and is timed against ``apb_pclk``.
-
-===============  ==========================================  ============  ==============================
-Interface        Ports                                       Clock         Budget
-===============  ==========================================  ============  ==============================
-read channel     ``rc_sample``                               ``core_clk``  input 8.7 ns
-read channel     ``rc_window_gate``                          ``core_clk``  output 8.7 ns
-servo link       ``sv_ready``                                ``core_clk``  input 5.3 ns
-servo link       ``sv_data``, ``sv_valid``                   ``core_clk``  output 6.0 ns
-APB              ``apb_psel``, ``apb_penable``,              ``apb_pclk``  input 12.0 ns
-                 ``apb_pwrite``, ``apb_paddr``,
-                 ``apb_pwdata``
-APB              ``apb_prdata``, ``apb_pready``,             ``apb_pclk``  output 12.0 ns
-                 ``apb_pslverr``
-resets           ``core_rst_n``, ``apb_presetn``             none          at most 13.333 ns to every
-                                                                           register, no hold check
-scan, ``shift``  ``scan_in`` except ``scan_in[5]``,          ``core_clk``  input and output 10.0 ns
-                 ``scan_out``
-scan, ``shift``  ``scan_in[5]``                              ``apb_pclk``  input 10.0 ns
-scan, ``func``   ``scan_in``, ``scan_out``                   none          at most 13.333 ns, no hold
-                                                                           check
-test             ``test_mode``, ``scan_enable``              none          held by case analysis
-===============  ==========================================  ============  ==============================
-
-The constraints drive every input with a ``sky130_fd_sc_hd__buf_2``, load
+The constraints give each port the delay that the chip takes outside the
+block, counted from the mean clock arrival at the block's registers. An
+input delay is the time that the chip takes from that clock edge to a valid
+level at the pin, and an output delay is the time that the chip allows from
+the pin to its capturing register, its setup and uncertainty included.
+Every minimum is 0 ns, so the block meets hold when the chip's data
+changes no earlier than the mean clock arrival. The constraints drive every input with a ``sky130_fd_sc_hd__buf_2``, load
 every output with 20 fF and limit transitions to 0.75 ns throughout. The
-139 port registers on ``core_clk`` sit within 0.16 ns of its mean arrival
-and the 84 on ``apb_pclk`` within 0.02 ns of its own at ss
-(``check-layout-final`` on route-4), so the mean stands for each of them
-closely. The read channel's FIR output is not registered, so its budget is
-8.7 ns, 65% of the core period, which leaves the block about 4.2 ns from
-the pins to its input registers.
+budgets themselves are derived in the specification (Pins and port
+budgets).
 
-Resets
-------
+A port register clocked earlier than the mean loses the difference inside
+the block, and one clocked later gains it. The table gives, for each group,
+how far its port registers sit from the mean arrival of their clock. The
+chip sees the budgets unchanged, because they count from the mean.
 
-The resets are given in full in the interface description. In short:
+===================  ====  ============  ======  =========  ================  ================
+Ports                Dir   Clock         Budget  Port       Offset at ss      Offset at ff
+                                         (ns)    registers  (ns)              (ns)
+===================  ====  ============  ======  =========  ================  ================
+``rc_sample``        in    ``core_clk``  8.7     24         -0.12 to -0.10    -0.06 to -0.05
+``rc_window_gate``   out   ``core_clk``  8.7     1          +0.07             +0.01
+``sv_ready``         in    ``core_clk``  5.3     114        -0.29 to +0.04    -0.10 to +0.01
+``sv_data``,         out   ``core_clk``  6.0     49         -0.29 to -0.01    -0.10 to +0.01
+``sv_valid``
+APB inputs           in    ``apb_pclk``  12.0    84         -0.02 to +0.01    -0.01 to +0.01
+APB outputs          out   ``apb_pclk``  12.0    34         -0.02 to +0.01    -0.01 to +0.01
+``scan_in`` but      in    ``core_clk``  10.0    7          -0.24 to +0.45    -0.11 to +0.15
+``scan_in[5]``,
+shift
+``scan_in[5]``,      in    ``apb_pclk``  10.0    1          +0.01             +0.01
+shift
+``scan_out``,        out   ``core_clk``  10.0    8          -0.26 to +0.07    -0.10 to +0.01
+shift
+===================  ====  ============  ======  =========  ================  ================
 
-=================  =======================================  ==========================================
-Reset              Minimum length, both clocks running      Asserted alone
-=================  =======================================  ==========================================
-``core_rst_n``     4 ``core_clk`` and 4 ``apb_pclk``        The engine goes to ``IDLE`` and its
-                   periods                                  registers to their reset values, the link
-                                                            drops ``sv_valid`` within two
-                                                            ``core_clk`` edges, samples are ignored and
-                                                            the SRAMs keep their contents. An APB
-                                                            access in progress ends with
-                                                            ``apb_pslverr`` (a write in it may or may
-                                                            not be done), and so does every access
-                                                            until the bridge is idle after the reset.
-``apb_presetn``    4 ``apb_pclk`` and 4 ``core_clk``        The APB side goes idle and the bridge's
-                   periods                                  core side drops any request. The engine,
-                                                            its registers and the link run on.
-=================  =======================================  ==========================================
+The offsets were measured on route-8's final database with the view SPEFs
+and the constraints of each mode. The APB inputs are ``apb_psel``,
+``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata``, and the
+APB outputs ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``. A register
+fed by several groups counts in each, so the functional groups hold 139
+registers on ``core_clk`` and 84 on ``apb_pclk``. The sign-off bounds the
+offset at 0.5 ns on ``core_clk`` and 0.75 ns on ``apb_pclk`` in ``func``
+and at 1.5 ns in ``shift``. Its worst cases in signoff-8 were 0.29 ns at ss
+(``u_link/sv_data[28]``) and, in ``shift``, 0.45 ns at ``u_fit/product[41]``,
+a fit register that the tree delays on purpose and that stands at the head
+of chain 4.
 
-From the sixth ``apb_pclk`` cycle after both resets have ended, every
-access completes normally.
+The ``shift`` mode keeps the functional budgets on every port except the
+scan pins. Every ``scan_out`` is timed against ``core_clk``, because every
+chain ends on a ``core_clk`` flop, and so is every ``scan_in`` but
+``scan_in[5]``, which feeds the APB flops at the head of chain 5. The
+resets assert asynchronously and are released through synchronizers, so
+``core_rst_n`` and ``apb_presetn`` are bounded to 13.333 ns from the pin to
+every register, without a hold check. In ``func`` the scan pins have the
+same bound. ``test_mode`` and ``scan_enable`` are held by case analysis.
+The reset lengths and their effects are given in the interface description
+(Resets).
 
-What the chip must do
----------------------
+Port timing at the pins
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The block leaves these to the chip:
+The timing models give the same paths from the clock pin, so their arcs
+include the insertion. The table gives the worst arc of each group over its
+bits and both edges, and the clock-to-output delay at the constraints' load
+of 20 fF.
 
-* Metal fill and density. The GDS has no fill, and the density rules have
-  not been checked on the block. The chip's fill step covers the block, and
-  the chip's DRC then checks density over the whole die.
-* SRAM timing. The kit has only a typical Liberty view of the SRAMs
-  (1.8 V, 25 C). The block's timing at ss and ff uses it with a 10% derate on
-  the macros' own delays, so every path through an SRAM is an estimate. The
-  view's tables stop at 0.04 ns of input transition, while in route-4 the
-  SRAM input pins reached 0.64 ns at ss (``addr0``), within the design-wide
-  0.75 ns, so the macros' setup and hold there are extrapolated. No path
-  from or to a pin passes through an SRAM, so the timing models do not
-  depend on it, but the block's own timing must be checked again when corner
-  views of the SRAMs exist.
-* SRAM layout checks. DRC and LVS of the block (signoff-4) took the SRAMs
-  as the kit's black boxes.
-* Antennas beyond the pins. The abstract gives each pin the gate and
-  diffusion areas of its net inside the block (see Outline and pins), but
-  no metal areas, so the chip's antenna check counts only the chip's own
-  wires to the pins.
+=====================  ================  ====================  ====================
+Ports                  Arc               ss (ns)               ff (ns)
+=====================  ================  ====================  ====================
+``rc_sample``          setup / hold      -3.07 / 3.76          -1.25 / 1.41
+``sv_ready``           setup / hold      -1.41 / 3.32          -0.68 / 1.30
+APB inputs             setup / hold      2.10 / 0.27           0.57 / 0.16
+``rc_window_gate``     clock to output   7.59 to 7.61          2.71 to 2.73
+``sv_data``,           clock to output   6.65 to 7.22          2.38 to 2.55
+``sv_valid``
+APB outputs            clock to output   1.93 to 2.21          0.69 to 0.79
+=====================  ================  ====================  ====================
+
+The arcs are read from route-8's ``ssw_engine_slow.lib`` and
+``ssw_engine_fast.lib``. Note the negative setup and the long hold on the
+``core_clk`` inputs. At ss a sample may reach the pins up to 3.07 ns after
+the ``core_clk`` edge at the clock pin and must stay until 3.76 ns after it,
+because the sample registers are clocked about 5 ns after the pin. A chip
+that brings its own ``core_clk`` registers to the block's mean insertion
+sees the budgets of the previous table. A chip that launches the samples
+from registers clocked close to the block's clock pin must add hold delay
+outside the block.
+
+Modes and scan
+--------------
+
+=========  =============  ===============  ===============================================
+Mode       ``test_mode``  ``scan_enable``  Clocks
+=========  =============  ===============  ===============================================
+``func``   0              0                ``core_clk`` at 13.333 ns and ``apb_pclk`` at
+                                           25 ns, asynchronous, the APB bridge bounded to
+                                           13.333 ns without clock latency and without
+                                           hold check
+``shift``  1              1                both at 50 ns from one source, in phase, timed
+                                           as synchronous with setup and hold between them
+=========  =============  ===============  ===============================================
+
+``test_mode`` bypasses the reset synchronizers. ``scan_enable`` is the
+test enable of all 16 clock gates, so every gated branch of the tree is
+clocked while the chains shift. It also deselects every SRAM, so shifting
+neither writes the memories nor draws their read current. In ``shift`` the
+constraints cut hold from ``apb_pclk`` to the functional D pins of the
+``core_clk`` registers and to the clock gates' enable pins, because while
+``scan_enable`` is high the flops take their scan inputs and the gates are
+open. The setup of those paths is still timed at 50 ns.
+
+The constraints define both clocks at the pins with no source latency, so
+the chip must bring them to the two pins in phase in shift. Skew between the
+pins comes off the margins of the paths between the two clocks. In route-8
+the tightest of them is the hold from ``u_apb_bridge/response_data[15]``
+(``core_clk``) to ``u_apb_slave/prdata[15]`` (``apb_pclk``), 2.04 ns at ff
+and 6.07 ns at ss, so ``apb_pclk`` may reach its pin at most 2.0 ns after
+``core_clk``. That path ends on a functional D pin, which captures nothing
+while ``scan_enable`` is high, but the constraints time it. The chains
+themselves cross only from ``apb_pclk`` to ``core_clk``, through
+``scan_lockup_5``, with at least 25.5 ns of setup and 21.6 ns of hold at ss
+and ff.
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The stitcher fixes
+which clock each chain starts and ends on, and the placement chooses the
+flops and their order inside each chain. In route-8 the chains hold 3,991
+flops and one lockup latch.
+
+=====  ============================================  ============================================  ============================
+Chain  First cell (``scan_in``)                      Last cell (``scan_out``)                      Cells
+=====  ============================================  ============================================  ============================
+0      ``g_port[1].u_arbiter/mem_address[2]``        ``g_port[1].u_arbiter/mem_write_data[31]``    499 flops
+1      ``u_record_time0/read_data[13]``              ``g_port[3].u_arbiter/mem_address[2]``        499 flops
+2      ``g_port[3].u_arbiter/mem_address[0]``        ``u_record_ampos0/read_data[4]``              499 flops
+3      ``u_record_ampos0/read_data[16]``             ``u_record_ampos0/read_data[31]``             499 flops
+4      ``u_fit/product[41]``                         ``u_apb_bridge/u_request_sync/q``             499 flops
+5      ``u_apb_slave/request_address[4]``            ``u_core_reset/g_async_assert.u_sync/q``      91 ``apb_pclk`` flops,
+                                                                                                   ``scan_lockup_5``, 408
+                                                                                                   ``core_clk`` flops
+6      ``u_fit/position_raw[28]``                    ``u_loops/current_entry[29]``                 499 flops
+7      ``g_port[5].u_arbiter/mem_address[2]``        ``g_port[5].u_arbiter/mem_write_data[13]``    498 flops
+=====  ============================================  ============================================  ============================
+
+The names are those of route-8's netlist without the suffix that synthesis
+appends to a register (for example ``$_DFFE_PN0P_``). Every first and last
+cell is on ``core_clk`` except the first cell of chain 5, which is on
+``apb_pclk``. So ``scan_in[5]`` is the only scan pin on ``apb_pclk``, and
+every ``scan_out`` comes from a ``core_clk`` flop.
+
+Chain 5 changes domain once. Its APB flops are followed by the lockup latch
+``scan_lockup_5``, a ``sky130_fd_sc_hd__dlxtn`` clocked by ``apb_pclk`` and
+open while that clock is low. It passes the last APB flop's bit in the
+second half of the cycle and holds it after the next rising edge. The
+``core_clk`` flop after it, whose clock arrives about 4.3 ns later at ss,
+therefore takes the bit one cycle after the APB flop launched it. In
+route-8 the latch's tightest margin is the hold into it, 0.27 ns at ff
+(``check-layout-final``, shift mode).
+
+The scan shift simulation (``check-scan``) shifted through all eight chains
+of route-8 in 799 cycles.
+
+Antenna areas in the abstract
+-----------------------------
+
+Each signal pin of the abstract carries the antenna areas of its net inside
+the block, so that the chip's router can check its own wires to the pin. An
+input pin has ``ANTENNAGATEAREA``, the sum of the gate areas of the cell
+inputs on its net, and an output pin has ``ANTENNADIFFAREA``, the diffusion
+area of its driver's output. A ``sky130_fd_sc_hd__diode_2`` on a pin's net
+adds its 0.4347 um2 to the pin's diffusion area. The areas carry no layer
+and hold on every layer, as in the kit's cell LEFs.
+
+``flow/sky130/views_antenna.py`` runs right after ``write_abstract_lef``. It
+reads the final database, sums for each pin the areas of the cells on the
+pin's net from their masters (the kit's cell LEF values), and writes them
+before the end of each pin statement in the abstract. An SRAM input would
+count with the 0.06 um2 that the global-route stage gives it, but no pin's
+net reaches an SRAM. The script stops on a cell pin without antenna data, on
+an output without a driver's diffusion and on an area given per layer. It
+then reads the abstract back into an empty database and checks that every
+pin's areas equal the database's. ``make check-views-antenna`` repeats that
+check, and ``make check-views-antenna-negative`` drops one pin's gate area
+from a copy of the abstract and expects it to fail.
+
+In route-8 the script reported ``Antenna areas: 90 input and 92 output pins
+... agree with the database``. ``VDD`` and ``VSS`` have none, and neither
+do ``apb_paddr[1:0]``, whose nets reach no cell.
+
+================================  ==================================================  ==========  ==========
+Cells on the net                  Pins                                                Gate (um2)  Diff (um2)
+================================  ==================================================  ==========  ==========
+``clkbuf_16``                     ``core_clk``, ``apb_pclk``                          0.852
+``buf_6``                         ``scan_in`` bits 0 to 4 and 6, ``core_rst_n``,      0.495
+                                  ``sv_ready``
+``buf_4``                         the other 42 inputs                                 0.2475
+``dlygate4sd3_1``                 ``rc_sample`` bits 4, 10, 12 to 16, 19, 22 and 23,  0.126
+                                  ``apb_paddr`` bits 2, 4, 5 and 8 to 14,
+                                  ``apb_pwdata`` bits 0 and 18
+``dlygate4sd3_1``, ``diode_2``    ``rc_sample`` bits 0 to 3, 5 to 9, 11, 17, 18, 20   0.126       0.4347
+                                  and 21
+``buf_4`` driving                 all 92 outputs                                                  0.891
+================================  ==================================================  ==========  ==========
+
+The cell names drop the prefix ``sky130_fd_sc_hd__``. The hold cells and
+diodes on the inputs come from the hold repair and the antenna repair, so
+which pins carry them changes from layout to layout. The abstract has no
+partial metal areas, so the chip's antenna check leaves out the block's own
+wire from the pin to the first cell.
 
 Timing model
 ------------
@@ -345,16 +443,45 @@ clock-to-output arc for each output, and the insertion of both trees. It
 leaves out:
 
 * the register-to-register paths inside the block, and every path through
-  the SRAMs;
-* the APB crossing, which never reaches a pin;
+  the SRAMs
+* the APB crossing, which never reaches a pin
 * hold on the resets and on ``scan_in``, which have no hold check in the
-  functional mode, and every arc of ``test_mode``, ``scan_enable`` and
-  ``apb_paddr[1:0]``;
-* the shift mode.
+  functional mode
+* every arc of ``test_mode``, ``scan_enable`` and ``apb_paddr[1:0]``
+* the shift mode
 
 The models stand in for the block in the chip's functional timing at ss and
 ff. The shift mode and any analysis inside the block take the netlist, the
 SPEF of the corner and the SDC of the mode.
+
+What the chip must do
+---------------------
+
+The block leaves these to the chip:
+
+* Metal fill and density. The GDS has no fill, and signoff-8 did not check
+  density on the block. The chip's fill step covers the block, and the
+  chip's DRC then checks density over the whole die.
+* Clocks in shift. ``core_clk`` and ``apb_pclk`` must reach their pins in
+  phase from one source, with ``apb_pclk`` at most 2.0 ns late (route-8, see
+  Modes and scan).
+* Hold on the ``core_clk`` inputs. The models ask ``rc_sample`` and
+  ``sv_ready`` to stay up to 3.76 ns after the clock edge at the pin at ss
+  (route-8), unless the chip's own clock arrives as late as the block's.
+* SRAM timing. The kit has only a typical Liberty view of the SRAMs
+  (1.8 V, 25 C). The block's timing at ss and ff uses it with a 10% derate on
+  the macros' own delays, so every path through an SRAM is an estimate. The
+  view's tables stop at 0.04 ns of input transition, while in route-8 the
+  SRAM input pins reached 0.59 ns at ss (``din0``), within the design-wide
+  0.75 ns, so the macros' setup and hold there are extrapolated. No path
+  from or to a pin passes through an SRAM, so the timing models do not
+  depend on it, but the block's own timing must be checked again when corner
+  views of the SRAMs exist.
+* SRAM layout checks. DRC and LVS of the block (signoff-8) took the SRAMs
+  as the kit's black boxes.
+* Antennas beyond the pins. The abstract gives each pin the gate and
+  diffusion areas of its net inside the block, but no metal areas, so the
+  chip's antenna check counts only the chip's own wires to the pins.
 
 Record comparison
 -----------------
@@ -368,10 +495,10 @@ both with Verilator on the workload case (``tests/cases/workload``). The
 cells take their logic from each kit's typical Liberty, without delays, and
 the SRAMs are the IHP models and the project's sky130 cycle models
 (``tb/models/``, written from the macros' Liberty timing), under the bench
-in ``tb/records/``. Each run dumps every
-record bank after each revolution and at the end, the learned RRO table and
-every correction on the link. The two dumps must be identical line by line,
-and both must equal the lines expected from the model's case files.
+in ``tb/records/``. Each run dumps every record bank after each revolution
+and at the end, the learned RRO table and every correction on the link. The
+two dumps must be identical line by line, and both must equal the lines
+expected from the model's case files.
 
 The script also takes two netlists directly, for example those of the
 hand-off::
@@ -379,8 +506,6 @@ hand-off::
     python3 tb/records/check_records.py --reference views/ssw_engine_ihp.v \
         --layout views/ssw_engine.v --work build/records
 
-In route-4 the dumps held 92 identical lines, with 14 records and 14
+In route-8 the dumps held 92 identical lines, with 14 records and 14
 corrections. ``make check-records-negative`` changes one cell of the fit
 in a copy of the layout netlist and expects the comparison to fail.
-``make check-ihp`` checks that every instance of the IHP netlist is an
-``sg13g2`` cell or an IHP SRAM (71,338 instances, 7 SRAMs, commit cf1488c).
