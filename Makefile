@@ -449,10 +449,15 @@ $(VIEWS_DIR)/ssw_engine_ihp.v: $(IHP_NETLIST)
 # and skew, each port register's offset from the mean clock arrival, and the
 # slew at every pin of the clock networks, and that each SRAM's clock pin
 # and read-data registers hang below one clock gate. PORT_SKEW_NS sets the
-# port register bound in place of sign-off's. The -negative target measures
-# a database without a clock tree, and one with a read-data register moved
-# off its SRAM's gate, and expects both measurements to fail.
+# port register bound in place of sign-off's. The core_clk mean insertion,
+# its skew without the fit's designed-late registers and their offset are
+# bounded at ss, and so are the hold cells and the hold slack at both
+# corners. The -negative target measures a database without a clock tree,
+# one with a read-data register moved off its SRAM's gate, and a copy of the
+# clock tree stage's database with a delay cell ahead of one leaf buffer,
+# and expects the three measurements to fail.
 MEASURE_NEGATIVE_DATABASE ?= $(BUILD)/7_placed.odb
+MEASURE_TREE_DATABASE ?= $(BUILD)/8_cts.odb
 
 .PHONY: check-layout-final check-layout-final-negative
 
@@ -470,5 +475,6 @@ check-layout-final: $(VIEWS_DIR)/ssw_engine_slow.spef $(VIEWS_DIR)/ssw_engine_fa
 	done; \
 	exit $$status
 
-check-layout-final-negative: $(MEASURE_NEGATIVE_DATABASE) $(ADDITIONAL_LIBS)
-	$(LAYOUT_ENV) OPENROAD="$(OPENROAD)" tests/test_measure_layout.sh $< $(BUILD)/measure_negative
+check-layout-final-negative: $(MEASURE_NEGATIVE_DATABASE) $(MEASURE_TREE_DATABASE) $(ADDITIONAL_LIBS)
+	$(LAYOUT_ENV) OPENROAD="$(OPENROAD)" tests/test_measure_layout.sh $< $(BUILD)/measure_negative \
+	    $(MEASURE_TREE_DATABASE)

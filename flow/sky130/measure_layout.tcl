@@ -87,9 +87,14 @@ if {$cell_area == 0 || $core_area <= $blocked_area} {
 
 # Clock arrivals
 # Each register's arrival is midway between early and late, as for the
-# reference of the port delays.
+# reference of the port delays. The core clock's mean insertion at ss is
+# bounded.
+set insertion_limit 4.0
 set arrivals {}
 set mean_arrivals {}
+if {[get_clocks -quiet core_clk] eq ""} {
+    cannot "no clock core_clk in the constraints"
+}
 foreach clock [all_clocks] {
     lassign [::clock_arrival::measure $clock] name pins means
     if {![dict size $pins]} {
@@ -107,7 +112,13 @@ foreach clock [all_clocks] {
         set times [lmap {pin corner_times} $pins {dict get $corner_times $corner}]
         set low [tcl::mathfunc::min {*}$times]
         set high [tcl::mathfunc::max {*}$times]
-        row "Insertion delay min / mean / max, ns" $name $corner "[ns $low] / [ns $mean] / [ns $high]" none -
+        set limit none
+        set result -
+        if {$name eq "core_clk" && $corner eq "slow"} {
+            set limit [format "%.3f" $insertion_limit]
+            set result [expr {$mean * 1e9 > $insertion_limit ? "MISS" : "pass"}]
+        }
+        row "Insertion delay min / mean / max, ns" $name $corner "[ns $low] / [ns $mean] / [ns $high]" $limit $result
         row "Skew over [llength $times] registers, ns" $name $corner [ns [expr {$high - $low}]] none -
     }
 
@@ -285,21 +296,38 @@ foreach clock [all_clocks] {
     }
 }
 
-# SRAM clock pins
-# The registers' skew above leaves the macros out, as the port budgets do.
-# The tree is aimed at 0.4 ns over the registers and the SRAM clock pins
-# together; the aim is reported, not enforced. Registers that the clock tree
-# stage delays on purpose (behind a clock_skew_* cell) are left out of that
-# spread and reported on their own.
-set skew_aim 0.4
+# Designed skew
+# The fit's product registers are clocked late on purpose, behind a
+# clock_skew_fit_* cell, and are held to their planned offset after the mean
+# of the other registers at ss. The core clock's skew over every other
+# register and latch at ss is bounded.
+set fit_offset_plan 0.4
+set fit_offset_tolerance 0.1
+set skew_limit 0.4
+
+# The walk goes up through clock buffers and delay cells, so that a buffer
+# which the ECO put between the fit's cell and its registers still counts.
+set late_drivers {}
 proc designed_late {pin} {
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-        if {[string match clock_skew_* [get_full_name [get_cells -of_objects $driver]]]} {
-            return 1
-        }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+        return 0
     }
-    return 0
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {![dict exists $::late_drivers $name]} {
+        if {[string match clock_skew_fit_* $name]} {
+            set late 1
+        } elseif {[regexp {__clk(buf|inv|dlybuf)|__(buf|inv)_} [get_property $cell ref_name]]} {
+            set late [designed_late [get_pins $name/A]]
+        } else {
+            set late 0
+        }
+        dict set ::late_drivers $name $late
+    }
+    return [dict get $::late_drivers $name]
 }
+
 foreach clock [dict keys $arrivals] {
     set late {}
     set balanced {}
@@ -310,15 +338,56 @@ foreach clock [dict keys $arrivals] {
             dict set balanced $pin $corner_times
         }
     }
-    if {[dict size $late]} {
-        foreach corner $corners {
-            set times [lmap {pin corner_times} $late {dict get $corner_times $corner}]
-            set others [lmap {pin corner_times} $balanced {dict get $corner_times $corner}]
-            set mean [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
-            row "Designed late registers, [dict size $late], min / max after the mean, ns" $clock $corner \
-                "[ns [expr {[tcl::mathfunc::min {*}$times] - $mean}]] / [ns [expr {[tcl::mathfunc::max {*}$times] - $mean}]]" none -
-        }
+    if {![dict size $balanced]} {
+        cannot "$clock reaches no register outside the designed-late ones"
+        continue
     }
+    if {$clock eq "core_clk" && ![dict size $late]} {
+        cannot "no register of core_clk behind a clock_skew_fit_* cell"
+    }
+    foreach corner $corners {
+        if {![dict exists $mean_arrivals $clock $corner]} continue
+        set others [lmap {pin corner_times} $balanced {dict get $corner_times $corner}]
+        set mean [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+        set bounded [expr {$clock eq "core_clk" && $corner eq "slow"}]
+        if {[dict size $late]} {
+            set offsets [lmap {pin corner_times} $late {expr {([dict get $corner_times $corner] - $mean) * 1e9}}]
+            set low [tcl::mathfunc::min {*}$offsets]
+            set high [tcl::mathfunc::max {*}$offsets]
+            set limit none
+            set result -
+            if {$bounded} {
+                set limit [format "%.1f-%.1f" [expr {$fit_offset_plan - $fit_offset_tolerance}] \
+                    [expr {$fit_offset_plan + $fit_offset_tolerance}]]
+                set result [expr {$low < $fit_offset_plan - $fit_offset_tolerance ||
+                    $high > $fit_offset_plan + $fit_offset_tolerance ? "MISS" : "pass"}]
+            }
+            row "Designed late registers, [dict size $late], min / max after the mean, ns" $clock $corner \
+                [format "%.3f / %.3f" $low $high] $limit $result
+        }
+        if {![dict size $late] && $clock ne "core_clk"} continue
+        set early ""
+        set latest ""
+        dict for {pin corner_times} $balanced {
+            set time [dict get $corner_times $corner]
+            if {$early eq "" || $time < $early} {
+                set early $time
+            }
+            if {$latest eq "" || $time > [dict get $balanced $latest $corner]} {
+                set latest $pin
+            }
+        }
+        set skew [expr {([dict get $balanced $latest $corner] - $early) * 1e9}]
+        set limit none
+        set result -
+        if {$bounded} {
+            set limit [format "%.3f" $skew_limit]
+            set result [expr {$skew > $skew_limit ? "MISS" : "pass"}]
+        }
+        row "Skew over [dict size $balanced] registers, designed late apart, ns" $clock $corner \
+            [format "%.3f latest %s" $skew [get_full_name $latest]] $limit $result
+    }
+
     dict set arrivals $clock $balanced
     set macro_times {}
     foreach macro [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
@@ -329,12 +398,17 @@ foreach clock [dict keys $arrivals] {
         }
     }
     if {![llength $macro_times]} continue
+
+    # SRAM clock pins
+    # The registers' skew above leaves the macros out, as the port budgets
+    # do. The tree is aimed at 0.4 ns over the registers and the SRAM clock
+    # pins together, which is reported against the aim.
     foreach corner $corners {
         set times [lmap {pin corner_times} [dict get $arrivals $clock] {dict get $corner_times $corner}]
         lappend times {*}[lmap macro $macro_times {dict get $macro $corner}]
         set spread [expr {([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1e9}]
         row "Skew with [llength $macro_times] SRAM clock pins, ns" $clock $corner [format "%.3f" $spread] \
-            [format "%.3f" $skew_aim] [expr {$spread <= $skew_aim ? "aim" : "over aim"}]
+            [format "%.3f" $skew_limit] [expr {$spread <= $skew_limit ? "aim" : "over aim"}]
     }
 }
 
@@ -459,6 +533,44 @@ if {$mode eq "shift"} {
             }
         }
     }
+}
+
+# Hold cells
+# The hold repair names each buffer it adds hold<N>, inside the module of
+# the pin it delays, and takes it from the dlygate cells.
+set hold_limit 100
+set hold_cells 0
+foreach inst [$block getInsts] {
+    if {[regexp {(^|/)hold[0-9]+$} [$inst getName]] || [string match *__dlygate* [[$inst getMaster] getName]]} {
+        incr hold_cells
+    }
+}
+row "Hold cells (hold<N>, dlygate*)" - - $hold_cells $hold_limit [expr {$hold_cells > $hold_limit ? "MISS" : "pass"}]
+
+# Hold slack
+# The worst of every min-delay check (hold, removal, gating), with 5% OCV
+# on cells and nets. The constraints set the same derates, and they are set
+# again here so that the bound does not depend on the constraints.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set hold_slack_limit 0.05
+foreach corner $corners {
+    set worst ""
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    if {$worst eq ""} {
+        cannot "no hold check at the $corner corner"
+        continue
+    }
+    set slack [get_property $worst slack]
+    row "Hold slack, worst check, ns" - $corner \
+        [format "%.3f %s (%s)" $slack [get_full_name [get_property $worst endpoint]] [$worst check_role]] \
+        [format "%.3f" $hold_slack_limit] [expr {$slack < $hold_slack_limit ? "MISS" : "pass"}]
 }
 
 # Table
