@@ -50,7 +50,7 @@ $(SRAM_LIB_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib
 	mkdir -p $(@D)
 	sed '/max_transition/d' $< > $@
 
-$(eval $(call input_stamp,synth,$(RTL) flow/sky130/config.mk constraints/ssw_engine_func.sdc constraints/ssw_engine_interface.sdc))
+$(eval $(call input_stamp,synth,$(RTL) flow/sky130/config.mk flow/sky130/synth.tcl constraints/ssw_engine_func.sdc constraints/ssw_engine_interface.sdc))
 $(SKY130_NETLIST): $(INPUTS)/synth.md5 $(ADDITIONAL_LIBS)
 	rm -rf $(SKY130_WORK)/results $(SKY130_WORK)/objects
 	$(ORFS) DESIGN_CONFIG=$(SKY130_CONFIG) WORK_HOME=$(SKY130_WORK) BUILD_DIR=$(BUILD) \

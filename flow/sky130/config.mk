@@ -47,6 +47,11 @@ export SYNTH_ARGS = -noabc
 export SYNTH_OPT_HIER = 1
 export ABC_CLOCK_PERIOD_IN_PS = 13333
 
+# Our script wraps the flow's one so that the netlist repeats from run to run
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/sky130/synth.tcl
+# Yosys otherwise takes a thread for every core of the machine
+export YOSYS_MAX_THREADS = $(THREADS)
+
 # Enable flops would become sedfxtp at scan replacement, which costs twice
 # the delay of a plain scan flop with a mux in front.
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
