@@ -472,3 +472,32 @@ check-layout-final: $(VIEWS_DIR)/ssw_engine_slow.spef $(VIEWS_DIR)/ssw_engine_fa
 
 check-layout-final-negative: $(MEASURE_NEGATIVE_DATABASE) $(ADDITIONAL_LIBS)
 	$(LAYOUT_ENV) OPENROAD="$(OPENROAD)" tests/test_measure_layout.sh $< $(BUILD)/measure_negative
+
+# Clock tree report
+# clock-report describes the core_clk tree of DATABASE at ss and ff: its
+# cells by level, the insertion delay of each branch, the skew and the hold
+# cells. SPEF_DIR names the database's SPEF views, without which the
+# parasitics are estimated from placement. ESTIMATE_DATABASE, when given, is
+# reported first on the placement estimate (for example 8_cts.odb), and the
+# branches and tree nets of DATABASE are then set against it.
+CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
+
+.PHONY: clock-report
+
+clock-report: $(ADDITIONAL_LIBS)
+	@if [ -z "$(DATABASE)" ]; then echo "clock-report: DATABASE is not set"; exit 1; fi
+	mkdir -p $(CLOCK_REPORT_DIR)
+	@if [ -n "$(ESTIMATE_DATABASE)" ]; then \
+	    log=$(CLOCK_REPORT_DIR)/estimate.log; \
+	    $(LAYOUT_ENV) DATABASE=$(abspath $(ESTIMATE_DATABASE)) SPEF_DIR= REPORT_TABLE=$(CLOCK_REPORT_DIR)/estimate.tsv \
+	        $(OPENROAD) flow/sky130/clock_tree_report.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    sed -n '/^\(Clock tree report\|CLOCK TREE REPORT\)/,$$p' $$log | grep -v '^\[WARNING'; echo; \
+	fi
+	@log=$(CLOCK_REPORT_DIR)/report.log; \
+	$(LAYOUT_ENV) DATABASE=$(abspath $(DATABASE)) SPEF_DIR=$(if $(SPEF_DIR),$(abspath $(SPEF_DIR))) \
+	    REPORT_TABLE=$(CLOCK_REPORT_DIR)/report.tsv ESTIMATE_TABLE=$(if $(ESTIMATE_DATABASE),$(CLOCK_REPORT_DIR)/estimate.tsv) \
+	    $(OPENROAD) flow/sky130/clock_tree_report.tcl > $$log 2>&1; \
+	status=$$?; \
+	sed -n '/^\(Clock tree report\|CLOCK TREE REPORT\)/,$$p' $$log | grep -v '^\[WARNING'; \
+	grep -q "^CLOCK TREE REPORT" $$log || tail -5 $$log; \
+	exit $$status
