@@ -479,6 +479,150 @@ and 1.19 ns of skew at ss (0.48 ns at ff), with 41 clock delay cells of the
 ``clkdlybuf`` kind and no register clock pin over 150 ps at tt; the 0.4 ns
 aim is missed, and the hold repair covers the spread (runs/route-8.rst).
 
+The release 1.1 tree as built
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Route-8's ``core_clk`` tree has 680 cells in 17 levels, counted from the
+pin buffer as level 1, and drives 3,900 register clock pins and the seven
+SRAM clock pins. Its nets also carry 94 antenna diodes. The ungated
+registers hang below a ``clkbuf_2`` balancing cell and the five
+``clkbuf_16`` delay buffers (``delaybuf_15_core_clk`` to
+``delaybuf_19_core_clk``) that the tree builder put ahead of the register
+tree's root ``clkbuf_0_core_clk_regs`` to match the gates' branches. The
+five take 1.35 ns at ss in route-8. The 16 clock gates sit at levels 7 to
+11 below the tree's own root ``clkbuf_0_core_clk``, and each drives a small
+tree of its own. A register is 10 to 15 cells from the pin, and a fit
+register behind its ``clock_skew_fit_*`` cells 16 or 17. No ``clkbuf_4`` is
+left in the tree. By instance name, the leaf balancing added all 38
+``clkbuf_1``, all 18 ``clkbuf_2`` and 22 of the 41 clock delay cells, and
+the other 19 (``clkdlybuf4s15_2``) delay the fit registers.
+
+=====  =========  ========  ========  ========  ======  ======  ======  =========  =====
+Level  clkbuf_16  clkbuf_8  clkbuf_2  clkbuf_1  4s50    4s25    4s15    sdlclkp    Sinks
+=====  =========  ========  ========  ========  ======  ======  ======  =========  =====
+1      1
+2      1                    1
+3      2                                                        1
+4      3                              1
+5      3                                        2       1
+6      5                    1                   1               1
+7      5                    2         1         2               1       1
+8      5                                        1       1       1       8
+9      9          1         6         3                                 3
+10     24         7         1         9                                 2          32
+11     98         5         3         3         6                       2          742
+12     80         25        1         2         2                                  784
+13     43         32        2         10                1       1                  575
+14     142                  1         9                                            1,201
+15     57                                                       14                 459
+16                14                                            5                  97
+17                5                                                                17
+All    478        89        18        38        14      3       24      16         3,907
+=====  =========  ========  ========  ========  ======  ======  ======  =========  =====
+
+The delay cells are the ``clkdlybuf4s50``, ``clkdlybuf4s25`` and
+``clkdlybuf4s15`` kinds, and a level's sinks are those on the nets that its
+cells drive. The insertion delays below are taken midway between early and
+late, with the extracted parasitics of route-8's final database, against the
+placement estimate of the same run after the clock tree stage
+(``8_cts.odb``). Both come from ``make clock-report`` in the functional
+mode. The fit registers are the 114 behind ``clock_skew_fit_*``.
+
+=================================  =====  ====================  ====================  ============
+Branch (route-8)                   Sinks  ss min / mean / max   ff min / mean / max   Routed minus
+                                          (ns)                  (ns)                  estimate,
+                                                                                      ss / ff (ns)
+=================================  =====  ====================  ====================  ============
+ungated registers                  1,627  4.84 / 5.12 / 5.29    1.77 / 1.88 / 1.94    -0.50 / -0.31
+``u_coefficients/u_gate``          176    5.24 / 5.36 / 6.03    1.93 / 2.00 / 2.25    -0.26 / -0.23
+``u_delay_line_gate``              234    5.05 / 5.13 / 5.47    1.85 / 1.88 / 2.00    -0.38 / -0.26
+``u_dibit_correlator_gate``        180    5.10 / 5.14 / 5.17    1.87 / 1.89 / 1.90    -0.42 / -0.28
+``u_fit/u_sums_gate``              138    5.13 / 5.18 / 5.21    1.88 / 1.90 / 1.92    -0.43 / -0.29
+``u_loops/u_gate``                 320    5.03 / 5.15 / 5.26    1.86 / 1.90 / 1.93    -0.52 / -0.34
+``u_peak_gate``                    278    5.23 / 5.29 / 5.36    1.95 / 1.98 / 2.00    -0.27 / -0.22
+``u_record_ampos0_clock_gate``     32     5.16 / 5.16 / 5.17    1.85 / 1.85 / 1.85    -0.47 / -0.28
+``u_record_ampos1_clock_gate``     32     5.07 / 5.13 / 5.33    1.87 / 1.89 / 1.96    -0.37 / -0.24
+``u_record_time0_clock_gate``      32     4.98 / 4.99 / 4.99    1.81 / 1.81 / 1.81    -0.49 / -0.29
+``u_record_time1_clock_gate``      32     5.16 / 5.18 / 5.20    1.91 / 1.92 / 1.93    -0.37 / -0.26
+``u_record_writer/u_gate``         95     5.19 / 5.26 / 5.31    1.93 / 1.96 / 1.98    -0.24 / -0.21
+``u_registers/u_gate``             186    5.16 / 5.21 / 5.25    1.89 / 1.92 / 1.94    -0.47 / -0.32
+``u_rro_current_clock_gate``       32     4.94 / 4.94 / 4.95    1.79 / 1.79 / 1.80    -0.54 / -0.33
+``u_rro_learned_clock_gate``       32     5.00 / 5.01 / 5.02    1.84 / 1.85 / 1.85    -0.46 / -0.28
+``u_sync_correlator_gate``         328    5.33 / 5.41 / 5.45    1.99 / 2.03 / 2.05    -0.22 / -0.21
+``u_template_clock_gate``          32     5.25 / 5.26 / 5.27    1.97 / 1.97 / 1.98    -0.32 / -0.22
+SRAM clock pins                    7      5.04 / 5.13 / 5.22    1.82 / 1.88 / 1.95    -0.43 / -0.27
+fit registers                      114    5.42 / 5.58 / 5.82    1.99 / 2.05 / 2.12    -0.54 / -0.32
+=================================  =====  ====================  ====================  ============
+
+A gate's branch holds the registers below it, and the SRAM clock pins are
+counted apart from their gates. The earliest branch is
+``u_rro_current_clock_gate`` and the latest ``u_sync_correlator_gate``, with
+means 0.46 ns apart at ss and 0.24 ns at ff. Over the register clock pins
+without the fit registers the skew is 1.19 ns at ss and 0.48 ns at ff, from
+``u_peak/product_rows[407]`` (ungated, 4.84 ns at ss) to
+``u_coefficients/threshold[3]`` (6.03 ns), which agrees with
+``check-layout-final`` on route-8. A timing report of the same database
+shows that register, ``threshold[1]`` and ``threshold[4]`` below two
+``clkbuf_16`` that the ECO added (``eco_driver_*``), 0.2 ns later than any
+other register. Between the 1st and the 99th percentile the spread is 0.59
+ns at ss. The lockup latch ``scan_lockup_5`` is no sink of this tree. It is
+clocked on the leaf net of the APB flop that launches into it, at 0.94 ns at
+ss on ``apb_pclk``.
+
+Routed and extracted, every branch arrives 0.22 to 0.54 ns earlier at ss
+than the placement estimate put it, and the branches spread from 0.42 ns of
+skew on the estimate to 1.19 ns. The estimate gives every clock wire the
+met3 capacitance of the platform's RC settings (``set_wire_rc -clock -layer
+met3``, 0.215 fF/um), while the long upper nets of the tree are routed on
+met3 and met4 and extract at about 0.13 fF/um. On the 243 inner nets the
+wire capacitance falls from 11.2 pF to 9.6 pF at about the same length (52.1
+mm estimated, 55.4 mm routed), and their stage delays together fall by 3.55
+ns. For example, ``clock_split_7_net21819`` runs 1,196 um (673 um on met3,
+508 um on met4) with 162 fF where the estimate had 256 fF, and its stage
+takes 0.47 ns instead of 0.62 ns. The pin buffer's 1.8 mm net went from 377
+fF to 234 fF and from 0.65 ns to 0.54 ns. The leaf nets barely change. They
+are routed 36% longer than estimated, mostly on met1 and met2, but their
+capacitance rises by only 10% (8.8 pF to 9.7 pF), and their stage delay
+changes by less than 0.01 ns on average. How far a branch moves therefore
+depends on the long nets on its path from the pin. It moves most where the
+path crosses ``clock_split_6`` and ``clock_split_7`` (``u_loops``,
+``u_registers`` and the RRO gates), and the leaf balancing, which worked on
+the estimate, could not allow for it. Over all 680 nets of the routed tree
+30% of the wire is on met1, 20% on met2, 34% on met3 and 15% on met4.
+
+Route-8 has 233 hold cells, all ``dlygate4sd3_1``. We took each one's worst
+hold path at ff, and for each endpoint its worst path through a hold cell,
+and compared the hold cell delay on that path with the clock skew between
+the capture and the launch register. The skew makes 22% of the hold cell
+delay (table below). Most hold cells sit on scan paths from one flop's ``Q``
+to the next one's ``SCD`` (147 cells) and at the template and
+``record_time1`` SRAMs' data and address pins (38). These paths are short,
+and the hold time of the capturing pin makes most of the need. The delay
+line's pin registers (24 cells behind ``rc_sample``) clock 0.05 ns before
+the mean arrival that the port delays refer to, so they get nothing from
+skew. Skew makes about half of the need in ``u_coefficients``, ``u_peak``
+and ``u_sync_correlator``, whose registers sit in the late branches.
+
+====================================  =====  =======================  ==========  ============
+Endpoints (route-8, ff)               Cells  Pins                     Hold cells  Made by skew
+                                                                      (ns)        (ns)
+====================================  =====  =======================  ==========  ============
+``u_template``                        48     din0, SCD, addr0, web0   18.25       5.19 (28%)
+``u_fit``                             35     SCD                      12.80       2.95 (23%)
+``g_port[*].u_arbiter``               30     SCD                      10.89       1.82 (17%)
+``u_delay_line``                      24     D                        8.85        0.00
+``u_record_time1``                    23     SCD, din0, addr0         8.51        1.18 (14%)
+``u_peak``                            16     SCD, D                   6.09        2.81 (46%)
+``u_apb_slave`` (on ``apb_pclk``)     12     D                        4.27        0.06 (1%)
+``u_coefficients``                    11     SCD                      4.07        2.09 (51%)
+``u_registers``                       11     SCD                      4.02        0.41 (10%)
+``u_record_writer``                   10     SCD, D                   3.61        1.25 (35%)
+``u_loops``                           8      SCD                      2.93        0.12 (4%)
+``u_sync_correlator``                 3      SCD                      1.13        0.62 (55%)
+``u_apb_bridge`` and ``u_sequencer``  2      SCD                      0.73        0.05 (7%)
+All                                   233                             86.16       18.56 (22%)
+====================================  =====  =======================  ==========  ============
+
 Clock gates
 ~~~~~~~~~~~
 
