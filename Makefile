@@ -478,6 +478,7 @@ check-layout-final: $(VIEWS_DIR)/ssw_engine_slow.spef $(VIEWS_DIR)/ssw_engine_fa
 check-layout-final-negative: $(MEASURE_NEGATIVE_DATABASE) $(MEASURE_TREE_DATABASE) $(ADDITIONAL_LIBS)
 	$(LAYOUT_ENV) OPENROAD="$(OPENROAD)" tests/test_measure_layout.sh $< $(BUILD)/measure_negative \
 	    $(MEASURE_TREE_DATABASE)
+
 # Clock tree report
 # clock-report describes the core_clk tree of DATABASE at ss and ff: its
 # cells by level, the insertion delay of each branch, the skew and the hold
