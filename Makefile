@@ -60,6 +60,12 @@ $(SKY130_NETLIST): $(INPUTS)/synth.md5 $(ADDITIONAL_LIBS)
 	cp $(SKY130_WORK)/reports/sky130hd/ssw_engine/base/synth_stat.txt $(BUILD)/synth/stat.txt
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ ssw_engine$$" $(BUILD)/synth/stat.txt | awk '{print "Synthesized cells, SRAMs included:", $$1}'
 
+# Checksum of the netlist with its source-line attributes left out, since
+# they hold the checkout's path
+.PHONY: synth-checksum
+synth-checksum: $(SKY130_NETLIST)
+	@sed 's/(\* src = "[^"]*" \*)//g' $< | md5sum | sed 's|-$$|synthesized netlist, source attributes left out|'
+
 # Reference synthesis, IHP SG13G2
 IHP_WORK := $(BUILD)/ihp
 IHP_NETLIST := $(IHP_WORK)/ssw_engine_ihp.v
