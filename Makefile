@@ -50,7 +50,7 @@ $(SRAM_LIB_DIR)/%.lib: $(SRAM_DIR)/lib/%.lib
 	mkdir -p $(@D)
 	sed '/max_transition/d' $< > $@
 
-$(eval $(call input_stamp,synth,$(RTL) flow/sky130/config.mk constraints/ssw_engine_func.sdc constraints/ssw_engine_interface.sdc))
+$(eval $(call input_stamp,synth,$(RTL) flow/sky130/config.mk flow/sky130/synth.tcl constraints/ssw_engine_func.sdc constraints/ssw_engine_interface.sdc))
 $(SKY130_NETLIST): $(INPUTS)/synth.md5 $(ADDITIONAL_LIBS)
 	rm -rf $(SKY130_WORK)/results $(SKY130_WORK)/objects
 	$(ORFS) DESIGN_CONFIG=$(SKY130_CONFIG) WORK_HOME=$(SKY130_WORK) BUILD_DIR=$(BUILD) \
@@ -59,6 +59,12 @@ $(SKY130_NETLIST): $(INPUTS)/synth.md5 $(ADDITIONAL_LIBS)
 	cp $(SKY130_WORK)/results/sky130hd/ssw_engine/base/1_2_yosys.v $@
 	cp $(SKY130_WORK)/reports/sky130hd/ssw_engine/base/synth_stat.txt $(BUILD)/synth/stat.txt
 	@grep -E "^ +[0-9]+ +[0-9.E+]+ ssw_engine$$" $(BUILD)/synth/stat.txt | awk '{print "Synthesized cells, SRAMs included:", $$1}'
+
+# Checksum of the netlist with its source-line attributes left out, since
+# they hold the checkout's path
+.PHONY: synth-checksum
+synth-checksum: $(SKY130_NETLIST)
+	@sed 's/(\* src = "[^"]*" \*)//g' $< | md5sum | sed 's|-$$|synthesized netlist, source attributes left out|'
 
 # Reference synthesis, IHP SG13G2
 IHP_WORK := $(BUILD)/ihp
@@ -449,10 +455,15 @@ $(VIEWS_DIR)/ssw_engine_ihp.v: $(IHP_NETLIST)
 # and skew, each port register's offset from the mean clock arrival, and the
 # slew at every pin of the clock networks, and that each SRAM's clock pin
 # and read-data registers hang below one clock gate. PORT_SKEW_NS sets the
-# port register bound in place of sign-off's. The -negative target measures
-# a database without a clock tree, and one with a read-data register moved
-# off its SRAM's gate, and expects both measurements to fail.
+# port register bound in place of sign-off's. The core_clk mean insertion,
+# its skew without the fit's designed-late registers and their offset are
+# bounded at ss, and so are the hold cells and the hold slack at both
+# corners. The -negative target measures a database without a clock tree,
+# one with a read-data register moved off its SRAM's gate, and a copy of the
+# clock tree stage's database with a delay cell ahead of one leaf buffer,
+# and expects the three measurements to fail.
 MEASURE_NEGATIVE_DATABASE ?= $(BUILD)/7_placed.odb
+MEASURE_TREE_DATABASE ?= $(BUILD)/8_cts.odb
 
 .PHONY: check-layout-final check-layout-final-negative
 
@@ -470,5 +481,35 @@ check-layout-final: $(VIEWS_DIR)/ssw_engine_slow.spef $(VIEWS_DIR)/ssw_engine_fa
 	done; \
 	exit $$status
 
-check-layout-final-negative: $(MEASURE_NEGATIVE_DATABASE) $(ADDITIONAL_LIBS)
-	$(LAYOUT_ENV) OPENROAD="$(OPENROAD)" tests/test_measure_layout.sh $< $(BUILD)/measure_negative
+check-layout-final-negative: $(MEASURE_NEGATIVE_DATABASE) $(MEASURE_TREE_DATABASE) $(ADDITIONAL_LIBS)
+	$(LAYOUT_ENV) OPENROAD="$(OPENROAD)" tests/test_measure_layout.sh $< $(BUILD)/measure_negative \
+	    $(MEASURE_TREE_DATABASE)
+
+# Clock tree report
+# clock-report describes the core_clk tree of DATABASE at ss and ff: its
+# cells by level, the insertion delay of each branch, the skew and the hold
+# cells. SPEF_DIR names the database's SPEF views, without which the
+# parasitics are estimated from placement. ESTIMATE_DATABASE, when given, is
+# reported first on the placement estimate (for example 8_cts.odb), and the
+# branches and tree nets of DATABASE are then set against it.
+CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
+
+.PHONY: clock-report
+
+clock-report: $(ADDITIONAL_LIBS)
+	@if [ -z "$(DATABASE)" ]; then echo "clock-report: DATABASE is not set"; exit 1; fi
+	mkdir -p $(CLOCK_REPORT_DIR)
+	@if [ -n "$(ESTIMATE_DATABASE)" ]; then \
+	    log=$(CLOCK_REPORT_DIR)/estimate.log; \
+	    $(LAYOUT_ENV) DATABASE=$(abspath $(ESTIMATE_DATABASE)) SPEF_DIR= REPORT_TABLE=$(CLOCK_REPORT_DIR)/estimate.tsv \
+	        $(OPENROAD) flow/sky130/clock_tree_report.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    sed -n '/^\(Clock tree report\|CLOCK TREE REPORT\)/,$$p' $$log | grep -v '^\[WARNING'; echo; \
+	fi
+	@log=$(CLOCK_REPORT_DIR)/report.log; \
+	$(LAYOUT_ENV) DATABASE=$(abspath $(DATABASE)) SPEF_DIR=$(if $(SPEF_DIR),$(abspath $(SPEF_DIR))) \
+	    REPORT_TABLE=$(CLOCK_REPORT_DIR)/report.tsv ESTIMATE_TABLE=$(if $(ESTIMATE_DATABASE),$(CLOCK_REPORT_DIR)/estimate.tsv) \
+	    $(OPENROAD) flow/sky130/clock_tree_report.tcl > $$log 2>&1; \
+	status=$$?; \
+	sed -n '/^\(Clock tree report\|CLOCK TREE REPORT\)/,$$p' $$log | grep -v '^\[WARNING'; \
+	grep -q "^CLOCK TREE REPORT" $$log || tail -5 $$log; \
+	exit $$status
