@@ -244,7 +244,6 @@ proc remove_idle_clock_cells {} {
                 }
             }
             if {$loads} continue
-            puts "  idle: [$inst getName] [[$inst getMaster] getName] in [[[$inst findITerm A] getNet] getName]"
             odb::dbInst_destroy $inst
             if {$net ne "NULL"} {
                 odb::dbNet_destroy $net
@@ -267,61 +266,43 @@ set ::branch_delay_cells {
 # arrival of the branch's sinks after the registers' mean. Each pass
 # measures every branch and mends those more than 60 ps off: a late one
 # moves to an earlier tap, an early one gets a delay cell at its entry.
-proc hang_branches {root_net register_pins branches {detach 1}} {
+# Each branch's sinks and depth below its entry (mean sink arrival less the
+# entry's arrival), measured before the entry comes off the tree. An entry
+# not yet on the clock is put on the root net to be measured. The builder's
+# cells that fed the entries then fall idle and go.
+proc detach_branches {root_net branches} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set state {}
     foreach branch $branches {
         lassign $branch entry offset
         set sinks [branch_sinks $entry]
+        set iterm [$entry findITerm [clock_input $entry]]
         set input [inst_pin $entry [clock_input $entry]]
-        if {[[$entry findITerm [clock_input $entry]] getNet] eq "NULL"} {
-            # Not yet on the clock: hung on the root first to measure it
-            [$entry findITerm [clock_input $entry]] connect $root_net
+        if {[$iterm getNet] eq "NULL"} {
+            $iterm connect $root_net
             estimate_parasitics -placement
             sta::worst_slack_cmd max
-            set depth [expr {[mean_arrival $sinks] - [core_arrival $input]}]
-            [$entry findITerm [clock_input $entry]] disconnect
-        } else {
-            set depth [expr {[mean_arrival $sinks] - [core_arrival $input]}]
         }
+        set depth [expr {[mean_arrival $sinks] - [core_arrival $input]}]
         dict set state $entry [list $sinks $input $offset $depth]
     }
-
-    # Every entry comes off the tree for a moment, so that the tree
-    # builder's cells that fed them fall idle and go.
-    if {$detach} {
-        dict for {entry entry_state} $state {
-            [$entry findITerm [clock_input $entry]] disconnect
-        }
-        puts "Branches: [remove_idle_clock_cells] idle clock cells removed"
+    dict for {entry entry_state} $state {
+        [$entry findITerm [clock_input $entry]] disconnect
     }
+    puts "Branches: [dict size $state] taken off the tree, [remove_idle_clock_cells] idle clock cells removed"
+    return $state
+}
 
+# Branches are hung where their sinks' mean arrival meets the ungated
+# registers' mean plus their offset
+proc hang_branches {root_net register_pins state {first_index 0}} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    foreach pin $register_pins {
-        if {[catch {core_arrival $pin} message]} {
-            set iterm [sta::sta_to_db_pin [get_pins $pin]]
-            set net [$iterm getNet]
-            set chain {}
-            for {set i 0} {$i < 12 && $net ne "NULL"} {incr i} {
-                set drv ""
-                foreach c [$net getITerms] { if {[$c isOutputSignal]} { set drv [$c getInst] } }
-                lappend chain [$net getName]
-                if {$drv eq ""} break
-                lappend chain "[$drv getName]([[$drv getMaster] getName])"
-                set in [$drv findITerm A]
-                if {$in eq "NULL"} { set in [$drv findITerm CLK] }
-                if {$in eq "NULL"} break
-                set net [$in getNet]
-            }
-            puts "LOST $pin: $chain"
-        }
-    }
     set target [mean_arrival $register_pins]
     set taps [register_tree_taps $root_net]
     puts [format "Branches: registers' mean arrival %.3f ns, %d taps in the register tree" $target [llength $taps]]
-    set index [expr {[info exists ::branch_index_base] ? $::branch_index_base : 0}]
+    set index $first_index
     dict for {entry entry_state} $state {
         lassign $entry_state sinks input offset depth
         set wanted [expr {$target + $offset - $depth}]
@@ -375,9 +356,12 @@ proc hang_branches {root_net register_pins branches {detach 1}} {
                 $buffer setLocation $x $y
                 puts [format "  moved to %s (%.3f ns)" [$net getName] $arrival]
             } else {
+                        # The cell that leaves the smallest error, if it leaves less
                 set choice ""
+                set best [expr {abs($error)}]
                 foreach {master delay} $::branch_delay_cells {
-                    if {$delay <= $error + 0.03 && ($choice eq "" || $delay > [dict get $::branch_delay_cells $choice])} {
+                    if {abs($error - $delay) < $best} {
+                        set best [expr {abs($error - $delay)}]
                         set choice $master
                     }
                 }

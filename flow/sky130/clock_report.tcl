@@ -116,7 +116,7 @@ set ::clock_delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1
 }
 
-proc leaf_arrivals {clock} {
+proc leaf_arrivals {clock {skip_gates {}}} {
     sta::worst_slack_cmd max
     set leaves {}
     set pins [sta::all_registers -clock_pins]
@@ -133,10 +133,22 @@ proc leaf_arrivals {clock} {
                 set driver [$candidate getInst]
             }
         }
-        if {$driver eq "" || [$driver isBlock] || [string match clock_fit* [$driver getName]]} continue
+        if {$driver eq "" || [$driver isBlock] || [string match clock_skew_fit* [$driver getName]]} continue
+        if {[llength $skip_gates] && [lsearch -exact $skip_gates [gate_above $driver]] >= 0} continue
         dict lappend leaves $driver [expr {[dict get $times $clock slow] * 1e9}]
     }
     return $leaves
+}
+
+# The clock gate above a clock cell, or "" on the free clock
+proc gate_above {inst} {
+    while {$inst ne ""} {
+        if {[regexp {dlclkp} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set inst [clock_parent $inst]
+    }
+    return ""
 }
 
 proc cell_delay {inst} {
@@ -213,7 +225,10 @@ proc split_leaf {driver} {
         -location [list $x $y] -buffer_name $name -net_name ${name}_net
 }
 
-proc balance_clock_leaves {clock window} {
+# Balances the leaves to within the window below a goal, which is worked
+# out from the leaves unless given, and returns the goal
+# On a routed database (passes 1) the parasitics are left as annotated.
+proc balance_clock_leaves {clock window {skip_gates {}} {given_goal ""} {passes 6} {prefix clock_balance}} {
     set block [ord::get_db_block]
     set delays {
         sky130_fd_sc_hd__clkdlybuf4s50_1 0.80 sky130_fd_sc_hd__clkdlybuf4s25_1 0.50
@@ -221,9 +236,11 @@ proc balance_clock_leaves {clock window} {
         sky130_fd_sc_hd__clkbuf_1 0.12
     }
     set inserted {}
-    for {set pass 1} {$pass <= 6} {incr pass} {
-        estimate_parasitics -placement
-        set leaves [leaf_arrivals $clock]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        if {$passes > 1} {
+            estimate_parasitics -placement
+        }
+        set leaves [leaf_arrivals $clock $skip_gates]
         set latest 0
         set earliest 1e9
         dict for {driver times} $leaves {
@@ -231,9 +248,17 @@ proc balance_clock_leaves {clock window} {
             set earliest [expr {min($earliest, [tcl::mathfunc::min {*}$times])}]
         }
 
-        # The delays of the cells inserted so far, as built
+        # The delays of the cells inserted so far, as built, and on a routed
+        # database those of the delay cells already in the tree
         foreach inst $inserted {
             dict lappend measured [[$inst getMaster] getName] [cell_delay $inst]
+        }
+        if {$passes == 1} {
+            foreach inst [$block getInsts] {
+                if {[string match clock_balance_* [$inst getName]] || [string match clock_branch_*_delay_* [$inst getName]]} {
+                    dict lappend measured [[$inst getMaster] getName] [cell_delay $inst]
+                }
+            }
         }
         if {[info exists measured]} {
             dict for {master values} $measured {
@@ -244,7 +269,9 @@ proc balance_clock_leaves {clock window} {
         puts [format "Leaf balance %s pass %d: %d leaves, arrivals %.3f to %.3f ns" \
             $clock $pass [dict size $leaves] $earliest $latest]
 
-        if {$pass == 1} {
+        if {$pass == 1 && $given_goal ne ""} {
+            set goal $given_goal
+        } elseif {$pass == 1} {
             # A few late leaves would pull every other one up to them, so
             # the goal counts only leaves within 0.25 ns of the mean of all.
             set means {}
@@ -293,7 +320,9 @@ proc balance_clock_leaves {clock window} {
             if {$deficit < $window / 2} continue
             if {[dict get $below $driver] < $window / 2} {
                 # Its own registers are early, a clock cell below it is not
-                split_leaf $driver
+                if {$passes > 1} {
+                    split_leaf $driver
+                }
                 incr mixed
                 continue
             }
@@ -318,16 +347,12 @@ proc balance_clock_leaves {clock window} {
             set input [expr {[$driver findITerm A] ne "NULL" ? "A" : "CLK"}]
             set iterm [$driver findITerm $input]
             lassign [$driver getLocation] x y
-            set name "clock_balance_[$driver getId]_$pass"
-            set result [insert_buffer -buffer_cell $choice -net [get_nets [[$iterm getNet] getName]] \
-                -load_pins [list [get_pins [$driver getName]/$input]] \
-                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                -buffer_name $name -net_name ${name}_net]
-            lappend inserted [sta::sta_to_db_inst [get_cells $result]]
+            set name "${prefix}_[$driver getId]_$pass"
+            lappend inserted [add_clock_cell $iterm [$iterm getNet] $choice $name $x $y]
             incr count
         }
         puts "Leaf balance $clock pass $pass: $count delay cells, $mixed registers' nets split from their clock buffers"
         if {$count == 0 && $mixed == 0} break
     }
-    return [llength $inserted]
+    return $goal
 }

@@ -448,7 +448,7 @@ repair_clock_slew 0.22 0.65 300 "of the built trees"
 # Each gate's branch is hung on the register tree where its sinks' mean
 # arrival meets the ungated registers' mean. The SRAM branches and the
 # delay line, whose pin registers take the rc_sample inputs, are aimed
-# 0.1 ns early, which leaves hold margin at the SRAM inputs and the input
+# 0.05 ns early, which leaves hold margin at the SRAM inputs and the input
 # pins.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -465,15 +465,57 @@ foreach gate [$block getInsts] {
     if {![is_gate $gate]} continue
     set offset 0.0
     if {[string match *sdlclkp_4 [[$gate getMaster] getName]] || [string match u_delay_line_gate/* [$gate getName]]} {
-        set offset -0.1
+        set offset -0.05
     }
     lappend branches [list $gate $offset]
 }
-hang_branches $root_net $register_pins $branches
-detailed_placement
+set state [detach_branches $root_net $branches]
 
 # Leaf balancing
-balance_clock_leaves core_clk 0.2
+# The ungated leaves are balanced while the gates are off the tree, then
+# the leaves below the gates whose branches are aimed at the mean are
+# padded to the same goal once the branches hang.
+set goal [balance_clock_leaves core_clk 0.2]
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set balanced_mean [mean_arrival $register_pins]
+hang_branches $root_net $register_pins $state
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set goal [expr {$goal + [mean_arrival $register_pins] - $balanced_mean}]
+set early_gates {}
+set other_gates {}
+foreach branch $branches {
+    if {[lindex $branch 1] != 0.0} {
+        lappend early_gates [lindex $branch 0]
+    } else {
+        lappend other_gates [lindex $branch 0]
+    }
+}
+
+# Late leaves below the gates
+# A leaf more than 0.15 ns after the goal has its clock buffers smaller than
+# clkbuf_16, up to its gate, upsized. In a trial the coefficient registers'
+# leaf below a clkbuf_8 came 0.3 ns after the rest of their branch.
+set upsize {}
+dict for {driver times} [leaf_arrivals core_clk] {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$mean < $goal + 0.15} continue
+    for {set cell $driver} {$cell ne "" && ![is_gate $cell]} {set cell [clock_parent $cell]} {
+        if {[regexp {__clkbuf_(1|2|4|8)$} [[$cell getMaster] getName]] && [lsearch -exact $upsize $cell] < 0} {
+            lappend upsize $cell
+        }
+    }
+}
+foreach cell $upsize {
+    $cell swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+}
+puts "Clock tree: [llength $upsize] clock buffers above late leaves upsized to clkbuf_16"
+
+balance_clock_leaves core_clk 0.2 $early_gates $goal
+balance_clock_leaves core_clk 0.2 $other_gates [expr {$goal - 0.05}]
 detailed_placement
 
 # Designed skew for the fit's products
@@ -482,10 +524,10 @@ detailed_placement
 # so their branch is hung 0.4 ns after the registers' mean. The skew
 # measurement of the final layout leaves them out and reports them on
 # their own.
-set ::branch_index_base 100
-hang_branches $root_net $register_pins [list [list $fit_root 0.4]] 0
+set fit_branch [list [list $fit_root 0.4]]
+hang_branches $root_net $register_pins [detach_branches $root_net $fit_branch] 100
 detailed_placement
-report_branches $register_pins [list {*}$branches [list $fit_root 0.4]]
+report_branches $register_pins [concat $branches $fit_branch]
 
 repair_clock_slew 0.22 0.65 300 "after the branches"
 

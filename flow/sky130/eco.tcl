@@ -194,6 +194,54 @@ proc repair_hold {} {
 # left 45 to 60 SRAM input pins at -0.14 ns of hold. Hold is repaired again
 # if the sizing after the timing repair changed anything.
 remove_fillers
+
+# Clock balance on the extraction
+# The clock tree stage balances the leaves on the placement estimate, and
+# routing moves them by different amounts (route-9's trial: the ungated
+# registers' 0.25 ns of spread became 0.47 ns once routed). Each round pads
+# the early leaves again on the extracted parasitics, and brings the fit's
+# branch back towards 0.4 ns after the registers' mean if it is early.
+source [file join [file dirname [info script]] clock_branches.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+sta::worst_slack_cmd max
+set register_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![ungated $iterm]} continue
+    if {[catch {core_arrival [get_full_name $pin]}]} continue
+    lappend register_pins [get_full_name $pin]
+}
+set fit_root [$block findInst clock_skew_fit_root]
+if {$fit_root eq "NULL" || ![llength $register_pins]} {
+    error "no fit branch or no ungated core_clk register"
+}
+puts [format "ECO clock: registers' mean %.3f ns at ss before the balance" [mean_arrival $register_pins]]
+balance_clock_leaves core_clk 0.2 {} "" 1 clock_${to}_balance
+sta::worst_slack_cmd max
+set mean [mean_arrival $register_pins]
+set fit_offset [expr {[mean_arrival [branch_sinks $fit_root]] - $mean}]
+set error [expr {0.4 - $fit_offset}]
+measure_delay_cells
+puts [format "ECO clock: registers' mean %.3f ns, fit branch %+.3f ns after it" $mean $fit_offset]
+if {$error > 0.06} {
+    set choice ""
+    set best $error
+    foreach {master delay} $::branch_delay_cells {
+        if {abs($error - $delay) < $best} {
+            set best [expr {abs($error - $delay)}]
+            set choice $master
+        }
+    }
+    if {$choice ne ""} {
+        set iterm [$fit_root findITerm A]
+        lassign [$fit_root getLocation] x y
+        add_clock_cell $iterm [$iterm getNet] $choice clock_${to}_fit_delay $x $y
+        sta::worst_slack_cmd max
+        puts [format "ECO clock: %s ahead of the fit branch, now %+.3f ns after the mean" $choice \
+            [expr {[mean_arrival [branch_sinks $fit_root]] - [mean_arrival $register_pins]}]]
+    }
+}
+
 repair_electrical
 repair_timing -setup -setup_margin 0.02 -max_passes 10
 repair_hold
