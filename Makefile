@@ -145,7 +145,7 @@ $(eval $(call layout_stage,5_global_place,$(BUILD)/4_scan.odb,global_place))
 $(eval $(call layout_stage,6_scan_chains,$(BUILD)/5_global_place.odb,scan_stitch))
 $(eval $(call layout_stage,6_fanout,$(BUILD)/6_scan_chains.odb,fanout_trees))
 $(eval $(call layout_stage,7_placed,$(BUILD)/6_fanout.odb,detail_place))
-$(eval $(call layout_stage,8_cts,$(BUILD)/7_placed.odb,clock_tree,flow/sky130/clock_report.tcl))
+$(eval $(call layout_stage,8_cts,$(BUILD)/7_placed.odb,clock_tree,flow/sky130/clock_report.tcl flow/sky130/clock_branches.tcl))
 $(eval $(call layout_stage,9_global_route,$(BUILD)/8_cts.odb,global_route))
 $(eval $(call layout_stage,10_routed,$(BUILD)/9_global_route.odb,detail_route))
 
@@ -164,7 +164,7 @@ $(eval $(call extraction,11_eco))
 # point (DRT-1231) is run again with the nets of the pins named so far routed
 # afresh too, up to three times, and then with every net routed afresh.
 define eco_stage
-$(eval $(call input_stamp,$(1),flow/sky130/eco.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+$(eval $(call input_stamp,$(1),flow/sky130/eco.tcl flow/sky130/clock_report.tcl flow/sky130/clock_branches.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
 $(BUILD)/$(1).odb: $(BUILD)/$(2).odb $(BUILD)/$(2)_slow.spef $(BUILD)/$(2)_fast.spef $(INPUTS)/$(1).md5 $(ADDITIONAL_LIBS)
 	mkdir -p $(LOGS)
 	rm -f $(LOGS)/$(1)_access_*.log $(LOGS)/$(1)_full_route.log
