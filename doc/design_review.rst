@@ -2,7 +2,8 @@ Design review
 =============
 
 The findings on the plan came in two rounds, DR1 to DR11 and SR1 to SR6,
-and those on the clock gating of release 1.1 in a third, PR1 to PR6.
+those on the clock gating of release 1.1 in a third, PR1 to PR6, and those
+on the clock tree of release 1.2 in a fourth, CR1 to CR10.
 Every finding below held against the plan as written, and each now has a fix
 in the specification and a bench run, layout run or check that covers it.
 Bench runs are named by their plusargs (``test=NAME``), layout runs by their
@@ -255,3 +256,104 @@ Clock gating
      - signoff-5's power run on route-5 (68.07 mW as signed off, 33.07 mW
        from the Liberty views, SRAMs 0.17 mW); specification, Power
 
+
+Clock tree of release 1.2
+-------------------------
+
+The plan of the rebuilt ``core_clk`` tree (specification, Clock tree) was
+reviewed with the trial runs of route-9 on route-8's placement. Arrivals
+are at ss on the placement estimate unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Key
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR1
+     - The fit's new cells were named ``clock_fit*``, while
+       ``check-layout-final`` finds the designed-late registers behind a
+       ``clock_skew_fit_*`` cell. It would stop with no fit register found,
+       and count the 114 products, 0.34 to 0.45 ns late, in the skew.
+     - high
+     - The fit branch's cells are ``clock_skew_fit_root`` and
+       ``clock_skew_fit_leaf_*``. The stage stops when no product register
+       is on the clock.
+     - ``check-layout-final`` in the release run (fit row);
+       ``check-layout-final-negative`` (no fit register found fails)
+   * - CR2
+     - The leaf balancing aims at the latest leaf less 0.1 ns. One late leaf
+       of the ``u_coefficients`` branch (4.30 ns against a mean of 3.82)
+       would pull every other leaf up and the mean towards the 4.0 ns limit.
+     - high
+     - The goal counts only leaves within 0.25 ns of the mean of all leaves,
+       and the stage log reports the leaves left later.
+     - Stage log of the clock tree stage; insertion and skew rows of
+       ``check-layout-final``
+   * - CR3
+     - With the fit hung before the leaf balancing, a balancing cell above
+       the fit's tap, or the balancing's move of the mean, leaves the fit
+       0.33 ns or up to 1.2 ns after the mean instead of 0.4 ns.
+     - high
+     - The fit branch is hung after the balancing.
+     - Fit row of ``check-layout-final``
+   * - CR4
+     - The branch passes used fixed delay figures (a ``clkbuf_2`` counted as
+       0.16 ns took 0.22), so a branch swung around its aim, and a branch
+       that was late by a little moved to a tap 0.4 ns earlier.
+     - medium
+     - Delay cells are measured as built after each pass, a late branch
+       first loses a delay cell of an earlier pass, the root net is a tap,
+       and up to eight passes run. The final table is printed.
+     - Branch table in the stage log; skew row of ``check-layout-final``
+   * - CR5
+     - Leaves were placed from the SRAM macro's centre, about 390 um from
+       its clock pin, so the legalizer moved them about 220 um, and the SRAM
+       branches landed 45 to 174 ps away from where the passes left them.
+     - medium
+     - Sinks are grouped and leaves placed by pin position.
+     - Capture-offset rows of ``check-layout-final``
+   * - CR6
+     - With every branch aimed at the mean, an SRAM clock pin became the
+       latest sink, after the arbiter flops that launch the SRAM inputs on
+       the shortest paths in the block (route-8's worst hold at ss and tt was
+       at such a pin).
+     - medium
+     - The SRAM branches are aimed 0.1 ns before the mean.
+     - Hold rows of ``check-layout-final``; the sign-off's hold check
+   * - CR7
+     - An ``sdlclkp_2`` could not drive an SRAM branch's leaves (0.9 to
+       1.5 ns of slew), so a level was added, the branches became about
+       1.1 ns deep and hung near the root on wires of 1.2 to 1.6 mm.
+     - medium
+     - The SRAM gates become ``sdlclkp_4`` and drive their leaves. A
+       tap's distance is taken to the nearest pin of its net, and the branch
+       buffer stands there.
+     - Branch table in the stage log; clock-pin slew in the sign-off
+   * - CR8
+     - The 24 ``rc_sample`` pin registers, 0.1 ns before the mean in
+       release 1.1, would be balanced to the mean and lose that hold margin
+       against the input delays (24 hold cells).
+     - medium
+     - The delay line's branch is aimed 0.1 ns before the mean.
+     - Hold cell row of ``check-layout-final``
+   * - CR9
+     - Insertion falls by more than 1 ns at ss, so the arcs at the pins in
+       the views move (``rc_sample`` setup and hold, ``sv_data`` clock to
+       output) and the integration notes' figures no longer hold.
+     - medium
+     - The port budgets still count from the mean arrival. The views are
+       written again and the integration notes measured again for the
+       release.
+     - ``make views`` in the release run; integration notes
+   * - CR10
+     - Cells were chosen by instance name (``delaybuf_*``), so a renamed
+       cell or a count of zero would pass without notice.
+     - low
+     - The latency buffers are found by tracing the ``core_clk`` network
+       and counted in the stage log. The fit's registers are found by
+       query, and the stage stops when there are none.
+     - Stage log of the clock tree stage

@@ -400,25 +400,81 @@ Both clocks enter at their pins, and each pin drives a
 the root of that clock's tree. The chip drives a clock pin like any other
 input, and the ``core_clk`` root stands near the centre of its sinks, up to
 1.6 mm from the pin, so without this buffer the root saw 3.6 ns of slew at ss
-(run route-1). The tree builder (``clock_tree_synthesis``) builds each tree
-as an H-tree under a ``clkbuf_16`` root, of ``clkbuf_4`` and ``clkbuf_8``
-levels with ``clkbuf_16`` leaves (route-4 had ``clkbuf_16`` throughout,
-route-5 ``clkbuf_8`` leaves, which left 97 register clock pins over 150 ps
-at tt), with the sinks clustered. The ``core_clk`` tree reaches the flops
-and the 16 clock gates, each of which gets a subtree of its own, and the
-``apb_pclk`` tree the APB slave and the bridge's APB side under the north
-gap. The gates count as macro sinks of the tree builder, grouped by two
-within 200 um.
+(run route-1).
 
-The tree builder stops splitting a region at 15 sinks however large the
-region is, so the gates' part of the tree ended in nets that run about 1 mm
-each way (1.7 ns of slew at ss on route-5's placement). Once the tree is
-built, every clock net whose register or latch clock pins see more than
-0.22 ns at ss on the placement estimate (about 150 ps at tt), or any of whose
-pins sees more than 0.65 ns, is mended: a net wider than 300 um is split in
-halves along its longer side, each half behind a ``clkbuf_16`` at its
-centre, down to 300 um; a smaller ``clkbuf`` driver becomes a ``clkbuf_16``;
-a delay cell or a gate gets a ``clkbuf_16`` behind it.
+The tree builder (``clock_tree_synthesis``) builds the register trees as
+H-trees under a ``clkbuf_16`` root, of ``clkbuf_4`` and ``clkbuf_8`` levels
+with ``clkbuf_16`` leaves and the sinks clustered, and a subtree below each
+clock gate. The ``apb_pclk`` tree reaches the APB slave and the bridge's
+APB side under the north gap, and is used as built. Of the ``core_clk``
+tree we keep the register tree and the subtrees of the nine large gates,
+and build the rest ourselves. In release 1.1 the builder's own handling of
+the 16 gates set both the insertion and the skew (see The release 1.1 tree
+as built below). It treated the gates as macro sinks, joined them by a tree
+whose nets ran 1 to 2 mm, and then delayed the whole register tree by
+1.35 ns to meet them.
+
+The ``core_clk`` tree is built in the clock tree stage in these steps, at
+ss on the placement estimate:
+
+1. Each gate that clocks no SRAM is moved to the centre of its registers
+   before the tree is built, so that its subtree starts where its loads
+   are. The seven SRAM gates stay beside their SRAMs' clock pins and become
+   ``sdlclkp_4``. The fit's 114 product registers are taken off the clock.
+2. The builder's latency buffers (``delaybuf_*``), found by tracing the
+   ``core_clk`` network, are bypassed.
+3. Each SRAM gate drives one level of ``clkbuf_16`` leaves itself, each at
+   the centre of up to 16 sinks within 150 um, with the SRAM's clock pin
+   counted where the pin is. The builder had put up to three levels below
+   these gates.
+4. Register-tree buffers smaller than ``clkbuf_16`` whose loads see more
+   than 0.35 ns are upsized, and the slew repair below mends the nets over
+   its limits.
+5. Each gate's branch is hung on the register tree. We measure the depth of
+   the branch (its sinks' mean arrival less that of the gate's clock pin)
+   and want the clock pin at the ungated registers' mean arrival less that
+   depth. The clock pin moves to the register-tree net (the tap) whose
+   arrival plus a branch buffer's delay comes closest below that, through a
+   ``clkbuf_8`` of its own placed at the tap net's nearest pin
+   (``clkbuf_16`` beyond 400 um), so that the tap net sees one small input
+   however far the gate is. The builder's cells that fed the gates are then
+   idle and are removed. Up to eight passes measure every branch again. A
+   branch more than 60 ps early gets one delay cell ahead of its gate, and
+   one more than 60 ps late first loses a delay cell of an earlier pass, or
+   else moves to an earlier tap. The SRAM branches and the delay line are
+   aimed 0.1 ns before the mean, which gives the SRAM inputs and the
+   ``rc_sample`` pin registers hold margin.
+6. The leaves are balanced as in release 1.1. An early leaf gets delay
+   cells ahead of the highest clock cell above it whose leaves are all
+   early, until every leaf lies within 0.2 ns of the goal. The goal counts
+   only leaves within 0.25 ns of the mean of all leaves, so that a few late
+   leaves do not pull the whole tree up to them.
+7. The fit's product registers get a branch of their own. A ``clkbuf_16``
+   at their centre drives one level of ``clkbuf_16`` leaves (up to 16
+   registers within 150 um), and the branch is hung 0.4 ns after the
+   registers' mean in the same way as a gate's, after the balancing so
+   that the balancing cells cannot move it.
+
+The stage log lists each branch with its mean arrival after the registers'
+mean and its planned offset. The delay cells are ``clkdlybuf4s50``,
+``clkdlybuf4s25``, ``clkdlybuf4s15``, ``clkbuf_2`` and ``clkbuf_1``, the
+largest that fits first, with their delays measured as built after each
+pass. The placement estimate charges clock wires at met4's resistance and
+capacitance rather than the platform's met3. Route-8's long tree nets,
+routed on met3 and met4, extracted at 0.13 to 0.18 fF/um against met3's
+0.215, so every branch arrived 0.22 to 0.54 ns earlier than estimated, and
+by different amounts (see below).
+
+Clock slew is mended after step 3 and again after step 7. Every clock net
+whose register or latch clock pins see more than 0.22 ns at ss (about
+150 ps at tt), or any of whose pins sees more than 0.65 ns, is mended. A
+register leaf becomes several leaves on its own input net, each at the
+centre of up to 16 registers within 150 um, so that its registers keep
+their level (route-8's leaves were split behind new buffers, one level
+later). Another net wider than 300 um is split in halves along its longer
+side, each half behind a ``clkbuf_16`` at its centre, a smaller ``clkbuf``
+driver becomes a ``clkbuf_16``, and a delay cell or a gate gets a
+``clkbuf_16`` behind it.
 
 Each SRAM's clock pin is driven by the SRAM's own clock gate, placed beside
 the pin, which also clocks the registers that capture its read data, so the
@@ -432,52 +488,23 @@ it, because the tree builder can
 hang it on an inner net, where its clock slew was over the limit for clock
 pins (run route-1, with the latch then on ``core_clk``).
 
-The ``core_clk`` skew is designed rather than left to the tree builder. A
-probe of route-1's final database found two causes of its skew (table
-below). The last level of the H-tree drove 7 to 19 leaf buffers per
-branch over up to 820 um of wire, so the branches were unequally loaded, and
-the branches behind the clock gates arrived 0.4 to 0.6 ns ahead of the
-rest. After the tree is built, every early leaf driver (the buffer or
-clock gate whose net reaches registers or SRAM clock pins) therefore gets
-clock delay cells ahead of it, until every leaf lies within 0.2 ns of the
-latest at the placement estimate. Where every leaf below a clock cell is
-early, the delay goes in once, ahead of the highest such cell (a gate's
-clock pin, for instance), by the smallest deficit below it: on route-5's
-placement this took 66 delay cells where padding each leaf took 795
-(run route-7). The cells are ``clkdlybuf4s50``,
-``clkdlybuf4s25``, ``clkdlybuf4s15``, ``clkbuf_2`` and ``clkbuf_1``, the
-largest that fits the deficit first, and their delays are measured again
-after each pass. A driver that feeds both registers and further clock cells
-first gets a ``clkbuf_8`` of its own for the registers, which then counts as
-a leaf. Routing spreads the leaves again, so the aim once routed is 0.4 ns
-over the flops and the SRAM clock pins. The port budgets count from the mean
-arrival after this step.
+The fit's product registers, which capture the longest path in the design
+(the fit's multiplier tree) and launch into the sums with about 2.8 ns to
+spare, are clocked 0.4 ns after the mean by design. ``check-layout-final``
+reports them apart from the skew and holds their offset to within 0.1 ns of
+that plan. The skew, without them, is held to 0.40 ns at ss and the mean
+insertion to 4.0 ns, on the routed and extracted layout.
 
-====================================  ==========================  ==========================
-``core_clk`` at ss                    Before (route-1)            After (route-4)
-====================================  ==========================  ==========================
-insertion min / mean / max            2.82 / 3.38 / 3.83 ns       3.45 / 3.67 / 3.94 ns
-skew over the registers and SRAMs     1.02 ns                     0.49 ns
-====================================  ==========================  ==========================
+====================================  ===================  ===================  ===================
+``core_clk`` at ss                    Release 1.0          Release 1.1          Release 1.2
+                                      (route-4)            (route-8)            (RELEASE_RUN)
+====================================  ===================  ===================  ===================
+insertion min / mean / max            3.45 / 3.67 / 3.94   4.84 / 5.19 / 6.03   RELEASE_INSERTION
+skew over the registers               0.49 ns              1.19 ns              RELEASE_SKEW
+fit registers after the mean          about 0.4 ns         0.24 to 0.64 ns      RELEASE_FIT
+====================================  ===================  ===================  ===================
 
-Both are from ``check-layout-final`` on the final database of the run. The
-closing run (route-4) put 363 clock delay cells in the tree and misses the
-0.4 ns aim by 0.09 ns, because the balancing works on the placement
-estimate. At ff its skew is 0.21 ns.
-
-After the balancing, the fit's product registers, which capture the
-longest path in the design and launch into paths with about 2.8 ns to
-spare, get a clock delay cell on each leaf net that reaches them, about
-0.4 ns at ss, which drives a ``clkbuf_8`` that drives the registers (a delay
-cell driving ten registers itself gave them up to 0.34 ns of slew at tt).
-``check-layout-final`` reports them apart from the skew. With the 16 gates
-of the gated RTL, route-5 came out at 5.05 / 5.58 / 6.27 ns of insertion
-and 1.22 ns of skew at ss, with 491 clock delay cells, and was not signed
-off (runs/route-5.rst). Release 1.1's layout, route-8, with the slew repair
-and the branch balancing, came out at 4.84 / 5.19 / 6.03 ns of insertion
-and 1.19 ns of skew at ss (0.48 ns at ff), with 41 clock delay cells of the
-``clkdlybuf`` kind and no register clock pin over 150 ps at tt; the 0.4 ns
-aim is missed, and the hold repair covers the spread (runs/route-8.rst).
+All three are from ``check-layout-final`` on the final database of the run.
 
 The release 1.1 tree as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -158,9 +158,39 @@ proc upsize_drivers {} {
             set where "midway to its loads"
         }
         set index 0
+        set driver [sta::sta_to_db_inst $cell]
+        if {$clock && [regexp {__clkbuf_} [get_property $cell ref_name]] && [llength $groups] > 1} {
+            # A clock buffer is replaced by a copy for each half, on its own
+            # input net, so that its sinks keep their level in the tree
+            set block [ord::get_db_block]
+            set input [[$driver findITerm A] getNet]
+            foreach group $groups {
+                lassign $group gx gy pins
+                set name "eco_driver_[$driver getId]_$index"
+                incr index
+                set copy [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+                $copy setLocation [expr {int($gx)}] [expr {int($gy)}]
+                $copy setPlacementStatus PLACED
+                set copy_net [odb::dbNet_create $block ${name}_net]
+                $copy_net setSigType CLOCK
+                [$copy findITerm A] connect $input
+                [$copy findITerm X] connect $copy_net
+                foreach pin $pins {
+                    set iterm [sta::sta_to_db_pin $pin]
+                    $iterm disconnect
+                    $iterm connect $copy_net
+                }
+            }
+            set old_net [[$driver findITerm X] getNet]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $old_net
+            puts "ECO sizing: $inst at its largest drive, replaced by a clkbuf_16 at the centre of each half of its [llength $loads] loads"
+            incr resized
+            continue
+        }
         foreach group $groups {
             lassign $group gx gy pins
-            set name "eco_driver_[[sta::sta_to_db_inst $cell] getId]_$index"
+            set name "eco_driver_[$driver getId]_$index"
             incr index
             insert_buffer -buffer_cell $buffer -net $net -load_pins $pins \
                 -location [list [expr {$gx / 1000.0}] [expr {$gy / 1000.0}]] -buffer_name $name -net_name ${name}_net
