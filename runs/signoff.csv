@@ -1,16 +1,16 @@
 name,figure,value
 ssw_engine,bench_latency_cycles,16
 ssw_engine,bench_samples_per_cycle,4
-ssw_engine,cell_area_um2,528761
+ssw_engine,cell_area_um2,525375
 ssw_engine,core_area_um2,5.2446e+06
 ssw_engine,die_area_um2,5.40942e+06
 ssw_engine,excepted_endpoints,9179
 ssw_engine,exceptions,16
-ssw_engine,hold_slack_ns,0.02368
+ssw_engine,hold_slack_ns,0.022714
 ssw_engine,max_delays_ns,13.333
 ssw_engine,period_ns,13.333
-ssw_engine,power_mw,67.5663
-ssw_engine,setup_slack_ns,0.334843
+ssw_engine,power_mw,66.7569
+ssw_engine,setup_slack_ns,0.558529
 ssw_engine,synth_cells,45862
 ssw_engine,timed_endpoints,24121
-ssw_engine,wire_length_um,2.81393e+06
+ssw_engine,wire_length_um,2.80494e+06
