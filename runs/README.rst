@@ -55,6 +55,9 @@ route-8  f465600  global rt.  +0.100     0.00       0.030   0         --   2,480
 route-8  f465600  routed      +0.335     0.00       -0.036  0         0    2,480,557
 route-8  4e87434  ECO         +0.328     0.00       0.020   0         0    --
 route-8  2439005  sign-off    +0.335     0.00       0.024   0         0    --
+route-9  (trial)  clock tree  +0.660     0.00       0.046   --        --   --
+route-9  (trial)  global rt.  +0.100     0.00       0.051   0         --   --
+route-9  (trial)  routed      +0.329     0.00       0.046   0         0    --
 =======  =======  ==========  =========  =========  ======  ========  ===  =====================
 
 Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
@@ -67,6 +70,9 @@ which failed on hold at the SRAM inputs and clock slew, with route-6, its
 placement under the corrected clock tree, and route-7, the same placement
 with the clock slew repair and branch balancing, both taken to global
 route), ``route-8.rst`` (release 1.1: the clean-clone run, its ECO restarts
-and its sign-off, signoff-8, SIGNOFF PASS), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
+and its sign-off, signoff-8, SIGNOFF PASS), ``route-9.rst`` (the clock tree
+trials of release 1.2 on route-8's placement; the clock tree and global
+route rows are the final tree's, the routed row an earlier state's),
+``route-10.rst`` (release 1.2), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
 row is the sign-off's own extraction and timing; the DRC column counts the
 router's markers.
