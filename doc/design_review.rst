@@ -322,7 +322,7 @@ are at ss on the placement estimate unless stated.
        the shortest paths in the block (route-8's worst hold at ss and tt was
        at such a pin).
      - medium
-     - The SRAM branches are aimed 0.1 ns before the mean.
+     - The SRAM branches are aimed 0.05 ns before the mean.
      - Hold rows of ``check-layout-final``; the sign-off's hold check
    * - CR7
      - An ``sdlclkp_2`` could not drive an SRAM branch's leaves (0.9 to
@@ -338,7 +338,7 @@ are at ss on the placement estimate unless stated.
        release 1.1, would be balanced to the mean and lose that hold margin
        against the input delays (24 hold cells).
      - medium
-     - The delay line's branch is aimed 0.1 ns before the mean.
+     - The delay line's branch is aimed 0.05 ns before the mean.
      - Hold cell row of ``check-layout-final``
    * - CR9
      - Insertion falls by more than 1 ns at ss, so the arcs at the pins in

@@ -442,7 +442,7 @@ ss on the placement estimate:
    branch more than 60 ps early gets one delay cell ahead of its gate, and
    one more than 60 ps late first loses a delay cell of an earlier pass, or
    else moves to an earlier tap. The SRAM branches and the delay line are
-   aimed 0.1 ns before the mean, which gives the SRAM inputs and the
+   aimed 0.05 ns before the mean, which gives the SRAM inputs and the
    ``rc_sample`` pin registers hold margin.
 6. The leaves are balanced as in release 1.1. An early leaf gets delay
    cells ahead of the highest clock cell above it whose leaves are all
@@ -497,14 +497,25 @@ insertion to 4.0 ns, on the routed and extracted layout.
 
 ====================================  ===================  ===================  ===================
 ``core_clk`` at ss                    Release 1.0          Release 1.1          Release 1.2
-                                      (route-4)            (route-8)            (RELEASE_RUN)
+                                      (route-4)            (route-8)            (route-10)
 ====================================  ===================  ===================  ===================
-insertion min / mean / max            3.45 / 3.67 / 3.94   4.84 / 5.19 / 6.03   RELEASE_INSERTION
-skew over the registers               0.49 ns              1.19 ns              RELEASE_SKEW
-fit registers after the mean          about 0.4 ns         0.24 to 0.64 ns      RELEASE_FIT
+insertion min / mean / max            3.45 / 3.67 / 3.94   4.84 / 5.19 / 6.03   3.34 / 3.52 / 4.10
+skew over the registers               0.49 ns              1.19 ns              0.74 ns
+fit registers after the mean          about 0.4 ns         0.24 to 0.64 ns      0.55 to 0.59 ns
 ====================================  ===================  ===================  ===================
 
 All three are from ``check-layout-final`` on the final database of the run.
+Route-10 meets the insertion and misses the skew and the fit's offset
+(runs/route-10.rst).
+
+Routing moves the leaves by different amounts, since no wire estimate fits
+both the leaf nets, which route on met1 and met2 and longer than estimated,
+and the long tree nets on met3 and met4. Each of the two ECO rounds
+therefore balances the leaves again on the extracted parasitics, in one
+pass with the delay cells' measured delays, and adds a delay cell ahead of
+the fit branch when it is early. In route-10 the latest leaves, those of the
+``u_coefficients`` branch, came 0.3 to 0.4 ns after the rest once routed,
+which the balancing cannot mend, because it only delays.
 
 The release 1.1 tree as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,7 +61,7 @@ ECO, second round    13 min    2 drivers, 4 hold buffers, 7 cells, 15 nets route
 electrical check     2 min     ``Electrical: 0 pins over slew, 0 over capacitance``;
                                WNS +0.328 ns, hold +0.020 ns
 final, GDS, views    4 min
-own checks and      24 min    all pass (below); SIGNOFF PASS, 29 checks; the sign-off's
+own checks and       24 min    all pass (below); SIGNOFF PASS, 29 checks; the sign-off's
 sign-off                       DRC alone took 19 min
 ===================  ========  ===========================================================
 
@@ -138,22 +138,22 @@ to 1.65, ``u_coefficients`` 0.68 to 0.06, ``u_registers`` 0.66 to 0.00;
 ``u_sequencer``, ``u_loops``, the arbiters and ``u_link`` unchanged within
 0.05 mW.
 
-=====================================  ============  ============  ============
-Layout                                 route-4       route-5       route-8
-=====================================  ============  ============  ============
-Clock gates                            3             16            16
-Clock buffers (``clkbuf_*``)           825           1,071         698
-Clock delay cells (``clkdlybuf*``)     115           236           41
-Hold cells (``hold*``, ``dlygate*``)   51            574           233
-Standard cells, without fill and taps  54,223        55,147        54,229
-Cell area (um2)                        529,991       534,470       528,761
-Wire length (um)                       2,830,510     2,824,000     2,813,930
-core_clk insertion, ss (ns)            3.45/3.67/3.94  5.05/5.58/6.27  4.84/5.19/6.03
-core_clk skew, ss (ns)                 0.49          1.22          1.19
-Setup, ss (ns)                         +0.211        +0.086        +0.335
-Hold, worst corner (ns)                +0.074        -0.139        +0.024
-Static IR drop, worst rail             0.34%         0.25%         0.25%
-=====================================  ============  ============  ============
+=====================================  ================  ================  ================
+Layout                                 route-4           route-5           route-8
+=====================================  ================  ================  ================
+Clock gates                            3                 16                16
+Clock buffers (``clkbuf_*``)           825               1,071             698
+Clock delay cells (``clkdlybuf*``)     115               236               41
+Hold cells (``hold*``, ``dlygate*``)   51                574               233
+Standard cells, without fill and taps  54,223            55,147            54,229
+Cell area (um2)                        529,991           534,470           528,761
+Wire length (um)                       2,830,510         2,824,000         2,813,930
+core_clk insertion, ss (ns)            3.45/3.67/3.94    5.05/5.58/6.27    4.84/5.19/6.03
+core_clk skew, ss (ns)                 0.49              1.22              1.19
+Setup, ss (ns)                         +0.211            +0.086            +0.335
+Hold, worst corner (ns)                +0.074            -0.139            +0.024
+Static IR drop, worst rail             0.34%             0.25%             0.25%
+=====================================  ================  ================  ================
 
 The counts are read from each run's final database by instance and cell
 name. Route-5's hold figure is after the shift constraint fix of ed5a818.
