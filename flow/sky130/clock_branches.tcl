@@ -332,7 +332,14 @@ proc hang_branches {root_net register_pins state {first_index 0}} {
             if {abs($error) <= 0.06} continue
             set buffer [[ord::get_db_block] findInst clock_branch_$index]
             set ahead [clock_driver_of [$entry findITerm [clock_input $entry]]]
-            if {$error < 0 && [string match clock_branch_*_delay_* [$ahead getName]]} {
+            set ahead_delay 0.0
+            if {[string match clock_branch_*_delay_* [$ahead getName]]} {
+                set ahead_delay [expr {[core_arrival [inst_pin $ahead X]] - [core_arrival [inst_pin $ahead A]]}]
+            }
+            if {$error < 0 && $ahead_delay > 0.0 && abs($error + $ahead_delay) >= abs($error)} {
+                # Removing the cell would leave it further off: as it is
+                continue
+            } elseif {$error < 0 && $ahead_delay > 0.0} {
                 # Late behind a delay cell of an earlier pass: the cell goes
                 set input [[$ahead findITerm A] getNet]
                 set output [[$ahead findITerm X] getNet]
@@ -356,7 +363,7 @@ proc hang_branches {root_net register_pins state {first_index 0}} {
                 $buffer setLocation $x $y
                 puts [format "  moved to %s (%.3f ns)" [$net getName] $arrival]
             } else {
-                        # The cell that leaves the smallest error, if it leaves less
+                # The cell that leaves the smallest error, if it leaves less
                 set choice ""
                 set best [expr {abs($error)}]
                 foreach {master delay} $::branch_delay_cells {

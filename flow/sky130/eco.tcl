@@ -23,9 +23,14 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
 }
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+}
 set pins_before {}
 foreach net [$block getNets] {
-    dict set pins_before [$net getName] [llength [$net getITerms]]
+    dict set pins_before [$net getName] [net_pins $net]
 }
 
 # Repair
@@ -213,9 +218,11 @@ proc repair_electrical {} {
     return $changed
 }
 
+# The margin is the specification's hold target of 0.05 ns with a little
+# over; at 0.02 route-10's hold came out at +0.023 ns at ff.
 proc repair_hold {} {
     unset_case_analysis [get_ports scan_enable]
-    repair_timing -hold -hold_margin 0.02
+    repair_timing -hold -hold_margin 0.06
     set_case_analysis 0 [get_ports scan_enable]
 }
 
@@ -248,12 +255,38 @@ if {$fit_root eq "NULL" || ![llength $register_pins]} {
 puts [format "ECO clock: registers' mean %.3f ns at ss before the balance" [mean_arrival $register_pins]]
 balance_clock_leaves core_clk 0.2 {} "" 1 clock_${to}_balance
 sta::worst_slack_cmd max
+
+# The fit's offset counts from the mean of every other core_clk register,
+# as check-layout-final measures it
+set other_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_fit/product* $name] || [catch {core_arrival $name}]} continue
+    lappend other_pins $name
+}
+set register_pins $other_pins
 set mean [mean_arrival $register_pins]
 set fit_offset [expr {[mean_arrival [branch_sinks $fit_root]] - $mean}]
 set error [expr {0.4 - $fit_offset}]
 measure_delay_cells
 puts [format "ECO clock: registers' mean %.3f ns, fit branch %+.3f ns after it" $mean $fit_offset]
-if {$error > 0.06} {
+set ahead [clock_driver_of [$fit_root findITerm A]]
+if {$error < -0.06 && $ahead ne "" && [regexp {clkdlybuf|clkbuf_(1|2)$} [[$ahead getMaster] getName]]
+    && [regexp {^clock_.*(fit_delay|_delay_[0-9]+)$} [$ahead getName]]} {
+    # Late behind a delay cell of an earlier round or of the tree stage: the
+    # cell goes if that leaves a smaller error
+    set delay [expr {[core_arrival [inst_pin $ahead X]] - [core_arrival [inst_pin $ahead A]]}]
+    if {abs($error + $delay) < abs($error)} {
+        set iterm [$fit_root findITerm A]
+        set input [[$ahead findITerm A] getNet]
+        set output [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $input
+        puts [format "ECO clock: %s (%.3f ns) ahead of the fit branch removed" [$ahead getName] $delay]
+        odb::dbInst_destroy $ahead
+        odb::dbNet_destroy $output
+    }
+} elseif {$error > 0.06} {
     set choice ""
     set best $error
     foreach {master delay} $::branch_delay_cells {
@@ -349,7 +382,7 @@ foreach inst $changed {
 }
 foreach net [$block getNets] {
     set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
         dict set dirty $name 1
     }
 }
