@@ -11,52 +11,71 @@ SG13G2 as the reference.
 
 ![Routed layout](runs/ssw_engine_layout.png)
 
-The picture is the GDS of release 1.1's run `route-8` (layout commit
-4e87434, RTL 5ea8f44), drawn by KLayout (`make picture`): the seven SRAMs in two rows
+The picture is the GDS of release 1.2's run `route-10` (commit ee939b2, RTL
+5ea8f44), drawn by KLayout (`make picture`): the seven SRAMs in two rows
 along the north and south core edges with their pins towards the middle
 band, their read-data registers and pin drivers in rows along those edges,
 the logic in the middle band, samples entering on the west edge and the
 servo link leaving on the east edge.
 
-**Status: release 1.1 is signed off (SIGNOFF PASS, nothing pending).**
-Release 1.1 adds clock gating for workload power. Its release run `route-8`
-(RTL 5ea8f44, layout 4e87434) gave `SIGNOFF PASS ssw_engine: 29 passed` in
-sign-off `signoff-8`, with the project's own checks passing in the same
-`make signoff`: workload power 67.57 mW against the 75 mW target (release
-1.0: 92.87 mW), the cells' and SRAMs' own Liberty power down from 57.87 to
-32.57 mW, setup +0.335 ns and hold +0.024 ns. `signoff run --release` on
-the same layout passed too (30 checks). Release 1.0 (`route-4`)
-stays buildable from its commit (see Release 1.0).
+**Status: release 1.2 is not signed off; release 1.1 stays the signed-off
+release.** Release 1.2 rebuilds the `core_clk` tree. Its release run
+`route-10`, one uninterrupted `make signoff` from a clean clone of ee939b2,
+gave `SIGNOFF PASS ssw_engine: 29 passed` in sign-off `signoff-10`, and
+`check-ihp`, `check-reset-x`, `check-scan` and `check-records` passed in the
+same run, but `check-layout-final` failed on three of the tree's new
+targets: `core_clk` skew 0.737 ns at ss (target 0.40; release 1.1: 1.19),
+the fit's designed-late registers 0.553 to 0.594 ns after the mean (target
+0.3 to 0.5) and hold +0.023 ns at ff (target +0.05). The clock network's
+Liberty power is 8.53 mW against 8.5 mW. Mean insertion fell from 5.19 to
+3.52 ns, hold cells from 233 to 51 and the sign-off's power from 67.57 to
+66.76 mW. The misses stand in `signoff/pending`, so `signoff run
+--release` was not run. Release 1.1 (`route-8`, SIGNOFF PASS and `--release`
+PASS, nothing pending) and release 1.0 (`route-4`) stay buildable from their
+commits (see their sections).
 
 ## Targets and results
 
 Release 1.0 figures are from `route-4` and `signoff-4` (layout 4c0db7c and
 d9e631b, sign-off 54143e3); release 1.1 figures from `route-8` and
 `signoff-8` (a clean clone of f465600, ECO and sign-off at 4e87434 and
-2439005; runs/route-8.rst). The state is release 1.1's.
+2439005; runs/route-8.rst); release 1.2 figures from `route-10` and
+`signoff-10` (one run from a clean clone of ee939b2; runs/route-10.rst).
+The state is release 1.2's. The last seven rows are the clock tree targets
+of release 1.2, measured by `check-layout-final` (skew, insertion, fit
+offset, hold cells and hold slack) and by the sign-off's power run; release
+1.0 had no hold cell or power target of this kind, and its figures there
+are given for comparison.
 
-| Target (specification) | Release 1.0 | Release 1.1 (route-8) | State in 1.1 |
-|---|---|---|---|
-| 4 samples per core cycle, sustained | 4.000, also on the final netlist | 4.000, also on the final netlist | met |
-| Latency at most 16 core cycles | 16 in every run | 16 in every run | met |
-| Bench, coverage (90% lines and branches), mutants | all pass | all pass (locked bench); 98.2% lines, 95.6% branches; mutants 29 of 30, 19 of 20 | met |
-| Power on the workload, sign-off `power_mw` at most 75 mW | 92.87 mW | 67.57 mW | met |
-| Power, the cells' and SRAMs' own Liberty power (the rest is 5 mW per SRAM from the limits) | 57.87 mW: clock network 12.6, sequential 13.5, combinational 17.8, SRAMs 14.0 | 32.57 mW: clock network 9.4, sequential 9.5, combinational 13.4, SRAMs 0.2 | measured |
-| About 37,000 cells | 45,717 synthesized cells and 7 SRAMs | 45,862 and 7 SRAMs, 16 clock gates | planned size corrected |
-| 1.6:1 outline at 44% starting utilization, die at most 5,420,000 um2 | 2941.95 x 1838.72 um (5,409,422 um2), 44.0% | the same | met |
-| Placed setup within 5% of the period (WNS >= -0.67 ns) | +0.201 ns | +0.290 ns | met |
-| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.335 ns | met |
-| Hold at every corner, both modes | +0.074 ns | +0.024 ns (ff); +0.050 tt, +0.090 ss | met |
-| Port budgets and port-register skew | pass (worst offset 0.25 ns) | pass (worst offset 0.29 ns) | met |
-| Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns; clock pins pass | core_clk 4.84 / 5.19 / 6.03 ns at ss, skew 1.19 ns (0.4 ns aim missed); clock pins at most 141.6 ps at tt (limit 150) | met (skew aim open) |
-| Slew, capacitance, fanout | no pin over its limit | no pin over its limit (worst slew 0.57 ns at ss) | met |
-| Static IR drop at most 3%, fed at the met5 strap ends west and east | 0.34% (6.1 mV) | 0.25% (4.4 mV) | met |
-| Antennas, routing DRC, opens and shorts | pass | pass | met |
-| DRC and LVS on the GDS | pass (SRAMs as the kit's black boxes; no metal fill) | pass | met |
-| Scan: 8 chains, one domain change through a lockup latch | shift simulation passes | shift simulation passes, 799 cycles; every chain ends on core_clk | met |
-| No control output unknown after reset | pass | pass | met |
-| IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | met |
-| Records bit-identical on the IHP netlist and the sky130 routed netlist | 92 lines identical | 92 lines identical, 14 records and 14 corrections | met |
+| Target (specification) | Release 1.0 | Release 1.1 (route-8) | Release 1.2 (route-10) | State in 1.2 |
+|---|---|---|---|---|
+| 4 samples per core cycle, sustained | 4.000, also on the final netlist | 4.000, also on the final netlist | 4.000, also on the final netlist | met |
+| Latency at most 16 core cycles | 16 in every run | 16 in every run | 16 in every run | met |
+| Bench, coverage (90% lines and branches), mutants | all pass | all pass (locked bench); 98.2% lines, 95.6% branches; mutants 29 of 30, 19 of 20 | all pass (locked bench); 98.2% lines, 95.6% branches; mutants 29 of 30, 19 of 20 | met |
+| Power on the workload, sign-off `power_mw` at most 75 mW | 92.87 mW | 67.57 mW | 66.76 mW | met |
+| Power, the cells' and SRAMs' own Liberty power (the rest is 5 mW per SRAM from the limits) | 57.87 mW: clock network 12.6, sequential 13.5, combinational 17.8, SRAMs 14.0 | 32.57 mW: clock network 9.4, sequential 9.5, combinational 13.4, SRAMs 0.2 | 31.76 mW: clock network 8.5, sequential 9.5, combinational 13.5, SRAMs 0.2 | measured |
+| About 37,000 cells | 45,717 synthesized cells and 7 SRAMs | 45,862 and 7 SRAMs, 16 clock gates | 45,869 and 7 SRAMs, 16 clock gates | planned size corrected |
+| 1.6:1 outline at 44% starting utilization, die at most 5,420,000 um2 | 2941.95 x 1838.72 um (5,409,422 um2), 44.0% | the same | the same | met |
+| Placed setup within 5% of the period (WNS >= -0.67 ns) | +0.201 ns | +0.290 ns | +0.320 ns | met |
+| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.335 ns | +0.559 ns | met |
+| Hold at every corner, both modes | +0.074 ns | +0.024 ns (ff); +0.050 tt, +0.090 ss | +0.023 ns (ff); +0.077 tt, +0.317 ss | met |
+| Port budgets and port-register skew | pass (worst offset 0.25 ns) | pass (worst offset 0.29 ns) | pass (worst offset 0.14 ns) | met |
+| Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns; clock pins pass | core_clk 4.84 / 5.19 / 6.03 ns at ss, skew 1.19 ns (0.4 ns aim missed); clock pins at most 141.6 ps at tt (limit 150) | core_clk 3.34 / 3.52 / 4.10 ns at ss, skew 0.74 ns; clock pins at most 130.4 ps at tt | met (see the tree rows below) |
+| Slew, capacitance, fanout | no pin over its limit | no pin over its limit (worst slew 0.57 ns at ss) | no pin over its limit (worst slew 0.57 ns at ss) | met |
+| Static IR drop at most 3%, fed at the met5 strap ends west and east | 0.34% (6.1 mV) | 0.25% (4.4 mV) | 0.24% (4.4 mV) | met |
+| Antennas, routing DRC, opens and shorts | pass | pass | pass | met |
+| DRC and LVS on the GDS | pass (SRAMs as the kit's black boxes; no metal fill) | pass | pass | met |
+| Scan: 8 chains, one domain change through a lockup latch | shift simulation passes | shift simulation passes, 799 cycles; every chain ends on core_clk | shift simulation passes, 799 cycles; every chain ends on core_clk | met |
+| No control output unknown after reset | pass | pass | pass | met |
+| IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | met |
+| Records bit-identical on the IHP netlist and the sky130 routed netlist | 92 lines identical | 92 lines identical, 14 records and 14 corrections | 92 lines identical, 14 records and 14 corrections | met |
+| `core_clk` skew at ss, every register and latch clock pin but the designed-late fit registers, at most 0.40 ns | 0.49 ns | 1.19 ns | 0.737 ns | missed (pending) |
+| `core_clk` mean insertion at ss at most 4.0 ns | 3.67 ns | 5.19 ns | 3.52 ns | met |
+| Fit registers within 0.1 ns of their planned 0.4 ns after the mean, at ss | about 0.4 ns | 0.24 to 0.64 ns | 0.553 to 0.594 ns | missed (pending) |
+| Hold cells in the final database at most 100 | 51 | 233 | 51 | met |
+| Hold slack at least +0.05 ns at every corner and mode | +0.074 ns | +0.024 ns | +0.023 ns (ff) | missed (pending) |
+| Clock network Liberty power on the workload at most 8.5 mW | 12.62 mW | 9.40 mW | 8.53 mW | missed (pending) |
+| Sign-off `power_mw` not above release 1.1 | 92.87 mW | 67.57 mW | 66.76 mW | met |
 
 Figures from the RTL rest on the project's SRAM models and bench.
 Every timing figure rests on the SRAMs' only Liberty view (typical, 1.8 V,
@@ -69,6 +88,57 @@ seven draw 0.17 mW together. The sign-off adds the 5 mW per SRAM that the
 limits set for static IR drop, so its IR analysis took each SRAM at about
 7 mW in release 1.0 (0.34%, on the safe side) and at about 5 mW in
 release 1.1 (0.25%).
+
+## Release 1.2
+
+Release 1.2 rebuilds the `core_clk` tree, without an RTL change (RTL
+5ea8f44). In release 1.1 the tree builder joined the 16 clock gates by a
+tree of its own and delayed the whole register tree by 1.35 ns to meet
+them, so insertion was 5.19 ns and skew 1.19 ns at ss. The tree of release
+1.2 keeps the builder's register tree and large gated subtrees, hangs each
+gate's branch on the register tree where its sinks meet the registers'
+mean, gives the SRAM gates one level of leaves, builds the fit's
+designed-late registers a branch of their own, estimates clock wires as
+met4, and has each ECO round balance the leaves again on the extracted
+parasitics (specification, Clock tree). The plan was reviewed before the
+release run (doc/design_review.rst, CR1 to CR10), and the trials on
+route-8's placement are in runs/route-9.rst.
+
+The findings on release 1.1 were fixed first, each in its own commit: the
+integration notes describe the release that they ship with (2924c25, and
+for release 1.2 since), the release figures come from one uninterrupted run
+(below), synthesis repeats (5b68c19, see Building and testing), and a split
+leaf's buffer stands at its registers (809337b). `check-layout-final` now
+fails over the tree's bounds: skew 0.40 ns and mean insertion 4.0 ns at ss,
+the fit's offset within 0.1 ns of 0.4 ns, at most 100 hold cells and hold
+slack of at least 0.05 ns at each corner (a81338f).
+
+Release 1.2 is the layout of `route-10`: a clean clone of ee939b2 into an
+empty build folder, one uninterrupted `make signoff THREADS=8
+SIGNOFF_ARGS=--record`, then `make` for the views in the same build. From
+this release on, the release figures come from one such run; a fix found in
+a release run is tried by running its stage again on that build, and the
+release run then starts again from a clean clone. The sign-off passed
+(signoff-10, 29 checks), and `check-ihp`, `check-reset-x`, `check-scan` and
+`check-records` passed, but `check-layout-final` failed on the skew, the
+fit's offset and the hold slack at ff (targets table). runs/signoff.csv
+holds signoff-10's figures. The views are in `build/ssw_engine/views/`, and
+doc/integration.rst describes them.
+
+Once routed, the leaves of the `u_coefficients` branch, whose registers
+spread over the whole logic band, came 0.3 to 0.4 ns after the rest, and the
+ECO's balancing can only delay the others; the first ECO round put a delay
+cell ahead of the fit branch that no later round could take away, and the
+late fit clock leaves its scan input 0.023 ns of hold at ff. After the
+release run, fixes for these causes were tried as a third ECO round on a
+copy of route-10's database (runs/route-10.rst). Moving the late leaves up a
+level made the skew worse (0.795 ns) and was dropped; taking the fit's
+delay cell away brought the fit to 0.296 to 0.336 ns, and the tree stage's
+passes no longer swing. Those changes and a hold margin of 0.06 ns in the
+ECO are in the flow since 8b535cb and have not been through a release run,
+so release 1.2 is route-10 at ee939b2 (`git checkout ee939b2` and `make
+signoff` rebuild it). The `u_coefficients` branch needs a tree of its own
+design, which was not tried.
 
 ## Release 1.1
 
@@ -196,13 +266,25 @@ from the first run's scan-flop database, at a load average of 2 to 7, it
 took 1,140 s and wrote a database identical to the one written at 8. The
 same `.ci/run` from clean clones with an empty HOME took 1,665 s on commit
 ed5a818 and 1,606 s on fe33e5d, beside other runs, and passed both times;
-on 2439005, beside the release sign-off, it took 1,324 s and passed.
+on 2439005, beside the release sign-off, it took 1,324 s and passed, and on
+ee939b2, beside release 1.2's run, 1,513 s, passing.
 
-The two runs' layouts differ, because Yosys does not write exactly the same
-netlist every time. Four syntheses in one checkout, with and without `-j3`,
-gave the 32 buffers on the peak's numerator digits in three different
-orders, with the same cells. A layout therefore repeats exactly only from
-the same netlist and at the same thread count.
+Synthesis repeats. Up to release 1.1 it did not: Yosys's `splitnets` made
+its new single-bit wires in the order of the old wires' memory addresses,
+which change from run to run, so the `insbuf` buffers after it (the 32 on
+the peak's numerator digits among them) came out in a different order in
+each run. Dumps after every step of the synthesis script of two runs were
+identical up to `abc` and first differed after `splitnets`.
+`flow/sky130/synth.tcl` now sorts the design after `splitnets` (5b68c19),
+and synthesis takes `THREADS` threads rather than one per core. Four clean
+syntheses in one checkout at 1 and 2 threads gave the same netlist (md5
+b7ef9c34597ef24f49835cebd1042379); without the fix two gave 43efe5df and
+73f6c82e. The netlist's source attributes hold the checkout's path, so `make
+synth-checksum` leaves them out: those four runs and release 1.2's run
+`route-10`, in another checkout at 8 threads, all give
+8366ecc364f10854ff5e1a398e4ef0f6, with 45,869 cells. The layout stages,
+which repeat from one netlist at a fixed thread count, therefore start from
+the same netlist in every clean checkout.
 
 `make` builds the hand-off views in `build/ssw_engine/views/` from a clean
 checkout: the GDS, the LEF abstract, a Liberty timing model and a SPEF for
@@ -217,11 +299,12 @@ database in `build/ssw_engine/`: `2_floorplan`, `3_power_grid`, `4_scan`
 (scan flops), `5_global_place` (the SRAMs' read-data registers and pin
 drivers held at the pin edges), `6_scan_chains` (eight chains stitched by
 placement), `6_fanout` (buffer trees for `scan_enable` and the two large
-resets), `7_placed`, `8_cts` (clock trees, clock slew repair, branch
-balancing and designed skew, repair at both corners), `9_global_route` (port buffers, routing, repair, antennas),
-`10_routed` (detailed routing on met1 to met4, antenna rounds, filler),
-`11_eco` and `12_eco` (slew, capacitance and register clock-pin slew mended
-first, then setup and hold, on the extracted parasitics of each corner,
+resets), `7_placed`, `8_cts` (clock trees, the gates' and the fit's
+branches hung on the register tree, clock slew repair, leaf balancing,
+repair at both corners), `9_global_route` (port buffers, routing, repair,
+antennas), `10_routed` (detailed routing on met1 to met4, antenna rounds,
+filler), `11_eco` and `12_eco` (the clock leaves balanced again, slew,
+capacitance and register clock-pin slew mended first, then setup and hold, on the extracted parasitics of each corner,
 routing again only the changed nets; the second round stops on any slew or
 capacitance over its limit at ss), `final` (no metal fill, see the
 specification's Layout section), then `final.gds` by KLayout. Every stage
@@ -237,7 +320,7 @@ expects it to fail:
 | Floorplan, keep-outs, pin sides, chains and synchronizer order on the stitched database (in CI) | `check-stitched` | `check-stitched-negative` |
 | Scan shift through every chain (Icarus, cell models) | `check-scan` | `check-scan-negative` |
 | No control output unknown after reset (Icarus, four-state, synthesized netlist) | `check-reset-x` | `check-reset-x-negative` |
-| Utilization, clock insertion and skew (with the SRAM clock pins against the 0.4 ns aim, designed-late registers apart), port-register offsets, clock-pin slew, each SRAM's clock pin and read-data registers below one gate, SRAM input slew by pin group, lockup-latch setup and hold in shift | `check-layout-final` | `check-layout-final-negative` |
+| Utilization, `core_clk` skew (at most 0.40 ns at ss, designed-late registers apart) and mean insertion (at most 4.0 ns), the fit registers' offset (0.3 to 0.5 ns), hold cells (at most 100) and hold slack (at least 0.05 ns at each corner), port-register offsets, clock-pin slew, each SRAM's clock pin and read-data registers below one gate, SRAM input slew by pin group, lockup-latch setup and hold in shift | `check-layout-final` | `check-layout-final-negative` |
 | Gated RTL against the release 1.0 RTL, every output and crossing in every cycle of every bench run and the `sparse` case | `check-gating` | `check-gating-negative` |
 | IHP reference maps every instance | `check-ihp` | `check-ihp-negative` |
 | Workload records identical on the IHP netlist and the sky130 layout netlist | `check-records` | `check-records-negative` |
@@ -275,16 +358,22 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
 
 ## Open items
 
-- The `core_clk` skew of release 1.1 is 1.19 ns at ss (0.48 at ff) against
-  the tree's 0.4 ns aim (release 1.0: 0.49 ns). The balancing leaves the
-  leaves 0.4 ns apart on the placement estimate after six passes and routing
-  spreads them further; hold repair absorbs it (233 hold cells against
-  release 1.0's 51), and the sign-off, which has no skew limit, passes. The
-  mean insertion is 5.19 ns at ss (release 1.0: 3.67).
-- The clock tree stage's buffer for the registers of a leaf that also drives
-  clock cells stands at the old driver rather than at its registers; in
-  route-8 one drove a register 406 um away and the ECO split it again.
-- Mutants: in signoff-8 two survive, 29 of 30 and 19 of 20 caught (the bars
+- Release 1.2 misses four of its clock tree targets (targets table,
+  `signoff/pending`, runs/route-10.rst): skew 0.737 ns at ss against 0.40,
+  the fit registers 0.553 to 0.594 ns after the mean against 0.3 to 0.5,
+  hold +0.023 ns at ff against +0.05, and the clock network's Liberty power
+  8.53 mW against 8.5. Three attempts led there (runs/route-9.rst): the
+  tree builder's own handling of the gates changed nothing, branches hung
+  on the placement estimate spread once routed, and the release run's
+  balancing on the extraction could not pull in the late `u_coefficients`
+  leaves or take delay away from the fit branch. The ECO changes made
+  after the release run (8b535cb) were tried only on a copy of route-10's
+  database, and the ECO's hold margin of 0.06 ns not at all.
+- No non-default rule and no early routing of the clock nets was tried; the
+  tree nets route with the router's default rules on met1 to met4.
+- The clock tree stage's slew repair reads slews once (a second pass in the
+  same session read stale slews in route-6's trial).
+- Mutants: in signoff-8 and signoff-10 two survive, 29 of 30 and 19 of 20 caught (the bars
   are met): the fit reciprocal's exponent register without reset (it loads
   a value held at its reset value during reset, before any reader uses it),
   and the first-mark condition of the burst's spiral number stuck true (it
@@ -307,19 +396,14 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   incremental ECO route that stops on a pin without access point (DRT-1231,
   on reset pins of nets it was not given in route-3 and route-5) is run
   again with those pins' nets routed afresh, up to three times, and then
-  with every net routed afresh; route-8 did not meet it.
+  with every net routed afresh; route-8 did not meet it, and each of
+  route-10's rounds met it once and passed on the second try.
 - The stitcher fixes the chain ends (every chain ends on core_clk, and
   chain 5 starts with the APB flops), and the shift constraints and the
   sign-off configuration name those fixed ports. Route-4 was stitched
   before that, with chain 5 ending on an APB flop, so these constraints
   hold for route-5 and later layouts, not for route-4's database or the
   release 1.0 views.
-- CI takes 22 to 28 minutes against its 20-minute aim (1,324 s on
-  2439005), most of it in global placement's single-threaded repair
+- CI takes 22 to 28 minutes against its 20-minute aim (1,513 s on
+  ee939b2), most of it in global placement's single-threaded repair
   (Building and testing).
-- Synthesis does not write exactly the same netlist every time (the order
-  of 32 buffers in the peak), so a layout repeats exactly only from the
-  same netlist at the same thread count.
-- doc/integration.rst describes release 1.0's views and figures; release
-  1.1's figures for the integrator (clock insertion, power, the fixed chain
-  ends, the antenna areas) are in this README and runs/route-8.rst.
