@@ -2,17 +2,52 @@ Spiral timing engine: integration notes
 =======================================
 
 ``ssw_engine`` is delivered as one hard block for sky130hd, 2941.95 by
-1838.72 um in route-8, with seven SRAM macros inside and its own power
+1838.72 um in route-10, with seven SRAM macros inside and its own power
 grid, together with the IHP SG13G2 synthesized netlist as the functional
-reference. These notes describe release 1.1, which is the layout of run route-8 (layout
-commit 4e87434, RTL 5ea8f44), signed off in signoff-8 at commit 2439005.
-The ports and their behaviour are in the interface description, and the
-operation in the specification. The sign-off verdict and the table of
-targets are in the project README.
+reference. These notes describe release 1.2, which is the layout of run
+route-10 (commit ee939b2, RTL 5ea8f44), with its sign-off run signoff-10 at
+the same commit. The ports and their behaviour are in the interface
+description, and the operation in the specification. The sign-off verdict
+and the table of targets are in the project README.
 
-Every figure below names the run that made it, route-8 for the layout and
-its views and signoff-8 for the sign-off. A later release replaces those
+Release 1.2 is not signed off. Its sign-off passed (``SIGNOFF PASS``, 29
+checks, signoff-10), but the project's own layout check
+(``check-layout-final``) missed three targets of the clock tree on route-10.
+Release 1.1 (route-8, signoff-8) remains the signed-off release.
+
+=================================================  =============  ==================
+Target of ``check-layout-final``                   Limit          route-10
+=================================================  =============  ==================
+``core_clk`` skew at ss, designed-late registers   0.40 ns        0.737 ns
+apart
+Fit's designed-late registers after the mean, ss   0.3 to 0.5 ns  0.553 to 0.594 ns
+Hold slack at ff                                   +0.05 ns       +0.023 ns
+=================================================  =============  ==================
+
+Every figure below names the run that made it, route-10 for the layout and
+its views and signoff-10 for the sign-off. A figure of release 1.1 given for
+comparison names route-8 or signoff-8. A later release replaces those
 figures and keeps the rest.
+
+Changes from release 1.1
+------------------------
+
+The ports, pin regions, modes and port budgets are those of release 1.1.
+The ``core_clk`` tree was rebuilt, and the chip sees these changes:
+
+* The ``core_clk`` insertion at ss fell from 4.84 / 5.19 / 6.03 ns (min /
+  mean / max, route-8) to 3.34 / 3.52 / 4.10 ns (route-10). The arcs of the
+  Liberty views that count from the clock pin move with it, for example the
+  setup and hold of ``rc_sample`` and the clock-to-output delay of
+  ``sv_data`` (see Port timing at the pins). The port budgets still count
+  from the mean clock arrival and have not changed.
+* The seven clock gates ahead of the SRAMs are now
+  ``sky130_fd_sc_hd__sdlclkp_4``, and the other nine stay ``sdlclkp_2``.
+* The shift-mode margins between the two clocks change, and ``apb_pclk``
+  may now reach its pin at most 1.4 ns after ``core_clk`` instead of 2.0 ns
+  (see Modes and scan).
+* The pins moved inside their regions, and the scan chains begin and end on
+  other flops, so the chip takes both from the release 1.2 views.
 
 Views
 -----
@@ -21,8 +56,8 @@ Views
 ``build/ssw_engine/views/`` from the final database (``VIEWS_DATABASE``,
 ``build/ssw_engine/final.odb`` by default) and the GDS of ``make gds``. The
 scripts are in ``flow/sky130/``, and each runs in its own OpenROAD session.
-The release views of route-8 were written this way after its ``make
-signoff``.
+The release views of route-10 were written this way, by ``make`` after
+its ``make signoff``.
 
 =========================  ==========================  ======  ======  ==========================================
 File                       Made by                     Corner  Supply  Contents
@@ -33,15 +68,15 @@ File                       Made by                     Corner  Supply  Contents
                            (``write_abstract_lef``)
                            and ``views_antenna.py``                    antenna areas of the pins
 ``ssw_engine.v``           ``views_abstract.tcl``      none    no      every cell with a signal pin and the
-                           (``write_verilog``)                         SRAMs (56,242 instances), for simulation
+                           (``write_verilog``)                         SRAMs (56,117 instances), for simulation
                                                                        and STA
 ``ssw_engine_power.v``     ``views_abstract.tcl``      none    yes     every cell, taps and fill included
-                           (``write_verilog``)                         (466,569 instances), for LVS and power
+                           (``write_verilog``)                         (466,326 instances), for LVS and power
 ``ssw_engine_slow.lib``    ``views_timing.tcl``        ss      pins    timing model, functional mode
                            (``write_timing_model``)
 ``ssw_engine_fast.lib``    ``views_timing.tcl``        ff      pins    timing model, functional mode
                            (``write_timing_model``)
-``ssw_engine_slow.spef``   ``views_timing.tcl``        ss      no      every signal net (54,543), kit's maximum
+``ssw_engine_slow.spef``   ``views_timing.tcl``        ss      no      every signal net (54,280), kit's maximum
                            (OpenRCX)                                   RC rules
 ``ssw_engine_fast.spef``   ``views_timing.tcl``        ff      no      every signal net, kit's minimum RC rules
                            (OpenRCX)
@@ -53,10 +88,10 @@ File                       Made by                     Corner  Supply  Contents
                                                                        (``core_clk``) and 25 ns (``apb_pclk``)
 =========================  ==========================  ======  ======  ==========================================
 
-The instance and net counts are those of route-8. The corners are ss at
+The instance and net counts are those of route-10. The corners are ss at
 1.60 V and 100 C and ff at 1.95 V and -40 C. The IHP netlist is mapped to
 the typical library at 1.20 V and 25 C, and ``check-ihp`` found 71,812
-instances in it, all ``sg13g2`` cells or IHP SRAMs (route-8).
+instances in it, all ``sg13g2`` cells or IHP SRAMs (route-10).
 
 Before extraction the SPEF script sets the via and contact resistances to
 the kit's values, because the platform's technology LEF gives via3 and via4
@@ -65,10 +100,10 @@ input pins, without arcs or capacitance.
 
 The SDC views are self-contained and are read on the built trees. Each
 port delay names as its reference pin the register whose clock arrival is
-nearest the mean at both corners. In route-8 that is
-``u_registers/spiral_spacing[16]`` for ``core_clk`` (0.002 ns after the
-mean at ss, 0.003 ns before it at ff) and ``u_apb_slave/prdata[24]`` for
-``apb_pclk`` (at the mean within 1 ps). The shift view also lists by name
+nearest the mean at both corners. In route-10 that is
+``select_previous[4]`` for ``core_clk`` (0.004 ns after the mean at ss, at
+the mean at ff) and ``u_apb_slave/prdata[14]`` for ``apb_pclk`` (at the mean
+within 1 ps). The shift view also lists by name
 the D pins whose hold it cuts. Both views therefore fit only the netlist
 they were written from. The source constraints in ``constraints/`` need the
 sign-off command's ``sdc.tcl`` to find the reference register and are not
@@ -89,13 +124,13 @@ groups.
 =====  =====  =================================================  =====================  ====
 Edge   Layer  Ports                                              Span of the pins (um)  Pins
 =====  =====  =================================================  =====================  ====
-west   met3   ``core_clk``, ``rc_sample``, ``rc_window_gate``    y 750.91 to 1338.73    26
-east   met3   ``sv_data``, ``sv_valid``, ``sv_ready``            y 597.91 to 734.89     50
+west   met3   ``core_clk``, ``rc_sample``, ``rc_window_gate``    y 752.95 to 1338.73    26
+east   met3   ``sv_data``, ``sv_valid``, ``sv_ready``            y 620.35 to 736.93     50
 north  met2   ``apb_*``, ``core_rst_n``, ``test_mode``,          x 1557.26 to 2127.80   106
               ``scan_enable``, ``scan_in``, ``scan_out``
 =====  =====  =================================================  =====================  ====
 
-The spans and sizes are read from route-8's abstract. A met2 pin is 0.14
+The spans and sizes are read from route-10's abstract. A met2 pin is 0.14
 by 0.485 um and a met3 pin 0.8 by 0.3 um, each at the die edge. The pins lie
 on the routing tracks, 2.30 um apart on met2 and 2.04 um on met3 at the
 closest. The pin placer keeps each group inside a fixed region (specification, Pins
@@ -106,9 +141,9 @@ Routing layers and obstructions
 -------------------------------
 
 The block routes its signals on met1 to met4 and its clock trees on met3
-and met4. In route-8 the routed wire was 1,096,159 um on met1, 896,565 um
-on met2, 647,749 um on met3 and 173,460 um on met4, and none on li1 or met5
-(signoff-8). The grid has met1 rails 0.48 um wide under every row, vertical
+and met4. In route-10 the routed wire was 1,074,358 um on met1, 881,342 um
+on met2, 679,209 um on met3 and 170,029 um on met4, and none on li1 or met5
+(signoff-10). The grid has met1 rails 0.48 um wide under every row, vertical
 met4 straps 1.6 um wide every 46 um, and horizontal met5 straps 3.2 um wide,
 68 um apart for each net. met5 carries the straps and nothing else. The
 SRAMs use met1 to met3 inside and have their supply rings on met4. The grid
@@ -128,7 +163,7 @@ Supply pins and IR drop
 ``VDD`` and ``VSS`` are pins on met5, each made of its 26 straps, which run
 across the whole die. ``VSS`` is centred at y = 55.76 um and every 68 um up
 to 1755.76 um, and ``VDD`` at 89.76 um and every 68 um up to 1789.76 um
-(route-8). The chip joins every strap at both its ends, at the west and
+(route-10). The chip joins every strap at both its ends, at the west and
 east die edges. These are the 52 feed points per net that the sign-off's IR
 analysis takes (``signoff/ssw_engine.power.toml``).
 
@@ -141,8 +176,8 @@ macro at about 5.0 mW.
 ==========  ===================  =========================================  =========
 Rail        Static IR drop       Worst instance                             Run
 ==========  ===================  =========================================  =========
-``VSS``     0.25% (4.42 mV)      ``u_record_ampos1/u_macro``                signoff-8
-``VDD``     0.22% (3.89 mV)      ``clkbuf_4_6__f_core_clk_regs``            signoff-8
+``VSS``     0.24% (4.40 mV)      ``u_record_ampos1/u_macro``                signoff-10
+``VDD``     0.21% (3.80 mV)      ``clkbuf_0_core_clk_regs``                 signoff-10
 ==========  ===================  =========================================  =========
 
 Power
@@ -160,28 +195,29 @@ draws on the workload.
 ==========================================  ============  =========
 Figure                                      Value (mW)    Run
 ==========================================  ============  =========
-Sign-off ``power_mw`` (limit 75 mW)         67.57         signoff-8
-Liberty power, clock network                9.40          signoff-8
-Liberty power, sequential                   9.55          signoff-8
-Liberty power, combinational                13.44         signoff-8
-Liberty power, SRAMs                        0.17          signoff-8
-Liberty power, total                        32.57         signoff-8
+Sign-off ``power_mw`` (limit 75 mW)         66.76         signoff-10
+Liberty power, clock network                8.53          signoff-10
+Liberty power, sequential                   9.55          signoff-10
+Liberty power, combinational                13.51         signoff-10
+Liberty power, SRAMs                        0.17          signoff-10
+Liberty power, total                        31.76         signoff-10
 ==========================================  ============  =========
 
 The groups are summed from the sign-off's ``power/instances.tsv`` by cell
 name. Every ``clkbuf``, ``clkdlybuf`` and clock gate (``sdlclkp``) cell
-counts as clock network. Flops, the lockup latch and the 233 hold cells
-(``dlygate4sd3_1``, 0.04 mW) count as sequential, and every other standard
+counts as clock network. Flops, the lockup latch and the 51 hold cells
+(``dlygate4sd3_1``, 0.03 mW) count as sequential, and every other standard
 cell as combinational. The sign-off's own groups differ slightly (clock
-network 9.36, sequential 9.52 and combinational 13.51 mW in signoff-8),
-because it counts as clock network only the cells on clock nets and the hold
-cells as combinational.
+network 8.51, sequential 9.52, combinational 13.56 and SRAMs 0.17 mW in
+signoff-10), because it counts as clock network only the cells on clock
+nets and the hold cells as combinational.
 
 The SRAMs draw little because each macro's clock passes its gate only for an
 access and the edge after it. Their figure comes from the kit's only,
-typical Liberty view, so it is an estimate like all SRAM figures here. The
-run record of route-8 gives the power by unit, and the specification
-(Power) explains the groups and the activity.
+typical Liberty view, so it is an estimate like all SRAM figures here. In
+release 1.1 the sign-off's ``power_mw`` was 67.57 mW and the clock network
+9.40 mW (signoff-8). The specification (Power) explains the groups and the
+activity.
 
 Clocks
 ------
@@ -195,21 +231,25 @@ the constraints' ``sky130_fd_sc_hd__buf_2`` driving the pin.
 Clock          Registers  Insertion at ss, min /      Insertion at ff, min /
                           mean / max (ns)             mean / max (ns)
 =============  =========  ==========================  ==========================
-``core_clk``   3,900      4.84 / 5.19 / 6.03          1.77 / 1.91 / 2.25
-``apb_pclk``   92         0.91 / 0.93 / 0.95          0.36 / 0.36 / 0.37
+``core_clk``   3,900      3.34 / 3.52 / 4.10          1.19 / 1.30 / 1.52
+``apb_pclk``   92         0.91 / 0.94 / 0.96          0.35 / 0.36 / 0.38
 =============  =========  ==========================  ==========================
 
-The figures come from ``check-layout-final`` on route-8 with the view SPEFs.
-The skew over the registers is 1.19 ns at ss and 0.48 ns at ff on
-``core_clk``, and 0.03 ns and 0.02 ns on ``apb_pclk``. The ``core_clk``
-figures include the 114 fit registers that the tree delays on purpose, 0.24
-to 0.64 ns after the mean at ss. At tt the mean arrival is 2.89 ns on
-``core_clk`` and 0.53 ns on ``apb_pclk`` (signoff-8). The ``apb_pclk``
-registers are the 91 APB flops and the lockup latch ``scan_lockup_5``.
+The figures come from ``check-layout-final`` on route-10 with the view
+SPEFs. The skew over the registers is 0.76 ns at ss and 0.33 ns at ff on
+``core_clk``, and 0.045 ns and 0.021 ns on ``apb_pclk``. The ``core_clk``
+figures include the 114 fit registers that the tree delays on purpose, 0.55
+to 0.59 ns after the mean at ss, where 0.3 to 0.5 ns is the target. Without
+them the ``core_clk`` skew is 0.74 ns at ss, against a target of 0.40 ns,
+and 0.30 ns at ff. At tt the mean arrival is 1.97 ns on ``core_clk`` and
+0.53 ns on ``apb_pclk`` (signoff-10). The ``apb_pclk`` registers are the 91
+APB flops and the lockup latch ``scan_lockup_5``. Of the 16 clock gates,
+the seven ahead of the SRAMs are ``sky130_fd_sc_hd__sdlclkp_4`` and the
+others ``sdlclkp_2`` (route-10).
 
-The timing models give the insertion as clock-tree-path arcs. In route-8's
-models the rising edge reaches the ``core_clk`` registers 4.74 to 5.93 ns
-after the pin at ss and 1.73 to 2.21 ns at ff, and the ``apb_pclk``
+The timing models give the insertion as clock-tree-path arcs. In route-10's
+models the rising edge reaches the ``core_clk`` registers 3.23 to 3.99 ns
+after the pin at ss and 1.16 to 1.48 ns at ff, and the ``apb_pclk``
 registers 0.80 to 0.84 ns and 0.31 to 0.33 ns. These are about 0.1 ns at ss
 and 0.04 ns at ff below the table, because the models are written without
 the driving cell.
@@ -237,33 +277,33 @@ chip sees the budgets unchanged, because they count from the mean.
 Ports                Dir   Clock         Budget  Port       Offset at ss      Offset at ff
                                          (ns)    registers  (ns)              (ns)
 ===================  ====  ============  ======  =========  ================  ================
-``rc_sample``        in    ``core_clk``  8.7     24         -0.12 to -0.10    -0.06 to -0.05
-``rc_window_gate``   out   ``core_clk``  8.7     1          +0.07             +0.01
-``sv_ready``         in    ``core_clk``  5.3     114        -0.29 to +0.04    -0.10 to +0.01
-``sv_data``,         out   ``core_clk``  6.0     49         -0.29 to -0.01    -0.10 to +0.01
+``rc_sample``        in    ``core_clk``  8.7     24         -0.14 to -0.11    -0.04 to -0.03
+``rc_window_gate``   out   ``core_clk``  8.7     1          -0.02             0.00
+``sv_ready``         in    ``core_clk``  5.3     114        -0.13 to +0.03    -0.04 to +0.02
+``sv_data``,         out   ``core_clk``  6.0     49         -0.06 to -0.01    -0.02 to +0.01
 ``sv_valid``
-APB inputs           in    ``apb_pclk``  12.0    84         -0.02 to +0.01    -0.01 to +0.01
-APB outputs          out   ``apb_pclk``  12.0    34         -0.02 to +0.01    -0.01 to +0.01
-``scan_in`` but      in    ``core_clk``  10.0    7          -0.24 to +0.45    -0.11 to +0.15
+APB inputs           in    ``apb_pclk``  12.0    84         -0.02 to +0.02    -0.01 to +0.01
+APB outputs          out   ``apb_pclk``  12.0    34         -0.01 to +0.02    -0.01 to +0.01
+``scan_in`` but      in    ``core_clk``  10.0    7          -0.15 to +0.56    -0.06 to +0.21
 ``scan_in[5]``,
 shift
-``scan_in[5]``,      in    ``apb_pclk``  10.0    1          +0.01             +0.01
+``scan_in[5]``,      in    ``apb_pclk``  10.0    1          -0.01             0.00
 shift
-``scan_out``,        out   ``core_clk``  10.0    8          -0.26 to +0.07    -0.10 to +0.01
+``scan_out``,        out   ``core_clk``  10.0    8          -0.18 to +0.56    -0.06 to +0.21
 shift
 ===================  ====  ============  ======  =========  ================  ================
 
-The offsets were measured on route-8's final database with the view SPEFs
+The offsets were measured on route-10's final database with the view SPEFs
 and the constraints of each mode. The APB inputs are ``apb_psel``,
 ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata``, and the
 APB outputs ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``. A register
 fed by several groups counts in each, so the functional groups hold 139
 registers on ``core_clk`` and 84 on ``apb_pclk``. The sign-off bounds the
 offset at 0.5 ns on ``core_clk`` and 0.75 ns on ``apb_pclk`` in ``func``
-and at 1.5 ns in ``shift``. Its worst cases in signoff-8 were 0.29 ns at ss
-(``u_link/sv_data[28]``) and, in ``shift``, 0.45 ns at ``u_fit/product[41]``,
-a fit register that the tree delays on purpose and that stands at the head
-of chain 4.
+and at 1.5 ns in ``shift``. Its worst cases in signoff-10 were 0.14 ns at
+ss (``u_delay_line/pins[21]``, an ``rc_sample`` register) and, in ``shift``,
+0.56 ns at ``u_fit/product[98]``, a fit register that the tree delays on
+purpose and that stands at the end of chain 4.
 
 The ``shift`` mode keeps the functional budgets on every port except the
 scan pins. Every ``scan_out`` is timed against ``core_clk``, because every
@@ -287,20 +327,22 @@ of 20 fF.
 =====================  ================  ====================  ====================
 Ports                  Arc               ss (ns)               ff (ns)
 =====================  ================  ====================  ====================
-``rc_sample``          setup / hold      -3.07 / 3.76          -1.25 / 1.41
-``sv_ready``           setup / hold      -1.41 / 3.32          -0.68 / 1.30
-APB inputs             setup / hold      2.10 / 0.27           0.57 / 0.16
-``rc_window_gate``     clock to output   7.59 to 7.61          2.71 to 2.73
-``sv_data``,           clock to output   6.65 to 7.22          2.38 to 2.55
+``rc_sample``          setup / hold      -1.40 / 2.08          -0.66 / 0.82
+``sv_ready``           setup / hold      0.23 / 2.06           -0.12 / 0.84
+APB inputs             setup / hold      2.61 / 0.26           0.81 / 0.15
+``rc_window_gate``     clock to output   5.69                  2.03 to 2.05
+``sv_data``,           clock to output   4.95 to 5.48          1.78 to 1.94
 ``sv_valid``
-APB outputs            clock to output   1.93 to 2.21          0.69 to 0.79
+APB outputs            clock to output   1.90 to 2.42          0.68 to 0.84
 =====================  ================  ====================  ====================
 
-The arcs are read from route-8's ``ssw_engine_slow.lib`` and
-``ssw_engine_fast.lib``. Note the negative setup and the long hold on the
-``core_clk`` inputs. At ss a sample may reach the pins up to 3.07 ns after
-the ``core_clk`` edge at the clock pin and must stay until 3.76 ns after it,
-because the sample registers are clocked about 5 ns after the pin. A chip
+The arcs are read from route-10's ``ssw_engine_slow.lib`` and
+``ssw_engine_fast.lib``. Note the negative setup of ``rc_sample`` and the
+long hold on the ``core_clk`` inputs. At ss a sample may reach the pins up
+to 1.40 ns after the ``core_clk`` edge at the clock pin and must stay until
+2.08 ns after it, because the sample registers are clocked about 3.4 ns
+after the pin. In route-8 these were 3.07 and 3.76 ns, and the ``core_clk``
+arcs have moved by about the fall in insertion. A chip
 that brings its own ``core_clk`` registers to the block's mean insertion
 sees the budgets of the previous table. A chip that launches the samples
 from registers clocked close to the block's clock pin must add hold delay
@@ -331,37 +373,37 @@ open. The setup of those paths is still timed at 50 ns.
 
 The constraints define both clocks at the pins with no source latency, so
 the chip must bring them to the two pins in phase in shift. Skew between the
-pins comes off the margins of the paths between the two clocks. In route-8
-the tightest of them is the hold from ``u_apb_bridge/response_data[15]``
-(``core_clk``) to ``u_apb_slave/prdata[15]`` (``apb_pclk``), 2.04 ns at ff
-and 6.07 ns at ss, so ``apb_pclk`` may reach its pin at most 2.0 ns after
-``core_clk``. That path ends on a functional D pin, which captures nothing
-while ``scan_enable`` is high, but the constraints time it. The chains
-themselves cross only from ``apb_pclk`` to ``core_clk``, through
-``scan_lockup_5``, with at least 25.5 ns of setup and 21.6 ns of hold at ss
-and ff.
+pins comes off the margins of the paths between the two clocks. In route-10
+the tightest of them is the hold from ``u_apb_bridge/acknowledge``
+(``core_clk``) to ``u_apb_slave/u_acknowledge_sync/meta`` (``apb_pclk``),
+1.46 ns at ff and 4.45 ns at ss, so ``apb_pclk`` may reach its pin at most
+1.4 ns after ``core_clk`` (2.0 ns in route-8). That path ends on a
+functional D pin, which captures nothing while ``scan_enable`` is high, but
+the constraints time it. The chains themselves cross only from ``apb_pclk``
+to ``core_clk``, through ``scan_lockup_5``, with at least 24.9 ns of setup
+and 23.3 ns of hold at ss and ff.
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The stitcher fixes
 which clock each chain starts and ends on, and the placement chooses the
-flops and their order inside each chain. In route-8 the chains hold 3,991
+flops and their order inside each chain. In route-10 the chains hold 3,991
 flops and one lockup latch.
 
 =====  ============================================  ============================================  ============================
 Chain  First cell (``scan_in``)                      Last cell (``scan_out``)                      Cells
 =====  ============================================  ============================================  ============================
-0      ``g_port[1].u_arbiter/mem_address[2]``        ``g_port[1].u_arbiter/mem_write_data[31]``    499 flops
-1      ``u_record_time0/read_data[13]``              ``g_port[3].u_arbiter/mem_address[2]``        499 flops
-2      ``g_port[3].u_arbiter/mem_address[0]``        ``u_record_ampos0/read_data[4]``              499 flops
-3      ``u_record_ampos0/read_data[16]``             ``u_record_ampos0/read_data[31]``             499 flops
-4      ``u_fit/product[41]``                         ``u_apb_bridge/u_request_sync/q``             499 flops
-5      ``u_apb_slave/request_address[4]``            ``u_core_reset/g_async_assert.u_sync/q``      91 ``apb_pclk`` flops,
+0      ``g_port[1].u_arbiter/mem_address[2]``        ``u_record_time0/read_data[13]``              499 flops
+1      ``u_record_time0/read_data[14]``              ``g_port[3].u_arbiter/mem_address[6]``        499 flops
+2      ``g_port[3].u_arbiter/mem_address[0]``        ``g_port[3].u_arbiter/mem_write_data[13]``    499 flops
+3      ``u_record_ampos0/read_data[15]``             ``u_record_ampos0/read_data[22]``             499 flops
+4      ``u_fit/product[15]``                         ``u_fit/product[98]``                         499 flops
+5      ``u_apb_slave/request_address[12]``           ``u_access_reset/g_sync_assert.u_sync/q``     91 ``apb_pclk`` flops,
                                                                                                    ``scan_lockup_5``, 408
                                                                                                    ``core_clk`` flops
-6      ``u_fit/position_raw[28]``                    ``u_loops/current_entry[29]``                 499 flops
-7      ``g_port[5].u_arbiter/mem_address[2]``        ``g_port[5].u_arbiter/mem_write_data[13]``    498 flops
+6      ``u_fit/position_raw[30]``                    ``g_port[5].u_arbiter/mem_address[2]``        499 flops
+7      ``g_port[5].u_arbiter/mem_address[3]``        ``g_port[5].u_arbiter/mem_write_data[14]``    498 flops
 =====  ============================================  ============================================  ============================
 
-The names are those of route-8's netlist without the suffix that synthesis
+The names are those of route-10's netlist without the suffix that synthesis
 appends to a register (for example ``$_DFFE_PN0P_``). Every first and last
 cell is on ``core_clk`` except the first cell of chain 5, which is on
 ``apb_pclk``. So ``scan_in[5]`` is the only scan pin on ``apb_pclk``, and
@@ -371,13 +413,13 @@ Chain 5 changes domain once. Its APB flops are followed by the lockup latch
 ``scan_lockup_5``, a ``sky130_fd_sc_hd__dlxtn`` clocked by ``apb_pclk`` and
 open while that clock is low. It passes the last APB flop's bit in the
 second half of the cycle and holds it after the next rising edge. The
-``core_clk`` flop after it, whose clock arrives about 4.3 ns later at ss,
+``core_clk`` flop after it, whose clock arrives about 2.4 ns later at ss,
 therefore takes the bit one cycle after the APB flop launched it. In
-route-8 the latch's tightest margin is the hold into it, 0.27 ns at ff
+route-10 the latch's tightest margin is the hold into it, 0.26 ns at ff
 (``check-layout-final``, shift mode).
 
 The scan shift simulation (``check-scan``) shifted through all eight chains
-of route-8 in 799 cycles.
+of route-10 in 799 cycles.
 
 Antenna areas in the abstract
 -----------------------------
@@ -402,7 +444,7 @@ pin's areas equal the database's. ``make check-views-antenna`` repeats that
 check, and ``make check-views-antenna-negative`` drops one pin's gate area
 from a copy of the abstract and expects it to fail.
 
-In route-8 the script reported ``Antenna areas: 90 input and 92 output pins
+In route-10 the script reported ``Antenna areas: 90 input and 92 output pins
 ... agree with the database``. ``VDD`` and ``VSS`` have none, and neither
 do ``apb_paddr[1:0]``, whose nets reach no cell.
 
@@ -410,14 +452,13 @@ do ``apb_paddr[1:0]``, whose nets reach no cell.
 Cells on the net                  Pins                                                Gate (um2)  Diff (um2)
 ================================  ==================================================  ==========  ==========
 ``clkbuf_16``                     ``core_clk``, ``apb_pclk``                          0.852
-``buf_6``                         ``scan_in`` bits 0 to 4 and 6, ``core_rst_n``,      0.495
+``buf_6``                         ``scan_in`` bits 0 to 6, ``core_rst_n``,            0.495
                                   ``sv_ready``
-``buf_4``                         the other 42 inputs                                 0.2475
-``dlygate4sd3_1``                 ``rc_sample`` bits 4, 10, 12 to 16, 19, 22 and 23,  0.126
-                                  ``apb_paddr`` bits 2, 4, 5 and 8 to 14,
-                                  ``apb_pwdata`` bits 0 and 18
-``dlygate4sd3_1``, ``diode_2``    ``rc_sample`` bits 0 to 3, 5 to 9, 11, 17, 18, 20   0.126       0.4347
-                                  and 21
+``buf_4``                         the other 45 inputs                                 0.2475
+``dlygate4sd3_1``                 ``rc_sample`` bits 1, 4 to 7, 9, 10, 12 to 14, 16,  0.126
+                                  19 and 23, ``apb_paddr`` bits 6 to 11, 13 and 15
+``dlygate4sd3_1``, ``diode_2``    ``rc_sample`` bits 0, 2, 3, 8, 11, 15, 17, 18 and   0.126       0.4347
+                                  20 to 22
 ``buf_4`` driving                 all 92 outputs                                                  0.891
 ================================  ==================================================  ==========  ==========
 
@@ -459,25 +500,25 @@ What the chip must do
 
 The block leaves these to the chip:
 
-* Metal fill and density. The GDS has no fill, and signoff-8 did not check
+* Metal fill and density. The GDS has no fill, and signoff-10 did not check
   density on the block. The chip's fill step covers the block, and the
   chip's DRC then checks density over the whole die.
 * Clocks in shift. ``core_clk`` and ``apb_pclk`` must reach their pins in
-  phase from one source, with ``apb_pclk`` at most 2.0 ns late (route-8, see
+  phase from one source, with ``apb_pclk`` at most 1.4 ns late (route-10, see
   Modes and scan).
 * Hold on the ``core_clk`` inputs. The models ask ``rc_sample`` and
-  ``sv_ready`` to stay up to 3.76 ns after the clock edge at the pin at ss
-  (route-8), unless the chip's own clock arrives as late as the block's.
+  ``sv_ready`` to stay up to 2.08 ns after the clock edge at the pin at ss
+  (route-10), unless the chip's own clock arrives as late as the block's.
 * SRAM timing. The kit has only a typical Liberty view of the SRAMs
   (1.8 V, 25 C). The block's timing at ss and ff uses it with a 10% derate on
   the macros' own delays, so every path through an SRAM is an estimate. The
-  view's tables stop at 0.04 ns of input transition, while in route-8 the
-  SRAM input pins reached 0.59 ns at ss (``din0``), within the design-wide
+  view's tables stop at 0.04 ns of input transition, while in route-10 the
+  SRAM input pins reached 0.60 ns at ss (``din0``), within the design-wide
   0.75 ns, so the macros' setup and hold there are extrapolated. No path
   from or to a pin passes through an SRAM, so the timing models do not
   depend on it, but the block's own timing must be checked again when corner
   views of the SRAMs exist.
-* SRAM layout checks. DRC and LVS of the block (signoff-8) took the SRAMs
+* SRAM layout checks. DRC and LVS of the block (signoff-10) took the SRAMs
   as the kit's black boxes.
 * Antennas beyond the pins. The abstract gives each pin the gate and
   diffusion areas of its net inside the block, but no metal areas, so the
@@ -506,6 +547,6 @@ hand-off::
     python3 tb/records/check_records.py --reference views/ssw_engine_ihp.v \
         --layout views/ssw_engine.v --work build/records
 
-In route-8 the dumps held 92 identical lines, with 14 records and 14
+In route-10 the dumps held 92 identical lines, with 14 records and 14
 corrections. ``make check-records-negative`` changes one cell of the fit
 in a copy of the layout netlist and expects the comparison to fail.
