@@ -105,8 +105,8 @@ release run (doc/design_review.rst, CR1 to CR10), and the trials on
 route-8's placement are in runs/route-9.rst.
 
 The findings on release 1.1 were fixed first, each in its own commit: the
-integration notes describe the release that they ship with (2924c25, and
-for release 1.2 since), the release figures come from one uninterrupted run
+integration notes describe the release that they ship with (2924c25 for
+release 1.1, da7611b for release 1.2), the release figures come from one uninterrupted run
 (below), synthesis repeats (5b68c19, see Building and testing), and a split
 leaf's buffer stands at its registers (809337b). `check-layout-final` now
 fails over the tree's bounds: skew 0.40 ns and mean insertion 4.0 ns at ss,
