@@ -180,6 +180,8 @@ Clock gates                            16 ``sdlclkp_2``       9 ``sdlclkp_2``, 7
 Clock buffers (``clkbuf_*``)           698                    608
 Clock delay cells (``clkdlybuf*``)     41                     8
 Hold cells (``hold*``, ``dlygate*``)   233                    51
+Standard cells, without fill and taps  54,229                 53,966
+core_clk tree levels from the pin       17                     9
 core_clk cells, pin to register        10 to 15 of 680        6 to 9 of 566
 core_clk insertion, ss (ns)            4.84 / 5.19 / 6.03     3.34 / 3.52 / 4.10
 core_clk insertion, ff (ns)            1.77 / 1.91 / 2.25     1.19 / 1.30 / 1.52
@@ -195,8 +197,9 @@ Static IR drop, worst rail             0.25%                  0.24%
 
 The counts are read from each run's final database by cell name; a
 ``clkbuf`` that the timing repair uses on a data net is counted too. The
-insertion, skew and fit figures are from ``check-layout-final``, the rest
-from the sign-off.
+levels and the cells of the tree are from ``make clock-report`` on each
+final database with its extraction, the insertion, skew and fit figures
+from ``check-layout-final``, the rest from the sign-off.
 
 What was not checked, or not met
 --------------------------------
