@@ -11,54 +11,60 @@ and placement parasitics, at global route with global-route parasitics, and
 from the routed stages on with extracted parasitics. Hold is at ff (1.95 V,
 -40 C).
 
-=======  =======  ==========  =========  =========  ======  ========  ===  =====================
-Run      Commit   Stage       WNS (ns)   TNS (ns)   Hold    Overflow  DRC  Area (um2, cells+SRAM)
-=======  =======  ==========  =========  =========  ======  ========  ===  =====================
-place-1  86dccc4  placed      -4.333     -372.4     --      --        --   2,575,526
-place-2  a63479d  placed      -3.670     -84.9      --      --        --   2,464,428
-place-3  3f4e438  placed      -0.796     -8.8       --      --        --   2,459,268
-place-4  ded318e  placed      -0.808     -3.95      --      --        --   2,460,965
-place-5  720b8e9  placed      -1.190     -7.72      --      --        --   2,461,610
-place-5  720b8e9  clock tree  -0.829     -2.67      0.029   --        --   2,476,905
-place-5  720b8e9  global rt.  -1.802     -14.8      0.052   0         --   2,492,984
-place-5  720b8e9  routed      -1.399     -5.46      0.038   0         0    2,493,232
-place-6  cf1488c  placed      +0.461     0.00       --      --        --   2,451,612
-route-1  94065d3  clock tree  +0.642     0.00       0.048   --        --   2,466,354
-route-1  5f5fcf2  global rt.  -0.061     -0.11      0.064   0         --   2,474,573
-route-1  5f5fcf2  routed      +0.288     0.00       0.056   0         0    2,474,783
-route-1  5955834  final       +0.404     0.00       0.059   0         0    2,476,351
-route-1  29b7cfb  no fill     +0.404     0.00       0.059   0         0    2,476,351
-route-2  (trial)  ECO route   --         --         --      0         4    --
-eco-1    ce46a20  ECO route   --         --         --      0         0    --
-route-3  94d0671  placed      +0.347     0.00       --      --        --   2,452,956
-route-3  035e4d8  clock tree  +0.482     0.00       0.052   --        --   2,468,459
-route-3  035e4d8  global rt.  -0.007     -0.01      0.054   0         --   --
-route-3  035e4d8  routed      +0.179     0.00       0.065   0         0    2,481,910
-route-3  d551870  ECO         --         --         --      --        --   --
-route-4  4c0db7c  placed      +0.201     0.00       --      --        --   2,452,589
-route-4  4c0db7c  clock tree  +0.459     0.00       0.047   --        --   2,468,549
-route-4  4c0db7c  global rt.  +0.033     0.00       0.052   0         --   2,482,141
-route-4  4c0db7c  routed      +0.214     0.00       0.074   0         0    2,482,356
-route-4  d9e631b  ECO         +0.211     0.00       0.074   0         0    --
-route-5  5ea8f44  placed      +0.290     0.00       --      --        --   2,452,934
-route-5  5ea8f44  clock tree  +0.612     0.00       0.028   --        --   2,471,108
-route-5  5ea8f44  global rt.  +0.039     0.00       -0.256  0         --   2,483,725
-route-5  5ea8f44  routed      +0.077     0.00       -0.199  0         0    2,483,958
-route-5  44ecd8d  ECO         +0.086     0.00       -0.139  0         0    --
-route-6  1f798d5  clock tree  +0.643     0.00       0.037   --        --   2,468,030
-route-6  1f798d5  global rt.  +0.059     0.00       0.028   0         --   2,479,283
-route-7  f868826  clock tree  +0.589     0.00       0.033   --        --   2,468,373
-route-7  f868826  global rt.  +0.100     0.00       0.030   0         --   2,480,352
-route-8  f465600  placed      +0.290     0.00       --      --        --   2,452,934
-route-8  f465600  clock tree  +0.589     0.00       0.033   --        --   2,468,373
-route-8  f465600  global rt.  +0.100     0.00       0.030   0         --   2,480,352
-route-8  f465600  routed      +0.335     0.00       -0.036  0         0    2,480,557
-route-8  4e87434  ECO         +0.328     0.00       0.020   0         0    --
-route-8  2439005  sign-off    +0.335     0.00       0.024   0         0    --
-route-9  (trial)  clock tree  +0.660     0.00       0.046   --        --   --
-route-9  (trial)  global rt.  +0.100     0.00       0.051   0         --   --
-route-9  (trial)  routed      +0.329     0.00       0.046   0         0    --
-=======  =======  ==========  =========  =========  ======  ========  ===  =====================
+========  =======  ==========  =========  =========  ======  ========  ===  =====================
+Run       Commit   Stage       WNS (ns)   TNS (ns)   Hold    Overflow  DRC  Area (um2, cells+SRAM)
+========  =======  ==========  =========  =========  ======  ========  ===  =====================
+place-1   86dccc4  placed      -4.333     -372.4     --      --        --   2,575,526
+place-2   a63479d  placed      -3.670     -84.9      --      --        --   2,464,428
+place-3   3f4e438  placed      -0.796     -8.8       --      --        --   2,459,268
+place-4   ded318e  placed      -0.808     -3.95      --      --        --   2,460,965
+place-5   720b8e9  placed      -1.190     -7.72      --      --        --   2,461,610
+place-5   720b8e9  clock tree  -0.829     -2.67      0.029   --        --   2,476,905
+place-5   720b8e9  global rt.  -1.802     -14.8      0.052   0         --   2,492,984
+place-5   720b8e9  routed      -1.399     -5.46      0.038   0         0    2,493,232
+place-6   cf1488c  placed      +0.461     0.00       --      --        --   2,451,612
+route-1   94065d3  clock tree  +0.642     0.00       0.048   --        --   2,466,354
+route-1   5f5fcf2  global rt.  -0.061     -0.11      0.064   0         --   2,474,573
+route-1   5f5fcf2  routed      +0.288     0.00       0.056   0         0    2,474,783
+route-1   5955834  final       +0.404     0.00       0.059   0         0    2,476,351
+route-1   29b7cfb  no fill     +0.404     0.00       0.059   0         0    2,476,351
+route-2   (trial)  ECO route   --         --         --      0         4    --
+eco-1     ce46a20  ECO route   --         --         --      0         0    --
+route-3   94d0671  placed      +0.347     0.00       --      --        --   2,452,956
+route-3   035e4d8  clock tree  +0.482     0.00       0.052   --        --   2,468,459
+route-3   035e4d8  global rt.  -0.007     -0.01      0.054   0         --   --
+route-3   035e4d8  routed      +0.179     0.00       0.065   0         0    2,481,910
+route-3   d551870  ECO         --         --         --      --        --   --
+route-4   4c0db7c  placed      +0.201     0.00       --      --        --   2,452,589
+route-4   4c0db7c  clock tree  +0.459     0.00       0.047   --        --   2,468,549
+route-4   4c0db7c  global rt.  +0.033     0.00       0.052   0         --   2,482,141
+route-4   4c0db7c  routed      +0.214     0.00       0.074   0         0    2,482,356
+route-4   d9e631b  ECO         +0.211     0.00       0.074   0         0    --
+route-5   5ea8f44  placed      +0.290     0.00       --      --        --   2,452,934
+route-5   5ea8f44  clock tree  +0.612     0.00       0.028   --        --   2,471,108
+route-5   5ea8f44  global rt.  +0.039     0.00       -0.256  0         --   2,483,725
+route-5   5ea8f44  routed      +0.077     0.00       -0.199  0         0    2,483,958
+route-5   44ecd8d  ECO         +0.086     0.00       -0.139  0         0    --
+route-6   1f798d5  clock tree  +0.643     0.00       0.037   --        --   2,468,030
+route-6   1f798d5  global rt.  +0.059     0.00       0.028   0         --   2,479,283
+route-7   f868826  clock tree  +0.589     0.00       0.033   --        --   2,468,373
+route-7   f868826  global rt.  +0.100     0.00       0.030   0         --   2,480,352
+route-8   f465600  placed      +0.290     0.00       --      --        --   2,452,934
+route-8   f465600  clock tree  +0.589     0.00       0.033   --        --   2,468,373
+route-8   f465600  global rt.  +0.100     0.00       0.030   0         --   2,480,352
+route-8   f465600  routed      +0.335     0.00       -0.036  0         0    2,480,557
+route-8   4e87434  ECO         +0.328     0.00       0.020   0         0    --
+route-8   2439005  sign-off    +0.335     0.00       0.024   0         0    --
+route-9   (trial)  clock tree  +0.660     0.00       0.046   --        --   --
+route-9   (trial)  global rt.  +0.100     0.00       0.051   0         --   --
+route-9   (trial)  routed      +0.329     0.00       0.046   0         0    --
+route-10  ee939b2  placed      +0.320     0.00       --      --        --   2,453,122
+route-10  ee939b2  clock tree  +0.689     0.00       0.048   --        --   2,464,940
+route-10  ee939b2  global rt.  +0.078     0.00       0.073   0         --   2,476,956
+route-10  ee939b2  routed      +0.340     0.00       0.054   0         0    2,477,184
+route-10  ee939b2  ECO         +0.559     0.00       0.023   0         0    --
+route-10  ee939b2  sign-off    +0.559     0.00       0.023   0         0    --
+========  =======  ==========  =========  =========  ======  ========  ===  =====================
 
 Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
 ``place-1.rst`` to ``place-6.rst``, ``route-1.rst``, ``route-2.rst``
