@@ -430,25 +430,31 @@ ss on the placement estimate:
 4. Register-tree buffers smaller than ``clkbuf_16`` whose loads see more
    than 0.35 ns are upsized, and the slew repair below mends the nets over
    its limits.
-5. Each gate's branch is hung on the register tree. We measure the depth of
+5. The gates come off the tree, and the builder's cells that fed them are
+   then idle and are removed. The ungated leaves are balanced as in release
+   1.1: an early leaf gets delay cells ahead of the highest clock cell above
+   it whose leaves are all early, until every leaf lies within 0.2 ns of
+   the goal. The goal counts only leaves within 0.25 ns of the mean of all
+   leaves, so that a few late leaves do not pull the whole tree up to them.
+6. Each gate's branch is hung on the register tree. We measure the depth of
    the branch (its sinks' mean arrival less that of the gate's clock pin)
    and want the clock pin at the ungated registers' mean arrival less that
    depth. The clock pin moves to the register-tree net (the tap) whose
    arrival plus a branch buffer's delay comes closest below that, through a
    ``clkbuf_8`` of its own placed at the tap net's nearest pin
    (``clkbuf_16`` beyond 400 um), so that the tap net sees one small input
-   however far the gate is. The builder's cells that fed the gates are then
-   idle and are removed. Up to eight passes measure every branch again. A
-   branch more than 60 ps early gets one delay cell ahead of its gate, and
-   one more than 60 ps late first loses a delay cell of an earlier pass, or
-   else moves to an earlier tap. The SRAM branches and the delay line are
-   aimed 0.05 ns before the mean, which gives the SRAM inputs and the
-   ``rc_sample`` pin registers hold margin.
-6. The leaves are balanced as in release 1.1. An early leaf gets delay
-   cells ahead of the highest clock cell above it whose leaves are all
-   early, until every leaf lies within 0.2 ns of the goal. The goal counts
-   only leaves within 0.25 ns of the mean of all leaves, so that a few late
-   leaves do not pull the whole tree up to them.
+   however far the gate is. Up to eight passes measure every branch again.
+   A branch more than 60 ps early gets the delay cell that leaves the
+   smallest error ahead of its gate, and one more than 60 ps late loses a
+   delay cell of an earlier pass if that leaves a smaller error, or else
+   moves to an earlier tap. The SRAM
+   branches and the delay line are aimed 0.05 ns before the mean, which
+   gives the SRAM inputs and the ``rc_sample`` pin registers hold margin.
+   Then the clock buffers smaller than ``clkbuf_16`` above any leaf more
+   than 0.15 ns after the goal are upsized, and the early leaves below the
+   gates are padded to the goal (0.05 ns before it below the SRAM and delay
+   line gates), the goal moved by as much as hanging the branches moved
+   the registers' mean.
 7. The fit's product registers get a branch of their own. A ``clkbuf_16``
    at their centre drives one level of ``clkbuf_16`` leaves (up to 16
    registers within 150 um), and the branch is hung 0.4 ns after the
@@ -513,7 +519,9 @@ both the leaf nets, which route on met1 and met2 and longer than estimated,
 and the long tree nets on met3 and met4. Each of the two ECO rounds
 therefore balances the leaves again on the extracted parasitics, in one
 pass with the delay cells' measured delays, and adds a delay cell ahead of
-the fit branch when it is early. In route-10 the latest leaves, those of the
+the fit branch when it is early, or takes one away when it is late and
+that leaves a smaller error (since 8b535cb; route-10's rounds could only
+add one). In route-10 the latest leaves, those of the
 ``u_coefficients`` branch, came 0.3 to 0.4 ns after the rest once routed,
 which the balancing cannot mend, because it only delays.
 
