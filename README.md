@@ -266,8 +266,9 @@ from the first run's scan-flop database, at a load average of 2 to 7, it
 took 1,140 s and wrote a database identical to the one written at 8. The
 same `.ci/run` from clean clones with an empty HOME took 1,665 s on commit
 ed5a818 and 1,606 s on fe33e5d, beside other runs, and passed both times;
-on 2439005, beside the release sign-off, it took 1,324 s and passed, and on
-ee939b2, beside release 1.2's run, 1,513 s, passing.
+on 2439005, beside the release sign-off, it took 1,324 s and passed, on
+ee939b2, beside release 1.2's run, 1,513 s, and on c575189, beside a trial
+run, 1,630 s, passing both times.
 
 Synthesis repeats. Up to release 1.1 it did not: Yosys's `splitnets` made
 its new single-bit wires in the order of the old wires' memory addresses,
@@ -405,5 +406,5 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   hold for route-5 and later layouts, not for route-4's database or the
   release 1.0 views.
 - CI takes 22 to 28 minutes against its 20-minute aim (1,513 s on
-  ee939b2), most of it in global placement's single-threaded repair
+  ee939b2, 1,630 s on c575189), most of it in global placement's single-threaded repair
   (Building and testing).
