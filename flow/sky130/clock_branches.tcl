@@ -439,21 +439,73 @@ proc build_leaves {net iterms span count prefix} {
 }
 
 # A gate's subtree as the tree builder made it is taken apart, and its
-# sinks get one level of leaves under the gate
-proc rebuild_gate_branch {gate span count} {
+# sinks get one level of leaves: under the gate itself, or, given a root
+# cell, under that cell standing beside the gate. A root with more than 20
+# leaves drives them through a middle level of clkbuf_16, at most 10
+# leaves each (route-10's placement: one clkbuf_16 driving 40 leaves over
+# 900 by 430 um gave them arrivals 0.54 ns apart on the estimate; up to 20
+# leaves came within 0.08 ns).
+proc rebuild_gate_branch {gate span count {root_master ""}} {
+    set block [ord::get_db_block]
     set sinks {}
     foreach pin [branch_sinks $gate] {
-        lassign [split $pin /] dummy
         set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
         set term [string range $pin [expr {[string last / $pin] + 1}] end]
-        lappend sinks [[[ord::get_db_block] findInst $inst_name] findITerm $term]
+        lappend sinks [[$block findInst $inst_name] findITerm $term]
     }
     set net [[$gate findITerm GCLK] getNet]
     foreach iterm $sinks {
         $iterm disconnect
     }
     remove_idle_clock_cells
-    return [build_leaves $net $sinks $span $count [string map {/ _} [$gate getName]]_leaf]
+    set prefix [string map {/ _} [$gate getName]]
+    if {$root_master ne ""} {
+        set root [odb::dbInst_create $block [[ord::get_db] findMaster $root_master] ${prefix}_root]
+        lassign [$gate getLocation] x y
+        $root setLocation $x $y
+        $root setPlacementStatus PLACED
+        [$root findITerm A] connect $net
+        set net [odb::dbNet_create $block ${prefix}_root_net]
+        $net setSigType CLOCK
+        [$root findITerm X] connect $net
+    }
+    set leaves [build_leaves $net $sinks $span $count ${prefix}_leaf]
+    if {$root_master ne "" && $leaves > 20} {
+        add_mid_level $net 10 ${prefix}_mid
+    }
+    return $leaves
+}
+
+# The loads of a net are split in halves along the longer side into groups
+# of at most the given count, and each group moves behind a clkbuf_16 at
+# its centre
+proc add_mid_level {net count prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set index 0
+    foreach group [sink_groups $loads 1e9 $count] {
+        lassign [pin_centre $group] x y
+        set name ${prefix}_$index
+        set mid [odb::dbInst_create $block $master $name]
+        $mid setLocation $x $y
+        $mid setPlacementStatus PLACED
+        set mid_net [odb::dbNet_create $block ${name}_net]
+        $mid_net setSigType CLOCK
+        [$mid findITerm A] connect $net
+        [$mid findITerm X] connect $mid_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $mid_net
+        }
+        incr index
+    }
+    return $index
 }
 
 proc measure_delay_cells {} {

@@ -407,6 +407,21 @@ foreach gate [$block getInsts] {
     puts "Clock tree: [$gate getName] drives [rebuild_gate_branch $gate 150 16] leaves"
 }
 
+# Other gates' branches
+# Below the other gates the builder made three levels with clkbuf_8 in the
+# middle, whose wires grew once routed: in route-10 the coefficient
+# registers' branch (176 registers, most within 200 by 250 um, 14 of them
+# 600 um away) came 0.25 ns apart on the placement estimate and 0.47 ns
+# apart once routed, its last leaves 0.38 ns after the ungated registers'
+# latest. The fit branch, built as one clkbuf_16 driving one level of
+# clkbuf_16 leaves, came within 0.04 ns routed. Every other gate's branch is
+# built the same way: a clkbuf_16 beside the gate drives one level of
+# leaves, through a middle level where they are many.
+foreach gate [$block getInsts] {
+    if {![is_gate $gate] || [string match *sdlclkp_4 [[$gate getMaster] getName]]} continue
+    puts "Clock tree: [$gate getName] drives a root and [rebuild_gate_branch $gate 150 16 sky130_fd_sc_hd__clkbuf_16] leaves"
+}
+
 # Inner nets with slow edges
 # A register-tree buffer smaller than clkbuf_16 whose loads see more than
 # 0.35 ns at ss is upsized. In the built tree one half of the last H-tree
