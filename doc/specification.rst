@@ -407,8 +407,7 @@ H-trees under a ``clkbuf_16`` root, of ``clkbuf_4`` and ``clkbuf_8`` levels
 with ``clkbuf_16`` leaves and the sinks clustered, and a subtree below each
 clock gate. The ``apb_pclk`` tree reaches the APB slave and the bridge's
 APB side under the north gap, and is used as built. Of the ``core_clk``
-tree we keep the register tree and the subtrees of the nine large gates,
-and build the rest ourselves. In release 1.1 the builder's own handling of
+tree we keep the register tree and build every gate's branch ourselves. In release 1.1 the builder's own handling of
 the 16 gates set both the insertion and the skew (see The release 1.1 tree
 as built below). It treated the gates as macro sinks, joined them by a tree
 whose nets ran 1 to 2 mm, and then delayed the whole register tree by
@@ -427,6 +426,19 @@ ss on the placement estimate:
    the centre of up to 16 sinks within 150 um, with the SRAM's clock pin
    counted where the pin is. The builder had put up to three levels below
    these gates.
+   Each of the nine other gates drives a ``clkbuf_16`` beside it, which
+   drives one level of ``clkbuf_16`` leaves built the same way. A root with
+   more than 20 leaves, or with leaves more than 400 um apart, drives them
+   through a middle level of ``clkbuf_16``, each at the centre of up to 10
+   leaves within 400 um. The builder's subtrees below these gates had
+   ``clkbuf_8`` in their middle levels and uneven wires. In route-10 the
+   coefficient registers' branch (176 registers, most of them within 200 by
+   250 um and 14 about 600 um away) spread over 0.25 ns on the placement
+   estimate and 0.47 ns once routed, and set the skew. The trials on
+   route-10's placement (route-12) showed why the middle level is needed.
+   One root driving 40 leaves spread them by 0.54 ns on the estimate, and
+   one driving the coefficient registers' 18 leaves had 1.9 mm of wire once
+   routed, 0.81 ns of slew at ss and a branch 0.37 ns late.
 4. Register-tree buffers smaller than ``clkbuf_16`` whose loads see more
    than 0.35 ns are upsized, and the slew repair below mends the nets over
    its limits.
@@ -517,13 +529,16 @@ Route-10 meets the insertion and misses the skew and the fit's offset
 Routing moves the leaves by different amounts, since no wire estimate fits
 both the leaf nets, which route on met1 and met2 and longer than estimated,
 and the long tree nets on met3 and met4. Each of the two ECO rounds
-therefore balances the leaves again on the extracted parasitics, in one
-pass with the delay cells' measured delays, and adds a delay cell ahead of
-the fit branch when it is early, or takes one away when it is late and
-that leaves a smaller error (since 8b535cb; route-10's rounds could only
-add one). In route-10 the latest leaves, those of the
+therefore first mends a gate's branch that came more than 60 ps after its
+aim as a whole: the delay cell ahead of the gate goes, or the branch
+buffer moves up to the net that feeds its tap's driver, whichever leaves
+the smaller error. It then balances the leaves again on the extracted
+parasitics, in one pass with the delay cells' measured delays, and adds a
+delay cell ahead of the fit branch when it is early, or takes one away
+when it is late and that leaves a smaller error (since 8b535cb; route-10's
+rounds could only add one). In route-10 the latest leaves, those of the
 ``u_coefficients`` branch, came 0.3 to 0.4 ns after the rest once routed,
-which the balancing cannot mend, because it only delays.
+which the balancing alone cannot mend, because it only delays.
 
 The release 1.1 tree as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -441,10 +441,12 @@ proc build_leaves {net iterms span count prefix} {
 # A gate's subtree as the tree builder made it is taken apart, and its
 # sinks get one level of leaves: under the gate itself, or, given a root
 # cell, under that cell standing beside the gate. A root with more than 20
-# leaves drives them through a middle level of clkbuf_16, at most 10
-# leaves each (route-10's placement: one clkbuf_16 driving 40 leaves over
-# 900 by 430 um gave them arrivals 0.54 ns apart on the estimate; up to 20
-# leaves came within 0.08 ns).
+# leaves, or with leaves more than 400 um apart, drives them through a
+# middle level of clkbuf_16, each over at most 10 leaves within 400 um. On
+# route-10's placement one clkbuf_16 driving 40 leaves over 900 by 430 um
+# gave them arrivals 0.54 ns apart on the estimate, and one driving 18
+# leaves 790 um apart had 1.9 mm of wire once routed and 0.81 ns of slew at
+# ss, over the 0.75 ns limit (route-12).
 proc rebuild_gate_branch {gate span count {root_master ""}} {
     set block [ord::get_db_block]
     set sinks {}
@@ -470,16 +472,28 @@ proc rebuild_gate_branch {gate span count {root_master ""}} {
         [$root findITerm X] connect $net
     }
     set leaves [build_leaves $net $sinks $span $count ${prefix}_leaf]
-    if {$root_master ne "" && $leaves > 20} {
-        add_mid_level $net 10 ${prefix}_mid
+    if {$root_master ne ""} {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}]
+        set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+        if {$leaves > 20 || max($width, $height) > 400} {
+            add_mid_level $net 400 10 ${prefix}_mid
+        }
     }
     return $leaves
 }
 
 # The loads of a net are split in halves along the longer side into groups
-# of at most the given count, and each group moves behind a clkbuf_16 at
-# its centre
-proc add_mid_level {net count prefix} {
+# within the given span and of at most the given count, and each group
+# moves behind a clkbuf_16 at its centre
+proc add_mid_level {net span count prefix} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
     set loads {}
@@ -489,7 +503,7 @@ proc add_mid_level {net count prefix} {
         }
     }
     set index 0
-    foreach group [sink_groups $loads 1e9 $count] {
+    foreach group [sink_groups $loads $span $count] {
         lassign [pin_centre $group] x y
         set name ${prefix}_$index
         set mid [odb::dbInst_create $block $master $name]

@@ -253,6 +253,63 @@ if {$fit_root eq "NULL" || ![llength $register_pins]} {
     error "no fit branch or no ungated core_clk register"
 }
 puts [format "ECO clock: registers' mean %.3f ns at ss before the balance" [mean_arrival $register_pins]]
+
+# Late gate branches
+# The balance below can only delay, so a gate's branch that routing made
+# late as a whole would pull every other leaf up to it. In route-12's
+# trial the coefficient registers' branch, within 0.06 ns of the mean on
+# the estimate, came 0.37 ns after it once routed. A branch more than
+# 60 ps after its aim loses the delay cell ahead of its gate, or else its
+# branch buffer moves up to the net that feeds its tap's driver, whichever
+# leaves the smaller error.
+set registers_mean [mean_arrival $register_pins]
+measure_delay_cells
+foreach gate [$block getInsts] {
+    if {![is_gate $gate]} continue
+    set aim 0.0
+    if {[string match *sdlclkp_4 [[$gate getMaster] getName]] || [string match u_delay_line_gate/* [$gate getName]]} {
+        set aim -0.05
+    }
+    set error [expr {[mean_arrival [branch_sinks $gate]] - $registers_mean - $aim}]
+    if {$error <= 0.06} continue
+    set ahead [clock_driver_of [$gate findITerm CLK]]
+    set branch $ahead
+    while {$branch ne "" && ![string match clock_branch_* [$branch getName]] ||
+           ($branch ne "" && [string match clock_branch_*_delay_* [$branch getName]])} {
+        set branch [clock_driver_of [$branch findITerm [clock_input $branch]]]
+    }
+    set delay_gain 0.0
+    if {$ahead ne "" && $ahead ne $branch && [regexp {clkdlybuf|clkbuf_(1|2)$} [[$ahead getMaster] getName]]} {
+        set delay_gain [expr {[core_arrival [inst_pin $ahead X]] - [core_arrival [inst_pin $ahead A]]}]
+    }
+    set tap_gain 0.0
+    if {$branch ne ""} {
+        set tap [clock_driver_of [$branch findITerm A]]
+        if {$tap ne "" && [regexp {__clkbuf_} [[$tap getMaster] getName]] &&
+            [clock_driver_of [$tap findITerm A]] ne ""} {
+            set tap_gain [expr {[core_arrival [inst_pin $tap X]] - [core_arrival [inst_pin $tap A]]}]
+        }
+    }
+    set action "left as it is"
+    if {$delay_gain > 0 && abs($error - $delay_gain) < abs($error) &&
+        ($tap_gain == 0 || abs($error - $delay_gain) <= abs($error - $tap_gain))} {
+        set iterm [$gate findITerm CLK]
+        set output [$iterm getNet]
+        $iterm disconnect
+        $iterm connect [[$ahead findITerm A] getNet]
+        set action [format "%s (%.3f ns) ahead of it removed" [$ahead getName] $delay_gain]
+        odb::dbInst_destroy $ahead
+        odb::dbNet_destroy $output
+    } elseif {$tap_gain > 0 && abs($error - $tap_gain) < abs($error)} {
+        set iterm [$branch findITerm A]
+        set parent [[$tap findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $parent
+        set action [format "%s moved up from %s to %s (%.3f ns earlier)" [$branch getName] [$tap getName] [$parent getName] $tap_gain]
+    }
+    puts [format "ECO clock: %s branch %+.3f ns after its aim, %s" [$gate getName] $error $action]
+}
+sta::worst_slack_cmd max
 balance_clock_leaves core_clk 0.2 {} "" 1 clock_${to}_balance
 sta::worst_slack_cmd max
 
