@@ -73,7 +73,8 @@
       "+test=contention",
       "+test=reset_traffic",
       "+test=reset_link",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=missed +cases=tests/cases/limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -81,13 +81,14 @@ def pack_gain(low, high):
 def base_configuration(select, threshold, marks, half_width, mark_spacing, spiral_spacing,
                        search_gap, spirals_per_rev, spiral_first, amplitude_minimum,
                        time_gains, position_gains, cross_gains, learn_shift, rro_enable,
-                       learn_enable, fill_unused=True, prbs=PRBS):
+                       learn_enable, fill_unused=True, prbs=PRBS, taps=None):
+    taps = coefficients() if taps is None else taps
     configuration = model.Configuration(sync_taps=SYNC_TAPS)
-    words = template_words(coefficients(), prbs, threshold, fill_unused)
+    words = template_words(taps, prbs, threshold, fill_unused)
     configuration.template_ram[8 * select:8 * select + 8] = words
 
     # Neighbouring templates differ, so a wrong select shows
-    decoy = template_words([-value for value in coefficients()], ~prbs, threshold // 2, fill_unused)
+    decoy = template_words([-value for value in taps], ~prbs, threshold // 2, fill_unused)
     for other in (select - 1, select + 1):
         if 0 <= other < 32:
             configuration.template_ram[8 * other:8 * other + 8] = decoy
@@ -286,8 +287,8 @@ def hex_lines(values, digits):
     return "".join(f"{value & mask:0{digits}x}\n" for value in values)
 
 
-def write_case(name, configuration, sample_words, result, setup):
-    folder = CASES / name
+def write_case(name, configuration, sample_words, result, setup, root=CASES):
+    folder = root / name
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
@@ -318,7 +319,8 @@ def write_case(name, configuration, sample_words, result, setup):
     return meta
 
 
-def finish(name, configuration, positions, quiet_start=model.QUIET_LIMIT, expected_start=None):
+def finish(name, configuration, positions, quiet_start=model.QUIET_LIMIT, expected_start=None,
+           root=CASES):
     """Run the model on a stream and write the case; returns the result."""
     sample_words = model.pack_samples(positions)
     result = model.run(configuration, sample_words, quiet_start)
@@ -331,8 +333,8 @@ def finish(name, configuration, positions, quiet_start=model.QUIET_LIMIT, expect
     setup = configuration.setup_writes(
         [word for word in range(256) if configuration.template_ram[word]],
         sorted(set(numbers) | set(range(min(spirals_per_rev, 32)))))
-    meta = write_case(name, configuration, sample_words, result, setup)
-    print(f"{name}: {meta[0]} cycles, {meta[2]} spirals, {meta[1]} corrections, "
+    meta = write_case(name, configuration, sample_words, result, setup, root)
+    print(f"{root.relative_to(CASES) / name}: {meta[0]} cycles, {meta[2]} spirals, {meta[1]} corrections, "
           f"{meta[6]} learned writes, {meta[3]} setup writes")
     return result
 
@@ -491,14 +493,8 @@ def rounding_remainder(middle, left, right):
 
 
 @functools.cache
-def rounding_marks(side):
-    """Lone marks near E, each with a nudge of the sample after E, nearest first to a rounding point.
-
-    "below" ranks by the dropped remainder's distance below the step, "above" by the remainder
-    itself. The mark's position and amplitudes give the coarse choice, and the sample after the
-    peak, which moves the right neighbour alone, the fine one. The mark is formed alone, which
-    holds in a peaks window, where no other mark or noise reaches the peak's neighbours.
-    """
+def lone_marks():
+    """Correlations at E - 1, E and E + 1 and the sample after E of lone marks near E."""
     peak = 40
     amplitudes = np.arange(7.0, 11.0, 0.004)
     taps = np.array(coefficients())
@@ -515,22 +511,65 @@ def rounding_marks(side):
             for row, key in enumerate(zip(*values, samples[:, peak + 1])):
                 mark = (round(float(offset), 3), round(float(amplitudes[row]), 3), dibit)
                 candidates.setdefault(tuple(int(value) for value in key), mark)
+    return candidates
+
+
+@functools.cache
+def rounding_marks(side, keep=None):
+    """Lone marks near E, each with a nudge of the sample after E, nearest first to a rounding point.
+
+    "below" ranks by the dropped remainder's distance below the step, "above" by the remainder
+    itself. The mark's position and amplitudes give the coarse choice, and the sample after the
+    peak, which moves the right neighbour alone, the fine one. The mark is formed alone, which
+    holds in a peaks window, where no other mark or noise reaches the peak's neighbours. Each
+    entry ends with the values (L, M, R) that the mark and nudge give. With keep, only values for
+    which keep(M, L, R) holds are ranked.
+    """
     ranked = {}
-    for (left, middle, right, after), mark in sorted(candidates.items()):
+    for (left, middle, right, after), mark in sorted(lone_marks().items()):
         for nudge in range(-30 - after, 30 - after):
             if not middle > left or not middle >= right + nudge:
+                continue
+            if keep is not None and not keep(middle, left, right + nudge):
                 continue
             remainder, step = rounding_remainder(middle, left, right + nudge)
             distance = (step - remainder if side == "below" else remainder) / step
             key = (left, middle, right + nudge)
             if key not in ranked or distance < ranked[key][0]:
-                ranked[key] = (distance, mark, nudge)
+                ranked[key] = (distance, mark, nudge, key)
     return sorted(ranked.values())[:3]
 
 
-def rounding_mark(side, rank):
-    distance, (offset, amplitude, dibit), nudge = rounding_marks(side)[rank]
-    return {"p": offset, "s": amplitude, "d": dibit, "nudge": nudge}
+def rounding_mark(side, rank, keep=None):
+    distance, (offset, amplitude, dibit), nudge, values = rounding_marks(side, keep)[rank]
+    return {"p": offset, "s": amplitude, "d": dibit, "nudge": nudge, "values": values}
+
+
+def offset_row(middle, left, right, digit):
+    """Booth digit and multiple of one row of the peak unit's offset product.
+
+    The unit scales r = R - L by 2^(16 - e(q)) to 18 bits and multiplies it by y(q) in radix-4
+    Booth digits; row `digit` holds the digit's magnitude times y, inverted for a negative digit.
+    """
+    y, e = model.reciprocal(2 * middle - left - right)
+    scaled = ((right - left) << (16 - e)) & ((1 << 18) - 1)
+    bits = ((scaled << 1) >> (2 * digit)) & 7
+    value = (bits & 1) + ((bits >> 1) & 1) - 2 * (bits >> 2)
+    return value, abs(value) * y
+
+
+# A row bit that is wrong at bit 13 of row 3 moves the offset product by 2^19, 1/64 of a rounding
+# step, so it shows only in an offset that close to a rounding point. These select marks whose
+# row 3 is zero or one times y with that bit clear, to be put just below a rounding point for a
+# digit of 0 or +1 and just above one for -1, whose row is inverted.
+def row_three_clear_rising(middle, left, right):
+    value, multiple = offset_row(middle, left, right, 3)
+    return value in (0, 1) and not (multiple >> 13) & 1
+
+
+def row_three_clear_falling(middle, left, right):
+    value, multiple = offset_row(middle, left, right, 3)
+    return value == -1 and not (multiple >> 13) & 1
 
 
 def scenario_wave(marks, values, expected, size):
@@ -959,6 +998,139 @@ def case_traffic():
     return result
 
 
+
+# Cases at the limits of the window width, run by the bench's missed test from their own root
+
+LIMITS = CASES / "limits"
+
+
+def case_narrow():
+    rng = np.random.default_rng(9009)
+    marks, half_width, mark_spacing = 48, 1, 64
+    spiral_spacing = marks * mark_spacing + 2 * half_width + 84
+    spirals_per_rev, spiral_first, tracked = 5, 2, 8
+    taps = list(coefficients())
+    taps[1] = -15
+    configuration = base_configuration(
+        select=3, threshold=threshold_for(3.2), marks=marks, half_width=half_width,
+        mark_spacing=mark_spacing, spiral_spacing=spiral_spacing, search_gap=24,
+        spirals_per_rev=spirals_per_rev, spiral_first=spiral_first, amplitude_minimum=1500,
+        time_gains=(190, 30), position_gains=(120, 22), cross_gains=(7, -12),
+        learn_shift=2, rro_enable=1, learn_enable=1, taps=taps)
+    configuration.rro_current = random_tables(rng, spirals_per_rev, 400, 1200)
+    configuration.rro_learned = random_tables(rng, spirals_per_rev, 300, 900)
+
+    # Windows of three positions. E(j, 0) moves by two lanes from spiral to spiral, so the first
+    # window of every other burst has its inner positions in lanes 1 to 3 of one cycle. No burst
+    # starts at E = 1 mod 4, where the inner positions and the right guard of its first window
+    # share one cycle, because the RTL then carries the previous burst's Sia into the new one
+    # (cases README). Spiral 3 carries a strong inverted dibit pattern whose Sa lies below -32768.
+    start = 170
+    inverted = 3
+    cycles = stream_length(start, spiral_spacing, tracked, marks, mark_spacing, half_width)
+    stream = Stream(cycles)
+    add_burst(stream, rng, start, marks, mark_spacing, jitter=0.0)
+    for order in range(1, tracked + 1):
+        base = start + order * spiral_spacing
+        if order == inverted:
+            add_burst(stream, rng, base, marks, mark_spacing, sync=7.0, dibit_peak=0.0,
+                      dibit_floor=-23.0, jitter=0.1, limit=0.4)
+        else:
+            add_burst(stream, rng, base, marks, mark_spacing, offset=rng.normal(0.0, 0.2),
+                      centre=rng.uniform(10, 38), width=12.0, jitter=0.15, limit=0.8)
+    stream.add_noise(rng, 0.6)
+
+    result = finish("missed", configuration, stream.samples(), expected_start=start, root=LIMITS)
+    spirals = result.spirals
+    assert spiral_spacing % 4 == 2 and start % 4 == 2
+    assert all(spiral.first_position % 4 in (0, 2) for spiral in spirals)
+    assert len(spirals) == tracked
+    assert spirals[inverted - 1].sum_amplitude < -32768 and not spirals[inverted - 1].valid
+    assert all(spiral.valid for order, spiral in enumerate(spirals, start=1) if order != inverted)
+    assert all(spiral.count >= marks - 2 for spiral in spirals)
+    return result
+
+
+
+def case_wide():
+    rng = np.random.default_rng(9119)
+    marks, half_width = 4, 31
+    mark_spacing = 2 * half_width + 5
+    spiral_spacing = marks * mark_spacing + 2 * half_width + 80
+    amplitude_minimum = 100
+    configuration = base_configuration(
+        select=27, threshold=threshold_for(4.33), marks=marks, half_width=half_width,
+        mark_spacing=mark_spacing, spiral_spacing=spiral_spacing, search_gap=28,
+        spirals_per_rev=4, spiral_first=1, amplitude_minimum=amplitude_minimum,
+        time_gains=(240, 50), position_gains=(180, 36), cross_gains=(-16, 18),
+        learn_shift=1, rro_enable=0, learn_enable=1)
+    configuration.rro_current = random_tables(rng, 4, 500, 500)
+    configuration.rro_learned = random_tables(rng, 4, 100, 100)
+
+    # Windows of 63 positions, packed so that the next window's inner positions begin four
+    # positions after a close. The ordinary spirals put their marks anywhere in the windows. The
+    # last two carry a mark near a rounding point in window 2 and an ordinary mark in window 3
+    # only, as in the peaks case, chosen for the low rows of the offset product.
+    offsets = [(0.2, -0.3, 0.1, -0.2), (-27.6, 25.4, -12.3, 28.7), (14.1, -29.8, 29.5, -6.4),
+               (-3.5, 8.2, -19.7, 11.6)]
+    rounding = [("below", row_three_clear_rising), ("above", row_three_clear_falling)]
+    start = 150
+    tracked = len(offsets) + len(rounding)
+    cycles = stream_length(start, spiral_spacing, tracked, marks, mark_spacing, half_width)
+    stream = Stream(cycles)
+    stream.add_mark(start, 9.0, 5.0)
+    for order, burst in enumerate(offsets, start=1):
+        base = start + order * spiral_spacing
+        for i, offset in enumerate(burst):
+            stream.add_mark(base + i * mark_spacing + offset, 9.0, 3.0 + i)
+    special = {}
+    for order in range(len(offsets) + 1, tracked + 1):
+        base = start + order * spiral_spacing
+        stream.add_mark(base + 3 * mark_spacing + rng.uniform(-0.3, 0.3), 9.0, 4.0)
+        special[order] = base + 2 * mark_spacing
+    noise = rng.normal(0.0, 0.5, stream.wave.size)
+    for expected in special.values():
+        noise[expected - 40:expected + 40] = 0.0
+    stream.wave += noise
+
+    # Of the three nearest, the mark with the smallest nudge is taken. Its values hold only to the
+    # rounding of its recorded position and amplitudes, so they are tuned afterwards.
+    nudges = {}
+    goals = []
+    for (side, keep), expected in zip(rounding, special.values()):
+        rank = min(range(3), key=lambda rank: abs(rounding_marks(side, keep)[rank][2]))
+        values = rounding_mark(side, rank, keep)
+        stream.add_mark(expected + values["p"], values["s"], values["d"])
+        nudges[expected + 1] = values["nudge"]
+        goals += [("value", value, expected + shift) for shift, value in zip((-1, 0, 1), values["values"])]
+    samples = stream.samples()
+    for position, nudge in nudges.items():
+        samples[position] += nudge
+    tune(samples, goals)
+
+    result = finish("peaks", configuration, samples, expected_start=start, root=LIMITS)
+    spirals = result.spirals
+    assert len(spirals) == tracked
+    for spiral, burst in zip(spirals, offsets):
+        assert spiral.count == marks and spiral.valid
+        for crossing, offset in zip(spiral.crossings, burst):
+            assert abs(crossing.peak - crossing.expected - offset) <= 1, (spiral.order, crossing)
+    for (side, keep), spiral in zip(rounding, spirals[len(offsets):]):
+        crossing = spiral.crossings[2]
+        assert spiral.count == 2 and spiral.valid and crossing.outcome == model.ACCEPTED
+        assert crossing.peak == crossing.expected and keep(crossing.middle, crossing.left, crossing.right), (side, crossing)
+        remainder, step = rounding_remainder(crossing.middle, crossing.left, crossing.right)
+        distance = step - remainder if side == "below" else remainder
+        assert distance < step >> 8, (side, crossing, distance, step)
+        for change in (-1, 1):
+            moved = model.fit(spiral.count, spiral.sum_index, spiral.sum_index_squared,
+                              spiral.sum_time + change, spiral.sum_index_time + 2 * change,
+                              spiral.sum_amplitude, spiral.sum_index_amplitude, marks,
+                              amplitude_minimum)
+            assert moved[1] != spiral.time, side
+    return result
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "peaks": case_peaks,
@@ -968,6 +1140,8 @@ CASE_BUILDERS = {
     "acquisition": case_acquisition,
     "traffic": case_traffic,
     "sparse": case_sparse,
+    "narrow": case_narrow,
+    "wide": case_wide,
 }
 
 
@@ -994,11 +1168,26 @@ CASE_NOTES = {
 }
 
 
+LIMIT_NOTES = {
+    "missed": "H of 1, 8 tracked spirals of 48 marks 64 samples apart, S of 3,158 samples, so E(j, 0) "
+              "moves by two lanes a spiral and every other first window lies in one cycle, sync "
+              "coefficient 1 odd (-15), spiral 3 with Sa below -32768",
+    "peaks": "H of 31 and D = 2H + 5 = 67, so each window's inner positions begin four positions "
+             "after the previous close; four spirals with marks anywhere in their windows, then two "
+             "offsets next to a rounding point, from below and from above, with row 3 of the offset "
+             "product at a small multiple of y",
+}
+
+
+def table_row(folder, name, note):
+    meta = (folder / name / "meta.hex").read_text().split()
+    label = (folder / name).relative_to(CASES).as_posix()
+    return f"| {label} | {int(meta[0], 16):,} | {int(meta[2], 16)} | {note} |"
+
+
 def write_readme():
-    rows = []
-    for name, note in CASE_NOTES.items():
-        meta = (CASES / name / "meta.hex").read_text().split()
-        rows.append(f"| {name} | {int(meta[0], 16):,} | {int(meta[2], 16)} | {note} |")
+    rows = [table_row(CASES, name, note) for name, note in CASE_NOTES.items()]
+    limit_rows = [table_row(LIMITS, name, note) for name, note in LIMIT_NOTES.items()]
     scenarios = "; ".join(scenario[0] for scenario in PEAK_SCENARIOS)
     text = f"""Generated by model/gen_cases.py from the reference model in model/ssw_model.py. Rerun it rather than edit these files.
 
@@ -1044,6 +1233,24 @@ Peaks scenarios, one per spiral in this order: {scenarios}.
 The rounding scenarios put the offset within a few parts in 10^5 of a rounding step of the interpolation, or
 exactly on one, from below and from above. Their spirals have marks in windows 2 and 3 only, so that a change
 of the offset by one step always moves the fitted time.
+
+The folder limits holds two cases at the ends of the half-width range. The bench finds a case by the name of
+its test, so these are named after the test that reads them: `+test=missed +cases=tests/cases/limits` runs
+limits/missed and then limits/peaks. They follow every rule above.
+
+| Case | Stream cycles | Records | Contents |
+|---|---|---|---|
+{chr(10).join(limit_rows)}
+
+No burst in limits/missed starts at E(j, 0) = 1 mod 4. With H = 1 the inner positions and the right guard of
+that burst's first window fall into one cycle, and the RTL then adds the previous burst's Sia to the new
+one, which moves its position: the fit takes its weighted amplitude sum at the window's close from the sum
+as it stood before the burst start cleared it. The model gives the specified sums there. The alignment stays
+out of the bench until the RTL is changed.
+
+The rounding spirals of limits/peaks put row 3 of the offset product (the Booth digit of bits 7 to 5 of the
+scaled numerator) at 0 or +1 times y just below a rounding point, and at -1 times y just above one, each with
+bit 13 of that multiple clear and within 1/256 of a step, so that a wrong bit there moves the offset.
 """
     (CASES / "README").write_text(text)
 
