@@ -236,7 +236,11 @@ Clock gating
        20 in control logic. No survivor lies in the new logic. Of the four
        draws that fell there, two were caught (a gate's clock pin, the dibit
        correlator's enable inverted) and two set aside by rule (a gate's
-       test pin, ``select_previous`` stuck at 1)
+       test pin, ``select_previous`` stuck at 1). With the cases of
+       ``tests/cases/limits`` as a twelfth bench run, the same check on
+       090c9e1 caught 29, 28 and 29 of 30 and 19, 20 and 19 of 20. The four
+       survivors left at seeds 2 and 3 are a test-mode reset bypass and three
+       that change no output the interface defines (README, Open items)
    * - PR5
      - A window that the sequencer closes at once, because it was scheduled
        behind the current position, could close while the peak's clock is

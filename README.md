@@ -374,15 +374,41 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   tree nets route with the router's default rules on met1 to met4.
 - The clock tree stage's slew repair reads slews once (a second pass in the
   same session read stale slews in route-6's trial).
-- Mutants: in signoff-8 and signoff-10 two survive, 29 of 30 and 19 of 20 caught (the bars
-  are met): the fit reciprocal's exponent register without reset (it loads
-  a value held at its reset value during reset, before any reader uses it),
-  and the first-mark condition of the burst's spiral number stuck true (it
-  only reloads the value already held unless a burst's first window is
-  passed, which needs a spacing outside the specification's limits). Both
-  were argued equivalent in release 1.0. Seeds 2 and 3 drew other
-  survivors in existing logic (doc/design_review.rst, PR4); the better tests
-  proposed for them are not written yet.
+- Mutants: in signoff-8 and signoff-10 two survive, 29 of 30 and 19 of 20
+  caught (the bars are met): the fit reciprocal's exponent register
+  without reset (it loads a value held at its reset value during reset,
+  before any reader uses it), and the first-mark condition of the burst's
+  spiral number stuck true (it only reloads the value already held unless
+  a burst's first window is passed, which needs a spacing outside the
+  specification's limits). Both were argued equivalent in release 1.0.
+  Seeds 2 and 3 drew nine other survivors in existing logic
+  (doc/design_review.rst, PR4). The two cases of `tests/cases/limits`,
+  with the smallest and the largest half width, run as the bench's twelfth
+  run (`+test=missed +cases=tests/cases/limits`) and catch five of them:
+  the sequencer's `window_open` inverted, the peak's held offset loaded in
+  every cycle but the close, the negative `Sa` saturation constant, a
+  select of the sync correlator's tap 1 and a bit of row 3 of the offset
+  product. The bench now has the twelve runs that the sign-off allows. No
+  case of the locked bench can show the other four. `u_access_reset`'s
+  bypass input stuck at 0 acts only with `test_mode` high, which the bench
+  never sets (in shift it would hold the access-reset flops in reset, but
+  the scan check runs on the netlist, not on mutants). The other three
+  change no output in any use that the interface allows: the bank 1
+  amplitude-position macro kept selected only repeats its last access at
+  idle edges, because its arbiter's access registers change only with a
+  request, so it writes the same word again or reads a word that nothing
+  takes; `apb_pslverr` set in the slave's idle cycles never reaches the
+  last cycle of an access, the only cycle in which the interface gives it
+  a meaning; and the bridge's write data loaded in every cycle but the
+  setup edge equals `apb_pwdata` from the edge at which the request rises,
+  since APB3 holds the data through the transfer. With the new run, the
+  sign-off's mutant check on 090c9e1 caught 29 of 30 and 19 of 20 at the
+  default seed (as before), 28 and 20 at seed 2 (before: 28 and 18) and 29
+  and 19 at seed 3 (before: 26 and 19). Writing the narrow case showed an
+  RTL fault, which the case avoids and which is not fixed: with a half
+  width of 1, a burst whose first window and its right guard fall into one
+  cycle (E = 1 mod 4) gets the previous burst's `Sia` added to its own, so
+  its position is wrong (README of the test cases).
 - Paths through the SRAMs rest on their only, typical Liberty view with a
   10% derate, and are estimates. The SRAM input pins are held to the
   design-wide 0.75 ns, and their setup at those slews is extrapolated from
