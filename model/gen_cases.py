@@ -334,8 +334,8 @@ def finish(name, configuration, positions, quiet_start=model.QUIET_LIMIT, expect
         [word for word in range(256) if configuration.template_ram[word]],
         sorted(set(numbers) | set(range(min(spirals_per_rev, 32)))))
     meta = write_case(name, configuration, sample_words, result, setup, root)
-    print(f"{root.relative_to(CASES) / name}: {meta[0]} cycles, {meta[2]} spirals, {meta[1]} corrections, "
-          f"{meta[6]} learned writes, {meta[3]} setup writes")
+    print(f"{root.relative_to(CASES) / name}: {meta[0]} cycles, {meta[2]} spirals, "
+          f"{meta[1]} corrections, {meta[6]} learned writes, {meta[3]} setup writes")
     return result
 
 
@@ -998,7 +998,6 @@ def case_traffic():
     return result
 
 
-
 # Cases at the limits of the window width, run by the bench's missed test from their own root
 
 LIMITS = CASES / "limits"
@@ -1051,7 +1050,6 @@ def case_narrow():
     return result
 
 
-
 def case_wide():
     rng = np.random.default_rng(9119)
     marks, half_width = 4, 31
@@ -1102,7 +1100,8 @@ def case_wide():
         values = rounding_mark(side, rank, keep)
         stream.add_mark(expected + values["p"], values["s"], values["d"])
         nudges[expected + 1] = values["nudge"]
-        goals += [("value", value, expected + shift) for shift, value in zip((-1, 0, 1), values["values"])]
+        goals += [("value", value, expected + shift)
+                  for shift, value in zip((-1, 0, 1), values["values"])]
     samples = stream.samples()
     for position, nudge in nudges.items():
         samples[position] += nudge
@@ -1118,7 +1117,8 @@ def case_wide():
     for (side, keep), spiral in zip(rounding, spirals[len(offsets):]):
         crossing = spiral.crossings[2]
         assert spiral.count == 2 and spiral.valid and crossing.outcome == model.ACCEPTED
-        assert crossing.peak == crossing.expected and keep(crossing.middle, crossing.left, crossing.right), (side, crossing)
+        assert crossing.peak == crossing.expected, (side, crossing)
+        assert keep(crossing.middle, crossing.left, crossing.right), (side, crossing)
         remainder, step = rounding_remainder(crossing.middle, crossing.left, crossing.right)
         distance = step - remainder if side == "below" else remainder
         assert distance < step >> 8, (side, crossing, distance, step)
