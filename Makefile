@@ -275,11 +275,40 @@ power-probe:
 	$(POWER_PROBE_WORK)/obj/bench +verilator+seed+1 +test=workload +period_ns=13.333 | tee $(POWER_PROBE_WORK)/workload.log
 	grep -q '^BENCH PASS' $(POWER_PROBE_WORK)/workload.log
 
+# Known misses of the frozen RTL
+# The bench on the RTL, as for the power probe, run on the cases of
+# tests/cases/known_miss. The target passes while the bench fails exactly as
+# documented there, and fails once the bench passes (the fault was fixed, so
+# the case belongs in the bench's own runs) or fails in any other way.
+KNOWN_MISS_WORK := $(BUILD)/known_miss
+KNOWN_MISS_THREADS ?= 2
+KNOWN_MISS_SOURCES := $(wildcard tb/models/*.v) tb/probes/sky130_fd_sc_hd__sdlclkp_2.sv $(wildcard rtl/kit/sky130/*.sv) \
+    $(filter-out rtl/ssw_engine.sv,$(wildcard rtl/*.sv)) rtl/ssw_engine.sv tb/ssw_engine_tb.sv
+$(eval $(call input_stamp,known_miss,$(KNOWN_MISS_SOURCES)))
+
+.PHONY: check-known-misses check-known-misses-negative
+$(KNOWN_MISS_WORK)/obj/bench: $(INPUTS)/known_miss.md5
+	rm -rf $(KNOWN_MISS_WORK)/obj
+	mkdir -p $(KNOWN_MISS_WORK)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+	    -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(KNOWN_MISS_WORK)/obj --cc --main --exe --build -j $(KNOWN_MISS_THREADS) \
+	    --prefix Vbench --top-module ssw_engine_tb -o bench --x-initial unique --x-assign unique \
+	    -Itb -Irtl/kit/sky130 -Irtl $(KNOWN_MISS_SOURCES) > $(KNOWN_MISS_WORK)/build.log 2>&1 || \
+	    (tail -20 $(KNOWN_MISS_WORK)/build.log; exit 1)
+
+check-known-misses: $(KNOWN_MISS_WORK)/obj/bench
+	tests/known_miss.sh $< tests/cases/known_miss $(KNOWN_MISS_WORK)/missed.log
+
+# The check must fail on the limits cases, on which the bench passes, and on
+# a root whose peaks case is missing
+check-known-misses-negative: $(KNOWN_MISS_WORK)/obj/bench
+	tests/test_known_miss.sh $< $(KNOWN_MISS_WORK)/negative
+
 # The test command of every landing
-# CI runs it with make -j3, so that the function checks, which need only the
-# sources and the SRAM abstracts, run beside synthesis, and the stitched check
-# beside the early sign-off.
-ci: test-model check-function flow check-stitched check-early
+# CI runs it with make -j3, so that the function checks and the known-miss
+# check, which need only the sources and the SRAM abstracts, run beside
+# synthesis, and the stitched check beside the early sign-off.
+ci: test-model check-function check-known-misses flow check-stitched check-early
 
 # SRAM abstracts for sign-off
 # The kit's SRAM LEFs carry no antenna values. The copies give each input
