@@ -229,13 +229,18 @@ The test command, which CI runs through `.ci/run`, is
     make -j3 ci THREADS=8
 
 It runs the model's unit tests, `signoff run signoff/ssw_engine.toml --only
-lock,design,bench,coverage,mutants`, the flow from synthesis through global
+lock,design,bench,coverage,mutants`, the known-miss check
+`check-known-misses` (Open items), the flow from synthesis through global
 placement and scan stitching (which stops on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 the floorplan and scan check `flow/sky130/check_layout.tcl`, and `signoff run
---early` on the stitched database. The function checks need only the sources
-and the SRAM abstracts, so `-j3` runs them beside synthesis, and the
-stitched check beside the early sign-off. CI pins 8 threads, the count of
+--early` on the stitched database. The function checks and the known-miss
+check need only the sources and the SRAM abstracts, so `-j3` runs them
+beside synthesis, and the stitched check beside the early sign-off. The
+known-miss check builds its bench with Verilator on 2 threads
+(`KNOWN_MISS_THREADS`) and then runs it in under a second. On commit
+ed10d42 the target took 133 s in all, beside other runs at a load average
+of about 17. CI pins 8 threads, the count of
 the release runs, because a layout repeats exactly only at a fixed thread
 count. A plain `make ci` runs the same checks one after the other.
 
@@ -323,6 +328,7 @@ expects it to fail:
 | No control output unknown after reset (Icarus, four-state, synthesized netlist) | `check-reset-x` | `check-reset-x-negative` |
 | Utilization, `core_clk` skew (at most 0.40 ns at ss, designed-late registers apart) and mean insertion (at most 4.0 ns), the fit registers' offset (0.3 to 0.5 ns), hold cells (at most 100) and hold slack (at least 0.05 ns at each corner), port-register offsets, clock-pin slew, each SRAM's clock pin and read-data registers below one gate, SRAM input slew by pin group, lockup-latch setup and hold in shift | `check-layout-final` | `check-layout-final-negative` |
 | Gated RTL against the release 1.0 RTL, every output and crossing in every cycle of every bench run and the `sparse` case | `check-gating` | `check-gating-negative` |
+| The carried-`Sia` miss of the frozen RTL still fails exactly as documented, and nothing else fails (Verilator, `tests/cases/known_miss`, in CI) | `check-known-misses` | `check-known-misses-negative` |
 | IHP reference maps every instance | `check-ihp` | `check-ihp-negative` |
 | Workload records identical on the IHP netlist and the sky130 layout netlist | `check-records` | `check-records-negative` |
 
@@ -404,11 +410,29 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   since APB3 holds the data through the transfer. With the new run, the
   sign-off's mutant check on 090c9e1 caught 29 of 30 and 19 of 20 at the
   default seed (as before), 28 and 20 at seed 2 (before: 28 and 18) and 29
-  and 19 at seed 3 (before: 26 and 19). Writing the narrow case showed an
-  RTL fault, which the case avoids and which is not fixed: with a half
-  width of 1, a burst whose first window and its right guard fall into one
-  cycle (E = 1 mod 4) gets the previous burst's `Sia` added to its own, so
-  its position is wrong (README of the test cases).
+  and 19 at seed 3 (before: 26 and 19). Writing the narrow case showed the
+  RTL fault of the next item, which the case avoids.
+- The frozen RTL has an open functional miss. With a half width `H` of 1,
+  a burst whose first window has its inner positions and its right guard
+  in one core cycle (`E(j, 0)` = 1 mod 4) gets the previous burst's `Sia`
+  added to its own. Its position is then wrong, and with it its ampos
+  record, its correction and the learned RRO entry written from it. Its
+  time is right. The cause is the register
+  `weighted_amplitude_total <= crossing_accept ? amplitude_sum : sum_ia;`
+  in `rtl/ssw_fit.sv`: at that window's close it takes `sum_ia`, directly
+  or as row 6 of the amplitude tree, as it stood before `burst_start`
+  cleared it. The narrow case of `tests/cases/limits` showed it with a
+  spiral spacing of 3,157 instead of 3,158, and keeps every burst off that
+  alignment. The RTL is frozen for this release, so the fault is not
+  fixed. The sign-off's bench does not carry a case of it, because with the
+  RTL frozen such a run could only fail, and the bench already has the
+  twelve runs that the sign-off allows.
+  `tests/cases/known_miss/missed` holds the alignment (spacing 1,109, the
+  third spiral at `E(j, 0)` = 1 mod 4), and `make check-known-misses`,
+  part of `make ci`, shows it: the target passes while the bench fails on
+  that burst alone (correction 2, the ampos record of spiral 0 and learned
+  entry 0) and prints `KNOWN MISS PRESENT`. It fails if the bench passes,
+  and the case must then move into the bench's runs.
 - Paths through the SRAMs rest on their only, typical Liberty view with a
   10% derate, and are estimates. The SRAM input pins are held to the
   design-wide 0.75 ns, and their setup at those slews is extrapolated from
