@@ -6,7 +6,7 @@ work=$(mkdir -p "$1" && cd "$1" && pwd)
 reference=${2:-2564cc9}
 shift $(( $# < 2 ? $# : 2 ))
 root=$(cd "$(dirname "$0")/.." && pwd)
-tests=${*:-workload peaks missed gain acquisition boundary backpressure contention reset_traffic reset_link reset_sweep sparse}
+tests=${*:-workload peaks missed gain acquisition boundary backpressure contention reset_traffic reset_link reset_sweep limits sparse}
 cd "$root"
 
 # Reference RTL and SRAM models, every module renamed with a ref_ prefix
@@ -33,12 +33,15 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 status=0
 for test in $tests; do
     log=$work/$test.log
-    # The sparse case runs as the workload of a case folder of its own
+    # The sparse case runs as the workload of a case folder of its own, and
+    # limits is the bench's missed test on the limits cases
     arguments=(+test="$test")
     if [ "$test" = sparse ]; then
         mkdir -p "$work/sparse_cases"
         ln -sfn "$root/tests/cases/sparse" "$work/sparse_cases/workload"
         arguments=(+test=workload +cases="$work/sparse_cases")
+    elif [ "$test" = limits ]; then
+        arguments=(+test=missed +cases="$root/tests/cases/limits")
     fi
     "$work/obj/probe" "${arguments[@]}" +period_ns=13.333 > "$log" 2>&1 || true
     verdict=$(grep -E "^(BENCH PASS|BENCH FAIL)" "$log" | tail -1 || true)
