@@ -1,5 +1,5 @@
 Route-11: release run of the ECO's fit and hold changes
-======================================================
+=======================================================
 
 Route-11 is a release run of commit ed4ad9f, which carries the ECO changes
 made after route-10 (8b535cb): the fit's offset counted from every other
