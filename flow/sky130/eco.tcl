@@ -259,9 +259,11 @@ puts [format "ECO clock: registers' mean %.3f ns at ss before the balance" [mean
 # late as a whole would pull every other leaf up to it. In route-12's
 # trial the coefficient registers' branch, within 0.06 ns of the mean on
 # the estimate, came 0.37 ns after it once routed. A branch more than
-# 60 ps after its aim loses the delay cell ahead of its gate, or else its
-# branch buffer moves up to the net that feeds its tap's driver, whichever
-# leaves the smaller error.
+# 60 ps after its aim loses the delay cell ahead of its gate, has it
+# swapped for a faster one, or has its branch buffer moved up to the net
+# that feeds its tap's driver, whichever leaves the smallest error. In the
+# trial both rounds found the branch 0.17 to 0.20 ns late behind a 0.45 ns
+# delay cell, which neither taking it away nor moving up would have bettered.
 set registers_mean [mean_arrival $register_pins]
 measure_delay_cells
 foreach gate [$block getInsts] {
@@ -290,22 +292,47 @@ foreach gate [$block getInsts] {
             set tap_gain [expr {[core_arrival [inst_pin $tap X]] - [core_arrival [inst_pin $tap A]]}]
         }
     }
+    # Options: no change, the delay cell ahead of the gate taken away or
+    # swapped for a faster one, or the branch buffer moved up
+    set best [list [expr {abs($error)}] none]
+    if {$delay_gain > 0} {
+        if {abs($error - $delay_gain) < [lindex $best 0]} {
+            set best [list [expr {abs($error - $delay_gain)}] remove]
+        }
+        foreach {master delay} $::branch_delay_cells {
+            if {$delay >= $delay_gain || $master eq [[$ahead getMaster] getName]} continue
+            set left [expr {abs($error - ($delay_gain - $delay))}]
+            if {$left < [lindex $best 0]} {
+                set best [list $left swap $master]
+            }
+        }
+    }
+    if {$tap_gain > 0 && abs($error - $tap_gain) < [lindex $best 0]} {
+        set best [list [expr {abs($error - $tap_gain)}] move]
+    }
     set action "left as it is"
-    if {$delay_gain > 0 && abs($error - $delay_gain) < abs($error) &&
-        ($tap_gain == 0 || abs($error - $delay_gain) <= abs($error - $tap_gain))} {
-        set iterm [$gate findITerm CLK]
-        set output [$iterm getNet]
-        $iterm disconnect
-        $iterm connect [[$ahead findITerm A] getNet]
-        set action [format "%s (%.3f ns) ahead of it removed" [$ahead getName] $delay_gain]
-        odb::dbInst_destroy $ahead
-        odb::dbNet_destroy $output
-    } elseif {$tap_gain > 0 && abs($error - $tap_gain) < abs($error)} {
-        set iterm [$branch findITerm A]
-        set parent [[$tap findITerm A] getNet]
-        $iterm disconnect
-        $iterm connect $parent
-        set action [format "%s moved up from %s to %s (%.3f ns earlier)" [$branch getName] [$tap getName] [$parent getName] $tap_gain]
+    switch [lindex $best 1] {
+        remove {
+            set iterm [$gate findITerm CLK]
+            set output [$iterm getNet]
+            $iterm disconnect
+            $iterm connect [[$ahead findITerm A] getNet]
+            set action [format "%s (%.3f ns) ahead of it removed" [$ahead getName] $delay_gain]
+            odb::dbInst_destroy $ahead
+            odb::dbNet_destroy $output
+        }
+        swap {
+            set master [lindex $best 2]
+            set action [format "%s (%.3f ns) ahead of it swapped for a %s" [$ahead getName] $delay_gain $master]
+            $ahead swapMaster [[ord::get_db] findMaster $master]
+        }
+        move {
+            set iterm [$branch findITerm A]
+            set parent [[$tap findITerm A] getNet]
+            $iterm disconnect
+            $iterm connect $parent
+            set action [format "%s moved up from %s to %s (%.3f ns earlier)" [$branch getName] [$tap getName] [$parent getName] $tap_gain]
+        }
     }
     puts [format "ECO clock: %s branch %+.3f ns after its aim, %s" [$gate getName] $error $action]
 }
