@@ -88,6 +88,14 @@ the trial's first-round database::
     ECO clock: u_coefficients/u_gate/u_cell branch +0.195 ns after its aim, clock_branch_0_delay_1 (0.416 ns) ahead of it swapped for a sky130_fd_sc_hd__clkbuf_2
     Leaf balance core_clk pass 1: 399 leaves, arrivals 3.247 to 3.779 ns
 
+Extracted after that round, the coefficient registers came 3.411 / 3.571 /
+3.656 ns and the skew was 0.458 ns (0.441 ns from the 1st to the 99th
+percentile), now between an early leaf of the dibit correlator's branch
+(3.326 ns) and a late leaf of the ungated register tree (3.784 ns). Hold
+cells numbered 53. One balance pass a round, with its window of 0.2 ns,
+leaves the leaves up to about 0.3 ns below the latest, and the register
+tree's own late leaves set the top.
+
 What was kept
 -------------
 
