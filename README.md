@@ -305,11 +305,12 @@ database in `build/ssw_engine/`: `2_floorplan`, `3_power_grid`, `4_scan`
 (scan flops), `5_global_place` (the SRAMs' read-data registers and pin
 drivers held at the pin edges), `6_scan_chains` (eight chains stitched by
 placement), `6_fanout` (buffer trees for `scan_enable` and the two large
-resets), `7_placed`, `8_cts` (clock trees, the gates' and the fit's
-branches hung on the register tree, clock slew repair, leaf balancing,
-repair at both corners), `9_global_route` (port buffers, routing, repair,
+resets), `7_placed`, `8_cts` (clock trees, each gate's branch rebuilt below the
+gate, the gates' and the fit's branches hung on the register tree, clock
+slew repair, leaf balancing, repair at both corners), `9_global_route` (port buffers, routing, repair,
 antennas), `10_routed` (detailed routing on met1 to met4, antenna rounds,
-filler), `11_eco` and `12_eco` (the clock leaves balanced again, slew,
+filler), `11_eco` and `12_eco` (a gate's branch that came late as a whole mended,
+the clock leaves balanced again, slew,
 capacitance and register clock-pin slew mended first, then setup and hold, on the extracted parasitics of each corner,
 routing again only the changed nets; the second round stops on any slew or
 capacitance over its limit at ss), `final` (no metal fill, see the
