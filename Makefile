@@ -125,7 +125,7 @@ place: $(BUILD)/7_placed.odb
 clock_tree: $(BUILD)/8_cts.odb
 global_route: $(BUILD)/9_global_route.odb
 route: $(BUILD)/10_routed.odb
-eco: $(BUILD)/12_eco.odb
+eco: $(BUILD)/13_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -159,7 +159,7 @@ endef
 $(eval $(call extraction,10_routed))
 $(eval $(call extraction,11_eco))
 
-# Two ECO rounds, each on the extraction of the one before
+# Three ECO rounds, each on the extraction of the one before
 # A round whose incremental detailed route stops on a pin without access
 # point (DRT-1231) is run again with the nets of the pins named so far routed
 # afresh too, up to three times, and then with every net routed afresh.
@@ -187,16 +187,18 @@ endef
 $(eval $(call eco_stage,11_eco,10_routed))
 $(eval $(call eco_stage,12_eco,11_eco))
 $(eval $(call extraction,12_eco))
+$(eval $(call eco_stage,13_eco,12_eco))
+$(eval $(call extraction,13_eco))
 
 # The last round's own extraction must be clean of slew and capacitance
 # misses before the final stage
 $(eval $(call input_stamp,electrical,flow/sky130/electrical.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
-$(BUILD)/12_eco.electrical: $(BUILD)/12_eco_slow.spef $(BUILD)/12_eco_fast.spef $(INPUTS)/electrical.md5
-	STAGE=12_eco $(LAYOUT_ENV) $(OPENROAD) flow/sky130/electrical.tcl > $(LOGS)/12_eco_electrical.log 2>&1 || \
-	    (grep -E "^(Electrical|worst)|VIOLATED" $(LOGS)/12_eco_electrical.log | head -30; tail -3 $(LOGS)/12_eco_electrical.log; exit 1)
-	grep -E "^(Electrical|worst|tns)" $(LOGS)/12_eco_electrical.log
+$(BUILD)/13_eco.electrical: $(BUILD)/13_eco_slow.spef $(BUILD)/13_eco_fast.spef $(INPUTS)/electrical.md5
+	STAGE=13_eco $(LAYOUT_ENV) $(OPENROAD) flow/sky130/electrical.tcl > $(LOGS)/13_eco_electrical.log 2>&1 || \
+	    (grep -E "^(Electrical|worst)|VIOLATED" $(LOGS)/13_eco_electrical.log | head -30; tail -3 $(LOGS)/13_eco_electrical.log; exit 1)
+	grep -E "^(Electrical|worst|tns)" $(LOGS)/13_eco_electrical.log
 	touch $@
-$(eval $(call layout_stage,final,$(BUILD)/12_eco.odb $(BUILD)/12_eco.electrical,final))
+$(eval $(call layout_stage,final,$(BUILD)/13_eco.odb $(BUILD)/13_eco.electrical,final))
 
 # GDS
 # KLayout reads the LEF paths of its technology file relative to the DEF's

@@ -528,12 +528,13 @@ Route-10 meets the insertion and misses the skew and the fit's offset
 
 Routing moves the leaves by different amounts, since no wire estimate fits
 both the leaf nets, which route on met1 and met2 and longer than estimated,
-and the long tree nets on met3 and met4. Each of the two ECO rounds
+and the long tree nets on met3 and met4. Each of the three ECO rounds
 therefore first mends a gate's branch that came more than 60 ps after its
-aim as a whole: the delay cell ahead of the gate goes, or the branch
-buffer moves up to the net that feeds its tap's driver, whichever leaves
-the smaller error. It then balances the leaves again on the extracted
-parasitics, in one pass with the delay cells' measured delays, and adds a
+aim as a whole: the delay cell ahead of the gate goes or is swapped for a
+faster one, or the branch buffer moves up to the net that feeds its tap's
+driver, whichever leaves the smallest error. It then balances the leaves again on the extracted
+parasitics, in one pass with the delay cells' measured delays (within
+0.2 ns, and within 0.1 ns in the third round), and adds a
 delay cell ahead of the fit branch when it is early, or takes one away
 when it is late and that leaves a smaller error (since 8b535cb; route-10's
 rounds could only add one). In route-10 the latest leaves, those of the

@@ -1,7 +1,7 @@
 # Timing and electrical ECO on the routed database
 # Parasitics come from extraction of the routed wires, in a session of its
 # own. Only the nets that the repair changes are routed again. The flow runs
-# two rounds, ECO_FROM to ECO_TO, each on the extraction of the one before,
+# three rounds, ECO_FROM to ECO_TO, each on the extraction of the one before,
 # and electrical.tcl then reads the last round's own extraction.
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -337,7 +337,11 @@ foreach gate [$block getInsts] {
     puts [format "ECO clock: %s branch %+.3f ns after its aim, %s" [$gate getName] $error $action]
 }
 sta::worst_slack_cmd max
-balance_clock_leaves core_clk 0.2 {} "" 1 clock_${to}_balance
+# The last round balances within 0.1 ns. In route-12's trial two rounds
+# within 0.2 ns left 0.458 ns of skew, and a third within 0.1 ns 0.371 ns,
+# for 44 more delay cells and no more hold cells.
+set window [expr {$to eq "13_eco" ? 0.1 : 0.2}]
+balance_clock_leaves core_clk $window {} "" 1 clock_${to}_balance
 sta::worst_slack_cmd max
 
 # The fit's offset counts from the mean of every other core_clk register,

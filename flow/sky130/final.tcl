@@ -4,7 +4,7 @@
 # gds/wires check), and the kit's density rules are not among the checks run.
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 12_eco placement
+load_stage 13_eco placement
 global_connect
 check_supplies
 

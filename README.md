@@ -309,11 +309,12 @@ resets), `7_placed`, `8_cts` (clock trees, each gate's branch rebuilt below the
 gate, the gates' and the fit's branches hung on the register tree, clock
 slew repair, leaf balancing, repair at both corners), `9_global_route` (port buffers, routing, repair,
 antennas), `10_routed` (detailed routing on met1 to met4, antenna rounds,
-filler), `11_eco` and `12_eco` (a gate's branch that came late as a whole mended,
-the clock leaves balanced again, slew,
-capacitance and register clock-pin slew mended first, then setup and hold, on the extracted parasitics of each corner,
-routing again only the changed nets; the second round stops on any slew or
-capacitance over its limit at ss), `final` (no metal fill, see the
+filler), `11_eco`, `12_eco` and `13_eco` (a gate's branch that came late
+as a whole mended, the clock leaves balanced again, within 0.2 ns and in
+the last round within 0.1 ns, slew, capacitance and register clock-pin
+slew mended first, then setup and hold, on the extracted parasitics of each
+corner, routing again only the changed nets; the last round stops on any
+slew or capacitance over its limit at ss), `final` (no metal fill, see the
 specification's Layout section), then `final.gds` by KLayout. Every stage
 follows the checksums of its own inputs, so a fresh checkout with an old
 `build/` redoes only what changed. Run them with `make gds THREADS=8`;
