@@ -362,9 +362,21 @@ set ahead [clock_driver_of [$fit_root findITerm A]]
 if {$error < -0.06 && $ahead ne "" && [regexp {clkdlybuf|clkbuf_(1|2)$} [[$ahead getMaster] getName]]
     && [regexp {^clock_.*(fit_delay|_delay_[0-9]+)$} [$ahead getName]]} {
     # Late behind a delay cell of an earlier round or of the tree stage: the
-    # cell goes if that leaves a smaller error
+    # cell goes, or is swapped for a faster one, if that leaves a smaller
+    # error. In route-12's trial the fit came 0.50 to 0.54 ns after the
+    # mean behind a 0.3 ns clkbuf_1 that taking away would have made early.
     set delay [expr {[core_arrival [inst_pin $ahead X]] - [core_arrival [inst_pin $ahead A]]}]
-    if {abs($error + $delay) < abs($error)} {
+    set best [list [expr {abs($error)}] none]
+    if {abs($error + $delay) < [lindex $best 0]} {
+        set best [list [expr {abs($error + $delay)}] remove]
+    }
+    foreach {master faster} $::branch_delay_cells {
+        if {$faster >= $delay || $master eq [[$ahead getMaster] getName]} continue
+        if {abs($error + $delay - $faster) < [lindex $best 0]} {
+            set best [list [expr {abs($error + $delay - $faster)}] swap $master]
+        }
+    }
+    if {[lindex $best 1] eq "remove"} {
         set iterm [$fit_root findITerm A]
         set input [[$ahead findITerm A] getNet]
         set output [$iterm getNet]
@@ -373,6 +385,9 @@ if {$error < -0.06 && $ahead ne "" && [regexp {clkdlybuf|clkbuf_(1|2)$} [[$ahead
         puts [format "ECO clock: %s (%.3f ns) ahead of the fit branch removed" [$ahead getName] $delay]
         odb::dbInst_destroy $ahead
         odb::dbNet_destroy $output
+    } elseif {[lindex $best 1] eq "swap"} {
+        puts [format "ECO clock: %s (%.3f ns) ahead of the fit branch swapped for a %s" [$ahead getName] $delay [lindex $best 2]]
+        $ahead swapMaster [[ord::get_db] findMaster [lindex $best 2]]
     }
 } elseif {$error > 0.06} {
     set choice ""
