@@ -513,18 +513,18 @@ reports them apart from the skew and holds their offset to within 0.1 ns of
 that plan. The skew, without them, is held to 0.40 ns at ss and the mean
 insertion to 4.0 ns, on the routed and extracted layout.
 
-====================================  ===================  ===================  ===================
-``core_clk`` at ss                    Release 1.0          Release 1.1          Release 1.2
-                                      (route-4)            (route-8)            (route-10)
-====================================  ===================  ===================  ===================
-insertion min / mean / max            3.45 / 3.67 / 3.94   4.84 / 5.19 / 6.03   3.34 / 3.52 / 4.10
-skew over the registers               0.49 ns              1.19 ns              0.74 ns
-fit registers after the mean          about 0.4 ns         0.24 to 0.64 ns      0.55 to 0.59 ns
-====================================  ===================  ===================  ===================
+====================================  ===================  ===================  ===================  ===================
+``core_clk`` at ss                    Release 1.0          Release 1.1          Release 1.2          Release 1.2
+                                      (route-4)            (route-8)            (route-10)           (route-13)
+====================================  ===================  ===================  ===================  ===================
+insertion min / mean / max            3.45 / 3.67 / 3.94   4.84 / 5.19 / 6.03   3.34 / 3.52 / 4.10   3.28 / 3.56 / 4.09
+skew over the registers               0.49 ns              1.19 ns              0.74 ns              0.50 ns
+fit registers after the mean          about 0.4 ns         0.24 to 0.64 ns      0.55 to 0.59 ns      0.52 to 0.56 ns
+====================================  ===================  ===================  ===================  ===================
 
-All three are from ``check-layout-final`` on the final database of the run.
-Route-10 meets the insertion and misses the skew and the fit's offset
-(runs/route-10.rst).
+All are from ``check-layout-final`` on the final database of the run. Route-10
+and route-13 meet the insertion and miss the skew and the fit's offset
+(runs/route-10.rst, runs/route-13.rst).
 
 Routing moves the leaves by different amounts, since no wire estimate fits
 both the leaf nets, which route on met1 and met2 and longer than estimated,
