@@ -96,11 +96,28 @@ cells numbered 53. One balance pass a round, with its window of 0.2 ns,
 leaves the leaves up to about 0.3 ns below the latest, and the register
 tree's own late leaves set the top.
 
+A third round on that database, within 0.1 ns, gave 0.371 ns of skew (0.355
+ns from the 1st to the 99th percentile) with 44 more delay cells, but left
+the fit 0.499 to 0.538 ns after the mean, behind a ``clkbuf_1`` of 0.29 ns
+that the second round had put back. Run again with the fit's delay cell
+swapped for a faster one when late (the flow of 391b4e6), the third round
+gave::
+
+    Designed late registers, 114, min / max after the mean, ns core_clk  slow  0.3-0.5 pass   0.450 / 0.489
+    Skew over 3786 registers, designed late apart, ns core_clk  slow  0.400  pass   0.371 latest u_template_arbiter/mem_address[1]$_DFFE_PN0P_/CLK
+    Hold cells (hold<N>, dlygate*)               -         -     100    pass   53
+    Hold slack, worst check, ns                  -         fast  0.050  pass   0.088 u_template_arbiter/mem_write_data[22]$_DFFE_PN0P_/SCD (hold)
+    LAYOUT MEASUREMENT PASS
+
+with mean insertion 3.57 ns. This is a trial database, measured by
+``check-layout-final``'s script on its own extraction, not a release run.
+
 What was kept
 -------------
 
 Trial 3's tree stage (7737549) and the ECO's late-branch step with the swap
-(4452fcd) went into the release run that followed. Trial 2's first change
+(4452fcd) went into the release run that followed (route-13). The third
+round (d73a3ad) and the fit's swap (391b4e6) came after it. Trial 2's first change
 was not kept as it stood, since without the middle level for wide branches
 a root net could run 1.9 mm. Not tried: balancing the middle buffers'
 loads, and a second balance pass within an ECO round (the extraction does
