@@ -286,7 +286,8 @@ same `.ci/run` from clean clones with an empty HOME took 1,665 s on commit
 ed5a818 and 1,606 s on fe33e5d, beside other runs, and passed both times;
 on 2439005, beside the release sign-off, it took 1,324 s and passed, on
 ee939b2, beside release 1.2's run, 1,513 s, and on c575189, beside a trial
-run, 1,630 s, passing both times.
+run, 1,630 s, passing both times, and on 84e7134, beside route-13's run and
+a trial, 1,806 s, passing.
 
 Synthesis repeats. Up to release 1.1 it did not: Yosys's `splitnets` made
 its new single-bit wires in the order of the old wires' memory addresses,
@@ -299,8 +300,9 @@ and synthesis takes `THREADS` threads rather than one per core. Four clean
 syntheses in one checkout at 1 and 2 threads gave the same netlist (md5
 b7ef9c34597ef24f49835cebd1042379); without the fix two gave 43efe5df and
 73f6c82e. The netlist's source attributes hold the checkout's path, so `make
-synth-checksum` leaves them out: those four runs and release 1.2's run
-`route-10`, in another checkout at 8 threads, all give
+synth-checksum` leaves them out: those four runs and release 1.2's runs
+`route-10`, `route-11` and `route-13`, each in another checkout at 8
+threads, all give
 8366ecc364f10854ff5e1a398e4ef0f6, with 45,869 cells. The layout stages,
 which repeat from one netlist at a fixed thread count, therefore start from
 the same netlist in every clean checkout.
@@ -394,7 +396,7 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   tree nets route with the router's default rules on met1 to met4.
 - The clock tree stage's slew repair reads slews once (a second pass in the
   same session read stale slews in route-6's trial).
-- Mutants: in signoff-8 and signoff-10 two survive, 29 of 30 and 19 of 20
+- Mutants: in signoff-8, signoff-10 and signoff-13 two survive, 29 of 30 and 19 of 20
   caught (the bars are met): the fit reciprocal's exponent register
   without reset (it loads a value held at its reset value during reset,
   before any reader uses it), and the first-mark condition of the burst's
@@ -461,14 +463,15 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   incremental ECO route that stops on a pin without access point (DRT-1231,
   on reset pins of nets it was not given in route-3 and route-5) is run
   again with those pins' nets routed afresh, up to three times, and then
-  with every net routed afresh; route-8 did not meet it, and each of
-  route-10's rounds met it once and passed on the second try.
+  with every net routed afresh; route-8 did not meet it, each of
+  route-10's and route-11's rounds met it once and passed on the second
+  try, and so did route-13's first round.
 - The stitcher fixes the chain ends (every chain ends on core_clk, and
   chain 5 starts with the APB flops), and the shift constraints and the
   sign-off configuration name those fixed ports. Route-4 was stitched
   before that, with chain 5 ending on an APB flop, so these constraints
   hold for route-5 and later layouts, not for route-4's database or the
   release 1.0 views.
-- CI takes 22 to 28 minutes against its 20-minute aim (1,513 s on
-  ee939b2, 1,630 s on c575189), most of it in global placement's single-threaded repair
+- CI takes 22 to 30 minutes against its 20-minute aim (1,513 s on
+  ee939b2, 1,630 s on c575189, 1,806 s on 84e7134 beside two other runs), most of it in global placement's single-threaded repair
   (Building and testing).
