@@ -392,6 +392,12 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   0.371 ns, fit 0.450 to 0.489 ns, hold +0.088 ns at ff, 53 hold cells),
   but has not been through a release run. The clock power has no step of
   its own yet: every leaf is a `clkbuf_16`, many over a few registers.
+- The review of the tree's plan (doc/design_review.rst, CR1 to CR10) came
+  before route-10. The gate branches built by the flow (40ec5aa, 7737549),
+  the ECO's mending of late branches (7737549, 4452fcd), the third ECO
+  round (d73a3ad) and the fit's delay swap (391b4e6) came after it and
+  have not been reviewed by it; they rest on the trials of
+  runs/route-12.rst and, for the first three, on route-13.
 - No non-default rule and no early routing of the clock nets was tried; the
   tree nets route with the router's default rules on met1 to met4.
 - The clock tree stage's slew repair reads slews once (a second pass in the
