@@ -397,7 +397,7 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   the ECO's mending of late branches (7737549, 4452fcd), the third ECO
   round (d73a3ad) and the fit's delay swap (391b4e6) came after it and
   have not been reviewed by it; they rest on the trials of
-  runs/route-12.rst and, for the first three, on route-13.
+  runs/route-12.rst and, for the first two, on route-13.
 - No non-default rule and no early routing of the clock nets was tried; the
   tree nets route with the router's default rules on met1 to met4.
 - The clock tree stage's slew repair reads slews once (a second pass in the
