@@ -31,7 +31,10 @@ Liberty power is 8.69 mW against 8.5 mW. Mean insertion fell from 5.19 to
 3.56 ns, hold cells from 233 to 53, hold at ff rose from +0.024 to
 +0.081 ns, and the sign-off's power is 66.89 mW against release 1.1's 67.57.
 The misses stand in `signoff/pending`, so `signoff run --release` was not
-run. Release 1.1 (`route-8`, SIGNOFF PASS and `--release` PASS, nothing
+run. The flow in main since then passed every bound of
+`check-layout-final` on a trial database but has not been through a
+release run (Release 1.2). The frozen RTL has an open functional miss,
+found by a new test case and kept as a failing case (Open items). Release 1.1 (`route-8`, SIGNOFF PASS and `--release` PASS, nothing
 pending) and release 1.0 (`route-4`) stay buildable from their commits (see
 their sections).
 
