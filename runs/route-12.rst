@@ -111,6 +111,11 @@ gave::
 
 with mean insertion 3.57 ns. This is a trial database, measured by
 ``check-layout-final``'s script on its own extraction, not a release run.
+The sign-off's power run on it (``signoff run --only power``, after the
+final stage) gave ``power_mw`` 66.94 mW and 8.74 mW for the clock network
+by cell name (8.71 mW in its own clock group), against route-13's 8.69 mW:
+the third round's delay cells add to a clock power that is over its target
+already.
 
 What was kept
 -------------

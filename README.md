@@ -393,8 +393,11 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   ECO round within 0.1 ns, a faster delay cell for a late fit) passed
   every bound of `check-layout-final` on route-12's trial database (skew
   0.371 ns, fit 0.450 to 0.489 ns, hold +0.088 ns at ff, 53 hold cells),
-  but has not been through a release run. The clock power has no step of
-  its own yet: every leaf is a `clkbuf_16`, many over a few registers.
+  but has not been through a release run. Its clock power there was
+  8.74 mW, so the clock power target stays missed with it. The clock power
+  has no step of its own yet: every leaf is a `clkbuf_16`, many over a few
+  registers, and sizing lightly loaded leaves down within the clock-pin
+  slew limit is the next thing to try.
 - The review of the tree's plan (doc/design_review.rst, CR1 to CR10) came
   before route-10. The gate branches built by the flow (40ec5aa, 7737549),
   the ECO's mending of late branches (7737549, 4452fcd), the third ECO
