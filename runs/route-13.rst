@@ -82,4 +82,9 @@ tree) and fewer ``clkbuf_8``, and the extra cells sit in the gated
 branches, so the rise is small. No step of the flow aims at clock power
 yet: the leaves are all ``clkbuf_16``, many of them driving a few
 registers, and sizing lightly loaded leaves down within the 150 ps clock-pin
-slew at tt is the next thing to try.
+slew at tt is the next thing to try. Of route-13's 406 ``clkbuf_16`` leaves,
+57 drive at most 4 sinks and 59 drive 5 to 8. In signoff-13's power run
+they draw 0.30 and 0.59 mW, 0.21 and 0.34 mW of it the cells' internal
+power (``make clock-report``'s leaf table against the power run's
+instances), so smaller leaves there could take a few tenths of a mW off;
+this was not tried.
