@@ -225,6 +225,89 @@ proc split_leaf {driver} {
         -location [list $x $y] -buffer_name $name -net_name ${name}_net
 }
 
+# Leaf sizing on the routed database
+# Every leaf is built as a clkbuf_16, since the placement estimate cannot
+# tell which leaves a smaller cell would serve: built as clkbuf_8 on the
+# estimate, route-5's leaves left 97 register clock pins over the
+# sign-off's 150 ps at tt. Route-13's 406 clkbuf_16 leaves drew 7.9 mW of
+# its 8.69 mW clock power, and on route-12's final extraction 263 of 365
+# register leaves kept their pins within 0.17 ns at ss as clkbuf_8, with
+# their arrivals moved by -0.06 to +0.06 ns (the smaller input load
+# speeds up the net above). So on the extraction each clkbuf_16 that
+# drives only register and latch clock pins becomes the smallest of
+# clkbuf_4 and clkbuf_8 that keeps every pin on its net within the given
+# slew at ss (0.21 ns is the electrical repair's limit, which sizes a
+# driver back up over it) and its pins' mean arrival no later than the
+# latest leaf's before the change, so that no leaf sets a new top.
+# Candidates are swapped together, judged, and those that fail go to the
+# next size, with the timing updated once for each size.
+proc leaf_pins_state {driver} {
+    set times {}
+    set worst 0.0
+    foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match *__diode_* [[$load getMaster] getName]]} continue
+        set pin [get_pins [inst_pin $load [[$iterm getMTerm] getName]]]
+        set slew [get_property $pin slew_max]
+        if {$slew ne ""} {
+            set worst [expr {max($worst, $slew)}]
+        }
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $arrival core_clk slow]} {
+            lappend times [expr {[dict get $arrival core_clk slow] * 1e9}]
+        }
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $worst]
+}
+
+proc size_clock_leaves {slew_limit} {
+    set db [ord::get_db]
+    set leaves [leaf_arrivals core_clk]
+    set latest 0.0
+    set undecided {}
+    dict for {driver times} $leaves {
+        set latest [expr {max($latest, [tcl::mathop::+ {*}$times] / [llength $times])}]
+        if {[[$driver getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16" || [drives_clock_cells $driver]} continue
+        set registers 1
+        foreach iterm [[[$driver findITerm X] getNet] getITerms] {
+            if {![$iterm isOutputSignal] && [[$iterm getInst] isBlock]} {
+                set registers 0
+            }
+        }
+        if {$registers} {
+            lappend undecided $driver
+        }
+    }
+    set candidates [llength $undecided]
+    set sized {}
+    foreach size {4 8 16} {
+        set master [$db findMaster sky130_fd_sc_hd__clkbuf_$size]
+        foreach driver $undecided {
+            $driver swapMaster $master
+        }
+        sta::worst_slack_cmd max
+        if {$size == 16} break
+        set failed {}
+        foreach driver $undecided {
+            set state [leaf_pins_state $driver]
+            if {$state ne "" && [lindex $state 1] <= $slew_limit && [lindex $state 0] <= $latest} {
+                dict incr sized $size
+            } else {
+                lappend failed $driver
+            }
+        }
+        set undecided $failed
+    }
+    set summary [join [lmap {size count} $sized {string cat "$count clkbuf_$size"}] ", "]
+    puts [format "Clock leaf sizing: %d clkbuf_16 register leaves, %s; %d stay clkbuf_16 (latest leaf %.3f ns, slew limit %.2f ns at ss)" \
+        $candidates [expr {$summary eq "" ? "none smaller" : $summary}] [llength $undecided] $latest $slew_limit]
+    return [expr {$candidates - [llength $undecided]}]
+}
+
 # Balances the leaves to within the window below a goal, which is worked
 # out from the leaves unless given, and returns the goal
 # On a routed database (passes 1) the parasitics are left as annotated.

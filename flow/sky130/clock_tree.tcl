@@ -274,7 +274,8 @@ puts "Fit: [llength $fit_pins] product registers off the clock"
 # clkbuf_8 under a clkbuf_16 root; given the whole list, the tree builder
 # made every level a clkbuf_16 (route-4: nine levels, 12.5 mW of clock
 # power). The leaves stay clkbuf_16: with clkbuf_8 leaves route-5 had 97
-# clock pins over the sign-off's 150 ps at tt. The clock gates count as
+# clock pins over the sign-off's 150 ps at tt. The ECO sizes them down on
+# the extraction where their loads allow (size_clock_leaves). The clock gates count as
 # macro sinks, which the builder grouped by four within 1,366 um, so that
 # one leaf net of route-5 ran 2.1 mm to three SRAM gates (1.17 ns of slew
 # with its antenna diodes); they are grouped by two within 200 um instead.

@@ -254,6 +254,15 @@ if {$fit_root eq "NULL" || ![llength $register_pins]} {
 }
 puts [format "ECO clock: registers' mean %.3f ns at ss before the balance" [mean_arrival $register_pins]]
 
+# Leaf sizing
+# Lightly loaded clkbuf_16 leaves become clkbuf_8 or clkbuf_4 where the
+# extraction shows their pins within 0.17 ns at ss as the smaller cell
+# (clock_report.tcl). The balance and the repairs below then see the new
+# arrivals, and a pin that routing takes over 0.21 ns gets its driver
+# sized up again by the electrical repair.
+size_clock_leaves 0.17
+sta::worst_slack_cmd max
+
 # Late gate branches
 # The balance below can only delay, so a gate's branch that routing made
 # late as a whole would pull every other leaf up to it. In route-12's
