@@ -522,6 +522,189 @@ proc add_mid_level {net span count prefix} {
     return $index
 }
 
+# The master among the given ones that leaves the smallest error, found by
+# swapping each in turn into the cell and timing again, with the error as
+# the given command returns it. A delay cell's delay depends on its load
+# and input slew, so the mean of the other delay cells is no guide: in
+# route-14's third round a clkbuf_2 of 0.276 ns ahead of the fit branch,
+# which drives a clkbuf_16, was swapped for a clkbuf_1 that that mean gave
+# as faster, and the fit came later. Returns the error left and the master,
+# "" if none betters the cell as it is, which it is left as.
+proc measured_swap {inst masters error_cmd} {
+    set original [$inst getMaster]
+    sta::worst_slack_cmd max
+    set best [list [expr {abs([{*}$error_cmd])}] ""]
+    foreach master $masters {
+        if {$master eq [$original getName]} continue
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        sta::worst_slack_cmd max
+        set left [expr {abs([{*}$error_cmd])}]
+        puts [format "  %s as %s: %.3f ns from the aim" [$inst getName] [string range $master 17 end] $left]
+        if {$left < [lindex $best 0]} {
+            set best [list $left $master]
+        }
+    }
+    $inst swapMaster $original
+    sta::worst_slack_cmd max
+    return $best
+}
+
+# The cells a delay cell ahead of a branch may be swapped for
+set ::delay_swap_masters {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_1
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+
+# The worst slew at ss on the pins of the nets below a cell
+proc branch_slew {inst} {
+    set worst 0.0
+    set queue [list [[$inst findITerm [clock_output $inst]] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue end]
+        set queue [lrange $queue 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            set slew [get_property [get_pins [inst_pin $load [[$iterm getMTerm] getName]]] slew_max]
+            if {$slew ne ""} {
+                set worst [expr {max($worst, $slew)}]
+            }
+            if {[is_clock_cell $load] || [is_gate $load]} {
+                lappend queue [[$load findITerm [clock_output $load]] getNet]
+            }
+        }
+    }
+    return $worst
+}
+
+# The fit branch's tap, leaves, root and the cell ahead of it, tried in
+# every combination (eco.tcl). A delay cell of an earlier round is
+# recognised by its name; without one, a cell is added for the trial and
+# taken out again unless it is kept.
+proc tune_fit_branch {fit_root register_pins name slew_limit levels} {
+    set db [ord::get_db]
+    # A smaller root must not make any pin of the branch slower than the
+    # limit, or than the slowest pin as found where that is over it
+    sta::worst_slack_cmd max
+    set slew_limit [expr {max($slew_limit, [branch_slew $fit_root] + 0.001)}]
+    set iterm [$fit_root findITerm A]
+    set ahead [clock_driver_of $iterm]
+    set cell ""
+    if {$ahead ne "" && [regexp {^clock_.*(fit_delay|_delay_[0-9]+)$} [$ahead getName]]} {
+        set cell $ahead
+    }
+    set added 0
+    if {$cell eq ""} {
+        lassign [$fit_root getLocation] x y
+        set cell [add_clock_cell $iterm [$iterm getNet] sky130_fd_sc_hd__clkbuf_2 $name $x $y]
+        set added 1
+    }
+    set cell_input [[$cell findITerm A] getNet]
+    set cell_output [[$cell findITerm X] getNet]
+    set original_cell [[$cell getMaster] getName]
+    set original_root [[$fit_root getMaster] getName]
+    set options [list [list bypass ""]]
+    foreach master $::delay_swap_masters {
+        lappend options [list cell $master]
+    }
+    set leaves {}
+    foreach load_iterm [[[$fit_root findITerm X] getNet] getITerms] {
+        if {[$load_iterm isOutputSignal]} continue
+        set load [$load_iterm getInst]
+        if {[is_clock_cell $load]} {
+            lappend leaves $load
+        }
+    }
+    set original_leaf [[[lindex $leaves 0] getMaster] getName]
+    foreach leaf $leaves {
+        if {[[$leaf getMaster] getName] ne $original_leaf} {
+            error "fit branch: leaves of more than one size"
+        }
+    }
+    # The net the branch hangs on, and up to the given number of levels
+    # above it in the register tree, as the moved-up option of the gate
+    # branches
+    set taps [list $cell_input]
+    for {set level 1} {$level <= $levels} {incr level} {
+        set driver ""
+        foreach candidate [[lindex $taps end] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![is_clock_cell $driver] || [$driver findITerm A] eq "NULL"} break
+        lappend taps [[$driver findITerm A] getNet]
+    }
+    set cell_pin [$cell findITerm A]
+    puts "  fit branch offsets after the mean, * over the slew limit, with ahead of the root: none [join [lmap master $::delay_swap_masters {string range $master 17 end}] { }]"
+    set best ""
+    set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+    foreach tap $taps {
+      foreach leaf_master $sizes {
+        foreach leaf $leaves {
+            $leaf swapMaster [$db findMaster $leaf_master]
+        }
+        foreach root $sizes {
+          $fit_root swapMaster [$db findMaster $root]
+          set row {}
+          foreach option $options {
+            lassign $option kind master
+            $iterm disconnect
+            $cell_pin disconnect
+            $cell_pin connect $tap
+            if {$kind eq "bypass"} {
+                $iterm connect $tap
+            } else {
+                $iterm connect $cell_output
+                $cell swapMaster [$db findMaster $master]
+            }
+            sta::worst_slack_cmd max
+            set error [fit_error $fit_root $register_pins]
+            set slew [branch_slew $fit_root]
+            # The arrangement as found is kept on a tie
+            set as_found [expr {$tap eq $cell_input && $root eq $original_root && $leaf_master eq $original_leaf &&
+                (($kind eq "bypass" && $added) || ($kind eq "cell" && !$added && $master eq $original_cell))}]
+            if {$slew <= $slew_limit && ($best eq "" || abs($error) < [lindex $best 0] ||
+                (abs($error) == [lindex $best 0] && $as_found))} {
+                set best [list [expr {abs($error)}] $root $kind $master $error $leaf_master $tap]
+            }
+            lappend row [format "%+.3f%s" [expr {0.4 - $error}] [expr {$slew <= $slew_limit ? "" : "*"}]]
+          }
+          puts "  fit on [$tap getName], leaves [string range $leaf_master 17 end], root [string range $root 17 end]: [join $row { }]"
+        }
+      }
+    }
+    if {$best eq ""} {
+        error [format "fit branch: no arrangement keeps its pins within %.3f ns" $slew_limit]
+    }
+    lassign $best left root kind master error leaf_master tap
+    foreach leaf $leaves {
+        $leaf swapMaster [$db findMaster $leaf_master]
+    }
+    $fit_root swapMaster [$db findMaster $root]
+    $iterm disconnect
+    $cell_pin disconnect
+    if {$kind eq "bypass"} {
+        $iterm connect $tap
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $cell_output
+        set ahead "no cell ahead"
+    } else {
+        $cell_pin connect $tap
+        $iterm connect $cell_output
+        $cell swapMaster [$db findMaster $master]
+        set ahead "[string range $master 17 end] ahead"
+    }
+    sta::worst_slack_cmd max
+    puts [format "ECO clock: fit branch on %s with %s, a %s root and %d %s leaves, %+.3f ns after the mean (was on %s, %s root, %s leaves, %s)" \
+        [$tap getName] $ahead [string range $root 17 end] [llength $leaves] [string range $leaf_master 17 end] \
+        [expr {0.4 - [fit_error $fit_root $register_pins]}] [$cell_input getName] \
+        [string range $original_root 17 end] [string range $original_leaf 17 end] \
+        [expr {$added ? "no cell ahead" : "[string range $original_cell 17 end] ahead"}]]
+}
+
 proc measure_delay_cells {} {
     set measured {}
     foreach inst [[ord::get_db_block] getInsts] {
