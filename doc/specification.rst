@@ -534,12 +534,31 @@ aim as a whole: the delay cell ahead of the gate goes or is swapped for a
 faster one, or the branch buffer moves up to the net that feeds its tap's
 driver, whichever leaves the smallest error. It then balances the leaves again on the extracted
 parasitics, in one pass with the delay cells' measured delays (within
-0.2 ns, and within 0.1 ns in the third round), and adds a
-delay cell ahead of the fit branch when it is early, or takes one away
-when it is late and that leaves a smaller error (since 8b535cb; route-10's
-rounds could only add one). In route-10 the latest leaves, those of the
+0.2 ns, and within 0.1 ns in the third round). Last it tunes the fit
+branch (since 6e7c485): every combination of the net that the branch hangs
+on (as found, or one or two levels up the register tree in the first two
+rounds), the cell ahead of its root (none, or any delay master), and the
+root's and leaves' size (``clkbuf_16`` or ``clkbuf_8``) is timed in place
+on the extraction, and the one nearest 0.4 ns after the mean, with every
+pin of the branch within 0.17 ns of slew at ss, is kept. A delay cell
+ahead of a late gate branch is likewise swapped only for a master that,
+timed in place, leaves a smaller error: a delay cell's delay depends on its
+load, and a swap chosen from the other delay cells' mean made route-14's
+fit later. Route-10's rounds could only add a cell ahead of the fit, and
+route-11's to route-14's remove or swap one by the table. In route-10 the latest leaves, those of the
 ``u_coefficients`` branch, came 0.3 to 0.4 ns after the rest once routed,
 which the balancing alone cannot mend, because it only delays.
+
+Every leaf is built as a ``clkbuf_16``, since the placement estimate cannot
+tell which leaves a smaller cell would serve (built as ``clkbuf_8`` on the
+estimate, route-5's leaves left 97 register clock pins over 150 ps at tt).
+Before it mends and balances, each ECO round therefore sizes the leaves on
+the extraction (since 9be6fe0): a ``clkbuf_16`` that drives only register
+and latch clock pins becomes the smallest of ``clkbuf_4`` and ``clkbuf_8``
+that keeps every pin on its net within 0.17 ns at ss and its pins' mean
+arrival no later than the latest leaf's, so that no leaf sets a new top of
+the skew. A pin that routing then takes over 0.21 ns at ss has its driver
+sized up again by the electrical repair.
 
 The release 1.1 tree as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
