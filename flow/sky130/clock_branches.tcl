@@ -602,6 +602,7 @@ proc tune_fit_branch {fit_root register_pins name slew_limit levels} {
         set added 1
     }
     set cell_input [[$cell findITerm A] getNet]
+    set original_tap [$cell_input getName]
     set cell_output [[$cell findITerm X] getNet]
     set original_cell [[$cell getMaster] getName]
     set original_root [[$fit_root getMaster] getName]
@@ -697,10 +698,37 @@ proc tune_fit_branch {fit_root register_pins name slew_limit levels} {
         $cell swapMaster [$db findMaster $master]
         set ahead "[string range $master 17 end] ahead"
     }
+    # A clock buffer left driving nothing once the branch has moved up is
+    # taken out, with any above it that it leaves idle: the router stops on
+    # a driver pin without a guide (DRT-0222)
+    set net $cell_input
+    while {$net ne $tap} {
+        set driver ""
+        set loads 0
+        set diodes {}
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            } elseif {[string match *__diode_* [[[$candidate getInst] getMaster] getName]]} {
+                lappend diodes [$candidate getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads || $driver eq "" || ![is_clock_cell $driver] || [llength [$net getBTerms]]} break
+        set above [[$driver findITerm A] getNet]
+        puts "ECO clock: [$driver getName] drives nothing once the fit branch has moved up, removed"
+        foreach diode $diodes {
+            odb::dbInst_destroy $diode
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $above
+    }
     sta::worst_slack_cmd max
     puts [format "ECO clock: fit branch on %s with %s, a %s root and %d %s leaves, %+.3f ns after the mean (was on %s, %s root, %s leaves, %s)" \
         [$tap getName] $ahead [string range $root 17 end] [llength $leaves] [string range $leaf_master 17 end] \
-        [expr {0.4 - [fit_error $fit_root $register_pins]}] [$cell_input getName] \
+        [expr {0.4 - [fit_error $fit_root $register_pins]}] $original_tap \
         [string range $original_root 17 end] [string range $original_leaf 17 end] \
         [expr {$added ? "no cell ahead" : "[string range $original_cell 17 end] ahead"}]]
 }
