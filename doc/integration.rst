@@ -2,38 +2,40 @@ Spiral timing engine: integration notes
 =======================================
 
 ``ssw_engine`` is delivered as one hard block for sky130hd, 2941.95 by
-1838.72 um in route-13, with seven SRAM macros inside and its own power
+1838.72 um in route-15, with seven SRAM macros inside and its own power
 grid, together with the IHP SG13G2 synthesized netlist as the functional
 reference. These notes describe release 1.2, which is the layout of run
-route-13 (commit 4452fcd, RTL 5ea8f44), with its sign-off run signoff-13 at
+route-15 (commit 9be6fe0, RTL 5ea8f44), with its sign-off run signoff-15 at
 the same commit. The ports and their behaviour are in the interface
 description, and the operation in the specification. The sign-off verdict
 and the table of targets are in the project README.
 
-Release 1.2 is not signed off. Its sign-off passed (``SIGNOFF PASS``, 29
-checks, signoff-13), but the project's own layout check
-(``check-layout-final``) missed two targets of the clock tree on route-13,
-and the clock network's Liberty power is above its target. The first
-release run of 1.2 was route-10 (commit ee939b2), which missed the same
-targets and the hold target at ff as well. Release 1.1 (route-8, signoff-8)
-remains the signed-off release.
+Release 1.2 is signed off. Its sign-off passed (``SIGNOFF PASS``, 29
+checks, signoff-15), and ``check-ihp``, ``check-reset-x``,
+``check-layout-final`` in both modes, ``check-scan`` and ``check-records``
+passed in the same run, so route-15 meets every target of the release.
+After the pending list was emptied (commit 683e2f4),
+``signoff run --release`` on the same layout gave RELEASE_RESULT. The
+earlier release runs of 1.2 (route-10, route-13 and route-14) missed
+targets of the clock tree. Release 1.1 (route-8, signoff-8) was the
+previous signed-off release.
 
 =================================================  =============  ==================  ======
-Target                                             Limit          route-13            State
+Target                                             Limit          route-15            State
 =================================================  =============  ==================  ======
-``core_clk`` skew at ss, designed-late registers   0.40 ns        0.501 ns            missed
+``core_clk`` skew at ss, designed-late registers   0.40 ns        0.354 ns            met
 apart
-Fit's designed-late registers after the mean, ss   0.3 to 0.5 ns  0.516 to 0.555 ns   missed
-Hold slack at ff                                   +0.05 ns       +0.081 ns           met
-Clock network Liberty power                        8.5 mW         8.69 mW             missed
-                                                                  (signoff-13)
+Fit's designed-late registers after the mean, ss   0.3 to 0.5 ns  0.301 to 0.339 ns   met
+Hold slack at ff                                   +0.05 ns       +0.078 ns           met
+Clock network Liberty power                        8.5 mW         7.66 mW             met
+                                                                  (signoff-15)
 =================================================  =============  ==================  ======
 
 The first three are targets of ``check-layout-final``. The clock power is
 summed by cell name from the sign-off's power run (see Power).
 
-Every figure below names the run that made it, route-13 for the layout and
-its views and signoff-13 for the sign-off. A figure of release 1.1 given for
+Every figure below names the run that made it, route-15 for the layout and
+its views and signoff-15 for the sign-off. A figure of release 1.1 given for
 comparison names route-8 or signoff-8. A later release replaces those
 figures and keeps the rest.
 
@@ -44,7 +46,7 @@ The ports, pin regions, modes and port budgets are those of release 1.1.
 The ``core_clk`` tree was rebuilt, and the chip sees these changes:
 
 * The ``core_clk`` insertion at ss fell from 4.84 / 5.19 / 6.03 ns (min /
-  mean / max, route-8) to 3.28 / 3.56 / 4.09 ns (route-13). The arcs of the
+  mean / max, route-8) to 3.26 / 3.44 / 3.77 ns (route-15). The arcs of the
   Liberty views that count from the clock pin move with it, for example the
   setup and hold of ``rc_sample`` and the clock-to-output delay of
   ``sv_data`` (see Port timing at the pins). The port budgets still count
@@ -64,7 +66,7 @@ Views
 ``build/ssw_engine/views/`` from the final database (``VIEWS_DATABASE``,
 ``build/ssw_engine/final.odb`` by default) and the GDS of ``make gds``. The
 scripts are in ``flow/sky130/``, and each runs in its own OpenROAD session.
-The release views of route-13 were written this way, by ``make`` after
+The release views of route-15 were written this way, by ``make`` after
 its ``make signoff``.
 
 =========================  ==========================  ======  ======  ==========================================
@@ -76,15 +78,15 @@ File                       Made by                     Corner  Supply  Contents
                            (``write_abstract_lef``)
                            and ``views_antenna.py``                    antenna areas of the pins
 ``ssw_engine.v``           ``views_abstract.tcl``      none    no      every cell with a signal pin and the
-                           (``write_verilog``)                         SRAMs (56,316 instances), for simulation
+                           (``write_verilog``)                         SRAMs (56,895 instances), for simulation
                                                                        and STA
 ``ssw_engine_power.v``     ``views_abstract.tcl``      none    yes     every cell, taps and fill included
-                           (``write_verilog``)                         (466,362 instances), for LVS and power
+                           (``write_verilog``)                         (467,385 instances), for LVS and power
 ``ssw_engine_slow.lib``    ``views_timing.tcl``        ss      pins    timing model, functional mode
                            (``write_timing_model``)
 ``ssw_engine_fast.lib``    ``views_timing.tcl``        ff      pins    timing model, functional mode
                            (``write_timing_model``)
-``ssw_engine_slow.spef``   ``views_timing.tcl``        ss      no      every signal net (54,352), kit's maximum
+``ssw_engine_slow.spef``   ``views_timing.tcl``        ss      no      every signal net (54,341), kit's maximum
                            (OpenRCX)                                   RC rules
 ``ssw_engine_fast.spef``   ``views_timing.tcl``        ff      no      every signal net, kit's minimum RC rules
                            (OpenRCX)
@@ -96,10 +98,10 @@ File                       Made by                     Corner  Supply  Contents
                                                                        (``core_clk``) and 25 ns (``apb_pclk``)
 =========================  ==========================  ======  ======  ==========================================
 
-The instance and net counts are those of route-13. The corners are ss at
+The instance and net counts are those of route-15. The corners are ss at
 1.60 V and 100 C and ff at 1.95 V and -40 C. The IHP netlist is mapped to
 the typical library at 1.20 V and 25 C, and ``check-ihp`` found 71,812
-instances in it, all ``sg13g2`` cells or IHP SRAMs (route-13).
+instances in it, all ``sg13g2`` cells or IHP SRAMs (route-15).
 
 Before extraction the SPEF script sets the via and contact resistances to
 the kit's values, because the platform's technology LEF gives via3 and via4
@@ -108,10 +110,10 @@ input pins, without arcs or capacitance.
 
 The SDC views are self-contained and are read on the built trees. Each
 port delay names as its reference pin the register whose clock arrival is
-nearest the mean at both corners. In route-13 that is
-``u_delay_line/dibit_samples[591]`` for ``core_clk`` (at the mean within
-1 ps at ss, 0.003 ns after it at ff) and ``u_apb_slave/prdata[14]`` for ``apb_pclk`` (at the mean
-within 1 ps). The shift view also lists by name
+nearest the mean at both corners. In route-15 that is
+``u_coefficients/booth_digit[117]`` for ``core_clk`` (at the mean within
+1 ps at ss, 0.003 ns after it at ff) and ``u_apb_slave/prdata[14]`` for
+``apb_pclk`` (at the mean within 1 ps). The shift view also lists by name
 the D pins whose hold it cuts. Both views therefore fit only the netlist
 they were written from. The source constraints in ``constraints/`` need the
 sign-off command's ``sdc.tcl`` to find the reference register and are not
@@ -138,7 +140,7 @@ north  met2   ``apb_*``, ``core_rst_n``, ``test_mode``,          x 1557.26 to 21
               ``scan_enable``, ``scan_in``, ``scan_out``
 =====  =====  =================================================  =====================  ====
 
-The spans and sizes are read from route-13's abstract. A met2 pin is 0.14
+The spans and sizes are read from route-15's abstract. A met2 pin is 0.14
 by 0.485 um and a met3 pin 0.8 by 0.3 um, each at the die edge. The pins lie
 on the routing tracks, 2.30 um apart on met2 and 2.04 um on met3 at the
 closest. The pin placer keeps each group inside a fixed region (specification, Pins
@@ -149,9 +151,9 @@ Routing layers and obstructions
 -------------------------------
 
 The block routes its signals on met1 to met4 and its clock trees on met3
-and met4. In route-13 the routed wire was 1,067,239 um on met1, 873,718 um
-on met2, 681,773 um on met3 and 174,024 um on met4, and none on li1 or met5
-(signoff-13). The grid has met1 rails 0.48 um wide under every row, vertical
+and met4. In route-15 the routed wire was 1,085,911 um on met1, 871,593 um
+on met2, 664,164 um on met3 and 174,856 um on met4, and none on li1 or met5
+(signoff-15). The grid has met1 rails 0.48 um wide under every row, vertical
 met4 straps 1.6 um wide every 46 um, and horizontal met5 straps 3.2 um wide,
 68 um apart for each net. met5 carries the straps and nothing else. The
 SRAMs use met1 to met3 inside and have their supply rings on met4. The grid
@@ -171,7 +173,7 @@ Supply pins and IR drop
 ``VDD`` and ``VSS`` are pins on met5, each made of its 26 straps, which run
 across the whole die. ``VSS`` is centred at y = 55.76 um and every 68 um up
 to 1755.76 um, and ``VDD`` at 89.76 um and every 68 um up to 1789.76 um
-(route-13). The chip joins every strap at both its ends, at the west and
+(route-15). The chip joins every strap at both its ends, at the west and
 east die edges. These are the 52 feed points per net that the sign-off's IR
 analysis takes (``signoff/ssw_engine.power.toml``).
 
@@ -184,8 +186,8 @@ macro at about 5.0 mW.
 ==========  ===================  =========================================  =========
 Rail        Static IR drop       Worst instance                             Run
 ==========  ===================  =========================================  =========
-``VSS``     0.24% (4.41 mV)      ``u_record_ampos1/u_macro``                signoff-13
-``VDD``     0.21% (3.81 mV)      ``clkbuf_0_core_clk_regs``                 signoff-13
+``VSS``     0.24% (4.38 mV)      ``u_record_ampos1/u_macro``                signoff-15
+``VDD``     0.21% (3.72 mV)      ``u_record_ampos1/u_macro``                signoff-15
 ==========  ===================  =========================================  =========
 
 Power
@@ -203,21 +205,21 @@ draws on the workload.
 ==========================================  ============  =========
 Figure                                      Value (mW)    Run
 ==========================================  ============  =========
-Sign-off ``power_mw`` (limit 75 mW)         66.89         signoff-13
-Liberty power, clock network                8.69          signoff-13
-Liberty power, sequential                   9.55          signoff-13
-Liberty power, combinational                13.48         signoff-13
-Liberty power, SRAMs                        0.17          signoff-13
-Liberty power, total                        31.89         signoff-13
+Sign-off ``power_mw`` (limit 75 mW)         65.86         signoff-15
+Liberty power, clock network                7.66          signoff-15
+Liberty power, sequential                   9.54          signoff-15
+Liberty power, combinational                13.49         signoff-15
+Liberty power, SRAMs                        0.17          signoff-15
+Liberty power, total                        30.86         signoff-15
 ==========================================  ============  =========
 
 The groups are summed from the sign-off's ``power/instances.tsv`` by cell
 name. Every ``clkbuf``, ``clkdlybuf`` and clock gate (``sdlclkp``) cell
-counts as clock network. Flops, the lockup latch and the 53 hold cells
+counts as clock network. Flops, the lockup latch and the 50 hold cells
 (``dlygate4sd3_1``, 0.03 mW) count as sequential, and every other standard
 cell as combinational. The sign-off's own groups differ slightly (clock
-network 8.66, sequential 9.52, combinational 13.53 and SRAMs 0.17 mW in
-signoff-13), because it counts as clock network only the cells on clock
+network 7.63, sequential 9.52, combinational 13.54 and SRAMs 0.17 mW in
+signoff-15), because it counts as clock network only the cells on clock
 nets and the hold cells as combinational.
 
 The SRAMs draw little because each macro's clock passes its gate only for an
@@ -239,26 +241,26 @@ the constraints' ``sky130_fd_sc_hd__buf_2`` driving the pin.
 Clock          Registers  Insertion at ss, min /      Insertion at ff, min /
                           mean / max (ns)             mean / max (ns)
 =============  =========  ==========================  ==========================
-``core_clk``   3,900      3.28 / 3.56 / 4.09          1.21 / 1.31 / 1.50
-``apb_pclk``   92         0.91 / 0.93 / 0.96          0.35 / 0.36 / 0.37
+``core_clk``   3,900      3.26 / 3.44 / 3.77          1.19 / 1.27 / 1.39
+``apb_pclk``   92         0.91 / 0.94 / 0.96          0.35 / 0.37 / 0.38
 =============  =========  ==========================  ==========================
 
-The figures come from ``check-layout-final`` on route-13 with the view
-SPEFs. The skew over the registers is 0.82 ns at ss and 0.29 ns at ff on
-``core_clk``, and 0.047 ns and 0.022 ns on ``apb_pclk``. The ``core_clk``
-figures include the 114 fit registers that the tree delays on purpose, 0.52
-to 0.56 ns after the mean at ss, where 0.3 to 0.5 ns is the target. Without
-them the ``core_clk`` skew is 0.50 ns at ss, against a target of 0.40 ns,
-and 0.18 ns at ff. At tt the mean arrival is 1.99 ns on ``core_clk`` and
-0.53 ns on ``apb_pclk`` (signoff-13). The ``apb_pclk`` registers are the 91
+The figures come from ``check-layout-final`` on route-15 with the view
+SPEFs. The skew over the registers is 0.51 ns at ss and 0.20 ns at ff on
+``core_clk``, and 0.045 ns and 0.021 ns on ``apb_pclk``. The ``core_clk``
+figures include the 114 fit registers that the tree delays on purpose, 0.30
+to 0.34 ns after the mean at ss, where 0.3 to 0.5 ns is the target. Without
+them the ``core_clk`` skew is 0.35 ns at ss, against a target of 0.40 ns,
+and 0.14 ns at ff. At tt the mean arrival is 1.92 ns on ``core_clk`` and
+0.53 ns on ``apb_pclk`` (signoff-15). The ``apb_pclk`` registers are the 91
 APB flops and the lockup latch ``scan_lockup_5``. Of the 16 clock gates,
 the seven ahead of the SRAMs are ``sky130_fd_sc_hd__sdlclkp_4`` and the
-others ``sdlclkp_2`` (route-13).
+others ``sdlclkp_2`` (route-15).
 
-The timing models give the insertion as clock-tree-path arcs. In route-13's
-models the rising edge reaches the ``core_clk`` registers 3.17 to 3.99 ns
-after the pin at ss and 1.17 to 1.46 ns at ff, and the ``apb_pclk``
-registers 0.79 to 0.84 ns and 0.31 to 0.33 ns. These are about 0.1 ns at ss
+The timing models give the insertion as clock-tree-path arcs. In route-15's
+models the rising edge reaches the ``core_clk`` registers 3.15 to 3.66 ns
+after the pin at ss and 1.16 to 1.35 ns at ff, and the ``apb_pclk``
+registers 0.80 to 0.84 ns and 0.31 to 0.33 ns. These are about 0.1 ns at ss
 and 0.04 ns at ff below the table, because the models are written without
 the driving cell.
 
@@ -285,32 +287,32 @@ chip sees the budgets unchanged, because they count from the mean.
 Ports                Dir   Clock         Budget  Port       Offset at ss      Offset at ff
                                          (ns)    registers  (ns)              (ns)
 ===================  ====  ============  ======  =========  ================  ================
-``rc_sample``        in    ``core_clk``  8.7     24         +0.05 to +0.08    +0.03 to +0.04
+``rc_sample``        in    ``core_clk``  8.7     24         -0.06 to -0.02    -0.02 to 0.00
 ``rc_window_gate``   out   ``core_clk``  8.7     1          -0.06             -0.02
-``sv_ready``         in    ``core_clk``  5.3     114        -0.12 to +0.02    -0.04 to +0.02
-``sv_data``,         out   ``core_clk``  6.0     49         -0.08 to 0.00     -0.02 to +0.01
+``sv_ready``         in    ``core_clk``  5.3     114        -0.10 to +0.04    -0.03 to +0.02
+``sv_data``,         out   ``core_clk``  6.0     49         -0.03 to +0.03    0.00 to +0.02
 ``sv_valid``
-APB inputs           in    ``apb_pclk``  12.0    84         -0.03 to +0.02    -0.01 to +0.01
+APB inputs           in    ``apb_pclk``  12.0    84         -0.02 to +0.02    -0.01 to +0.01
 APB outputs          out   ``apb_pclk``  12.0    34         -0.01 to +0.02    -0.01 to +0.01
-``scan_in`` but      in    ``core_clk``  10.0    7          -0.07 to +0.52    -0.06 to +0.18
+``scan_in`` but      in    ``core_clk``  10.0    7          -0.04 to +0.31    -0.05 to +0.12
 ``scan_in[5]``,
 shift
 ``scan_in[5]``,      in    ``apb_pclk``  10.0    1          -0.01             0.00
 shift
-``scan_out``,        out   ``core_clk``  10.0    8          -0.08 to +0.53    -0.06 to +0.18
+``scan_out``,        out   ``core_clk``  10.0    8          -0.05 to +0.32    -0.05 to +0.12
 shift
 ===================  ====  ============  ======  =========  ================  ================
 
-The offsets were measured on route-13's final database with the view SPEFs
+The offsets were measured on route-15's final database with the view SPEFs
 and the constraints of each mode. The APB inputs are ``apb_psel``,
 ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata``, and the
 APB outputs ``apb_prdata``, ``apb_pready`` and ``apb_pslverr``. A register
 fed by several groups counts in each, so the functional groups hold 139
 registers on ``core_clk`` and 84 on ``apb_pclk``. The sign-off bounds the
 offset at 0.5 ns on ``core_clk`` and 0.75 ns on ``apb_pclk`` in ``func``
-and at 1.5 ns in ``shift``. Its worst cases in signoff-13 were 0.11 ns at
-ss (``u_link/pending_data[32]``, an ``sv_ready`` register) and, in ``shift``,
-0.53 ns at ``u_fit/product[98]``, a fit register that the tree delays on
+and at 1.5 ns in ``shift``. Its worst cases in signoff-15 were 0.10 ns at
+ss (``u_link/drop_count[15]``, an ``sv_ready`` register) and, in ``shift``,
+0.32 ns at ``u_fit/product[98]``, a fit register that the tree delays on
 purpose and that stands at the end of chain 4.
 
 The ``shift`` mode keeps the functional budgets on every port except the
@@ -335,20 +337,20 @@ of 20 fF.
 =====================  ================  ====================  ====================
 Ports                  Arc               ss (ns)               ff (ns)
 =====================  ================  ====================  ====================
-``rc_sample``          setup / hold      -1.61 / 2.28          -0.74 / 0.88
-``sv_ready``           setup / hold      0.06 / 2.09           -0.15 / 0.85
-APB inputs             setup / hold      2.62 / 0.25           0.82 / 0.15
-``rc_window_gate``     clock to output   5.73 to 5.75          2.05 to 2.08
-``sv_data``,           clock to output   4.97 to 5.49          1.78 to 1.95
+``rc_sample``          setup / hold      -1.38 / 2.10          -0.65 / 0.81
+``sv_ready``           setup / hold      0.28 / 2.00           -0.09 / 0.82
+APB inputs             setup / hold      2.58 / 0.26           0.81 / 0.15
+``rc_window_gate``     clock to output   5.61 to 5.62          2.01 to 2.03
+``sv_data``,           clock to output   4.94 to 5.40          1.77 to 1.91
 ``sv_valid``
-APB outputs            clock to output   1.89 to 2.42          0.68 to 0.84
+APB outputs            clock to output   1.90 to 2.44          0.68 to 0.85
 =====================  ================  ====================  ====================
 
-The arcs are read from route-13's ``ssw_engine_slow.lib`` and
+The arcs are read from route-15's ``ssw_engine_slow.lib`` and
 ``ssw_engine_fast.lib``. Note the negative setup of ``rc_sample`` and the
 long hold on the ``core_clk`` inputs. At ss a sample may reach the pins up
-to 1.61 ns after the ``core_clk`` edge at the clock pin and must stay until
-2.28 ns after it, because the sample registers are clocked about 3.6 ns
+to 1.38 ns after the ``core_clk`` edge at the clock pin and must stay until
+2.10 ns after it, because the sample registers are clocked about 3.4 ns
 after the pin. In route-8 these were 3.07 and 3.76 ns, and the ``core_clk``
 arcs have moved by about the fall in insertion. A chip
 that brings its own ``core_clk`` registers to the block's mean insertion
@@ -381,19 +383,19 @@ open. The setup of those paths is still timed at 50 ns.
 
 The constraints define both clocks at the pins with no source latency, so
 the chip must bring them to the two pins in phase in shift. Skew between the
-pins comes off the margins of the paths between the two clocks. In route-13
+pins comes off the margins of the paths between the two clocks. In route-15
 the tightest of them is the hold from ``u_apb_bridge/response_data[19]``
 (``core_clk``) to ``u_apb_slave/prdata[19]`` (``apb_pclk``),
-1.46 ns at ff and 4.44 ns at ss, so ``apb_pclk`` may reach its pin at most
+1.42 ns at ff and 4.36 ns at ss, so ``apb_pclk`` may reach its pin at most
 1.4 ns after ``core_clk`` (2.0 ns in route-8). That path ends on a
 functional D pin, which captures nothing while ``scan_enable`` is high, but
 the constraints time it. The chains themselves cross only from ``apb_pclk``
 to ``core_clk``, through ``scan_lockup_5``, with at least 24.9 ns of setup
-and 23.3 ns of hold at ss and ff.
+and 23.4 ns of hold at ss and ff.
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The stitcher fixes
 which clock each chain starts and ends on, and the placement chooses the
-flops and their order inside each chain. In route-13 the chains hold 3,991
+flops and their order inside each chain. In route-15 the chains hold 3,991
 flops and one lockup latch.
 
 =====  ============================================  ============================================  ============================
@@ -411,7 +413,7 @@ Chain  First cell (``scan_in``)                      Last cell (``scan_out``)   
 7      ``g_port[5].u_arbiter/mem_address[3]``        ``g_port[5].u_arbiter/mem_write_data[14]``    498 flops
 =====  ============================================  ============================================  ============================
 
-The names are those of route-13's netlist without the suffix that synthesis
+The names are those of route-15's netlist without the suffix that synthesis
 appends to a register (for example ``$_DFFE_PN0P_``). Every first and last
 cell is on ``core_clk`` except the first cell of chain 5, which is on
 ``apb_pclk``. So ``scan_in[5]`` is the only scan pin on ``apb_pclk``, and
@@ -421,13 +423,14 @@ Chain 5 changes domain once. Its APB flops are followed by the lockup latch
 ``scan_lockup_5``, a ``sky130_fd_sc_hd__dlxtn`` clocked by ``apb_pclk`` and
 open while that clock is low. It passes the last APB flop's bit in the
 second half of the cycle and holds it after the next rising edge. The
-``core_clk`` flop after it, whose clock arrives about 2.3 ns after that of
-the last APB flop at ss (route-13), therefore takes the bit one cycle after
-the APB flop launched it. In route-13 the latch's tightest margin is the hold into it, 0.26 ns at ff
+``core_clk`` flop after it, whose clock arrives about 2.2 ns after that of
+the last APB flop at ss (route-15), therefore takes the bit one cycle after
+the APB flop launched it. In route-15 the latch's tightest margin is the
+hold into it, 0.26 ns at ff
 (``check-layout-final``, shift mode).
 
 The scan shift simulation (``check-scan``) shifted through all eight chains
-of route-13 in 799 cycles.
+of route-15 in 799 cycles.
 
 Antenna areas in the abstract
 -----------------------------
@@ -452,7 +455,7 @@ pin's areas equal the database's. ``make check-views-antenna`` repeats that
 check, and ``make check-views-antenna-negative`` drops one pin's gate area
 from a copy of the abstract and expects it to fail.
 
-In route-13 the script reported ``Antenna areas: 90 input and 92 output pins
+In route-15 the script reported ``Antenna areas: 90 input and 92 output pins
 ... agree with the database``. ``VDD`` and ``VSS`` have none, and neither
 do ``apb_paddr[1:0]``, whose nets reach no cell.
 
@@ -508,25 +511,25 @@ What the chip must do
 
 The block leaves these to the chip:
 
-* Metal fill and density. The GDS has no fill, and signoff-13 did not check
+* Metal fill and density. The GDS has no fill, and signoff-15 did not check
   density on the block. The chip's fill step covers the block, and the
   chip's DRC then checks density over the whole die.
 * Clocks in shift. ``core_clk`` and ``apb_pclk`` must reach their pins in
-  phase from one source, with ``apb_pclk`` at most 1.4 ns late (route-13, see
+  phase from one source, with ``apb_pclk`` at most 1.4 ns late (route-15, see
   Modes and scan).
 * Hold on the ``core_clk`` inputs. The models ask ``rc_sample`` and
-  ``sv_ready`` to stay up to 2.28 ns after the clock edge at the pin at ss
-  (route-13), unless the chip's own clock arrives as late as the block's.
+  ``sv_ready`` to stay up to 2.10 ns after the clock edge at the pin at ss
+  (route-15), unless the chip's own clock arrives as late as the block's.
 * SRAM timing. The kit has only a typical Liberty view of the SRAMs
   (1.8 V, 25 C). The block's timing at ss and ff uses it with a 10% derate on
   the macros' own delays, so every path through an SRAM is an estimate. The
-  view's tables stop at 0.04 ns of input transition, while in route-13 the
-  SRAM input pins reached 0.58 ns at ss (``din0``), within the design-wide
+  view's tables stop at 0.04 ns of input transition, while in route-15 the
+  SRAM input pins reached 0.56 ns at ss (``din0``), within the design-wide
   0.75 ns, so the macros' setup and hold there are extrapolated. No path
   from or to a pin passes through an SRAM, so the timing models do not
   depend on it, but the block's own timing must be checked again when corner
   views of the SRAMs exist.
-* SRAM layout checks. DRC and LVS of the block (signoff-13) took the SRAMs
+* SRAM layout checks. DRC and LVS of the block (signoff-15) took the SRAMs
   as the kit's black boxes.
 * Antennas beyond the pins. The abstract gives each pin the gate and
   diffusion areas of its net inside the block, but no metal areas, so the
@@ -562,6 +565,6 @@ hand-off::
     python3 tb/records/check_records.py --reference views/ssw_engine_ihp.v \
         --layout views/ssw_engine.v --work build/records
 
-In route-13 the dumps held 92 identical lines, with 14 records and 14
+In route-15 the dumps held 92 identical lines, with 14 records and 14
 corrections. ``make check-records-negative`` changes one cell of the fit
 in a copy of the layout netlist and expects the comparison to fail.
