@@ -513,18 +513,19 @@ reports them apart from the skew and holds their offset to within 0.1 ns of
 that plan. The skew, without them, is held to 0.40 ns at ss and the mean
 insertion to 4.0 ns, on the routed and extracted layout.
 
-====================================  ===================  ===================  ===================  ===================
-``core_clk`` at ss                    Release 1.0          Release 1.1          Release 1.2          Release 1.2
-                                      (route-4)            (route-8)            (route-10)           (route-13)
-====================================  ===================  ===================  ===================  ===================
-insertion min / mean / max            3.45 / 3.67 / 3.94   4.84 / 5.19 / 6.03   3.34 / 3.52 / 4.10   3.28 / 3.56 / 4.09
-skew over the registers               0.49 ns              1.19 ns              0.74 ns              0.50 ns
-fit registers after the mean          about 0.4 ns         0.24 to 0.64 ns      0.55 to 0.59 ns      0.52 to 0.56 ns
-====================================  ===================  ===================  ===================  ===================
+====================================  ===================  ===================  ===================  ===================  ===================
+``core_clk`` at ss                    Release 1.0          Release 1.1          Release 1.2, first   Release 1.2, later   Release 1.2
+                                      (route-4)            (route-8)            run (route-10)       run (route-13)       (route-15)
+====================================  ===================  ===================  ===================  ===================  ===================
+insertion min / mean / max            3.45 / 3.67 / 3.94   4.84 / 5.19 / 6.03   3.34 / 3.52 / 4.10   3.28 / 3.56 / 4.09   3.26 / 3.44 / 3.77
+skew over the registers               0.49 ns              1.19 ns              0.74 ns              0.50 ns              0.35 ns
+fit registers after the mean          about 0.4 ns         0.24 to 0.64 ns      0.55 to 0.59 ns      0.52 to 0.56 ns      0.30 to 0.34 ns
+====================================  ===================  ===================  ===================  ===================  ===================
 
 All are from ``check-layout-final`` on the final database of the run. Route-10
-and route-13 meet the insertion and miss the skew and the fit's offset
-(runs/route-10.rst, runs/route-13.rst).
+and route-13 met the insertion and missed the skew and the fit's offset;
+route-15, the release run of release 1.2, meets all three (runs/route-10.rst,
+runs/route-13.rst, runs/route-15.rst).
 
 Routing moves the leaves by different amounts, since no wire estimate fits
 both the leaf nets, which route on met1 and met2 and longer than estimated,
@@ -1145,4 +1146,8 @@ and the delay line is clocked in 81.2% of the ``TRACK`` cycles. Route-5 was
 not signed off (runs/route-5.rst). Release 1.1's layout of the same RTL,
 route-8, signed off in signoff-8 at 67.57 mW, of which 32.57 mW is the
 Liberty power: clock network 9.40, sequential 9.55, combinational 13.44 and
-SRAMs 0.17 mW (runs/route-8.rst, with the figures by unit).
+SRAMs 0.17 mW (runs/route-8.rst, with the figures by unit). Release 1.2's layout of the same RTL, route-15, signed off in
+signoff-15 at 65.86 mW, of which 30.86 mW is the Liberty power: clock
+network 7.66, sequential 9.54, combinational 13.49 and SRAMs 0.17 mW, the
+clock network lower by the rebuilt tree and by the ECO's sizing of the
+leaves (runs/route-15.rst).

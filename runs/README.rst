@@ -82,6 +82,11 @@ route-14  b094bc2  clock tree  +0.700     0.00       0.052   --        --   2,46
 route-14  b094bc2  global rt.  -0.012     -0.01      0.053   0         --   2,478,564
 route-14  b094bc2  routed      +0.595     0.00       -0.010  0         0    2,478,787
 route-14  b094bc2  sign-off    +0.567     0.00       0.076   0         0    --
+route-15  9be6fe0  placed      +0.320     0.00       --      --        --   2,453,122
+route-15  9be6fe0  clock tree  +0.700     0.00       0.052   --        --   2,466,261
+route-15  9be6fe0  global rt.  -0.012     -0.01      0.053   0         --   2,478,564
+route-15  9be6fe0  routed      +0.595     0.00       -0.010  0         0    2,478,787
+route-15  9be6fe0  sign-off    +0.396     0.00       0.078   0         0    --
 ========  =======  ==========  =========  =========  ======  ========  ===  =====================
 
 Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
@@ -97,6 +102,6 @@ route), ``route-8.rst`` (release 1.1: the clean-clone run, its ECO restarts
 and its sign-off, signoff-8, SIGNOFF PASS), ``route-9.rst`` (the clock tree
 trials of release 1.2 on route-8's placement; the clock tree and global
 route rows are the final tree's, the routed row an earlier state's),
-``route-10.rst`` (release 1.2), ``route-11.rst`` (a release run of the ECO's fit and hold changes), ``route-12.rst`` (gate branches built by the flow, trials), ``route-13.rst`` (the release run of the rebuilt gate branches), ``route-14.rst`` (the release run of the third ECO round), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
+``route-10.rst`` (the first release run of release 1.2), ``route-11.rst`` (a release run of the ECO's fit and hold changes), ``route-12.rst`` (gate branches built by the flow, trials), ``route-13.rst`` (the release run of the rebuilt gate branches), ``route-14.rst`` (the release run of the third ECO round), ``route-15.rst`` (release 1.2: the release run of the leaf sizing, signed off), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
 row is the sign-off's own extraction and timing; the DRC column counts the
 router's markers.
