@@ -579,11 +579,12 @@ proc branch_slew {inst} {
     return $worst
 }
 
-# The fit branch's tap, leaves, root and the cell ahead of it, tried in
-# every combination (eco.tcl). A delay cell of an earlier round is
-# recognised by its name; without one, a cell is added for the trial and
-# taken out again unless it is kept.
-proc tune_fit_branch {fit_root register_pins name slew_limit levels} {
+# The fit branch's leaves, root and the cell ahead of it, tried in every
+# combination (eco.tcl). A delay cell of an earlier round is recognised by
+# its name; without one, a cell is added for the trial and taken out again
+# unless it is kept. The leaves are tried as found (the electrical repair
+# may have sized some up) and all alike as clkbuf_16 or clkbuf_8.
+proc tune_fit_branch {fit_root register_pins name slew_limit} {
     set db [ord::get_db]
     # A smaller root must not make any pin of the branch slower than the
     # limit, or than the slowest pin as found where that is over it
@@ -602,7 +603,6 @@ proc tune_fit_branch {fit_root register_pins name slew_limit levels} {
         set added 1
     }
     set cell_input [[$cell findITerm A] getNet]
-    set original_tap [$cell_input getName]
     set cell_output [[$cell findITerm X] getNet]
     set original_cell [[$cell getMaster] getName]
     set original_root [[$fit_root getMaster] getName]
@@ -610,126 +610,78 @@ proc tune_fit_branch {fit_root register_pins name slew_limit levels} {
     foreach master $::delay_swap_masters {
         lappend options [list cell $master]
     }
+
     set leaves {}
+    set found {}
     foreach load_iterm [[[$fit_root findITerm X] getNet] getITerms] {
         if {[$load_iterm isOutputSignal]} continue
         set load [$load_iterm getInst]
         if {[is_clock_cell $load]} {
             lappend leaves $load
+            lappend found [[$load getMaster] getName]
         }
     }
-    set original_leaf [[[lindex $leaves 0] getMaster] getName]
-    foreach leaf $leaves {
-        if {[[$leaf getMaster] getName] ne $original_leaf} {
-            error "fit branch: leaves of more than one size"
-        }
-    }
-    # The net the branch hangs on, and up to the given number of levels
-    # above it in the register tree, as the moved-up option of the gate
-    # branches
-    set taps [list $cell_input]
-    for {set level 1} {$level <= $levels} {incr level} {
-        set driver ""
-        foreach candidate [[lindex $taps end] getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq "" || ![is_clock_cell $driver] || [$driver findITerm A] eq "NULL"} break
-        lappend taps [[$driver findITerm A] getNet]
-    }
-    set cell_pin [$cell findITerm A]
+    set leaf_choices [list found sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8]
+    set roots {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+
     puts "  fit branch offsets after the mean, * over the slew limit, with ahead of the root: none [join [lmap master $::delay_swap_masters {string range $master 17 end}] { }]"
     set best ""
-    set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
-    foreach tap $taps {
-      foreach leaf_master $sizes {
-        foreach leaf $leaves {
-            $leaf swapMaster [$db findMaster $leaf_master]
+    foreach leaf_choice $leaf_choices {
+        foreach leaf $leaves master $found {
+            $leaf swapMaster [$db findMaster [expr {$leaf_choice eq "found" ? $master : $leaf_choice}]]
         }
-        foreach root $sizes {
-          $fit_root swapMaster [$db findMaster $root]
-          set row {}
-          foreach option $options {
-            lassign $option kind master
-            $iterm disconnect
-            $cell_pin disconnect
-            $cell_pin connect $tap
-            if {$kind eq "bypass"} {
-                $iterm connect $tap
-            } else {
-                $iterm connect $cell_output
-                $cell swapMaster [$db findMaster $master]
+        foreach root $roots {
+            $fit_root swapMaster [$db findMaster $root]
+            set row {}
+            foreach option $options {
+                lassign $option kind master
+                $iterm disconnect
+                if {$kind eq "bypass"} {
+                    $iterm connect $cell_input
+                } else {
+                    $iterm connect $cell_output
+                    $cell swapMaster [$db findMaster $master]
+                }
+                sta::worst_slack_cmd max
+                set error [fit_error $fit_root $register_pins]
+                set slew [branch_slew $fit_root]
+                # The arrangement as found is kept on a tie
+                set as_found [expr {$root eq $original_root && $leaf_choice eq "found" &&
+                    (($kind eq "bypass" && $added) || ($kind eq "cell" && !$added && $master eq $original_cell))}]
+                if {$slew <= $slew_limit && ($best eq "" || abs($error) < [lindex $best 0] ||
+                    (abs($error) == [lindex $best 0] && $as_found))} {
+                    set best [list [expr {abs($error)}] $root $kind $master $leaf_choice]
+                }
+                lappend row [format "%+.3f%s" [expr {0.4 - $error}] [expr {$slew <= $slew_limit ? "" : "*"}]]
             }
-            sta::worst_slack_cmd max
-            set error [fit_error $fit_root $register_pins]
-            set slew [branch_slew $fit_root]
-            # The arrangement as found is kept on a tie
-            set as_found [expr {$tap eq $cell_input && $root eq $original_root && $leaf_master eq $original_leaf &&
-                (($kind eq "bypass" && $added) || ($kind eq "cell" && !$added && $master eq $original_cell))}]
-            if {$slew <= $slew_limit && ($best eq "" || abs($error) < [lindex $best 0] ||
-                (abs($error) == [lindex $best 0] && $as_found))} {
-                set best [list [expr {abs($error)}] $root $kind $master $error $leaf_master $tap]
-            }
-            lappend row [format "%+.3f%s" [expr {0.4 - $error}] [expr {$slew <= $slew_limit ? "" : "*"}]]
-          }
-          puts "  fit on [$tap getName], leaves [string range $leaf_master 17 end], root [string range $root 17 end]: [join $row { }]"
+            puts "  fit leaves [string map {sky130_fd_sc_hd__ ""} $leaf_choice], root [string range $root 17 end]: [join $row { }]"
         }
-      }
     }
     if {$best eq ""} {
         error [format "fit branch: no arrangement keeps its pins within %.3f ns" $slew_limit]
     }
-    lassign $best left root kind master error leaf_master tap
-    foreach leaf $leaves {
-        $leaf swapMaster [$db findMaster $leaf_master]
+
+    lassign $best left root kind master leaf_choice
+    foreach leaf $leaves leaf_master $found {
+        $leaf swapMaster [$db findMaster [expr {$leaf_choice eq "found" ? $leaf_master : $leaf_choice}]]
     }
     $fit_root swapMaster [$db findMaster $root]
     $iterm disconnect
-    $cell_pin disconnect
     if {$kind eq "bypass"} {
-        $iterm connect $tap
+        $iterm connect $cell_input
         odb::dbInst_destroy $cell
         odb::dbNet_destroy $cell_output
         set ahead "no cell ahead"
     } else {
-        $cell_pin connect $tap
         $iterm connect $cell_output
         $cell swapMaster [$db findMaster $master]
         set ahead "[string range $master 17 end] ahead"
     }
-    # A clock buffer left driving nothing once the branch has moved up is
-    # taken out, with any above it that it leaves idle: the router stops on
-    # a driver pin without a guide (DRT-0222)
-    set net $cell_input
-    while {$net ne $tap} {
-        set driver ""
-        set loads 0
-        set diodes {}
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            } elseif {[string match *__diode_* [[[$candidate getInst] getMaster] getName]]} {
-                lappend diodes [$candidate getInst]
-            } else {
-                incr loads
-            }
-        }
-        if {$loads || $driver eq "" || ![is_clock_cell $driver] || [llength [$net getBTerms]]} break
-        set above [[$driver findITerm A] getNet]
-        puts "ECO clock: [$driver getName] drives nothing once the fit branch has moved up, removed"
-        foreach diode $diodes {
-            odb::dbInst_destroy $diode
-        }
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        set net $above
-    }
     sta::worst_slack_cmd max
-    puts [format "ECO clock: fit branch on %s with %s, a %s root and %d %s leaves, %+.3f ns after the mean (was on %s, %s root, %s leaves, %s)" \
-        [$tap getName] $ahead [string range $root 17 end] [llength $leaves] [string range $leaf_master 17 end] \
-        [expr {0.4 - [fit_error $fit_root $register_pins]}] $original_tap \
-        [string range $original_root 17 end] [string range $original_leaf 17 end] \
+    puts [format "ECO clock: fit branch with %s, a %s root and %d leaves %s, %+.3f ns after the mean (was %s root, %s)" \
+        $ahead [string range $root 17 end] [llength $leaves] \
+        [expr {$leaf_choice eq "found" ? "as they were" : "as [string range $leaf_choice 17 end]"}] \
+        [expr {0.4 - [fit_error $fit_root $register_pins]}] [string range $original_root 17 end] \
         [expr {$added ? "no cell ahead" : "[string range $original_cell 17 end] ahead"}]]
 }
 

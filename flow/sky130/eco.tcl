@@ -358,18 +358,15 @@ sta::worst_slack_cmd max
 
 # The fit's offset counts from the mean of every other core_clk register,
 # as check-layout-final measures it. The fit branch is tuned by trying, in
-# place and timed on the extraction, every combination of the net it hangs
-# on (as found, or one or two levels up the register tree), the cell ahead
-# of its root (none, or any of the delay masters), the root's size and its
-# leaves' size (clkbuf_16 or 8), keeping the one nearest 0.4 ns after the
-# mean whose pins stay within 0.17 ns of slew at ss (or the slowest pin as
-# found). Route-14's third round found the fit 0.494 ns after the mean;
-# hanging it one level up behind a clkdlybuf4s25_1 with clkbuf_8 leaves
-# gave 0.405 ns there, timed in place. Every cell that drives the root
-# takes 0.2 ns or more at ss, so a delay cell alone moves it in steps of
-# that size: in route-14 the fit came 0.47 ns after the mean behind a
-# 0.28 ns clkbuf_2, which taking away would have made 0.2 ns early, and no
-# other master ahead of it came nearer.
+# place and timed on the extraction, every combination of the cell ahead of
+# its root (none, or any of the delay masters), the root's size (clkbuf_16
+# or 8) and its leaves' (as found, or all clkbuf_16 or 8), keeping the one
+# nearest 0.4 ns after the mean whose pins stay within 0.17 ns of slew at
+# ss (or the slowest pin as found). Only cells change, so the extracted
+# wires still hold. Moving the branch one level up the register tree was
+# tried too: timed in place on route-14's routed database it gave 0.41 ns,
+# but the new wire from the upper net to the branch, which no extraction
+# held yet, left it 0.75 ns after the mean once routed.
 set other_pins {}
 foreach pin [sta::all_registers -clock_pins] {
     set name [get_full_name $pin]
@@ -382,9 +379,7 @@ proc fit_error {fit_root register_pins} {
 }
 puts [format "ECO clock: registers' mean %.3f ns, fit branch %+.3f ns after it" \
     [mean_arrival $register_pins] [expr {0.4 - [fit_error $fit_root $register_pins]}]]
-# A branch moved up the tree gets a wire that the extraction does not hold
-# yet, so the last round keeps the net that it hangs on and only sizes.
-tune_fit_branch $fit_root $register_pins clock_${to}_fit_delay 0.17 [expr {$to eq "13_eco" ? 0 : 2}]
+tune_fit_branch $fit_root $register_pins clock_${to}_fit_delay 0.17
 
 repair_electrical
 repair_timing -setup -setup_margin 0.02 -max_passes 10
