@@ -536,12 +536,14 @@ faster one, or the branch buffer moves up to the net that feeds its tap's
 driver, whichever leaves the smallest error. It then balances the leaves again on the extracted
 parasitics, in one pass with the delay cells' measured delays (within
 0.2 ns, and within 0.1 ns in the third round). Last it tunes the fit
-branch (since 6e7c485): every combination of the net that the branch hangs
-on (as found, or one or two levels up the register tree in the first two
-rounds), the cell ahead of its root (none, or any delay master), and the
-root's and leaves' size (``clkbuf_16`` or ``clkbuf_8``) is timed in place
-on the extraction, and the one nearest 0.4 ns after the mean, with every
-pin of the branch within 0.17 ns of slew at ss, is kept. A delay cell
+branch (since 1c7a893, after route-15): every combination of the cell
+ahead of its root (none, or any delay master), the root's size
+(``clkbuf_16`` or ``clkbuf_8``) and its leaves' (as found, or all
+``clkbuf_16`` or ``clkbuf_8``) is timed in place on the extraction, and
+the one nearest 0.4 ns after the mean, with every pin of the branch within
+0.17 ns of slew at ss, is kept. Hanging the branch higher up the register
+tree was tried and dropped, because its new wire is in no extraction when
+the move is timed (0.41 ns in place, 0.75 ns once routed). A delay cell
 ahead of a late gate branch is likewise swapped only for a master that,
 timed in place, leaves a smaller error: a delay cell's delay depends on its
 load, and a swap chosen from the other delay cells' mean made route-14's

@@ -62,10 +62,14 @@ branch root, not a ``clkbuf_16``, so their mean is no guide: timed in place
 on route-14's second-round extraction, the ``clkbuf_1`` leaves the fit
 0.146 ns from its aim against 0.093 ns as found, so the third round made
 the fit later and left it 0.496 to 0.536 ns after the mean. Since 6e7c485
-every swap ahead of a branch is timed in place, and the fit branch is tuned
-over the net it hangs on, the cell ahead of it and its root's and leaves'
-sizes (specification, Clock tree); on this run's second-round database the
-tuning found 0.405 ns. That flow has not been through a release run.
+every swap ahead of a branch is timed in place. The fit tuning that came
+with it also tried hanging the branch one or two levels higher up the
+register tree: on this run's second-round database that found 0.405 ns in
+place, but in a trial of the three rounds from this run's routed database
+the first round's move gave 0.411 ns in place and 0.751 ns once routed,
+since the new wire to the branch was in no extraction. Since 1c7a893 the
+tuning only swaps cells in place (specification, Clock tree). Neither has
+been through a release run.
 
 The clock power stays over its target: no step of this flow sizes the
 leaves (9be6fe0 does, in route-15).

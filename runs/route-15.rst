@@ -100,9 +100,9 @@ inside their bound. The second round took the delay cell ahead of the fit
 branch away (+0.656 ns after the mean before it), and the third round found
 the branch +0.321 ns after the mean and had no delay cell in its table
 short enough to bring it nearer 0.4 ns, so it left it. The flow after this
-run (6e7c485, 6dfcedc) tunes the fit branch by timing every arrangement of
-its tap, the cell ahead of it and its root's and leaves' sizes in place;
-that has not been through a release run.
+run (6e7c485, 1c7a893) tunes the fit branch by timing every arrangement of
+the cell ahead of it and its root's and leaves' sizes in place; that has
+not been through a release run.
 
 Release 1.1 and release 1.2
 ---------------------------
@@ -187,7 +187,7 @@ What was not checked, or not met
 --------------------------------
 
 - The fit's earliest register is 1 ps inside its bound; another layout of
-  this flow may miss it (the tuning in main since 6e7c485 is meant for
+  this flow may miss it (the tuning in main since 1c7a893 is meant for
   that, and is not in this run).
 - SRAM paths rest on the SRAMs' only, typical Liberty view.
 - Clock nets were routed with the router's default rules; no non-default
