@@ -18,7 +18,7 @@ The sign-off passed (``SIGNOFF PASS ssw_engine: 29 passed``), and so did
 the first time in release 1.2, ``check-layout-final`` in both modes:
 ``make signoff`` ended with status 0. Every target of release 1.2 is met.
 The pending list was then emptied (683e2f4), and ``signoff run --release``
-was run on the same layout (Sign-off below).
+on the same layout passed (Sign-off below).
 
 Stages
 ------
@@ -80,6 +80,11 @@ Sign-off
 - power: 65.86 mW on the workload (limit 75), of which 35.0 mW is the
   limits' 5 mW for each SRAM; clock network 7.63 mW in the sign-off's own
   clock group
+
+With the pending list of 683e2f4 (empty) in the same checkout, ``signoff
+run signoff/ssw_engine.toml --release`` on the same build gave ``SIGNOFF
+PASS ssw_engine: 30 passed``, its record check (17 items) passing against
+``runs/signoff.csv``, which holds signoff-15's figures.
 
 ``check-layout-final``, the same in both modes (ss unless stated)::
 

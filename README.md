@@ -11,63 +11,62 @@ SG13G2 as the reference.
 
 ![Routed layout](runs/ssw_engine_layout.png)
 
-The picture is the GDS of release 1.2's run `route-13` (commit 4452fcd, RTL
+The picture is the GDS of release 1.2's run `route-15` (commit 9be6fe0, RTL
 5ea8f44), drawn by KLayout (`make picture`): the seven SRAMs in two rows
 along the north and south core edges with their pins towards the middle
 band, their read-data registers and pin drivers in rows along those edges,
 the logic in the middle band, samples entering on the west edge and the
 servo link leaving on the east edge.
 
-**Status: release 1.2 is not signed off; release 1.1 stays the signed-off
-release.** Release 1.2 rebuilds the `core_clk` tree. Its newest release
-run, `route-13`, one uninterrupted `make signoff` from a clean clone of
-4452fcd, gave `SIGNOFF PASS ssw_engine: 29 passed` in `signoff-13`, and
-`check-ihp`, `check-reset-x`, `check-scan` and `check-records` passed in the
-same run, but `check-layout-final` failed on two of the tree's targets:
-`core_clk` skew 0.501 ns at ss (target 0.40; release 1.1: 1.19, the first
-release run `route-10`: 0.737) and the fit's designed-late registers 0.516
-to 0.555 ns after the mean (target 0.3 to 0.5). The clock network's
-Liberty power is 8.69 mW against 8.5 mW. Mean insertion fell from 5.19 to
-3.56 ns, hold cells from 233 to 53, hold at ff rose from +0.024 to
-+0.081 ns, and the sign-off's power is 66.89 mW against release 1.1's 67.57.
-The misses stand in `signoff/pending`, so `signoff run --release` was not
-run. The flow in main since then passed every bound of
-`check-layout-final` on a trial database but has not been through a
-release run (Release 1.2). The frozen RTL has an open functional miss,
-found by a new test case and kept as a failing case (Open items). Release 1.1 (`route-8`, SIGNOFF PASS and `--release` PASS, nothing
-pending) and release 1.0 (`route-4`) stay buildable from their commits (see
-their sections).
+**Status: release 1.2 is signed off.** Release 1.2 rebuilds the
+`core_clk` tree without an RTL change. Its release run, `route-15`, one
+uninterrupted `make signoff` from a clean clone of 9be6fe0, gave `SIGNOFF
+PASS ssw_engine: 29 passed` in `signoff-15`, with `check-ihp`,
+`check-reset-x`, `check-layout-final`, `check-scan` and `check-records`
+passing in the same run, and every target of release 1.2 met: `core_clk`
+skew 0.354 ns at ss (target 0.40; release 1.1: 1.19), mean insertion
+3.44 ns (4.0; 5.19), the fit's designed-late registers 0.301 to 0.339 ns
+after the mean (0.3 to 0.5; 0.24 to 0.64), 50 hold cells (100; 233), hold
++0.078 ns at ff (0.05; +0.024), clock network Liberty power 7.66 mW (8.5;
+9.40) and the sign-off's power 65.86 mW (67.57). With the pending list
+emptied (683e2f4), `signoff run --release` on the same layout gave
+`SIGNOFF PASS ssw_engine: 30 passed`. The flow in main after 9be6fe0 tunes the fit branch by
+timing it in place (6e7c485, 1c7a893) and has not been through a release
+run (Release 1.2). The frozen RTL has an open functional miss, found by a
+test case and kept as a failing case (Open items). Release 1.1 (`route-8`)
+and release 1.0 (`route-4`) stay buildable from their commits (see their
+sections).
 
 ## Targets and results
 
 Release 1.0 figures are from `route-4` and `signoff-4` (layout 4c0db7c and
 d9e631b, sign-off 54143e3); release 1.1 figures from `route-8` and
 `signoff-8` (a clean clone of f465600, ECO and sign-off at 4e87434 and
-2439005; runs/route-8.rst); release 1.2 figures from `route-13` and
-`signoff-13` (one run from a clean clone of 4452fcd; runs/route-13.rst),
-with the first release run's (`route-10`) and `route-11`'s given beside the
-missed targets.
+2439005; runs/route-8.rst); release 1.2 figures from `route-15` and
+`signoff-15` (one run from a clean clone of 9be6fe0; runs/route-15.rst),
+with the earlier release runs' figures (`route-10`, `route-13`, `route-14`)
+given beside the tree's targets.
 The state is release 1.2's. The last seven rows are the clock tree targets
 of release 1.2, measured by `check-layout-final` (skew, insertion, fit
 offset, hold cells and hold slack) and by the sign-off's power run; release
 1.0 had no hold cell or power target of this kind, and its figures there
 are given for comparison.
 
-| Target (specification) | Release 1.0 | Release 1.1 (route-8) | Release 1.2 (route-13) | State in 1.2 |
+| Target (specification) | Release 1.0 | Release 1.1 (route-8) | Release 1.2 (route-15) | State in 1.2 |
 |---|---|---|---|---|
 | 4 samples per core cycle, sustained | 4.000, also on the final netlist | 4.000, also on the final netlist | 4.000, also on the final netlist | met |
 | Latency at most 16 core cycles | 16 in every run | 16 in every run | 16 in every run | met |
 | Bench, coverage (90% lines and branches), mutants | all pass | all pass (locked bench); 98.2% lines, 95.6% branches; mutants 29 of 30, 19 of 20 | all pass (locked bench, twelfth run on `tests/cases/limits`); 98.4% lines, 95.8% branches; mutants 29 of 30, 19 of 20 | met |
-| Power on the workload, sign-off `power_mw` at most 75 mW | 92.87 mW | 67.57 mW | 66.89 mW | met |
-| Power, the cells' and SRAMs' own Liberty power (the rest is 5 mW per SRAM from the limits) | 57.87 mW: clock network 12.6, sequential 13.5, combinational 17.8, SRAMs 14.0 | 32.57 mW: clock network 9.4, sequential 9.5, combinational 13.4, SRAMs 0.2 | 31.89 mW: clock network 8.7, sequential 9.5, combinational 13.5, SRAMs 0.2 | measured |
+| Power on the workload, sign-off `power_mw` at most 75 mW | 92.87 mW | 67.57 mW | 65.86 mW | met |
+| Power, the cells' and SRAMs' own Liberty power (the rest is 5 mW per SRAM from the limits) | 57.87 mW: clock network 12.6, sequential 13.5, combinational 17.8, SRAMs 14.0 | 32.57 mW: clock network 9.4, sequential 9.5, combinational 13.4, SRAMs 0.2 | 30.86 mW: clock network 7.7, sequential 9.5, combinational 13.5, SRAMs 0.2 | measured |
 | About 37,000 cells | 45,717 synthesized cells and 7 SRAMs | 45,862 and 7 SRAMs, 16 clock gates | 45,869 and 7 SRAMs, 16 clock gates | planned size corrected |
 | 1.6:1 outline at 44% starting utilization, die at most 5,420,000 um2 | 2941.95 x 1838.72 um (5,409,422 um2), 44.0% | the same | the same | met |
 | Placed setup within 5% of the period (WNS >= -0.67 ns) | +0.201 ns | +0.290 ns | +0.320 ns | met |
-| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.335 ns | +0.564 ns | met |
-| Hold at every corner, both modes | +0.074 ns | +0.024 ns (ff); +0.050 tt, +0.090 ss | +0.088 ns (ff); +0.180 tt, +0.322 ss | met |
-| Port budgets and port-register skew | pass (worst offset 0.25 ns) | pass (worst offset 0.29 ns) | pass (worst offset 0.11 ns) | met |
-| Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns; clock pins pass | core_clk 4.84 / 5.19 / 6.03 ns at ss, skew 1.19 ns (0.4 ns aim missed); clock pins at most 141.6 ps at tt (limit 150) | core_clk 3.28 / 3.56 / 4.09 ns at ss, skew 0.50 ns; clock pins at most 120.4 ps at tt | met (see the tree rows below) |
-| Slew, capacitance, fanout | no pin over its limit | no pin over its limit (worst slew 0.57 ns at ss) | no pin over its limit (worst slew 0.61 ns at ss) | met |
+| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.335 ns | +0.396 ns | met |
+| Hold at every corner, both modes | +0.074 ns | +0.024 ns (ff); +0.050 tt, +0.090 ss | +0.078 ns (ff, a removal check; +0.093 hold); +0.133 tt, +0.278 ss | met |
+| Port budgets and port-register skew | pass (worst offset 0.25 ns) | pass (worst offset 0.29 ns) | pass (worst offset 0.10 ns) | met |
+| Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns; clock pins pass | core_clk 4.84 / 5.19 / 6.03 ns at ss, skew 1.19 ns (0.4 ns aim missed); clock pins at most 141.6 ps at tt (limit 150) | core_clk 3.26 / 3.44 / 3.77 ns at ss, skew 0.35 ns; clock pins at most 117.1 ps at tt | met (see the tree rows below) |
+| Slew, capacitance, fanout | no pin over its limit | no pin over its limit (worst slew 0.57 ns at ss) | no pin over its limit (worst slew 0.59 ns at ss) | met |
 | Static IR drop at most 3%, fed at the met5 strap ends west and east | 0.34% (6.1 mV) | 0.25% (4.4 mV) | 0.24% (4.4 mV) | met |
 | Antennas, routing DRC, opens and shorts | pass | pass | pass | met |
 | DRC and LVS on the GDS | pass (SRAMs as the kit's black boxes; no metal fill) | pass | pass | met |
@@ -75,13 +74,13 @@ are given for comparison.
 | No control output unknown after reset | pass | pass | pass | met |
 | IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | met |
 | Records bit-identical on the IHP netlist and the sky130 routed netlist | 92 lines identical | 92 lines identical, 14 records and 14 corrections | 92 lines identical, 14 records and 14 corrections | met |
-| `core_clk` skew at ss, every register and latch clock pin but the designed-late fit registers, at most 0.40 ns | 0.49 ns | 1.19 ns | 0.501 ns (route-10 0.737, route-11 0.645) | missed (pending) |
-| `core_clk` mean insertion at ss at most 4.0 ns | 3.67 ns | 5.19 ns | 3.56 ns | met |
-| Fit registers within 0.1 ns of their planned 0.4 ns after the mean, at ss | about 0.4 ns | 0.24 to 0.64 ns | 0.516 to 0.555 ns (route-11 0.356 to 0.393) | missed (pending) |
-| Hold cells in the final database at most 100 | 51 | 233 | 53 | met |
-| Hold slack at least +0.05 ns at every corner and mode | +0.074 ns | +0.024 ns | +0.081 ns (ff, a removal check; +0.088 hold) | met |
-| Clock network Liberty power on the workload at most 8.5 mW | 12.62 mW | 9.40 mW | 8.69 mW (route-10 8.53, route-11 8.63) | missed (pending) |
-| Sign-off `power_mw` not above release 1.1 | 92.87 mW | 67.57 mW | 66.89 mW | met |
+| `core_clk` skew at ss, every register and latch clock pin but the designed-late fit registers, at most 0.40 ns | 0.49 ns | 1.19 ns | 0.354 ns (route-10 0.737, route-13 0.501, route-14 0.370) | met |
+| `core_clk` mean insertion at ss at most 4.0 ns | 3.67 ns | 5.19 ns | 3.44 ns | met |
+| Fit registers within 0.1 ns of their planned 0.4 ns after the mean, at ss | about 0.4 ns | 0.24 to 0.64 ns | 0.301 to 0.339 ns (route-13 0.516 to 0.555, route-14 0.496 to 0.536) | met |
+| Hold cells in the final database at most 100 | 51 | 233 | 50 | met |
+| Hold slack at least +0.05 ns at every corner and mode | +0.074 ns | +0.024 ns | +0.078 ns (ff, a removal check; +0.093 hold) | met |
+| Clock network Liberty power on the workload at most 8.5 mW | 12.62 mW | 9.40 mW | 7.66 mW by cell name, 7.63 in the sign-off's clock group (route-10 8.53, route-13 8.69, route-14 8.74) | met |
+| Sign-off `power_mw` not above release 1.1 | 92.87 mW | 67.57 mW | 65.86 mW | met |
 
 Figures from the RTL rest on the project's SRAM models and bench.
 Every timing figure rests on the SRAMs' only Liberty view (typical, 1.8 V,
@@ -106,9 +105,9 @@ them, so insertion was 5.19 ns and skew 1.19 ns at ss. The tree of release
 a middle level where the leaves are many or far apart), hangs each branch
 on the register tree where its sinks meet the registers' mean, builds the
 fit's designed-late registers a branch of their own, estimates clock wires
-as met4, and has each ECO round mend a branch that routing made late and
-balance the leaves again on the extracted parasitics (specification, Clock
-tree). The plan was reviewed before the first release run
+as met4, and has each ECO round size the leaves to their loads, mend a
+branch that routing made late and balance the leaves again on the
+extracted parasitics (specification, Clock tree). The plan was reviewed before the first release run
 (doc/design_review.rst, CR1 to CR10); the trials on route-8's placement are
 in runs/route-9.rst and those on route-10's in runs/route-12.rst.
 
@@ -126,35 +125,52 @@ Every release run is a clean clone into an empty build folder, one
 uninterrupted `make signoff THREADS=8 SIGNOFF_ARGS=--record`, then `make`
 for the views in the same build. A fix found in a release run is tried by
 running its stage again on that build or on a copy, and the release run
-then starts again from a clean clone. Three release runs were made:
+then starts again from a clean clone. Five release runs were made:
 
 | Run | Commit | What changed | Skew (0.40) | Fit after the mean (0.3 to 0.5) | Hold at ff (0.05) | Clock power (8.5 mW) |
 |---|---|---|---|---|---|---|
 | route-10 | ee939b2 | the rebuilt tree | 0.737 ns | 0.553 to 0.594 ns | +0.023 ns | 8.53 mW |
 | route-11 | ed4ad9f | the ECO's fit correction both ways, hold margin 0.06 ns (8b535cb) | 0.645 ns | 0.356 to 0.393 ns | +0.080 ns | 8.63 mW |
 | route-13 | 4452fcd | each gate's branch built by the flow, late branches mended in the ECO | 0.501 ns | 0.516 to 0.555 ns | +0.081 ns | 8.69 mW |
+| route-14 | b094bc2 | a third ECO round within 0.1 ns (d73a3ad), a faster cell for a late fit (391b4e6) | 0.370 ns | 0.496 to 0.536 ns | +0.076 ns | 8.74 mW |
+| route-15 | 9be6fe0 | the ECO sizes the clock leaves to their loads | 0.354 ns | 0.301 to 0.339 ns | +0.078 ns | 7.66 mW |
 
-All three passed the sign-off (29 checks) and the project's other checks,
-and met the insertion, hold cell and sign-off power targets (targets
-table). In route-10 and route-11 the `u_coefficients` registers set the
-skew: most of the 176 lie within 200 by 250 um and 14 about 600 um away, and
-the builder's subtree over them came 0.3 to 0.4 ns after the rest once
-routed, which the ECO's balancing cannot mend, because it only delays
-(runs/route-10.rst, runs/route-11.rst). Route-13 builds that branch itself
-and mends it in the ECO, and the skew fell to 0.501 ns. What is left is the
-spread that one balance pass a round leaves, and the fit's offset, which
-each round corrects by a whole delay cell (runs/route-13.rst). Release 1.2
-is therefore route-13 at 4452fcd (`git checkout 4452fcd` and `make signoff`
-rebuild it), not signed off. runs/signoff.csv holds signoff-13's figures,
-the views are in `build/ssw_engine/views/`, and doc/integration.rst
-describes them.
+All five passed the sign-off (29 checks) and the project's other checks,
+and met the insertion, hold cell and sign-off power targets. In route-10
+and route-11 the `u_coefficients` registers set the skew: the builder's
+subtree over them came 0.3 to 0.4 ns after the rest once routed, which the
+ECO's balancing cannot mend, because it only delays (runs/route-10.rst,
+runs/route-11.rst). Route-13 builds every gate's branch itself and mends a
+late one in the ECO (runs/route-13.rst), and route-14's third round,
+balancing within 0.1 ns, met the skew; its fit came late after a delay
+cell swap chosen by the table (runs/route-14.rst). Every leaf is built as a
+`clkbuf_16`, and route-13's 406 leaves drew 7.9 of its 8.69 mW of clock
+power. Route-15's ECO sized 293 of 391 register leaves down to `clkbuf_4`
+or `clkbuf_8` on the extraction, within 0.17 ns of slew at ss and no later
+than the latest leaf, and the clock power fell to 7.66 mW; the smaller
+leaves also moved the registers' mean earlier, and the second round's
+removal of the fit's delay cell brought the fit into its bound, 1 ps inside
+at its earliest register (runs/route-15.rst).
 
-After route-13, a third ECO round balancing within 0.1 ns (d73a3ad) and a
-faster delay cell for a late fit (391b4e6) went into the flow. On
-route-12's trial database the third round gave 0.371 ns of skew with 53
-hold cells, and the fit's swap ran there too (runs/route-12.rst). Neither
-has been through a release run, and no step of the flow yet aims at the
-clock network's power.
+Release 1.2 is therefore route-15 at 9be6fe0 (`git checkout 9be6fe0` and
+`make signoff` rebuild its layout), with the pending list emptied in 683e2f4 and
+`signoff run signoff/ssw_engine.toml --release` on its layout:
+`SIGNOFF PASS ssw_engine: 30 passed`, its record check passing against
+`runs/signoff.csv`, which holds signoff-15's figures. The views are in `build/ssw_engine/views/`,
+and doc/integration.rst describes them. The leaf sizing made the ECO's
+incremental routes meet DRT-1231 more often: route-15's first round fell
+back to routing every net, and the whole run took 3 h 4 min beside other
+runs (route-14: 2 h 35 min).
+
+After route-15, main tunes the fit branch on the extraction (6e7c485,
+1c7a893): every arrangement of the cell ahead of its root and its root's
+and leaves' sizes is timed in place, and a delay cell ahead of a late gate
+branch is swapped only for a master that, timed in place, leaves a smaller
+error. Hanging the fit branch higher up the register tree was tried and
+dropped: in a trial of the three rounds on route-14's routed database the
+first round's move gave 0.411 ns after the mean in place and 0.751 ns once
+routed, because the new wire was in no extraction (runs/route-14.rst).
+TRIAL_RESULT It has not been through a release run.
 
 ## Release 1.1
 
@@ -386,25 +402,19 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
 
 ## Open items
 
-- Release 1.2 (route-13) misses two of its clock tree targets and the
-  clock power (targets table, `signoff/pending`, runs/route-13.rst): skew
-  0.501 ns at ss against 0.40, the fit registers 0.516 to 0.555 ns after
-  the mean against 0.3 to 0.5, and the clock network's Liberty power
-  8.69 mW against 8.5. The flow in main since d73a3ad and 391b4e6 (a third
-  ECO round within 0.1 ns, a faster delay cell for a late fit) passed
-  every bound of `check-layout-final` on route-12's trial database (skew
-  0.371 ns, fit 0.450 to 0.489 ns, hold +0.088 ns at ff, 53 hold cells),
-  but has not been through a release run. Its clock power there was
-  8.74 mW, so the clock power target stays missed with it. The clock power
-  has no step of its own yet: every leaf is a `clkbuf_16`, many over a few
-  registers, and sizing lightly loaded leaves down within the clock-pin
-  slew limit is the next thing to try.
+- Release 1.2's fit registers are 0.301 ns after the mean at the earliest,
+  1 ps inside their bound (route-15): the ECO corrected the fit by whole
+  delay cells, and the third round had none short enough. The fit tuning in
+  main since 1c7a893 aims it at 0.4 ns by timing every arrangement of cells
+  in place, and has not been through a release run.
 - The review of the tree's plan (doc/design_review.rst, CR1 to CR10) came
   before route-10. The gate branches built by the flow (40ec5aa, 7737549),
   the ECO's mending of late branches (7737549, 4452fcd), the third ECO
-  round (d73a3ad) and the fit's delay swap (391b4e6) came after it and
-  have not been reviewed by it; they rest on the trials of
-  runs/route-12.rst and, for the first two, on route-13.
+  round (d73a3ad), the fit's delay swap (391b4e6), the leaf sizing
+  (9be6fe0) and the fit tuning (6e7c485, 1c7a893) came after it and have
+  not been reviewed by it; they rest on the trials of runs/route-12.rst,
+  route-14.rst and route-15.rst and, but for the fit tuning, on the release
+  runs route-13 to route-15.
 - No non-default rule and no early routing of the clock nets was tried; the
   tree nets route with the router's default rules on met1 to met4.
 - The clock tree stage's slew repair reads slews once (a second pass in the
@@ -478,7 +488,12 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   again with those pins' nets routed afresh, up to three times, and then
   with every net routed afresh; route-8 did not meet it, each of
   route-10's and route-11's rounds met it once and passed on the second
-  try, and so did route-13's first round.
+  try, and so did route-13's first round and route-14's first and third.
+  With the leaf sizing, route-15's first round met it three times and
+  routed every net afresh (43 minutes), its second passed on the third try
+  and its third on the second. The pins are reset pins of flops that no
+  resized cell abuts (read on route-12's trial database); why the router
+  finds no access to them after an ECO was not found.
 - The stitcher fixes the chain ends (every chain ends on core_clk, and
   chain 5 starts with the APB flops), and the shift constraints and the
   sign-off configuration name those fixed ports. Route-4 was stitched
