@@ -170,7 +170,9 @@ error. Hanging the fit branch higher up the register tree was tried and
 dropped: in a trial of the three rounds on route-14's routed database the
 first round's move gave 0.411 ns after the mean in place and 0.751 ns once
 routed, because the new wire was in no extraction (runs/route-14.rst).
-TRIAL_RESULT It has not been through a release run.
+On route-15's second-round database, timed in place, it moved the fit
+from 0.321 to 0.453 ns after the mean (a `clkbuf_16` added ahead of the
+root, the leaves as `clkbuf_8`). It has not been through a release run.
 
 ## Release 1.1
 
