@@ -275,9 +275,6 @@ sta::worst_slack_cmd max
 # delay cell, which neither taking it away nor moving up would have bettered.
 set registers_mean [mean_arrival $register_pins]
 measure_delay_cells
-proc gate_branch_error {gate registers_mean aim} {
-    return [expr {[mean_arrival [branch_sinks $gate]] - $registers_mean - $aim}]
-}
 foreach gate [$block getInsts] {
     if {![is_gate $gate]} continue
     set aim 0.0
@@ -293,10 +290,7 @@ foreach gate [$block getInsts] {
         set branch [clock_driver_of [$branch findITerm [clock_input $branch]]]
     }
     set delay_gain 0.0
-    # A delay cell: a clkdlybuf, clkbuf_1 or clkbuf_2, or a cell named as
-    # one that an earlier round swapped for a larger clkbuf
-    if {$ahead ne "" && $ahead ne $branch && ([regexp {clkdlybuf|clkbuf_(1|2)$} [[$ahead getMaster] getName]] ||
-        ([regexp {clkbuf_} [[$ahead getMaster] getName]] && [string match clock_*_delay_* [$ahead getName]]))} {
+    if {$ahead ne "" && $ahead ne $branch && [regexp {clkdlybuf|clkbuf_(1|2)$} [[$ahead getMaster] getName]]} {
         set delay_gain [expr {[core_arrival [inst_pin $ahead X]] - [core_arrival [inst_pin $ahead A]]}]
     }
     set tap_gain 0.0
@@ -314,9 +308,12 @@ foreach gate [$block getInsts] {
         if {abs($error - $delay_gain) < [lindex $best 0]} {
             set best [list [expr {abs($error - $delay_gain)}] remove]
         }
-        lassign [measured_swap $ahead $::delay_swap_masters [list gate_branch_error $gate $registers_mean $aim]] left master
-        if {$master ne "" && $left < [lindex $best 0]} {
-            set best [list $left swap $master]
+        foreach {master delay} $::branch_delay_cells {
+            if {$delay >= $delay_gain || $master eq [[$ahead getMaster] getName]} continue
+            set left [expr {abs($error - ($delay_gain - $delay))}]
+            if {$left < [lindex $best 0]} {
+                set best [list $left swap $master]
+            }
         }
     }
     if {$tap_gain > 0 && abs($error - $tap_gain) < [lindex $best 0]} {
@@ -357,16 +354,7 @@ balance_clock_leaves core_clk $window {} "" 1 clock_${to}_balance
 sta::worst_slack_cmd max
 
 # The fit's offset counts from the mean of every other core_clk register,
-# as check-layout-final measures it. The fit branch is tuned by trying, in
-# place and timed on the extraction, every combination of the cell ahead of
-# its root (none, or any of the delay masters), the root's size (clkbuf_16
-# or 8) and its leaves' (as found, or all clkbuf_16 or 8), keeping the one
-# nearest 0.4 ns after the mean whose pins stay within 0.17 ns of slew at
-# ss (or the slowest pin as found). Only cells change, so the extracted
-# wires still hold. Moving the branch one level up the register tree was
-# tried too: timed in place on route-14's routed database it gave 0.41 ns,
-# but the new wire from the upper net to the branch, which no extraction
-# held yet, left it 0.75 ns after the mean once routed.
+# as check-layout-final measures it
 set other_pins {}
 foreach pin [sta::all_registers -clock_pins] {
     set name [get_full_name $pin]
@@ -374,12 +362,60 @@ foreach pin [sta::all_registers -clock_pins] {
     lappend other_pins $name
 }
 set register_pins $other_pins
-proc fit_error {fit_root register_pins} {
-    return [expr {0.4 - ([mean_arrival [branch_sinks $fit_root]] - [mean_arrival $register_pins])}]
+set mean [mean_arrival $register_pins]
+set fit_offset [expr {[mean_arrival [branch_sinks $fit_root]] - $mean}]
+set error [expr {0.4 - $fit_offset}]
+measure_delay_cells
+puts [format "ECO clock: registers' mean %.3f ns, fit branch %+.3f ns after it" $mean $fit_offset]
+set ahead [clock_driver_of [$fit_root findITerm A]]
+if {$error < -0.06 && $ahead ne "" && [regexp {clkdlybuf|clkbuf_(1|2)$} [[$ahead getMaster] getName]]
+    && [regexp {^clock_.*(fit_delay|_delay_[0-9]+)$} [$ahead getName]]} {
+    # Late behind a delay cell of an earlier round or of the tree stage: the
+    # cell goes, or is swapped for a faster one, if that leaves a smaller
+    # error. In route-12's trial the fit came 0.50 to 0.54 ns after the
+    # mean behind a 0.3 ns clkbuf_1 that taking away would have made early.
+    set delay [expr {[core_arrival [inst_pin $ahead X]] - [core_arrival [inst_pin $ahead A]]}]
+    set best [list [expr {abs($error)}] none]
+    if {abs($error + $delay) < [lindex $best 0]} {
+        set best [list [expr {abs($error + $delay)}] remove]
+    }
+    foreach {master faster} $::branch_delay_cells {
+        if {$faster >= $delay || $master eq [[$ahead getMaster] getName]} continue
+        if {abs($error + $delay - $faster) < [lindex $best 0]} {
+            set best [list [expr {abs($error + $delay - $faster)}] swap $master]
+        }
+    }
+    if {[lindex $best 1] eq "remove"} {
+        set iterm [$fit_root findITerm A]
+        set input [[$ahead findITerm A] getNet]
+        set output [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $input
+        puts [format "ECO clock: %s (%.3f ns) ahead of the fit branch removed" [$ahead getName] $delay]
+        odb::dbInst_destroy $ahead
+        odb::dbNet_destroy $output
+    } elseif {[lindex $best 1] eq "swap"} {
+        puts [format "ECO clock: %s (%.3f ns) ahead of the fit branch swapped for a %s" [$ahead getName] $delay [lindex $best 2]]
+        $ahead swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+    }
+} elseif {$error > 0.06} {
+    set choice ""
+    set best $error
+    foreach {master delay} $::branch_delay_cells {
+        if {abs($error - $delay) < $best} {
+            set best [expr {abs($error - $delay)}]
+            set choice $master
+        }
+    }
+    if {$choice ne ""} {
+        set iterm [$fit_root findITerm A]
+        lassign [$fit_root getLocation] x y
+        add_clock_cell $iterm [$iterm getNet] $choice clock_${to}_fit_delay $x $y
+        sta::worst_slack_cmd max
+        puts [format "ECO clock: %s ahead of the fit branch, now %+.3f ns after the mean" $choice \
+            [expr {[mean_arrival [branch_sinks $fit_root]] - [mean_arrival $register_pins]}]]
+    }
 }
-puts [format "ECO clock: registers' mean %.3f ns, fit branch %+.3f ns after it" \
-    [mean_arrival $register_pins] [expr {0.4 - [fit_error $fit_root $register_pins]}]]
-tune_fit_branch $fit_root $register_pins clock_${to}_fit_delay 0.17
 
 repair_electrical
 repair_timing -setup -setup_margin 0.02 -max_passes 10
