@@ -535,20 +535,19 @@ aim as a whole: the delay cell ahead of the gate goes or is swapped for a
 faster one, or the branch buffer moves up to the net that feeds its tap's
 driver, whichever leaves the smallest error. It then balances the leaves again on the extracted
 parasitics, in one pass with the delay cells' measured delays (within
-0.2 ns, and within 0.1 ns in the third round). Last it tunes the fit
-branch (since 1c7a893, after route-15): every combination of the cell
-ahead of its root (none, or any delay master), the root's size
-(``clkbuf_16`` or ``clkbuf_8``) and its leaves' (as found, or all
-``clkbuf_16`` or ``clkbuf_8``) is timed in place on the extraction, and
-the one nearest 0.4 ns after the mean, with every pin of the branch within
-0.17 ns of slew at ss, is kept. Hanging the branch higher up the register
-tree was tried and dropped, because its new wire is in no extraction when
-the move is timed (0.41 ns in place, 0.75 ns once routed). A delay cell
-ahead of a late gate branch is likewise swapped only for a master that,
-timed in place, leaves a smaller error: a delay cell's delay depends on its
-load, and a swap chosen from the other delay cells' mean made route-14's
-fit later. Route-10's rounds could only add a cell ahead of the fit, and
-route-11's to route-14's remove or swap one by the table. In route-10 the latest leaves, those of the
+0.2 ns, and within 0.1 ns in the third round). Last it corrects the fit
+branch by a whole delay cell: one is added ahead of its root when it is
+early, and taken away or swapped for a faster one when it is late, chosen
+by the delay cells' measured mean delays. Route-10's rounds could only add
+a cell. A delay cell's delay depends on its load, so that mean can mislead:
+in route-14 it gave a ``clkbuf_1`` ahead of the fit's ``clkbuf_16`` root
+as faster than the ``clkbuf_2`` there, and the swap made the fit later.
+Tuning the fit by timing each arrangement in place on the extraction was
+tried after release 1.2 and dropped, because any arrangement that changes
+the branch's cells changes its wires too: moved up the register tree, the
+branch came 0.41 ns after the mean in place and 0.75 ns once routed, and
+with a cell added and smaller leaves, 0.45 ns in place and 0.52 to 0.57 ns
+once routed (runs/route-14.rst, runs/route-15.rst). In route-10 the latest leaves, those of the
 ``u_coefficients`` branch, came 0.3 to 0.4 ns after the rest once routed,
 which the balancing alone cannot mend, because it only delays.
 

@@ -61,15 +61,19 @@ a ``clkbuf_1`` again. The other delay cells drive a gate or a small
 branch root, not a ``clkbuf_16``, so their mean is no guide: timed in place
 on route-14's second-round extraction, the ``clkbuf_1`` leaves the fit
 0.146 ns from its aim against 0.093 ns as found, so the third round made
-the fit later and left it 0.496 to 0.536 ns after the mean. Since 6e7c485
-every swap ahead of a branch is timed in place. The fit tuning that came
-with it also tried hanging the branch one or two levels higher up the
-register tree: on this run's second-round database that found 0.405 ns in
-place, but in a trial of the three rounds from this run's routed database
-the first round's move gave 0.411 ns in place and 0.751 ns once routed,
-since the new wire to the branch was in no extraction. Since 1c7a893 the
-tuning only swaps cells in place (specification, Clock tree). Neither has
-been through a release run.
+the fit later and left it 0.496 to 0.536 ns after the mean.
+
+After this run, swaps timed in place and a tuning of the fit branch over
+the net it hangs on, the cell ahead of it and its root's and leaves' sizes
+were tried (6e7c485, 6dfcedc). On this run's second-round database the
+tuning found 0.405 ns in place, one level up the register tree. In a trial
+of the three rounds from this run's routed database, at 6 threads, the
+first round's move gave 0.411 ns in place, but the second round found the
+fit 0.751 ns after the mean once routed, since the new wire to the branch
+was in no extraction when the move was timed, and then stopped on the
+fit's leaves, which the electrical repair had sized unevenly. The tuning
+was narrowed to cells in place (1c7a893), which also missed once routed
+(runs/route-15.rst), and then taken out of the flow (37ae540).
 
 The clock power stays over its target: no step of this flow sizes the
 leaves (9be6fe0 does, in route-15).

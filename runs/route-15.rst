@@ -104,10 +104,22 @@ The fit's registers are 0.301 ns after the mean at the earliest, 1 ps
 inside their bound. The second round took the delay cell ahead of the fit
 branch away (+0.656 ns after the mean before it), and the third round found
 the branch +0.321 ns after the mean and had no delay cell in its table
-short enough to bring it nearer 0.4 ns, so it left it. The flow after this
-run (6e7c485, 1c7a893) tunes the fit branch by timing every arrangement of
-the cell ahead of it and its root's and leaves' sizes in place; that has
-not been through a release run.
+short enough to bring it nearer 0.4 ns, so it left it.
+
+After this run, a third round that tunes the fit branch by timing every
+arrangement of the cell ahead of its root (none or any delay master), the
+root's size and its leaves' sizes in place (1c7a893) was run again on a
+copy of this run's second-round database at 4 threads. It chose a
+``clkbuf_16`` ahead of the root and ``clkbuf_8`` leaves, 0.453 ns after the
+mean in place, but ``check-layout-final`` on the routed and extracted
+round gave::
+
+    Designed late registers, 114, min / max after the mean, ns core_clk  slow  0.3-0.5 MISS   0.515 / 0.568
+    Skew over 3786 registers, designed late apart, ns core_clk  slow  0.400  pass   0.354
+
+The new cell's nets and the smaller leaves moved the branch by 0.06 to
+0.11 ns once routed, more than the tuning's margin, so the tuning was taken
+out of the flow again (37ae540), and main's ECO is release 1.2's.
 
 Release 1.1 and release 1.2
 ---------------------------
@@ -192,8 +204,8 @@ What was not checked, or not met
 --------------------------------
 
 - The fit's earliest register is 1 ps inside its bound; another layout of
-  this flow may miss it (the tuning in main since 1c7a893 is meant for
-  that, and is not in this run).
+  this flow may miss it. The fit is corrected by whole delay cells, and the
+  tuning tried after this run did not hold once routed (above).
 - SRAM paths rest on the SRAMs' only, typical Liberty view.
 - Clock nets were routed with the router's default rules; no non-default
   rule and no routing of the clock nets ahead of the others was tried.

@@ -30,9 +30,9 @@ after the mean (0.3 to 0.5; 0.24 to 0.64), 50 hold cells (100; 233), hold
 +0.078 ns at ff (0.05; +0.024), clock network Liberty power 7.66 mW (8.5;
 9.40) and the sign-off's power 65.86 mW (67.57). With the pending list
 emptied (683e2f4), `signoff run --release` on the same layout gave
-`SIGNOFF PASS ssw_engine: 30 passed`. The flow in main after 9be6fe0 tunes the fit branch by
-timing it in place (6e7c485, 1c7a893) and has not been through a release
-run (Release 1.2). The frozen RTL has an open functional miss, found by a
+`SIGNOFF PASS ssw_engine: 30 passed`. Main's layout flow is release 1.2's:
+a tuning of the fit branch tried after it missed once routed and was
+taken out again (Release 1.2). The frozen RTL has an open functional miss, found by a
 test case and kept as a failing case (Open items). Release 1.1 (`route-8`)
 and release 1.0 (`route-4`) stay buildable from their commits (see their
 sections).
@@ -162,17 +162,15 @@ incremental routes meet DRT-1231 more often: route-15's first round fell
 back to routing every net, and the whole run took 3 h 4 min beside other
 runs (route-14: 2 h 35 min).
 
-After route-15, main tunes the fit branch on the extraction (6e7c485,
-1c7a893): every arrangement of the cell ahead of its root and its root's
-and leaves' sizes is timed in place, and a delay cell ahead of a late gate
-branch is swapped only for a master that, timed in place, leaves a smaller
-error. Hanging the fit branch higher up the register tree was tried and
-dropped: in a trial of the three rounds on route-14's routed database the
-first round's move gave 0.411 ns after the mean in place and 0.751 ns once
-routed, because the new wire was in no extraction (runs/route-14.rst).
-On route-15's second-round database, timed in place, it moved the fit
-from 0.321 to 0.453 ns after the mean (a `clkbuf_16` added ahead of the
-root, the leaves as `clkbuf_8`). It has not been through a release run.
+After route-15, a tuning of the fit branch that times every arrangement
+of it in place on the extraction was tried (6e7c485, 1c7a893) and taken
+out again (37ae540), so main's layout flow is that of 9be6fe0. Moved up
+the register tree, the fit came 0.411 ns after the mean in place and
+0.751 ns once routed (three rounds from route-14's routed database), and
+with a `clkbuf_16` added ahead of its root and `clkbuf_8` leaves, 0.453 ns
+in place and 0.515 to 0.568 ns once routed (route-15's third round run
+again). Both changed the branch's wires, which no extraction held when they
+were timed (runs/route-14.rst, runs/route-15.rst).
 
 ## Release 1.1
 
@@ -407,17 +405,18 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
 
 - Release 1.2's fit registers are 0.301 ns after the mean at the earliest,
   1 ps inside their bound (route-15): the ECO corrected the fit by whole
-  delay cells, and the third round had none short enough. The fit tuning in
-  main since 1c7a893 aims it at 0.4 ns by timing every arrangement of cells
-  in place, and has not been through a release run.
+  delay cells, and the third round had none short enough. A tuning that
+  timed the fit's arrangements in place was tried and missed once routed
+  (Release 1.2), so another layout of this flow may miss the bound; a
+  correction that holds once routed needs the new wires extracted, for
+  example a fourth round that only measures and mends the fit.
 - The review of the tree's plan (doc/design_review.rst, CR1 to CR10) came
   before route-10. The gate branches built by the flow (40ec5aa, 7737549),
   the ECO's mending of late branches (7737549, 4452fcd), the third ECO
-  round (d73a3ad), the fit's delay swap (391b4e6), the leaf sizing
-  (9be6fe0) and the fit tuning (6e7c485, 1c7a893) came after it and have
-  not been reviewed by it; they rest on the trials of runs/route-12.rst,
-  route-14.rst and route-15.rst and, but for the fit tuning, on the release
-  runs route-13 to route-15.
+  round (d73a3ad), the fit's delay swap (391b4e6) and the leaf sizing
+  (9be6fe0) came after it and have not been reviewed by it; they rest on
+  the trials of runs/route-12.rst and on the release runs route-13 to
+  route-15.
 - No non-default rule and no early routing of the clock nets was tried; the
   tree nets route with the router's default rules on met1 to met4.
 - The clock tree stage's slew repair reads slews once (a second pass in the
