@@ -322,8 +322,8 @@ syntheses in one checkout at 1 and 2 threads gave the same netlist (md5
 b7ef9c34597ef24f49835cebd1042379); without the fix two gave 43efe5df and
 73f6c82e. The netlist's source attributes hold the checkout's path, so `make
 synth-checksum` leaves them out: those four runs and release 1.2's runs
-`route-10`, `route-11` and `route-13`, each in another checkout at 8
-threads, all give
+`route-10`, `route-11`, `route-13`, `route-14` and `route-15`, each in
+another checkout at 8 threads, all give
 8366ecc364f10854ff5e1a398e4ef0f6, with 45,869 cells. The layout stages,
 which repeat from one netlist at a fixed thread count, therefore start from
 the same netlist in every clean checkout.
