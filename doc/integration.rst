@@ -14,10 +14,10 @@ Release 1.2 is signed off. Its sign-off passed (``SIGNOFF PASS``, 29
 checks, signoff-15), and ``check-ihp``, ``check-reset-x``,
 ``check-layout-final`` in both modes, ``check-scan`` and ``check-records``
 passed in the same run, so route-15 meets every target of the release.
-After the pending list was emptied (commit 683e2f4),
-``signoff run --release`` on the same layout gave ``SIGNOFF PASS ssw_engine: 30 passed``. The
-earlier release runs of 1.2 (route-10, route-13 and route-14) missed
-targets of the clock tree. Release 1.1 (route-8, signoff-8) was the
+After the pending list was emptied (commit 683e2f4), ``signoff run
+--release`` on the same layout gave ``SIGNOFF PASS ssw_engine: 30
+passed``. The earlier release runs of 1.2 (route-10, route-11, route-13
+and route-14) missed targets of the clock tree. Release 1.1 (route-8, signoff-8) was the
 previous signed-off release.
 
 =================================================  =============  ==================  ======
