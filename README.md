@@ -308,7 +308,8 @@ ee939b2, beside release 1.2's run, 1,513 s, and on c575189, beside a trial
 run, 1,630 s, passing both times, and on 84e7134, beside route-13's run and
 a trial, 1,806 s, and on 391b4e6, beside route-13's sign-off and a trial,
 1,719 s, passing both times, and on 683e2f4, beside route-15's release
-sign-off and a trial at a load average of up to 23, 1,750 s, passing.
+sign-off and a trial at a load average of up to 23, 1,750 s, and on
+85bde4f, with no other run on the machine, 1,826 s, passing both times.
 
 Synthesis repeats. Up to release 1.1 it did not: Yosys's `splitnets` made
 its new single-bit wires in the order of the old wires' memory addresses,
@@ -503,5 +504,5 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   hold for route-5 and later layouts, not for route-4's database or the
   release 1.0 views.
 - CI takes 22 to 30 minutes against its 20-minute aim (1,513 s on
-  ee939b2, 1,630 s on c575189, 1,806 s on 84e7134, 1,719 s on 391b4e6 and 1,750 s on 683e2f4 beside other runs), most of it in global placement's single-threaded repair
+  ee939b2, 1,630 s on c575189, 1,806 s on 84e7134, 1,719 s on 391b4e6 and 1,750 s on 683e2f4 beside other runs, 1,826 s on 85bde4f alone), most of it in global placement's single-threaded repair
   (Building and testing).
