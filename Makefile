@@ -544,3 +544,25 @@ clock-report: $(ADDITIONAL_LIBS)
 	sed -n '/^\(Clock tree report\|CLOCK TREE REPORT\)/,$$p' $$log | grep -v '^\[WARNING'; \
 	grep -q "^CLOCK TREE REPORT" $$log || tail -5 $$log; \
 	exit $$status
+
+# ECO 1: the carried-Sia fix
+# The frozen RTL and bench stay as they are. make copies them to
+# ECO_SOURCES and applies the patches of eco/ there; the ECO's synthesis,
+# bench and sign-off configuration read that copy.
+ECO_DIR := build/eco1
+ECO_SOURCES := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/rtl/*.patch eco/tb/*.patch))
+ECO_COPIED := $(RTL) tb/ssw_engine_tb.sv
+$(eval $(call input_stamp,eco1_sources,$(ECO_COPIED) $(ECO_PATCHES)))
+
+.PHONY: eco1-sources
+eco1-sources: $(ECO_SOURCES)/.applied
+
+$(ECO_SOURCES)/.applied: $(INPUTS)/eco1_sources.md5
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp --parents $(ECO_COPIED) $(ECO_SOURCES)
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -F0 < $$patch || exit 1; \
+	done
+	touch $@
