@@ -1152,3 +1152,123 @@ signoff-15 at 65.86 mW, of which 30.86 mW is the Liberty power: clock
 network 7.66, sequential 9.54, combinational 13.49 and SRAMs 0.17 mW, the
 clock network lower by the rebuilt tree and by the ECO's sizing of the
 leaves (runs/route-15.rst).
+
+SRAM power in the estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every timing figure rests on the SRAMs' only Liberty view (typical, 1.8 V,
+25 C, with a 10% derate), so paths through the SRAMs are estimates, and so
+are the SRAMs' power figures. In release 1.0 that view gave a 512x32 macro
+2.09 mW on the workload and the 256x32 1.45 mW, nearly all of it clock-pin
+energy on every ``core_clk`` edge, selected or not. In release 1.1 a
+macro's clock passes its gate only for an access and the edge after it, and
+the seven draw 0.17 mW together. The sign-off adds the 5 mW per SRAM that
+the limits set for static IR drop, so its IR analysis took each SRAM at
+about 7 mW in release 1.0 (0.34%, on the safe side) and at about 5 mW in
+release 1.1 (0.25%).
+
+Flow
+----
+
+The layout stages are the project's own Tcl in ``flow/sky130/``, and each
+saves a database in ``build/ssw_engine/``:
+
+=================================  ==========================================================
+Stage                              Work
+=================================  ==========================================================
+``2_floorplan``, ``3_power_grid``  die, SRAM rows, pins and taps, then the power grid
+``4_scan``                         scan flops
+``5_global_place``                 global placement, with the SRAMs' read-data registers and
+                                   pin drivers held at the pin edges
+``6_scan_chains``                  eight chains stitched by placement
+``6_fanout``                       buffer trees for ``scan_enable`` and the two large resets
+``7_placed``                       repair and detailed placement
+``8_cts``                          clock trees, each gate's branch rebuilt below the gate, the
+                                   gates' and the fit's branches hung on the register tree,
+                                   clock slew repair, leaf balancing, repair at both corners
+``9_global_route``                 port buffers, routing, repair, antennas
+``10_routed``                      detailed routing on met1 to met4, antenna rounds, filler
+``11_eco``, ``12_eco``,            three ECO rounds on the extracted parasitics of each corner
+``13_eco``
+``final``                          no metal fill (Layout, Metal fill), then ``final.gds`` by
+                                   KLayout
+=================================  ==========================================================
+
+Each ECO round first mends a gate's branch that came late as a whole and
+balances the clock leaves again, within 0.2 ns and in the last round
+within 0.1 ns. It then mends slew, capacitance and register clock-pin slew,
+and then setup and hold, and routes again only the changed nets. The last
+round stops on any slew or capacitance over its limit at ss. Every stage
+follows the checksums of its own inputs, so a fresh checkout with an old
+``build/`` redoes only what changed. ``make gds THREADS=8`` runs them, and
+the results repeat from the same netlist at a fixed thread count.
+
+Synthesis
+~~~~~~~~~
+
+Synthesis repeats. Up to release 1.1 it did not, because Yosys's
+``splitnets`` made its new single-bit wires in the order of the old wires'
+memory addresses, which change from run to run. The ``insbuf`` buffers
+after it (the 32 on the peak's numerator digits among them) therefore came
+out in a different order in each run. Dumps after every step of the
+synthesis script of two runs were identical up to ``abc`` and first
+differed after ``splitnets``. ``flow/sky130/synth.tcl`` now sorts the
+design after ``splitnets`` (5b68c19), and synthesis takes ``THREADS``
+threads rather than one per core.
+
+Four clean syntheses in one checkout at 1 and 2 threads gave the same
+netlist (md5 b7ef9c34597ef24f49835cebd1042379), and without the fix two
+gave 43efe5df and 73f6c82e. The netlist's source attributes hold the
+checkout's path, so ``make synth-checksum`` leaves them out. Those four
+runs and release 1.2's runs route-10, route-11, route-13, route-14 and
+route-15, each in another checkout at 8 threads, all give
+8366ecc364f10854ff5e1a398e4ef0f6, with 45,869 cells. The layout stages,
+which repeat from one netlist at a fixed thread count, therefore start from
+the same netlist in every clean checkout.
+
+SRAM models in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sky130 SRAMs simulate on the project's own cycle models in
+``tb/models/``, written from the macros' pins and Liberty timing. Every
+simulation uses them: the sign-off's bench, coverage, mutant and gate runs
+through ``[[macro]] model``, and ``check-records``, ``check-reset-x`` and
+``check-scan``. A model also prints BENCH FAIL when a port 0 pin changes
+within 0.5 ns of a rising clock edge, which in a zero-delay run only an
+asynchronous path can do. The kit's OpenRAM models print a line at every
+access unless their ``VERBOSE`` parameter is 0, and nothing can set it in
+the Verilator runs of ``check-records``. The layout netlist from OpenROAD
+carries no parameters, and Verilator takes no hierarchical defparam.
+
+Checks
+~~~~~~
+
+Each of the project's own checks has a failing-input target, named with
+``-negative`` added (``check-scan-negative``), that feeds it a bad input and
+expects it to fail.
+
+===============================  ===============================================================
+Target                           What it holds
+===============================  ===============================================================
+``check-stitched``               floorplan, keep-outs, pin sides, chains and synchronizer order
+                                 on the stitched database (in CI)
+``check-scan``                   scan shift through every chain (Icarus, cell models)
+``check-reset-x``                no control output unknown after reset (Icarus, four-state,
+                                 synthesized netlist)
+``check-layout-final``           utilization, ``core_clk`` skew (at most 0.40 ns at ss,
+                                 designed-late registers apart) and mean insertion (at most
+                                 4.0 ns), the fit registers' offset (0.3 to 0.5 ns), hold
+                                 cells (at most 100) and hold slack (at least 0.05 ns at each
+                                 corner), port-register offsets, clock-pin slew, each SRAM's
+                                 clock pin and read-data registers below one gate, SRAM input
+                                 slew by pin group, lockup-latch setup and hold in shift
+``check-gating``                 the gated RTL against the release 1.0 RTL, every output and
+                                 crossing in every cycle of every bench run and the ``sparse``
+                                 case
+``check-known-misses``           the carried-``Sia`` miss of the frozen RTL still fails
+                                 exactly as documented, and nothing else fails (Verilator,
+                                 ``tests/cases/known_miss``, in CI)
+``check-ihp``                    the IHP reference maps every instance
+``check-records``                workload records identical on the IHP netlist and the sky130
+                                 layout netlist
+===============================  ===============================================================

@@ -9,7 +9,8 @@ the stage column says so) at 8 threads, on the commit named. Slack is at ss
 clocks and placement parasitics, at the clock tree with propagated clocks
 and placement parasitics, at global route with global-route parasitics, and
 from the routed stages on with extracted parasitics. Hold is at ff (1.95 V,
--40 C).
+-40 C). A sign-off row is the sign-off run of the same number (route-8's is
+signoff-8).
 
 ========  =======  ==========  =========  =========  ======  ========  ===  =====================
 Run       Commit   Stage       WNS (ns)   TNS (ns)   Hold    Overflow  DRC  Area (um2, cells+SRAM)
@@ -40,6 +41,7 @@ route-4   4c0db7c  clock tree  +0.459     0.00       0.047   --        --   2,46
 route-4   4c0db7c  global rt.  +0.033     0.00       0.052   0         --   2,482,141
 route-4   4c0db7c  routed      +0.214     0.00       0.074   0         0    2,482,356
 route-4   d9e631b  ECO         +0.211     0.00       0.074   0         0    --
+route-4   54143e3  sign-off    +0.211     0.00       0.074   0         0    --
 route-5   5ea8f44  placed      +0.290     0.00       --      --        --   2,452,934
 route-5   5ea8f44  clock tree  +0.612     0.00       0.028   --        --   2,471,108
 route-5   5ea8f44  global rt.  +0.039     0.00       -0.256  0         --   2,483,725
@@ -102,6 +104,8 @@ route), ``route-8.rst`` (release 1.1: the clean-clone run, its ECO restarts
 and its sign-off, signoff-8, SIGNOFF PASS), ``route-9.rst`` (the clock tree
 trials of release 1.2 on route-8's placement; the clock tree and global
 route rows are the final tree's, the routed row an earlier state's),
-``route-10.rst`` (the first release run of release 1.2), ``route-11.rst`` (a release run of the ECO's fit and hold changes), ``route-12.rst`` (gate branches built by the flow, trials), ``route-13.rst`` (the release run of the rebuilt gate branches), ``route-14.rst`` (the release run of the third ECO round), ``route-15.rst`` (release 1.2: the release run of the leaf sizing, signed off), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). The route-1 final
+``route-10.rst`` (the first release run of release 1.2), ``route-11.rst`` (a release run of the ECO's fit and hold changes), ``route-12.rst`` (gate branches built by the flow, trials), ``route-13.rst`` (the release run of the rebuilt gate branches), ``route-14.rst`` (the release run of the third ECO round), ``route-15.rst`` (release 1.2: the release run of the leaf sizing, signed off), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). ``history.rst`` tells how each release came
+about from these runs, with the release runs of release 1.2 side by side and
+the CI times. The route-1 final
 row is the sign-off's own extraction and timing; the DRC column counts the
 router's markers.
