@@ -1181,6 +1181,146 @@ def case_carried_control():
     return result
 
 
+# Every lane of a burst's first window at the smallest and the largest half width, from a root of
+# its own that the ECO's bench reads
+
+ALIGNMENT = CASES / "alignment"
+
+
+def position_error(configuration, number, position):
+    """ep of the loops for a spiral's position, against the current RRO table when it is on."""
+    rro_enable = (configuration.register(model.CONTROL) >> 1) & 1
+    current = configuration.rro_current[number] if rro_enable else 0
+    return model.saturate(position - model.signed(current >> 16, 16), 16)
+
+
+def check_carried_sia(configuration, result):
+    """Orders of the spirals that the carried-Sia fault changes, checked to show it.
+
+    The fault adds the previous burst's Sia to that of a burst at E(j, 0) = 1 mod 4 whose first
+    crossing is accepted (cases README). Its ampos word must then change, and for a valid spiral
+    its proportional position term and learned step too, so that the correction and the learned
+    entry differ as well.
+    """
+    register = configuration.register
+    marks = model.field_of(register(model.BURST), 0, 7)
+    amplitude_minimum = model.field_of(register(model.AMP_MIN), 0, 18)
+    gain = model.signed(register(model.GAIN_POS), 12)
+    shift = model.field_of(register(model.LEARN), 0, 4)
+    carried = []
+    for previous, spiral in zip(result.spirals, result.spirals[1:]):
+        if spiral.first_position % 4 != 1 or spiral.crossings[0].outcome != model.ACCEPTED:
+            continue
+        assert previous.sum_index_amplitude != 0, spiral.order
+        valid, _, position = model.fit(
+            spiral.count, spiral.sum_index, spiral.sum_index_squared, spiral.sum_time,
+            spiral.sum_index_time, spiral.sum_amplitude,
+            spiral.sum_index_amplitude + previous.sum_index_amplitude, marks, amplitude_minimum)
+        assert valid == spiral.valid, spiral.order
+        assert model.saturate(position, 16) != model.saturate(spiral.position, 16), spiral.order
+        if valid:
+            right = position_error(configuration, spiral.number, spiral.position)
+            wrong = position_error(configuration, spiral.number, position)
+            assert (gain * right) >> 8 != (gain * wrong) >> 8, spiral.order
+            assert right >> shift != wrong >> shift, spiral.order
+        carried.append(spiral.order)
+    return carried
+
+
+def case_aligned_narrow():
+    rng = np.random.default_rng(9339)
+    marks, half_width, mark_spacing = 16, 1, 64
+    spiral_spacing = marks * mark_spacing + 2 * half_width + 83
+    spirals_per_rev, spiral_first, tracked = 6, 2, 12
+    configuration = base_configuration(
+        select=14, threshold=threshold_for(3.2), marks=marks, half_width=half_width,
+        mark_spacing=mark_spacing, spiral_spacing=spiral_spacing, search_gap=24,
+        spirals_per_rev=spirals_per_rev, spiral_first=spiral_first, amplitude_minimum=1200,
+        time_gains=(170, 26), position_gains=(140, 0), cross_gains=(0, 10),
+        learn_shift=1, rro_enable=1, learn_enable=1)
+    configuration.rro_current = random_tables(rng, spirals_per_rev, 400, 1200)
+    configuration.rro_learned = random_tables(rng, spirals_per_rev, 300, 900)
+
+    # S = 1 mod 4 after an acquisition at P = 2 mod 4 steps E(j, 0) through lanes 3, 0, 1 and 2
+    # three times. Spiral 3 follows an ordinary burst and spiral 7 a burst with an inverted dibit
+    # pattern, whose Sa and Sia are negative. Spiral 11 misses its first mark, which the fault
+    # leaves alone. The integral position gain and the cross gain into time are zero, so a wrong
+    # position changes its own correction alone.
+    start = 170
+    inverted, first_missed = 6, 11
+    cycles = stream_length(start, spiral_spacing, tracked, marks, mark_spacing, half_width)
+    stream = Stream(cycles)
+    add_burst(stream, rng, start, marks, mark_spacing, jitter=0.0)
+    for order in range(1, tracked + 1):
+        base = start + order * spiral_spacing
+        if order == inverted:
+            add_burst(stream, rng, base, marks, mark_spacing, sync=8.0, dibit_peak=-3.0,
+                      dibit_floor=-4.0, jitter=0.1, limit=0.5)
+        else:
+            add_burst(stream, rng, base, marks, mark_spacing, offset=rng.normal(0.0, 0.2),
+                      centre=rng.uniform(3, 12), width=5.0, jitter=0.15, limit=0.8,
+                      skip=(0,) if order == first_missed else ())
+    stream.add_noise(rng, 0.6)
+
+    result = finish("missed", configuration, stream.samples(), expected_start=start, root=ALIGNMENT)
+    spirals = result.spirals
+    assert len(spirals) == tracked
+    assert [spiral.first_position % 4 for spiral in spirals] == [3, 0, 1, 2] * 3
+    assert check_carried_sia(configuration, result) == [3, 7]
+    assert spirals[inverted - 1].sum_index_amplitude < 0 and not spirals[inverted - 1].valid
+    assert spirals[first_missed - 1].crossings[0].outcome != model.ACCEPTED
+    assert spirals[first_missed - 2].sum_index_amplitude != 0
+    assert all(spiral.valid for spiral in spirals if spiral.order != inverted)
+    assert all(spiral.count >= marks - 1 for spiral in spirals)
+    return result
+
+
+def case_aligned_wide():
+    rng = np.random.default_rng(9449)
+    marks, half_width = 6, 31
+    mark_spacing = 2 * half_width + 5
+    spiral_spacing = marks * mark_spacing + 2 * half_width + 81
+    spirals_per_rev, spiral_first, tracked = 4, 1, 8
+    configuration = base_configuration(
+        select=22, threshold=threshold_for(3.6), marks=marks, half_width=half_width,
+        mark_spacing=mark_spacing, spiral_spacing=spiral_spacing, search_gap=28,
+        spirals_per_rev=spirals_per_rev, spiral_first=spiral_first, amplitude_minimum=300,
+        time_gains=(210, 40), position_gains=(150, 30), cross_gains=(-11, 14),
+        learn_shift=2, rro_enable=1, learn_enable=1)
+    configuration.rro_current = random_tables(rng, spirals_per_rev, 500, 800)
+    configuration.rro_learned = random_tables(rng, spirals_per_rev, 300, 600)
+
+    # The same lane order with windows of 63 positions. Each first mark lies near an inner edge or
+    # the middle of its window, and spiral 7 misses its first mark.
+    start = 150
+    first_offsets = [-31.0, 0.3, 31.0, -28.8, 28.9, -0.4, None, 31.0]
+    cycles = stream_length(start, spiral_spacing, tracked, marks, mark_spacing, half_width)
+    stream = Stream(cycles)
+    stream.add_mark(start, 9.0, 5.0)
+    for order, first in enumerate(first_offsets, start=1):
+        base = start + order * spiral_spacing
+        offsets = [first] + list(rng.uniform(-26.0, 26.0, marks - 1))
+        for i, offset in enumerate(offsets):
+            if offset is not None:
+                dibit = 1.0 + 5.0 * math.exp(-((i - rng.uniform(1, 4)) / 2.5) ** 2)
+                stream.add_mark(base + i * mark_spacing + offset, 9.0, dibit)
+    stream.add_noise(rng, 0.5)
+
+    result = finish("peaks", configuration, stream.samples(), expected_start=start, root=ALIGNMENT)
+    spirals = result.spirals
+    assert len(spirals) == tracked
+    assert [spiral.first_position % 4 for spiral in spirals] == [3, 0, 1, 2] * 2
+    for spiral, first in zip(spirals, first_offsets):
+        crossing = spiral.crossings[0]
+        if first is None:
+            assert crossing.outcome != model.ACCEPTED, spiral.order
+        else:
+            assert crossing.outcome == model.ACCEPTED, (spiral.order, crossing)
+            assert abs(crossing.peak - crossing.expected - first) <= 1, (spiral.order, crossing)
+    assert all(spiral.valid and spiral.count >= marks - 1 for spiral in spirals)
+    return result
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "peaks": case_peaks,
@@ -1194,6 +1334,8 @@ CASE_BUILDERS = {
     "wide": case_wide,
     "carried": case_carried,
     "carried_control": case_carried_control,
+    "aligned_narrow": case_aligned_narrow,
+    "aligned_wide": case_aligned_wide,
 }
 
 
@@ -1238,6 +1380,17 @@ KNOWN_MISS_NOTES = {
 }
 
 
+ALIGNMENT_NOTES = {
+    "missed": "H of 1, 12 tracked spirals of 16 marks 64 samples apart after an acquisition at P = 170, "
+              "S of 1,109 samples, so E(j, 0) is 3, 0, 1 and 2 mod 4 three times; spiral 3 follows an "
+              "ordinary burst, spiral 7 a burst whose Sa and Sia are negative, and spiral 11 misses "
+              "its first mark; integral position gain and cross gain into time of 0",
+    "peaks": "H of 31 and D = 2H + 5 = 67, 8 tracked spirals of 6 marks, S of 545 samples, so E(j, 0) "
+             "is 3, 0, 1 and 2 mod 4 twice; first marks on the inner edges and in the middle of their "
+             "windows, spiral 7 without a first mark, the other marks within 26 positions of E",
+}
+
+
 def table_row(folder, name, note):
     meta = (folder / name / "meta.hex").read_text().split()
     label = (folder / name).relative_to(CASES).as_posix()
@@ -1248,6 +1401,7 @@ def write_readme():
     rows = [table_row(CASES, name, note) for name, note in CASE_NOTES.items()]
     limit_rows = [table_row(LIMITS, name, note) for name, note in LIMIT_NOTES.items()]
     known_miss_rows = [table_row(KNOWN_MISS, name, note) for name, note in KNOWN_MISS_NOTES.items()]
+    alignment_rows = [table_row(ALIGNMENT, name, note) for name, note in ALIGNMENT_NOTES.items()]
     scenarios = "; ".join(scenario[0] for scenario in PEAK_SCENARIOS)
     text = f"""Generated by model/gen_cases.py from the reference model in model/ssw_model.py. Rerun it rather than edit these files.
 
@@ -1305,15 +1459,15 @@ limits/missed and then limits/peaks. They follow every rule above.
 No burst in limits/missed starts at E(j, 0) = 1 mod 4. With H = 1 the inner positions and the right guard of
 that burst's first window fall into one cycle, and the RTL then adds the previous burst's Sia to the new
 one, which moves its position: the fit takes its weighted amplitude sum at the window's close from the sum
-as it stood before the burst start cleared it. The model gives the specified sums there. The alignment stays
-out of the bench until the RTL is changed, and known_miss/missed below holds it.
+as it stood before the burst start cleared it. The model gives the specified sums there. Release 1.2's bench
+leaves the alignment out, and known_miss/missed and alignment/missed below hold it.
 
 The rounding spirals of limits/peaks put row 3 of the offset product (the Booth digit of bits 7 to 5 of the
 scaled numerator) at 0 or +1 times y just below a rounding point, and at -1 times y just above one, each with
 bit 13 of that multiple clear and within 1/256 of a step, so that a wrong bit there moves the offset.
 
 The folder known_miss holds a case that the frozen RTL fails, and a control beside it. They are named after
-the missed test, as in limits. The sign-off's bench does not run them. `make check-known-misses` runs
+the missed test, as in limits. Release 1.2's bench does not run them. `make check-known-misses` runs
 `+test=missed +cases=tests/cases/known_miss` on the RTL and passes only while the bench fails on the
 misaligned burst alone.
 
@@ -1326,6 +1480,27 @@ the ampos record of spiral 0 and learned entry 0, which is written from that spi
 from the model, and nothing else does. The time record is right, because only the amplitude-weighted sum is
 carried. The control passes, so the fault follows the alignment and not the bursts. When the RTL is fixed,
 the bench passes on known_miss/missed and the check fails, and the case then belongs in the bench's own runs.
+
+The folder alignment holds two cases that put the first window of a burst in each of the four lanes, at the
+smallest and at the largest half width. They are named after the missed test as well.
+
+| Case | Stream cycles | Records | Contents |
+|---|---|---|---|
+{chr(10).join(alignment_rows)}
+
+In alignment/missed, spirals 3, 7 and 11 start at E(j, 0) = 1 mod 4. The frozen RTL carries the Sia of
+the burst before only into a burst whose first crossing is accepted, so spirals 3 and 7 (spiral numbers 5
+and 3) are wrong there and spiral 11 is right. Corrections 2 and 5, the ampos records of bank 0 spiral 5 and
+bank 1 spiral 3 and learned entries 5 and 3 then differ from the model. The generator checks that the fault
+changes each of these. Because the integral position gain and the cross gain into time are zero, a wrong
+position changes no later correction. alignment/peaks has no burst at risk, because a window of 63 positions
+always spans several cycles.
+
+The bench of ECO 1 (eco/tb/ssw_engine_tb.sv.patch) takes a comma-separated list of roots in +cases, and its
+missed test runs the two cases of each root in turn. Its twelfth run,
+`+test=missed +cases=tests/cases/limits,tests/cases/known_miss,tests/cases/alignment`, passes on the fixed RTL.
+On the frozen RTL it fails on alignment/missed and known_miss/missed alone, at the outputs named above, and
+`make check-eco1-bench-frozen` passes only while it fails in exactly that way.
 """
     (CASES / "README").write_text(text)
 
