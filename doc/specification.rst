@@ -203,6 +203,19 @@ Sum          Definition                         Width
 ``Sia``      sum of ``i * a``                   23 bits signed
 ===========  =================================  ===========================
 
+Every burst starts from sums of zero, whatever the lane of its first
+window and whatever ``H``. The sums are cleared in the core cycle in which
+the burst starts (``burst_start``), and a crossing whose window closes in
+that same cycle is the burst's first crossing and is added to the cleared
+sums. This happens only with ``H = 1`` and ``E(j, 0) = 1 mod 4``, where the
+first window's inner positions and right guard arrive in one cycle. The
+frozen RTL of releases 1.0 to 1.2 took ``Sia`` for that crossing from the
+previous burst when the crossing was accepted (the carried-``Sia`` miss), so
+that spiral's position, ampos record, correction and learned RRO entry were
+wrong. Release 1.3 fixes this by ECO, and the bench's twelfth run covers
+every lane of the first window at ``H = 1`` and ``H = 31``
+(``tests/cases/alignment``).
+
 The sums hold deviations from the expected times and not the whole times.
 The fitted time then carries only the reciprocal's relative error of a
 deviation of a few samples, so a missed mark does not move the result by
