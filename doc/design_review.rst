@@ -361,3 +361,442 @@ are at ss on the placement estimate unless stated.
        and counted in the stage log. The fit's registers are found by
        query, and the stage stops when there are none.
      - Stage log of the clock tree stage
+
+Clock tree of release 1.2 as built
+----------------------------------
+
+The tree changes that came after CR1 to CR10 were reviewed as built in
+route-15: each gate's branch built by the flow, the ECO's mending of late
+branches, its third round and the sizing of the clock leaves. The cases
+were worked on a copy of route-15's final database with OpenSTA, in both
+modes at ss, tt and ff, with the flow's slow and fast extraction and the
+typical extraction of signoff-15, and on the stage logs of route-15's ECO
+rounds. No layout stage, ECO round or sign-off was run again, and no
+capture pattern was simulated. Figures are at ss in the functional mode
+unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Key
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TR1
+     - A capture cycle that pulses both clocks in phase, as the tester
+       drives them in shift (``test_mode`` high, ``scan_enable`` low,
+       50 ns), has 215 hold checks from ``apb_pclk`` to ``core_clk`` below
+       zero at ff and 109 at ss. The worst is ``u_apb_slave/request`` to
+       ``u_apb_bridge/u_request_sync/meta``, -0.630 ns at ff and -1.428 ns
+       at ss. Of the others at ff, 90 end on the SRAM arbiters' access
+       registers (``g_port[5].u_arbiter/mem_write_data[29]``, -0.489 ns)
+       and 114 on the configuration registers, because the ``core_clk``
+       registers are clocked 0.9 ns (ff) to 2.5 ns (ss) after the
+       ``apb_pclk`` registers. The shift constraints cut
+       these holds, since the D pins capture nothing while ``scan_enable``
+       is high, and no document says how the capture clocks are applied.
+     - serious
+     - A capture cycle pulses one of the two clocks, never both, or the
+       test program masks the ``core_clk`` registers that the bridge feeds
+       whenever both pulse. The integration notes (Modes and scan) must
+       say so. A capture constraint set with ``scan_enable`` low and one
+       clock pulsed would let the sign-off time the rest of capture.
+     - none — open
+   * - TR2
+     - The third ECO round balances within 0.1 ns, but its smallest delay
+       cell takes about 0.24 ns in place (the balancing ``clkbuf_1`` cells
+       measure 0.19 to 0.34 ns), so a leaf 0.05 to 0.24 ns before the goal
+       gets nothing. In route-15 the round found the leaves at 3.288 to
+       3.611 ns, set the goal at 3.560 ns and added 33 delay cells for the
+       earliest. On the final extraction 359 of the 399 leaves lie 0.05 to 0.24 ns
+       before that goal, and the leaf means span 3.258 to 3.610 ns. The
+       skew of 0.354 ns meets its bound with 46 ps to spare through the
+       routed spread, not through the balancing.
+     - minor
+     - Give the balancing a step finer than a delay cell, for example the
+       leaf's own size (``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16``) timed
+       in place, or give its real resolution, about 0.25 ns, in the
+       specification instead of 0.1 ns.
+     - Skew row of ``check-layout-final`` (the result only)
+   * - TR3
+     - The fit branch is corrected by whole delay cells, and the smallest
+       one ahead of its ``clkbuf_16`` root takes about 0.3 ns, more than
+       the 0.2 ns width of its bound. The ECO judges the branch's mean
+       against 0.4 ns with 0.06 ns of tolerance, while
+       ``check-layout-final`` bounds its earliest and latest register to
+       0.3 to 0.5 ns, and the branch itself spreads over 0.038 ns. In
+       route-15 the first round found the fit +0.592 ns after the mean and
+       swapped the ``clkbuf_2`` ahead of the root (0.301 ns) for a
+       ``clkbuf_1`` that the mean of the other delay cells gave as faster.
+       It took 0.308 ns, and with the registers' mean moved from 3.462 to
+       3.416 ns the second round found the fit at +0.656 ns and removed
+       the cell. The third round found +0.321 ns and had no cell short
+       enough, and the check then found the earliest register 0.301 ns
+       after the mean. The offset serves the path into the products, which
+       keeps +0.396 ns (``u_fit/issue[10]`` to ``u_fit/product[108]``),
+       and the products launch with +2.132 ns, so the bound is a plan
+       target rather than a timing limit.
+     - minor
+     - Judge the fit in the ECO by its earliest and latest register
+       against the check's bounds, and stop the round where no whole cell
+       brings it inside, rather than at the check after the sign-off. A
+       correction finer than a delay cell must be measured on its own
+       extraction, for example in a fourth round that only measures and
+       mends the fit (README, Open items).
+     - Fit row of ``check-layout-final``
+   * - TR4
+     - The leaf sizing runs before the late branches are mended and lets a
+       leaf become as late as the latest leaf. In route-15's first round
+       that bound was 3.839 ns, while the same round then found the
+       ``u_coefficients`` branch 0.173 ns late and mended it, and its
+       balancing took 3.644 ns as the goal and left the two leaves after
+       3.746 ns as they were. A leaf sized up to 3.84 ns would set a new
+       top that the balancing, which only delays, cannot take back. On the
+       final extraction the latest leaves are unsized ``clkbuf_16``
+       (``clkbuf_leaf_120_core_clk_regs``, 3.610 ns), so the fault stayed
+       latent.
+     - minor
+     - Mend the late branches before the sizing, and bound a sized leaf by
+       the balancing goal plus half its window rather than by the latest
+       leaf.
+     - Skew row of ``check-layout-final`` (the result only)
+   * - TR5
+     - A late gate branch can be mended by moving its branch buffer up to
+       the net that feeds its tap's driver. The gain is taken as that
+       driver's delay, while the buffer stays where it stands and gets a
+       new wire to the new net, which no extraction of the round has seen.
+       Moved up the register tree in this way, the fit branch came 0.41 ns
+       after the mean in place and 0.75 ns once routed (specification,
+       Clock tree). Route-15's rounds only removed or swapped delay cells,
+       so the move has not been tried in a release run.
+     - minor
+     - Place the moved buffer at the new net's nearest pin and charge its
+       new wire on the placement estimate, or leave the move out and mend
+       a late branch by its delay cell only.
+     - none — open
+   * - TR6
+     - The ECO's slew repair counts antenna diodes as loads, and within a
+       round it reads a driver's net with its old extracted wire after a
+       buffer has been put on it. In route-15's first round
+       ``scan_out_buffer_0`` was split by halves of its 12 loads, eleven of
+       them diodes, so ``eco_driver_24_1`` (``clkbuf_16``) drives only six
+       antenna diodes, and the net from ``u_record_time0/read_data[13]`` to
+       the two copies then had 1.44 to 1.66 ns of slew. The second round then put a
+       ``buf_16`` on that net in each of six passes, since each pass found
+       the same slew at the register's output, so the final layout has six
+       ``buf_16`` in series behind that register (1.38 ns from its output
+       at ss). Its paths keep +6.49 ns (to
+       ``u_apb_bridge/response_data[13]``) and +10.17 ns (to
+       ``scan_out[0]``), so no check failed.
+     - minor
+     - Count only loads that are not diodes, and in a pass skip a driver
+       that already has a buffer of the same round behind it. A later ECO
+       can take out the chain and the idle ``clkbuf_16``.
+     - none — open (the electrical check passes, and nothing looks for
+       repeated buffers or cells without a load)
+   * - TR7
+     - Every round decides on the extraction of the round before and then
+       routes the changed nets again, so the last round's changes are
+       first measured by ``check-layout-final``, after the whole sign-off.
+       In route-15 the round's own figures held (registers' mean 3.425 ns
+       and fit +0.321 ns in the round, 3.428 ns and +0.319 ns on the final
+       extraction). A round that falls back to routing every net, as
+       route-15's first did after three DRT-1231 tries, leaves its sized
+       leaves, balancing cells and fit swap resting on wires that are gone.
+       The next round measures them again, but the third has no next round.
+     - note
+     - None needed while the check fails the run. A last round that routed
+       every net again could be followed by a round that only measures.
+     - ``check-layout-final``
+   * - TR8
+     - SRAM capture and hold as built. The SRAM branches were aimed 0.05 ns
+       before the registers' mean, but the ECO leaves a branch within
+       0.06 ns of its aim and routing adds to that. At ss ``u_template``
+       and ``u_rro_current`` end 0.045 and 0.048 ns after the mean, and at
+       ff 0.004 and 0.013 ns before it. The worst SRAM input hold is
+       +0.169 ns at ff (``u_record_time0/u_macro/din0[29]``), +0.255 ns at
+       tt and +0.458 ns at ss. The sizing made some read-data leaves
+       ``clkbuf_4`` (``u_rro_learned_clock_gate_u_cell_leaf_2``) while the
+       leaf of each SRAM clock pin stays ``clkbuf_16``, so the read-data
+       registers clock 0.035 ns before to 0.103 ns after their SRAM's clock
+       pin. The read launches on the falling edge and keeps at least
+       +5.67 ns of setup at ss and +6.86 ns of hold at ff.
+     - note
+     - None needed.
+     - Hold and capture rows of ``check-layout-final``; the sign-off's hold
+       check
+   * - TR9
+     - Shift with ``scan_enable`` high, through the lockup latch.
+       ``scan_lockup_5`` is clocked on the leaf net of the ``apb_pclk``
+       flop that launches into it (``clkbuf_3_5__f_apb_pclk``), so the hold
+       into it is a same-edge check: +0.259 ns at ff, +0.432 ns at tt,
+       +0.893 ns at ss. Out of the latch into
+       ``u_core_bridge_reset/g_sync_assert.u_sync/meta`` the setup is at
+       least +24.9 ns and the hold at least +23.4 ns at every corner. The
+       worst hold in shift is +0.093 ns at ff (``scan_in[7]`` to
+       ``g_port[5].u_arbiter/mem_address[3]``, and ``u_registers/marks[5]``
+       to ``u_apb_bridge/response_data[28]``), and into the scan inputs of
+       the designed-late fit products +0.224 ns at ff. An ECO split of that
+       ``apb_pclk`` leaf could put the latch and its launching flop on
+       different copies.
+     - note
+     - None needed. The lockup rows hold the latch to zero slack, and the
+       hold row holds it with every other check to 0.05 ns.
+     - Lockup and hold rows of ``check-layout-final`` in ``shift``; the
+       sign-off's hold check in ``shift``
+   * - TR10
+     - The gates' clock pins hang high on the register tree, at 1.74 to
+       2.66 ns, which is 0.77 to 1.69 ns ahead of the registers' mean and
+       costs their enables that much setup. The worst enable setup is still
+       +6.35 ns (``u_loops/u_gate`` from ``u_registers/enable``), and the
+       worst enable hold +0.68 ns at ff (``u_template_clock_gate``). Moving
+       the nine gates to their registers' centres lengthened the
+       ``scan_enable`` wires to their test enables, which had 0.97 ns of
+       slew on the routed database (``u_delay_line_gate/u_cell/SCE``, over
+       0.75 ns) until the first ECO round mended them (0.640 ns at most on
+       the final layout, at ``u_peak_gate``). ``scan_enable`` is a constant
+       in both modes, so its paths to the gates and flops are timed in
+       neither. It reaches the gates 4.16 ns after its pin, well within a
+       50 ns shift cycle.
+     - note
+     - None needed. A capture constraint set (TR1) would also time
+       ``scan_enable``.
+     - The sign-off's ``electrical`` check (test enable slew)
+   * - TR11
+     - Leaf sizing and hold at corners other than ss. The sizing judges slew
+       and arrival at ss alone. At tt the worst register clock pin sees
+       117.1 ps (limit 150) on a ``clkbuf_16`` leaf, and ``clkbuf_4`` and
+       ``clkbuf_8`` leaves reach 111.0 and 113.0 ps. At ss 218 register
+       clock pins are over the sizing's 0.17 ns and none over the repair's
+       0.21 ns (worst 0.185 ns). The registers below ``clkbuf_4`` leaves
+       sit on average 0.015 ns after the mean of all leaves at ss, and
+       0.006 and 0.009 ns before it at tt and ff, so the sizing moves no
+       corner apart, and the skew without the fit is 0.139 ns at ff. The
+       worst hold is the removal at ``u_apb_bridge/u_request_sync/q``,
+       +0.078 ns at ff, launched below a sized ``clkbuf_8`` leaf at
+       1.191 ns and captured below a ``clkbuf_16`` leaf at 1.335 ns.
+     - note
+     - None needed.
+     - The sign-off's ``clocks`` and ``electrical`` checks; hold row of
+       ``check-layout-final``
+
+Review of the functional ECO plan (release 1.3)
+-----------------------------------------------
+
+The plan of the carried-``Sia`` ECO (specification, Functional ECO
+(release 1.3)) was checked by reading the patches, the ECO's scripts, its
+sign-off configuration and Makefile rules, and the trial run of stage
+``14_eco1``, and by small Python checks of the trial's cone list against
+release 1.2's final DEF. No layout stage, extraction or sign-off was run
+for this review. The fixes below are proposals and are not yet in the plan.
+
+The RTL fix itself holds. A window closes in the cycle of ``burst_start``
+only when its inner positions and right guard share one cycle, which needs
+``2H + 2 <= 4``, so only ``H = 1`` with ``E(j, 0) = 1 mod 4``. That crossing
+is always mark 0, so its ``i * a`` is zero. In that cycle ``Sia`` is the only
+sum whose stale value is used later. ``Sa`` is also
+read stale there (``amplitude_total``), and ``time_selected`` takes the
+previous burst's fit set, but both are used only for the last crossing, and
+``N >= 2``. A crossing of the previous burst cannot close in that cycle,
+because ``S >= N * D + 2H + 80`` leaves at least ``D + 79`` samples (about
+35 cycles) between the last close and the next burst's first inner
+position, against the 11 cycles from a close to the link register. The scan pins of the 23
+changed registers are untouched (only ``D`` moves, checked on the start
+DEF), the sweep stays off sequential cells, tie cells and clock gates, and
+in the trial no swept gate drove a live load and no net was left with only
+an antenna diode. The keep list of the frozen table has everything that the
+specification names. The grid's ``met4`` straps and ``via3`` cannot be held
+as layers, since signals use ``met4``, and are left to the grid and IR
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Key
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER1
+     - The committed list of swept gates is empty, while the trial swept 339
+       start cells. The frozen ``placement`` check counts each as removed and
+       fails. The list is also a build output that must be committed by hand
+       after ``make eco1-swept``. A rebuild that names one gate differently
+       (38 of the 339 are placer buffers, ``placeN``) leaves an entry that
+       matches nothing, which fails as well. So ``make signoff`` from a clean
+       checkout cannot pass.
+     - serious
+     - Remove the need for the list with the fix of ER3, which removes no
+       start cell. If a sweep stays, let make write the list in the build
+       for every run and the configuration read it there, so that it
+       always matches the database.
+     - Sign-off ``frozen`` (placement, listed); figure ``cells_removed``
+   * - ER2
+     - The trial's detailed route stopped in its second iteration with
+       DRT-1231 on ``u_fit/time_without[31]`` (``RESET_B``), a net that the
+       ECO did not touch. Release 1.2's ECO rounds met the same error in
+       most rounds of route-10 to route-15 and passed only through the
+       retry loop of their Makefile rule. The rules of ``14_eco1`` and ``15_eco1`` run once
+       and have no retry, and ``ECO_ACCESS_PINS`` in ``eco1_repair.tcl`` is
+       never set.
+     - serious
+     - Give both stages the retry loop of release 1.2's ECO rounds (the
+       nets of the named pins routed afresh, up to three tries), and teach
+       ``eco1_patch.tcl`` to take ``ECO_ACCESS_PINS``.
+     - Stage logs of ``14_eco1`` and ``15_eco1``; ``make signoff``
+   * - ER3
+     - The patch gates ``Sia`` ahead of the compressor, so every net of the
+       amplitude tree and adder below that row changes function, and the
+       cut must rebuild them. The trial added 337 cells, swept 339 and
+       gave 443 nets to route (106 of them routed before) inside the fit's
+       crowded area, where the first pass of the detailed route left 3,881
+       violations. The same function
+       needs one gate per ``Sia`` bit (``sum_ia`` and not ``burst_start``)
+       ahead of its loads, with nothing swept. In the frozen synthesis each
+       ``Sia`` output has only three or four loads.
+     - serious
+     - Insert the 23 gates ahead of every load of the ``Sia`` outputs except
+       the register's own hold path and its scan input, taking
+       ``burst_start`` from its buffered copies in the fit. The patched RTL
+       stays as written and ``equiv`` proves the result. The
+       ``cells_added`` goal then follows the smaller cone.
+     - Sign-off ``equiv``; figures ``cells_added``, ``cells_removed``,
+       ``nets_rerouted``
+   * - ER4
+     - The cut reuses each frozen net at its synthesized driver, so
+       ``burst_start``, ``crossing_done`` and ``crossing_accept`` each get 23
+       new loads straight on a flop output. In the layout these outputs
+       drive only a scan input and one or two repair buffers.
+       ``crossing_done`` is an ``sdfrtp_1`` 360 to 539 um from the changed
+       registers, with 0.115 pF allowed at ss. From the DEF positions its
+       net with the new loads is estimated at 0.15 to 0.23 pF (about 630 um
+       of bounding box and 23 pins of 2.2 fF), so ``15_eco1`` will size up
+       the start flop (see ER5) or leave a slew miss.
+     - serious
+     - Prefer, among the layout nets of equal function, the copy that fed
+       the replaced loads, and give a fanout over eight a new buffer next to
+       the cone. With the fix of ER3 only ``burst_start`` gets new loads.
+     - ``15_eco1.electrical``; sign-off slew and capacitance; ``frozen``
+       (placement)
+   * - ER5
+     - ``eco1_repair.tcl`` sizes up any driver over its limit and runs
+       ``repair_timing`` on the whole design, which may also size, remove or
+       clone start cells. Every cell whose master changed is left unlocked
+       and padded by one site on each side before the legalizer runs, so a
+       resized start cell between abutting neighbours is moved. This breaks
+       the target that no start cell moves.
+     - serious
+     - Mark start cells dont_touch for repair (or pass
+       ``-skip_buffer_removal`` and size only new cells), and pad and
+       legalize only new cells. Buffer a start driver's net instead of
+       resizing its cell.
+     - Sign-off ``frozen`` (placement); figure ``cells_moved``
+   * - ER6
+     - A frozen net is reused when its 8,192 random values equal the new
+       net's. Constant nets are excluded, but nearly constant ones are not.
+       Two reused nets of the amplitude tree are 1 on only 70 and 137 of
+       the patterns. A new net that differs from such a net only on a rarer
+       condition, as in a carry chain, would be taken for it. Only
+       ``equiv`` at sign-off would then see the error, after routing and
+       repair.
+     - minor
+     - Prove each reuse before the layout stages. Splice the cones into
+       the frozen netlist and check the 23 register inputs against the
+       patched synthesis with Yosys or ABC in the cone step, and fail there.
+     - New check in the cone step; sign-off ``equiv``
+   * - ER7
+     - The sweep destroys a driver when one of its output nets has no
+       load, without looking at its other outputs, so a full or half adder
+       with one live output would lose it. It also counts an antenna diode
+       as a load, so a dead net that carries one keeps its dead driver and
+       cone. Neither happened in this trial (no ``fa`` or ``ha`` cell in the
+       database, and no swept net with a diode).
+     - minor
+     - Sweep a cell only when all its outputs are unloaded, and remove a
+       diode together with its dead net.
+     - Patch stage log; sign-off ``frozen``
+   * - ER8
+     - The target for rerouted nets, "at most the changed nets and those the
+       router must touch", sets no number and no list, and no goal or
+       script reads the ``nets_rerouted`` figure. The plan expects the
+       detailed route to keep every standing wire, but a plain
+       ``global_route`` renews the guides of all 54,339 nets, and the
+       router is known to move neighbours and clock trunks on a routed
+       database.
+     - minor
+     - Bound ``nets_rerouted`` by the stages' own lists of routed nets
+       plus the retried nets, in a goal or a short check, or state a fixed
+       count.
+     - Sign-off ``frozen`` figure ``nets_rerouted``; new goal
+   * - ER9
+     - The target of 30 minutes for the ECO stages is checked by nothing,
+       since the stage logs give no total time. One full reroute took 43
+       minutes in release 1.2's ECO rounds, and each extra detailed route
+       for antennas repeats the router's first passes.
+     - minor
+     - Print each stage's wall time in its log and compare the sum with
+       the target in ``signoff-eco1``, or drop the target.
+     - ``signoff-eco1``
+   * - ER10
+     - ``check-eco1-tree`` reads release 1.2's ``measure_func.log`` with no
+       prerequisite that writes it, so ``make signoff-eco1`` on its own from
+       a clean checkout fails. With ``ECO_START`` set to another database,
+       the frozen table and the tree comparison still compare with
+       ``build/ssw_engine``.
+     - minor
+     - Make the release's layout measurement a prerequisite of the tree
+       comparison, and pass the start folder from ``ECO_START`` to
+       ``-D start``.
+     - ``make signoff-eco1`` from a clean checkout
+   * - ER11
+     - The run record has no row for ``ssw_engine_eco1``, and the
+       sign-off's ``record`` check then cannot run and fails. The first
+       ``make signoff`` with the ECO fails unless it is given
+       ``SIGNOFF_ARGS=--record``.
+     - minor
+     - Record the ECO's figures in the first full run and commit them, as
+       for release 1.2.
+     - Sign-off ``record``
+   * - ER12
+     - The repair's slew pass sizes up the driver of any pin over its
+       limit, clock pins included, although the plan says that the clock
+       tree is left alone. A resized tree buffer fails the frozen
+       ``clock_tree`` check only at sign-off. The tree comparison reads
+       only the functional mode at ss, so a move of the trunk wiring that
+       shows at ff or in shift is not compared.
+     - minor
+     - Skip clock-network drivers in the slew pass and report their misses.
+       Compare the ff and shift rows of the layout measurement too.
+     - Sign-off ``frozen`` (clock_tree); ``check-eco1-tree``
+   * - ER13
+     - ``make ci`` now runs the ECO's bench, coverage and mutants beside
+       release 1.2's. CI already took about 26 minutes against its aim of
+       20 (run history, CI time), and the mutant check repeats the bench
+       many times.
+     - minor
+     - Run the ECO's mutants only in ``make signoff``, or measure the CI
+       time with both and record it.
+     - CI time in the run history
+   * - ER14
+     - The change to the non-accepted branch of
+       ``weighted_amplitude_total`` cannot be seen at any port. That
+       register is read only for the last crossing and, on an accepted
+       crossing, by the ``Sia`` update, and the crossing in the start cycle
+       is never the last. Spiral 11 of ``alignment/missed`` passes with
+       either branch.
+     - note
+     - Keep it, since it keeps the register equal to ``Sia`` so far and
+       costs no gate. State that only ``equiv`` covers it.
+     - Sign-off ``equiv``
+   * - ER15
+     - A new cone with a constant input stops the ECO. ``eco_cones.py``
+       stops on a leaf driven by a tie cell, and ``eco1_patch.tcl`` has no
+       case for a constant reference. This cone has none, so the fault is
+       latent.
+     - note
+     - Connect constant inputs to a tie cell that is created next to the
+       new cell.
+     - Cone step log
