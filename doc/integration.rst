@@ -432,6 +432,18 @@ hold into it, 0.26 ns at ff
 The scan shift simulation (``check-scan``) shifted through all eight chains
 of route-15 in 799 cycles.
 
+Capture is not a sign-off mode. A capture cycle with ``test_mode`` 1,
+``scan_enable`` 0 and both clocks pulsed in phase at 50 ns breaks hold on
+the paths from ``apb_pclk`` to ``core_clk``: measured on a copy of route-15
+with OpenSTA, 215 paths at ff and 109 at ss fail, the worst from
+``u_apb_slave/request`` to ``u_apb_bridge/u_request_sync/meta`` at -0.630 ns
+at ff and -1.428 ns at ss (design review, TR1). The tester must therefore
+pulse one clock per capture cycle, or mask the ``core_clk`` flops that the
+bridge feeds. A capture that pulses only ``core_clk`` or only ``apb_pclk``
+uses paths inside one domain, whose hold is that of the ``func`` mode and
+whose setup has 50 ns in place of 13.333 or 25 ns. No capture constraint set
+was written, so the sign-off does not time capture.
+
 Antenna areas in the abstract
 -----------------------------
 
