@@ -98,7 +98,7 @@ check-ihp-negative: $(IHP_NETLIST)
 
 # The default target builds the hand-off views from a clean checkout
 .PHONY: all
-all: views
+all: views eco1-views
 
 # Layout stages, each reading the previous stage's database
 OPENROAD := $(PIN) openroad -exit -no_init -threads $(THREADS)
@@ -238,7 +238,7 @@ picture: $(BUILD)/final.gds
 # Checks
 SIGNOFF_CONFIG := signoff/ssw_engine.toml
 
-.PHONY: test-model check-function check-early check-stitched check-stitched-negative ci signoff
+.PHONY: test-model check-function check-function-eco1 check-early check-stitched check-stitched-negative ci signoff
 test-model:
 	python3 -m unittest tests/test_model.py
 
@@ -310,7 +310,7 @@ check-known-misses-negative: $(KNOWN_MISS_WORK)/obj/bench
 # CI runs it with make -j3, so that the function checks and the known-miss
 # check, which need only the sources and the SRAM abstracts, run beside
 # synthesis, and the stitched check beside the early sign-off.
-ci: test-model check-function check-known-misses flow check-stitched check-early
+ci: test-model check-function check-function-eco1 check-known-misses flow check-stitched check-early
 
 # SRAM abstracts for sign-off
 # The kit's SRAM LEFs carry no antenna values. The copies give each input
@@ -348,6 +348,7 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.gds $(SKY130_NETLIST) $(SRAM_LEFS)
 	    $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	exit $$status
 
 # Gate-level scan shift and reset simulations
@@ -476,7 +477,8 @@ $(VIEWS_DIR)/ssw_engine.gds: $(VIEWS_GDS)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/ssw_engine_ihp.v: $(IHP_NETLIST)
+VIEWS_IHP_NETLIST ?= $(IHP_NETLIST)
+$(VIEWS_DIR)/ssw_engine_ihp.v: $(VIEWS_IHP_NETLIST)
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -566,3 +568,239 @@ $(ECO_SOURCES)/.applied: $(INPUTS)/eco1_sources.md5
 	    patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -F0 < $$patch || exit 1; \
 	done
 	touch $@
+
+# The ECO's bench on the frozen RTL
+# The patched bench, built against rtl/ as for the known misses, runs the
+# ECO's twelfth run there. The check passes only while the bench fails on the
+# carried-Sia bursts of known_miss/missed and alignment/missed and nowhere
+# else, which shows that the cases see the fault that eco/rtl removes.
+ECO_FROZEN_WORK := $(ECO_DIR)/bench_frozen
+ECO_FROZEN_SOURCES := $(filter-out tb/ssw_engine_tb.sv,$(KNOWN_MISS_SOURCES)) $(ECO_SOURCES)/tb/ssw_engine_tb.sv
+ECO_MISSED_ROOTS := tests/cases/limits,tests/cases/known_miss,tests/cases/alignment
+
+.PHONY: check-eco1-bench-frozen
+$(ECO_FROZEN_WORK)/obj/bench: $(INPUTS)/known_miss.md5 $(ECO_SOURCES)/.applied
+	rm -rf $(ECO_FROZEN_WORK)/obj
+	mkdir -p $(ECO_FROZEN_WORK)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+	    -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(ECO_FROZEN_WORK)/obj --cc --main --exe --build -j $(KNOWN_MISS_THREADS) \
+	    --prefix Vbench --top-module ssw_engine_tb -o bench --x-initial unique --x-assign unique \
+	    -Itb -Irtl/kit/sky130 -Irtl $(ECO_FROZEN_SOURCES) > $(ECO_FROZEN_WORK)/build.log 2>&1 || \
+	    (tail -20 $(ECO_FROZEN_WORK)/build.log; exit 1)
+
+check-eco1-bench-frozen: $(ECO_FROZEN_WORK)/obj/bench
+	tests/eco1_frozen_miss.sh $< $(ECO_MISSED_ROOTS) $(ECO_FROZEN_WORK)/missed.log
+
+# Synthesis of the patched RTL, on sky130hd and on the IHP reference kit
+# The frozen configurations read rtl/. These rules give the flow the patched
+# copy in its place, with every other setting of the frozen synthesis.
+ECO_BUILD := $(abspath $(ECO_DIR))
+ECO_NETLIST := $(ECO_BUILD)/synth/ssw_engine.v
+ECO_IHP_NETLIST := $(ECO_BUILD)/ihp/ssw_engine_ihp.v
+ECO_RTL = $(sort $(wildcard $(ECO_BUILD)/src/rtl/*.sv))
+
+.PHONY: eco1-synth eco1-synth-ihp
+eco1-synth: $(ECO_NETLIST)
+eco1-synth-ihp: $(ECO_IHP_NETLIST)
+
+# Synthesis follows the RTL and its patches only, not the bench's.
+$(eval $(call input_stamp,eco1_rtl,$(RTL) $(wildcard eco/rtl/*.patch)))
+
+$(ECO_NETLIST): $(INPUTS)/eco1_rtl.md5 $(INPUTS)/synth.md5 $(ADDITIONAL_LIBS) | $(ECO_SOURCES)/.applied
+	rm -rf $(ECO_BUILD)/orfs/results $(ECO_BUILD)/orfs/objects
+	$(ORFS) DESIGN_CONFIG=$(SKY130_CONFIG) WORK_HOME=$(ECO_BUILD)/orfs BUILD_DIR=$(BUILD) \
+	    VERILOG_FILES="$(ECO_RTL) $(sort $(wildcard $(ECO_BUILD)/src/rtl/kit/sky130/*.sv))" \
+	    $(ECO_BUILD)/orfs/results/sky130hd/ssw_engine/base/1_2_yosys.v
+	mkdir -p $(@D)
+	cp $(ECO_BUILD)/orfs/results/sky130hd/ssw_engine/base/1_2_yosys.v $@
+	cp $(ECO_BUILD)/orfs/reports/sky130hd/ssw_engine/base/synth_stat.txt $(@D)/stat.txt
+
+$(ECO_IHP_NETLIST): $(INPUTS)/eco1_rtl.md5 $(INPUTS)/synth_ihp.md5 | $(ECO_SOURCES)/.applied
+	rm -rf $(ECO_BUILD)/ihp/orfs/results $(ECO_BUILD)/ihp/orfs/objects
+	$(ORFS) DESIGN_CONFIG=$(IHP_CONFIG) WORK_HOME=$(ECO_BUILD)/ihp/orfs \
+	    VERILOG_FILES="$(ECO_RTL) $(sort $(wildcard $(ECO_BUILD)/src/rtl/kit/ihp/*.sv))" \
+	    $(ECO_BUILD)/ihp/orfs/results/ihp-sg13g2/ssw_engine/base/1_2_yosys.v
+	cp $(ECO_BUILD)/ihp/orfs/results/ihp-sg13g2/ssw_engine/base/1_2_yosys.v $@
+	cp $(ECO_BUILD)/ihp/orfs/reports/ihp-sg13g2/ssw_engine/base/synth_stat.txt $(ECO_BUILD)/ihp/stat.txt
+
+# The ECO's cones
+# eco_cones.py compares the frozen and the patched synthesis by simulation
+# and lists the changed registers and the cells of their new cones.
+ECO_START ?= $(BUILD)/final.odb
+ECO_FROZEN_NETLIST ?= $(SKY130_NETLIST)
+ECO_FLATTEN_LIBERTY := $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+ECO_CONES := $(ECO_BUILD)/cones.json
+
+$(ECO_BUILD)/frozen.json: $(ECO_FROZEN_NETLIST) flow/sky130/eco_flatten.tcl $(ADDITIONAL_LIBS)
+	FLATTEN_LIBERTY="$(ECO_FLATTEN_LIBERTY)" FLATTEN_NETLIST=$< FLATTEN_JSON=$@ yosys -q -c flow/sky130/eco_flatten.tcl
+
+$(ECO_BUILD)/patched.json: $(ECO_NETLIST) flow/sky130/eco_flatten.tcl $(ADDITIONAL_LIBS)
+	FLATTEN_LIBERTY="$(ECO_FLATTEN_LIBERTY)" FLATTEN_NETLIST=$< FLATTEN_JSON=$@ yosys -q -c flow/sky130/eco_flatten.tcl
+
+$(ECO_CONES): $(ECO_BUILD)/frozen.json $(ECO_BUILD)/patched.json $(ECO_START) flow/sky130/eco_cones.py
+	python3 flow/sky130/eco_cones.py --frozen $(ECO_BUILD)/frozen.json --patched $(ECO_BUILD)/patched.json \
+	    --def $(ECO_START:.odb=.def) --liberty $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib --out $@
+
+# The ECO's layout stages
+# 14_eco1 adds the cones and routes their nets on the start database.
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_ENV = $(LAYOUT_ENV) BUILD=$(ECO_BUILD) NETLIST=$(ECO_NETLIST) ECO_START=$(abspath $(ECO_START)) ECO_CONES=$(ECO_CONES)
+
+.PHONY: eco1-cones eco1-patch
+eco1-cones: $(ECO_CONES)
+eco1-patch: $(ECO_BUILD)/14_eco1.odb
+
+$(eval $(call input_stamp,eco1_patch,flow/sky130/eco1_patch.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+# A stage whose detailed route stops on a pin without access point
+# (DRT-1231) runs again with the nets of the pins named so far routed afresh,
+# up to three times. It never falls back to routing every net.
+# ECO_ACCESS_PINS may name such pins ahead of the first try.
+ECO_ACCESS_PINS ?=
+define eco1_stage
+	mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
+	rm -f $(ECO_LOGS)/$(1)_access_*.log
+	pins='$(ECO_ACCESS_PINS)'; log=$(ECO_LOGS)/$(1).log; \
+	for try in 1 2 3 4; do \
+	    if [ $$try -eq 4 ]; then echo "$(1): DRT-1231 after three tries"; exit 1; fi; \
+	    ECO_FROM=$(2) ECO_TO=$(1) ECO_ACCESS_PINS="$$pins" $(ECO_ENV) $(OPENROAD) flow/sky130/$(3).tcl > $$log 2>&1 && break; \
+	    grep -q "DRT-1231" $$log || { tail -30 $$log; exit 1; }; \
+	    pins="$$pins $$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | tr '\n' ' ')"; \
+	    echo "$(1): DRT-1231, running again with the nets of$$pins routed afresh"; \
+	    log=$(ECO_LOGS)/$(1)_access_$$try.log; \
+	done; \
+	grep -hE "^(ECO|worst slack|tns)" $$log
+endef
+
+$(ECO_BUILD)/14_eco1.odb: $(ECO_START) $(ECO_CONES) $(INPUTS)/eco1_patch.md5 $(ADDITIONAL_LIBS)
+	$(call eco1_stage,14_eco1,start,eco1_patch)
+
+# 15_eco1 repairs slew, setup and hold on 14_eco1's extraction, and its own
+# extraction must then be clean of slew and capacitance misses.
+define eco_extraction
+$(ECO_BUILD)/$(1)_%.spef: $(ECO_BUILD)/$(1).odb $(INPUTS)/extract.md5
+	STAGE=$(1) CORNER=$$* $$(ECO_ENV) $(OPENROAD) flow/sky130/extract.tcl > $(ECO_LOGS)/$(1)_$$*_extract.log 2>&1 || \
+	    (tail -30 $(ECO_LOGS)/$(1)_$$*_extract.log; exit 1)
+endef
+$(eval $(call eco_extraction,14_eco1))
+$(eval $(call eco_extraction,15_eco1))
+
+$(eval $(call input_stamp,eco1_repair,flow/sky130/eco1_repair.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+$(ECO_BUILD)/15_eco1.odb: $(ECO_BUILD)/14_eco1.odb $(ECO_BUILD)/14_eco1_slow.spef $(ECO_BUILD)/14_eco1_fast.spef \
+        $(INPUTS)/eco1_repair.md5 $(ADDITIONAL_LIBS)
+	$(call eco1_stage,15_eco1,14_eco1,eco1_repair)
+
+$(ECO_BUILD)/15_eco1.electrical: $(ECO_BUILD)/15_eco1_slow.spef $(ECO_BUILD)/15_eco1_fast.spef $(INPUTS)/electrical.md5
+	STAGE=15_eco1 $(ECO_ENV) $(OPENROAD) flow/sky130/electrical.tcl > $(ECO_LOGS)/15_eco1_electrical.log 2>&1 || \
+	    (grep -E "^(Electrical|worst)|VIOLATED" $(ECO_LOGS)/15_eco1_electrical.log | head -30; \
+	     tail -3 $(ECO_LOGS)/15_eco1_electrical.log; exit 1)
+	grep -E "^(Electrical|worst|tns)" $(ECO_LOGS)/15_eco1_electrical.log
+	touch $@
+
+$(eval $(call input_stamp,eco1_final,flow/sky130/eco1_final.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/15_eco1.odb $(ECO_BUILD)/15_eco1.electrical $(INPUTS)/eco1_final.md5 $(ADDITIONAL_LIBS)
+	$(ECO_ENV) $(OPENROAD) flow/sky130/eco1_final.tcl > $(ECO_LOGS)/final.log 2>&1 || (tail -30 $(ECO_LOGS)/final.log; exit 1)
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(SKY130_PLATFORM)/sky130hd.lyt --output $(ECO_BUILD)/klayout.lyt \
+	    --lef-files $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEF) $(ADDITIONAL_LEFS) \
+	    --reference-dir $(ECO_BUILD)
+	klayout -zz -rd design_name=ssw_engine -rd in_def=$(ECO_BUILD)/final.def \
+	    -rd in_files="$(SKY130_PLATFORM)/gds/sky130_fd_sc_hd.gds $(ADDITIONAL_GDS)" \
+	    -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_LOGS)/final_gds.log 2>&1 || (tail -30 $(ECO_LOGS)/final_gds.log; exit 1)
+	@grep -iE "error|warn" $(ECO_LOGS)/final_gds.log | head -20 || true
+
+.PHONY: eco1
+eco1: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds
+
+# The ECO's sign-off
+# The ECO's database gets the project's checks of release 1.2 and the
+# ECO's own: the tree against the start database's, and the patched bench
+# failing on the frozen RTL. signoff-eco1 then runs the sign-off command on
+# the ECO's configuration.
+ECO_CONFIG := signoff/ssw_engine_eco1.toml
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_MAKE = $(MAKE) --no-print-directory VIEWS_DATABASE=$(ECO_BUILD)/final.odb VIEWS_GDS=$(ECO_BUILD)/final.gds \
+    VIEWS_DIR=$(ECO_VIEWS) VIEWS_IHP_NETLIST=$(ECO_IHP_NETLIST) LOGS=$(ECO_LOGS)
+ECO_FINAL_CHECKS := check-eco1-ihp check-eco1-reset-x check-eco1-layout-final check-eco1-tree \
+    check-eco1-scan check-eco1-records check-eco1-bench-frozen
+
+.PHONY: eco1-views signoff-eco1 $(ECO_FINAL_CHECKS)
+eco1-views: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_IHP_NETLIST)
+	$(ECO_MAKE) views
+
+check-eco1-ihp: $(ECO_IHP_NETLIST)
+	NETLIST=$< LIBERTY="$(IHP_LIBERTY)" yosys -q -c flow/ihp/check_cells.tcl
+
+check-eco1-reset-x: $(ECO_NETLIST)
+	$(PIN) flow/sky130/reset_x.sh $< $(ECO_BUILD)/reset_x
+
+check-eco1-layout-final: eco1-views
+	$(ECO_MAKE) check-layout-final
+
+# The clock tree's skew, mean insertion and the fit's offset at ss must lie
+# within 5 ps of the start database's, both measured by check-layout-final
+check-eco1-tree: check-eco1-layout-final
+	python3 flow/sky130/compare_tree.py --start $(LOGS)/measure_func.log --eco $(ECO_LOGS)/measure_func.log --within 0.005
+
+$(ECO_BUILD)/scan_shift/netlist.v: $(ECO_BUILD)/final.odb
+	mkdir -p $(@D)
+	DATABASE=$< OUTPUT=$@ $(OPENROAD) flow/sky130/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || \
+	    (tail -20 $(@D)/write_netlist.log; exit 1)
+
+check-eco1-scan: $(ECO_BUILD)/scan_shift/netlist.v
+	$(PIN) flow/sky130/scan_shift.sh $< $(ECO_BUILD)/scan_shift $(STITCH_LOG)
+
+$(ECO_BUILD)/records/layout.v: $(ECO_BUILD)/final.odb
+	mkdir -p $(@D)
+	DATABASE=$< OUTPUT=$@ $(OPENROAD) tb/records/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || \
+	    (tail -20 $(@D)/write_netlist.log; exit 1)
+
+check-eco1-records: $(ECO_IHP_NETLIST) $(ECO_BUILD)/records/layout.v
+	$(PIN) python3 tb/records/check_records.py --reference $(ECO_IHP_NETLIST) --work $(ECO_BUILD)/records \
+	    --jobs $(THREADS) --layout $(ECO_BUILD)/records/layout.v
+
+signoff-eco1: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_NETLIST) $(SRAM_LEFS) $(ECO_SOURCES)/.applied
+	$(MAKE) --no-print-directory eco1-swept
+	@git diff --quiet -- signoff/ssw_engine_eco1.swept.toml 2>/dev/null || \
+	    echo "NOTE: signoff/ssw_engine_eco1.swept.toml differs from the committed list; commit it with the run"
+	status=0; \
+	for check in $(ECO_FINAL_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	signoff run $(ECO_CONFIG) -D layout=$(ECO_DIR) -D start=$(BUILD_DIR) --out build/signoff/eco1 $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# A copy of the ECO's measurement with the fit's earliest register 6 ps
+# earlier must fail the tree comparison
+.PHONY: check-eco1-tree-negative
+check-eco1-tree-negative:
+	python3 -c 'import re, sys; print(re.sub(r"(Designed late registers, \d+, min / max after the mean, ns core_clk +slow +\S+ +\S+ +)([0-9.]+)", \
+	    lambda m: m.group(1) + f"{float(m.group(2)) - 0.006:.3f}", open(sys.argv[1]).read()), end="")' \
+	    $(ECO_LOGS)/measure_func.log > $(ECO_LOGS)/measure_func_moved.log
+	! cmp -s $(ECO_LOGS)/measure_func.log $(ECO_LOGS)/measure_func_moved.log
+	! python3 flow/sky130/compare_tree.py --start $(ECO_LOGS)/measure_func.log \
+	    --eco $(ECO_LOGS)/measure_func_moved.log --within 0.005
+
+# The ECO's swept gates, for the frozen table's exceptions
+# Generated from the patch stage's list and committed as
+# signoff/ssw_engine_eco1.swept.toml
+.PHONY: eco1-swept
+eco1-swept: $(ECO_BUILD)/14_eco1.odb
+	{ echo "# Generated by make eco1-swept from the ECO's list of swept gates; do not edit"; \
+	  echo "[frozen]"; \
+	  echo "except = ["; \
+	  awk '{printf "    \"%s\",\n", $$1}' $(ECO_BUILD)/eco1_swept.txt; \
+	  echo "]"; } > signoff/ssw_engine_eco1.swept.toml
+
+# The function checks of the ECO's configuration, on the patched copy, for CI
+check-function-eco1: $(SRAM_LEFS) $(ECO_SOURCES)/.applied
+	signoff run $(ECO_CONFIG) -D layout=$(ECO_DIR) -D start=$(BUILD_DIR) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/function_eco1
+
+# Picture of the ECO's final layout
+.PHONY: eco1-picture
+eco1-picture: $(ECO_BUILD)/final.gds
+	mkdir -p runs
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/sky130/picture.py $< runs/ssw_engine_eco1_layout.png

@@ -1285,3 +1285,89 @@ Target                           What it holds
 ``check-records``                workload records identical on the IHP netlist and the sky130
                                  layout netlist
 ===============================  ===============================================================
+
+Functional ECO (release 1.3)
+----------------------------
+
+Release 1.3 fixes the carried-``Sia`` miss (Fit) on release 1.2's routed
+database, so that release 1.2's RTL, scripts and layout stay as they are and
+``make`` still rebuilds them. The fix is ``eco/rtl/ssw_fit.sv.patch``: the
+compressor's ``Sia`` row and the non-accepted branch of
+``weighted_amplitude_total`` read zero while ``burst_start`` is high. The
+bench change is ``eco/tb/ssw_engine_tb.sv.patch``. ``make eco1-sources``
+copies ``rtl/`` and the bench to ``build/eco1/src`` and applies both there,
+and the ECO's synthesis, bench and sign-off read that copy.
+
+Change cone
+~~~~~~~~~~~
+
+We synthesize the patched RTL with every setting of the frozen synthesis
+(``make eco1-synth``). Yosys maps ``ssw_fit`` afresh, so its gates differ
+from the frozen netlist's almost everywhere although its function changed
+in one place. ``flow/sky130/eco_cones.py`` therefore compares the two
+netlists by function. It simulates both on the same 8,192 random patterns,
+with every register output, port and tie given equal values in both, and a
+register whose input simulates differently has changed. Its new fan-in cone
+is copied from the patched netlist down to the nets that simulate exactly as
+a frozen net whose driver still stands in the layout's database, and those
+nets are reused. A net that reads constant on every pattern is never
+reused. The simulation only chooses the cut. The sign-off's ``equiv`` check
+proves the layout's netlist against the patched synthesis register by
+register.
+
+On release 1.2's database this gives the 23 ``weighted_amplitude_total``
+registers as the only changed ones, and 337 synthesized cells in their new
+cones, which read 89 nets of the frozen design (``Sia``, the crossing's
+index and amplitude, ``burst_start``, ``crossing_done`` and
+``crossing_accept`` among them). The ECO's target is at most twice these
+337 cells added in all, repair included.
+
+Stages
+~~~~~~
+
+======================  ======================================================================
+Stage                   Work
+======================  ======================================================================
+``14_eco1``             Release 1.2's ``final.odb``: fillers removed, the cones' cells created
+                        and connected, the 23 register inputs moved onto them, and every gate
+                        left without a load swept. Each new cell starts at the centre of the
+                        placed pins that it connects, and the legalizer moves only the new
+                        cells, with every start cell locked and a free site on each side of
+                        a new cell. Only the nets whose pins changed lose their wires. The
+                        global route gives guides with a third of the routing stage's layer
+                        adjustments, since the routed wires already fill the fit's area, and
+                        the detailed route keeps every standing wire.
+``15_eco1``             On ``14_eco1``'s extraction: drivers of pins over their slew or
+                        capacitance limit are upsized, setup is repaired to 0.02 ns and hold
+                        to 0.06 ns, and the changed cells and nets are placed and routed as
+                        in ``14_eco1``. Release 1.2's paths all lie beyond both margins.
+                        ``15_eco1``'s own extraction must be free of slew and capacitance
+                        misses.
+``final``, GDS          As release 1.2's, in ``build/eco1/``.
+======================  ======================================================================
+
+The clock tree, the grid, the ports and the SRAMs are not edited, and no
+start cell moves. The sign-off configuration ``signoff/ssw_engine_eco1.toml``
+keeps the ports, pins, pin order, outline, clock tree and placement of
+release 1.2's final database, and its ``met5`` and ``via4``. The swept gates
+are the only start cells removed, and ``signoff/ssw_engine_eco1.swept.toml``,
+which ``make eco1-swept`` writes from the patch stage's list, names them
+under ``except``.
+
+Targets
+~~~~~~~
+
+==========================================  ==========================================
+Target                                      Checked by
+==========================================  ==========================================
+cells added at most 674 (twice the cone)    sign-off goal on ``cells_added``
+no start cell moved                         ``frozen`` (placement)
+nets rerouted at most the changed nets and  ``frozen`` figure ``nets_rerouted``, against
+those the router must touch, no full route  the stages' lists of routed nets
+setup and hold, both modes, every corner    sign-off ``slack``
+skew, mean insertion and the fit's offset   ``check-eco1-tree``
+within 5 ps of release 1.2's
+hold cells at most 100                      ``check-eco1-layout-final``
+``power_mw`` at most 66.19 mW               sign-off goal on ``power_mw``
+ECO stages within 30 minutes at 8 threads   the stages' logs
+==========================================  ==========================================

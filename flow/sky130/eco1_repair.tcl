@@ -1,0 +1,193 @@
+# Functional ECO: repair on the extraction of the patched database
+# The patch's cells come from synthesis at their smallest drives and its
+# nets are new, so slew, setup and hold are read from a fresh extraction
+# and repaired here. A repair that changes nothing saves the database as it
+# stands. The clock tree is left alone.
+source [file join [file dirname [info script]] setup.tcl]
+
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+load_stage $from [list slow $::build/${from}_slow.spef fast $::build/${from}_fast.spef]
+set block [ord::get_db_block]
+
+puts "Patched, extracted"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -max -digits 3
+report_check_types -max_slew -max_capacitance -violators
+
+# Cells and nets as routed
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getMaster]
+}
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Repairs
+# Only the ECO's cells and the nets that reach them may change: every other
+# net, and every start cell that drives one of those nets, is marked do not
+# touch, so that no start cell is resized or moved and release 1.2's paths
+# stay as they are. repair_design buffers or
+# sizes for slew and capacitance. Setup is repaired to 0.02 ns, and hold to
+# the specification's 0.05 ns with a little over, as in the timing ECO.
+set eco_cells {}
+set handle [open $::build/14_eco1_cells.txt]
+foreach name [split [string trim [read $handle]] "\n"] {
+    dict set eco_cells $name 1
+}
+close $handle
+set open_nets {}
+foreach inst [$block getInsts] {
+    if {![dict exists $eco_cells [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set open_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {![dict exists $open_nets [$net getName]]} {
+        $net setDoNotTouch 1
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && ![dict exists $eco_cells [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
+puts "ECO repair: [dict size $eco_cells] ECO cells and [dict size $open_nets] nets open to the repair"
+
+remove_fillers
+unset_case_analysis [get_ports {scan_enable test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
+repair_timing -setup -setup_margin 0.02 -max_passes 10
+unset_case_analysis [get_ports scan_enable]
+repair_timing -hold -hold_margin 0.06
+set_case_analysis 0 [get_ports scan_enable]
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
+# Legalize the new and resized cells only
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+puts "ECO repair: [llength $changed] cells added or resized"
+
+if {[llength $changed]} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    foreach inst $changed {
+        dpl::set_padding_inst $inst 1 1
+    }
+    detailed_placement
+    foreach inst $changed {
+        dpl::set_padding_inst $inst 0 0
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Nets to route again
+set dirty {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set dirty [$net getName] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} continue
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set dirty $name 1
+    }
+}
+# A detailed route that stopped on a pin without access point (DRT-1231)
+# is run again in a new session with the nets of the pins named so far
+# (ECO_ACCESS_PINS) routed afresh too.
+if {[info exists ::env(ECO_ACCESS_PINS)]} {
+    foreach name [split [string trim $::env(ECO_ACCESS_PINS)] " "] {
+        if {$name eq ""} continue
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "ECO: no net on pin $name"
+        }
+        dict set dirty [[$iterm getNet] getName] 1
+        puts "ECO: [[$iterm getNet] getName] routed again for pin access at $name"
+    }
+}
+if {[dict size $dirty]} {
+    source [file join [file dirname [info script]] access_traps.tcl]
+}
+foreach name [dict keys $dirty] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO repair: [dict size $dirty] nets to route again"
+set handle [open $::build/${to}_nets.txt w]
+puts $handle [join [lsort [dict keys $dirty]] "\n"]
+close $handle
+
+# Guides and wires, with the patch stage's adjustments
+if {[dict size $dirty]} {
+    set_global_routing_layer_adjustment met1 0.15
+    set_global_routing_layer_adjustment met2 0.15
+    set_global_routing_layer_adjustment met3 0.1
+    set_global_routing_layer_adjustment met4 0.05
+    global_route -congestion_iterations 50 -allow_congestion \
+        -congestion_report_file $::build/reports/${to}_congestion.rpt
+    detailed_route \
+        -output_drc $::build/reports/${to}_drc.rpt \
+        -droute_end_iter 64 \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    for {set round 0} {$round < 3} {incr round} {
+        if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break
+        detailed_route \
+            -output_drc $::build/reports/${to}_drc.rpt \
+            -droute_end_iter 64 \
+            -drc_report_iter_step 5 \
+            -verbose 1
+    }
+}
+check_antennas -report_file $::build/reports/${to}_antennas.rpt
+
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+check_constraints
+
+save_stage $to
