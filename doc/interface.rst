@@ -136,12 +136,12 @@ Bank swap                         Happens after the last spiral of a revolution 
 ``sv_ready`` low when a new       The presented correction stays stable; the new one waits in
 correction arrives                the pending register; a later one replaces it and counts in
                                   ``DROP_COUNT``.
-A window closes as a burst       The crossing belongs to the new burst, which starts from
+A window closes as a burst        The crossing belongs to the new burst, which starts from
 starts                            sums of zero, so its position and records are as in any
                                   other alignment of the first window. With ``H = 1`` this
-                                  is the case for every burst at ``E(j, 0) = 1 mod 4``. Releases
-                                  1.0 to 1.2 carried the previous burst's ``Sia`` into such an
-                                  accepted crossing; release 1.3 does not.
+                                  holds for every burst at ``E(j, 0) = 1 mod 4``. Releases
+                                  1.0 to 1.2 carried the previous burst's ``Sia`` into such
+                                  an accepted crossing, and release 1.3 does not.
 ``CONTROL`` write of enable 0     The engine returns to ``IDLE`` at once, drops any burst in
 while tracking                    progress and writes no record for it. A correction already on
                                   the link stays until taken.

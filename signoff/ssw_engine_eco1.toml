@@ -23,7 +23,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
 reason = "a functional ECO on release 1.2's routed database: new cells in free sites, every start cell in place, no change to the clock tree, the grid or the ports"
 
-# ECO targets (specification, Release 1.3)
+# ECO targets (specification, Functional ECO)
 # At most twice the 337 cells of the fix's synthesized cones, and the
 # power of release 1.2 (65.86 mW) plus 0.5%
 [[goal]]

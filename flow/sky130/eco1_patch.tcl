@@ -197,9 +197,11 @@ foreach entry $swept {
 close $handle
 
 # Places
-# Each new cell starts at the centre of the placed pins that it connects,
-# the cells nearest the registers and the reused nets first, and the
-# legalizer then moves only the new cells into free sites.
+# Each new cell starts at the centre of the placed cells that it connects:
+# the drivers of its inputs and the loads of its outputs, and not the other
+# loads of a shared input net, which can lie anywhere on the die. The cells
+# nearest the registers go first, and the legalizer then moves only the new
+# cells into free sites.
 proc pin_centre {inst placed} {
     set x 0
     set y 0
@@ -210,6 +212,7 @@ proc pin_centre {inst placed} {
         foreach other [$net getITerms] {
             set neighbour [$other getInst]
             if {$neighbour eq $inst || ![dict exists $placed [$neighbour getName]]} continue
+            if {[$iterm isInputSignal] && ![$other isOutputSignal]} continue
             lassign [$neighbour getLocation] nx ny
             incr x $nx
             incr y $ny
@@ -291,25 +294,39 @@ proc changed_nets {} {
     return $changed
 }
 
-# Slew, capacitance and fanout of the changed nets
-# The cones read burst_start, crossing_done and crossing_accept straight
-# from their registers, 23 loads each and up to 0.5 mm away, which is more
-# than an sdfrtp_1 can drive. repair_design buffers such nets on the
-# placement estimate. Every unchanged net, and every start cell that drives
-# a changed net, is marked do not touch, so that the repair buffers rather
-# than resizes a start cell and leaves release 1.2's nets alone. (A start
-# cell among the loads must stay open: the repair refuses to buffer in front
-# of a load that may not be touched, RSZ-3006.)
-set changed [changed_nets]
+# Slew, capacitance and fanout of the new nets
+# The cones read their registers straight from the flops, with up to 23
+# new loads each and up to 0.5 mm away, which is more than an sdfrtp_1 can
+# drive. repair_design buffers such nets on the placement estimate. Only
+# the nets that reach a new cell are open to it. Every other net is marked
+# do not touch, and so is every start cell that drives an open net, apart
+# from the changed registers, so that the repair buffers rather than
+# resizes a start cell. (The repair refuses to buffer ahead of a load that
+# is marked, RSZ-3006, and a changed register is a load of its own cone.)
+set changed_registers {}
+foreach load [dict get $cones loads] {
+    dict set changed_registers [db_name [dict get $load register]] 1
+}
+set open_nets {}
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set open_nets [$net getName] 1
+        }
+    }
+}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    if {![dict exists $changed [$net getName]]} {
+    if {![dict exists $open_nets [$net getName]]} {
         $net setDoNotTouch 1
         continue
     }
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [dict exists $start_cells [[$iterm getInst] getName]]} {
-            [$iterm getInst] setDoNotTouch 1
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [dict exists $start_cells [$driver getName]]
+                && ![dict exists $changed_registers [$driver getName]]} {
+            $driver setDoNotTouch 1
         }
     }
 }
@@ -441,8 +458,11 @@ detailed_route \
     -droute_end_iter 64 \
     -drc_report_iter_step 5 \
     -verbose 1
+# Each round's detailed route runs pin access again, so a round starts only
+# while check_antennas still finds a violation.
 for {set round 0} {$round < 3} {incr round} {
-    if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break
+    if {![check_antennas]} break
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
     detailed_route \
         -output_drc $::build/reports/eco1_patch_drc.rpt \
         -droute_end_iter 64 \

@@ -4,6 +4,7 @@
 # and repaired here. A repair that changes nothing saves the database as it
 # stands. The clock tree is left alone.
 source [file join [file dirname [info script]] setup.tcl]
+package require json
 
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
@@ -33,9 +34,9 @@ foreach net [$block getNets] {
 
 # Repairs
 # Only the ECO's cells and the nets that reach them may change: every other
-# net, and every start cell that drives one of those nets, is marked do not
-# touch, so that no start cell is resized or moved and release 1.2's paths
-# stay as they are. repair_design buffers or
+# net, and every start cell but the changed registers that drives one of
+# those nets, is marked do not touch, so that no start cell is resized or
+# moved and release 1.2's paths stay as they are. repair_design buffers or
 # sizes for slew and capacitance. Setup is repaired to 0.02 ns, and hold to
 # the specification's 0.05 ns with a little over, as in the timing ECO.
 set eco_cells {}
@@ -53,6 +54,12 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set changed_registers {}
+set handle [open $::env(ECO_CONES)]
+foreach load [dict get [json::json2dict [read $handle]] loads] {
+    dict set changed_registers [string map {[ \\[ ] \\]} [dict get $load register]] 1
+}
+close $handle
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     if {![dict exists $open_nets [$net getName]]} {
@@ -61,7 +68,8 @@ foreach net [$block getNets] {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && ![dict exists $eco_cells [$inst getName]]} {
+        set name [$inst getName]
+        if {[$iterm isOutputSignal] && ![dict exists $eco_cells $name] && ![dict exists $changed_registers $name]} {
             $inst setDoNotTouch 1
         }
     }
@@ -72,26 +80,67 @@ remove_fillers
 unset_case_analysis [get_ports {scan_enable test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_enable test_mode}]
-repair_timing -setup -setup_margin 0.02 -max_passes 10
-unset_case_analysis [get_ports scan_enable]
-repair_timing -hold -hold_margin 0.06
-set_case_analysis 0 [get_ports scan_enable]
-foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-}
+
+# The timing repair walks whole paths, and stops where it would rebuffer
+# around a cell or a net marked do not touch (ODB-0370, ODB-0372), so it
+# runs unmarked and without removing buffers. A start cell that it resized
+# then keeps its new size only where the larger cell fits in the free sites
+# beside it, and gets its old master back otherwise, so that no start cell
+# moves.
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+repair_timing -setup -setup_margin 0.02 -max_passes 10 -skip_buffer_removal
+unset_case_analysis [get_ports scan_enable]
+repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
+set_case_analysis 0 [get_ports scan_enable]
+
+proc overlaps {inst} {
+    set box [$inst getBBox]
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
+                && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set kept 0
+set restored 0
+set resized_start {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $eco_cells $name] || ![dict exists $before $name]} continue
+    if {[dict get $before $name] eq [$inst getMaster]} continue
+    if {[overlaps $inst]} {
+        $inst swapMaster [dict get $before $name]
+        incr restored
+    } else {
+        lappend resized_start $inst
+        incr kept
+    }
+}
+puts "ECO repair: $kept start cells resized in place, $restored given their old size back"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # Legalize the new and resized cells only
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getMaster]} {
+    set start [expr {[dict exists $before $name] && ![dict exists $eco_cells $name]}]
+    if {$start || ([dict exists $before $name] && [dict get $before $name] eq [$inst getMaster])} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
-    } else {
+    }
+    if {!$start && !([dict exists $before $name] && [dict get $before $name] eq [$inst getMaster])} {
         lappend changed $inst
     }
 }
@@ -114,8 +163,10 @@ foreach inst [$block getInsts] {
 }
 
 # Nets to route again
+# A start cell resized in place has new pin shapes, so its nets are routed
+# again too.
 set dirty {}
-foreach inst $changed {
+foreach inst [concat $changed $resized_start] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -171,8 +222,11 @@ if {[dict size $dirty]} {
         -droute_end_iter 64 \
         -drc_report_iter_step 5 \
         -verbose 1
+    # Each round's detailed route runs pin access again, so a round starts only
+    # while check_antennas still finds a violation.
     for {set round 0} {$round < 3} {incr round} {
-        if {![repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} break
+        if {![check_antennas]} break
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
         detailed_route \
             -output_drc $::build/reports/${to}_drc.rpt \
             -droute_end_iter 64 \

@@ -145,6 +145,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for its instance names")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--patterns", type=int, default=8192)
+    parser.add_argument("--cut", choices=["nets", "registers"], default="nets",
+                        help="reuse frozen nets of equal value anywhere, or only register and port outputs")
     parser.add_argument("--prefix", default="eco1")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -190,6 +192,8 @@ def main():
     reusable = {}
     for bit, driver in frozen.drivers.items():
         if driver[0] == "cell" and driver[1] not in placed:
+            continue
+        if args.cut == "registers" and driver[0] == "cell" and not is_boundary(frozen.cells[driver[1]]["type"]):
             continue
         value = frozen.value(bit)
         if value in (0, frozen.mask):
