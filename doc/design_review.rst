@@ -800,3 +800,29 @@ checks.
      - Connect constant inputs to a tie cell that is created next to the
        new cell.
      - Cone step log
+
+What the plan took from this review, as of the trial run fix-1 on a copy of
+route-15's final database:
+
+- ER1: ``signoff-eco1`` writes the list of swept gates from the patch
+  stage's own list in every run before the sign-off, and says when it
+  differs from the committed copy, which is the release run's.
+- ER2: both stages retry on DRT-1231 as release 1.2's rounds do, never
+  with a full route, and route afresh up front the reset nets that the
+  router cannot take up again (``flow/sky130/access_traps.tcl``, run record
+  drt-1231). fix-1's patch stage routed at its first try.
+- ER3: not taken. The plan copies the synthesized cones, as the ECO's
+  method asks, and the 23-gate patch would be a hand edit that no script
+  derives from the two netlists. The ``cells_added`` goal is held against
+  the synthesized cone.
+- ER4 and ER5: the patch stage upsizes the new cells and buffers the
+  changed nets on the placement estimate, and both stages mark every
+  unchanged net and every start cell that drives a changed net do not
+  touch, so that no start cell is resized or moved.
+- ER7: the sweep takes a cell only when none of its outputs is read, and
+  removes a dead net's antenna diodes with it.
+- ER8 and ER9: the ECO's configuration bounds ``nets_rerouted``, and
+  ``check-eco1-time`` bounds the layout stages' wall time from the file
+  times of the cone list and the final database.
+- ER6, ER10 to ER15: left as written, with ``equiv`` covering ER6 and
+  ER14.

@@ -1318,9 +1318,15 @@ register.
 On release 1.2's database this gives the 23 ``weighted_amplitude_total``
 registers as the only changed ones, and 337 synthesized cells in their new
 cones, which read 89 nets of the frozen design (``Sia``, the crossing's
-index and amplitude, ``burst_start``, ``crossing_done`` and
-``crossing_accept`` among them). The ECO's target is at most twice these
-337 cells added in all, repair included.
+index and amplitude, ``burst_start``, ``crossing_done``,
+``crossing_accept`` and the rows of the frozen amplitude tree that do not
+depend on ``Sia``). The ECO's target is at most twice these 337 cells added
+in all, repair included.
+
+The whole fan-in cone down to the registers has 733 cells. Cut there, it
+overflowed 694 cells of the global grid in the fit's area, and its first
+detailed route did not converge (run record fix-2), so the plan keeps the
+cut at frozen nets.
 
 Stages
 ~~~~~~
@@ -1330,21 +1336,31 @@ Stage                   Work
 ======================  ======================================================================
 ``14_eco1``             Release 1.2's ``final.odb``: fillers removed, the cones' cells created
                         and connected, the 23 register inputs moved onto them, and every gate
-                        left without a load swept. Each new cell starts at the centre of the
-                        placed pins that it connects, and the legalizer moves only the new
-                        cells, with every start cell locked and a free site on each side of
-                        a new cell. Only the nets whose pins changed lose their wires. The
-                        global route gives guides with a third of the routing stage's layer
-                        adjustments, since the routed wires already fill the fit's area, and
-                        the detailed route keeps every standing wire.
-``15_eco1``             On ``14_eco1``'s extraction: drivers of pins over their slew or
-                        capacitance limit are upsized, setup is repaired to 0.02 ns and hold
-                        to 0.06 ns, and the changed cells and nets are placed and routed as
-                        in ``14_eco1``. Release 1.2's paths all lie beyond both margins.
-                        ``15_eco1``'s own extraction must be free of slew and capacitance
-                        misses.
+                        left without a load swept (with its antenna diodes, as long as none
+                        of its outputs is still read). Each new cell starts at the centre of
+                        the placed pins that it connects, and the legalizer moves only the
+                        new cells, with every start cell locked and two free sites on each
+                        side of a new cell. On the placement estimate a new cell whose
+                        output slews over 0.5 ns takes the next drive, and ``repair_design``
+                        buffers the changed nets, with every other net and every start cell
+                        that drives a changed net marked do not touch. Only the changed nets
+                        and the reset nets that the router could not take up again
+                        (``flow/sky130/access_traps.tcl``, run record drt-1231) lose their
+                        wires. The global route gives guides with a third of the routing
+                        stage's layer adjustments, since the routed wires already fill the
+                        fit's area, and the detailed route routes the nets without wires.
+``15_eco1``             On ``14_eco1``'s extraction, with the same do-not-touch marks around
+                        the ECO's cells and nets: ``repair_design``, setup repaired to
+                        0.02 ns and hold to 0.06 ns. The changed cells and nets are placed
+                        and routed as in ``14_eco1``. Release 1.2's paths all lie beyond
+                        both margins. ``15_eco1``'s own extraction must be free of slew and
+                        capacitance misses.
 ``final``, GDS          As release 1.2's, in ``build/eco1/``.
 ======================  ======================================================================
+
+A stage whose detailed route still stops on a pin without access point
+(DRT-1231) runs again with that pin's net routed afresh, up to three times,
+and never falls back to routing every net.
 
 The clock tree, the grid, the ports and the SRAMs are not edited, and no
 start cell moves. The sign-off configuration ``signoff/ssw_engine_eco1.toml``

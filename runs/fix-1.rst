@@ -75,11 +75,12 @@ from their pins' centre and the paths crossed between the two.
 Fix
 ---
 
-fix-2 cuts the cones at register and port outputs only (733 cells, 67 nets
-reused), so that the cone is a block of its own that the sweep frees room
-for. A new cell starts at the centre of the drivers of its inputs and the
-loads of its outputs. The timing repair marks start cells, not nets, do not
-touch.
+A new cell now starts at the centre of the drivers of its inputs and the
+loads of its outputs, its drive is raised where its output slews over
+0.5 ns on the estimate before ``repair_design`` runs, and the timing repair
+marks start cells, not nets, do not touch. fix-2 also cut the cones at
+registers only, which overflowed the fit's area (run record fix-2), so
+fix-3 keeps fix-1's cut with the other fixes.
 
 What went unchecked
 -------------------
