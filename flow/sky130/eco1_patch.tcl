@@ -141,6 +141,7 @@ proc read_by_a_load {net} {
 }
 
 set swept {}
+set freed {}
 while {[llength $dropped]} {
     set net [$block findNet [lindex $dropped 0]]
     set dropped [lrange $dropped 1 end]
@@ -179,6 +180,7 @@ while {[llength $dropped]} {
         }
     }
     lappend swept [list [$driver getName] [$master getName]]
+    lappend freed [$driver getLocation]
     set outputs [lmap iterm [$driver getITerms] {
         expr {[$iterm isOutputSignal] ? [$iterm getNet] : "NULL"}
     }]
@@ -231,6 +233,32 @@ foreach inst [$block getInsts] {
         dict set placed [$inst getName] 1
     }
 }
+# The swept gates leave the frozen cone's places free, where that cone met
+# timing. Each new cell takes the free place nearest its centre, as long
+# as one is left, so that the new cone lies about as compact as the old.
+proc nearest_site {centre} {
+    global freed
+    if {![llength $freed]} {
+        return $centre
+    }
+    lassign $centre cx cy
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach site $freed {
+        lassign $site x y
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    set site [lindex $freed $best]
+    set freed [lreplace $freed $best $best]
+    return $site
+}
+
 set waiting $added
 while {[llength $waiting]} {
     set next {}
@@ -240,7 +268,8 @@ while {[llength $waiting]} {
             lappend next $inst
             continue
         }
-        $inst setLocation {*}$centre
+        lassign [nearest_site $centre] x y
+        $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         dict set placed [$inst getName] 1
     }
@@ -256,12 +285,11 @@ foreach inst [$block getInsts] {
     }
 }
 # A new cell that abutted an untouched one covered the only access point of
-# its neighbour's pin (DRT-1231 on a reset pin) in the timing ECO, and one
-# free site on each side still left two cells of the global grid over
-# capacity in the fit's area, so the new cells keep two.
+# its neighbour's pin (DRT-1231 on a reset pin) in the timing ECO, so the
+# new cells keep a free site on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 foreach inst $added {
-    dpl::set_padding_inst $inst 2 2
+    dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
 foreach inst $added {
@@ -391,7 +419,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO: [expr {[llength $eco_cells] - [llength $added]}] buffers added by the electrical repair"
 foreach inst $eco_cells {
-    dpl::set_padding_inst $inst 2 2
+    dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
 foreach inst $eco_cells {
@@ -462,7 +490,7 @@ detailed_route \
 # while check_antennas still finds a violation.
 for {set round 0} {$round < 3} {incr round} {
     if {![check_antennas]} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
     detailed_route \
         -output_drc $::build/reports/eco1_patch_drc.rpt \
         -droute_end_iter 64 \

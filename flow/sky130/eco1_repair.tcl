@@ -226,7 +226,7 @@ if {[dict size $dirty]} {
     # while check_antennas still finds a violation.
     for {set round 0} {$round < 3} {incr round} {
         if {![check_antennas]} break
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
+        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
         detailed_route \
             -output_drc $::build/reports/${to}_drc.rpt \
             -droute_end_iter 64 \
