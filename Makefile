@@ -687,20 +687,29 @@ endef
 $(eval $(call eco_extraction,14_eco1))
 $(eval $(call eco_extraction,15_eco1))
 
+# Two repair rounds, each on the extraction of the one before: in fix-5 the
+# first round's own extraction still held 29 slew misses on seven new nets
+# and one path 0.31 ns short. The second mends slew and capacitance only,
+# since its timing repair stopped on a segmentation fault of the tool.
 $(eval $(call input_stamp,eco1_repair,flow/sky130/eco1_repair.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
 $(ECO_BUILD)/15_eco1.odb: $(ECO_BUILD)/14_eco1.odb $(ECO_BUILD)/14_eco1_slow.spef $(ECO_BUILD)/14_eco1_fast.spef \
         $(INPUTS)/eco1_repair.md5 $(ADDITIONAL_LIBS)
 	$(call eco1_stage,15_eco1,14_eco1,eco1_repair)
+$(eval $(call eco_extraction,16_eco1))
+$(ECO_BUILD)/16_eco1.odb: $(ECO_BUILD)/15_eco1.odb $(ECO_BUILD)/15_eco1_slow.spef $(ECO_BUILD)/15_eco1_fast.spef \
+        $(INPUTS)/eco1_repair.md5 $(ADDITIONAL_LIBS)
+	$(call eco1_stage,16_eco1,15_eco1,eco1_repair)
+$(ECO_BUILD)/16_eco1.odb: export ECO_TIMING_REPAIR = 0
 
-$(ECO_BUILD)/15_eco1.electrical: $(ECO_BUILD)/15_eco1_slow.spef $(ECO_BUILD)/15_eco1_fast.spef $(INPUTS)/electrical.md5
-	STAGE=15_eco1 $(ECO_ENV) $(OPENROAD) flow/sky130/electrical.tcl > $(ECO_LOGS)/15_eco1_electrical.log 2>&1 || \
-	    (grep -E "^(Electrical|worst)|VIOLATED" $(ECO_LOGS)/15_eco1_electrical.log | head -30; \
-	     tail -3 $(ECO_LOGS)/15_eco1_electrical.log; exit 1)
-	grep -E "^(Electrical|worst|tns)" $(ECO_LOGS)/15_eco1_electrical.log
+$(ECO_BUILD)/16_eco1.electrical: $(ECO_BUILD)/16_eco1_slow.spef $(ECO_BUILD)/16_eco1_fast.spef $(INPUTS)/electrical.md5
+	STAGE=16_eco1 $(ECO_ENV) $(OPENROAD) flow/sky130/electrical.tcl > $(ECO_LOGS)/16_eco1_electrical.log 2>&1 || \
+	    (grep -E "^(Electrical|worst)|VIOLATED" $(ECO_LOGS)/16_eco1_electrical.log | head -30; \
+	     tail -3 $(ECO_LOGS)/16_eco1_electrical.log; exit 1)
+	grep -E "^(Electrical|worst|tns)" $(ECO_LOGS)/16_eco1_electrical.log
 	touch $@
 
 $(eval $(call input_stamp,eco1_final,flow/sky130/eco1_final.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/15_eco1.odb $(ECO_BUILD)/15_eco1.electrical $(INPUTS)/eco1_final.md5 $(ADDITIONAL_LIBS)
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/16_eco1.odb $(ECO_BUILD)/16_eco1.electrical $(INPUTS)/eco1_final.md5 $(ADDITIONAL_LIBS)
 	$(ECO_ENV) $(OPENROAD) flow/sky130/eco1_final.tcl > $(ECO_LOGS)/final.log 2>&1 || (tail -30 $(ECO_LOGS)/final.log; exit 1)
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb

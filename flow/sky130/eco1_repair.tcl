@@ -40,7 +40,7 @@ foreach net [$block getNets] {
 # sizes for slew and capacitance. Setup is repaired to 0.02 ns, and hold to
 # the specification's 0.05 ns with a little over, as in the timing ECO.
 set eco_cells {}
-set handle [open $::build/14_eco1_cells.txt]
+set handle [open $::build/${from}_cells.txt]
 foreach name [split [string trim [read $handle]] "\n"] {
     dict set eco_cells $name 1
 }
@@ -93,10 +93,15 @@ foreach net [$block getNets] {
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
-repair_timing -setup -setup_margin 0.02 -max_passes 10 -skip_buffer_removal
-unset_case_analysis [get_ports scan_enable]
-repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
-set_case_analysis 0 [get_ports scan_enable]
+# In the second round repair_timing stopped on a segmentation fault in the
+# global router's callback of a cell swap (fix-5), so a round may run with
+# ECO_TIMING_REPAIR=0 and mend slew and capacitance only.
+if {![info exists ::env(ECO_TIMING_REPAIR)] || $::env(ECO_TIMING_REPAIR)} {
+    repair_timing -setup -setup_margin 0.02 -max_passes 10 -skip_buffer_removal
+    unset_case_analysis [get_ports scan_enable]
+    repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
+    set_case_analysis 0 [get_ports scan_enable]
+}
 
 proc overlaps {inst} {
     set box [$inst getBBox]
@@ -129,6 +134,16 @@ foreach inst [$block getInsts] {
 puts "ECO repair: $kept start cells resized in place, $restored given their old size back"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# The ECO's cells for the next round
+set handle [open $::build/${to}_cells.txt w]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $eco_cells $name] || ![dict exists $before $name]} {
+        puts $handle $name
+    }
+}
+close $handle
 
 # Legalize the new and resized cells only
 set changed {}

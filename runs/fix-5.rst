@@ -1,0 +1,66 @@
+fix-5: new cells on the freed places
+====================================
+
+fix-5 ran ``make eco1`` on a copy of route-15's final database at 8
+threads (build folder ``eco1d``) at 5a37298, with the cut at frozen nets,
+each new cell started on the nearest place freed by the swept gates and one
+free site beside it. The second repair round (``16_eco1``) was run at the
+commit of this record.
+
+Stages
+------
+
+=================  ============  ==========================================================
+Stage              Wall time     Outcome
+=================  ============  ==========================================================
+``14_eco1``        10.8 min      337 cells added, 339 swept, 96, 38 and 21 new cells
+                                 upsized, 66 buffers, 538 nets routed (29 reset nets named
+                                 by ``access_traps.tcl`` among them), first try, 6 diodes
+``15_eco1``        9.1 min       repair on the extraction: 13 slew misses (7 resized, 6
+                                 buffers), 3 setup endpoints; 1 start cell resized in place
+                                 and 1 given its old size back; 86 nets routed, 1 diode
+``16_eco1``        about 5 min   its timing repair stopped on a segmentation fault in the
+                                 global router's callback of a cell swap, twice, also
+                                 without size-up moves; run again mending slew only (8
+                                 cells resized, 32 nets routed)
+=================  ============  ==========================================================
+
+The fault's trace::
+
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+     4# odb::dbInst::swapMaster(odb::dbMaster*)
+     5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+
+Timing and slew on each stage's own extraction, at ss for setup and ff for
+hold:
+
+=========================  ==============  =============  =====  =====================
+Database                   Setup WNS (ns)  TNS (ns)       Hold   Pins over slew limit
+=========================  ==============  =============  =====  =====================
+route-15 (start)           +0.396          0.00           0.078  0
+``14_eco1``                -0.610          -1.70          0.078  --
+``15_eco1``                -0.311          -0.31          0.078  29 on 7 new nets
+``16_eco1``                -0.327          -0.33          0.078  2 on 1 new net
+=========================  ==============  =============  =====  =====================
+
+The worst endpoint is a ``weighted_amplitude_total`` register, and the two
+pins over slew are ``eco1_92/X`` and ``eco1_91/A`` (1.08 ns against 0.75 ns).
+The electrical check stopped the flow there, so no final database, GDS,
+project check or sign-off exists for fix-5.
+
+Figures against the ECO's targets: 416 cells added (7 of them diodes)
+against at most 674, 339 start cells swept, all listed in
+``signoff/ssw_engine_eco1.swept.toml``, no hold cell added or swept, and
+the three stages took about 25 minutes without extraction (run one at a
+time, not in one ``make`` call). Start cells were locked in every
+legalization, but the ``frozen`` check, which would confirm that none moved,
+was not run.
+
+What went unchecked
+-------------------
+
+No sign-off, tree comparison, power, DRC or LVS was run on the ECO's
+database. The stage times were not measured in one run. The cause of the
+segmentation fault was not looked into.

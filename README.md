@@ -11,66 +11,68 @@ SG13G2 as the reference.
 
 ![Routed layout](runs/ssw_engine_layout.png)
 
-The picture is the GDS of `route-15` (release 1.2), drawn by `make
-picture`. The seven SRAMs lie along the north and south edges with their
-pins facing the logic between them. Samples enter on the west edge, and the
+The picture is the GDS of `route-15` (release 1.2). The seven SRAMs lie
+along the north and south edges, samples enter on the west edge, and the
 servo link leaves on the east edge.
 
 ## Status
 
-**Release 1.2 is signed off.** It rebuilds the `core_clk` tree without an
-RTL change. Its release run `route-15`, one uninterrupted `make signoff`
-from a clean clone of 9be6fe0, gave `SIGNOFF PASS ssw_engine: 29 passed` in
-`signoff-15`, and `check-ihp`, `check-reset-x`, `check-layout-final`,
-`check-scan` and `check-records` passed in the same run. With the pending
-list emptied (683e2f4), `signoff run --release` on the same layout gave
-`SIGNOFF PASS ssw_engine: 30 passed`. Main's layout flow is release 1.2's.
-Releases 1.1 (`route-8`) and 1.0 (`route-4`) stay buildable from their
-commits ([runs/history.rst](runs/history.rst)), and every run is in
-[runs/README.rst](runs/README.rst).
+**Release 1.2 is signed off.** Its release run `route-15`, one
+uninterrupted `make signoff` from a clean clone of 9be6fe0, gave `SIGNOFF
+PASS ssw_engine: 29 passed` (`signoff-15`) with every project check
+passing, and `signoff run --release` gave 30 passed after the pending list
+was emptied (683e2f4). Runs are in [runs/README.rst](runs/README.rst), and
+how each release came about in [runs/history.rst](runs/history.rst).
 
-**Release 1.3 is in progress.** It is a functional ECO that fixes the
-carried-`Sia` miss (Open items) with `eco/rtl/ssw_fit.sv.patch`, which
-`make eco1-sources` applies to a copy of `rtl/`. Its figures are not
-measured yet.
+**Release 1.3 is not signed off, and its release run has not been made.**
+It fixes the carried-`Sia` miss as a functional ECO on release 1.2's final
+database (specification, Functional ECO). The RTL and bench changes are
+patches in `eco/`, applied to a copy by `make eco1-sources`. `make eco1`
+synthesizes the copy, finds the changed registers and their cones by
+simulating both netlists, adds the cones with every start cell locked and
+routes only the ECO's nets. `make signoff` signs off release 1.2 and then
+the ECO (`signoff/ssw_engine_eco1.toml`, with a `[frozen]` table). The
+patched bench passes on the patched copy and fails on the frozen RTL at the
+carried-`Sia` bursts only. The best of five trials on a copy of route-15
+(fix-5) adds 416 cells for a 337-cell cone but misses setup by 0.327 ns on
+one register and the slew limit on one new net, and its second repair
+round's timing repair crashed OpenROAD ([runs/fix-5.rst](runs/fix-5.rst)).
+Both misses stand in `signoff/pending`.
 
 ## Targets and results
 
-The figures are from `route-4` and `signoff-4` (release 1.0, layout 4c0db7c
-and d9e631b, sign-off 54143e3), `route-8` and `signoff-8` (release 1.1,
-[runs/route-8.rst](runs/route-8.rst)) and `route-15` and `signoff-15`
-(release 1.2, [runs/route-15.rst](runs/route-15.rst)). Release 1.2 meets
-every target (the Liberty power is a measurement, and the cell count
-corrects the plan). The last seven rows are release 1.2's clock tree
-targets, and release 1.0's figures there are for comparison. Release 1.2's
-earlier runs are in [runs/history.rst](runs/history.rst).
+The figures are from `route-4` and `signoff-4` (release 1.0, sign-off
+54143e3), `route-8` and `signoff-8` (release 1.1) and `route-15` and
+`signoff-15` (release 1.2, [runs/route-15.rst](runs/route-15.rst)), and
+for 1.3 from the trial fix-5 at 5a37298 and CI. Release 1.2 meets every
+target. The last seven rows are release 1.2's clock tree targets.
 
-| Target (specification) | 1.0 (route-4) | 1.1 (route-8) | 1.2 (route-15) | 1.3 (in progress, not yet run) |
+| Target (specification) | 1.0 (route-4) | 1.1 (route-8) | 1.2 (route-15) | 1.3 trial (fix-5, not a release) |
 |---|---|---|---|---|
-| 4 samples per core cycle, sustained | 4.000, also on the final netlist | 4.000, also on the final netlist | 4.000, also on the final netlist | |
+| 4 samples per core cycle, sustained | 4.000, also on the final netlist | 4.000, also on the final netlist | 4.000, also on the final netlist || 4.000 on the patched RTL (check-function-eco1, CI) |
 | Latency at most 16 core cycles | 16 in every run | 16 in every run | 16 in every run | |
-| Bench, coverage (90% lines and branches), mutants | all pass | all pass (locked bench); 98.2% lines, 95.6% branches; mutants 29 of 30, 19 of 20 | all pass (locked bench, twelfth run on `tests/cases/limits`); 98.4% lines, 95.8% branches; mutants 29 of 30, 19 of 20 | |
+| Bench, coverage (90% lines and branches), mutants | all pass | all pass (locked bench); 98.2% lines, 95.6% branches; mutants 29 of 30, 19 of 20 | all pass (locked bench, twelfth run on `tests/cases/limits`); 98.4% lines, 95.8% branches; mutants 29 of 30, 19 of 20 || all pass on the patched copy, twelfth run with the alignment and known_miss cases; mutants 29 of 30, 19 of 20 |
 | Sign-off `power_mw` on the workload at most 75 mW | 92.87 mW | 67.57 mW | 65.86 mW | |
 | Liberty power of the cells and SRAMs (the sign-off adds 5 mW per SRAM) | 57.87 mW: clock network 12.6, sequential 13.5, combinational 17.8, SRAMs 14.0 | 32.57 mW: clock network 9.4, sequential 9.5, combinational 13.4, SRAMs 0.2 | 30.86 mW: clock network 7.7, sequential 9.5, combinational 13.5, SRAMs 0.2 | |
 | About 37,000 cells | 45,717 synthesized cells and 7 SRAMs | 45,862 and 7 SRAMs, 16 clock gates | 45,869 and 7 SRAMs, 16 clock gates | |
 | 1.6:1 outline at 44% starting utilization, die at most 5,420,000 um2 | 2941.95 x 1838.72 um (5,409,422 um2), 44.0% | the same | the same | |
 | Placed setup within 5% of the period (WNS >= -0.67 ns) | +0.201 ns | +0.290 ns | +0.320 ns | |
-| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.335 ns | +0.396 ns | |
-| Hold at every corner, both modes | +0.074 ns | +0.024 ns (ff); +0.050 tt, +0.090 ss | +0.078 ns (ff, a removal check; +0.093 hold); +0.133 tt, +0.278 ss | |
+| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.335 ns | +0.396 ns || -0.327 ns (func, own extraction, not signed off) |
+| Hold at every corner, both modes | +0.074 ns | +0.024 ns (ff); +0.050 tt, +0.090 ss | +0.078 ns (ff, a removal check; +0.093 hold); +0.133 tt, +0.278 ss || +0.078 ns at ff (own extraction) |
 | Port budgets and port-register skew | pass (worst offset 0.25 ns) | pass (worst offset 0.29 ns) | pass (worst offset 0.10 ns) | |
 | Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns; clock pins pass | core_clk 4.84 / 5.19 / 6.03 ns at ss, skew 1.19 ns (0.4 ns aim missed); clock pins at most 141.6 ps at tt (limit 150) | core_clk 3.26 / 3.44 / 3.77 ns at ss, skew 0.35 ns; clock pins at most 117.1 ps at tt | |
-| Slew, capacitance, fanout | no pin over its limit | no pin over its limit (worst slew 0.57 ns at ss) | no pin over its limit (worst slew 0.59 ns at ss) | |
+| Slew, capacitance, fanout | no pin over its limit | no pin over its limit (worst slew 0.57 ns at ss) | no pin over its limit (worst slew 0.59 ns at ss) || 2 pins over slew on one new net (1.08 ns) |
 | Static IR drop at most 3%, fed at the met5 strap ends west and east | 0.34% (6.1 mV) | 0.25% (4.4 mV) | 0.24% (4.4 mV) | |
 | Antennas, routing DRC, opens and shorts | pass | pass | pass | |
 | DRC and LVS on the GDS | pass (SRAMs as the kit's black boxes; no metal fill) | pass | pass | |
 | Scan: 8 chains, one domain change through a lockup latch | shift simulation passes | shift simulation passes, 799 cycles; every chain ends on core_clk | shift simulation passes, 799 cycles; every chain ends on core_clk | |
-| No control output unknown after reset | pass | pass | pass | |
-| IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | |
+| No control output unknown after reset | pass | pass | pass || pass on the patched netlist |
+| IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs || 71,881 instances, 7 IHP SRAMs (patched RTL) |
 | Records bit-identical on the IHP netlist and the sky130 routed netlist | 92 lines identical | 92 lines identical, 14 records and 14 corrections | 92 lines identical, 14 records and 14 corrections | |
 | `core_clk` skew at ss, every register and latch clock pin but the designed-late fit registers, at most 0.40 ns | 0.49 ns | 1.19 ns | 0.354 ns | |
 | `core_clk` mean insertion at ss at most 4.0 ns | 3.67 ns | 5.19 ns | 3.44 ns | |
 | Fit registers within 0.1 ns of their planned 0.4 ns after the mean, at ss | about 0.4 ns | 0.24 to 0.64 ns | 0.301 to 0.339 ns | |
-| Hold cells in the final database at most 100 | 51 | 233 | 50 | |
+| Hold cells in the final database at most 100 | 51 | 233 | 50 || none added or swept |
 | Hold slack at least +0.05 ns at every corner and mode | +0.074 ns | +0.024 ns | +0.078 ns (ff, a removal check; +0.093 hold) | |
 | Clock network Liberty power on the workload at most 8.5 mW | 12.62 mW | 9.40 mW | 7.66 mW by cell name, 7.63 in the sign-off's clock group | |
 | Sign-off `power_mw` not above release 1.1 | 92.87 mW | 67.57 mW | 65.86 mW | |
@@ -93,7 +95,8 @@ The test command, which CI runs through `.ci/run`, is
     make -j3 ci THREADS=8
 
 It runs the model's unit tests, `signoff run signoff/ssw_engine.toml --only
-lock,design,bench,coverage,mutants`, `check-known-misses`, the flow from
+lock,design,bench,coverage,mutants`, the same on the ECO's configuration and
+patched copy (`check-function-eco1`), `check-known-misses`, the flow from
 synthesis through global placement and scan stitching (which stops on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the floorplan and scan check `check-stitched`
@@ -120,9 +123,8 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   the fit by whole delay cells, and a tuning timed in place missed once
   routed. A correction that holds needs the new wires extracted, for example
   a fourth round that only measures and mends the fit.
-- The tree changes after the plan's review (design review, CR1 to CR10)
-  rest on route-12's trials and route-13 to route-15, not on that review
-  ([runs/history.rst](runs/history.rst)).
+- The tree as built was reviewed after CR1 to CR10 (design review, TR1 to
+  TR11): one serious finding (TR1 below) and five minor ones stay open.
 - The clock nets route with the default rules on met1 to met4, and neither
   a non-default rule nor early routing was tried. The tree stage's slew
   repair reads slews once (a second pass read stale slews in route-6).
@@ -130,26 +132,27 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   19 of 20 caught), both argued equivalent. Seeds 2 and 3 leave four that no
   case of the locked bench can show ([runs/history.rst](runs/history.rst),
   Mutant survivors).
-- A functional miss of the frozen RTL: with `H` of 1, a burst whose first
-  window has its inner positions and right guard in one core cycle gets the
-  previous burst's `Sia` added to its own (`weighted_amplitude_total` in
-  `rtl/ssw_fit.sv`), so its position, records and correction are wrong.
-  `check-known-misses` shows it ([runs/history.rst](runs/history.rst),
-  The carried-Sia miss).
+- The frozen RTL's carried-`Sia` miss (`check-known-misses`) is fixed only
+  in release 1.3, which is not signed off (Status). The cause of OpenROAD's
+  crash in the ECO's second repair round was not looked into.
+- A capture cycle that pulses both clocks in phase breaks hold from
+  `apb_pclk` to `core_clk` (design review, TR1). The integration notes ask
+  for one clock per capture cycle, and no constraint set times capture.
 - The SRAM input pins are held to the design-wide 0.75 ns, and their setup
   there is extrapolated from tables that stop near 0.04 ns.
 - The block has no metal fill by decision (specification, Layout), and
   density is left to the chip's fill and DRC.
 - A buffer that the ECO adds is extracted only in the next round or the
-  electrical check ([runs/eco-1.rst](runs/eco-1.rst)), and its incremental
-  routes meet DRT-1231 on reset pins for a cause not found
-  ([runs/history.rst](runs/history.rst)).
+  electrical check ([runs/eco-1.rst](runs/eco-1.rst)). The incremental
+  routes lose access to reset pins through a router fault; the functional
+  ECO routes those nets afresh up front, and release 1.2's rounds keep their
+  retries ([runs/drt-1231.rst](runs/drt-1231.rst)).
 - The shift constraints and the sign-off configuration name the fixed chain
   ends, so they do not hold for route-4 (chain 5 ending on an APB flop) and
   the release 1.0 views.
 - CI takes 22 to 30 minutes against its 20-minute aim, most of it in global
-  placement's single-threaded repair ([runs/history.rst](runs/history.rst),
-  CI time).
+  placement's single-threaded repair; with the ECO's function checks it took
+  1,554 s on 6b3b861 ([runs/history.rst](runs/history.rst), CI time).
 
 ## Repository
 
@@ -162,6 +165,6 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
 | `constraints/` | SDC by mode (`func`, `shift`) and the shared interface file |
 | `flow/` | synthesis settings (sky130hd, IHP), layout stages and checks in Tcl |
 | `signoff/` | sign-off configuration, locked limits, grid feed points, pending list |
-| `eco/` | RTL patches of release 1.3 |
+| `eco/` | RTL and bench patches of release 1.3 |
 | `doc/` | specification, interface, design review, integration notes, power grid |
 | `runs/` | run table, run records, history, `signoff.csv`, layout picture |
