@@ -39,6 +39,26 @@ its views and signoff-15 for the sign-off. A figure of release 1.1 given for
 comparison names route-8 or signoff-8. A later release replaces those
 figures and keeps the rest.
 
+Release 1.3
+-----------
+
+Release 1.3 fixes the carried-``Sia`` miss of the frozen RTL by a
+functional ECO on route-15's final database (specification, Fit and
+Functional ECO), and is not signed off. Its release run has not been made,
+and its best trial (fix-5, on a copy of route-15) misses setup by 0.327 ns,
+so there are no release 1.3 views yet and the release 1.2 views below stay
+the ones to take.
+
+Nothing changes at the ports: the ECO keeps the ports, pins, pin order,
+outline, clock tree and placement of release 1.2. The records change only
+for a burst whose first window closes in its ``burst_start`` cycle, which
+happens with ``H = 1`` and ``E(j, 0) = 1 mod 4``: its position, ampos record,
+correction and learned RRO entry are now those of the model (interface,
+Where requests meet). The workload of ``check-records`` has no such burst.
+The IHP reference of the patched RTL is ``build/eco1/ihp/ssw_engine_ihp.v``
+(``make eco1-synth-ihp``); ``check-eco1-ihp`` found every one of its 71,881
+instances in the IHP libraries, 7 of them SRAMs.
+
 Changes from release 1.1
 ------------------------
 

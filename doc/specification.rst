@@ -1337,10 +1337,11 @@ Stage                   Work
 ``14_eco1``             Release 1.2's ``final.odb``: fillers removed, the cones' cells created
                         and connected, the 23 register inputs moved onto them, and every gate
                         left without a load swept (with its antenna diodes, as long as none
-                        of its outputs is still read). Each new cell starts at the centre of
-                        the placed pins that it connects, and the legalizer moves only the
-                        new cells, with every start cell locked and two free sites on each
-                        side of a new cell. On the placement estimate a new cell whose
+                        of its outputs is still read). Each new cell starts on the place of a
+                        swept gate nearest the centre of its inputs' drivers and its
+                        outputs' loads, and the legalizer moves only the new cells, with
+                        every start cell locked and a free site on each side of a new
+                        cell. On the placement estimate a new cell whose
                         output slews over 0.5 ns takes the next drive, and ``repair_design``
                         buffers the changed nets, with every other net and every start cell
                         that drives a changed net marked do not touch. Only the changed nets
@@ -1349,12 +1350,16 @@ Stage                   Work
                         wires. The global route gives guides with a third of the routing
                         stage's layer adjustments, since the routed wires already fill the
                         fit's area, and the detailed route routes the nets without wires.
-``15_eco1``             On ``14_eco1``'s extraction, with the same do-not-touch marks around
-                        the ECO's cells and nets: ``repair_design``, setup repaired to
-                        0.02 ns and hold to 0.06 ns. The changed cells and nets are placed
+``15_eco1``             On ``14_eco1``'s extraction: ``repair_design`` with the same
+                        do-not-touch marks around the ECO's cells and nets, then setup
+                        repaired to 0.02 ns and hold to 0.06 ns without marks and without
+                        buffer removal. A start cell that the repair resized keeps its size
+                        only where it fits in place. The changed cells and nets are placed
                         and routed as in ``14_eco1``. Release 1.2's paths all lie beyond
-                        both margins. ``15_eco1``'s own extraction must be free of slew and
-                        capacitance misses.
+                        both margins.
+``16_eco1``             The same on ``15_eco1``'s extraction, slew and capacitance only,
+                        since the timing repair crashed OpenROAD there (run record fix-5).
+                        Its own extraction must be free of slew and capacitance misses.
 ``final``, GDS          As release 1.2's, in ``build/eco1/``.
 ======================  ======================================================================
 

@@ -333,4 +333,6 @@ c575189  1,630 s  a trial run
 683e2f4  1,750 s  route-15's release sign-off and a trial, at a load
                   average of up to 23
 85bde4f  1,826 s  no other run on the machine
+6b3b861  1,554 s  ECO trials; the first with the ECO's function checks
+5a37298  1,531 s  ECO trial fix-5
 =======  =======  ====================================================
