@@ -699,7 +699,7 @@ $(eval $(call eco_extraction,16_eco1))
 $(ECO_BUILD)/16_eco1.odb: $(ECO_BUILD)/15_eco1.odb $(ECO_BUILD)/15_eco1_slow.spef $(ECO_BUILD)/15_eco1_fast.spef \
         $(INPUTS)/eco1_repair.md5 $(ADDITIONAL_LIBS)
 	$(call eco1_stage,16_eco1,15_eco1,eco1_repair)
-$(ECO_BUILD)/16_eco1.odb: export ECO_TIMING_REPAIR = 0
+$(ECO_BUILD)/16_eco1.odb: private export ECO_TIMING_REPAIR = 0
 
 $(ECO_BUILD)/16_eco1.electrical: $(ECO_BUILD)/16_eco1_slow.spef $(ECO_BUILD)/16_eco1_fast.spef $(INPUTS)/electrical.md5
 	STAGE=16_eco1 $(ECO_ENV) $(OPENROAD) flow/sky130/electrical.tcl > $(ECO_LOGS)/16_eco1_electrical.log 2>&1 || \
