@@ -801,8 +801,8 @@ checks.
        new cell.
      - Cone step log
 
-What the plan took from this review, as of the trial run fix-1 on a copy of
-route-15's final database:
+What the plan took from this review, as of the trial runs fix-1 to fix-6
+on a copy of route-15's final database:
 
 - ER1: ``signoff-eco1`` writes the list of swept gates from the patch
   stage's own list in every run before the sign-off, and says when it
@@ -810,7 +810,8 @@ route-15's final database:
 - ER2: both stages retry on DRT-1231 as release 1.2's rounds do, never
   with a full route, and route afresh up front the reset nets that the
   router cannot take up again (``flow/sky130/access_traps.tcl``, run record
-  drt-1231). fix-1's patch stage routed at its first try.
+  drt-1231). With it the patch stages of fix-3 and fix-5 routed at their
+  first try.
 - ER3: not taken. The plan copies the synthesized cones, as the ECO's
   method asks, and the 23-gate patch would be a hand edit that no script
   derives from the two netlists. The ``cells_added`` goal is held against

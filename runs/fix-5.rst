@@ -58,6 +58,19 @@ time, not in one ``make`` call). Start cells were locked in every
 legalization, but the ``frozen`` check, which would confirm that none moved,
 was not run.
 
+fix-6
+-----
+
+fix-6 ran ``15_eco1`` again on fix-5's patch with the setup repair aimed
+at 0.4 ns on the 23 changed registers alone (every other endpoint cut from
+the repair for that session), since fix-5's routed repair had lost 0.39 ns
+against its estimate. The repair reached +0.004 ns on its estimate, with 17
+cells resized and 6 pins swapped, and the routed round came out at
+-0.327 ns (TNS -0.950 ns), no better than fix-5's. The change was taken out
+again. fix-6 also showed that the slew-only setting of the second round
+reached the first round too when both were built in one call, which
+4d78e7b fixes.
+
 What went unchecked
 -------------------
 

@@ -33,7 +33,7 @@ simulating both netlists, adds the cones with every start cell locked and
 routes only the ECO's nets. `make signoff` signs off release 1.2 and then
 the ECO (`signoff/ssw_engine_eco1.toml`, with a `[frozen]` table). The
 patched bench passes on the patched copy and fails on the frozen RTL at the
-carried-`Sia` bursts only. The best of five trials on a copy of route-15
+carried-`Sia` bursts only. The best of six trials on a copy of route-15
 (fix-5) adds 416 cells for a 337-cell cone but misses setup by 0.327 ns on
 one register and the slew limit on one new net, and its second repair
 round's timing repair crashed OpenROAD ([runs/fix-5.rst](runs/fix-5.rst)).
