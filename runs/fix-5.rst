@@ -66,14 +66,52 @@ at 0.4 ns on the 23 changed registers alone (every other endpoint cut from
 the repair for that session), since fix-5's routed repair had lost 0.39 ns
 against its estimate. The repair reached +0.004 ns on its estimate, with 17
 cells resized and 6 pins swapped, and the routed round came out at
--0.327 ns (TNS -0.950 ns), no better than fix-5's. The change was taken out
-again. fix-6 also showed that the slew-only setting of the second round
+-0.327 ns (TNS -0.950 ns), no better than fix-5's, and its slew-only second
+round ended at -0.335 ns (TNS -0.610 ns) with 5 pins over the slew limit.
+The change was taken out again. fix-6 also showed that the slew-only setting of the second round
 reached the first round too when both were built in one call, which
 4d78e7b fixes.
+
+Sign-off of fix-6's database
+----------------------------
+
+To see every other check, fix-6's ``16_eco1`` was written out as a final
+database and GDS past its failing electrical check (by hand, in the trial's
+build folder), and signed off with the ECO's configuration against
+route-15's final database::
+
+    signoff run signoff/ssw_engine_eco1.toml -D layout=build/eco1d \
+        -D start=<route-15's build> --out build/signoff/eco1_fix6
+    SIGNOFF FAIL ssw_engine_eco1 (not signed off): 28 passed; failed: slack, electrical, record
+
+=========================  ===========================================================
+Check or figure            Result
+=========================  ===========================================================
+equiv, rtl, gatesim        pass: the layout's netlist equals the patched synthesis
+frozen                     pass, 9 items: ports, pins, pin order, outline, clock tree,
+                           placement (339 swept gates listed), met5 and via4
+``cells_added``            410 (goal at most 674); ``cells_removed`` 339,
+                           ``cells_resized`` 1, ``cells_moved`` 0
+``nets_rerouted``          995
+``power_mw``               65.897 (goal at most 66.19; route-15 65.86)
+slack                      setup -0.335 ns at ss (func), 2 of 8,296 endpoints, TNS
+                           -0.610 ns, from ``u_peak/crossing_index[0]`` to
+                           ``u_fit/weighted_amplitude_total[20]``; hold +0.078 ns at ff,
+                           +0.133 at tt, +0.278 at ss, as route-15
+electrical                 5 pins over the 0.75 ns slew limit at ss, worst
+                           ``eco1_168/B`` 0.894 ns
+clock arrival, slew        core_clk mean 3.441 ns at ss (route-15 3.44), clock pins at most
+                           116.9 ps at tt (route-15 117.1)
+DRC, LVS, routing,         pass, 0 DRC violations, IR drop 0.24%
+antenna, IR
+record                     error: ``runs/signoff.csv`` has no row for the ECO's
+                           configuration yet (a release run records it)
+=========================  ===========================================================
 
 What went unchecked
 -------------------
 
-No sign-off, tree comparison, power, DRC or LVS was run on the ECO's
-database. The stage times were not measured in one run. The cause of the
-segmentation fault was not looked into.
+The project's own checks (tree comparison, scan shift, records, reset) were
+not run on an ECO database, and the sign-off above is of a database that
+failed the flow's electrical check. The stage times were not measured in one
+run. The cause of the segmentation fault was not looked into.

@@ -34,6 +34,13 @@ max = 674
 figure = "power_mw"
 max = 66.19
 
+# Nets rerouted: the ECO's stages route about 550 nets of their own (fix-6:
+# 551 over the three stages), and the detailed router moves neighbours to
+# fit them in (fix-6: 995 in all); a full route would take all 54,000
+[[goal]]
+figure = "nets_rerouted"
+max = 1100
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$start/sram_lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"

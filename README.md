@@ -37,6 +37,8 @@ carried-`Sia` bursts only. The best of six trials on a copy of route-15
 (fix-5) adds 416 cells for a 337-cell cone but misses setup by 0.327 ns on
 one register and the slew limit on one new net, and its second repair
 round's timing repair crashed OpenROAD ([runs/fix-5.rst](runs/fix-5.rst)).
+A sign-off of a trial's database passed every other check, `equiv` and the
+`[frozen]` table among them, with 410 cells added and `power_mw` 65.90.
 Both misses stand in `signoff/pending`.
 
 ## Targets and results
@@ -49,30 +51,30 @@ target. The last seven rows are release 1.2's clock tree targets.
 
 | Target (specification) | 1.0 (route-4) | 1.1 (route-8) | 1.2 (route-15) | 1.3 trial (fix-5, not a release) |
 |---|---|---|---|---|
-| 4 samples per core cycle, sustained | 4.000, also on the final netlist | 4.000, also on the final netlist | 4.000, also on the final netlist || 4.000 on the patched RTL (check-function-eco1, CI) |
+| 4 samples per core cycle, sustained | 4.000, also on the final netlist | 4.000, also on the final netlist | 4.000, also on the final netlist | 4.000 on the patched RTL (check-function-eco1, CI) |
 | Latency at most 16 core cycles | 16 in every run | 16 in every run | 16 in every run | |
-| Bench, coverage (90% lines and branches), mutants | all pass | all pass (locked bench); 98.2% lines, 95.6% branches; mutants 29 of 30, 19 of 20 | all pass (locked bench, twelfth run on `tests/cases/limits`); 98.4% lines, 95.8% branches; mutants 29 of 30, 19 of 20 || all pass on the patched copy, twelfth run with the alignment and known_miss cases; mutants 29 of 30, 19 of 20 |
-| Sign-off `power_mw` on the workload at most 75 mW | 92.87 mW | 67.57 mW | 65.86 mW | |
+| Bench, coverage (90% lines and branches), mutants | all pass | all pass (locked bench); 98.2% lines, 95.6% branches; mutants 29 of 30, 19 of 20 | all pass (locked bench, twelfth run on `tests/cases/limits`); 98.4% lines, 95.8% branches; mutants 29 of 30, 19 of 20 | all pass on the patched copy, twelfth run with the alignment and known_miss cases; mutants 29 of 30, 19 of 20 |
+| Sign-off `power_mw` on the workload at most 75 mW | 92.87 mW | 67.57 mW | 65.86 mW | 65.90 mW (fix-6, diagnostic sign-off) |
 | Liberty power of the cells and SRAMs (the sign-off adds 5 mW per SRAM) | 57.87 mW: clock network 12.6, sequential 13.5, combinational 17.8, SRAMs 14.0 | 32.57 mW: clock network 9.4, sequential 9.5, combinational 13.4, SRAMs 0.2 | 30.86 mW: clock network 7.7, sequential 9.5, combinational 13.5, SRAMs 0.2 | |
 | About 37,000 cells | 45,717 synthesized cells and 7 SRAMs | 45,862 and 7 SRAMs, 16 clock gates | 45,869 and 7 SRAMs, 16 clock gates | |
 | 1.6:1 outline at 44% starting utilization, die at most 5,420,000 um2 | 2941.95 x 1838.72 um (5,409,422 um2), 44.0% | the same | the same | |
 | Placed setup within 5% of the period (WNS >= -0.67 ns) | +0.201 ns | +0.290 ns | +0.320 ns | |
-| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.335 ns | +0.396 ns || -0.327 ns (func, own extraction, not signed off) |
-| Hold at every corner, both modes | +0.074 ns | +0.024 ns (ff); +0.050 tt, +0.090 ss | +0.078 ns (ff, a removal check; +0.093 hold); +0.133 tt, +0.278 ss || +0.078 ns at ff (own extraction) |
+| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.335 ns | +0.396 ns | -0.327 ns (fix-5); -0.335 ns in fix-6's sign-off, 2 endpoints |
+| Hold at every corner, both modes | +0.074 ns | +0.024 ns (ff); +0.050 tt, +0.090 ss | +0.078 ns (ff, a removal check; +0.093 hold); +0.133 tt, +0.278 ss | +0.078 ns at ff (own extraction) |
 | Port budgets and port-register skew | pass (worst offset 0.25 ns) | pass (worst offset 0.29 ns) | pass (worst offset 0.10 ns) | |
 | Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns; clock pins pass | core_clk 4.84 / 5.19 / 6.03 ns at ss, skew 1.19 ns (0.4 ns aim missed); clock pins at most 141.6 ps at tt (limit 150) | core_clk 3.26 / 3.44 / 3.77 ns at ss, skew 0.35 ns; clock pins at most 117.1 ps at tt | |
-| Slew, capacitance, fanout | no pin over its limit | no pin over its limit (worst slew 0.57 ns at ss) | no pin over its limit (worst slew 0.59 ns at ss) || 2 pins over slew on one new net (1.08 ns) |
+| Slew, capacitance, fanout | no pin over its limit | no pin over its limit (worst slew 0.57 ns at ss) | no pin over its limit (worst slew 0.59 ns at ss) | 2 pins over slew on one new net (1.08 ns) |
 | Static IR drop at most 3%, fed at the met5 strap ends west and east | 0.34% (6.1 mV) | 0.25% (4.4 mV) | 0.24% (4.4 mV) | |
-| Antennas, routing DRC, opens and shorts | pass | pass | pass | |
-| DRC and LVS on the GDS | pass (SRAMs as the kit's black boxes; no metal fill) | pass | pass | |
+| Antennas, routing DRC, opens and shorts | pass | pass | pass | pass (fix-6) |
+| DRC and LVS on the GDS | pass (SRAMs as the kit's black boxes; no metal fill) | pass | pass | pass (fix-6) |
 | Scan: 8 chains, one domain change through a lockup latch | shift simulation passes | shift simulation passes, 799 cycles; every chain ends on core_clk | shift simulation passes, 799 cycles; every chain ends on core_clk | |
-| No control output unknown after reset | pass | pass | pass || pass on the patched netlist |
-| IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs || 71,881 instances, 7 IHP SRAMs (patched RTL) |
+| No control output unknown after reset | pass | pass | pass | pass on the patched netlist |
+| IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | 71,881 instances, 7 IHP SRAMs (patched RTL) |
 | Records bit-identical on the IHP netlist and the sky130 routed netlist | 92 lines identical | 92 lines identical, 14 records and 14 corrections | 92 lines identical, 14 records and 14 corrections | |
 | `core_clk` skew at ss, every register and latch clock pin but the designed-late fit registers, at most 0.40 ns | 0.49 ns | 1.19 ns | 0.354 ns | |
 | `core_clk` mean insertion at ss at most 4.0 ns | 3.67 ns | 5.19 ns | 3.44 ns | |
 | Fit registers within 0.1 ns of their planned 0.4 ns after the mean, at ss | about 0.4 ns | 0.24 to 0.64 ns | 0.301 to 0.339 ns | |
-| Hold cells in the final database at most 100 | 51 | 233 | 50 || none added or swept |
+| Hold cells in the final database at most 100 | 51 | 233 | 50 | none added or swept |
 | Hold slack at least +0.05 ns at every corner and mode | +0.074 ns | +0.024 ns | +0.078 ns (ff, a removal check; +0.093 hold) | |
 | Clock network Liberty power on the workload at most 8.5 mW | 12.62 mW | 9.40 mW | 7.66 mW by cell name, 7.63 in the sign-off's clock group | |
 | Sign-off `power_mw` not above release 1.1 | 92.87 mW | 67.57 mW | 65.86 mW | |
