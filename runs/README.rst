@@ -97,6 +97,7 @@ fix-5     5a37298  ECO patch   -0.610     -1.70      0.078   --        0    --
 fix-5     5a37298  ECO repair  -0.311     -0.31      0.078   --        0    --
 fix-5     560358d  ECO repair  -0.327     -0.33      0.078   --        0    --
 fix-6     (trial)  ECO repair  -0.327     -0.95      0.078   --        0    --
+fix-6     (trial)  sign-off    -0.335     -0.61      0.078   --        0    --
 ========  =======  ==========  =========  =========  ======  ========  ===  =====================
 
 Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
