@@ -335,4 +335,6 @@ c575189  1,630 s  a trial run
 85bde4f  1,826 s  no other run on the machine
 6b3b861  1,554 s  ECO trials; the first with the ECO's function checks
 5a37298  1,531 s  ECO trial fix-5
+b22e97f  1,664 s  ECO trial fix-6 and a second CI run
+431421e  1,533 s  fix-6's sign-off
 =======  =======  ====================================================
