@@ -84,14 +84,14 @@ Address  Name                  Acc  Fields
 0x04     ``CONTROL``           RW   [0] enable, [1] rro_enable, [2] learn_enable
 0x08     ``STATUS``            RO   [1:0] state (0 idle, 1 load, 2 search, 3 track),
                                     [2] completed_bank, [3] any_completed,
-                                    [31:16] revolutions
+                                    [31:16] revolutions, wraps
 0x0C     ``TEMPLATE_SELECT``   RW   [4:0] template
 0x10     ``MARK_SPACING``      RW   [15:0] ``D`` in samples
 0x14     ``SPIRAL_SPACING``    RW   [19:0] ``S`` in samples
 0x18     ``BURST``             RW   [6:0] marks ``N``, [12:8] half_width ``H``
 0x1C     ``SEARCH_GAP``        RW   [15:0] quiet cycles before a burst start
 0x20     ``SPIRALS``           RW   [9:0] spirals per revolution, [25:16] ``SPIRAL_FIRST``
-0x24     ``AMP_MIN``           RW   [17:0] least ``Sa`` of a valid spiral
+0x24     ``AMP_MIN``           RW   [17:0] least ``Sa`` of a valid spiral, unsigned
 0x28     ``GAIN_TIME``         RW   [11:0] ``Kpt``, [27:16] ``Kit``
 0x2C     ``GAIN_POS``          RW   [11:0] ``Kpp``, [27:16] ``Kip``
 0x30     ``GAIN_CROSS``        RW   [11:0] ``Kct`` (position into timing), [27:16] ``Kcp``
@@ -133,17 +133,25 @@ Bank swap                         Happens after the last spiral of a revolution 
                                   ``STATUS.completed_bank`` changes in the same cycle as the
                                   active bank, so a reader that checks ``revolutions`` before
                                   and after its readout knows whether it straddled a swap.
+                                  The engine writes only the active bank, which clearing
+                                  ``enable`` does not change, so the completed bank stays as
+                                  the swap left it until the next swap, across any number of
+                                  disables and re-enables.
 ``sv_ready`` low when a new       The presented correction stays stable; the new one waits in
 correction arrives                the pending register; a later one replaces it and counts in
                                   ``DROP_COUNT``.
 A window closes as a burst        The crossing belongs to the new burst, which starts from
 starts                            sums of zero, so its position and records are as in any
                                   other alignment of the first window. With ``H = 1`` this
-                                  holds for every burst at ``E(j, 0) = 1 mod 4``. Releases
-                                  1.0 to 1.2 carried the previous burst's ``Sia`` into such
-                                  an accepted crossing, and release 1.3 does not.
-``CONTROL`` write of enable 0     The engine returns to ``IDLE`` at once, drops any burst in
-while tracking                    progress and writes no record for it. A correction already on
+                                  holds for every burst at ``E(j, 0) = 1 mod 4``.
+``CONTROL`` write of enable 0     The core sees the write before its APB access completes,
+while tracking                    and the engine returns to ``IDLE`` at once. A burst whose
+                                  fit result comes while the core still sees ``enable`` at 1,
+                                  in cycle 12 after the right guard sample of its last window
+                                  is on the pins, is finished whole: its record, its learned
+                                  entry and its correction are written as usual. Every other
+                                  burst in progress is dropped whole, with no record, no
+                                  learned entry and no correction. A correction already on
                                   the link stays until taken.
 ================================  ============================================================
 
@@ -160,7 +168,10 @@ Reset              Minimum length              Effect
                                                sees the reset until the handshake is idle
                                                after it ends. An APB access in progress ends
                                                with ``apb_pslverr``, and a write in it may or
-                                               may not have been done.
+                                               may not have been done, unless the core
+                                               answered it before the APB side sees the
+                                               reset. In that case it ends normally and has
+                                               been done.
 ``apb_presetn``    4 ``apb_pclk`` and 4        APB side to idle (``apb_pready`` high,
                    ``core_clk`` periods        ``apb_pslverr`` low). The bridge's core side
                    (both clocks running)       drops any request; an access that the core had

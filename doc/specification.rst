@@ -71,11 +71,14 @@ Sequencer
 
 The sequencer has four states: ``IDLE``, ``LOAD``, ``SEARCH`` and ``TRACK``.
 It is in ``IDLE`` while ``CONTROL.enable`` is 0, and the loop integrators,
-the acquisition and the spiral count are cleared there. When ``enable`` is
-set, it reads the eight words of template ``TEMPLATE_SELECT`` (``LOAD``, one
-read a cycle with the engine's priority on the template RAM) and then
-enters ``SEARCH``. Clearing ``enable`` returns it to ``IDLE`` at once from
-any state.
+the acquisition and the spiral count are cleared there. When ``enable``
+changes from 0 to 1, it reads the eight words of template
+``TEMPLATE_SELECT`` (``LOAD``, one read a cycle with the engine's priority
+on the template RAM) and then enters ``SEARCH``. A write of 1 while
+``enable`` is 1 changes nothing in the sequencer. Clearing ``enable``
+returns it to ``IDLE`` at once from any state. The interface notes (Where
+requests meet) say which bursts in progress are then finished and which
+are dropped.
 
 Acquisition
 ~~~~~~~~~~~
@@ -118,8 +121,8 @@ sets ``S`` to the measured spiral period.
 
 Configuration must satisfy ``2 <= N <= 64``, ``1 <= H <= 31``,
 ``D >= 64``, ``D >= 2H + 5`` (so that two windows never share a guard),
-``S >= N * D + 2H + 80`` and ``SPIRALS_PER_REV`` from 1 to
-512. Other values give undefined measurements but never hang the engine.
+``S >= N * D + 2H + 80``, ``SPIRALS_PER_REV`` from 1 to
+512 and ``SPIRAL_FIRST`` below ``SPIRALS_PER_REV``. Other values give undefined measurements but never hang the engine.
 
 Crossings
 ---------
@@ -208,13 +211,7 @@ window and whatever ``H``. The sums are cleared in the core cycle in which
 the burst starts (``burst_start``), and a crossing whose window closes in
 that same cycle is the burst's first crossing and is added to the cleared
 sums. This happens only with ``H = 1`` and ``E(j, 0) = 1 mod 4``, where the
-first window's inner positions and right guard arrive in one cycle. The
-frozen RTL of releases 1.0 to 1.2 took ``Sia`` for that crossing from the
-previous burst when the crossing was accepted (the carried-``Sia`` miss), so
-that spiral's position, ampos record, correction and learned RRO entry were
-wrong. Release 1.3 fixes this by ECO, and the bench's twelfth run covers
-every lane of the first window at ``H = 1`` and ``H = 31``
-(``tests/cases/alignment``).
+first window's inner positions and right guard arrive in one cycle.
 
 The sums hold deviations from the expected times and not the whole times.
 The fitted time then carries only the reciprocal's relative error of a
@@ -265,8 +262,13 @@ The gains are 12-bit signed values from the gain registers. The errors are
 held to 16 bits (128 samples or marks), far beyond a window's reach, so the six
 loop products stay 12 by 16 bits. ``sat24`` and
 ``sat16`` clamp to the signed range of that width. The integrators are
-cleared in ``IDLE``. An invalid spiral leaves the integrators and the learned
-table unchanged and sends no correction.
+cleared in ``IDLE``, after the update of a burst that the disable finished.
+An invalid spiral leaves the integrators and the learned table unchanged and
+sends no correction.
+
+A change of ``rro_enable`` or ``learn_enable`` applies to every burst whose
+first window opens after it. For a burst already under way it may or may
+not apply.
 
 Link
 ----
@@ -275,8 +277,10 @@ The link register holds the correction presented on ``sv_data`` with
 ``sv_valid`` high until a rising edge of ``core_clk`` sees ``sv_ready``
 high. A new correction that arrives while one is presented waits in a
 pending register. A third one replaces the pending one, and
-``DROP_COUNT`` counts the replaced corrections. After the presented one is
-taken, the pending one is presented in the next cycle.
+``DROP_COUNT`` counts the replaced corrections. The pending one, or else one
+that arrives at that edge, is presented from the edge that takes the
+presented one. One that arrives at that edge while one is pending becomes
+the pending one, and none is dropped.
 
 Records
 -------
@@ -291,7 +295,10 @@ time         [31] valid, [30:24] ``n``, [23:0] ``time``
 ampos        [31:16] ``sat16(pos)``, [15:0] ``sat16(Sa)``
 ===========  ===========================================================
 
-The active bank starts at 0 after reset and whenever ``enable`` is cleared.
+The active bank is 0 after reset and is kept when ``enable`` is cleared, so
+a new run goes on filling the bank that the last run was filling and never
+writes the completed bank. Once a revolution has completed, the active bank
+is always the one that ``STATUS.completed_bank`` does not name.
 ``STATUS.completed_bank``, ``any_completed`` and ``revolutions`` keep their
 values until a core reset. After
 the record of spiral ``SPIRALS_PER_REV - 1`` has been written, the banks
