@@ -547,7 +547,7 @@ clock-report: $(ADDITIONAL_LIBS)
 	grep -q "^CLOCK TREE REPORT" $$log || tail -5 $$log; \
 	exit $$status
 
-# ECO 1: the carried-Sia fix
+# ECO 1: three RTL fixes on release 1.2's database
 # The frozen RTL and bench stay as they are. make copies them to
 # ECO_SOURCES and applies the patches of eco/ there; the ECO's synthesis,
 # bench and sign-off configuration read that copy.

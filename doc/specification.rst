@@ -1296,14 +1296,27 @@ Target                           What it holds
 Functional ECO (release 1.3)
 ----------------------------
 
-Release 1.3 fixes the carried-``Sia`` miss (Fit) on release 1.2's routed
-database, so that release 1.2's RTL, scripts and layout stay as they are and
-``make`` still rebuilds them. The fix is ``eco/rtl/ssw_fit.sv.patch``: the
-compressor's ``Sia`` row and the non-accepted branch of
-``weighted_amplitude_total`` read zero while ``burst_start`` is high. The
-bench change is ``eco/tb/ssw_engine_tb.sv.patch``. ``make eco1-sources``
-copies ``rtl/`` and the bench to ``build/eco1/src`` and applies both there,
-and the ECO's synthesis, bench and sign-off read that copy.
+Release 1.3 is release 1.2's routed database with three RTL fixes added by
+ECO, so that release 1.2's RTL, scripts and layout stay as they are and
+``make`` still rebuilds them. The fixes are patches in ``eco/rtl``:
+
+===============================  =========================================================
+Patch                            Change
+===============================  =========================================================
+``ssw_fit.sv.patch``             The compressor's ``Sia`` row and the non-accepted branch of
+                                 ``weighted_amplitude_total`` read zero while
+                                 ``burst_start`` is high (Fit).
+``ssw_record_writer.sv.patch``   Clearing ``enable`` keeps the active bank (Records). The
+                                 clock gate's enable is left as it was.
+``ssw_loops.sv.patch``           A burst that reached the loop stages is finished when
+                                 ``enable`` is cleared: its correction is sent and the
+                                 integrators take its update before ``IDLE`` clears them.
+===============================  =========================================================
+
+The bench changes are ``eco/tb/ssw_engine_tb.sv.patch``. ``make
+eco1-sources`` copies ``rtl/`` and the bench to ``build/eco1/src`` and
+applies every patch there, and the ECO's synthesis, bench and sign-off read
+that copy.
 
 Change cone
 ~~~~~~~~~~~
@@ -1314,7 +1327,10 @@ from the frozen netlist's almost everywhere although its function changed
 in one place. ``flow/sky130/eco_cones.py`` therefore compares the two
 netlists by function. It simulates both on the same 8,192 random patterns,
 with every register output, port and tie given equal values in both, and a
-register whose input simulates differently has changed. Its new fan-in cone
+register whose input simulates differently has changed. Six of the eight
+blocks of 1,024 patterns are biased, with a 1 at every leaf at a probability
+from 1/64 to 63/64, because uniform patterns almost never carry through the
+upper bits of ``revolutions``. Its new fan-in cone
 is copied from the patched netlist down to the nets that simulate exactly as
 a frozen net whose driver still stands in the layout's database, and those
 nets are reused. A net that reads constant on every pattern is never
@@ -1322,13 +1338,27 @@ reused. The simulation only chooses the cut. The sign-off's ``equiv`` check
 proves the layout's netlist against the patched synthesis register by
 register.
 
-On release 1.2's database this gives the 23 ``weighted_amplitude_total``
-registers as the only changed ones, and 337 synthesized cells in their new
-cones, which read 89 nets of the frozen design (``Sia``, the crossing's
-index and amplitude, ``burst_start``, ``crossing_done``,
-``crossing_accept`` and the rows of the frozen amplitude tree that do not
-depend on ``Sia``). The ECO's target is at most twice these 337 cells added
-in all, repair included.
+On release 1.2's synthesis this gives 91 changed registers and 434
+synthesized cells in their new cones, which read 212 nets of the frozen
+design:
+
+=====================================================  ===========  =====
+Registers                                              Cone cells   Fix
+=====================================================  ===========  =====
+``u_fit/weighted_amplitude_total`` (23)                337          Fit
+``u_loops/integrator_time``, ``integrator_position``   58           loops
+(48)
+``u_loops/correction_valid``                           0            loops
+``u_record_writer/active_bank``, ``completed_bank``,   39           records
+``any_completed``, ``revolutions`` (19)
+=====================================================  ===========  =====
+
+The fit's cones read ``Sia``, the crossing's index and amplitude,
+``burst_start``, ``crossing_done``, ``crossing_accept`` and the rows of the
+frozen amplitude tree that do not depend on ``Sia``. ``correction_valid``
+reads ``valid_product`` straight. The swap registers change because a swap
+that meets a disable is no longer dropped. The ECO's target is at most
+twice these 434 cells added in all, repair included.
 
 The whole fan-in cone down to the registers has 733 cells. Cut there, it
 overflowed 694 cells of the global grid in the fit's area, and its first
@@ -1342,7 +1372,7 @@ Stages
 Stage                   Work
 ======================  ======================================================================
 ``14_eco1``             Release 1.2's ``final.odb``: fillers removed, the cones' cells created
-                        and connected, the 23 register inputs moved onto them, and every gate
+                        and connected, the changed registers' inputs moved onto them, and every gate
                         left without a load swept (with its antenna diodes, as long as none
                         of its outputs is still read). Each new cell starts on the place of a
                         swept gate nearest the centre of its inputs' drivers and its
@@ -1388,7 +1418,7 @@ Targets
 ==========================================  ==========================================
 Target                                      Checked by
 ==========================================  ==========================================
-cells added at most 674 (twice the cone)    sign-off goal on ``cells_added``
+cells added at most 868 (twice the cone)    sign-off goal on ``cells_added``
 no start cell moved                         ``frozen`` (placement)
 nets rerouted at most the changed nets and  ``frozen`` figure ``nets_rerouted``, against
 those the router must touch, no full route  the stages' lists of routed nets

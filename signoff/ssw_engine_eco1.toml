@@ -1,6 +1,6 @@
 include = ["signoff/ssw_engine_eco1.limits.toml", "signoff/ssw_engine.power.toml", "signoff/ssw_engine_eco1.swept.toml"]
 design = "designs/ssw_engine_eco1.json"
-# Release 1.2's layout with the carried-Sia fix added by ECO; every check and
+# Release 1.2's layout with the three RTL fixes added by ECO; every check and
 # setting below the frozen table is release 1.2's (ssw_engine.toml)
 patience = 3
 
@@ -14,7 +14,7 @@ synth = "$layout/synth/ssw_engine.v"
 odb = "$layout/final.odb"
 gds = "$layout/final.gds"
 
-# Only the fix's cones may change. The gates that the fix left without a
+# Only the fixes' cones may change. The gates that the fixes left without a
 # load are swept, and ssw_engine_eco1.swept.toml, written by make
 # eco1-swept from the ECO's own list, names them.
 [frozen]
@@ -24,22 +24,23 @@ layers = ["met5", "via4"]
 reason = "a functional ECO on release 1.2's routed database: new cells in free sites, every start cell in place, no change to the clock tree, the grid or the ports"
 
 # ECO targets (specification, Functional ECO)
-# At most twice the 337 cells of the fix's synthesized cones, and the
+# At most twice the 434 cells of the fixes' synthesized cones, and the
 # power of release 1.2 (65.86 mW) plus 0.5%
 [[goal]]
 figure = "cells_added"
-max = 674
+max = 868
 
 [[goal]]
 figure = "power_mw"
 max = 66.19
 
-# Nets rerouted: the ECO's stages route about 550 nets of their own (fix-6:
-# 551 over the three stages), and the detailed router moves neighbours to
-# fit them in (fix-6: 995 in all); a full route would take all 54,000
+# Nets rerouted: with the fit's cones alone the ECO's stages routed 551 nets
+# of their own and the detailed router moved neighbours to fit them in
+# (fix-6: 995 in all). The three fixes' cones hold 434 cells against 337, so
+# the bound scales to 1,450; a full route would take all 54,000
 [[goal]]
 figure = "nets_rerouted"
-max = 1100
+max = 1450
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"

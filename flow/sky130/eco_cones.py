@@ -21,6 +21,8 @@ import sys
 SEQUENTIAL = re.compile(r"__(s?e?df|s?dlclkp|dlx|dlr)")
 MACRO = re.compile(r"^sky130_sram_")
 TIE = re.compile(r"__conb_")
+# Pattern blocks: words combined, and whether by OR (else AND)
+BIASES = [(1, False), (1, False), (2, False), (2, True), (4, False), (4, True), (6, False), (6, True)]
 
 
 def load(path):
@@ -81,16 +83,29 @@ class Netlist:
         return [(pin, bits[0]) for pin, bits in sorted(cell["connections"].items())
                 if cell["port_directions"][pin] == "input" and len(bits) == 1]
 
-    def random(self, label):
+    def uniform(self, label, width):
         seed = hashlib.sha256(label.encode()).digest()
-        value = int.from_bytes(seed, "big")
-        words = [value]
-        while len(words) * 256 < self.patterns:
+        total = int.from_bytes(seed, "big")
+        bits = 256
+        while bits < width:
             seed = hashlib.sha256(seed).digest()
-            words.append(int.from_bytes(seed, "big"))
+            total = (total << 256) | int.from_bytes(seed, "big")
+            bits += 256
+        return total & ((1 << width) - 1)
+
+    def random(self, label):
+        # Biased blocks
+        # Uniform patterns almost never carry through a long counter or meet a
+        # wide AND, so each block gives every leaf one probability of a 1, from
+        # 1/64 to 63/64, and the first two blocks are uniform.
+        width = -(-self.patterns // len(BIASES))
         total = 0
-        for word in words:
-            total = (total << 256) | word
+        for block, (words, ones) in enumerate(BIASES):
+            value = (1 << width) - 1 if not ones else 0
+            for word in range(words):
+                part = self.uniform(f"{label}:{block}:{word}", width)
+                value = value | part if ones else value & part
+            total |= value << (block * width)
         return total & self.mask
 
     def leaf(self, bit):
