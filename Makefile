@@ -657,15 +657,24 @@ $(eval $(call input_stamp,eco1_patch,flow/sky130/eco1_patch.tcl flow/sky130/acce
 # A stage whose detailed route stops on a pin without access point
 # (DRT-1231) runs again with the nets of the pins named so far routed afresh,
 # up to three times. It never falls back to routing every net.
-# ECO_ACCESS_PINS may name such pins ahead of the first try.
+# ECO_ACCESS_PINS may name such pins ahead of the first try. A repair round
+# whose timing repair crashes OpenROAD (fix-5: a segmentation fault in the
+# global router's callback of a cell swap) runs again once without it, and
+# the log says so.
 ECO_ACCESS_PINS ?=
 define eco1_stage
 	mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
-	rm -f $(ECO_LOGS)/$(1)_access_*.log
-	pins='$(ECO_ACCESS_PINS)'; log=$(ECO_LOGS)/$(1).log; \
-	for try in 1 2 3 4; do \
-	    if [ $$try -eq 4 ]; then echo "$(1): DRT-1231 after three tries"; exit 1; fi; \
-	    ECO_FROM=$(2) ECO_TO=$(1) ECO_ACCESS_PINS="$$pins" $(ECO_ENV) $(OPENROAD) flow/sky130/$(3).tcl > $$log 2>&1 && break; \
+	rm -f $(ECO_LOGS)/$(1)_access_*.log $(ECO_LOGS)/$(1)_crashed.log
+	pins='$(ECO_ACCESS_PINS)'; log=$(ECO_LOGS)/$(1).log; timing=$${ECO_TIMING_REPAIR:-1}; \
+	for try in 1 2 3 4 5; do \
+	    if [ $$try -eq 5 ]; then echo "$(1): no route after four tries"; exit 1; fi; \
+	    ECO_FROM=$(2) ECO_TO=$(1) ECO_ACCESS_PINS="$$pins" ECO_TIMING_REPAIR=$$timing \
+	        $(ECO_ENV) $(OPENROAD) flow/sky130/$(3).tcl > $$log 2>&1 && break; \
+	    if grep -q "Signal 11 received" $$log && [ $$timing = 1 ]; then \
+	        mv $$log $(ECO_LOGS)/$(1)_crashed.log; timing=0; \
+	        echo "$(1): OpenROAD crashed (see $(1)_crashed.log), running again without timing repair"; \
+	        continue; \
+	    fi; \
 	    grep -q "DRT-1231" $$log || { tail -30 $$log; exit 1; }; \
 	    pins="$$pins $$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | tr '\n' ' ')"; \
 	    echo "$(1): DRT-1231, running again with the nets of$$pins routed afresh"; \
@@ -687,10 +696,11 @@ endef
 $(eval $(call eco_extraction,14_eco1))
 $(eval $(call eco_extraction,15_eco1))
 
-# Two repair rounds, each on the extraction of the one before: in fix-5 the
+# Three repair rounds, each on the extraction of the one before: in fix-5 the
 # first round's own extraction still held 29 slew misses on seven new nets
-# and one path 0.31 ns short. The second mends slew and capacitance only,
-# since its timing repair stopped on a segmentation fault of the tool.
+# and one path 0.31 ns short, and the second, slew only after its timing
+# repair crashed, left two pins over the slew limit and the path 0.33 ns
+# short.
 $(eval $(call input_stamp,eco1_repair,flow/sky130/eco1_repair.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
 $(ECO_BUILD)/15_eco1.odb: $(ECO_BUILD)/14_eco1.odb $(ECO_BUILD)/14_eco1_slow.spef $(ECO_BUILD)/14_eco1_fast.spef \
         $(INPUTS)/eco1_repair.md5 $(ADDITIONAL_LIBS)
@@ -699,17 +709,35 @@ $(eval $(call eco_extraction,16_eco1))
 $(ECO_BUILD)/16_eco1.odb: $(ECO_BUILD)/15_eco1.odb $(ECO_BUILD)/15_eco1_slow.spef $(ECO_BUILD)/15_eco1_fast.spef \
         $(INPUTS)/eco1_repair.md5 $(ADDITIONAL_LIBS)
 	$(call eco1_stage,16_eco1,15_eco1,eco1_repair)
-$(ECO_BUILD)/16_eco1.odb: private export ECO_TIMING_REPAIR = 0
+$(eval $(call eco_extraction,17_eco1))
+$(ECO_BUILD)/17_eco1.odb: $(ECO_BUILD)/16_eco1.odb $(ECO_BUILD)/16_eco1_slow.spef $(ECO_BUILD)/16_eco1_fast.spef \
+        $(INPUTS)/eco1_repair.md5 $(ADDITIONAL_LIBS)
+	$(call eco1_stage,17_eco1,16_eco1,eco1_repair)
 
-$(ECO_BUILD)/16_eco1.electrical: $(ECO_BUILD)/16_eco1_slow.spef $(ECO_BUILD)/16_eco1_fast.spef $(INPUTS)/electrical.md5
-	STAGE=16_eco1 $(ECO_ENV) $(OPENROAD) flow/sky130/electrical.tcl > $(ECO_LOGS)/16_eco1_electrical.log 2>&1 || \
-	    (grep -E "^(Electrical|worst)|VIOLATED" $(ECO_LOGS)/16_eco1_electrical.log | head -30; \
-	     tail -3 $(ECO_LOGS)/16_eco1_electrical.log; exit 1)
-	grep -E "^(Electrical|worst|tns)" $(ECO_LOGS)/16_eco1_electrical.log
-	touch $@
+# The last round's extraction is checked for slew and capacitance. Unlike
+# release 1.2's stage, a miss here does not stop the final database, so that
+# the sign-off sees the whole ECO; check-eco1-electrical, one of the ECO's
+# final checks, fails on it.
+$(ECO_BUILD)/17_eco1.electrical: $(ECO_BUILD)/17_eco1_slow.spef $(ECO_BUILD)/17_eco1_fast.spef $(INPUTS)/electrical.md5
+	STAGE=17_eco1 $(ECO_ENV) $(OPENROAD) flow/sky130/electrical.tcl > $(ECO_LOGS)/17_eco1_electrical.log 2>&1; \
+	status=$$?; \
+	grep -E "^(Electrical|worst|tns)" $(ECO_LOGS)/17_eco1_electrical.log; \
+	grep -q "^Electrical: " $(ECO_LOGS)/17_eco1_electrical.log || { tail -5 $(ECO_LOGS)/17_eco1_electrical.log; exit 1; }; \
+	echo $$status > $@
+
+.PHONY: check-eco1-electrical check-eco1-electrical-negative
+ECO_ELECTRICAL ?= $(ECO_BUILD)/17_eco1.electrical
+check-eco1-electrical: $(ECO_ELECTRICAL)
+	@grep -E "^(Electrical|worst)" $(ECO_LOGS)/17_eco1_electrical.log
+	@test "$$(cat $<)" = 0 || { echo "17_eco1's extraction has pins over their slew or capacitance limit"; exit 1; }
+
+# A recorded miss must fail the check
+check-eco1-electrical-negative: $(ECO_BUILD)/17_eco1.electrical
+	echo 1 > $(ECO_BUILD)/electrical_negative
+	! $(MAKE) --no-print-directory check-eco1-electrical ECO_ELECTRICAL=$(ECO_BUILD)/electrical_negative
 
 $(eval $(call input_stamp,eco1_final,flow/sky130/eco1_final.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/16_eco1.odb $(ECO_BUILD)/16_eco1.electrical $(INPUTS)/eco1_final.md5 $(ADDITIONAL_LIBS)
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/17_eco1.odb $(ECO_BUILD)/17_eco1.electrical $(INPUTS)/eco1_final.md5 $(ADDITIONAL_LIBS)
 	$(ECO_ENV) $(OPENROAD) flow/sky130/eco1_final.tcl > $(ECO_LOGS)/final.log 2>&1 || (tail -30 $(ECO_LOGS)/final.log; exit 1)
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
@@ -735,7 +763,7 @@ ECO_CONFIG := signoff/ssw_engine_eco1.toml
 ECO_VIEWS := $(ECO_BUILD)/views
 ECO_MAKE = $(MAKE) --no-print-directory VIEWS_DATABASE=$(ECO_BUILD)/final.odb VIEWS_GDS=$(ECO_BUILD)/final.gds \
     VIEWS_DIR=$(ECO_VIEWS) VIEWS_IHP_NETLIST=$(ECO_IHP_NETLIST) LOGS=$(ECO_LOGS)
-ECO_FINAL_CHECKS := check-eco1-ihp check-eco1-reset-x check-eco1-layout-final check-eco1-tree \
+ECO_FINAL_CHECKS := check-eco1-electrical check-eco1-ihp check-eco1-reset-x check-eco1-layout-final check-eco1-tree \
     check-eco1-scan check-eco1-records check-eco1-bench-frozen check-eco1-time
 
 .PHONY: eco1-views signoff-eco1 $(ECO_FINAL_CHECKS)

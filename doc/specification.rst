@@ -1394,9 +1394,12 @@ Stage                   Work
                         only where it fits in place. The changed cells and nets are placed
                         and routed as in ``14_eco1``. Release 1.2's paths all lie beyond
                         both margins.
-``16_eco1``             The same on ``15_eco1``'s extraction, slew and capacitance only,
-                        since the timing repair crashed OpenROAD there (run record fix-5).
-                        Its own extraction must be free of slew and capacitance misses.
+``16_eco1``             The same on ``15_eco1``'s extraction. A round whose timing repair
+                        crashes OpenROAD (run record fix-5) runs again mending slew and
+                        capacitance only.
+``17_eco1``             The same on ``16_eco1``'s extraction. Its own extraction is checked
+                        for slew and capacitance (``check-eco1-electrical``), which does not
+                        stop the final database, so that the sign-off sees the whole ECO.
 ``final``, GDS          As release 1.2's, in ``build/eco1/``.
 ======================  ======================================================================
 

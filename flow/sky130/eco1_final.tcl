@@ -1,7 +1,7 @@
 # The ECO's final database, DEF and netlist, as final.tcl writes release 1.2's
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 16_eco1 placement
+load_stage 17_eco1 placement
 global_connect
 check_supplies
 

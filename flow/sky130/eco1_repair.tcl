@@ -93,9 +93,9 @@ foreach net [$block getNets] {
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
-# In the second round repair_timing stopped on a segmentation fault in the
-# global router's callback of a cell swap (fix-5), so a round may run with
-# ECO_TIMING_REPAIR=0 and mend slew and capacitance only.
+# In fix-5's second round repair_timing stopped on a segmentation fault in
+# the global router's callback of a cell swap. make then runs the round
+# again with ECO_TIMING_REPAIR=0, which mends slew and capacitance only.
 if {![info exists ::env(ECO_TIMING_REPAIR)] || $::env(ECO_TIMING_REPAIR)} {
     repair_timing -setup -setup_margin 0.02 -max_passes 10 -skip_buffer_removal
     unset_case_analysis [get_ports scan_enable]
