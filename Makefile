@@ -570,10 +570,14 @@ $(ECO_SOURCES)/.applied: $(INPUTS)/eco1_sources.md5
 	touch $@
 
 # The ECO's bench on the frozen RTL
-# The patched bench, built against rtl/ as for the known misses, runs the
-# ECO's twelfth run there. The check passes only while the bench fails on the
-# carried-Sia bursts of known_miss/missed and alignment/missed and nowhere
-# else, which shows that the cases see the fault that eco/rtl removes.
+# The patched bench, built against rtl/ as for the known misses, runs three of
+# the ECO's runs there. The check passes only while each fails where eco/rtl
+# changes the RTL and nowhere else, which shows that the tests see what the
+# patches remove: the twelfth run, with a core reset before each case so that
+# every case starts in bank 0, on the carried-Sia bursts of known_miss/missed
+# and alignment/missed; the boundary run on the completed bank, which the
+# frozen RTL writes again after a disable; and the reset_link run on disables
+# that leave a burst's record and learned entry without its correction.
 ECO_FROZEN_WORK := $(ECO_DIR)/bench_frozen
 ECO_FROZEN_SOURCES := $(filter-out tb/ssw_engine_tb.sv,$(KNOWN_MISS_SOURCES)) $(ECO_SOURCES)/tb/ssw_engine_tb.sv
 ECO_MISSED_ROOTS := tests/cases/limits,tests/cases/known_miss,tests/cases/alignment
@@ -589,7 +593,7 @@ $(ECO_FROZEN_WORK)/obj/bench: $(INPUTS)/known_miss.md5 $(ECO_SOURCES)/.applied
 	    (tail -20 $(ECO_FROZEN_WORK)/build.log; exit 1)
 
 check-eco1-bench-frozen: $(ECO_FROZEN_WORK)/obj/bench
-	tests/eco1_frozen_miss.sh $< $(ECO_MISSED_ROOTS) $(ECO_FROZEN_WORK)/missed.log
+	tests/eco1_frozen_miss.sh $< $(ECO_MISSED_ROOTS) $(ECO_FROZEN_WORK)/runs
 
 # Synthesis of the patched RTL, on sky130hd and on the IHP reference kit
 # The frozen configurations read rtl/. These rules give the flow the patched
