@@ -152,7 +152,7 @@ while tracking                    and the engine returns to ``IDLE`` at once. A 
                                   entry and its correction are written as usual. Every other
                                   burst in progress is dropped whole, with no record, no
                                   learned entry and no correction. A correction already on
-                                  the link stays until taken.
+                                  the link, presented or pending, stays until taken.
 ================================  ============================================================
 
 Resets

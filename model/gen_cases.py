@@ -1499,8 +1499,10 @@ always spans several cycles.
 The bench of ECO 1 (eco/tb/ssw_engine_tb.sv.patch) takes a comma-separated list of roots in +cases, and its
 missed test runs the two cases of each root in turn. Its twelfth run,
 `+test=missed +cases=tests/cases/limits,tests/cases/known_miss,tests/cases/alignment`, passes on the fixed RTL.
-On the frozen RTL it fails on alignment/missed and known_miss/missed alone, at the outputs named above, and
-`make check-eco1-bench-frozen` passes only while it fails in exactly that way.
+On the frozen RTL, with +reset_cases so that every case starts in bank 0, it fails on alignment/missed and
+known_miss/missed alone, at the outputs named above, and `make check-eco1-bench-frozen` passes only while it
+fails in exactly that way. Without +reset_cases the frozen RTL also fails the later cases of the run, because it
+starts each case in bank 0 where the fixed RTL goes on in the active bank.
 """
     (CASES / "README").write_text(text)
 
