@@ -595,6 +595,22 @@ $(ECO_FROZEN_WORK)/obj/bench: $(INPUTS)/known_miss.md5 $(ECO_SOURCES)/.applied
 check-eco1-bench-frozen: $(ECO_FROZEN_WORK)/obj/bench
 	tests/eco1_frozen_miss.sh $< $(ECO_MISSED_ROOTS) $(ECO_FROZEN_WORK)/runs
 
+# The same check on the bench built on the patched RTL, where every run
+# passes, must fail
+ECO_PATCHED_WORK := $(ECO_DIR)/bench_patched
+.PHONY: check-eco1-bench-frozen-negative
+$(ECO_PATCHED_WORK)/obj/bench: $(ECO_SOURCES)/.applied
+	rm -rf $(ECO_PATCHED_WORK)/obj
+	mkdir -p $(ECO_PATCHED_WORK)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
+	    -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(ECO_PATCHED_WORK)/obj --cc --main --exe --build -j $(KNOWN_MISS_THREADS) \
+	    --prefix Vbench --top-module ssw_engine_tb -o bench --x-initial unique --x-assign unique \
+	    -Itb -Irtl/kit/sky130 -I$(ECO_SOURCES)/rtl $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(ECO_FROZEN_SOURCES)) \
+	    > $(ECO_PATCHED_WORK)/build.log 2>&1 || (tail -20 $(ECO_PATCHED_WORK)/build.log; exit 1)
+
+check-eco1-bench-frozen-negative: $(ECO_PATCHED_WORK)/obj/bench
+	! tests/eco1_frozen_miss.sh $< $(ECO_MISSED_ROOTS) $(ECO_PATCHED_WORK)/runs
+
 # Synthesis of the patched RTL, on sky130hd and on the IHP reference kit
 # The frozen configurations read rtl/. These rules give the flow the patched
 # copy in its place, with every other setting of the frozen synthesis.

@@ -1291,6 +1291,14 @@ Target                           What it holds
 ``check-ihp``                    the IHP reference maps every instance
 ``check-records``                workload records identical on the IHP netlist and the sky130
                                  layout netlist
+``check-eco1-bench-frozen``      the ECO's bench fails on the frozen RTL exactly where the
+                                 three patches change it (carried ``Sia`` in the twelfth run,
+                                 the completed bank in ``boundary``, a correction missing after
+                                 a disable in ``reset_link``), and nowhere else
+``check-eco1-electrical``        no pin over its slew or capacitance limit on the ECO's last
+                                 extraction
+``check-eco1-tree``              the ECO's skew, mean insertion and fit offset within 5 ps of
+                                 release 1.2's
 ===============================  ===============================================================
 
 Functional ECO (release 1.3)
