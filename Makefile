@@ -655,9 +655,11 @@ ECO_CONES := $(ECO_BUILD)/cones.json
 ECO_CUT ?= nets
 
 $(ECO_BUILD)/frozen.json: $(ECO_FROZEN_NETLIST) flow/sky130/eco_flatten.tcl $(ADDITIONAL_LIBS)
+	mkdir -p $(@D)
 	FLATTEN_LIBERTY="$(ECO_FLATTEN_LIBERTY)" FLATTEN_NETLIST=$< FLATTEN_JSON=$@ yosys -q -c flow/sky130/eco_flatten.tcl
 
 $(ECO_BUILD)/patched.json: $(ECO_NETLIST) flow/sky130/eco_flatten.tcl $(ADDITIONAL_LIBS)
+	mkdir -p $(@D)
 	FLATTEN_LIBERTY="$(ECO_FLATTEN_LIBERTY)" FLATTEN_NETLIST=$< FLATTEN_JSON=$@ yosys -q -c flow/sky130/eco_flatten.tcl
 
 $(ECO_CONES): $(ECO_BUILD)/frozen.json $(ECO_BUILD)/patched.json $(ECO_START) flow/sky130/eco_cones.py
