@@ -42,21 +42,34 @@ figures and keeps the rest.
 Release 1.3
 -----------
 
-Release 1.3 fixes the carried-``Sia`` miss of the frozen RTL by a
-functional ECO on route-15's final database (specification, Fit and
-Functional ECO), and is not signed off. Its release run has not been made,
-and its best trial (fix-5, on a copy of route-15) misses setup by 0.327 ns,
-so there are no release 1.3 views yet and the release 1.2 views below stay
-the ones to take.
+Release 1.3 adds three RTL fixes to route-15's final database by
+functional ECO (specification, Functional ECO) and is not signed off. Its
+release run route-16 (commit 63f322d) passed 27 checks of the ECO's
+sign-off, equivalence with the patched RTL and the ``[frozen]`` table among
+them, but misses setup by 0.477 ns on two fit registers and the slew limit
+on 10 pins of new nets, so no release 1.3 views were made. The release 1.2
+views below stay the ones to take until a release 1.3 layout is signed
+off.
 
 Nothing changes at the ports: the ECO keeps the ports, pins, pin order,
-outline, clock tree and placement of release 1.2. The records change only
-for a burst whose first window closes in its ``burst_start`` cycle, which
-happens with ``H = 1`` and ``E(j, 0) = 1 mod 4``: its position, ampos record,
-correction and learned RRO entry are now those of the model (interface,
-Where requests meet). The workload of ``check-records`` has no such burst.
-The IHP reference of the patched RTL is ``build/eco1/ihp/ssw_engine_ihp.v``
-(``make eco1-synth-ihp``); ``check-eco1-ihp`` found every one of its 71,881
+outline, clock tree and placement of release 1.2. What software and the
+servo processor see changes in three cases (interface, Where requests
+meet):
+
+* A burst whose first window closes in its ``burst_start`` cycle, which
+  happens with ``H = 1`` and ``E(j, 0) = 1 mod 4``, starts from ``Sia`` of
+  zero, so its position, ampos record, correction and learned RRO entry are
+  those of the model.
+* Clearing ``enable`` keeps the active record bank. A run after a re-enable
+  goes on filling that bank, and the completed bank stays as the swap left
+  it until the next swap. A swap that meets a disable is no longer dropped.
+* A burst whose fit result comes while the core still sees ``enable`` at 1
+  is finished whole, its correction included; every later one is dropped
+  whole.
+
+The workload of ``check-records`` has none of these cases. The IHP
+reference of the patched RTL is ``build/eco1/ihp/ssw_engine_ihp.v`` (``make
+eco1-synth-ihp``); ``check-eco1-ihp`` found every one of its 71,856
 instances in the IHP libraries, 7 of them SRAMs.
 
 Changes from release 1.1

@@ -337,4 +337,6 @@ c575189  1,630 s  a trial run
 5a37298  1,531 s  ECO trial fix-5
 b22e97f  1,664 s  ECO trial fix-6 and a second CI run
 431421e  1,533 s  fix-6's sign-off
+e863954  2,001 s  route-16's layout stages
+63f322d  1,918 s  route-16's sign-off and trial fix-7
 =======  =======  ====================================================
