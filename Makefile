@@ -675,7 +675,7 @@ ECO_ENV = $(LAYOUT_ENV) BUILD=$(ECO_BUILD) NETLIST=$(ECO_NETLIST) ECO_START=$(ab
 eco1-cones: $(ECO_CONES)
 eco1-patch: $(ECO_BUILD)/14_eco1.odb
 
-$(eval $(call input_stamp,eco1_patch,flow/sky130/eco1_patch.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+$(eval $(call input_stamp,eco1_patch,flow/sky130/eco1_patch.tcl flow/sky130/eco1_timing.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
 # A stage whose detailed route stops on a pin without access point
 # (DRT-1231) runs again with the nets of the pins named so far routed afresh,
 # up to three times. It never falls back to routing every net.
@@ -687,7 +687,7 @@ ECO_ACCESS_PINS ?=
 define eco1_stage
 	mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports
 	rm -f $(ECO_LOGS)/$(1)_access_*.log $(ECO_LOGS)/$(1)_crashed.log
-	pins='$(ECO_ACCESS_PINS)'; log=$(ECO_LOGS)/$(1).log; timing=$${ECO_TIMING_REPAIR:-1}; \
+	pins='$(ECO_ACCESS_PINS)'; log=$(ECO_LOGS)/$(1).log; timing=$(or $(4),$${ECO_TIMING_REPAIR:-1}); \
 	for try in 1 2 3 4 5; do \
 	    if [ $$try -eq 5 ]; then echo "$(1): no route after four tries"; exit 1; fi; \
 	    ECO_FROM=$(2) ECO_TO=$(1) ECO_ACCESS_PINS="$$pins" ECO_TIMING_REPAIR=$$timing \
@@ -705,7 +705,8 @@ define eco1_stage
 	grep -hE "^(ECO|worst slack|tns)" $$log
 endef
 
-$(ECO_BUILD)/14_eco1.odb: $(ECO_START) $(ECO_CONES) $(INPUTS)/eco1_patch.md5 $(ADDITIONAL_LIBS)
+$(ECO_BUILD)/14_eco1.odb: $(ECO_START) $(BUILD)/13_eco_slow.spef $(BUILD)/13_eco_fast.spef $(ECO_CONES) \
+        $(INPUTS)/eco1_patch.md5 $(ADDITIONAL_LIBS)
 	$(call eco1_stage,14_eco1,start,eco1_patch)
 
 # 15_eco1 repairs slew, setup and hold on 14_eco1's extraction, and its own
@@ -718,12 +719,12 @@ endef
 $(eval $(call eco_extraction,14_eco1))
 $(eval $(call eco_extraction,15_eco1))
 
-# Three repair rounds, each on the extraction of the one before: in fix-5 the
-# first round's own extraction still held 29 slew misses on seven new nets
-# and one path 0.31 ns short, and the second, slew only after its timing
-# repair crashed, left two pins over the slew limit and the path 0.33 ns
-# short.
-$(eval $(call input_stamp,eco1_repair,flow/sky130/eco1_repair.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+# Three repair rounds, each on the extraction of the one before. The first
+# two repair setup, and the third mends slew and capacitance only: every
+# timing repair routes the nets that it changes again through a full area,
+# and in fix-13 a third timing repair, 0.032 ns short on its extraction,
+# ended 0.182 ns short with six pins over the slew limit (run record fix-8).
+$(eval $(call input_stamp,eco1_repair,flow/sky130/eco1_repair.tcl flow/sky130/eco1_timing.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
 $(ECO_BUILD)/15_eco1.odb: $(ECO_BUILD)/14_eco1.odb $(ECO_BUILD)/14_eco1_slow.spef $(ECO_BUILD)/14_eco1_fast.spef \
         $(INPUTS)/eco1_repair.md5 $(ADDITIONAL_LIBS)
 	$(call eco1_stage,15_eco1,14_eco1,eco1_repair)
@@ -734,7 +735,7 @@ $(ECO_BUILD)/16_eco1.odb: $(ECO_BUILD)/15_eco1.odb $(ECO_BUILD)/15_eco1_slow.spe
 $(eval $(call eco_extraction,17_eco1))
 $(ECO_BUILD)/17_eco1.odb: $(ECO_BUILD)/16_eco1.odb $(ECO_BUILD)/16_eco1_slow.spef $(ECO_BUILD)/16_eco1_fast.spef \
         $(INPUTS)/eco1_repair.md5 $(ADDITIONAL_LIBS)
-	$(call eco1_stage,17_eco1,16_eco1,eco1_repair)
+	$(call eco1_stage,17_eco1,16_eco1,eco1_repair,0)
 
 # The last round's extraction is checked for slew and capacitance. Unlike
 # release 1.2's stage, a miss here does not stop the final database, so that

@@ -1389,7 +1389,9 @@ Stage                   Work
                         cell. On the placement estimate a new cell whose
                         output slews over 0.5 ns takes the next drive, and ``repair_design``
                         buffers the changed nets, with every other net and every start cell
-                        that drives a changed net marked do not touch. Only the changed nets
+                        that drives a changed net marked do not touch. Setup is then
+                        repaired to 0.1 ns on release 1.2's extraction (below), with every
+                        start cell kept at its size. Only the changed nets
                         and the reset nets that the router could not take up again
                         (``flow/sky130/access_traps.tcl``, run record drt-1231) lose their
                         wires. The global route gives guides with a third of the routing
@@ -1397,23 +1399,39 @@ Stage                   Work
                         fit's area, and the detailed route routes the nets without wires.
 ``15_eco1``             On ``14_eco1``'s extraction: ``repair_design`` with the same
                         do-not-touch marks around the ECO's cells and nets, then setup
-                        repaired to 0.02 ns and hold to 0.06 ns without marks and without
-                        buffer removal. A start cell that the repair resized keeps its size
-                        only where it fits in place. The changed cells and nets are placed
-                        and routed as in ``14_eco1``. Release 1.2's paths all lie beyond
-                        both margins.
-``16_eco1``             The same on ``15_eco1``'s extraction. A round whose timing repair
-                        crashes OpenROAD (run record fix-5) runs again mending slew and
-                        capacitance only.
-``17_eco1``             The same on ``16_eco1``'s extraction. Its own extraction is checked
-                        for slew and capacitance (``check-eco1-electrical``), which does not
-                        stop the final database, so that the sign-off sees the whole ECO.
+                        repaired to 0.1 ns on the extraction (below) and hold to 0.06 ns,
+                        without marks and without buffer removal. A cell that the setup
+                        repair made larger keeps its size only where it fits in place. The
+                        changed cells and nets are placed and routed as in ``14_eco1``.
+                        Release 1.2's paths all lie beyond both margins.
+``16_eco1``             The same on ``15_eco1``'s extraction.
+``17_eco1``             On ``16_eco1``'s extraction, slew and capacitance only. A round
+                        that changes nothing keeps its database as it is. Its own extraction
+                        is checked for slew and capacitance (``check-eco1-electrical``),
+                        which does not stop the final database, so that the sign-off sees
+                        the whole ECO.
 ``final``, GDS          As release 1.2's, in ``build/eco1/``.
 ======================  ======================================================================
 
 A stage whose detailed route still stops on a pin without access point
 (DRT-1231) runs again with that pin's net routed afresh, up to three times,
 and never falls back to routing every net.
+
+The setup repairs time the database on its extraction. Every net whose
+pins are those of the extracted database keeps its extracted parasitics,
+and only the nets that the repair creates or reconnects get a placement
+estimate, at 1.24 times met1's capacitance (the median ratio of the patch's
+extracted nets to their estimate in route-16). OpenROAD's ``repair_timing``
+would estimate every net that it touches afresh, on incremental global
+routes once the design is routed, which gave short nets half their
+extracted wire and crashed OpenROAD in the global router's callback, so the
+repair is made to see an unrouted design, and the extraction is read again
+between its passes. Each pass that ends short of the margin, or in which a
+cell had to take back its size, is followed by another, up to five. Every
+net that a round changes is routed again through a full area and comes out
+longer than estimated (up to three times in run record fix-8), so a
+round's routed setup lies below its estimate, and only the first two rounds
+repair setup.
 
 The clock tree, the grid, the ports and the SRAMs are not edited, and no
 start cell moves. The sign-off configuration ``signoff/ssw_engine_eco1.toml``

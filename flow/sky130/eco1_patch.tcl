@@ -3,6 +3,7 @@
 # its place; the new cells go into free sites next to the cells they connect,
 # and only the nets whose pins changed are routed again.
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco1_timing.tcl]
 package require json
 
 # Release 1.2's final database, from its own folder
@@ -405,6 +406,33 @@ foreach inst [$block getInsts] {
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
+
+# Setup on the start database's extraction
+# In route-16 the patch was 0.665 ns short once routed, and each later
+# round routed the nets that it repaired again through a full area, some at
+# three times their wire (run record fix-8). The patch's own route gives
+# its nets the straightest paths, so setup is repaired here, on release
+# 1.2's extraction with an estimate for the changed nets (at 1.24 times
+# met1's capacitance, as in the repair rounds), with 0.1 ns over for the
+# spread between that estimate and the routed extraction. Start cells keep
+# their size, and the new cells are legalized below.
+set start_folder [file dirname $::env(ECO_START)]
+set extraction [list slow $start_folder/13_eco_slow.spef fast $start_folder/13_eco_fast.spef]
+set_wire_rc -signal -resistance 8.929e-04 -capacitance [expr {1.24 * 1.72375e-04}]
+estimate_parasitics -placement
+puts "ECO: [extracted_timing $extraction] nets estimated on the start's extraction"
+report_worst_slack -max -digits 3
+set sized {}
+set new_cells {}
+foreach inst [$block getInsts] {
+    dict set sized [$inst getName] [$inst getMaster]
+    if {![dict exists $start_cells [$inst getName]]} {
+        dict set new_cells [$inst getName] 1
+    }
+}
+repair_setup_extracted $extraction 0.1 $new_cells 0
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # The new cells and buffers are legalized again around the locked start cells
 set eco_cells {}

@@ -4,11 +4,13 @@
 # and repaired here. A repair that changes nothing saves the database as it
 # stands. The clock tree is left alone.
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco1_timing.tcl]
 package require json
 
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
-load_stage $from [list slow $::build/${from}_slow.spef fast $::build/${from}_fast.spef]
+set extraction [list slow $::build/${from}_slow.spef fast $::build/${from}_fast.spef]
+load_stage $from $extraction
 set block [ord::get_db_block]
 
 puts "Patched, extracted"
@@ -37,8 +39,11 @@ foreach net [$block getNets] {
 # net, and every start cell but the changed registers that drives one of
 # those nets, is marked do not touch, so that no start cell is resized or
 # moved and release 1.2's paths stay as they are. repair_design buffers or
-# sizes for slew and capacitance. Setup is repaired to 0.02 ns, and hold to
-# the specification's 0.05 ns with a little over, as in the timing ECO.
+# sizes for slew and capacitance. Setup is repaired to 0.1 ns on the
+# extraction, for the nets that are routed again and come out longer than
+# estimated (fix-13 at 0.02 ns lost 0.24 and 0.08 ns in its two rounds,
+# fix-15 at 0.1 ns 0.16 and 0.04 ns), and hold to the specification's
+# 0.05 ns with a little over, as in the timing ECO.
 set eco_cells {}
 set handle [open $::build/${from}_cells.txt]
 foreach name [split [string trim [read $handle]] "\n"] {
@@ -77,61 +82,55 @@ foreach net [$block getNets] {
 puts "ECO repair: [dict size $eco_cells] ECO cells and [dict size $open_nets] nets open to the repair"
 
 remove_fillers
+
+# The nets that the repair changes get a placement estimate behind the
+# extraction. The ECO's own nets extracted at a median of 1.24 times their
+# placement estimate in route-16 (623 nets of 14_eco1), against 1.13 for
+# release 1.2's nets, so the estimate uses met1 with that much more
+# capacitance.
+set_wire_rc -signal -resistance 8.929e-04 -capacitance [expr {1.24 * 1.72375e-04}]
+estimate_parasitics -placement
+annotate_parasitics $extraction
+
+set timing_repair [expr {![info exists ::env(ECO_TIMING_REPAIR)] || $::env(ECO_TIMING_REPAIR)}]
 unset_case_analysis [get_ports {scan_enable test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_enable test_mode}]
 
 # The timing repair walks whole paths, and stops where it would rebuffer
 # around a cell or a net marked do not touch (ODB-0370, ODB-0372), so it
-# runs unmarked and without removing buffers. A start cell that it resized
-# then keeps its new size only where the larger cell fits in the free sites
-# beside it, and gets its old master back otherwise, so that no start cell
-# moves.
+# runs unmarked and without removing buffers. Every cell that it resized,
+# a start cell too, keeps its new size only where it fits in place.
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
-# In fix-5's second round repair_timing stopped on a segmentation fault in
-# the global router's callback of a cell swap. make then runs the round
-# again with ECO_TIMING_REPAIR=0, which mends slew and capacitance only.
-if {![info exists ::env(ECO_TIMING_REPAIR)] || $::env(ECO_TIMING_REPAIR)} {
-    repair_timing -setup -setup_margin 0.02 -max_passes 10 -skip_buffer_removal
+set sized {}
+foreach inst [$block getInsts] {
+    dict set sized [$inst getName] [$inst getMaster]
+}
+
+# ECO_TIMING_REPAIR=0 mends slew and capacitance only, as the last round
+# does and as make runs a round again whose timing repair crashed OpenROAD.
+if {$timing_repair} {
+    repair_setup_extracted $extraction 0.1 {} 1
     unset_case_analysis [get_ports scan_enable]
     repair_timing -hold -hold_margin 0.06 -skip_buffer_removal
     set_case_analysis 0 [get_ports scan_enable]
 }
 
-proc overlaps {inst} {
-    set box [$inst getBBox]
-    foreach other [[ord::get_db_block] getInsts] {
-        if {$other eq $inst} continue
-        set other_box [$other getBBox]
-        if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]
-                && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 set kept 0
-set restored 0
 set resized_start {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $eco_cells $name] || ![dict exists $before $name]} continue
     if {[dict get $before $name] eq [$inst getMaster]} continue
-    if {[overlaps $inst]} {
-        $inst swapMaster [dict get $before $name]
-        incr restored
-    } else {
-        lappend resized_start $inst
-        incr kept
-    }
+    lappend resized_start $inst
+    incr kept
 }
-puts "ECO repair: $kept start cells resized in place, $restored given their old size back"
+puts "ECO repair: $kept start cells resized in place"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
