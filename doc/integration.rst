@@ -44,10 +44,11 @@ Release 1.3
 
 Release 1.3 adds three RTL fixes to route-15's final database by
 functional ECO (specification, Functional ECO) and is not signed off. Its
-release run route-16 (commit 63f322d) passed 27 checks of the ECO's
-sign-off, equivalence with the patched RTL and the ``[frozen]`` table among
-them, but misses setup by 0.477 ns on two fit registers and the slew limit
-on 10 pins of new nets, so no release 1.3 views were made. The release 1.2
+release run route-17 (commit 22c60b4) passed 28 checks of the ECO's
+sign-off, setup (+0.030 ns at ss), hold, equivalence with the patched RTL
+and the ``[frozen]`` table among them, but misses the slew limit on 6 pins
+of two new nets and the ECO's goal on rerouted nets, so no release 1.3
+views were made. The release 1.2
 views below stay the ones to take until a release 1.3 layout is signed
 off.
 

@@ -340,4 +340,5 @@ b22e97f  1,664 s  ECO trial fix-6 and a second CI run
 e863954  2,001 s  route-16's layout stages
 63f322d  1,918 s  route-16's sign-off and trial fix-7
 1b28b01  2,006 s  no other run on the machine
+22c60b4  1,551 s  route-17's ECO stages
 =======  =======  ====================================================

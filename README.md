@@ -32,16 +32,18 @@ disable finishes or drops a burst's record, learned entry and correction
 together. The RTL and bench changes are patches in `eco/`, applied to a
 copy by `make eco1-sources`. The patched bench passes on the patched copy
 and fails on the frozen RTL exactly where the patches change it
-(`check-eco1-bench-frozen`). Its release run `route-16`
-([runs/route-16.rst](runs/route-16.rst)) rebuilt release 1.2 from a clean
-clone (its sign-off passed again) and added 434 cone cells for 91 changed
-registers. The ECO's sign-off `signoff-16e` passed 27 checks, `equiv`,
-the `[frozen]` table, DRC, LVS, power and IR among them, and failed setup
-(-0.477 ns on two fit registers), slew (10 pins of new nets) and the goal on
-rerouted nets (1,479 against 1,450). The tree moved by up to 6 ps without
-being edited, which puts the fit's earliest register 1 ps outside its bound
-and fails `check-eco1-tree`, and the ECO took 41 minutes against 30. These
-misses stand in `signoff/pending`, the release 1.3 views were not made, and
+(`check-eco1-bench-frozen`). Its release run `route-17`
+([runs/route-17.rst](runs/route-17.rst), 22c60b4) added 434 cone cells
+for 91 changed registers to route-16's release 1.2 layout (rebuilt from a
+clean clone and signed off again), repairing setup on the extraction
+([runs/fix-8.rst](runs/fix-8.rst)). The ECO's sign-off `signoff-17e`
+passed 28 checks, setup (+0.030 ns), hold, `equiv`, the `[frozen]` table,
+DRC, LVS, power and IR among them, and failed slew (6 pins of two new nets,
+worst 1.138 ns against 0.75) and the goal on rerouted nets (1,469 against
+1,450). The tree moved by up to 7 ps without being edited, which puts the
+fit's earliest register 1 ps outside its bound and fails `check-eco1-tree`,
+and the ECO took 42 minutes against 30. These misses stand in
+`signoff/pending`, the release 1.3 views were not made, and
 release 1.2 stays the signed-off release.
 
 ## Targets and results
@@ -49,24 +51,24 @@ release 1.2 stays the signed-off release.
 The figures are from `route-4` and `signoff-4` (release 1.0, sign-off
 54143e3), `route-8` and `signoff-8` (release 1.1) and `route-15` and
 `signoff-15` (release 1.2, [runs/route-15.rst](runs/route-15.rst)), and
-for 1.3 from `route-16` and `signoff-16e` (63f322d,
-[runs/route-16.rst](runs/route-16.rst)). Release 1.2 meets every target. The last seven rows are release 1.2's clock tree targets.
+for 1.3 from `route-17` and `signoff-17e` (22c60b4,
+[runs/route-17.rst](runs/route-17.rst)). Release 1.2 meets every target. The last seven rows are release 1.2's clock tree targets.
 
-| Target (specification) | 1.0 (route-4) | 1.1 (route-8) | 1.2 (route-15) | 1.3 (route-16, not signed off) |
+| Target (specification) | 1.0 (route-4) | 1.1 (route-8) | 1.2 (route-15) | 1.3 (route-17, not signed off) |
 |---|---|---|---|---|
 | 4 samples per core cycle, sustained | 4.000, also on the final netlist | 4.000, also on the final netlist | 4.000, also on the final netlist | 4.000, also on the final netlist |
 | Latency at most 16 core cycles | 16 in every run | 16 in every run | 16 in every run | 16 in every run |
 | Bench, coverage (90% lines and branches), mutants | all pass | all pass (locked bench); 98.2% lines, 95.6% branches; mutants 29 of 30, 19 of 20 | all pass (locked bench, twelfth run on `tests/cases/limits`); 98.4% lines, 95.8% branches; mutants 29 of 30, 19 of 20 | all pass on the patched copy, with the re-enable and disable-sweep tests; 98.4% lines, 95.8% branches; mutants 29 of 30, 19 of 20 |
 | Sign-off `power_mw` on the workload at most 75 mW | 92.87 mW | 67.57 mW | 65.86 mW | 65.92 mW |
 | Liberty power of the cells and SRAMs (the sign-off adds 5 mW per SRAM) | 57.87 mW: clock network 12.6, sequential 13.5, combinational 17.8, SRAMs 14.0 | 32.57 mW: clock network 9.4, sequential 9.5, combinational 13.4, SRAMs 0.2 | 30.86 mW: clock network 7.7, sequential 9.5, combinational 13.5, SRAMs 0.2 | 30.92 mW: clock network 7.7, sequential 9.5, combinational 13.6, SRAMs 0.2 |
-| About 37,000 cells | 45,717 synthesized cells and 7 SRAMs | 45,862 and 7 SRAMs, 16 clock gates | 45,869 and 7 SRAMs, 16 clock gates | 45,941 synthesized (patched RTL) and 7 SRAMs; 551 cells added and 441 swept by the ECO |
+| About 37,000 cells | 45,717 synthesized cells and 7 SRAMs | 45,862 and 7 SRAMs, 16 clock gates | 45,869 and 7 SRAMs, 16 clock gates | 45,941 synthesized (patched RTL) and 7 SRAMs; 552 cells added and 441 swept by the ECO |
 | 1.6:1 outline at 44% starting utilization, die at most 5,420,000 um2 | 2941.95 x 1838.72 um (5,409,422 um2), 44.0% | the same | the same | the same (frozen) |
 | Placed setup within 5% of the period (WNS >= -0.67 ns) | +0.201 ns | +0.290 ns | +0.320 ns | as 1.2 (the ECO does not place) |
-| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.335 ns | +0.396 ns | **-0.477 ns** (2 endpoints, fit), missed |
+| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.335 ns | +0.396 ns | +0.030 ns |
 | Hold at every corner, both modes | +0.074 ns | +0.024 ns (ff); +0.050 tt, +0.090 ss | +0.078 ns (ff, a removal check; +0.093 hold); +0.133 tt, +0.278 ss | +0.078 ns at ff |
 | Port budgets and port-register skew | pass (worst offset 0.25 ns) | pass (worst offset 0.29 ns) | pass (worst offset 0.10 ns) | pass |
-| Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns; clock pins pass | core_clk 4.84 / 5.19 / 6.03 ns at ss, skew 1.19 ns (0.4 ns aim missed); clock pins at most 141.6 ps at tt (limit 150) | core_clk 3.26 / 3.44 / 3.77 ns at ss, skew 0.35 ns; clock pins at most 117.1 ps at tt | core_clk 3.26 / 3.44 / 3.77 ns at ss, skew 0.35 ns; clock pins pass |
-| Slew, capacitance, fanout | no pin over its limit | no pin over its limit (worst slew 0.57 ns at ss) | no pin over its limit (worst slew 0.59 ns at ss) | **10 pins over slew on new nets** (worst 0.846 ns), missed |
+| Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns; clock pins pass | core_clk 4.84 / 5.19 / 6.03 ns at ss, skew 1.19 ns (0.4 ns aim missed); clock pins at most 141.6 ps at tt (limit 150) | core_clk 3.26 / 3.44 / 3.77 ns at ss, skew 0.35 ns; clock pins at most 117.1 ps at tt | core_clk 3.26 / 3.44 / 3.77 ns at ss, skew 0.35 ns; clock pins at most 116.9 ps at tt |
+| Slew, capacitance, fanout | no pin over its limit | no pin over its limit (worst slew 0.57 ns at ss) | no pin over its limit (worst slew 0.59 ns at ss) | **6 pins over slew on two new nets** (worst 1.138 ns), missed |
 | Static IR drop at most 3%, fed at the met5 strap ends west and east | 0.34% (6.1 mV) | 0.25% (4.4 mV) | 0.24% (4.4 mV) | 0.24% (4.4 mV) |
 | Antennas, routing DRC, opens and shorts | pass | pass | pass | pass |
 | DRC and LVS on the GDS | pass (SRAMs as the kit's black boxes; no metal fill) | pass | pass | pass |
@@ -74,8 +76,8 @@ for 1.3 from `route-16` and `signoff-16e` (63f322d,
 | No control output unknown after reset | pass | pass | pass | pass on the patched netlist |
 | IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | 71,856 instances, 7 IHP SRAMs (patched RTL) |
 | Records bit-identical on the IHP netlist and the sky130 routed netlist | 92 lines identical | 92 lines identical, 14 records and 14 corrections | 92 lines identical, 14 records and 14 corrections | identical (patched RTL on both) |
-| `core_clk` skew at ss, every register and latch clock pin but the designed-late fit registers, at most 0.40 ns | 0.49 ns | 1.19 ns | 0.354 ns | 0.354 ns |
-| `core_clk` mean insertion at ss at most 4.0 ns | 3.67 ns | 5.19 ns | 3.44 ns | 3.443 ns (+6 ps, ECO bound 5 ps missed) |
+| `core_clk` skew at ss, every register and latch clock pin but the designed-late fit registers, at most 0.40 ns | 0.49 ns | 1.19 ns | 0.354 ns | 0.353 ns |
+| `core_clk` mean insertion at ss at most 4.0 ns | 3.67 ns | 5.19 ns | 3.44 ns | 3.444 ns (+7 ps, ECO bound 5 ps missed) |
 | Fit registers within 0.1 ns of their planned 0.4 ns after the mean, at ss | about 0.4 ns | 0.24 to 0.64 ns | 0.301 to 0.339 ns | **0.299** to 0.337 ns, missed by 1 ps |
 | Hold cells in the final database at most 100 | 51 | 233 | 50 | 50 (none added or swept) |
 | Hold slack at least +0.05 ns at every corner and mode | +0.074 ns | +0.024 ns | +0.078 ns (ff, a removal check; +0.093 hold) | +0.078 ns |
@@ -125,7 +127,8 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
 
 - The fit registers are 0.301 ns after the mean at the earliest, 1 ps inside
   their bound (route-15), and release 1.3's ECO, which edits no clock cell,
-  moved them to 0.299 ns through the extraction of its new wires (route-16). The ECO corrects
+  moved them to 0.299 ns through the extraction of its new wires (route-16,
+  route-17). The ECO corrects
   the fit by whole delay cells, and a tuning timed in place missed once
   routed. A correction that holds needs the new wires extracted, for example
   a fourth round that only measures and mends the fit.
@@ -138,13 +141,14 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   19 of 20 caught), both argued equivalent. Seeds 2 and 3 leave four that no
   case of the locked bench can show ([runs/history.rst](runs/history.rst),
   Mutant survivors).
-- Release 1.3's ECO misses setup by 0.477 ns and the slew limit on 10 pins
-  of its new nets (route-16). Each repair round reaches about zero on its
-  estimate and loses about 0.4 ns once routed, a loss not traced net by net,
-  and OpenROAD's timing repair crashes in some rounds (a segmentation fault
-  in the global router's callback of a cell swap, not looked into). The
-  frozen RTL's three faults that the ECO fixes stay in release 1.2
-  (`check-known-misses` shows the carried-`Sia` one).
+- Release 1.3's ECO meets setup (+0.030 ns) but misses the slew limit on 6
+  pins of two new nets and its goal on rerouted nets (route-17). Every net
+  that a repair round changes is routed again through the fit's full area
+  and comes out longer, up to three times, so each round trades setup
+  against slew ([runs/fix-8.rst](runs/fix-8.rst)). Whether the reset nets
+  that every round routes afresh for pin access take the tracks was not
+  measured. The frozen RTL's three faults that the ECO fixes stay in release
+  1.2 (`check-known-misses` shows the carried-`Sia` one).
 - A capture cycle that pulses both clocks in phase breaks hold from
   `apb_pclk` to `core_clk` (design review, TR1). The integration notes ask
   for one clock per capture cycle, and no constraint set times capture.
