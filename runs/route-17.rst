@@ -10,7 +10,7 @@ brought to 22c60b4, which changes none of release 1.2's inputs, the cone
 list was removed so that the ECO's time counts from its first step, and
 ``make signoff-eco1 THREADS=8 SIGNOFF_ARGS=--record`` ran the ECO's stages,
 its checks and its sign-off in one go, beside a CI run. The run therefore
-repeats route-16's release 1.2 part and does not make release 1.2 again.
+reuses route-16's release 1.2 layout and does not build release 1.2 again.
 
 The ECO's sign-off (signoff-17e) gave ``SIGNOFF FAIL ssw_engine_eco1 (not
 signed off): 28 passed; failed: electrical, goals``. Setup now passes at
