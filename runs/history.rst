@@ -318,7 +318,7 @@ in under a second. On commit ed10d42 the target took 133 s in all, beside
 other runs at a load average of about 17.
 
 The same ``.ci/run`` from clean clones with an empty HOME passed every
-time:
+time but once:
 
 =======  =======  ====================================================
 Commit   Time     Beside
@@ -341,4 +341,9 @@ e863954  2,001 s  route-16's layout stages
 63f322d  1,918 s  route-16's sign-off and trial fix-7
 1b28b01  2,006 s  no other run on the machine
 22c60b4  1,551 s  route-17's ECO stages
+38d29f1  failed   no other run; the sign-off's mutant step on the patched
+                  copy stopped at its first bench (``prlimit: failed to
+                  execute ...test=peaks.sh: Text file busy``), inside
+                  the signoff command's own run of the bench
+1c6281a  1,329 s  no other run on the machine; documents only after 38d29f1
 =======  =======  ====================================================

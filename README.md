@@ -167,6 +167,10 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
 - CI takes 22 to 30 minutes against its 20-minute aim, most of it in global
   placement's single-threaded repair; with the ECO's function checks it took
   1,554 s on 6b3b861 ([runs/history.rst](runs/history.rst), CI time).
+  One CI run (38d29f1) failed because the sign-off's mutant step on the
+  patched copy could not start its bench ("Text file busy" inside the
+  signoff command's own run). The next run, on 1c6281a, passed. The cause
+  was not looked into.
 
 ## Repository
 
