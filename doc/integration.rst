@@ -581,12 +581,25 @@ The block leaves these to the chip:
   diffusion areas of its net inside the block, but no metal areas, so the
   chip's antenna check counts only the chip's own wires to the pins.
 
-The frozen RTL of release 1.2 also has an open functional miss (project
-README, Open items). With a half width ``H`` of 1, a burst whose first
-window and right guard fall in one core cycle gets the previous burst's
-``Sia`` added to its own, so its position, its ampos record and its
-correction are wrong. Its time is right. ``make check-known-misses`` shows
-the miss on a case that holds that alignment.
+The frozen RTL of release 1.2 has three known functional faults (project
+README, Open items). Release 1.3 fixes all three and is not signed off.
+
+1. With a half width ``H`` of 1, a burst whose first window and right guard
+   fall in one core cycle gets the previous burst's ``Sia`` added to its
+   own, so its position, its ampos record and its correction are wrong. Its
+   time is right. ``make check-known-misses`` shows the miss on a case that
+   holds that alignment.
+2. After ``CONTROL.enable`` is cleared and set again, the engine starts
+   writing records in bank 0 whatever ``STATUS.completed_bank`` is. When the
+   completed bank is 0, the new run overwrites it while ``revolutions`` and
+   ``completed_bank`` stay as they were, so a readout checked by
+   ``revolutions`` before and after can mix records of two runs.
+3. A ``CONTROL`` write that clears ``enable`` and reaches the core between
+   edges 13 and 15 after the right guard sample of a burst's last window
+   keeps that burst's record and learned RRO entry and drops its correction,
+   so the servo processor never sees a correction for a burst whose record
+   software reads. When that burst is the last spiral of a revolution, its
+   record can be written without a bank swap.
 
 Record comparison
 -----------------
