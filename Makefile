@@ -675,7 +675,7 @@ ECO_ENV = $(LAYOUT_ENV) BUILD=$(ECO_BUILD) NETLIST=$(ECO_NETLIST) ECO_START=$(ab
 eco1-cones: $(ECO_CONES)
 eco1-patch: $(ECO_BUILD)/14_eco1.odb
 
-$(eval $(call input_stamp,eco1_patch,flow/sky130/eco1_patch.tcl flow/sky130/eco1_timing.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+$(eval $(call input_stamp,eco1_patch,flow/sky130/eco1_patch.tcl flow/sky130/eco1_timing.tcl flow/sky130/eco1_guides.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
 # A stage whose detailed route stops on a pin without access point
 # (DRT-1231) runs again with the nets of the pins named so far routed afresh,
 # up to three times. It never falls back to routing every net.
@@ -711,10 +711,15 @@ $(ECO_BUILD)/14_eco1.odb: $(ECO_START) $(BUILD)/13_eco_slow.spef $(BUILD)/13_eco
 
 # 15_eco1 repairs slew, setup and hold on 14_eco1's extraction, and its own
 # extraction must then be clean of slew and capacitance misses.
+# The two corners are extracted side by side.
 define eco_extraction
-$(ECO_BUILD)/$(1)_%.spef: $(ECO_BUILD)/$(1).odb $(INPUTS)/extract.md5
-	STAGE=$(1) CORNER=$$* $$(ECO_ENV) $(OPENROAD) flow/sky130/extract.tcl > $(ECO_LOGS)/$(1)_$$*_extract.log 2>&1 || \
-	    (tail -30 $(ECO_LOGS)/$(1)_$$*_extract.log; exit 1)
+$(ECO_BUILD)/$(1)_slow.spef $(ECO_BUILD)/$(1)_fast.spef &: $(ECO_BUILD)/$(1).odb $(INPUTS)/extract.md5
+	STAGE=$(1) CORNER=slow $$(ECO_ENV) $(OPENROAD) flow/sky130/extract.tcl > $(ECO_LOGS)/$(1)_slow_extract.log 2>&1 & slow=$$$$!; \
+	STAGE=$(1) CORNER=fast $$(ECO_ENV) $(OPENROAD) flow/sky130/extract.tcl > $(ECO_LOGS)/$(1)_fast_extract.log 2>&1 & fast=$$$$!; \
+	status=0; \
+	wait $$$$slow || { tail -30 $(ECO_LOGS)/$(1)_slow_extract.log; status=1; }; \
+	wait $$$$fast || { tail -30 $(ECO_LOGS)/$(1)_fast_extract.log; status=1; }; \
+	exit $$$$status
 endef
 $(eval $(call eco_extraction,14_eco1))
 $(eval $(call eco_extraction,15_eco1))
@@ -724,7 +729,7 @@ $(eval $(call eco_extraction,15_eco1))
 # timing repair routes the nets that it changes again through a full area,
 # and in fix-13 a third timing repair, 0.032 ns short on its extraction,
 # ended 0.182 ns short with six pins over the slew limit (run record fix-8).
-$(eval $(call input_stamp,eco1_repair,flow/sky130/eco1_repair.tcl flow/sky130/eco1_timing.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+$(eval $(call input_stamp,eco1_repair,flow/sky130/eco1_repair.tcl flow/sky130/eco1_timing.tcl flow/sky130/eco1_guides.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
 $(ECO_BUILD)/15_eco1.odb: $(ECO_BUILD)/14_eco1.odb $(ECO_BUILD)/14_eco1_slow.spef $(ECO_BUILD)/14_eco1_fast.spef \
         $(INPUTS)/eco1_repair.md5 $(ADDITIONAL_LIBS)
 	$(call eco1_stage,15_eco1,14_eco1,eco1_repair)

@@ -1396,9 +1396,13 @@ Stage                   Work
                         (``flow/sky130/access_traps.tcl``, run record drt-1231) lose their
                         wires. The global route gives guides with a third of the routing
                         stage's layer adjustments, since the routed wires already fill the
-                        fit's area, and the detailed route routes the nets without wires.
+                        fit's area, a net whose guides detour gets its pins' box as guide
+                        (below), and the detailed route routes the nets without wires.
 ``15_eco1``             On ``14_eco1``'s extraction: ``repair_design`` with the same
-                        do-not-touch marks around the ECO's cells and nets, then setup
+                        do-not-touch marks around the ECO's cells and nets, twice, the
+                        second time on the extraction with an estimate for the nets that
+                        the first changed, since a load that it upsized slows the net ahead
+                        of it (``eco1_net_259`` in route-17), then setup
                         repaired to 0.1 ns on the extraction (below) and hold to 0.06 ns,
                         without marks and without buffer removal. A cell that the setup
                         repair made larger keeps its size only where it fits in place. The
@@ -1427,11 +1431,21 @@ routes once the design is routed, which gave short nets half their
 extracted wire and crashed OpenROAD in the global router's callback, so the
 repair is made to see an unrouted design, and the extraction is read again
 between its passes. Each pass that ends short of the margin, or in which a
-cell had to take back its size, is followed by another, up to five. Every
-net that a round changes is routed again through a full area and comes out
-longer than estimated (up to three times in run record fix-8), so a
-round's routed setup lies below its estimate, and only the first two rounds
-repair setup.
+cell had to take back its size, is followed by another, up to five.
+
+The global router sees no free track in the fit's gcells (capacity 0 in the
+stages' congestion reports), so it sends a net that a stage routes again
+around them, and the detailed router follows the guides. In route-17's slew
+round a two-pin net with 27 um between its pins got a guide ring of about
+200 um and came out at 1.14 ns of slew. The detailed router finds tracks
+that the global router's model does not, so every net to be routed whose
+guides run more than two gcells beyond the half perimeter of its pins gets
+new ones from ``flow/sky130/eco1_guides.tcl``: the gcells of its pins' box,
+one gcell wider on each side, on met1 to met4. In trial fix-18 this
+gave 81 of the patch's 804 nets such guides, and the patch's routed setup
+came to -0.229 ns instead of -0.443 ns. The first round still ends about
+0.17 ns below its estimate, so the first two rounds repair setup and the
+third mends slew and capacitance.
 
 The clock tree, the grid, the ports and the SRAMs are not edited, and no
 start cell moves. The sign-off configuration ``signoff/ssw_engine_eco1.toml``

@@ -4,6 +4,7 @@
 # and only the nets whose pins changed are routed again.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco1_timing.tcl]
+source [file join [file dirname [info script]] eco1_guides.tcl]
 package require json
 
 # Release 1.2's final database, from its own folder
@@ -509,6 +510,7 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.05
 global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $::build/reports/eco1_patch_congestion.rpt
+puts "ECO: [straight_guides [dict keys $dirty]] nets given straight guides"
 detailed_route \
     -output_drc $::build/reports/eco1_patch_drc.rpt \
     -droute_end_iter 64 \

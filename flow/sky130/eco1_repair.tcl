@@ -5,6 +5,7 @@
 # stands. The clock tree is left alone.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco1_timing.tcl]
+source [file join [file dirname [info script]] eco1_guides.tcl]
 package require json
 
 set from $::env(ECO_FROM)
@@ -93,7 +94,15 @@ estimate_parasitics -placement
 annotate_parasitics $extraction
 
 set timing_repair [expr {![info exists ::env(ECO_TIMING_REPAIR)] || $::env(ECO_TIMING_REPAIR)}]
+# A cell that repair_design resizes loads the net ahead of it more, and
+# the repair times that net on a placement estimate, which left
+# eco1_net_259 at 0.758 ns on route-17's extraction. A second repair on the
+# extraction, with the estimate for the nets whose pins changed, mends such
+# nets.
 unset_case_analysis [get_ports {scan_enable test_mode}]
+repair_design
+puts "ECO repair: [extracted_timing $extraction] nets estimated on the extraction"
+report_check_types -max_slew -max_capacitance -violators
 repair_design
 set_case_analysis 0 [get_ports {scan_enable test_mode}]
 
@@ -231,6 +240,7 @@ if {[dict size $dirty]} {
     set_global_routing_layer_adjustment met4 0.05
     global_route -congestion_iterations 50 -allow_congestion \
         -congestion_report_file $::build/reports/${to}_congestion.rpt
+    puts "ECO repair: [straight_guides [dict keys $dirty]] nets given straight guides"
     detailed_route \
         -output_drc $::build/reports/${to}_drc.rpt \
         -droute_end_iter 64 \
