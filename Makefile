@@ -675,7 +675,7 @@ ECO_ENV = $(LAYOUT_ENV) BUILD=$(ECO_BUILD) NETLIST=$(ECO_NETLIST) ECO_START=$(ab
 eco1-cones: $(ECO_CONES)
 eco1-patch: $(ECO_BUILD)/14_eco1.odb
 
-$(eval $(call input_stamp,eco1_patch,flow/sky130/eco1_patch.tcl flow/sky130/eco1_timing.tcl flow/sky130/eco1_guides.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+$(eval $(call input_stamp,eco1_patch,flow/sky130/eco1_patch.tcl flow/sky130/eco1_timing.tcl flow/sky130/eco1_guides.tcl flow/sky130/eco1_trim.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
 # A stage whose detailed route stops on a pin without access point
 # (DRT-1231) runs again with the nets of the pins named so far routed afresh,
 # up to three times. It never falls back to routing every net.

@@ -1394,7 +1394,11 @@ Stage                   Work
                         start cell kept at its size. Only the changed nets
                         and the reset nets that the router could not take up again
                         (``flow/sky130/access_traps.tcl``, run record drt-1231) lose their
-                        wires. The global route gives guides with a third of the routing
+                        wires. A net that only lost loads to the sweep keeps its wire,
+                        cut back to the pins that it still has
+                        (``flow/sky130/eco1_trim.tcl``), unless the wire holds a
+                        junction, patch or extension that the cut does not follow. The
+                        global route gives guides with a third of the routing
                         stage's layer adjustments, since the routed wires already fill the
                         fit's area, a net whose guides detour gets its pins' box as guide
                         (below), and the detailed route routes the nets without wires.

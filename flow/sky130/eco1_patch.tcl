@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco1_timing.tcl]
 source [file join [file dirname [info script]] eco1_guides.tcl]
+source [file join [file dirname [info script]] eco1_trim.tcl]
 package require json
 
 # Release 1.2's final database, from its own folder
@@ -464,6 +465,32 @@ foreach inst [$block getInsts] {
 # Every net whose pins changed. The global route gives every net new
 # guides, and the detailed route routes the nets without wires.
 set dirty [changed_nets]
+# A net that only lost loads to the sweep keeps its wire, cut back to the
+# pins that it still has (flow/sky130/eco1_trim.tcl), where the cut can
+# follow the wire. Left whole, the branch to a swept pin stopped the
+# detailed route (DRT-0206, trial fix-19).
+set trimmed 0
+set untrimmed 0
+foreach name [dict keys $dirty] {
+    if {![dict exists $pins_before $name]} continue
+    set net [$block findNet $name]
+    set before [dict get $pins_before $name]
+    set lost_only 1
+    foreach pin [net_pins $net] {
+        if {[lsearch -exact -sorted $before $pin] < 0} {
+            set lost_only 0
+            break
+        }
+    }
+    if {!$lost_only} continue
+    if {[trim_wire $net]} {
+        dict unset dirty $name
+        incr trimmed
+    } else {
+        incr untrimmed
+    }
+}
+puts "ECO: $trimmed nets that only lost loads cut back to their pins, $untrimmed routed again"
 # A detailed route that stopped on a pin without access point (DRT-1231)
 # is run again in a new session with the nets of the pins named so far
 # (ECO_ACCESS_PINS) routed afresh too.
