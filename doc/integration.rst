@@ -44,11 +44,11 @@ Release 1.3
 
 Release 1.3 adds three RTL fixes to route-15's final database by
 functional ECO (specification, Functional ECO) and is not signed off. Its
-release run route-17 (commit 22c60b4) passed 28 checks of the ECO's
-sign-off, setup (+0.030 ns at ss), hold, equivalence with the patched RTL
-and the ``[frozen]`` table among them, but misses the slew limit on 6 pins
-of two new nets and the ECO's goal on rerouted nets, so no release 1.3
-views were made. The release 1.2
+release run route-19 (commit 5aa7b12) passed 29 checks of the ECO's
+sign-off, setup (+0.105 ns at ss), hold, slew, equivalence with the patched
+RTL and the ``[frozen]`` table among them, but misses the ECO's goal on
+rerouted nets (1,461 against 1,450), and the fit's earliest register lies
+1 ps before its bound, so no release 1.3 views were made. The release 1.2
 views below stay the ones to take until a release 1.3 layout is signed
 off.
 

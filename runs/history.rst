@@ -346,4 +346,5 @@ e863954  2,001 s  route-16's layout stages
                   execute ...test=peaks.sh: Text file busy``), inside
                   the signoff command's own run of the bench
 1c6281a  1,329 s  no other run on the machine; documents only after 38d29f1
+5aa7b12  1,272 s  route-19's sign-off
 =======  =======  ====================================================

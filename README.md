@@ -32,29 +32,32 @@ disable finishes or drops a burst's record, learned entry and correction
 together. The RTL and bench changes are patches in `eco/`, applied to a
 copy by `make eco1-sources`. The patched bench passes on the patched copy
 and fails on the frozen RTL exactly where the patches change it
-(`check-eco1-bench-frozen`). Its release run `route-17`
-([runs/route-17.rst](runs/route-17.rst), 22c60b4) added 434 cone cells
+(`check-eco1-bench-frozen`). Its release run `route-19`
+([runs/route-19.rst](runs/route-19.rst), 5aa7b12) added 434 cone cells
 for 91 changed registers to route-16's release 1.2 layout (rebuilt from a
-clean clone and signed off again), repairing setup on the extraction
-([runs/fix-8.rst](runs/fix-8.rst)). The ECO's sign-off `signoff-17e`
-passed 28 checks, setup (+0.030 ns), hold, `equiv`, the `[frozen]` table,
-DRC, LVS, power and IR among them, and failed slew (6 pins of two new nets,
-worst 1.138 ns against 0.75) and the goal on rerouted nets (1,469 against
-1,450). The tree moved by up to 7 ps without being edited, which puts the
-fit's earliest register 1 ps outside its bound and fails `check-eco1-tree`,
-and the ECO took 42 minutes against 30. These misses stand in
-`signoff/pending`, the release 1.3 views were not made, and
-release 1.2 stays the signed-off release.
+clean clone and signed off again). Its routes take the gcells of their
+pins' box as guides where the global route detours, and the nets that only
+lost loads keep their wires, cut back to their pins
+([runs/fix-17.rst](runs/fix-17.rst)). The ECO's sign-off `signoff-19e`
+passed 29 checks, setup (+0.105 ns), hold, slew, `equiv`, the `[frozen]`
+table, DRC, LVS, power and IR among them, and failed only the goal on
+rerouted nets (1,461 against 1,450). The clock tree is not edited, but the
+new wires beside its nets and the clock nets that the router routes again
+move the fit's earliest register to 0.299 ns after the mean, 1 ps outside
+its bound (`check-eco1-layout-final`), and the
+ECO's layout stages took 35 minutes against 30. These three misses stand
+in `signoff/pending` with the attempts made on each, the release 1.3 views
+were not made, and release 1.2 stays the signed-off release.
 
 ## Targets and results
 
 The figures are from `route-4` and `signoff-4` (release 1.0, sign-off
 54143e3), `route-8` and `signoff-8` (release 1.1) and `route-15` and
 `signoff-15` (release 1.2, [runs/route-15.rst](runs/route-15.rst)), and
-for 1.3 from `route-17` and `signoff-17e` (22c60b4,
-[runs/route-17.rst](runs/route-17.rst)). Release 1.2 meets every target. The last seven rows are release 1.2's clock tree targets.
+for 1.3 from `route-19` and `signoff-19e` (5aa7b12,
+[runs/route-19.rst](runs/route-19.rst)). Release 1.2 meets every target. The last seven rows are release 1.2's clock tree targets.
 
-| Target (specification) | 1.0 (route-4) | 1.1 (route-8) | 1.2 (route-15) | 1.3 (route-17, not signed off) |
+| Target (specification) | 1.0 (route-4) | 1.1 (route-8) | 1.2 (route-15) | 1.3 (route-19, not signed off) |
 |---|---|---|---|---|
 | 4 samples per core cycle, sustained | 4.000, also on the final netlist | 4.000, also on the final netlist | 4.000, also on the final netlist | 4.000, also on the final netlist |
 | Latency at most 16 core cycles | 16 in every run | 16 in every run | 16 in every run | 16 in every run |
@@ -64,11 +67,11 @@ for 1.3 from `route-17` and `signoff-17e` (22c60b4,
 | About 37,000 cells | 45,717 synthesized cells and 7 SRAMs | 45,862 and 7 SRAMs, 16 clock gates | 45,869 and 7 SRAMs, 16 clock gates | 45,941 synthesized (patched RTL) and 7 SRAMs; 552 cells added and 441 swept by the ECO |
 | 1.6:1 outline at 44% starting utilization, die at most 5,420,000 um2 | 2941.95 x 1838.72 um (5,409,422 um2), 44.0% | the same | the same | the same (frozen) |
 | Placed setup within 5% of the period (WNS >= -0.67 ns) | +0.201 ns | +0.290 ns | +0.320 ns | as 1.2 (the ECO does not place) |
-| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.335 ns | +0.396 ns | +0.030 ns |
-| Hold at every corner, both modes | +0.074 ns | +0.024 ns (ff); +0.050 tt, +0.090 ss | +0.078 ns (ff, a removal check; +0.093 hold); +0.133 tt, +0.278 ss | +0.078 ns at ff |
+| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.335 ns | +0.396 ns | +0.105 ns |
+| Hold at every corner, both modes | +0.074 ns | +0.024 ns (ff); +0.050 tt, +0.090 ss | +0.078 ns (ff, a removal check; +0.093 hold); +0.133 tt, +0.278 ss | +0.078 ns (ff, a removal check); +0.133 tt, +0.278 ss |
 | Port budgets and port-register skew | pass (worst offset 0.25 ns) | pass (worst offset 0.29 ns) | pass (worst offset 0.10 ns) | pass |
-| Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns; clock pins pass | core_clk 4.84 / 5.19 / 6.03 ns at ss, skew 1.19 ns (0.4 ns aim missed); clock pins at most 141.6 ps at tt (limit 150) | core_clk 3.26 / 3.44 / 3.77 ns at ss, skew 0.35 ns; clock pins at most 117.1 ps at tt | core_clk 3.26 / 3.44 / 3.77 ns at ss, skew 0.35 ns; clock pins at most 116.9 ps at tt |
-| Slew, capacitance, fanout | no pin over its limit | no pin over its limit (worst slew 0.57 ns at ss) | no pin over its limit (worst slew 0.59 ns at ss) | **6 pins over slew on two new nets** (worst 1.138 ns), missed |
+| Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns; clock pins pass | core_clk 4.84 / 5.19 / 6.03 ns at ss, skew 1.19 ns (0.4 ns aim missed); clock pins at most 141.6 ps at tt (limit 150) | core_clk 3.26 / 3.44 / 3.77 ns at ss, skew 0.35 ns; clock pins at most 117.1 ps at tt | core_clk 3.26 / 3.44 / 3.77 ns at ss, skew 0.36 ns; clock pins at most 117.0 ps at tt |
+| Slew, capacitance, fanout | no pin over its limit | no pin over its limit (worst slew 0.57 ns at ss) | no pin over its limit (worst slew 0.59 ns at ss) | no pin over its limit (worst slew 0.59 ns at ss) |
 | Static IR drop at most 3%, fed at the met5 strap ends west and east | 0.34% (6.1 mV) | 0.25% (4.4 mV) | 0.24% (4.4 mV) | 0.24% (4.4 mV) |
 | Antennas, routing DRC, opens and shorts | pass | pass | pass | pass |
 | DRC and LVS on the GDS | pass (SRAMs as the kit's black boxes; no metal fill) | pass | pass | pass |
@@ -76,8 +79,8 @@ for 1.3 from `route-17` and `signoff-17e` (22c60b4,
 | No control output unknown after reset | pass | pass | pass | pass on the patched netlist |
 | IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | 71,856 instances, 7 IHP SRAMs (patched RTL) |
 | Records bit-identical on the IHP netlist and the sky130 routed netlist | 92 lines identical | 92 lines identical, 14 records and 14 corrections | 92 lines identical, 14 records and 14 corrections | identical (patched RTL on both) |
-| `core_clk` skew at ss, every register and latch clock pin but the designed-late fit registers, at most 0.40 ns | 0.49 ns | 1.19 ns | 0.354 ns | 0.353 ns |
-| `core_clk` mean insertion at ss at most 4.0 ns | 3.67 ns | 5.19 ns | 3.44 ns | 3.444 ns (+7 ps, ECO bound 5 ps missed) |
+| `core_clk` skew at ss, every register and latch clock pin but the designed-late fit registers, at most 0.40 ns | 0.49 ns | 1.19 ns | 0.354 ns | 0.356 ns |
+| `core_clk` mean insertion at ss at most 4.0 ns | 3.67 ns | 5.19 ns | 3.44 ns | 3.441 ns (+4 ps, within the ECO's 5 ps) |
 | Fit registers within 0.1 ns of their planned 0.4 ns after the mean, at ss | about 0.4 ns | 0.24 to 0.64 ns | 0.301 to 0.339 ns | **0.299** to 0.337 ns, missed by 1 ps |
 | Hold cells in the final database at most 100 | 51 | 233 | 50 | 50 (none added or swept) |
 | Hold slack at least +0.05 ns at every corner and mode | +0.074 ns | +0.024 ns | +0.078 ns (ff, a removal check; +0.093 hold) | +0.078 ns |
@@ -126,12 +129,13 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
 ## Open items
 
 - The fit registers are 0.301 ns after the mean at the earliest, 1 ps inside
-  their bound (route-15), and release 1.3's ECO, which edits no clock cell,
-  moved them to 0.299 ns through the extraction of its new wires (route-16,
-  route-17). The ECO corrects
-  the fit by whole delay cells, and a tuning timed in place missed once
-  routed. A correction that holds needs the new wires extracted, for example
-  a fourth round that only measures and mends the fit.
+  their bound (route-15). Release 1.3's ECO, which edits no clock cell,
+  moves them to 0.299 ns (route-16 to route-19): new wires add coupling to
+  the root clock net, and the router takes up about 16 clock nets as
+  neighbours, which delays the registers below them by up to 43 ps and the
+  mean by more than the fit ([runs/fix-17.rst](runs/fix-17.rst)). Holding
+  the clock nets as special wiring during the ECO's routes aborted
+  OpenROAD (fix-21).
 - The tree as built was reviewed after CR1 to CR10 (design review, TR1 to
   TR11): one serious finding (TR1 below) and five minor ones stay open.
 - The clock nets route with the default rules on met1 to met4, and neither
@@ -141,14 +145,15 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   19 of 20 caught), both argued equivalent. Seeds 2 and 3 leave four that no
   case of the locked bench can show ([runs/history.rst](runs/history.rst),
   Mutant survivors).
-- Release 1.3's ECO meets setup (+0.030 ns) but misses the slew limit on 6
-  pins of two new nets and its goal on rerouted nets (route-17). Every net
-  that a repair round changes is routed again through the fit's full area
-  and comes out longer, up to three times, so each round trades setup
-  against slew ([runs/fix-8.rst](runs/fix-8.rst)). Whether the reset nets
-  that every round routes afresh for pin access take the tracks was not
-  measured. The frozen RTL's three faults that the ECO fixes stay in release
-  1.2 (`check-known-misses` shows the carried-`Sia` one).
+- Release 1.3's ECO reroutes 1,461 nets against its goal of 1,450
+  (route-19). The cones fix about 1,000 of them (new and swept gates' nets),
+  about 250 more change pins, and the detailed router takes up about 200
+  neighbours to clear its violations, so cutting back 17 wires (fix-22)
+  saved only three. Its layout stages take 35 minutes against 30, and pin
+  access and detailed routing alone take 2.3 to 7.2 minutes of each of its
+  four stages (fix-18). The frozen
+  RTL's three faults that the ECO fixes stay in release 1.2
+  (`check-known-misses` shows the carried-`Sia` one).
 - A capture cycle that pulses both clocks in phase breaks hold from
   `apb_pclk` to `core_clk` (design review, TR1). The integration notes ask
   for one clock per capture cycle, and no constraint set times capture.
