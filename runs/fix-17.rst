@@ -58,8 +58,9 @@ fix-20   fix-18's ``16_eco1`` to ``17_eco1`` with every      first iteration 1,2
          clock net held as special wiring (a copy of its     round 126), 1,017 of them met1 spacing
          wire), 6 threads                                    of 0.07 um; stopped
 fix-21   fix-20 with the copies cut back by half their       185 violations, then 0; OpenROAD aborted
-         width along their length, and the clock wires       in the router's post-processing ("out of
-         detached during the route                           memory"); dropped
+         width along their length, then also with the        at the end of the detailed route ("out
+         clock wires detached, without their non-default     of memory") in every variant; dropped
+         rules, and without the vias
 fix-22   fix-18 with the nets that only lost loads cut       17 of 23 nets cut back, 6 routed again;
          back to their pins, 6 threads                       ``14_eco1`` -0.315 ns, ``15_eco1``
                                                              +0.001, ``16_eco1`` +0.113, ``17_eco1``
@@ -106,8 +107,10 @@ net's boxes are extended by the router along their length by half their
 width, as it extends a path's ends, so the copies of fix-20 stood 0.07 um
 beyond the wires and every neighbour that ended there became a spacing
 violation. Cut back (fix-21), they routed clean, but OpenROAD aborted at
-the end of the detailed route with clock nets special, whether their own
-wires stayed attached or not. The flow keeps the clock nets as they are.
+the end of the detailed route, before its post-processing, whenever clock
+nets were special: with their own wires attached or detached, with their
+non-default rules taken off, and with the vias left out of the copies. The
+flow keeps the clock nets as they are.
 
 What went unchecked
 -------------------
