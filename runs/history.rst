@@ -347,4 +347,5 @@ e863954  2,001 s  route-16's layout stages
                   the signoff command's own run of the bench
 1c6281a  1,329 s  no other run on the machine; documents only after 38d29f1
 5aa7b12  1,272 s  route-19's sign-off
+2b111d6  1,197 s  ECO trial fix-21 at 6 threads
 =======  =======  ====================================================
