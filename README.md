@@ -169,9 +169,10 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
 - The shift constraints and the sign-off configuration name the fixed chain
   ends, so they do not hold for route-4 (chain 5 ending on an APB flop) and
   the release 1.0 views.
-- CI takes 22 to 30 minutes against its 20-minute aim, most of it in global
-  placement's single-threaded repair; with the ECO's function checks it took
-  1,554 s on 6b3b861 ([runs/history.rst](runs/history.rst), CI time).
+- CI takes 20 to 33 minutes against its 20-minute aim, most of it in global
+  placement's single-threaded repair; the last two runs took 1,272 s
+  (5aa7b12) and 1,197 s (2b111d6) ([runs/history.rst](runs/history.rst),
+  CI time).
   One CI run (38d29f1) failed because the sign-off's mutant step on the
   patched copy could not start its bench ("Text file busy" inside the
   signoff command's own run). The next run, on 1c6281a, passed. The cause
