@@ -1445,11 +1445,11 @@ round a two-pin net with 27 um between its pins got a guide ring of about
 that the global router's model does not, so every net to be routed whose
 guides run more than two gcells beyond the half perimeter of its pins gets
 new ones from ``flow/sky130/eco1_guides.tcl``: the gcells of its pins' box,
-one gcell wider on each side, on met1 to met4. In trial fix-18 this
-gave 81 of the patch's 804 nets such guides, and the patch's routed setup
-came to -0.229 ns instead of -0.443 ns. The first round still ends about
-0.17 ns below its estimate, so the first two rounds repair setup and the
-third mends slew and capacitance.
+one gcell wider on each side, on met1 to met4. In route-18 this gave 81
+of the patch's 804 nets such guides, and the patch's routed setup came to
+-0.229 ns against route-17's -0.443 ns. The first round still ends 0.13 to
+0.17 ns below its estimate (route-18, route-19), so the first two rounds
+repair setup and the third mends slew and capacitance.
 
 The clock tree, the grid, the ports and the SRAMs are not edited, and no
 start cell moves. The sign-off configuration ``signoff/ssw_engine_eco1.toml``
