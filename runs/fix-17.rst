@@ -1,10 +1,11 @@
-Fix-17 to fix-22: the ECO's routes
+Fix-17 to fix-23: the ECO's routes
 ==================================
 
 Route-17 met setup but left six pins over the slew limit, rerouted 1,469
 nets against the ECO's goal of 1,450, and moved the fit's earliest
 designed-late register to 0.299 ns after the mean. Trials fix-17 to fix-22
-looked at the routes of the ECO's stages. Fix-17, fix-20 and fix-21 ran a
+looked at the routes of the ECO's stages, and fix-23 timed the flow that
+came of them. Fix-17, fix-20 and fix-21 ran a
 single round on a copy of a round's input, the others the ECO's stages from
 the patch on, each on a copy of route-16's build folder (release 1.2's
 final database, as route-17). Slack is setup WNS at ss on the stage's
@@ -65,6 +66,9 @@ fix-22   fix-18 with the nets that only lost loads cut       17 of 23 nets cut b
          back to their pins, 6 threads                       ``14_eco1`` -0.315 ns, ``15_eco1``
                                                              +0.001, ``16_eco1`` +0.113, ``17_eco1``
                                                              +0.105 ns, no pin over slew
+fix-23   route-19's flow again (5aa7b12), 8 threads,         route-19's figures exactly (+0.105 ns,
+         alone on the machine, to time it                    no pin over slew); 2,067 s from the cone
+                                                             list to the final database
 =======  ==================================================  ===========================================
 
 Fix-18's sign-off (``make signoff-eco1``, without ``--record``) gave
@@ -119,4 +123,14 @@ Fix-17, fix-19, fix-20, fix-21 and fix-22 ran at 6 threads, beside other
 runs. Release run route-19 gave fix-22's figures exactly at 8 threads, and
 route-18 fix-18's, but the other trials were not repeated at 8 threads.
 Fix-19, fix-20 and fix-21 were stopped or failed and were not extracted.
-Fix-18's stage times (2,155 s) were taken beside fix-17 and fix-19.
+Fix-18's stage times (2,155 s) were taken beside fix-17 and fix-19. Fix-23
+ran the ECO's layout stages only, without its checks and sign-off.
+
+The stages' time
+----------------
+
+Fix-23 alone on the machine took 2,067 s against the ECO's 1,800 s: 11 min
+for the patch, 9, 7 and 6 min for the rounds and 2 min for the final
+database and GDS, each round with its extraction. Pin access and detailed
+routing take 2.3 to 7.2 minutes of each stage (fix-18's logs), the patch's
+two detailed routes (the second after its antenna repair) the most.
