@@ -1,11 +1,11 @@
-Fix-17 to fix-23: the ECO's routes
+Fix-17 to fix-24: the ECO's routes
 ==================================
 
 Route-17 met setup but left six pins over the slew limit, rerouted 1,469
 nets against the ECO's goal of 1,450, and moved the fit's earliest
 designed-late register to 0.299 ns after the mean. Trials fix-17 to fix-22
-looked at the routes of the ECO's stages, and fix-23 timed the flow that
-came of them. Fix-17, fix-20 and fix-21 ran a
+and fix-24 looked at the routes of the ECO's stages, and fix-23 timed the
+flow that came of them. Fix-17, fix-20 and fix-21 ran a
 single round on a copy of a round's input, the others the ECO's stages from
 the patch on, each on a copy of route-16's build folder (release 1.2's
 final database, as route-17). Slack is setup WNS at ss on the stage's
@@ -69,6 +69,9 @@ fix-22   fix-18 with the nets that only lost loads cut       17 of 23 nets cut b
 fix-23   route-19's flow again (5aa7b12), 8 threads,         route-19's figures exactly (+0.105 ns,
          alone on the machine, to time it                    no pin over slew); 2,067 s from the cone
                                                              list to the final database
+fix-24   fix-21 with the clock nets' pins disconnected       no abort; no clock net changed, but 92
+         during each route, on fix-18's ``16_eco1``,         nets changed against route-18's 11 in
+         8 threads                                           the same round (185 first violations)
 =======  ==================================================  ===========================================
 
 Fix-18's sign-off (``make signoff-eco1``, without ``--record``) gave
@@ -113,14 +116,19 @@ beyond the wires and every neighbour that ended there became a spacing
 violation. Cut back (fix-21), they routed clean, but OpenROAD aborted at
 the end of the detailed route, before its post-processing, whenever clock
 nets were special: with their own wires attached or detached, with their
-non-default rules taken off, and with the vias left out of the copies. The
-flow keeps the clock nets as they are.
+non-default rules taken off, and with the vias left out of the copies.
+With the clock nets' pins disconnected as well during each route (fix-24)
+it ran to the end and no clock net changed, but the round's route changed
+92 nets where route-18's changed 11, since the router now moved signal
+nets out of the copies' way, so holding the clock nets would trade the
+clock nets for more rerouted signal nets. The flow keeps the clock nets as
+they are.
 
 What went unchecked
 -------------------
 
 Fix-17, fix-19, fix-20, fix-21 and fix-22 ran at 6 threads, beside other
-runs. Release run route-19 gave fix-22's figures exactly at 8 threads, and
+runs. Fix-24 ran one round and was neither extracted nor signed off. Release run route-19 gave fix-22's figures exactly at 8 threads, and
 route-18 fix-18's, but the other trials were not repeated at 8 threads.
 Fix-19, fix-20 and fix-21 were stopped or failed and were not extracted.
 Fix-18's stage times (2,155 s) were taken beside fix-17 and fix-19. Fix-23
