@@ -135,7 +135,8 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   neighbours, which delays the registers below them by up to 43 ps and the
   mean by more than the fit ([runs/fix-17.rst](runs/fix-17.rst)). Holding
   the clock nets as special wiring during the ECO's routes aborted
-  OpenROAD (fix-21).
+  OpenROAD (fix-21), and with their pins disconnected it made the router
+  move eight times as many signal nets in one round (fix-24).
 - The tree as built was reviewed after CR1 to CR10 (design review, TR1 to
   TR11): one serious finding (TR1 below) and five minor ones stay open.
 - The clock nets route with the default rules on met1 to met4, and neither
