@@ -675,7 +675,7 @@ ECO_ENV = $(LAYOUT_ENV) BUILD=$(ECO_BUILD) NETLIST=$(ECO_NETLIST) ECO_START=$(ab
 eco1-cones: $(ECO_CONES)
 eco1-patch: $(ECO_BUILD)/14_eco1.odb
 
-$(eval $(call input_stamp,eco1_patch,flow/sky130/eco1_patch.tcl flow/sky130/eco1_timing.tcl flow/sky130/eco1_guides.tcl flow/sky130/eco1_trim.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+$(eval $(call input_stamp,eco1_patch,flow/sky130/eco1_patch.tcl flow/sky130/eco1_timing.tcl flow/sky130/eco1_guides.tcl flow/sky130/eco1_trim.tcl flow/sky130/eco1_hold.tcl flow/sky130/eco1_route.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
 # A stage whose detailed route stops on a pin without access point
 # (DRT-1231) runs again with the nets of the pins named so far routed afresh,
 # up to three times. It never falls back to routing every net.
@@ -729,7 +729,7 @@ $(eval $(call eco_extraction,15_eco1))
 # timing repair routes the nets that it changes again through a full area,
 # and in fix-13 a third timing repair, 0.032 ns short on its extraction,
 # ended 0.182 ns short with six pins over the slew limit (run record fix-8).
-$(eval $(call input_stamp,eco1_repair,flow/sky130/eco1_repair.tcl flow/sky130/eco1_timing.tcl flow/sky130/eco1_guides.tcl flow/sky130/access_traps.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
+$(eval $(call input_stamp,eco1_repair,flow/sky130/eco1_repair.tcl flow/sky130/eco1_timing.tcl flow/sky130/eco1_guides.tcl flow/sky130/eco1_hold.tcl flow/sky130/eco1_route.tcl $(LAYOUT_SCRIPTS) flow/sky130/config.mk))
 $(ECO_BUILD)/15_eco1.odb: $(ECO_BUILD)/14_eco1.odb $(ECO_BUILD)/14_eco1_slow.spef $(ECO_BUILD)/14_eco1_fast.spef \
         $(INPUTS)/eco1_repair.md5 $(ADDITIONAL_LIBS)
 	$(call eco1_stage,15_eco1,14_eco1,eco1_repair)

@@ -811,7 +811,10 @@ on a copy of route-15's final database:
   with a full route, and route afresh up front the reset nets that the
   router cannot take up again (``flow/sky130/access_traps.tcl``, run record
   drt-1231). With it the patch stages of fix-3 and fix-5 routed at their
-  first try.
+  first try. Since trial fix-26 the stages hold every wire that they keep
+  (specification, Functional ECO), the router rebuilds no held net from its
+  wire, and that script is no longer part of the flow; the retry on
+  DRT-1231 stays.
 - ER3: not taken. The plan copies the synthesized cones, as the ECO's
   method asks, and the 23-gate patch would be a hand edit that no script
   derives from the two netlists. The ``cells_added`` goal is held against

@@ -1392,16 +1392,16 @@ Stage                   Work
                         that drives a changed net marked do not touch. Setup is then
                         repaired to 0.1 ns on release 1.2's extraction (below), with every
                         start cell kept at its size. Only the changed nets
-                        and the reset nets that the router could not take up again
-                        (``flow/sky130/access_traps.tcl``, run record drt-1231) lose their
-                        wires. A net that only lost loads to the sweep keeps its wire,
+                        lose their wires. A net that only lost loads to the sweep keeps its wire,
                         cut back to the pins that it still has
                         (``flow/sky130/eco1_trim.tcl``), unless the wire holds a
                         junction, patch or extension that the cut does not follow. The
-                        global route gives guides with a third of the routing
+                        nets without wires are routed with every other wire held (below):
+                        the global route gives guides with a third of the routing
                         stage's layer adjustments, since the routed wires already fill the
                         fit's area, a net whose guides detour gets its pins' box as guide
-                        (below), and the detailed route routes the nets without wires.
+                        (below), and the detailed route and the antenna repair route the
+                        nets without wires.
 ``15_eco1``             On ``14_eco1``'s extraction: ``repair_design`` with the same
                         do-not-touch marks around the ECO's cells and nets, twice, the
                         second time on the extraction with an estimate for the nets that
@@ -1424,6 +1424,30 @@ Stage                   Work
 A stage whose detailed route still stops on a pin without access point
 (DRT-1231) runs again with that pin's net routed afresh, up to three times,
 and never falls back to routing every net.
+
+Every stage routes with the wires that it keeps held
+(``flow/sky130/eco1_hold.tcl``, ``flow/sky130/eco1_route.tcl``). On a
+routed database the detailed router takes up neighbours' wires to clear its
+violations, about 200 nets a stage with clock nets among them (run record
+fix-17), and wire type ``FIXED`` and do-not-touch marks change nothing. The
+stage writes its database as DEF, and a route session of its own reads it:
+there every net that keeps its wire becomes special, with a copy of its
+wire as special wiring (each box cut back along its length by half its
+width, which the router adds back, and a net with a non-default rule
+widened by the rule's extra spacing), and only the nets without wires are
+routed. Where a held wire covers a new pin, the router cannot clear the
+violation, so the first session stops after six iterations, and the held
+signal nets within 2 um of a violation left, with the clock nets that are
+in one, are open in the next session, with their wires and with guides on
+the box of their pins and wire. A later session stops after sixteen
+iterations and opens the held nets within 6 um (second) or 12 um (third)
+of a violation left, and the fourth routes to the end. The open nets and
+the routed ones, with the antenna repair's diodes, are read back into the
+stage's database from the last session's DEF; every other wire is the
+start's as it was, and no cell moves. The open nets of each stage are in
+``build/eco1/STAGE_opened.txt``. A session read from the database instead
+of DEF aborted at the end of the route ("out of memory") with clock nets
+made special (run record fix-17).
 
 The setup repairs time the database on its extraction. Every net whose
 pins are those of the extracted database keeps its extracted parasitics,

@@ -4,8 +4,8 @@
 # and only the nets whose pins changed are routed again.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco1_timing.tcl]
-source [file join [file dirname [info script]] eco1_guides.tcl]
 source [file join [file dirname [info script]] eco1_trim.tcl]
+source [file join [file dirname [info script]] eco1_hold.tcl]
 package require json
 
 # Release 1.2's final database, from its own folder
@@ -505,7 +505,6 @@ if {[info exists ::env(ECO_ACCESS_PINS)]} {
         puts "ECO: [[$iterm getNet] getName] routed again for pin access at $name"
     }
 }
-source [file join [file dirname [info script]] access_traps.tcl]
 set destroyed 0
 foreach name [dict keys $dirty] {
     set wire [[$block findNet $name] getWire]
@@ -524,36 +523,9 @@ set handle [open $::build/14_eco1_nets.txt w]
 puts $handle [join [lsort [dict keys $dirty]] "\n"]
 close $handle
 
-# The routed wires already fill the fit's area. With the routing stage's
-# adjustments (0.5 to 0.15) the new nets overflowed 204 cells of its global
-# grid by one to four tracks. The adjustments reserve room for the detailed
-# router's detours over the whole die, which an ECO of a few hundred nets
-# does not need, so the ECO takes a third of them. None at all left the
-# detailed route at 410 violations after six passes, against 59 after the
-# first with a third.
-set_global_routing_layer_adjustment met1 0.15
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.05
-global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $::build/reports/eco1_patch_congestion.rpt
-puts "ECO: [straight_guides [dict keys $dirty]] nets given straight guides"
-detailed_route \
-    -output_drc $::build/reports/eco1_patch_drc.rpt \
-    -droute_end_iter 64 \
-    -drc_report_iter_step 5 \
-    -verbose 1
-# Each round's detailed route runs pin access again, so a round starts only
-# while check_antennas still finds a violation.
-for {set round 0} {$round < 3} {incr round} {
-    if {![check_antennas]} break
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
-    detailed_route \
-        -output_drc $::build/reports/eco1_patch_drc.rpt \
-        -droute_end_iter 64 \
-        -drc_report_iter_step 5 \
-        -verbose 1
-}
+# Only these nets are routed; every other wire is held as it stands
+# (flow/sky130/eco1_hold.tcl).
+route_held 14_eco1 [lmap inst $eco_cells {$inst getName}]
 check_antennas -report_file $::build/reports/eco1_patch_antennas.rpt
 
 set_placement_padding -global -left 0 -right 0

@@ -5,7 +5,7 @@
 # stands. The clock tree is left alone.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] eco1_timing.tcl]
-source [file join [file dirname [info script]] eco1_guides.tcl]
+source [file join [file dirname [info script]] eco1_hold.tcl]
 package require json
 
 set from $::env(ECO_FROM)
@@ -218,9 +218,6 @@ if {[info exists ::env(ECO_ACCESS_PINS)]} {
         puts "ECO: [[$iterm getNet] getName] routed again for pin access at $name"
     }
 }
-if {[dict size $dirty]} {
-    source [file join [file dirname [info script]] access_traps.tcl]
-}
 foreach name [dict keys $dirty] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -232,31 +229,10 @@ set handle [open $::build/${to}_nets.txt w]
 puts $handle [join [lsort [dict keys $dirty]] "\n"]
 close $handle
 
-# Guides and wires, with the patch stage's adjustments
+# Only these nets are routed; every other wire is held as it stands
+# (flow/sky130/eco1_hold.tcl).
 if {[dict size $dirty]} {
-    set_global_routing_layer_adjustment met1 0.15
-    set_global_routing_layer_adjustment met2 0.15
-    set_global_routing_layer_adjustment met3 0.1
-    set_global_routing_layer_adjustment met4 0.05
-    global_route -congestion_iterations 50 -allow_congestion \
-        -congestion_report_file $::build/reports/${to}_congestion.rpt
-    puts "ECO repair: [straight_guides [dict keys $dirty]] nets given straight guides"
-    detailed_route \
-        -output_drc $::build/reports/${to}_drc.rpt \
-        -droute_end_iter 64 \
-        -drc_report_iter_step 5 \
-        -verbose 1
-    # Each round's detailed route runs pin access again, so a round starts only
-    # while check_antennas still finds a violation.
-    for {set round 0} {$round < 3} {incr round} {
-        if {![check_antennas]} break
-        repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
-        detailed_route \
-            -output_drc $::build/reports/${to}_drc.rpt \
-            -droute_end_iter 64 \
-            -drc_report_iter_step 5 \
-            -verbose 1
-    }
+    route_held $to [lmap inst [concat $changed $resized_start] {$inst getName}]
 }
 check_antennas -report_file $::build/reports/${to}_antennas.rpt
 
