@@ -1435,7 +1435,10 @@ there every net that keeps its wire becomes special, with a copy of its
 wire as special wiring (each box cut back along its length by half its
 width, which the router adds back, and a net with a non-default rule
 widened by the rule's extra spacing), and only the nets without wires are
-routed. Where a held wire covers a new pin, the router cannot clear the
+routed. Held nets within 0.3 um of the met1 to met4 pins and obstructions
+of the cells that the stage adds or resizes are open from the start, since
+the router does not check two shapes that it cannot move against each
+other. Where a held wire covers a new pin, the router cannot clear the
 violation, so the first session stops after six iterations, and the held
 signal nets within 2 um of a violation left, with the clock nets that are
 in one, are open in the next session, with their wires and with guides on

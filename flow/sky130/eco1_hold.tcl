@@ -20,17 +20,6 @@ set ::eco1_hold_dir [file dirname [info script]]
 # by half its width, as it extends a path's ends, so each box is cut back by
 # as much and the router sees the wire as drawn. Special nets have no
 # non-default rule, so a copy of a net that has one is widened instead.
-# Whether a clock net reaches a register's clock pin
-proc clocks_registers {net} {
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [$master isSequential] && ![string match *clkp* [$master getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
 proc hold_nets {keep_open} {
     set ::held_rules {}
     set block [ord::get_db_block]
@@ -52,17 +41,6 @@ proc hold_nets {keep_open} {
                 set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
                 if {$extra > 0} {
                     dict set widen $layer $extra
-                }
-            }
-        } elseif {[$net getSigType] eq "CLOCK" && ![clocks_registers $net]} {
-            # A clock net of the tree above the leaves, which drives only
-            # clock buffers and gates, keeps new wires at twice the layer's
-            # spacing as well: in trial fix-26 new wires beside such nets
-            # (clknet_4_3__leaf_core_clk_regs, 6 fF from one net) delayed
-            # every register below them.
-            foreach layer [[ord::get_db_tech] getLayers] {
-                if {[$layer getType] eq "ROUTING"} {
-                    dict set widen $layer [$layer getSpacing]
                 }
             }
         }
