@@ -135,6 +135,15 @@ route-19  5aa7b12  ECO repair  +0.105     0.00       0.078   --        0    --
 route-19  5aa7b12  sign-off    +0.105     0.00       0.078   0         0    --
 fix-23    5aa7b12  ECO repair  +0.105     0.00       0.078   --        0    --
 fix-24    (trial)  ECO repair  --         --         --      --        0    --
+fix-25    (trial)  ECO patch   --         --         --      --        0    --
+fix-26    (trial)  ECO patch   -0.350     -0.66      0.078   --        0    --
+fix-26    (trial)  ECO repair  +0.074     0.00       0.078   --        11   --
+route-20  7230628  ECO patch   -0.371     -0.96      0.078   --        0    --
+route-20  7230628  ECO repair  +0.101     0.00       0.078   --        0    --
+route-20  7230628  sign-off    +0.101     0.00       0.078   0         1    --
+route-21  29098dc  ECO patch   -0.292     -0.59      0.078   --        0    --
+route-21  29098dc  ECO repair  +0.116     0.00       0.078   --        0    --
+route-21  29098dc  sign-off    +0.116     0.00       0.078   0         0    --
 ========  =======  ==========  =========  =========  ======  ========  ===  =====================
 
 Records: ``synthesis-recipe.rst`` (the ABC script and the sync-mark taps),
@@ -150,7 +159,7 @@ route), ``route-8.rst`` (release 1.1: the clean-clone run, its ECO restarts
 and its sign-off, signoff-8, SIGNOFF PASS), ``route-9.rst`` (the clock tree
 trials of release 1.2 on route-8's placement; the clock tree and global
 route rows are the final tree's, the routed row an earlier state's),
-``route-10.rst`` (the first release run of release 1.2), ``route-11.rst`` (a release run of the ECO's fit and hold changes), ``route-12.rst`` (gate branches built by the flow, trials), ``route-13.rst`` (the release run of the rebuilt gate branches), ``route-14.rst`` (the release run of the third ECO round), ``route-15.rst`` (release 1.2: the release run of the leaf sizing, signed off), ``drt-1231.rst`` (the reset pins that the incremental route loses), ``fix-1.rst`` to ``fix-5.rst`` (the functional ECO of release 1.3 on a copy of route-15's final database; fix-4 is in ``fix-3.rst`` and fix-6 in ``fix-5.rst``), ``route-16.rst`` (release 1.3: release 1.2 rebuilt from a clean clone and the three-fix ECO on it, with trial fix-7), ``fix-8.rst`` (fix-8 to fix-16: the ECO's setup repair on the extraction, on copies of route-16's build; each row is the trial's last routed round), ``route-17.rst`` (release 1.3: the ECO with the setup repair on the extraction, on route-16's release 1.2 layout), ``fix-17.rst`` (fix-17 to fix-24: the ECO's routes, guides on the pins' box, nets cut back, clock nets held; fix-19 stopped on DRT-0206, fix-20 was stopped and fix-21 aborted, so they have no figures), ``route-18.rst`` (release 1.3: the ECO with guides on the pins' box, on route-16's release 1.2 layout), ``route-19.rst`` (release 1.3: route-18's flow with the nets that only lost loads cut back), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). ``history.rst`` tells how each release came
+``route-10.rst`` (the first release run of release 1.2), ``route-11.rst`` (a release run of the ECO's fit and hold changes), ``route-12.rst`` (gate branches built by the flow, trials), ``route-13.rst`` (the release run of the rebuilt gate branches), ``route-14.rst`` (the release run of the third ECO round), ``route-15.rst`` (release 1.2: the release run of the leaf sizing, signed off), ``drt-1231.rst`` (the reset pins that the incremental route loses), ``fix-1.rst`` to ``fix-5.rst`` (the functional ECO of release 1.3 on a copy of route-15's final database; fix-4 is in ``fix-3.rst`` and fix-6 in ``fix-5.rst``), ``route-16.rst`` (release 1.3: release 1.2 rebuilt from a clean clone and the three-fix ECO on it, with trial fix-7), ``fix-8.rst`` (fix-8 to fix-16: the ECO's setup repair on the extraction, on copies of route-16's build; each row is the trial's last routed round), ``route-17.rst`` (release 1.3: the ECO with the setup repair on the extraction, on route-16's release 1.2 layout), ``fix-17.rst`` (fix-17 to fix-24: the ECO's routes, guides on the pins' box, nets cut back, clock nets held; fix-19 stopped on DRT-0206, fix-20 was stopped and fix-21 aborted, so they have no figures), ``route-18.rst`` (release 1.3: the ECO with guides on the pins' box, on route-16's release 1.2 layout), ``route-19.rst`` (release 1.3: route-18's flow with the nets that only lost loads cut back), ``fix-25.rst`` (fix-25 and fix-26: the ECO's routes in sessions of their own with every kept wire held; fix-25 ran route sessions by hand on the patch's DEF, and fix-26's DRC figure is the sign-off routing check's count), ``route-20.rst`` (release 1.3: the held routes with the upper clock tree widened; sign-off failed on one met3 spacing violation), ``route-21.rst`` (release 1.3: the held routes, signed off), ``signoff-1.rst`` (the whole sign-off, runs signoff-1 and signoff-2; the figures are in ``signoff.csv``). ``history.rst`` tells how each release came
 about from these runs, with the release runs of release 1.2 side by side and
 the CI times. The route-1 final
 row is the sign-off's own extraction and timing; the DRC column counts the
