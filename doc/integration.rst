@@ -43,14 +43,14 @@ Release 1.3
 -----------
 
 Release 1.3 adds three RTL fixes to route-15's final database by
-functional ECO (specification, Functional ECO) and is not signed off. Its
-release run route-19 (commit 5aa7b12) passed 29 checks of the ECO's
-sign-off, setup (+0.105 ns at ss), hold, slew, equivalence with the patched
-RTL and the ``[frozen]`` table among them, but misses the ECO's goal on
-rerouted nets (1,461 against 1,450), and the fit's earliest register lies
-1 ps before its bound, so no release 1.3 views were made. The release 1.2
-views below stay the ones to take until a release 1.3 layout is signed
-off.
+functional ECO (specification, Functional ECO). Its release run route-21
+(commit 29098dc) passed every project check of the ECO, and its sign-off,
+run again at 72f322b once the pending list was emptied, gave
+``SIGNOFF PASS ssw_engine_eco1: 30 passed`` (signoff-21f). ``make eco1-views`` builds release 1.3's views
+in ``build/eco1/views/``, as the views below are built for release 1.2, and
+they are the ones to take. The tables below are release 1.2's; release 1.3
+keeps its ports and clock tree, and its mean clock insertion at ss lies
+3 ps later (3.440 ns).
 
 Nothing changes at the ports: the ECO keeps the ports, pins, pin order,
 outline, clock tree and placement of release 1.2. What software and the
@@ -582,7 +582,7 @@ The block leaves these to the chip:
   chip's antenna check counts only the chip's own wires to the pins.
 
 The frozen RTL of release 1.2 has three known functional faults (project
-README, Open items). Release 1.3 fixes all three and is not signed off.
+README, Open items). Release 1.3 fixes all three.
 
 1. With a half width ``H`` of 1, a burst whose first window and right guard
    fall in one core cycle gets the previous burst's ``Sia`` added to its

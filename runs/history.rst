@@ -6,6 +6,32 @@ sign-off command and rebuilt from its own commit. The run table and the run
 records of this folder hold each run's figures, and this page tells how the
 releases came about and how long CI takes.
 
+Release 1.3
+-----------
+
+Release 1.3 adds three RTL fixes to release 1.2's final database by
+functional ECO: the patched RTL is synthesized, the changed registers'
+cones are copied into the database, the dead gates are swept, and four
+stages place, route and repair only what changed (specification,
+Functional ECO). The first release runs, route-16 to route-19, met setup
+and slew only after the setup repair was made to work on the extraction
+(fix-8 to fix-16) and the routes were given straight guides (fix-17 to
+fix-24), but the detailed router took up about 200 neighbours in each
+stage, clock nets among them, so the rerouted-net goal, the fit's offset
+and the stage time stayed missed (route-19: 1,461 nets, 0.299 ns,
+2,114 s). Holding every kept wire as special wiring in route sessions read
+from DEF (fix-25, fix-26) cut the neighbours to those near the violations
+left. Release run route-20 also widened the upper clock tree's copies,
+which opened six of those nets and failed the tree's skew and the stage
+time; route-21 (29098dc) held them as drawn and met every target.
+
+Release 1.3 is therefore route-21 at 29098dc, on route-16's release 1.2
+layout (``make signoff`` rebuilds release 1.2 and then the ECO). Its
+sign-off signoff-21e failed only on the pending row of the rerouted-net
+goal, which no longer failed (1,365 nets); with the pending list emptied
+(72f322b) the sign-off signoff-21f on the same layout gave
+``SIGNOFF PASS ssw_engine_eco1: 30 passed``. The views are in ``build/eco1/views/``.
+
 Release 1.2
 -----------
 
@@ -348,4 +374,5 @@ e863954  2,001 s  route-16's layout stages
 1c6281a  1,329 s  no other run on the machine; documents only after 38d29f1
 5aa7b12  1,272 s  route-19's sign-off
 2b111d6  1,197 s  ECO trial fix-21 at 6 threads
+cf73b82  1,252 s  route-21's second sign-off (signoff-21f)
 =======  =======  ====================================================

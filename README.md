@@ -11,7 +11,9 @@ SG13G2 as the reference.
 
 ![Routed layout](runs/ssw_engine_layout.png)
 
-The picture is the GDS of `route-15` (release 1.2). The seven SRAMs lie
+The picture is the GDS of `route-15` (release 1.2); release 1.3's, after
+the ECO, is [runs/ssw_engine_eco1_layout.png](runs/ssw_engine_eco1_layout.png)
+(`route-21`). The seven SRAMs lie
 along the north and south edges, samples enter on the west edge, and the
 servo link leaves on the east edge.
 
@@ -24,7 +26,7 @@ passing, and `signoff run --release` gave 30 passed after the pending list
 was emptied (683e2f4). Runs are in [runs/README.rst](runs/README.rst), and
 how each release came about in [runs/history.rst](runs/history.rst).
 
-**Release 1.3 is not signed off.** It adds three RTL fixes to release 1.2's
+**Release 1.3 is signed off.** It adds three RTL fixes to release 1.2's
 final database by functional ECO (specification, Functional ECO): every
 burst starts from `Sia` of zero in the fit, clearing `enable` keeps the
 active record bank so that the completed bank is never written again, and a
@@ -32,32 +34,28 @@ disable finishes or drops a burst's record, learned entry and correction
 together. The RTL and bench changes are patches in `eco/`, applied to a
 copy by `make eco1-sources`. The patched bench passes on the patched copy
 and fails on the frozen RTL exactly where the patches change it
-(`check-eco1-bench-frozen`). Its release run `route-19`
-([runs/route-19.rst](runs/route-19.rst), 5aa7b12) added 434 cone cells
+(`check-eco1-bench-frozen`). Its release run `route-21`
+([runs/route-21.rst](runs/route-21.rst), 29098dc) added 434 cone cells
 for 91 changed registers to route-16's release 1.2 layout (rebuilt from a
-clean clone and signed off again). Its routes take the gcells of their
-pins' box as guides where the global route detours, and the nets that only
-lost loads keep their wires, cut back to their pins
-([runs/fix-17.rst](runs/fix-17.rst)). The ECO's sign-off `signoff-19e`
-passed 29 checks, setup (+0.105 ns), hold, slew, `equiv`, the `[frozen]`
-table, DRC, LVS, power and IR among them, and failed only the goal on
-rerouted nets (1,461 against 1,450). The clock tree is not edited, but the
-new wires beside its nets and the clock nets that the router routes again
-move the fit's earliest register to 0.299 ns after the mean, 1 ps outside
-its bound (`check-eco1-layout-final`), and the
-ECO's layout stages took 35 minutes against 30. These three misses stand
-in `signoff/pending` with the attempts made on each, the release 1.3 views
-were not made, and release 1.2 stays the signed-off release.
+clean clone and signed off again). Every stage of the ECO routes in
+sessions of its own with every wire that it keeps held, and opens only the
+held nets near the violations left ([runs/fix-25.rst](runs/fix-25.rst)).
+Every project check of the ECO passed, the tree comparison (+3 ps mean
+insertion) and the 30-minute stage time (1,756 s) among them, and the
+ECO's sign-off, run again at 72f322b once the pending list was emptied,
+gave `SIGNOFF PASS ssw_engine_eco1: 30 passed` (`signoff-21f`). The release 1.3 views are
+in `build/eco1/views/` (integration notes, Release 1.3).
 
 ## Targets and results
 
 The figures are from `route-4` and `signoff-4` (release 1.0, sign-off
 54143e3), `route-8` and `signoff-8` (release 1.1) and `route-15` and
 `signoff-15` (release 1.2, [runs/route-15.rst](runs/route-15.rst)), and
-for 1.3 from `route-19` and `signoff-19e` (5aa7b12,
-[runs/route-19.rst](runs/route-19.rst)). Release 1.2 meets every target. The last seven rows are release 1.2's clock tree targets.
+for 1.3 from `route-21` (29098dc) and its sign-off `signoff-21f` (72f322b,
+[runs/route-21.rst](runs/route-21.rst)). Releases 1.2 and 1.3 meet every
+target. The last seven rows are release 1.2's clock tree targets.
 
-| Target (specification) | 1.0 (route-4) | 1.1 (route-8) | 1.2 (route-15) | 1.3 (route-19, not signed off) |
+| Target (specification) | 1.0 (route-4) | 1.1 (route-8) | 1.2 (route-15) | 1.3 (route-21) |
 |---|---|---|---|---|
 | 4 samples per core cycle, sustained | 4.000, also on the final netlist | 4.000, also on the final netlist | 4.000, also on the final netlist | 4.000, also on the final netlist |
 | Latency at most 16 core cycles | 16 in every run | 16 in every run | 16 in every run | 16 in every run |
@@ -67,10 +65,10 @@ for 1.3 from `route-19` and `signoff-19e` (5aa7b12,
 | About 37,000 cells | 45,717 synthesized cells and 7 SRAMs | 45,862 and 7 SRAMs, 16 clock gates | 45,869 and 7 SRAMs, 16 clock gates | 45,941 synthesized (patched RTL) and 7 SRAMs; 552 cells added and 441 swept by the ECO |
 | 1.6:1 outline at 44% starting utilization, die at most 5,420,000 um2 | 2941.95 x 1838.72 um (5,409,422 um2), 44.0% | the same | the same | the same (frozen) |
 | Placed setup within 5% of the period (WNS >= -0.67 ns) | +0.201 ns | +0.290 ns | +0.320 ns | as 1.2 (the ECO does not place) |
-| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.335 ns | +0.396 ns | +0.105 ns |
+| Setup at ss, 13.333 ns, extracted, 5% OCV, 0.4 ns uncertainty, both modes | +0.211 ns | +0.335 ns | +0.396 ns | +0.116 ns |
 | Hold at every corner, both modes | +0.074 ns | +0.024 ns (ff); +0.050 tt, +0.090 ss | +0.078 ns (ff, a removal check; +0.093 hold); +0.133 tt, +0.278 ss | +0.078 ns (ff, a removal check); +0.133 tt, +0.278 ss |
 | Port budgets and port-register skew | pass (worst offset 0.25 ns) | pass (worst offset 0.29 ns) | pass (worst offset 0.10 ns) | pass |
-| Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns; clock pins pass | core_clk 4.84 / 5.19 / 6.03 ns at ss, skew 1.19 ns (0.4 ns aim missed); clock pins at most 141.6 ps at tt (limit 150) | core_clk 3.26 / 3.44 / 3.77 ns at ss, skew 0.35 ns; clock pins at most 117.1 ps at tt | core_clk 3.26 / 3.44 / 3.77 ns at ss, skew 0.36 ns; clock pins at most 117.0 ps at tt |
+| Clock trees: insertion, skew, clock-pin slew | core_clk 3.45 / 3.67 / 3.94 ns at ss, skew 0.49 ns; clock pins pass | core_clk 4.84 / 5.19 / 6.03 ns at ss, skew 1.19 ns (0.4 ns aim missed); clock pins at most 141.6 ps at tt (limit 150) | core_clk 3.26 / 3.44 / 3.77 ns at ss, skew 0.35 ns; clock pins at most 117.1 ps at tt | core_clk 3.26 / 3.44 / 3.77 ns at ss, skew 0.35 ns; clock pins at most 117.1 ps at tt |
 | Slew, capacitance, fanout | no pin over its limit | no pin over its limit (worst slew 0.57 ns at ss) | no pin over its limit (worst slew 0.59 ns at ss) | no pin over its limit (worst slew 0.59 ns at ss) |
 | Static IR drop at most 3%, fed at the met5 strap ends west and east | 0.34% (6.1 mV) | 0.25% (4.4 mV) | 0.24% (4.4 mV) | 0.24% (4.4 mV) |
 | Antennas, routing DRC, opens and shorts | pass | pass | pass | pass |
@@ -79,12 +77,12 @@ for 1.3 from `route-19` and `signoff-19e` (5aa7b12,
 | No control output unknown after reset | pass | pass | pass | pass on the patched netlist |
 | IHP reference maps every instance | 71,338 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | 71,812 instances, 7 IHP SRAMs | 71,856 instances, 7 IHP SRAMs (patched RTL) |
 | Records bit-identical on the IHP netlist and the sky130 routed netlist | 92 lines identical | 92 lines identical, 14 records and 14 corrections | 92 lines identical, 14 records and 14 corrections | identical (patched RTL on both) |
-| `core_clk` skew at ss, every register and latch clock pin but the designed-late fit registers, at most 0.40 ns | 0.49 ns | 1.19 ns | 0.354 ns | 0.356 ns |
-| `core_clk` mean insertion at ss at most 4.0 ns | 3.67 ns | 5.19 ns | 3.44 ns | 3.441 ns (+4 ps, within the ECO's 5 ps) |
-| Fit registers within 0.1 ns of their planned 0.4 ns after the mean, at ss | about 0.4 ns | 0.24 to 0.64 ns | 0.301 to 0.339 ns | **0.299** to 0.337 ns, missed by 1 ps |
+| `core_clk` skew at ss, every register and latch clock pin but the designed-late fit registers, at most 0.40 ns | 0.49 ns | 1.19 ns | 0.354 ns | 0.354 ns |
+| `core_clk` mean insertion at ss at most 4.0 ns | 3.67 ns | 5.19 ns | 3.44 ns | 3.440 ns (+3 ps, within the ECO's 5 ps) |
+| Fit registers within 0.1 ns of their planned 0.4 ns after the mean, at ss | about 0.4 ns | 0.24 to 0.64 ns | 0.301 to 0.339 ns | 0.300 to 0.338 ns |
 | Hold cells in the final database at most 100 | 51 | 233 | 50 | 50 (none added or swept) |
 | Hold slack at least +0.05 ns at every corner and mode | +0.074 ns | +0.024 ns | +0.078 ns (ff, a removal check; +0.093 hold) | +0.078 ns |
-| Clock network Liberty power on the workload at most 8.5 mW | 12.62 mW | 9.40 mW | 7.66 mW by cell name, 7.63 in the sign-off's clock group | 7.66 mW in the sign-off's clock group |
+| Clock network Liberty power on the workload at most 8.5 mW | 12.62 mW | 9.40 mW | 7.66 mW by cell name, 7.63 in the sign-off's clock group | 7.65 mW in the sign-off's clock group |
 | Sign-off `power_mw` not above release 1.1 | 92.87 mW | 67.57 mW | 65.86 mW | 65.92 mW |
 
 Figures from the RTL rest on the project's SRAM models. Timing and SRAM
@@ -128,15 +126,12 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
 
 ## Open items
 
-- The fit registers are 0.301 ns after the mean at the earliest, 1 ps inside
-  their bound (route-15). Release 1.3's ECO, which edits no clock cell,
-  moves them to 0.299 ns (route-16 to route-19): new wires add coupling to
-  the root clock net, and the router takes up about 16 clock nets as
-  neighbours, which delays the registers below them by up to 43 ps and the
-  mean by more than the fit ([runs/fix-17.rst](runs/fix-17.rst)). Holding
-  the clock nets as special wiring during the ECO's routes aborted
-  OpenROAD (fix-21), and with their pins disconnected it made the router
-  move eight times as many signal nets in one round (fix-24).
+- The fit registers are 0.301 ns after the mean at the earliest in release
+  1.2 (route-15) and 0.300 ns in release 1.3 (route-21), at their bound of
+  0.3 ns. The ECO edits no clock cell, but new wires beside the tree's nets
+  and the clock nets that it must open (six leaf nets in route-21) move
+  the registers by a few ps
+  ([runs/route-21.rst](runs/route-21.rst)).
 - The tree as built was reviewed after CR1 to CR10 (design review, TR1 to
   TR11): one serious finding (TR1 below) and five minor ones stay open.
 - The clock nets route with the default rules on met1 to met4, and neither
@@ -146,15 +141,18 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   19 of 20 caught), both argued equivalent. Seeds 2 and 3 leave four that no
   case of the locked bench can show ([runs/history.rst](runs/history.rst),
   Mutant survivors).
-- Release 1.3's ECO reroutes 1,461 nets against its goal of 1,450
-  (route-19). The cones fix about 1,000 of them (new and swept gates' nets),
-  about 250 more change pins, and the detailed router takes up about 200
-  neighbours to clear its violations, so cutting back 17 wires (fix-22)
-  saved only three. Its layout stages take 35 minutes against 30, and pin
-  access and detailed routing alone take 2.3 to 7.2 minutes of each of its
-  four stages (fix-18). The frozen
-  RTL's three faults that the ECO fixes stay in release 1.2
-  (`check-known-misses` shows the carried-`Sia` one).
+- Release 1.3's ECO holds every wire that a stage keeps as special wiring
+  in a route session read from DEF. The router does not check two shapes
+  that it cannot move against each other, so the flow opens the held nets
+  over the changed cells' own shapes from the start; but release run
+  route-20 left one met3 spacing violation between a routed and a held net
+  that its route session did not report, and its cause is not known
+  ([runs/route-20.rst](runs/route-20.rst)). The sign-off's routing and DRC
+  checks catch such a violation; route-21 had none. Route-21's stage time,
+  1,756 s against 1,800, was taken beside another run's sign-off, and it
+  reuses route-16's release 1.2 layout rather than one `make signoff` from
+  a clean clone. The frozen RTL's three faults that the ECO fixes stay in
+  release 1.2 (`check-known-misses` shows the carried-`Sia` one).
 - A capture cycle that pulses both clocks in phase breaks hold from
   `apb_pclk` to `core_clk` (design review, TR1). The integration notes ask
   for one clock per capture cycle, and no constraint set times capture.
@@ -165,14 +163,14 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
 - A buffer that the ECO adds is extracted only in the next round or the
   electrical check ([runs/eco-1.rst](runs/eco-1.rst)). The incremental
   routes lose access to reset pins through a router fault; the functional
-  ECO routes those nets afresh up front, and release 1.2's rounds keep their
-  retries ([runs/drt-1231.rst](runs/drt-1231.rst)).
+  ECO holds every wire that it keeps, so the router rebuilds none, and both
+  ECOs keep their retries ([runs/drt-1231.rst](runs/drt-1231.rst)).
 - The shift constraints and the sign-off configuration name the fixed chain
   ends, so they do not hold for route-4 (chain 5 ending on an APB flop) and
   the release 1.0 views.
 - CI takes 20 to 33 minutes against its 20-minute aim, most of it in global
-  placement's single-threaded repair; the last two runs took 1,272 s
-  (5aa7b12) and 1,197 s (2b111d6) ([runs/history.rst](runs/history.rst),
+  placement's single-threaded repair; the last two runs took 1,252 s
+  (cf73b82) and 1,272 s (5aa7b12) ([runs/history.rst](runs/history.rst),
   CI time).
   One CI run (38d29f1) failed because the sign-off's mutant step on the
   patched copy could not start its bench ("Text file busy" inside the
