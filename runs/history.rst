@@ -30,7 +30,11 @@ layout (``make signoff`` rebuilds release 1.2 and then the ECO). Its
 sign-off signoff-21e failed only on the pending row of the rerouted-net
 goal, which no longer failed (1,365 nets); with the pending list emptied
 (72f322b) the sign-off signoff-21f on the same layout gave
-``SIGNOFF PASS ssw_engine_eco1: 30 passed``. The views are in ``build/eco1/views/``.
+``SIGNOFF PASS ssw_engine_eco1: 30 passed``, and ``signoff run
+signoff/ssw_engine_eco1.toml --release`` gave ``SIGNOFF PASS
+ssw_engine_eco1: 31 passed``, its record check passing against
+``signoff.csv``, which holds signoff-21f's figures. The views are in
+``build/eco1/views/``.
 
 Release 1.2
 -----------

@@ -69,6 +69,11 @@ Results
   figures and ``runs/signoff.csv`` rewritten by ``--record``
   (``make signoff-eco1 THREADS=8 SIGNOFF_ARGS=--record`` again, which
   rebuilt no stage and ran the ECO's project checks again, all passing).
+- ``signoff run signoff/ssw_engine_eco1.toml -D layout=build/eco1 -D
+  start=build/ssw_engine --release --out build/signoff/eco1-release`` on
+  the same layout: ``SIGNOFF PASS ssw_engine_eco1: 31 passed; not
+  applicable: rebuilt, levels, faults``, the record check passing (17 of
+  17) against signoff-21f's ``runs/signoff.csv``.
 
 What went unchecked
 -------------------

@@ -43,8 +43,11 @@ held nets near the violations left ([runs/fix-25.rst](runs/fix-25.rst)).
 Every project check of the ECO passed, the tree comparison (+3 ps mean
 insertion) and the 30-minute stage time (1,756 s) among them, and the
 ECO's sign-off, run again at 72f322b once the pending list was emptied,
-gave `SIGNOFF PASS ssw_engine_eco1: 30 passed` (`signoff-21f`). The release 1.3 views are
-in `build/eco1/views/` (integration notes, Release 1.3).
+gave `SIGNOFF PASS ssw_engine_eco1: 30 passed` (`signoff-21f`), and
+`signoff run signoff/ssw_engine_eco1.toml --release` on the same layout gave
+31 passed, its record check passing against `runs/signoff.csv`. The
+release 1.3 views are in `build/eco1/views/` (integration notes, Release
+1.3).
 
 ## Targets and results
 
