@@ -379,4 +379,5 @@ e863954  2,001 s  route-16's layout stages
 5aa7b12  1,272 s  route-19's sign-off
 2b111d6  1,197 s  ECO trial fix-21 at 6 threads
 cf73b82  1,252 s  route-21's second sign-off (signoff-21f)
+64a5777  1,242 s  no other run on the machine
 =======  =======  ====================================================

@@ -172,8 +172,8 @@ Python 3 with NumPy, and the sky130A and IHP SG13G2 kits in `$PDK_ROOT`.
   ends, so they do not hold for route-4 (chain 5 ending on an APB flop) and
   the release 1.0 views.
 - CI takes 20 to 33 minutes against its 20-minute aim, most of it in global
-  placement's single-threaded repair; the last two runs took 1,252 s
-  (cf73b82) and 1,272 s (5aa7b12) ([runs/history.rst](runs/history.rst),
+  placement's single-threaded repair; the last two runs took 1,242 s
+  (64a5777) and 1,252 s (cf73b82) ([runs/history.rst](runs/history.rst),
   CI time).
   One CI run (38d29f1) failed because the sign-off's mutant step on the
   patched copy could not start its bench ("Text file busy" inside the
